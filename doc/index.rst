@@ -1,0 +1,10 @@
+Nosaxa-IBA
+==========
+
+Nosaxa-IBA is the per-VF ingress bandwidth arbiter of a multi-host DPU, a
+flat ASAP7 block at 1.11 GHz with 44 SRAM macros.
+
+* `Specification <specification.rst>`_
+* `Interface <interface.rst>`_
+* `Integration notes <integration.rst>`_
+* `Design review <design_review.rst>`_

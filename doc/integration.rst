@@ -1,0 +1,148 @@
+Integration notes
+=================
+
+Nosaxa-IBA is delivered as one hard block, ``nosaxa_iba``, built with eight
+shards. It sits in the L-shaped space beside the PCIe doorbell block, with
+its host ports facing that block and its grant port facing the DMA read
+engine. Its ports and protocols are specified in the interface document.
+
+Clocks
+------
+
+``axi_clk`` must be ``clk`` divided by two in the chip's clock controller,
+with its rising edges aligned to every second rising edge of ``clk``. The
+block times the paths between the two clocks as synchronous and has no
+synchronizer between them. The skew between the two clocks at the block's
+pins must stay within 20 ps. The SDC holds that skew as inter-clock
+uncertainty, added to the setup and hold uncertainty of every path between
+``clk`` and ``axi_clk``.
+
+Resets
+------
+
+``rst_n`` and ``axi_rst_n`` are asserted asynchronously and released
+through the block's own synchronizers. The chip's reset controller must
+assert each reset in the first half of a cycle of its domain clock, so that
+the cleared handshake outputs reach the partner before its next sampling
+edge. Both clocks must run while either reset is asserted. At power-up both
+resets are held until the clocks are stable and then for at least their
+minimum length.
+
+Pins
+----
+
+Pins on the west and notch vertical edges use M4 and M6, and pins on the
+south and notch horizontal edges use M5 and M7. The positions below are for
+the trial outline of 285 x 190 um with the origin at the south-west corner.
+Buses run in ascending bit order along the edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Edge
+     - Ports, in order along the edge
+     - Span
+   * - West
+     - ``scan_in``, ``scan_out``, ``scan_en``, ``scan_mode``, then the AXI
+       AW, W, B, AR and R channels, then ``time_tick``, ``rst_n``,
+       ``axi_rst_n``, ``axi_clk``, ``clk``, south to north
+     - y = 60 to 100 um
+   * - South
+     - ``grant_valid``, ``grant_vf``, ``grant_bytes``, ``grant_active``,
+       ``credit_return``, west to east
+     - centred on x = 142.5 um, within 14 um
+   * - Notch, horizontal edge
+     - ``host0_*`` then ``host1_*``, from the inner corner eastwards
+     - from x = 145 um
+   * - Notch, vertical edge
+     - ``host2_*`` then ``host3_*``, from the inner corner northwards
+     - from y = 97 um
+   * - Outer north and east
+     - none
+     -
+
+Each host group is ordered ``valid``, ``ready``, ``vf``, ``bytes``.
+
+Drivers, loads and budgets
+--------------------------
+
+Every port is assumed to be driven by a ``BUFx2_ASAP7_75t_L`` and to drive a
+load of 3 fF. The budgets below are the delays outside the block, as input
+and output delays in the SDC.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Ports
+     - Mode
+     - Delay outside the block
+   * - ``host*``
+     - ``func``
+     - 315 ps (the doorbell block is adjacent)
+   * - ``grant_*``, ``credit_return``
+     - ``func``
+     - 450 ps (the DMA engine is across the die)
+   * - ``s_axi_*``
+     - ``func``
+     - 990 ps of the 1,801.8 ps ``axi_clk`` period
+   * - ``scan_*``
+     - ``func``
+     - 450 ps
+   * - every port
+     - ``shift``
+     - 2.0 ns of the 10 ns period
+
+Power
+-----
+
+For analysis each ``fakeregfile_128x64`` draws 2.0 mW, each
+``fakeregfile_32x46`` 1.0 mW and each ``fakeram_256x64`` 2.5 mW, 74 mW for
+the 44 macros. Cell power comes from the activity of the sustained-workload
+testbench run. The package's bumps land on the block's M9 mesh as described
+in the specification's section on the power grid.
+
+The static drop within the block stays within the specification's limit of
+3% of the supply on each rail, from the bump pads to the cell and macro
+pins. In the chip the drops of the levels add, so this 3% is the block's
+share, and the package and chip levels above the bumps must keep their own
+drop within the rest of the chip's budget.
+
+Hand-off
+--------
+
+The Makefile builds every view from the final routed database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - View
+     - Content
+   * - GDS
+     - Merged layout with the standard cells and macros
+   * - LEF
+     - Abstract with the outline, pins, M1 to M7 obstructions and the M9
+       supply pins
+   * - Liberty
+     - Timing model of the block at the slow and fast corners
+   * - Netlist
+     - Verilog netlist after routing, with scan stitched
+   * - SPEF
+     - Extracted parasitics at the slow and fast corners
+   * - SDC
+     - Constraints of the ``func`` and ``shift`` modes
+   * - Pin order
+     - Every pin with its edge, layer and centre in micrometres, in the
+       order of the table above
+
+Scan
+----
+
+The block has 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``,
+balanced within one flip-flop. In ``shift`` mode ``scan_en`` and
+``scan_mode`` are high and both clocks run at 100 MHz from the tester. A
+chain that crosses from one clock domain to the other does so through a
+lockup latch. The chain order for the tester is taken from the routed
+netlist.

@@ -1,0 +1,90 @@
+kind = "block"
+kit = "asap7"
+cells = 160000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power.macro_mw]
+fakeregfile_128x64 = 2.0
+fakeregfile_32x46 = 1.0
+fakeram_256x64 = 2.5
+
+# core 1.11 GHz, axi divided by two; hold 8 ps, setup 27 ps
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 0.9009
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = ["axi_clk"]
+modes = ["func"]
+period_ns = 1.8018
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = ["clk", "axi_clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = "*"
+uncertainty_ns = [0.008, 0.027]
+
+# port budgets, functional mode
+[[timing.port]]
+name = ["host*"]
+modes = ["func"]
+input_ns = [0.0, 0.315]
+output_ns = [0.0, 0.315]
+
+[[timing.port]]
+name = ["grant_*", "credit_return"]
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["s_axi_*"]
+modes = ["func"]
+input_ns = [0.0, 0.99]
+output_ns = [0.0, 0.99]
+
+# scan ports while the core runs
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+# scan shift at 100 MHz
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# drivers and loads, every mode
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 3.0
+
+# throughput and latency, printed by the testbench
+[[goal]]
+figure = "bench_grants_per_kcycle"
+min = 1000
+
+[[goal]]
+figure = "bench_one_shard_grants_per_kcycle"
+min = 500
+
+[[goal]]
+figure = "bench_idle_latency_cycles"
+max = 12
