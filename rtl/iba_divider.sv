@@ -1,0 +1,55 @@
+module iba_divider #(
+  parameter int DIVIDEND_BITS = 24,
+  parameter int DIVISOR_BITS = 11
+) (
+  input  logic                     clk,
+  input  logic                     rst,
+  input  logic                     start,
+  input  logic [DIVIDEND_BITS-1:0] dividend,
+  input  logic [DIVISOR_BITS-1:0]  divisor,
+  output logic                     done,
+  output logic [DIVIDEND_BITS-1:0] quotient
+);
+
+  localparam int STEP_BITS = $clog2(DIVIDEND_BITS + 1);
+
+  // restoring division, one quotient bit per cycle; quotient bits shift in as dividend bits shift out
+  logic                    busy;
+  logic [DIVISOR_BITS-1:0] remainder;
+  logic [DIVISOR_BITS-1:0] divisor_held;
+  logic [STEP_BITS-1:0]    steps_left;
+  logic [DIVISOR_BITS:0]   trial;
+  logic                    fits;
+
+  assign trial = {remainder, quotient[DIVIDEND_BITS-1]};
+  assign fits = trial >= {1'b0, divisor_held};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      busy <= 1'b0;
+      done <= 1'b0;
+      steps_left <= '0;
+      remainder <= '0;
+      divisor_held <= '0;
+      quotient <= '0;
+    end else if (start) begin
+      busy <= 1'b1;
+      done <= 1'b0;
+      steps_left <= STEP_BITS'(DIVIDEND_BITS);
+      remainder <= '0;
+      divisor_held <= divisor;
+      quotient <= dividend;
+    end else if (busy) begin
+      remainder <= fits ? DIVISOR_BITS'(trial - {1'b0, divisor_held}) : trial[DIVISOR_BITS-1:0];
+      quotient <= {quotient[DIVIDEND_BITS-2:0], fits};
+      steps_left <= steps_left - 1'b1;
+      busy <= steps_left != STEP_BITS'(1);
+      done <= steps_left == STEP_BITS'(1);
+    end else begin
+      done <= 1'b0;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst) start |-> divisor != '0);
+
+endmodule

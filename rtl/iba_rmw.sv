@@ -1,0 +1,599 @@
+module iba_rmw
+  import iba_pkg::*;
+#(
+  parameter int LOCAL_BITS = 7,
+  localparam int ENTRY_BITS = 16 + LOCAL_BITS,
+  localparam int WORDS = 2**LOCAL_BITS
+) (
+  input  logic                  clk,
+  input  logic                  rst,
+
+  // reset sweep
+  input  logic                  sweep_active,
+  input  logic [LOCAL_BITS-1:0] sweep_address,
+
+  // operation issued this cycle
+  input  logic                  issue_grant,
+  input  logic                  issue_doorbell,
+  input  logic                  issue_scrub,
+  input  logic                  issue_software,
+  input  logic                  issue_gather,
+  input  logic                  issue_write,
+  input  logic [LOCAL_BITS-1:0] issue_vf,
+  input  logic [19:0]           issue_bytes,
+
+  // time bases
+  input  logic [9:0]            meter_time,
+  input  logic [14:0]           vtime_inprof,
+  input  logic [14:0]           vtime_excess,
+
+  // request data, held until the acknowledge
+  input  logic                  sw_write,
+  input  logic [1:0]            sw_mem,
+  input  logic [63:0]           sw_wdata,
+  input  logic [3:0]            sw_wmask,
+  input  logic [15:0]           eng_inverse,
+
+  // operations in flight, for the interlock and the insertion reservation
+  output logic                  read_valid,
+  output logic [LOCAL_BITS-1:0] read_vf,
+  output logic                  read_may_key,
+  output logic                  operand_valid,
+  output logic [LOCAL_BITS-1:0] operand_vf,
+  output logic                  operand_keys,
+  output logic                  math_keys,
+
+  // new key, written into the insertion queue at the next edge
+  output logic                  key_valid,
+  output logic [ENTRY_BITS-1:0] key,
+
+  output logic                  gnt_valid,
+  output logic [LOCAL_BITS-1:0] gnt_vf,
+  output logic [12:0]           gnt_bytes,
+  output logic                  sw_ack,
+  output logic [63:0]           sw_rdata,
+  output logic                  eng_gather_ack,
+  output logic [15:0]           eng_demand,
+  output logic                  eng_keyed,
+  output logic                  eng_write_ack,
+  output logic                  overflow_pulse,
+  output logic [LOCAL_BITS-1:0] overflow_vf
+);
+
+  typedef struct packed {
+    logic grant;
+    logic doorbell;
+    logic scrub;
+    logic software;
+    logic gather;
+    logic engine;
+  } kind_t;
+
+  localparam logic [12:0] MAX_LENGTH = 13'd4096;
+  localparam logic [15:0] MIN_INVERSE = 16'd256;
+
+  kind_t issue_kind;
+  logic  issue_valid;
+
+  assign issue_kind = '{issue_grant, issue_doorbell, issue_scrub, issue_software, issue_gather, issue_write};
+  assign issue_valid = |issue_kind;
+
+  // stage registers
+  logic                  math_valid;
+  // software and engine writes finish in the first arithmetic stage
+  /* verilator lint_off UNUSEDSIGNAL */
+  kind_t                 math_kind;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [LOCAL_BITS-1:0] math_vf;
+  logic                  write_valid;
+  logic [LOCAL_BITS-1:0] write_vf;
+  logic [63:0]           write_state;
+  logic [63:0]           write_usage;
+  logic [63:0]           old_state;
+  logic [63:0]           old_usage;
+
+  // memories
+  logic [63:0] state_read;
+  logic [63:0] usage_read;
+  logic [63:0] config_read;
+  logic        state_write_enable;
+  logic        usage_write_enable;
+  logic        config_write_enable;
+  logic [3:0]  state_fields;
+  logic [3:0]  usage_fields;
+  logic [3:0]  config_fields;
+  logic [3:0]  write_state_fields;
+  logic [3:0]  write_usage_fields;
+  logic [LOCAL_BITS-1:0] memory_write_address;
+  logic [63:0] state_write_data;
+  logic [63:0] usage_write_data;
+  logic [63:0] config_write_data;
+
+  logic [63:0] merged_config;
+  logic [3:0]  config_write_fields;
+
+  // the reset sweep clears every word through the write ports
+  assign memory_write_address = sweep_active ? sweep_address : write_vf;
+  assign state_write_enable = sweep_active | (write_valid & (|write_state_fields));
+  assign usage_write_enable = sweep_active | (write_valid & (|write_usage_fields));
+  assign config_write_enable = sweep_active | (operand_valid & (|config_write_fields));
+  assign state_fields = sweep_active ? 4'hf : write_state_fields;
+  assign usage_fields = sweep_active ? 4'hf : write_usage_fields;
+  assign config_fields = sweep_active ? 4'hf : config_write_fields;
+  assign state_write_data = sweep_active ? 64'd0 : write_state;
+  assign usage_write_data = sweep_active ? 64'd0 : write_usage;
+  assign config_write_data = sweep_active ? 64'd0 : merged_config;
+
+  // configuration words change only by software and engine writes, which write from the operand stage, two
+  // cycles after their read; the interlock keeps every other access of the VF out of those two cycles, so the
+  // configuration needs no forwarding
+  iba_vf_ram #(.WORDS(WORDS)) u_config (
+    .clk           (clk),
+    .rst           (rst),
+    .read_enable   (issue_valid),
+    .read_address  (issue_vf),
+    .read_data     (config_read),
+    .write_enable  (config_write_enable),
+    .write_address (sweep_active ? sweep_address : operand_vf),
+    .write_data    (config_write_data),
+    .write_fields  (config_fields)
+  );
+
+  iba_vf_ram #(.WORDS(WORDS)) u_state (
+    .clk           (clk),
+    .rst           (rst),
+    .read_enable   (issue_valid),
+    .read_address  (issue_vf),
+    .read_data     (state_read),
+    .write_enable  (state_write_enable),
+    .write_address (memory_write_address),
+    .write_data    (state_write_data),
+    .write_fields  (state_fields)
+  );
+
+  iba_vf_ram #(.WORDS(WORDS)) u_usage (
+    .clk           (clk),
+    .rst           (rst),
+    .read_enable   (issue_valid),
+    .read_address  (issue_vf),
+    .read_data     (usage_read),
+    .write_enable  (usage_write_enable),
+    .write_address (memory_write_address),
+    .write_data    (usage_write_data),
+    .write_fields  (usage_fields)
+  );
+
+  // read stage
+  kind_t       read_kind;
+  logic [19:0] read_bytes;
+  logic        read_from_write;
+  logic        read_from_old;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_valid <= 1'b0;
+      read_kind <= '0;
+    end else begin
+      read_valid <= issue_valid;
+      read_kind <= issue_kind;
+    end
+  end
+
+  // the operation now in the math stage writes at the next edge, the one in the write stage at this edge
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_vf <= '0;
+      read_bytes <= '0;
+      read_from_write <= 1'b0;
+      read_from_old <= 1'b0;
+    end else if (issue_valid) begin
+      read_vf <= issue_vf;
+      read_bytes <= issue_bytes;
+      read_from_write <= math_valid && math_vf == issue_vf;
+      read_from_old <= write_valid && write_vf == issue_vf;
+    end
+  end
+
+  assign read_may_key = read_valid & (read_kind.grant | read_kind.doorbell);
+
+  // forwarding
+  logic [63:0] state_now;
+  logic [63:0] usage_now;
+  logic [63:0] config_now;
+
+  always_comb begin
+    if (read_from_write) begin
+      state_now = write_state;
+      usage_now = write_usage;
+    end else if (read_from_old) begin
+      state_now = old_state;
+      usage_now = old_usage;
+    end else begin
+      state_now = state_read;
+      usage_now = usage_read;
+    end
+    config_now = config_read;
+  end
+
+  // grant length of the next key: the backlog left after this grant, up to 4 KB
+  logic [22:0] backlog_now;
+  logic [12:0] next_length_now;
+  logic [14:0] low_difference;
+  logic [12:0] grant_length;
+  logic [12:0] doorbell_length;
+  logic        newly_backlogged;
+  logic        read_keys;
+  logic [15:0] inverse_now;
+  logic [15:0] excess_now;
+  logic [9:0]  elapsed_now;
+
+  assign backlog_now = state_now[STATE_BACKLOG_LSB +: STATE_BACKLOG_BITS];
+  assign next_length_now = usage_now[USAGE_NEXT_LEN_LSB +: USAGE_NEXT_LEN_BITS];
+  assign low_difference = {1'b0, backlog_now[13:0]} - {2'b00, next_length_now};
+
+  always_comb begin
+    if (|backlog_now[22:14]) begin
+      grant_length = MAX_LENGTH;
+    end else if (low_difference[14]) begin
+      grant_length = '0;
+    end else if (|low_difference[13:12]) begin
+      grant_length = MAX_LENGTH;
+    end else begin
+      grant_length = {1'b0, low_difference[11:0]};
+    end
+  end
+
+  assign doorbell_length = (|read_bytes[19:12]) ? MAX_LENGTH : {1'b0, read_bytes[11:0]};
+  assign newly_backlogged = read_kind.doorbell & (backlog_now == '0) & (read_bytes != '0);
+  assign read_keys = newly_backlogged | (read_kind.grant & (grant_length != '0));
+  assign inverse_now = (config_now[15:8] == '0) ? MIN_INVERSE : config_now[15:0];
+  assign excess_now = (config_now[63:56] == '0) ? MIN_INVERSE : config_now[63:48];
+  assign elapsed_now = meter_time - state_now[STATE_LAST_LSB +: STATE_LAST_BITS];
+
+  // operand stage
+  kind_t                 operand_kind;
+  logic [19:0]           operand_bytes;
+  logic [63:0]           operand_state;
+  logic [63:0]           operand_usage;
+  logic [63:0]           operand_config;
+  logic [12:0]           operand_length;
+  logic [15:0]           operand_inverse;
+  logic [15:0]           operand_excess;
+  logic [9:0]            operand_elapsed;
+  logic [9:0]            operand_time;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      operand_valid <= 1'b0;
+      operand_kind <= '0;
+      operand_keys <= 1'b0;
+      operand_vf <= '0;
+      operand_usage <= '0;
+    end else begin
+      operand_valid <= read_valid;
+      operand_kind <= read_kind;
+      operand_keys <= read_valid & read_keys;
+      operand_vf <= read_vf;
+      operand_usage <= usage_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    operand_bytes <= read_bytes;
+    operand_state <= state_now;
+    operand_config <= config_now;
+    operand_length <= read_kind.grant ? grant_length : doorbell_length;
+    operand_inverse <= inverse_now;
+    operand_excess <= excess_now;
+    operand_elapsed <= elapsed_now;
+    operand_time <= meter_time;
+  end
+
+  // grant length, software read data and the engine write acknowledge leave from the operand stage
+  assign gnt_valid = operand_valid & operand_kind.grant;
+  assign gnt_vf = gnt_valid ? operand_vf : '0;
+  assign gnt_bytes = gnt_valid ? operand_usage[USAGE_NEXT_LEN_LSB +: USAGE_NEXT_LEN_BITS] : '0;
+  assign sw_ack = operand_valid & operand_kind.software;
+  assign eng_write_ack = operand_valid & operand_kind.engine;
+
+  always_comb begin
+    case (sw_mem)
+      MEM_CONFIG: sw_rdata = operand_config;
+      MEM_STATE: sw_rdata = operand_state;
+      default: sw_rdata = operand_usage;
+    endcase
+    if (!sw_ack) begin
+      sw_rdata = '0;
+    end
+  end
+
+  // first arithmetic stage: products, backlog, usage counters and start tags
+  logic [22:0] operand_backlog;
+  logic [15:0] operand_tokens;
+  logic [14:0] operand_finish;
+  logic [15:0] operand_rate;
+  logic [15:0] operand_burst;
+  logic [12:0] operand_next_length;
+  logic [23:0] operand_granted;
+  logic [15:0] operand_demand;
+  logic [25:0] meter_product;
+  // increments keep the product above bit 15
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [28:0] inprof_product;
+  logic [28:0] excess_product;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [23:0] backlog_sum;
+  logic [23:0] backlog_left;
+  logic [22:0] new_backlog;
+  logic [24:0] granted_sum;
+  logic [23:0] new_granted;
+  logic [16:0] demand_sum;
+  logic [15:0] new_demand;
+  logic [14:0] inprof_start;
+  logic [14:0] excess_start;
+  logic [16:0] tokens_over_burst;
+  logic [16:0] tokens_over_length;
+  logic [16:0] burst_over_length;
+  logic [63:0] software_mask;
+  logic [63:0] merged_state;
+  logic [63:0] merged_usage;
+  logic [3:0]  state_write_fields;
+  logic [3:0]  usage_write_fields;
+
+  assign operand_backlog = operand_state[STATE_BACKLOG_LSB +: STATE_BACKLOG_BITS];
+  assign operand_tokens = operand_state[STATE_TOKENS_LSB +: STATE_TOKENS_BITS];
+  assign operand_finish = operand_state[STATE_FINISH_LSB +: STATE_FINISH_BITS];
+  assign operand_rate = operand_config[CONFIG_RATE_LSB +: CONFIG_FIELD_BITS];
+  assign operand_burst = operand_config[CONFIG_BURST_LSB +: CONFIG_FIELD_BITS];
+  assign operand_next_length = operand_usage[USAGE_NEXT_LEN_LSB +: USAGE_NEXT_LEN_BITS];
+  assign operand_granted = operand_usage[USAGE_GRANTED_LSB +: USAGE_GRANTED_BITS];
+  assign operand_demand = operand_usage[USAGE_DEMAND_LSB +: USAGE_DEMAND_BITS];
+
+  assign meter_product = operand_elapsed * operand_rate;
+  assign inprof_product = operand_length * operand_inverse;
+  assign excess_product = operand_length * operand_excess;
+
+  assign backlog_sum = {1'b0, operand_backlog} + {4'd0, operand_bytes};
+  assign backlog_left = {1'b0, operand_backlog} - {11'd0, operand_next_length};
+  assign granted_sum = {1'b0, operand_granted} + {12'd0, operand_next_length};
+  assign new_granted = granted_sum[24] ? '1 : granted_sum[23:0];
+  assign demand_sum = {1'b0, operand_demand - {2'b00, operand_demand[15:2]}} + {1'b0, operand_granted[23:8]};
+  assign new_demand = demand_sum[16] ? '1 : demand_sum[15:0];
+
+  always_comb begin
+    if (operand_kind.doorbell) begin
+      new_backlog = backlog_sum[23] ? '1 : backlog_sum[22:0];
+    end else if (operand_kind.grant) begin
+      new_backlog = backlog_left[23] ? '0 : backlog_left[22:0];
+    end else begin
+      new_backlog = operand_backlog;
+    end
+  end
+
+  // start tag per class: a granted VF that keeps its class starts from its finish tag, kept within
+  // 8192 ahead of the class virtual time; otherwise the class virtual time
+  function automatic logic [14:0] start_tag(input logic [14:0] finish, input logic [14:0] vtime, input logic rebase);
+    logic [14:0] ahead;
+    ahead = finish - vtime;
+    if (rebase || ahead[14]) begin
+      return vtime;
+    end else if (ahead[13] && ahead[12:0] != '0) begin
+      return vtime + 15'd8192;
+    end else begin
+      return finish;
+    end
+  endfunction
+
+  assign inprof_start = start_tag(operand_finish, vtime_inprof, operand_kind.doorbell | ~operand_usage[USAGE_CLASS_BIT]);
+  assign excess_start = start_tag(operand_finish, vtime_excess, operand_kind.doorbell | operand_usage[USAGE_CLASS_BIT]);
+
+  assign tokens_over_burst = {1'b0, operand_tokens} - {1'b0, operand_burst};
+  assign tokens_over_length = {1'b0, operand_tokens} - {4'd0, operand_length};
+  assign burst_over_length = {1'b0, operand_burst} - {4'd0, operand_length};
+
+  // software and engine writes merge their fields here
+  assign software_mask = {{16{sw_wmask[3]}}, {16{sw_wmask[2]}}, {16{sw_wmask[1]}}, {16{sw_wmask[0]}}};
+
+  always_comb begin
+    merged_state = operand_state;
+    merged_usage = operand_usage;
+    merged_config = operand_config;
+    state_write_fields = '0;
+    usage_write_fields = '0;
+    config_write_fields = '0;
+    if (operand_kind.software && sw_write) begin
+      case (sw_mem)
+        MEM_CONFIG: begin
+          merged_config = (operand_config & ~software_mask) | (sw_wdata & software_mask);
+          config_write_fields = sw_wmask;
+        end
+        MEM_STATE: begin
+          merged_state = (operand_state & ~software_mask) | (sw_wdata & software_mask);
+          state_write_fields = sw_wmask;
+        end
+        default: begin
+          merged_usage = (operand_usage & ~software_mask) | (sw_wdata & software_mask);
+          usage_write_fields = sw_wmask;
+        end
+      endcase
+    end
+    if (operand_kind.engine) begin
+      merged_config[CONFIG_EXCESS_LSB +: CONFIG_FIELD_BITS] = eng_inverse;
+      config_write_fields = 4'b1000;
+    end
+    if (operand_kind.gather) begin
+      merged_usage[USAGE_GRANTED_LSB +: USAGE_GRANTED_BITS] = '0;
+      merged_usage[USAGE_DEMAND_LSB +: USAGE_DEMAND_BITS] = new_demand;
+      usage_write_fields = 4'hf;
+    end
+    if (operand_kind.grant) begin
+      merged_usage[USAGE_GRANTED_LSB +: USAGE_GRANTED_BITS] = new_granted;
+      merged_usage[USAGE_KEYED_BIT] = 1'b0;
+      usage_write_fields = 4'hf;
+    end
+    if (operand_kind.doorbell | operand_kind.grant | operand_kind.scrub) begin
+      merged_state[STATE_BACKLOG_LSB +: STATE_BACKLOG_BITS] = new_backlog;
+      merged_state[STATE_LAST_LSB +: STATE_LAST_BITS] = operand_time;
+      state_write_fields = 4'hf;
+    end
+    if (operand_keys) begin
+      usage_write_fields = 4'hf;
+    end
+  end
+
+  // math stage
+  logic [25:0] math_meter_product;
+  logic [13:0] math_inprof_increment;
+  logic [13:0] math_excess_increment;
+  logic [14:0] math_inprof_start;
+  logic [14:0] math_excess_start;
+  logic [15:0] math_tokens;
+  logic [15:0] math_burst;
+  logic [16:0] math_tokens_over_burst;
+  logic [16:0] math_tokens_over_length;
+  logic [15:0] math_burst_over_length;
+  logic        math_burst_covers;
+  logic [12:0] math_length;
+  logic        math_overflow;
+  logic [63:0] math_state;
+  logic [63:0] math_usage;
+  logic [3:0]  math_state_fields;
+  logic [3:0]  math_usage_fields;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      math_valid <= 1'b0;
+      math_kind <= '0;
+      math_keys <= 1'b0;
+      math_vf <= '0;
+      math_usage <= '0;
+    end else begin
+      math_valid <= operand_valid;
+      math_kind <= operand_kind;
+      math_keys <= operand_keys;
+      math_vf <= operand_vf;
+      math_usage <= merged_usage;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    math_meter_product <= meter_product;
+    math_inprof_increment <= inprof_product[28:15];
+    math_excess_increment <= excess_product[28:15];
+    math_inprof_start <= inprof_start;
+    math_excess_start <= excess_start;
+    math_tokens <= operand_tokens;
+    math_burst <= operand_burst;
+    math_tokens_over_burst <= tokens_over_burst;
+    math_tokens_over_length <= tokens_over_length;
+    math_burst_over_length <= burst_over_length[15:0];
+    math_burst_covers <= ~burst_over_length[16];
+    math_length <= operand_length;
+    math_overflow <= operand_kind.doorbell & backlog_sum[23];
+    math_state <= merged_state;
+    math_state_fields <= state_write_fields;
+    math_usage_fields <= usage_write_fields;
+  end
+
+  assign eng_gather_ack = math_valid & math_kind.gather;
+  assign eng_demand = eng_gather_ack ? math_usage[USAGE_DEMAND_LSB +: USAGE_DEMAND_BITS] : '0;
+  assign eng_keyed = eng_gather_ack & math_usage[USAGE_KEYED_BIT];
+
+  // second arithmetic stage: refill, profile and finish tag
+  // the refill compares read only the sign, and the sums only their low 16 bits
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [26:0] refill_sum;
+  logic [27:0] refill_over_burst;
+  logic [27:0] refill_over_length;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [15:0] refilled;
+  logic        inprof;
+  logic [15:0] new_tokens;
+  logic [14:0] inprof_tag;
+  logic [14:0] excess_tag;
+  logic [14:0] finish_tag;
+  logic [63:0] final_state;
+  logic [63:0] final_usage;
+
+  function automatic logic [14:0] increment(input logic [13:0] scaled);
+    if (scaled == '0) begin
+      return 15'd1;
+    end else if (scaled[13] && scaled[12:0] != '0) begin
+      return 15'd8192;
+    end else begin
+      return {1'b0, scaled};
+    end
+  endfunction
+
+  assign refill_sum = {1'b0, math_meter_product} + {11'd0, math_tokens};
+  assign refill_over_burst = {2'b00, math_meter_product} + {{11{math_tokens_over_burst[16]}}, math_tokens_over_burst};
+  assign refill_over_length = {2'b00, math_meter_product} + {{11{math_tokens_over_length[16]}}, math_tokens_over_length};
+  assign refilled = refill_over_burst[27] ? refill_sum[15:0] : math_burst;
+  assign inprof = math_keys & math_burst_covers & ~refill_over_length[27];
+
+  always_comb begin
+    if (!inprof) begin
+      new_tokens = refilled;
+    end else if (refill_over_burst[27]) begin
+      new_tokens = refill_over_length[15:0];
+    end else begin
+      new_tokens = math_burst_over_length;
+    end
+  end
+
+  assign inprof_tag = math_inprof_start + increment(math_inprof_increment);
+  assign excess_tag = math_excess_start + increment(math_excess_increment);
+  assign finish_tag = inprof ? inprof_tag : excess_tag;
+
+  always_comb begin
+    final_state = math_state;
+    final_usage = math_usage;
+    if (math_kind.doorbell | math_kind.grant | math_kind.scrub) begin
+      final_state[STATE_TOKENS_LSB +: STATE_TOKENS_BITS] = new_tokens;
+    end
+    if (math_keys) begin
+      final_state[STATE_FINISH_LSB +: STATE_FINISH_BITS] = finish_tag;
+      final_usage[USAGE_NEXT_LEN_LSB +: USAGE_NEXT_LEN_BITS] = math_length;
+      final_usage[USAGE_CLASS_BIT] = inprof;
+      final_usage[USAGE_KEYED_BIT] = 1'b1;
+    end
+  end
+
+  assign key_valid = math_valid & math_keys;
+  assign key = {inprof, finish_tag, math_vf};
+
+  // write stage
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_valid <= 1'b0;
+      write_vf <= '0;
+      write_state_fields <= '0;
+      write_usage_fields <= '0;
+      overflow_pulse <= 1'b0;
+    end else begin
+      write_valid <= math_valid;
+      write_vf <= math_vf;
+      write_state_fields <= math_valid ? math_state_fields : '0;
+      write_usage_fields <= math_valid ? math_usage_fields : '0;
+      overflow_pulse <= math_valid & math_overflow;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_state <= final_state;
+    write_usage <= final_usage;
+  end
+
+  assign overflow_vf = overflow_pulse ? write_vf : '0;
+
+  // words written at the last edge, for an operation that read at that edge
+  always_ff @(posedge clk) begin
+    old_state <= write_state;
+    old_usage <= write_usage;
+  end
+
+  // invariants
+  assert property (@(posedge clk) disable iff (rst) $onehot0(issue_kind));
+  assert property (@(posedge clk) disable iff (rst) sweep_active |-> !issue_valid && !write_valid);
+
+endmodule

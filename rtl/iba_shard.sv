@@ -1,0 +1,339 @@
+module iba_shard
+  import iba_pkg::*;
+#(
+  parameter int SHARDS = 8,
+  // the shard index is part of the common interface and not used inside a shard
+  /* verilator lint_off UNUSEDPARAM */
+  parameter int SHARD_INDEX = 0,
+  /* verilator lint_on UNUSEDPARAM */
+  localparam int LOCAL_BITS = local_bits(SHARDS)
+) (
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic                  scan_en,
+
+  input  logic                  db_valid,
+  input  logic [LOCAL_BITS-1:0] db_vf,
+  input  logic [19:0]           db_bytes,
+  output logic                  db_ready,
+
+  output logic                  head_valid,
+  output logic                  head_inprof,
+  output logic [14:0]           head_tag,
+  output logic [LOCAL_BITS-1:0] head_vf,
+  input  logic                  pick,
+
+  output logic                  gnt_valid,
+  output logic [LOCAL_BITS-1:0] gnt_vf,
+  output logic [12:0]           gnt_bytes,
+
+  input  logic [9:0]            meter_time,
+  input  logic [14:0]           vtime_inprof,
+  input  logic [14:0]           vtime_excess,
+
+  input  logic                  sw_req,
+  input  logic                  sw_write,
+  input  logic [1:0]            sw_mem,
+  input  logic [LOCAL_BITS-1:0] sw_vf,
+  input  logic [63:0]           sw_wdata,
+  input  logic [3:0]            sw_wmask,
+  output logic                  sw_ack,
+  output logic [63:0]           sw_rdata,
+
+  input  logic                  eng_gather_req,
+  input  logic [LOCAL_BITS-1:0] eng_gather_vf,
+  output logic                  eng_gather_ack,
+  output logic [15:0]           eng_demand,
+  output logic                  eng_keyed,
+
+  input  logic                  eng_write_req,
+  input  logic [LOCAL_BITS-1:0] eng_write_vf,
+  input  logic [15:0]           eng_inverse,
+  output logic                  eng_write_ack,
+
+  output logic                  overflow_pulse,
+  output logic [LOCAL_BITS-1:0] overflow_vf,
+  output logic                  sweep_done
+);
+
+  localparam int WORDS = 2**LOCAL_BITS;
+  localparam int ENTRY_BITS = 16 + LOCAL_BITS;
+  localparam int QUEUE_DEPTH = 8;
+  localparam int QUEUE_COUNT_BITS = $clog2(QUEUE_DEPTH) + 1;
+  localparam logic [1:0] INSERT = 2'd0;
+  localparam logic [1:0] SIFT = 2'd1;
+  localparam logic [1:0] HOLE = 2'd2;
+
+  if (SHARDS != 4 && SHARDS != 8) begin : g_shards_check
+    $error("SHARDS must be 4 or 8");
+  end
+
+  // reset sweep over every word
+  logic [LOCAL_BITS-1:0] sweep_address;
+  logic                  sweep_active;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sweep_address <= '0;
+      sweep_done <= 1'b0;
+    end else if (!sweep_done) begin
+      sweep_address <= sweep_address + 1'b1;
+      if (sweep_address == LOCAL_BITS'(WORDS - 1)) begin
+        sweep_done <= 1'b1;
+      end
+    end
+  end
+
+  assign sweep_active = ~sweep_done & ~rst;
+
+  // slots granted this cycle
+  logic take_scrub;
+  logic take_engine;
+  logic take_software;
+  logic take_doorbell;
+
+  // doorbells
+  logic                  doorbell_accept;
+  logic                  doorbell_pending;
+  logic [LOCAL_BITS-1:0] doorbell_vf;
+  logic [19:0]           doorbell_bytes;
+  logic [1:0]            doorbell_count;
+
+  assign doorbell_accept = db_valid & db_ready;
+
+  iba_doorbell_queue #(.LOCAL_BITS(LOCAL_BITS)) u_doorbells (
+    .clk        (clk),
+    .rst        (rst),
+    .push       (doorbell_accept),
+    .push_vf    (db_vf),
+    .push_bytes (db_bytes),
+    .pop        (take_doorbell),
+    .head_valid (doorbell_pending),
+    .head_vf    (doorbell_vf),
+    .head_bytes (doorbell_bytes),
+    .count      (doorbell_count)
+  );
+
+  // heap and insertion queue
+  logic                        heap_start;
+  logic [1:0]                  heap_mode;
+  logic                        root_valid;
+  logic [ENTRY_BITS-1:0]       root;
+  logic                        root_valid_next;
+  logic [1:0]                  top_valid;
+  logic [LOCAL_BITS-1:0]       top_left_vf;
+  logic [LOCAL_BITS-1:0]       top_right_vf;
+  logic                        heap_full;
+  logic                        insert_go;
+  logic                        queue_nonempty;
+  logic [ENTRY_BITS-1:0]       queue_head;
+  logic [QUEUE_COUNT_BITS-1:0] queue_count;
+  logic                        key_valid;
+  logic [ENTRY_BITS-1:0]       key;
+
+  // a pick always starts a step; a waiting key rides on it, else it starts its own step
+  assign heap_start = pick | insert_go;
+
+  always_comb begin
+    if (!pick) begin
+      heap_mode = INSERT;
+    end else if (queue_nonempty) begin
+      heap_mode = SIFT;
+    end else begin
+      heap_mode = HOLE;
+    end
+  end
+
+  iba_heap #(.LOCAL_BITS(LOCAL_BITS)) u_heap (
+    .clk             (clk),
+    .rst             (rst),
+    .scan_en         (scan_en),
+    .start           (heap_start),
+    .start_mode      (heap_mode),
+    .carried         (queue_head),
+    .root_valid      (root_valid),
+    .root            (root),
+    .root_valid_next (root_valid_next),
+    .top_valid       (top_valid),
+    .top_left_vf     (top_left_vf),
+    .top_right_vf    (top_right_vf),
+    .full            (heap_full)
+  );
+
+  iba_key_fifo #(
+    .WIDTH (ENTRY_BITS),
+    .DEPTH (QUEUE_DEPTH)
+  ) u_keys (
+    .clk        (clk),
+    .rst        (rst),
+    .push       (key_valid),
+    .push_entry (key),
+    .pop        (heap_start & queue_nonempty),
+    .nonempty   (queue_nonempty),
+    .head       (queue_head),
+    .count      (queue_count)
+  );
+
+  // an insertion starts two cycles after the last step at the earliest, and the head is invalid while it runs
+  logic insert_go_next;
+  logic hold_head;
+
+  assign insert_go_next = sweep_done & (queue_nonempty | key_valid) & ~pick & ~insert_go & ~heap_full;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      insert_go <= 1'b0;
+      head_valid <= 1'b0;
+    end else begin
+      insert_go <= insert_go_next;
+      head_valid <= sweep_done & root_valid_next & ~insert_go_next & ~hold_head;
+    end
+  end
+
+  assign head_inprof = root[ENTRY_BITS-1];
+  assign head_tag = root[ENTRY_BITS-2:LOCAL_BITS];
+  assign head_vf = root[LOCAL_BITS-1:0];
+
+  // slot arbiter
+  logic                  scrub_owed;
+  logic [LOCAL_BITS-1:0] scrub_vf;
+  logic                  engine_request;
+  logic [LOCAL_BITS-1:0] engine_vf;
+  logic                  read_valid;
+  logic [LOCAL_BITS-1:0] read_vf;
+  logic                  read_may_key;
+  logic                  operand_valid;
+  logic [LOCAL_BITS-1:0] operand_vf;
+  logic                  operand_keys;
+  logic                  math_keys;
+
+  assign engine_request = eng_gather_req | eng_write_req;
+  assign engine_vf = eng_gather_req ? eng_gather_vf : eng_write_vf;
+
+  iba_slot_arbiter #(.LOCAL_BITS(LOCAL_BITS)) u_arbiter (
+    .clk              (clk),
+    .rst              (rst),
+    .enable           (sweep_done),
+    .pick             (pick),
+    .scrub_owed       (scrub_owed),
+    .scrub_vf         (scrub_vf),
+    .engine_request   (engine_request),
+    .engine_vf        (engine_vf),
+    .engine_done      (eng_gather_ack | eng_write_ack),
+    .software_request (sw_req),
+    .software_vf      (sw_vf),
+    .software_done    (sw_ack),
+    .doorbell_request (doorbell_pending),
+    .doorbell_vf      (doorbell_vf),
+    .read_valid       (read_valid),
+    .read_vf          (read_vf),
+    .operand_valid    (operand_valid),
+    .operand_vf       (operand_vf),
+    .head_valid       (head_valid),
+    .root_valid       (root_valid),
+    .root_vf          (root[LOCAL_BITS-1:0]),
+    .top_valid        (top_valid),
+    .top_left_vf      (top_left_vf),
+    .top_right_vf     (top_right_vf),
+    .queue_valid      (queue_nonempty),
+    .queue_vf         (queue_head[LOCAL_BITS-1:0]),
+    .take_scrub       (take_scrub),
+    .take_engine      (take_engine),
+    .take_software    (take_software),
+    .take_doorbell    (take_doorbell),
+    .hold_head        (hold_head)
+  );
+
+  iba_scrub #(.LOCAL_BITS(LOCAL_BITS)) u_scrub (
+    .clk     (clk),
+    .rst     (rst),
+    .scan_en (scan_en),
+    .taken   (take_scrub),
+    .vf      (scrub_vf),
+    .owed    (scrub_owed)
+  );
+
+  // doorbell admission: room in the insertion queue for every key that can still arrive, counting a
+  // doorbell taken now, a pick in every cycle and the doorbell the next cycle may bring
+  logic [1:0]                  doorbell_count_next;
+  logic [QUEUE_COUNT_BITS+1:0] reserved_next;
+
+  assign doorbell_count_next = doorbell_count + 2'(doorbell_accept) - 2'(take_doorbell);
+  assign reserved_next = (QUEUE_COUNT_BITS + 2)'(queue_count) + (QUEUE_COUNT_BITS + 2)'(math_keys) +
+                         (QUEUE_COUNT_BITS + 2)'(doorbell_count) + (QUEUE_COUNT_BITS + 2)'(doorbell_accept) +
+                         (QUEUE_COUNT_BITS + 2)'(read_may_key) + (QUEUE_COUNT_BITS + 2)'(operand_keys) +
+                         (QUEUE_COUNT_BITS + 2)'(1);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      db_ready <= 1'b0;
+    end else begin
+      db_ready <= sweep_done & (doorbell_count_next <= 2'd1) & (reserved_next + (QUEUE_COUNT_BITS + 2)'(2) <= (QUEUE_COUNT_BITS + 2)'(QUEUE_DEPTH));
+    end
+  end
+
+  // read-modify-write pipeline
+  logic [LOCAL_BITS-1:0] issue_vf;
+
+  always_comb begin
+    if (pick) begin
+      issue_vf = root[LOCAL_BITS-1:0];
+    end else if (take_scrub) begin
+      issue_vf = scrub_vf;
+    end else if (take_engine) begin
+      issue_vf = engine_vf;
+    end else if (take_software) begin
+      issue_vf = sw_vf;
+    end else begin
+      issue_vf = doorbell_vf;
+    end
+  end
+
+  iba_rmw #(.LOCAL_BITS(LOCAL_BITS)) u_rmw (
+    .clk            (clk),
+    .rst            (rst),
+    .sweep_active   (sweep_active),
+    .sweep_address  (sweep_address),
+    .issue_grant    (pick),
+    .issue_doorbell (take_doorbell),
+    .issue_scrub    (take_scrub),
+    .issue_software (take_software),
+    .issue_gather   (take_engine & eng_gather_req),
+    .issue_write    (take_engine & ~eng_gather_req),
+    .issue_vf       (issue_vf),
+    .issue_bytes    (doorbell_bytes),
+    .meter_time     (meter_time),
+    .vtime_inprof   (vtime_inprof),
+    .vtime_excess   (vtime_excess),
+    .sw_write       (sw_write),
+    .sw_mem         (sw_mem),
+    .sw_wdata       (sw_wdata),
+    .sw_wmask       (sw_wmask),
+    .eng_inverse    (eng_inverse),
+    .read_valid     (read_valid),
+    .read_vf        (read_vf),
+    .read_may_key   (read_may_key),
+    .operand_valid  (operand_valid),
+    .operand_vf     (operand_vf),
+    .operand_keys   (operand_keys),
+    .math_keys      (math_keys),
+    .key_valid      (key_valid),
+    .key            (key),
+    .gnt_valid      (gnt_valid),
+    .gnt_vf         (gnt_vf),
+    .gnt_bytes      (gnt_bytes),
+    .sw_ack         (sw_ack),
+    .sw_rdata       (sw_rdata),
+    .eng_gather_ack (eng_gather_ack),
+    .eng_demand     (eng_demand),
+    .eng_keyed      (eng_keyed),
+    .eng_write_ack  (eng_write_ack),
+    .overflow_pulse (overflow_pulse),
+    .overflow_vf    (overflow_vf)
+  );
+
+  // selector contract
+  assert property (@(posedge clk) disable iff (rst) pick |-> $past(head_valid));
+  assert property (@(posedge clk) disable iff (rst) pick |-> !$past(pick));
+
+endmodule

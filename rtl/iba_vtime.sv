@@ -1,0 +1,61 @@
+module iba_vtime
+  import iba_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic                  time_tick,
+
+  input  logic                  pick_valid,
+  input  logic                  pick_inprof,
+  input  logic [TAG_BITS-1:0]   pick_tag,
+
+  output logic [METER_BITS-1:0] meter_time,
+  output logic [TAG_BITS-1:0]   vtime_inprof,
+  output logic [TAG_BITS-1:0]   vtime_excess
+);
+
+  // tick, both edges count
+  logic tick_synced;
+  logic tick_previous;
+
+  iba_sync #(.WIDTH(1)) u_tick_sync (
+    .clk      (clk),
+    .async_in (time_tick),
+    .sync_out (tick_synced)
+  );
+
+  // follows the synchronizer through reset, so the first level seen after reset is no edge
+  always_ff @(posedge clk) begin
+    tick_previous <= tick_synced;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      meter_time <= '0;
+    end else if (tick_synced != tick_previous) begin
+      meter_time <= meter_time + 1'b1;
+    end
+  end
+
+  // class virtual times move forward only
+  logic [TAG_BITS-1:0] ahead_inprof;
+  logic [TAG_BITS-1:0] ahead_excess;
+
+  assign ahead_inprof = pick_tag - vtime_inprof;
+  assign ahead_excess = pick_tag - vtime_excess;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      vtime_inprof <= '0;
+      vtime_excess <= '0;
+    end else if (pick_valid) begin
+      if (pick_inprof && ahead_inprof != '0 && !ahead_inprof[TAG_BITS-1]) begin
+        vtime_inprof <= pick_tag;
+      end
+      if (!pick_inprof && ahead_excess != '0 && !ahead_excess[TAG_BITS-1]) begin
+        vtime_excess <= pick_tag;
+      end
+    end
+  end
+
+endmodule
