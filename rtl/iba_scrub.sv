@@ -9,7 +9,10 @@ module iba_scrub #(
   output logic                  owed
 );
 
-  // cycles since the last scrub slot; at 15 the next slot is owed
+  // cycles since the last scrub slot; a slot is owed after 2048 / 2**LOCAL_BITS - 1 of them, so a walk
+  // stays within 2,048 cycles and the 10-bit meter time cannot wrap between two refreshes at the fastest tick
+  localparam logic [3:0] OWED_WAIT = 4'(2**(11 - LOCAL_BITS) - 1);
+
   logic [3:0] wait_count;
   logic       gated_clk;
 
@@ -21,7 +24,7 @@ module iba_scrub #(
     end
   end
 
-  assign owed = wait_count == 4'd15;
+  assign owed = wait_count == OWED_WAIT;
 
   iba_clock_gate u_gate (
     .clk         (clk),
