@@ -1,7 +1,7 @@
 module iba_maxmin
   import iba_pkg::*;
 #(
-  parameter int SHARDS = 8,
+  parameter int SHARDS = 4,
   localparam int LOCAL_BITS = local_bits(SHARDS),
   localparam int SHARD_BITS = $clog2(SHARDS)
 ) (

@@ -1,7 +1,7 @@
 module iba_select
   import iba_pkg::*;
 #(
-  parameter int SHARDS = 8
+  parameter int SHARDS = 4
 ) (
   input  logic                               clk,
   input  logic                               rst,

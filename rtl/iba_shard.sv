@@ -1,7 +1,7 @@
 module iba_shard
   import iba_pkg::*;
 #(
-  parameter int SHARDS = 8,
+  parameter int SHARDS = 4,
   // the shard index is part of the common interface and not used inside a shard
   /* verilator lint_off UNUSEDPARAM */
   parameter int SHARD_INDEX = 0,

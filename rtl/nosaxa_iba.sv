@@ -1,7 +1,7 @@
 module nosaxa_iba
   import iba_pkg::*;
 #(
-  parameter int SHARDS = 8
+  parameter int SHARDS = 4
 ) (
   input  logic        clk,
   input  logic        axi_clk,

@@ -1,0 +1,98 @@
+{
+  "top": "nosaxa_iba",
+  "files": [
+    "rtl/iba_pkg.sv",
+    "rtl/iba_axi.sv",
+    "rtl/iba_clock_gate.sv",
+    "rtl/iba_divider.sv",
+    "rtl/iba_doorbell_queue.sv",
+    "rtl/iba_grant.sv",
+    "rtl/iba_heap.sv",
+    "rtl/iba_heap_memory.sv",
+    "rtl/iba_heap_step.sv",
+    "rtl/iba_intake.sv",
+    "rtl/iba_key_fifo.sv",
+    "rtl/iba_maxmin.sv",
+    "rtl/iba_ram_rf128x64.sv",
+    "rtl/iba_ram_rf32x46.sv",
+    "rtl/iba_ram_rf64x64.sv",
+    "rtl/iba_ram_sp256x64.sv",
+    "rtl/iba_regs.sv",
+    "rtl/iba_reset_sync.sv",
+    "rtl/iba_rmw.sv",
+    "rtl/iba_scrub.sv",
+    "rtl/iba_select.sv",
+    "rtl/iba_shard.sv",
+    "rtl/iba_slot_arbiter.sv",
+    "rtl/iba_sync.sv",
+    "rtl/iba_vf_ram.sv",
+    "rtl/iba_vtime.sv",
+    "rtl/nosaxa_iba.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.9009,
+      "target_ns": 0.9009
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 1.8018,
+      "target_ns": 1.8018
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "iba_tb",
+    "files": [
+      "tb/iba_model.sv",
+      "tb/iba_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=one_shard",
+      "+test=idle_latency"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/iba_model.sv",
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeregfile_64x64",
+    "fakeregfile_32x46",
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_grants_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Synchronous SRAM: ZBT and DDR/QDR SRAM",
+      "Direct Rambus Technology: The New Main Memory Standard"
+    ]
+  }
+}

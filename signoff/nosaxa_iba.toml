@@ -1,0 +1,54 @@
+include = "signoff/nosaxa_iba.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/synth.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# the kit's register files ship a model with other ports
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["models/fakeregfile_32x46.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+# the 64x64 heap-level macro of the four-shard build has no figure in the specification; it is
+# taken at the 128x64 figure, since it has the same width and is read and written as often
+[power.macro_mw]
+fakeregfile_64x64 = 2.0
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "outside pins, each released through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["time_tick"]
+reason = "the meter tick toggles asynchronously at the pin"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement"
