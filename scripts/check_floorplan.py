@@ -1,0 +1,212 @@
+#!/usr/bin/env python3
+"""Hold a placed DEF and the flow settings to the floorplan targets."""
+
+import os
+import re
+import sys
+
+MACROS = {
+    "fakeregfile_128x64": (8.36, 33.6),
+    "fakeregfile_32x46": (6.08, 16.8),
+    "fakeram_256x64": (16.72, 42.0),
+}
+PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
+
+
+def read_settings(path):
+    values = {}
+    for line in open(path):
+        match = re.match(r"\s*set\s+(\w+)\s+(\S+)\s*$", line)
+        if match:
+            values[match.group(1)] = match.group(2)
+    return values
+
+
+def read_def(path):
+    text = open(path).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [(float(x) / units, float(y) / units)
+           for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)",
+                                  re.search(r"DIEAREA(.*?);", text, re.S).group(1))]
+    components = []
+    section = re.search(r"\nCOMPONENTS \d+ ;(.*?)\nEND COMPONENTS", text, re.S).group(1)
+    for entry in section.split(";"):
+        match = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)",
+                          entry, re.S)
+        if match:
+            name, master, _, x, y, orient = match.groups()
+            components.append((name.replace("\\", ""), master, float(x) / units, float(y) / units, orient))
+    pins = []
+    section = re.search(r"\nPINS \d+ ;(.*?)\nEND PINS", text, re.S)
+    if section:
+        for entry in section.group(1).split(";"):
+            name = re.search(r"-\s+(\S+)", entry)
+            place = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+            layer = re.search(r"\+\s+LAYER\s+(\S+)", entry)
+            supply = re.search(r"\+\s+USE\s+(POWER|GROUND)", entry)
+            if name and place and not supply:
+                pins.append((name.group(1), float(place.group(1)) / units, float(place.group(2)) / units,
+                             layer.group(1) if layer else None))
+    return die, components, pins
+
+
+def cell_widths(lef_paths):
+    widths = {}
+    for path in lef_paths:
+        master = None
+        for line in open(path):
+            match = re.match(r"MACRO\s+(\S+)", line)
+            if match:
+                master = match.group(1)
+            match = re.match(r"\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", line)
+            if match and master:
+                widths[master] = (float(match.group(1)), float(match.group(2)))
+    return widths
+
+
+def polygon_area(points):
+    total = 0.0
+    for (x0, y0), (x1, y1) in zip(points, points[1:] + points[:1]):
+        total += x0 * y1 - x1 * y0
+    return abs(total) / 2
+
+
+def inside(points, x, y):
+    result = False
+    for (x0, y0), (x1, y1) in zip(points, points[1:] + points[:1]):
+        if (y0 > y) != (y1 > y) and x < x0 + (y - y0) * (x1 - x0) / (y1 - y0):
+            result = not result
+    return result
+
+
+def main():
+    if len(sys.argv) != 3:
+        print("usage: check_floorplan.py PLACED.def settings.tcl")
+        return 2
+    settings = read_settings(sys.argv[2])
+    die, components, pins = read_def(sys.argv[1])
+    failures = []
+
+    def check(condition, text):
+        print(("pass  " if condition else "FAIL  ") + text)
+        if not condition:
+            failures.append(text)
+
+    height = float(settings["die_height"])
+    width = 1.5 * height
+    notch_x, notch_y = width / 2, height / 2
+    outline = [(0, 0), (width, 0), (width, notch_y), (notch_x, notch_y), (notch_x, height), (0, height)]
+    die_corners = sorted((round(x, 3), round(y, 3)) for x, y in die)
+    check(die_corners == sorted((round(x, 3), round(y, 3)) for x, y in outline),
+          f"die is the L of {width:.2f} x {height:.2f} um without its north-east quarter")
+
+    platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
+    sizes = cell_widths([os.path.join(platform, name) for name in
+                         ("asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef")])
+    sizes.update(MACROS)
+
+    # utilization over the L
+    margin = float(settings["core_margin"])
+    core = [(margin, margin), (width - margin, margin), (width - margin, notch_y - margin),
+            (notch_x - margin, notch_y - margin), (notch_x - margin, height - margin), (margin, height - margin)]
+    used = 0.0
+    unknown = set()
+    for _, master, _, _, _ in components:
+        if master in sizes:
+            used += sizes[master][0] * sizes[master][1]
+        else:
+            unknown.add(master)
+    check(not unknown, f"every master has a size ({', '.join(sorted(unknown)) or 'none missing'})")
+    target = float(settings["utilization_target"])
+    tolerance = float(settings["utilization_tolerance"])
+    utilization = 100 * used / polygon_area(core)
+    check(utilization <= target + tolerance,
+          f"utilization {utilization:.1f}% over the L's core, target {target}% + {tolerance}")
+
+    # macros
+    macros = [c for c in components if c[1] in MACROS]
+    check(len(macros) == 44, f"{len(macros)} macros placed, 44 expected")
+    boxes = []
+    for name, master, x, y, orient in macros:
+        w, h = MACROS[master]
+        check(orient in ("N", "FN"), f"{name} stands upright ({orient})")
+        corners = [(x, y), (x + w, y), (x, y + h), (x + w, y + h)]
+        check(all(inside(core, cx + (1e-3 if cx == x else -1e-3), cy + (1e-3 if cy == y else -1e-3))
+                  for cx, cy in corners), f"{name} lies inside the L")
+        shard = re.search(r"shard[^0-9.]*([0-9]+)", name)
+        if shard:
+            index = int(shard.group(1))
+            quarter_x = (0, notch_x) if index in (0, 1, 2, 6, 7) else (notch_x, width)
+            quarter_y = (0, notch_y) if index < 6 else (notch_y, height)
+            check(quarter_x[0] - 1e-3 <= x and x + w <= quarter_x[1] + 1e-3 and
+                  quarter_y[0] - 1e-3 <= y and y + h <= quarter_y[1] + 1e-3,
+                  f"{name} lies in the region of shard {index}")
+        pin_side = "left" if orient == "N" else "right"
+        boxes.append((name, x, y, x + w, y + h, pin_side))
+
+    # keep-outs: the pin-edge halo holds no logic, and nothing lies in the notch
+    halo = float(settings["pin_halo"])
+    edge = float(settings["edge_halo"])
+    crowded = []
+    notch = []
+    for name, master, x, y, orient in components:
+        if master in MACROS or PHYSICAL.match(master) or master not in sizes:
+            continue
+        w, h = sizes[master]
+        cx, cy = x + w / 2, y + h / 2
+        if cx > notch_x and cy > notch_y:
+            notch.append(name)
+        for macro, left, bottom, right, top, side in boxes:
+            if not bottom < cy < top:
+                continue
+            if side == "left" and left - halo < cx < left - edge:
+                crowded.append((name, macro))
+            if side == "right" and right + edge < cx < right + halo:
+                crowded.append((name, macro))
+    check(not crowded, f"{len(crowded)} cells inside a macro's pin halo"
+          + (f", first {crowded[0][0]} beside {crowded[0][1]}" if crowded else ""))
+    check(not notch, f"{len(notch)} cells in the notch")
+
+    # pins by side
+    def side(x, y):
+        if abs(x) < 1e-3:
+            return "west"
+        if abs(y) < 1e-3:
+            return "south"
+        if abs(y - notch_y) < 1e-3 and x > notch_x - 1e-3:
+            return "notch"
+        if abs(x - notch_x) < 1e-3 and y > notch_y - 1e-3:
+            return "notch"
+        if abs(x - width) < 1e-3:
+            return "east"
+        if abs(y - height) < 1e-3:
+            return "north"
+        return "inside"
+
+    wrong = []
+    for name, x, y, layer in pins:
+        where = side(x, y)
+        if re.match(r"host\d_", name):
+            wanted = "notch"
+        elif re.match(r"grant_|credit_return", name):
+            wanted = "south"
+        else:
+            wanted = "west"
+        if where != wanted:
+            wrong.append(f"{name} on {where}")
+        if layer and layer not in LAYERS[:7]:
+            wrong.append(f"{name} on {layer}")
+    check(pins and not wrong, f"{len(pins)} pins on their sides" + (f": {', '.join(wrong[:5])}" if wrong else ""))
+
+    # routing layers
+    low, high = settings["signal_layers"].split("-")
+    check(LAYERS.index(high) <= LAYERS.index("M7") and LAYERS.index(low) >= 0,
+          f"signals on {low} to {high}, within M1 to M7")
+
+    print("floorplan check: " + ("PASS" if not failures else f"FAIL ({len(failures)})"))
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
