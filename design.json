@@ -65,8 +65,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=one_shard",
-      "+test=idle_latency"
+      "+test=one_shard,idle_latency",
+      "+test=insert_burst,back_to_back,credit_starve",
+      "+test=vtime_classes,stale_tag,shard_drift",
+      "+test=long_wait,promote_excess",
+      "+test=credit_reset,len_fixed,backlog_overflow",
+      "+test=inverse_range",
+      "+test=axi_resets",
+      "+test=axi_under_load",
+      "+test=reset_in_transfer",
+      "+test=reset_random +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=engine_starve"
     ]
   },
   "spec": "doc/specification.rst",

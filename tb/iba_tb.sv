@@ -1,0 +1,1864 @@
+`timescale 1ns/1ps
+
+module iba_tb;
+  import iba_model_pkg::*;
+
+  localparam int QUEUE_DEPTH = 16;
+  localparam int AXI_RESPONSE_LIMIT = 32;
+  localparam int IDLE_LATENCY_LIMIT = 12;
+  localparam int KEY_TO_HEAP_LIMIT = 1024;
+  localparam int CORE_RESET_MIN = 8;
+  localparam int AXI_RESET_MIN = 4;
+  localparam int ADDR_ID = 'h0000;
+  localparam int ADDR_CONTROL = 'h0004;
+  localparam int ADDR_STATUS = 'h0008;
+  localparam int ADDR_ERROR = 'h000C;
+  localparam int ADDR_ERROR_VF = 'h0010;
+  localparam int ADDR_CREDITS = 'h0014;
+  localparam int ADDR_WINDOW = 'h0018;
+  localparam int ADDR_CAPACITY = 'h001C;
+  localparam int ADDR_VTIME = 'h0020;
+  localparam int ADDR_METER_TIME = 'h0024;
+  localparam int ADDR_WINDOWS = 'h0028;
+  localparam int ADDR_GRANTS = 'h002C;
+  localparam int ID_VALUE = 'h49424101;
+  localparam int MEM_CONFIG = 0;
+  localparam int MEM_STATE = 1;
+  localparam int MEM_USAGE = 2;
+  localparam int OKAY = 0;
+  localparam int SLVERR = 2;
+
+  // clocks and resets
+  real period_ns;
+  logic clk = 1'b0;
+  logic axi_clk = 1'b0;
+  logic rst_n;
+  logic axi_rst_n;
+  logic time_tick = 1'b0;
+
+  // ports
+  logic [3:0] host_valid = '0;
+  logic [9:0] host_vf [4] = '{default: '0};
+  logic [19:0] host_bytes [4] = '{default: '0};
+  logic [3:0] host_ready;
+  logic grant_valid;
+  logic [9:0] grant_vf;
+  logic [12:0] grant_bytes;
+  logic grant_active;
+  logic credit_return = 1'b0;
+  logic s_axi_awvalid = 1'b0;
+  logic s_axi_awready;
+  logic [15:0] s_axi_awaddr = '0;
+  logic s_axi_wvalid = 1'b0;
+  logic s_axi_wready;
+  logic [31:0] s_axi_wdata = '0;
+  logic [3:0] s_axi_wstrb = '0;
+  logic s_axi_bvalid;
+  logic s_axi_bready = 1'b0;
+  logic [1:0] s_axi_bresp;
+  logic s_axi_arvalid = 1'b0;
+  logic s_axi_arready;
+  logic [15:0] s_axi_araddr = '0;
+  logic s_axi_rvalid;
+  logic s_axi_rready = 1'b0;
+  logic [31:0] s_axi_rdata;
+  logic [1:0] s_axi_rresp;
+  logic scan_en = 1'b0;
+  logic scan_mode = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  nosaxa_iba dut (
+    .clk           (clk),
+    .axi_clk       (axi_clk),
+    .rst_n         (rst_n),
+    .axi_rst_n     (axi_rst_n),
+    .time_tick     (time_tick),
+    .host0_valid   (host_valid[0]),
+    .host0_vf      (host_vf[0]),
+    .host0_bytes   (host_bytes[0]),
+    .host0_ready   (host_ready[0]),
+    .host1_valid   (host_valid[1]),
+    .host1_vf      (host_vf[1]),
+    .host1_bytes   (host_bytes[1]),
+    .host1_ready   (host_ready[1]),
+    .host2_valid   (host_valid[2]),
+    .host2_vf      (host_vf[2]),
+    .host2_bytes   (host_bytes[2]),
+    .host2_ready   (host_ready[2]),
+    .host3_valid   (host_valid[3]),
+    .host3_vf      (host_vf[3]),
+    .host3_bytes   (host_bytes[3]),
+    .host3_ready   (host_ready[3]),
+    .grant_valid   (grant_valid),
+    .grant_vf      (grant_vf),
+    .grant_bytes   (grant_bytes),
+    .grant_active  (grant_active),
+    .credit_return (credit_return),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp),
+    .scan_en       (scan_en),
+    .scan_mode     (scan_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  iba_model model;
+
+  // the shard count is read from the length of the first reset sweep, since the bench cannot see the parameter
+  int shards = 0;
+  int vfs_per_shard = 128;
+  int sweep_limit = 136;
+
+  // bookkeeping
+  longint cycle = 0;
+  longint axi_cycle = 0;
+  int errors = 0;
+  string first_error = "";
+  string current_case = "none";
+  bit judging = 0;
+  int previous_window = 65536;
+  longint ticks_at_case = 0;
+  longint last_aw_cycle = -1;
+  longint last_ar_axi_cycle = -1;
+  int background_running = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors == 1) first_error = $sformatf("%s: %s", current_case, message);
+    if (errors <= 20) $display("BENCH ERROR at cycle %0d (%s): %s", cycle, current_case, message);
+  endfunction
+
+  function automatic void check(bit condition, string message);
+    if (!condition) fail(message);
+  endfunction
+
+  // clock generation: axi_clk rises on every second rising edge of clk
+  initial begin
+    period_ns = 0.9009;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk = 1'b1;
+      axi_clk = ~axi_clk;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  always @(posedge clk) cycle <= cycle + 1;
+  always @(posedge axi_clk) axi_cycle <= axi_cycle + 1;
+
+  // reset observation: a transfer may complete only after a whole cycle of its reset high
+  bit core_reset_touched = 1;
+  bit axi_reset_touched_clk = 1;
+  bit axi_reset_touched = 1;
+  bit core_reset_touched_axi = 1;
+  longint core_release_cycle = -1;
+  longint core_ready_cycle = -1;
+  longint core_ready_axi_cycle = -1;
+  bit core_ready_seen = 0;
+  int sweep_cycles_seen = -1;
+  longint axi_release_cycle = -1;
+
+  always @(negedge rst_n) begin
+    core_reset_touched = 1;
+    core_reset_touched_axi = 1;
+    model.reset(ticks);
+    grants_since_reset = 0;
+  end
+
+  int axi_reset_count = 0;
+
+  always @(negedge axi_rst_n) begin
+    axi_reset_touched = 1;
+    axi_reset_touched_clk = 1;
+    axi_reset_count++;
+  end
+
+  // meter ticks, toggled between clock edges
+  bit tick_enable = 0;
+  int tick_interval = 4;
+  longint ticks = 0;
+  longint last_tick_cycle = -100000;
+  longint ticks_since_reset = 0;
+
+  initial begin
+    forever begin
+      @(posedge clk);
+      if (tick_enable) begin
+        repeat ((shards == 4 && tick_interval < 5 ? 5 : tick_interval) - 1) @(posedge clk);
+        #(period_ns * (0.2 + 0.6 * real'($urandom_range(100)) / 100.0));
+        time_tick = ~time_tick;
+        ticks++;
+        last_tick_cycle = cycle;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) ticks_since_reset <= 0;
+    model.record_meter(cycle, ticks);
+  end
+
+  // host drivers
+  typedef struct {
+    int vf;
+    int bytes;
+  } doorbell_request_t;
+
+  doorbell_request_t host_queue [4][$];
+  longint host_accept_cycle [4];
+  longint doorbells_accepted = 0;
+  bit host_random_stall = 0;
+
+  always @(posedge clk) begin
+    for (int h = 0; h < 4; h++) begin
+      if (judging && host_valid[h] && host_ready[h]) begin
+        check(!core_reset_touched, $sformatf("host %0d transfer completed at an edge after reset", h));
+        model.doorbell(host_vf[h], host_bytes[h], cycle);
+        host_accept_cycle[h] = cycle;
+        doorbells_accepted++;
+      end
+      if (host_valid[h] && host_ready[h] && host_queue[h].size() > 0) void'(host_queue[h].pop_front());
+    end
+  end
+
+  // host inputs change at the falling edge, away from the sampling edge
+  always @(negedge clk) begin
+    for (int h = 0; h < 4; h++) begin
+      if (host_queue[h].size() > 0 && !(host_random_stall && !host_valid[h] && $urandom_range(3) == 0)) begin
+        host_valid[h] = 1'b1;
+        host_vf[h] = 10'(host_queue[h][0].vf);
+        host_bytes[h] = 20'(host_queue[h][0].bytes);
+      end else begin
+        host_valid[h] = 1'b0;
+      end
+    end
+  end
+
+  function automatic void post(int host, int vf, int bytes);
+    doorbell_request_t request;
+    request.vf = vf;
+    request.bytes = bytes;
+    host_queue[host].push_back(request);
+  endfunction
+
+  function automatic bit hosts_idle();
+    for (int h = 0; h < 4; h++) if (host_queue[h].size() > 0 || host_valid[h]) return 0;
+    return 1;
+  endfunction
+
+  // DMA engine: a grant queue of sixteen entries that returns one credit per free entry
+  int dma_occupancy = 0;
+  int dma_owed = 0;
+  bit dma_started = 0;
+  bit dma_hold = 0;
+  bit dma_drain = 1;
+  int dma_drain_every = 1;
+  bit dma_force_return = 0;
+  int dma_budget = 0;
+  bit credit_next = 0;
+  longint returns_counted = 0;
+  int credit_expected = 0;
+  bit over_return_expected = 0;
+
+  always @(posedge clk) begin
+    bit drive;
+
+    // credit count as the interface defines it
+    if (!grant_active) begin
+      credit_expected = 0;
+    end else if (credit_return) begin
+      returns_counted++;
+      if (credit_expected == 255) over_return_expected = 1;
+      else credit_expected++;
+    end
+    if (judging && grant_valid) credit_expected--;
+
+    if (grant_valid && judging) begin
+      dma_occupancy++;
+      if (dma_occupancy > QUEUE_DEPTH) fail("grant beyond the credits of a 16-entry queue");
+    end
+    if (dma_drain && dma_occupancy > 0 && (cycle % dma_drain_every) == 0) begin
+      dma_occupancy--;
+      if (dma_started) dma_owed++;
+    end
+    if (!grant_active) begin
+      dma_started = 0;
+      dma_owed = 0;
+    end else if (!dma_started) begin
+      dma_started = 1;
+      dma_owed = QUEUE_DEPTH - dma_occupancy;
+    end
+    drive = dma_started && dma_owed > 0 && (!dma_hold || dma_budget > 0);
+    if (drive) begin
+      dma_owed--;
+      if (dma_hold) dma_budget--;
+    end
+    credit_next = drive || dma_force_return;
+  end
+
+  always @(negedge clk) credit_return = credit_next;
+
+  // grant monitor
+  longint grants_seen = 0;
+  longint grants_per_shard [MAX_SHARDS];
+  longint last_grant_cycle_of_shard [MAX_SHARDS];
+  longint first_grant_cycle = -1;
+  longint last_grant_cycle = -1;
+  int last_grant_vf = -1;
+  int last_grant_bytes = 0;
+  longint grants_since_reset = 0;
+  int grant_order [$];
+
+  always @(posedge clk) begin
+    string message;
+    int shard;
+
+    if (judging && grant_valid) begin
+      check(!core_reset_touched, "grant delivered at an edge after reset");
+      check(grant_active, "grant while grant_active is low");
+      check(!$isunknown(grant_vf) && !$isunknown(grant_bytes), "grant fields unknown");
+      shard = grant_vf % shards;
+      check(last_grant_cycle_of_shard[shard] != cycle - 1,
+            $sformatf("shard %0d granted in two consecutive cycles", shard));
+      last_grant_cycle_of_shard[shard] = cycle;
+      message = model.grant(grant_vf, grant_bytes, cycle);
+      if (message != "") fail(message);
+      grants_seen++;
+      grants_per_shard[shard]++;
+      if (first_grant_cycle < 0) first_grant_cycle = cycle;
+      last_grant_cycle = cycle;
+      last_grant_vf = grant_vf;
+      last_grant_bytes = grant_bytes;
+      grants_since_reset++;
+      grant_order.push_back(grant_vf);
+    end
+  end
+
+  // port checks in every cycle
+  always @(posedge clk) begin
+    if (judging) begin
+      check(!$isunknown({host_ready, grant_valid, grant_active}), "control output unknown");
+      if (!rst_n || core_reset_touched) begin
+        check(host_ready == 0, "host ready while core reset is or was asserted in this cycle");
+        check(!grant_valid, "grant_valid while core reset is or was asserted in this cycle");
+        check(!grant_active, "grant_active while core reset is or was asserted in this cycle");
+      end
+      if (rst_n && !core_ready_seen && core_release_cycle >= 0) begin
+        check(!grant_valid, "grant before grant_active");
+        check(host_ready == 0 || cycle - core_release_cycle >= vfs_per_shard,
+              "host ready before the sweep could end");
+      end
+      if (core_ready_seen && rst_n && !core_reset_touched) check(grant_active, "grant_active fell without a core reset");
+    end
+
+    // sweep length
+    if (rst_n && !core_reset_touched && core_release_cycle < 0) core_release_cycle = cycle;
+    if (core_release_cycle >= 0 && !core_ready_seen && grant_active && rst_n) begin
+      core_ready_seen = 1;
+      core_ready_cycle = cycle;
+      core_ready_axi_cycle = axi_cycle;
+      sweep_cycles_seen = int'(cycle - core_release_cycle);
+      if (shards == 0) begin
+        shards = sweep_cycles_seen >= 256 ? 4 : 8;
+        vfs_per_shard = VFS / shards;
+        sweep_limit = vfs_per_shard + 8;
+        model.shards = shards;
+        $display("bench: %0d shards, reset sweep ended %0d cycles after rst_n rose", shards, sweep_cycles_seen);
+      end
+      if (judging) begin
+        check(sweep_cycles_seen <= sweep_limit + 1,
+              $sformatf("grant_active rose %0d cycles after rst_n, more than %0d", sweep_cycles_seen, sweep_limit));
+        check(sweep_cycles_seen >= vfs_per_shard,
+              $sformatf("grant_active rose %0d cycles after rst_n, before a sweep could end", sweep_cycles_seen));
+      end
+    end
+    if (judging && rst_n && core_release_cycle >= 0 && !core_ready_seen && cycle - core_release_cycle == (shards == 0 ? 264 : sweep_limit) + 2)
+      fail("grant_active did not rise after the sweep");
+    if (!rst_n) begin
+      core_release_cycle = -1;
+      core_ready_seen = 0;
+    end
+
+    if (rst_n) core_reset_touched = 0;
+    if (axi_rst_n) axi_reset_touched_clk = 0;
+  end
+
+  always @(posedge axi_clk) begin
+    bit handshake_outputs;
+    handshake_outputs = s_axi_awready | s_axi_wready | s_axi_arready | s_axi_bvalid | s_axi_rvalid;
+    if (judging) begin
+      check(!$isunknown({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid}),
+            "AXI control output unknown");
+      if (!axi_rst_n || axi_reset_touched) check(!handshake_outputs, "AXI handshake output during AXI reset");
+      if (!rst_n || core_reset_touched_axi)
+        check(!(s_axi_awready | s_axi_wready | s_axi_arready),
+              $sformatf("AXI ready during core reset: awready %0b wready %0b arready %0b", s_axi_awready, s_axi_wready,
+                        s_axi_arready));
+      if (rst_n && !core_ready_seen && !(core_release_cycle >= 0 && cycle - core_release_cycle >= vfs_per_shard))
+        check(!(s_axi_awready | s_axi_arready), "AXI address ready before the sweep ended");
+    end
+    // an idle slave holds its address and data readies high while the core is ready
+    if (judging && axi_rst_n && rst_n && core_ready_seen && axi_transfers_open == 0 &&
+        axi_cycle - axi_last_close > 2 && axi_release_cycle >= 0 && axi_cycle - axi_release_cycle > AXI_RESET_MIN &&
+        cycle - core_ready_cycle > 4 && !idle_ready_reported) begin
+      if (!(s_axi_awready && s_axi_wready && s_axi_arready)) begin
+        fail($sformatf("idle AXI slave with the core ready: awready %0b wready %0b arready %0b",
+                       s_axi_awready, s_axi_wready, s_axi_arready));
+        idle_ready_reported = 1;
+      end
+    end
+    if (axi_rst_n) axi_reset_touched = 0;
+    if (rst_n) core_reset_touched_axi = 0;
+    if (!axi_rst_n) axi_release_cycle = -1;
+    else if (axi_release_cycle < 0) axi_release_cycle = axi_cycle;
+  end
+
+  // AXI master
+  longint axi_latency_max = 0;
+  int axi_transfers_open = 0;
+  longint axi_last_close = 0;
+  bit idle_ready_reported = 0;
+  bit axi_check_latency = 1;
+
+  task automatic axi_write(input int address, input int data, input int strobes, output int response,
+                           output bit aborted, input int w_delay = 0);
+    axi_write_body(address, data, strobes, response, aborted, w_delay);
+    axi_transfers_open--;
+    axi_last_close = axi_cycle;
+  endtask
+
+  // AXI inputs change only while axi_clk is low, away from the edges at which the slave samples them
+  task automatic axi_low_phase();
+    if (axi_clk) @(negedge axi_clk);
+  endtask
+
+  task automatic axi_write_body(input int address, input int data, input int strobes, output int response,
+                                output bit aborted, input int w_delay);
+    bit address_done;
+    bit data_done;
+    bit response_done;
+    longint held_cycle;
+    int waited;
+    int resets_at_start;
+
+    aborted = 0;
+    response = -1;
+    address_done = 0;
+    data_done = 0;
+    response_done = 0;
+    held_cycle = -1;
+    waited = 0;
+    axi_low_phase();
+    resets_at_start = axi_reset_count;
+    s_axi_awvalid = 1'b1;
+    s_axi_awaddr = 16'(address);
+    s_axi_wdata = data;
+    s_axi_wstrb = 4'(strobes);
+    s_axi_bready = 1'b1;
+    s_axi_wvalid = w_delay == 0;
+    forever begin
+      @(posedge axi_clk);
+      waited++;
+      if (!axi_rst_n || axi_reset_count != resets_at_start) begin
+        aborted = 1;
+        break;
+      end
+      if (s_axi_awvalid && s_axi_awready) begin
+        address_done = 1;
+        last_aw_cycle = cycle;
+      end
+      if (s_axi_wvalid && s_axi_wready) data_done = 1;
+      if (s_axi_bvalid && s_axi_bready) begin
+        check(address_done && data_done, "write response before address and data");
+        response = s_axi_bresp;
+        response_done = 1;
+        if (held_cycle >= 0 && axi_check_latency && core_ready_seen) begin
+          if (axi_cycle - held_cycle > axi_latency_max) axi_latency_max = axi_cycle - held_cycle;
+          check(axi_cycle - held_cycle <= AXI_RESPONSE_LIMIT,
+                $sformatf("write response %0d axi cycles after the access was held", axi_cycle - held_cycle));
+        end
+        break;
+      end
+      if (address_done && data_done && held_cycle < 0) held_cycle = axi_cycle;
+      if (!core_ready_seen || !rst_n) held_cycle = -1;
+      if (waited > 2000) begin
+        fail($sformatf("AXI write to 0x%04x never completed", address));
+        aborted = 1;
+        break;
+      end
+      @(negedge axi_clk);
+      if (address_done) s_axi_awvalid = 1'b0;
+      if (data_done) s_axi_wvalid = 1'b0;
+      else if (waited >= w_delay) s_axi_wvalid = 1'b1;
+    end
+    @(negedge axi_clk);
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_bready = 1'b0;
+  endtask
+
+  task automatic axi_read(input int address, output int data, output int response, output bit aborted);
+    axi_read_body(address, data, response, aborted);
+    axi_transfers_open--;
+    axi_last_close = axi_cycle;
+  endtask
+
+  task automatic axi_read_body(input int address, output int data, output int response, output bit aborted);
+    bit address_done;
+    longint held_cycle;
+    int waited;
+    int resets_at_start;
+
+    aborted = 0;
+    response = -1;
+    data = 0;
+    address_done = 0;
+    held_cycle = -1;
+    waited = 0;
+    axi_low_phase();
+    resets_at_start = axi_reset_count;
+    s_axi_arvalid = 1'b1;
+    s_axi_araddr = 16'(address);
+    s_axi_rready = 1'b1;
+    forever begin
+      @(posedge axi_clk);
+      waited++;
+      if (!axi_rst_n || axi_reset_count != resets_at_start) begin
+        aborted = 1;
+        break;
+      end
+      if (s_axi_arvalid && s_axi_arready) begin
+        address_done = 1;
+        held_cycle = axi_cycle;
+        last_ar_axi_cycle = axi_cycle;
+      end
+      if (s_axi_rvalid && s_axi_rready) begin
+        check(address_done, "read response before its address");
+        data = s_axi_rdata;
+        response = s_axi_rresp;
+        if (response == SLVERR) check(data == 0, "read data not 0 with SLVERR");
+        if (held_cycle >= 0 && axi_check_latency && core_ready_seen) begin
+          if (axi_cycle - held_cycle > axi_latency_max) axi_latency_max = axi_cycle - held_cycle;
+          check(axi_cycle - held_cycle <= AXI_RESPONSE_LIMIT,
+                $sformatf("read response %0d axi cycles after the access was held", axi_cycle - held_cycle));
+        end
+        break;
+      end
+      if (!core_ready_seen || !rst_n) held_cycle = -1;
+      if (waited > 2000) begin
+        fail($sformatf("AXI read of 0x%04x never completed", address));
+        aborted = 1;
+        break;
+      end
+      @(negedge axi_clk);
+      if (address_done) s_axi_arvalid = 1'b0;
+    end
+    @(negedge axi_clk);
+    s_axi_arvalid = 1'b0;
+    s_axi_rready = 1'b0;
+  endtask
+
+  // register access that must succeed
+  task automatic write_register(input int address, input int data, input int strobes = 'hF);
+    int response;
+    bit aborted;
+    axi_write(address, data, strobes, response, aborted);
+    check(!aborted && response == OKAY, $sformatf("write to 0x%04x gave response %0d", address, response));
+  endtask
+
+  task automatic read_register(input int address, output int data);
+    int response;
+    bit aborted;
+    axi_read(address, data, response, aborted);
+    check(!aborted && response == OKAY, $sformatf("read of 0x%04x gave response %0d", address, response));
+  endtask
+
+  task automatic expect_register(input int address, input int expected, input int mask, input string what);
+    int data;
+    read_register(address, data);
+    check((data & mask) == (expected & mask),
+          $sformatf("%s: register 0x%04x reads 0x%08x, expected 0x%08x", what, address, data & mask, expected & mask));
+  endtask
+
+  function automatic int memory_address(int memory, int vf, int half);
+    return 'h8000 + memory * 'h2000 + vf * 8 + half * 4;
+  endfunction
+
+  task automatic read_word(input int memory, input int vf, output logic [63:0] word);
+    int low;
+    int high;
+    read_register(memory_address(memory, vf, 0), low);
+    read_register(memory_address(memory, vf, 1), high);
+    word = {32'(high), 32'(low)};
+  endtask
+
+  task automatic set_config(input int vf, input int field, input int value);
+    int shift;
+    shift = (field % 2) * 16;
+    write_register(memory_address(MEM_CONFIG, vf, field / 2), (value & 'hFFFF) << shift, (field % 2) ? 'hC : 'h3);
+    model.configure(vf, field, value);
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // reset sequences, applied between clock edges
+  task automatic core_reset_pulse(input int length = CORE_RESET_MIN);
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (length) @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic axi_reset_pulse(input int length = AXI_RESET_MIN);
+    @(negedge axi_clk);
+    axi_rst_n = 1'b0;
+    repeat (length) @(negedge axi_clk);
+    axi_rst_n = 1'b1;
+  endtask
+
+  task automatic wait_core_ready();
+    int waited;
+    waited = 0;
+    while (!(rst_n && core_ready_seen)) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 1200) begin
+        fail("core did not become ready");
+        return;
+      end
+    end
+  endtask
+
+  function automatic void dma_reset_state();
+    dma_hold = 0;
+    dma_drain = 1;
+    dma_drain_every = 1;
+    dma_force_return = 0;
+    dma_budget = 0;
+  endfunction
+
+  // both resets, then a fresh model and an idle bench
+  task automatic full_reset();
+    for (int h = 0; h < 4; h++) host_queue[h].delete();
+    tick_enable = 0;
+    dma_reset_state();
+    @(negedge clk);
+    rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    repeat (CORE_RESET_MIN + 2) @(negedge clk);
+    wait_drained_dma();
+    rst_n = 1'b1;
+    axi_rst_n = 1'b1;
+    wait_core_ready();
+    model.reset(ticks);
+    over_return_expected = 0;
+    for (int s = 0; s < MAX_SHARDS; s++) begin
+      last_grant_cycle_of_shard[s] = -10;
+      grants_per_shard[s] = 0;
+    end
+    wait_cycles(4);
+  endtask
+
+  task automatic wait_drained_dma();
+    int waited;
+    waited = 0;
+    while (dma_occupancy > 0 && waited < 100) begin
+      @(negedge clk);
+      waited++;
+    end
+  endtask
+
+  // waits until every accepted byte has been granted
+  task automatic drain(input int limit, input string what);
+    int waited;
+    longint left;
+    waited = 0;
+    forever begin
+      @(posedge clk);
+      waited++;
+      if (hosts_idle()) begin
+        left = 0;
+        for (int v = 0; v < VFS; v++) left += model.vf[v].backlog();
+        if (left == 0) break;
+      end
+      if (waited > limit) begin
+        for (int v = 0; v < VFS; v++) begin
+          if (model.vf[v].backlog() != 0) begin
+            fail($sformatf("%s: VF %0d keeps %0d bytes after %0d cycles", what, v, model.vf[v].backlog(), limit));
+            break;
+          end
+        end
+        break;
+      end
+    end
+    wait_cycles(8);
+  endtask
+
+  // liveness: a backlogged VF is granted within a bound while credits flow
+  int liveness_bound = 0;
+
+  always @(posedge clk) begin
+    if (judging && liveness_bound > 0 && !dma_hold && (cycle % 32) == 0) begin
+      for (int v = 0; v < VFS; v++) begin
+        if (model.vf[v].backlog() > 0 && model.vf[v].pending_since >= 0 &&
+            cycle - model.vf[v].pending_since > liveness_bound) begin
+          fail($sformatf("VF %0d backlogged and not granted for %0d cycles", v, cycle - model.vf[v].pending_since));
+          model.vf[v].pending_since = cycle;
+        end
+      end
+    end
+  end
+
+  function automatic void restart_waits();
+    for (int v = 0; v < VFS; v++) if (model.vf[v].pending_since >= 0) model.vf[v].pending_since = cycle;
+  endfunction
+
+  // same-shard order: a key that has been in its heap for the specified bound goes before any worse key
+  int order_slack = KEY_TO_HEAP_LIMIT + 8;
+
+  always @(posedge clk) begin
+    if (judging && grant_valid && model.order_error != "") begin
+      fail(model.order_error);
+      model.order_error = "";
+    end
+  end
+
+  // cases
+
+  function automatic longint ticks_now();
+    return ticks - ticks_at_case;
+  endfunction
+
+  // shard indices above the shard count fold onto the existing shards
+  function automatic int vf_of(int shard, int local_index);
+    return local_index * shards + shard % shards;
+  endfunction
+
+  function automatic longint total_backlog();
+    longint sum;
+    sum = 0;
+    for (int v = 0; v < VFS; v++) sum += model.vf[v].backlog();
+    return sum;
+  endfunction
+
+  task automatic wait_accepted(input int limit = 2000);
+    int waited;
+    waited = 0;
+    while (!hosts_idle() && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    check(hosts_idle(), "doorbells not accepted in time");
+  endtask
+
+  // quiet checks of the counters that software sees
+  task automatic check_counters(input string what);
+    expect_register(ADDR_GRANTS, int'(grants_since_reset), 'hFFFFFFFF, {what, " GRANTS"});
+    expect_register(ADDR_CREDITS, credit_expected, 'hFF, {what, " CREDITS"});
+    expect_register(ADDR_STATUS, 3, 3, {what, " STATUS"});
+  endtask
+
+  task automatic check_vtime(input string what);
+    int data;
+    read_register(ADDR_VTIME, data);
+    if (model.vtime_known[1])
+      check((data & 'h7FFF) == model.vtime[1],
+            $sformatf("%s: in-profile virtual time %0d, model %0d", what, data & 'h7FFF, model.vtime[1]));
+    if (model.vtime_known[0])
+      check(((data >> 16) & 'h7FFF) == model.vtime[0],
+            $sformatf("%s: excess virtual time %0d, model %0d", what, (data >> 16) & 'h7FFF, model.vtime[0]));
+  endtask
+
+  task automatic check_state_word(input int vf, input string what);
+    logic [63:0] word;
+    vf_state s;
+    s = model.vf[vf];
+    read_word(MEM_STATE, vf, word);
+    check(word[22:0] == 23'(s.backlog()),
+          $sformatf("%s: VF %0d backlog %0d, model %0d", what, vf, word[22:0], s.backlog()));
+    if (s.token_low == s.token_high && s.meter_low == s.meter_high) begin
+      longint projected;
+      projected = s.token_low + (model.meter_at(cycle) - s.meter_high) * s.rate;
+      if (projected > s.burst) projected = s.burst;
+      if (model.meter_at(cycle) == s.meter_high || cycle - last_tick_cycle > 16 * vfs_per_shard + 64)
+        check(word[38:23] == 16'(projected),
+              $sformatf("%s: VF %0d tokens %0d, model %0d", what, vf, word[38:23], projected));
+    end
+    if (s.tag_known && s.ever_keyed)
+      check(word[53:39] == 15'(s.finish_tag),
+            $sformatf("%s: VF %0d finish tag %0d, model %0d", what, vf, word[53:39], s.finish_tag));
+  endtask
+
+  task automatic workload_traffic(input int cycles, input int percent);
+    repeat (cycles) begin
+      @(posedge clk);
+      for (int h = 0; h < 4; h++) begin
+        if (host_queue[h].size() < 2 && $urandom_range(99) < percent) begin
+          int shard;
+          int bytes;
+          int choice;
+          shard = $urandom_range(shards - 1);
+          choice = $urandom_range(9);
+          if (choice < 5) bytes = $urandom_range(512, 1);
+          else if (choice < 8) bytes = $urandom_range(4096, 513);
+          else bytes = $urandom_range(12000, 4097);
+          post(h, vf_of(shard, 4 * $urandom_range(31) + h), bytes);
+        end
+      end
+    end
+  endtask
+
+  task automatic case_workload();
+    longint window_start;
+    longint window_grants;
+    int figure;
+
+    for (int k = 0; k < 16; k++) begin
+      set_config(vf_of(k % shards, 4 * k + 1), 0, 1024);
+      set_config(vf_of(k % shards, 4 * k + 1), 1, 600);
+      set_config(vf_of(k % shards, 4 * k + 1), 2, 8192);
+    end
+    tick_interval = 6;
+    tick_enable = 1;
+    liveness_bound = 30000;
+
+    workload_traffic(300, 100);
+    window_start = grants_seen;
+    workload_traffic(2000, 22);
+    window_grants = grants_seen - window_start;
+    figure = int'(window_grants * 1000 / 2000);
+    $display("FIGURE grants_per_kcycle %0d", figure);
+    check(figure >= 1000, $sformatf("%0d grants per 1000 cycles with backlog in every shard", figure));
+    tick_enable = 0;
+    drain(20000, "workload");
+    check_counters("after the workload");
+    expect_register(ADDR_ERROR, 0, 3, "after the workload ERROR");
+    liveness_bound = 0;
+  endtask
+
+  task automatic case_one_shard();
+    longint window_start;
+    longint window_grants;
+    int figure;
+
+    liveness_bound = 20000;
+    for (int k = 0; k < 64; k++) post(k % 4, vf_of(2, k), 73728);
+    wait_cycles(100);
+    window_start = grants_seen;
+    wait_cycles(2000);
+    window_grants = grants_seen - window_start;
+    figure = int'(window_grants * 1000 / 2000);
+    $display("FIGURE one_shard_grants_per_kcycle %0d", figure);
+    check(figure >= 500, $sformatf("%0d grants per 1000 cycles from one shard", figure));
+    for (int s = 0; s < shards; s++) if (s != 2) check(grants_per_shard[s] == 0, "grant from an idle shard");
+    drain(6000, "one shard");
+    check_counters("after one shard");
+    liveness_bound = 0;
+  endtask
+
+  task automatic case_idle_latency();
+    int worst;
+    int latency;
+    int vf;
+    longint accepted_at;
+    longint previous;
+    int waited;
+
+    worst = 0;
+    for (int trial = 0; trial < 8; trial++) begin
+      vf = (trial * 37 + 5) % VFS;
+      wait_cycles(30);
+      previous = doorbells_accepted;
+      post(trial % 4, vf, 64 + trial * 500);
+      waited = 0;
+      while (doorbells_accepted == previous && waited < 400) begin
+        @(posedge clk);
+        waited++;
+      end
+      accepted_at = host_accept_cycle[trial % 4];
+      waited = 0;
+      while (!(last_grant_cycle > accepted_at && last_grant_vf == vf) && waited < 100) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (last_grant_cycle > accepted_at && last_grant_vf == vf) begin
+        latency = int'(last_grant_cycle - accepted_at);
+        if (latency > worst) worst = latency;
+      end else begin
+        latency = 1000;
+        worst = 1000;
+      end
+      check(latency <= IDLE_LATENCY_LIMIT,
+            $sformatf("doorbell to VF %0d on host %0d granted after %0d cycles", vf, trial % 4, latency));
+    end
+    $display("FIGURE idle_latency_cycles %0d", worst);
+    drain(200, "idle latency");
+    check_counters("after idle latency");
+  endtask
+
+  task automatic case_insert_burst();
+    liveness_bound = 4000;
+
+    // four hosts, VFs 0, 8, 16 and 24 of shard 0, one per cycle
+    for (int h = 0; h < 4; h++) begin
+      post(h, vf_of(0, h), 100 + h);
+      wait_cycles(1);
+    end
+    drain(400, "staggered burst");
+
+    // the same VFs in one cycle
+    for (int h = 0; h < 4; h++) post(h, vf_of(0, h), 4096 + h);
+    drain(400, "burst in one cycle");
+
+    // sixteen VFs of shard 3 in four cycles, no credit to drain the heap
+    dma_hold = 1;
+    for (int k = 0; k < 16; k++) post(k % 4, vf_of(3, k), 200 + 7 * k);
+    wait_accepted();
+    wait_cycles(64);
+    dma_hold = 0;
+    restart_waits();
+    drain(600, "sixteen VFs with credits held");
+
+    // every VF of shard 5 at the rate of the hosts, credits held
+    dma_hold = 1;
+    for (int k = 0; k < vfs_per_shard; k++) post(k % 4, vf_of(5, k), 64 + ((k * 53) % 4000));
+    wait_accepted(4000);
+    wait_cycles(200);
+    dma_hold = 0;
+    restart_waits();
+    drain(2000, "a full shard with credits held");
+    check_counters("after the bursts");
+    liveness_bound = 0;
+  endtask
+
+  // a core reset after which the DMA engine holds its credits
+  task automatic reset_with_credits_held();
+    for (int h = 0; h < 4; h++) host_queue[h].delete();
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (CORE_RESET_MIN) @(negedge clk);
+    dma_reset_state();
+    dma_hold = 1;
+    rst_n = 1'b1;
+    wait_core_ready();
+    wait_cycles(4);
+  endtask
+
+  function automatic int position_in_order(int vf, int from);
+    for (int i = from; i < grant_order.size(); i++) if (grant_order[i] == vf) return i;
+    return -1;
+  endfunction
+
+  task automatic case_vtime_classes();
+    int excess_first;
+    int excess_second;
+    int start;
+    int position_first;
+    int position_second;
+    logic [63:0] word;
+
+    excess_first = vf_of(3, 0);
+    excess_second = vf_of(3, 9);
+    for (int k = 1; k <= 8; k++) begin
+      set_config(vf_of(3, k), 0, 8192);
+      set_config(vf_of(3, k), 1, 65535);
+      set_config(vf_of(3, k), 2, 65535);
+    end
+    tick_interval = 4;
+    tick_enable = 1;
+    wait_cycles(20);
+    start = grant_order.size();
+
+    // in-profile traffic in the shard, an excess VF keyed early and one keyed late
+    for (int k = 1; k <= 8; k++) post(k % 4, vf_of(3, k), 90 * 4096);
+    while (grants_since_reset < 16) @(posedge clk);
+    post(0, excess_first, 2048);
+    while (grants_since_reset < 160) @(posedge clk);
+    post(1, excess_second, 4096);
+    drain(4000, "vtime classes");
+    tick_enable = 0;
+
+    position_first = position_in_order(excess_first, start);
+    position_second = position_in_order(excess_second, start);
+    check(position_first >= 0 && position_second >= 0 && position_first < position_second,
+          $sformatf("excess VF keyed first granted at %0d, later one at %0d", position_first, position_second));
+    check(!model.vf[excess_first].tag_known || model.vf[excess_first].finish_tag == 16, "model: first excess tag");
+    check(!model.vf[excess_second].tag_known || model.vf[excess_second].finish_tag == 32, "model: second excess tag");
+    check_vtime("vtime classes");
+    check_state_word(excess_first, "vtime classes");
+    check_state_word(excess_second, "vtime classes");
+    read_word(MEM_USAGE, excess_second, word);
+    check(word[54] == 0 && word[53] == 0 && word[52:40] == 4096,
+          $sformatf("usage word of the late excess VF 0x%016x", word));
+    for (int k = 1; k <= 8; k++) begin
+      read_word(MEM_USAGE, vf_of(3, k), word);
+      check(word[53] == 1 && word[54] == 0, $sformatf("usage word of in-profile VF %0d 0x%016x", vf_of(3, k), word));
+    end
+    check_counters("after vtime classes");
+  endtask
+
+  task automatic case_long_wait();
+    int vf;
+    int data;
+    logic [63:0] word;
+
+    vf = vf_of(1, 1);
+    set_config(vf, 1, 8);
+    set_config(vf, 2, 60000);
+
+    // sixteen grants fill the queue, which then stops draining
+    dma_drain = 0;
+    for (int k = 0; k < 16; k++) post(k % 4, vf_of(4, k), 100);
+    drain(400, "queue fill");
+    post(0, vf, 8192);
+    wait_accepted();
+    wait_cycles(40);
+
+    // more than 1,024 ticks at the fastest rate while the key waits
+    tick_interval = 4;
+    tick_enable = 1;
+    while (ticks_now() < 1100) @(posedge clk);
+    tick_enable = 0;
+    wait_cycles(16 * vfs_per_shard + 100);
+    expect_register(ADDR_METER_TIME, int'(ticks_now() % 1024), 'h3FF, "meter time after the wait");
+    read_word(MEM_STATE, vf, word);
+    check(word[38:23] == 16'(ticks_now() * 8 > 60000 ? 60000 : ticks_now() * 8),
+          $sformatf("tokens %0d after %0d ticks at rate 8", word[38:23], ticks_now()));
+    check(word[63:54] == 10'(ticks_now() % 1024), $sformatf("last meter time %0d", word[63:54]));
+
+    // the waiting key was excess, the next one is in profile
+    dma_drain = 1;
+    drain(400, "long wait");
+    check(model.vf[vf].class_known && model.vf[vf].key_inprof,
+          $sformatf("model: second key in profile (tokens %0d to %0d at meter %0d to %0d)", model.vf[vf].token_low,
+                    model.vf[vf].token_high, model.vf[vf].meter_low, model.vf[vf].meter_high));
+    check_state_word(vf, "long wait");
+    read_word(MEM_USAGE, vf, word);
+    check(word[53] == 1, "usage class of the key after the wait");
+    check_counters("after the long wait");
+  endtask
+
+  task automatic case_credit_reset();
+    longint previous;
+    int data;
+
+    // every credit outstanding at a core reset
+    dma_drain = 0;
+    for (int k = 0; k < 24; k++) post(k % 4, vf_of(k % shards, k / shards), 300);
+    wait_accepted();
+    wait_cycles(60);
+    check(dma_occupancy == QUEUE_DEPTH, $sformatf("%0d grants against 16 credits", dma_occupancy));
+    expect_register(ADDR_CREDITS, 0, 'hFF, "every credit spent");
+
+    // returns while grant_active is low are ignored
+    fork
+      core_reset_pulse(CORE_RESET_MIN);
+      begin
+        @(negedge clk);
+        dma_force_return = 1;
+      end
+    join
+    wait_cycles(vfs_per_shard - 30);
+    dma_force_return = 0;
+    wait_core_ready();
+    wait_cycles(8);
+    expect_register(ADDR_CREDITS, 0, 'hFF, "credits after a core reset with every credit outstanding");
+    for (int k = 0; k < 24; k++) post(k % 4, vf_of(k % shards, k / shards), 500);
+    wait_accepted();
+    previous = grants_seen;
+    wait_cycles(60);
+    check(grants_seen == previous, "grant without a credit after the core reset");
+    dma_drain = 1;
+    drain(600, "after the credit reset");
+    check_counters("after the credit reset");
+
+    // a return in the first cycles of grant_active counts, one before does not
+    fork
+      core_reset_pulse(CORE_RESET_MIN);
+      begin
+        @(negedge clk);
+        dma_hold = 1;
+        dma_force_return = 1;
+      end
+    join
+    wait_core_ready();
+    wait_cycles(10);
+    dma_force_return = 0;
+    wait_cycles(4);
+    expect_register(ADDR_CREDITS, credit_expected, 'hFF, "credits counted from the rise of grant_active");
+
+    // over-return saturates and flags
+    dma_force_return = 1;
+    wait_cycles(300);
+    dma_force_return = 0;
+    wait_cycles(4);
+    expect_register(ADDR_CREDITS, 255, 'hFF, "credits after over-return");
+    expect_register(ADDR_ERROR, 1, 3, "ERROR after over-return");
+    write_register(ADDR_ERROR, 1);
+    expect_register(ADDR_ERROR, 0, 3, "ERROR after clearing");
+    check(over_return_expected, "bench saw no over-return");
+    over_return_expected = 0;
+  endtask
+
+  task automatic case_credit_starve();
+    longint previous;
+
+    reset_with_credits_held();
+    for (int s = 0; s < 4; s++) for (int k = 0; k < 3; k++) post((s + k) % 4, vf_of(s, k), 1000 + 100 * s + k);
+    wait_accepted();
+    wait_cycles(40);
+    check(grants_since_reset == 0, "grant with no credit");
+    expect_register(ADDR_CREDITS, 0, 'hFF, "no credit returned");
+
+    // one credit at a time
+    for (int round = 0; round < 5; round++) begin
+      previous = grants_seen;
+      dma_budget = 1;
+      wait_cycles(40);
+      check(grants_seen == previous + 1, $sformatf("%0d grants for one credit", grants_seen - previous));
+      expect_register(ADDR_CREDITS, 0, 'hFF, "the one credit spent");
+    end
+
+    // three credits
+    previous = grants_seen;
+    dma_budget = 3;
+    wait_cycles(40);
+    check(grants_seen == previous + 3, $sformatf("%0d grants for three credits", grants_seen - previous));
+    dma_hold = 0;
+    drain(400, "credit starvation");
+    check_counters("after credit starvation");
+  endtask
+
+  task automatic case_len_fixed();
+    int vf;
+    logic [63:0] word;
+    longint previous;
+
+    // 64 bytes keyed in profile, then 4,000 bytes behind it
+    reset_with_credits_held();
+    vf = vf_of(4, 1);
+    set_config(vf, 0, 1000);
+    set_config(vf, 1, 256);
+    set_config(vf, 2, 256);
+    tick_interval = 8;
+    tick_enable = 1;
+    while (ticks_now() < 2) @(posedge clk);
+    tick_enable = 0;
+    wait_cycles(20);
+    dma_budget = 0;
+    post(0, vf, 64);
+    wait_accepted();
+    wait_cycles(20);
+    post(1, vf, 4000);
+    wait_accepted();
+    wait_cycles(20);
+    read_word(MEM_USAGE, vf, word);
+    check(word[52:40] == 64 && word[53] == 1 && word[54] == 1, $sformatf("usage word after the two doorbells 0x%016x", word));
+    dma_hold = 0;
+    drain(400, "small then large");
+    check_state_word(vf, "small then large");
+
+    // the same in consecutive cycles from two hosts
+    vf = vf_of(6, 2);
+    post(2, vf, 64);
+    wait_cycles(1);
+    post(3, vf, 4000);
+    drain(400, "small then large in consecutive cycles");
+
+    // a doorbell of 0 bytes adds nothing and keys nothing
+    previous = grants_seen;
+    post(0, vf_of(7, 3), 0);
+    wait_accepted();
+    wait_cycles(40);
+    check(grants_seen == previous, "grant after a doorbell of 0 bytes");
+    check_counters("after fixed lengths");
+  endtask
+
+  task automatic case_inverse_range();
+    int in_high;
+    int in_low;
+    int ex_high;
+    int ex_low;
+    int keyed;
+    int data;
+    int demand [VFS];
+    bit keyed_flag [VFS];
+    longint allocation [VFS];
+    int passes;
+    int waited;
+
+    // software inverses at both ends, one VF at a time
+    in_high = vf_of(4, 2);
+    in_low = vf_of(5, 2);
+    ex_high = vf_of(6, 2);
+    ex_low = vf_of(7, 2);
+    set_config(in_high, 0, 65535);
+    set_config(in_high, 1, 65535);
+    set_config(in_high, 2, 65535);
+    set_config(in_low, 0, 0);
+    set_config(in_low, 1, 65535);
+    set_config(in_low, 2, 65535);
+    set_config(ex_high, 3, 65535);
+    set_config(ex_low, 3, 0);
+    tick_interval = 4;
+    tick_enable = 1;
+    wait_cycles(20);
+    post(0, in_high, 5 * 4096);
+    drain(400, "in-profile inverse 65535");
+    check(model.vf[in_high].tag_known && model.vf[in_high].finish_tag == (5 * 8191) % 32768, "model: tags at inverse 65535");
+    check_vtime("in-profile inverse 65535");
+    check_state_word(in_high, "in-profile inverse 65535");
+    post(1, in_low, 64);
+    drain(400, "in-profile inverse 0");
+    check_vtime("in-profile inverse 0");
+    check_state_word(in_low, "in-profile inverse 0");
+    tick_enable = 0;
+    post(2, ex_high, 3 * 4096);
+    drain(400, "excess inverse 65535");
+    check_vtime("excess inverse 65535");
+    check_state_word(ex_high, "excess inverse 65535");
+    post(3, ex_low, 4096);
+    drain(400, "excess inverse 0");
+    check_vtime("excess inverse 0");
+    check_state_word(ex_low, "excess inverse 0");
+    check_counters("after software inverses");
+
+    // engine inverses at both ends: one keyed VF and a capacity of 2^24 - 1
+    full_reset();
+    dma_hold = 1;
+    wait_cycles(4);
+    keyed = vf_of(6, 5);
+    for (int k = 0; k < 17; k++) post(k % 4, vf_of(1, k), 64);
+    wait_accepted();
+    wait_cycles(30);
+    post(0, keyed, 100000);
+    wait_accepted();
+    wait_cycles(30);
+    write_register(ADDR_CAPACITY, 'hFFFFFF);
+    write_register(ADDR_WINDOW, 16384);
+    write_register(ADDR_CONTROL, 1);
+    waited = 0;
+    data = 0;
+    while (data == 0 && waited < 34) begin
+      wait_cycles(500);
+      read_register(ADDR_WINDOWS, data);
+      waited++;
+    end
+    check(data >= 1, "engine run did not end within its window");
+    write_register(ADDR_CONTROL, 0);
+    foreach (demand[v]) begin
+      demand[v] = demand_after(0, model.vf[v].window_granted);
+      keyed_flag[v] = model.vf[v].backlog() > 0;
+    end
+    water_fill(demand, keyed_flag, 'hFFFFFF, allocation, passes);
+    check(engine_inverse(allocation[keyed]) == 256, "model: engine inverse of the keyed VF");
+    foreach (demand[v]) begin
+      if (v == keyed || v % 61 == 0 || model.vf[v].grants > 0) begin
+        read_register(memory_address(MEM_CONFIG, v, 1), data);
+        check(((data >> 16) & 'hFFFF) == engine_inverse(allocation[v]),
+              $sformatf("engine inverse of VF %0d is %0d, model %0d", v, (data >> 16) & 'hFFFF, engine_inverse(allocation[v])));
+      end
+    end
+    dma_hold = 0;
+    wait_cycles(200);
+  endtask
+
+  task automatic case_stale_tag();
+    int idle_vf;
+    int big_first;
+    int big_second;
+    longint accepted_at;
+    longint previous;
+    int waited;
+
+    idle_vf = vf_of(2, 0);
+    big_first = vf_of(2, 1);
+    big_second = vf_of(2, 2);
+    set_config(big_first, 3, 65535);
+    set_config(big_second, 3, 65535);
+    post(0, idle_vf, 4096);
+    drain(200, "first key of the idle VF");
+    check_state_word(idle_vf, "stored tag of the idle VF");
+
+    // the excess virtual time runs far past the stored tag
+    post(1, big_first, 1000000);
+    post(2, big_second, 1000000);
+    while (grants_since_reset < 1 + 8) @(posedge clk);
+    for (int round = 0; round < 6; round++) begin
+      wait_cycles(150);
+      previous = doorbells_accepted;
+      post(0, idle_vf, 64);
+      while (doorbells_accepted == previous) @(posedge clk);
+      accepted_at = host_accept_cycle[0];
+      waited = 0;
+      while (!(last_grant_vf == idle_vf && last_grant_cycle > accepted_at) && waited < 200) begin
+        @(posedge clk);
+        waited++;
+      end
+      check(waited < 64, $sformatf("newly backlogged VF waited %0d cycles behind two busy VFs", waited));
+    end
+    drain(3000, "stale tag");
+    check_counters("after stale tags");
+  endtask
+
+  task automatic case_back_to_back();
+    int lone;
+    longint start;
+    longint count;
+    int figure;
+
+    // two full shards keyed with no credit, then removals back to back
+    reset_with_credits_held();
+    for (int k = 0; k < vfs_per_shard; k++) begin
+      post(k % 4, vf_of(0, k), 64 + ((k * 37) % 32) * 128 + k);
+      post((k + 1) % 4, vf_of(5, k), 64 + ((k * 11) % 32) * 128 + 3 * k);
+    end
+    wait_accepted(4000);
+    wait_cycles(KEY_TO_HEAP_LIMIT + 40);
+    dma_hold = 0;
+    drain(2000, "back to back");
+
+    // one VF alone is bounded by its own loop
+    lone = vf_of(7, 9);
+    post(0, lone, 64 * 4096);
+    wait_accepted();
+    wait_cycles(50);
+    start = model.vf[lone].grants;
+    wait_cycles(1000);
+    count = model.vf[lone].grants - start;
+    figure = int'(count);
+    $display("FIGURE lone_vf_grants_per_kcycle %0d", figure);
+    check(count > 0, "lone VF not granted");
+    drain(20000, "lone VF");
+    check_counters("after back to back");
+  endtask
+
+  // AXI accesses racing a reset
+  task automatic write_with_reset(input int address, input int value, input int offset, input bit core, input bit axi,
+                                  output int response, output bit aborted);
+    fork
+      axi_write(address, value, 'hF, response, aborted);
+      begin
+        repeat (offset) @(posedge axi_clk);
+        fork
+          if (core) core_reset_pulse(CORE_RESET_MIN);
+          if (axi) axi_reset_pulse(AXI_RESET_MIN);
+        join
+      end
+    join
+  endtask
+
+  task automatic read_with_reset(input int address, input int offset, input bit core, input bit axi,
+                                 output int data, output int response, output bit aborted);
+    fork
+      axi_read(address, data, response, aborted);
+      begin
+        repeat (offset) @(posedge axi_clk);
+        fork
+          if (core) core_reset_pulse(CORE_RESET_MIN);
+          if (axi) axi_reset_pulse(AXI_RESET_MIN);
+        join
+      end
+    join
+  endtask
+
+  // the first access after a reset ends, presented in the first cycle
+  task automatic first_access_after_reset(input string what);
+    int data;
+    int response;
+    bit aborted;
+    longint started;
+    started = axi_cycle;
+    axi_read(ADDR_ID, data, response, aborted);
+    check(!aborted && response == OKAY && data == ID_VALUE,
+          $sformatf("%s: first read after the reset gave 0x%08x response %0d", what, data, response));
+    if (core_ready_axi_cycle > started) started = core_ready_axi_cycle;
+    check(last_ar_axi_cycle - started <= AXI_RESET_MIN + 4,
+          $sformatf("%s: read address taken %0d axi cycles after the reset ended and the core was ready", what,
+                    last_ar_axi_cycle - started));
+  endtask
+
+  task automatic axi_phases(input bit core, input bit axi, input string what);
+    int response;
+    bit aborted;
+    int data;
+    int value;
+    longint reset_cycle;
+
+    for (int k = 0; k < 12; k++) begin
+      value = 'h20000 + 16 * k + (core ? 1 : 0) + (axi ? 2 : 0);
+      last_aw_cycle = -1;
+      reset_cycle = cycle;
+      write_with_reset(ADDR_WINDOW, value, k, core, axi, response, aborted);
+      if (!aborted) check(response == OKAY || (core && response == SLVERR),
+                          $sformatf("%s: write at phase %0d gave response %0d", what, k, response));
+      first_access_after_reset($sformatf("%s write phase %0d", what, k));
+      if (core) wait_core_ready();
+      read_register(ADDR_WINDOW, data);
+      if (core) begin
+        if (last_aw_cycle > core_ready_cycle && core_ready_cycle > reset_cycle)
+          check(data == value, $sformatf("%s: write taken after the reset lost (0x%08x)", what, data));
+        else
+          check(data == 65536, $sformatf("%s: WINDOW 0x%08x after a core reset at write phase %0d", what, data, k));
+      end else begin
+        check(data == value || data == previous_window,
+              $sformatf("%s: WINDOW 0x%08x after an AXI reset at write phase %0d", what, data, k));
+      end
+      previous_window = data;
+
+      read_with_reset(ADDR_ID, k, core, axi, data, response, aborted);
+      if (!aborted) check((response == OKAY && data == ID_VALUE) || (core && response == SLVERR && data == 0),
+                          $sformatf("%s: read at phase %0d gave 0x%08x response %0d", what, k, data, response));
+      first_access_after_reset($sformatf("%s read phase %0d", what, k));
+      if (core) wait_core_ready();
+    end
+  endtask
+
+  task automatic case_axi_resets();
+    liveness_bound = 20000;
+    previous_window = 65536;
+    background_running++;
+    fork
+      begin
+        workload_traffic(6000, 8);
+        background_running--;
+      end
+    join_none
+    axi_phases(0, 1, "AXI reset");
+    axi_phases(1, 0, "core reset");
+    axi_phases(1, 1, "both resets");
+    while (background_running > 0) @(posedge clk);
+    drain(4000, "AXI resets");
+    check_counters("after AXI resets");
+    liveness_bound = 0;
+  endtask
+
+  task automatic case_axi_under_load();
+    int data;
+    int expected;
+    int vf;
+    longint last_grants;
+
+    for (int k = 0; k < 16; k++) set_config(vf_of(1, k), 0, 1000 + k);
+    axi_latency_max = 0;
+    for (int k = 0; k < 32; k++) post(k % 4, vf_of(1, k), 400000);
+    background_running++;
+    fork
+      begin
+        repeat (3000) begin
+          @(posedge clk);
+          for (int h = 0; h < 4; h++) if (host_queue[h].size() < 2) post(h, vf_of(1, $urandom_range(31)), 64);
+        end
+        background_running--;
+      end
+    join_none
+    wait_cycles(100);
+    last_grants = 0;
+    for (int i = 0; i < 60; i++) begin
+      vf = vf_of(1, i % 16);
+      read_register(memory_address(MEM_CONFIG, vf, 0), data);
+      check((data & 'hFFFF) == 1000 + i % 16, $sformatf("configuration of VF %0d reads 0x%08x under load", vf, data));
+      read_register(memory_address(i % 2 ? MEM_STATE : MEM_USAGE, vf_of(1, (i * 7) % 32), i % 2), data);
+      read_register(ADDR_GRANTS, data);
+      check(data >= last_grants, "GRANTS went back");
+      last_grants = data;
+      write_register(memory_address(MEM_CONFIG, vf_of(1, 40 + i % 8), 1), i, 'h3);
+      model.configure(vf_of(1, 40 + i % 8), 2, i);
+    end
+    $display("FIGURE axi_latency_under_load_cycles %0d", axi_latency_max);
+    while (background_running > 0) @(posedge clk);
+    drain(40000, "AXI under load");
+    check_counters("after AXI under load");
+  endtask
+
+  task automatic case_reset_in_transfer();
+    longint previous;
+    longint accepted_at;
+    int data;
+
+    liveness_bound = 20000;
+
+    // core reset in each cycle around host transfers
+    for (int k = 0; k < 4; k++) begin
+      for (int i = 0; i < 6; i++) for (int h = 0; h < 4; h++) post(h, vf_of((h + i) % shards, k + 4 * i), 100 + i);
+      previous = doorbells_accepted;
+      while (doorbells_accepted == previous) @(posedge clk);
+      repeat (k) @(posedge clk);
+      core_reset_pulse(CORE_RESET_MIN);
+      post(k, vf_of(k, 20), 77);
+      first_access_after_reset($sformatf("host transfer, core reset at offset %0d", k));
+      drain(2000, "core reset during host transfers");
+    end
+
+    // core reset in each cycle of a grant's path
+    for (int k = 0; k < 13; k++) begin
+      previous = doorbells_accepted;
+      post(k % 4, vf_of(k % shards, 3), 1000);
+      while (doorbells_accepted == previous) @(posedge clk);
+      repeat (k) @(posedge clk);
+      core_reset_pulse(CORE_RESET_MIN);
+      wait_core_ready();
+      drain(200, "core reset during a grant");
+    end
+
+    // AXI transfers with each reset and both together
+    axi_phases(0, 1, "AXI reset in transfer");
+    axi_phases(1, 0, "core reset in transfer");
+    axi_phases(1, 1, "both resets in transfer");
+
+    // both at the minimum length, released apart
+    fork
+      core_reset_pulse(CORE_RESET_MIN);
+      axi_reset_pulse(AXI_RESET_MIN);
+    join
+    first_access_after_reset("both resets at the minimum length");
+    wait_core_ready();
+    post(0, 5, 300);
+    drain(200, "after both resets");
+    check_counters("after resets in transfers");
+    liveness_bound = 0;
+  endtask
+
+  task automatic case_promote_excess();
+    int promoted;
+    int rival;
+    int classes [$];
+    int rival_between;
+    int seen;
+
+    reset_with_credits_held();
+    promoted = vf_of(5, 1);
+    rival = vf_of(5, 0);
+    set_config(promoted, 0, 2000);
+    set_config(promoted, 1, 512);
+    set_config(promoted, 2, 8192);
+    post(0, promoted, 3 * 4096);
+    post(1, rival, 40 * 4096);
+    wait_accepted();
+    wait_cycles(40);
+    tick_interval = 8;
+    tick_enable = 1;
+    while (ticks_now() < 10) @(posedge clk);
+    tick_enable = 0;
+    wait_cycles(16 * vfs_per_shard + 100);
+    check_state_word(promoted, "tokens refilled while keyed excess");
+    dma_hold = 0;
+    drain(1000, "promote excess");
+
+    // classes of its grants and the rival's grants between the first two
+    seen = 0;
+    rival_between = 0;
+    foreach (model.grant_log[promoted % shards][i]) begin
+      if (model.grant_log[promoted % shards][i].vf == promoted) begin
+        classes.push_back(model.grant_log[promoted % shards][i].class_known ? int'(model.grant_log[promoted % shards][i].inprof) : -1);
+        seen++;
+      end else if (seen == 1) begin
+        rival_between++;
+      end
+    end
+    check(classes.size() == 3 && classes[0] == 0 && classes[1] == 1 && classes[2] == 0,
+          $sformatf("classes of the promoted VF's keys %p", classes));
+    check(rival_between <= 16, $sformatf("%0d excess grants of the shard before the promoted key", rival_between));
+    check_state_word(promoted, "after promotion");
+    check_counters("after promote excess");
+  endtask
+
+  task automatic case_shard_drift();
+    int light;
+    longint previous;
+    longint accepted_at;
+    int waited;
+
+    light = vf_of(2, 3);
+    for (int s = 0; s < 2; s++) for (int k = 0; k < 4; k++) set_config(vf_of(s, k), 3, 65535);
+    for (int s = 0; s < 2; s++) for (int k = 0; k < 4; k++) post(k, vf_of(s, k), 1000000);
+    wait_accepted();
+    for (int round = 0; round < 10; round++) begin
+      wait_cycles(150);
+      previous = doorbells_accepted;
+      post(round % 4, light, 64);
+      while (doorbells_accepted == previous) @(posedge clk);
+      accepted_at = host_accept_cycle[round % 4];
+      waited = 0;
+      while (!(last_grant_vf == light && last_grant_cycle > accepted_at) && waited < 300) begin
+        @(posedge clk);
+        waited++;
+      end
+      check(waited < 64, $sformatf("lightly loaded shard waited %0d cycles for its grant", waited));
+    end
+    drain(4000, "shard drift");
+    check_vtime("shard drift");
+    check_counters("after shard drift");
+  endtask
+
+  task automatic case_engine_starve();
+    int data;
+    int waited;
+    int demand [VFS];
+    bit keyed_flag [VFS];
+    longint allocation [VFS];
+    int passes;
+    longint enabled_at;
+
+    write_register(ADDR_CAPACITY, 'h100000);
+    write_register(ADDR_WINDOW, 16384);
+    for (int k = 0; k < vfs_per_shard; k++) post(k % 4, vf_of(0, k), 40000);
+    wait_accepted(6000);
+    background_running++;
+    fork
+      begin
+        repeat (3000) begin
+          @(posedge clk);
+          for (int h = 0; h < 4; h++) if (host_queue[h].size() < 2) post(h, vf_of(0, $urandom_range(vfs_per_shard - 1)), 64);
+        end
+        background_running--;
+      end
+    join_none
+    enabled_at = cycle;
+    write_register(ADDR_CONTROL, 1);
+    expect_register(ADDR_STATUS, 4, 4, "engine busy");
+    waited = 0;
+    data = 0;
+    while (data == 0 && cycle - enabled_at < 16384 + 200) begin
+      wait_cycles(250);
+      read_register(ADDR_WINDOWS, data);
+    end
+    check(data >= 1, $sformatf("engine run not ended %0d cycles after it started", cycle - enabled_at));
+    $display("engine run ended by cycle %0d of its window", cycle - enabled_at);
+    write_register(ADDR_CONTROL, 0);
+
+    foreach (demand[v]) begin
+      demand[v] = 0;
+      keyed_flag[v] = (v % shards) == 0;
+    end
+    water_fill(demand, keyed_flag, 'h100000, allocation, passes);
+    for (int v = 0; v < VFS; v += 3) begin
+      read_register(memory_address(MEM_CONFIG, v, 1), data);
+      check(((data >> 16) & 'hFFFF) == engine_inverse(allocation[v]),
+            $sformatf("engine inverse of VF %0d is %0d, model %0d", v, (data >> 16) & 'hFFFF, engine_inverse(allocation[v])));
+      if (v > 96) v += 29;
+    end
+    while (background_running > 0) @(posedge clk);
+    drain(20000, "engine starve");
+    check_counters("after engine starve");
+  endtask
+
+  task automatic case_backlog_overflow();
+    int single;
+    int low_shard;
+    int high_shard;
+    logic [63:0] word;
+
+    reset_with_credits_held();
+    single = vf_of(4, 12);
+    for (int k = 0; k < 8; k++) post(k % 4, single, 1048575);
+    wait_accepted();
+    wait_cycles(20);
+    expect_register(ADDR_ERROR, 0, 3, "ERROR below the limit");
+    read_word(MEM_STATE, single, word);
+    check(word[22:0] == 8 * 1048575, $sformatf("backlog %0d below the limit", word[22:0]));
+    post(0, single, 100);
+    wait_accepted();
+    wait_cycles(20);
+    read_word(MEM_STATE, single, word);
+    check(word[22:0] == 23'h7FFFFF, $sformatf("backlog %0d after saturation", word[22:0]));
+    expect_register(ADDR_ERROR, 2, 3, "ERROR after saturation");
+    expect_register(ADDR_ERROR_VF, single, 'h3FF, "ERROR_VF after saturation");
+    write_register(ADDR_ERROR, 2);
+    expect_register(ADDR_ERROR, 0, 3, "ERROR after clearing");
+
+    // two shards saturate in one cycle
+    low_shard = vf_of(2, 12);
+    high_shard = vf_of(5, 12);
+    for (int k = 0; k < 8; k++) begin
+      post(0, low_shard, 1048575);
+      post(1, high_shard, 1048575);
+    end
+    wait_accepted();
+    wait_cycles(20);
+    post(2, high_shard, 50);
+    post(3, low_shard, 50);
+    wait_accepted();
+    wait_cycles(20);
+    expect_register(ADDR_ERROR, 2, 3, "ERROR after two saturations");
+    expect_register(ADDR_ERROR_VF, (low_shard % shards) < (high_shard % shards) ? low_shard : high_shard, 'h3FF,
+                    "ERROR_VF after two saturations in one cycle");
+    check(model.overflow_count == 3, $sformatf("bench counted %0d saturations", model.overflow_count));
+
+    // the saturated backlogs are still served in 4 KB grants
+    dma_budget = 6;
+    wait_cycles(60);
+    check(grants_since_reset == 6, $sformatf("%0d grants for six credits", grants_since_reset));
+    write_register(ADDR_ERROR, 2);
+  endtask
+
+  task automatic case_reset_random();
+    int data;
+
+    // random inputs on the random start state, both resets held, judging nothing
+    current_case = "reset_random";
+    judging = 0;
+    rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    for (int i = 0; i < 40; i++) begin
+      @(negedge clk);
+      if (host_queue[i % 4].size() < 2) post(i % 4, $urandom_range(VFS - 1), $urandom_range(5000));
+      dma_force_return = $urandom_range(1);
+    end
+    dma_force_return = 0;
+
+    // release, then both resets again at their minimum length, and every register at its reset value
+    @(negedge clk);
+    for (int h = 0; h < 4; h++) host_queue[h].delete();
+    rst_n = 1'b1;
+    axi_rst_n = 1'b1;
+    wait_cycles(3);
+    @(negedge clk);
+    axi_rst_n = 1'b0;
+    @(negedge clk);
+    rst_n = 1'b0;
+    judging = 1;
+    repeat (CORE_RESET_MIN) @(negedge clk);
+    rst_n = 1'b1;
+    axi_rst_n = 1'b1;
+    wait_core_ready();
+    model.reset(ticks);
+    for (int s = 0; s < shards; s++) last_grant_cycle_of_shard[s] = -10;
+    wait_cycles(4);
+    expect_register(ADDR_ID, ID_VALUE, 'hFFFFFFFF, "ID after reset");
+    expect_register(ADDR_CONTROL, 0, 'hFFFFFFFF, "CONTROL after reset");
+    expect_register(ADDR_ERROR, 0, 'hFFFFFFFF, "ERROR after reset");
+    expect_register(ADDR_WINDOW, 65536, 'hFFFFFFFF, "WINDOW after reset");
+    expect_register(ADDR_CAPACITY, 'h8000, 'hFFFFFFFF, "CAPACITY after reset");
+    expect_register(ADDR_VTIME, 0, 'hFFFFFFFF, "VTIME after reset");
+    expect_register(ADDR_METER_TIME, 0, 'hFFFFFFFF, "METER_TIME after reset");
+    expect_register(ADDR_WINDOWS, 0, 'hFFFFFFFF, "WINDOWS after reset");
+    check_counters("after a reset from a random state");
+    for (int v = 0; v < VFS; v += 97) begin
+      logic [63:0] word;
+      read_word(MEM_USAGE, v, word);
+      check(word == 0, $sformatf("usage word of VF %0d not cleared by the sweep", v));
+    end
+
+    // traffic, then core resets of random length in mid-traffic
+    liveness_bound = 20000;
+    workload_traffic(300, 60);
+    drain(4000, "after a reset from a random state");
+    check_counters("after traffic from a random state");
+    for (int round = 0; round < 3; round++) begin
+      fork
+        workload_traffic(400, 40);
+        begin
+          wait_cycles($urandom_range(300, 20));
+          core_reset_pulse(CORE_RESET_MIN + $urandom_range(12));
+        end
+      join
+      wait_core_ready();
+      drain(4000, "after a core reset in mid-traffic");
+    end
+    liveness_bound = 0;
+  endtask
+
+  task automatic run_case(input string name);
+    ticks_at_case = ticks;
+    case (name)
+      "workload": case_workload();
+      "one_shard": case_one_shard();
+      "idle_latency": case_idle_latency();
+      "insert_burst": case_insert_burst();
+      "vtime_classes": case_vtime_classes();
+      "long_wait": case_long_wait();
+      "credit_reset": case_credit_reset();
+      "axi_resets": case_axi_resets();
+      "back_to_back": case_back_to_back();
+      "credit_starve": case_credit_starve();
+      "len_fixed": case_len_fixed();
+      "inverse_range": case_inverse_range();
+      "stale_tag": case_stale_tag();
+      "axi_under_load": case_axi_under_load();
+      "reset_in_transfer": case_reset_in_transfer();
+      "promote_excess": case_promote_excess();
+      "shard_drift": case_shard_drift();
+      "engine_starve": case_engine_starve();
+      "backlog_overflow": case_backlog_overflow();
+      default: fail($sformatf("unknown case %s", name));
+    endcase
+  endtask
+
+  // case dispatch
+  string tests;
+  string names [$];
+  longint watchdog_limit;
+
+  initial begin
+    int seed;
+    string name;
+
+    model = new();
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    if (!$value$plusargs("test=%s", tests)) tests = "workload";
+    for (int s = 0; s < MAX_SHARDS; s++) begin
+      grants_per_shard[s] = 0;
+      last_grant_cycle_of_shard[s] = -10;
+    end
+    name = "";
+    for (int i = 0; i < tests.len(); i++) begin
+      if (tests[i] == ",") begin
+        names.push_back(name);
+        name = "";
+      end else begin
+        name = {name, string'(tests[i])};
+      end
+    end
+    if (name != "") names.push_back(name);
+
+    if (names.size() == 1 && names[0] == "reset_random") begin
+      case_reset_random();
+    end else begin
+      rst_n = 1'b0;
+      axi_rst_n = 1'b0;
+      judging = 1;
+      full_reset();
+      foreach (names[i]) begin
+        current_case = names[i];
+        run_case(names[i]);
+        if (i + 1 < names.size()) full_reset();
+      end
+    end
+
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors, first: %s", errors, first_error);
+    $finish;
+  end
+
+  initial begin
+    watchdog_limit = 400000;
+    void'($value$plusargs("watchdog=%d", watchdog_limit));
+    wait (cycle >= watchdog_limit);
+    $display("BENCH FAIL watchdog after %0d cycles in case %s", cycle, current_case);
+    $finish;
+  end
+
+endmodule
