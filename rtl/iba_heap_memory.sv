@@ -24,6 +24,7 @@ module iba_heap_memory #(
   logic                    pending_valid;
   logic [ADDRESS_BITS-1:0] pending_address;
   logic                    pending_half;
+  logic [1:0]              write_halves;
   logic [ENTRY_BITS-1:0]   pending_entry;
   logic                    last_valid;
   logic [ADDRESS_BITS-1:0] last_address;
@@ -44,10 +45,12 @@ module iba_heap_memory #(
     end
   end
 
-  // qualified by the valid bits and by the read that the next cycle uses
+  // qualified by the valid bits and by the read that the next cycle uses; the halves are kept apart for
+  // the write mask, which loads them with every mask pin
   always_ff @(posedge clk) begin
     pending_address <= ADDRESS_BITS'(step_index >> 1);
     pending_half <= step_index[0];
+    write_halves <= {step_index[0], ~step_index[0]};
     pending_entry <= step_node;
     last_address <= pending_address;
     last_half <= pending_half;
@@ -102,7 +105,7 @@ module iba_heap_memory #(
       .write_enable  (pending_valid),
       .write_address (pending_address),
       .write_data    ({pending_entry, pending_entry}),
-      .write_halves  ({pending_half, ~pending_half})
+      .write_halves  (write_halves)
     );
   end else begin : g_rf64x64
     iba_ram_rf64x64 u_ram (
@@ -113,7 +116,7 @@ module iba_heap_memory #(
       .write_enable  (pending_valid),
       .write_address (pending_address),
       .write_data    ({pending_entry, pending_entry}),
-      .write_halves  ({pending_half, ~pending_half})
+      .write_halves  (write_halves)
     );
   end
 

@@ -19,7 +19,11 @@ module iba_rmw
   input  logic                  issue_software,
   input  logic                  issue_gather,
   input  logic                  issue_write,
-  input  logic [LOCAL_BITS-1:0] issue_vf,
+  input  logic [LOCAL_BITS-1:0] grant_vf,
+  input  logic [LOCAL_BITS-1:0] scrub_vf,
+  input  logic [LOCAL_BITS-1:0] engine_vf,
+  input  logic [LOCAL_BITS-1:0] software_vf,
+  input  logic [LOCAL_BITS-1:0] doorbell_vf,
   input  logic [19:0]           issue_bytes,
 
   // time bases
@@ -72,11 +76,17 @@ module iba_rmw
   localparam logic [12:0] MAX_LENGTH = 13'd4096;
   localparam logic [15:0] MIN_INVERSE = 16'd256;
 
-  kind_t issue_kind;
-  logic  issue_valid;
+  kind_t                 issue_kind;
+  logic                  issue_valid;
+  logic [LOCAL_BITS-1:0] issue_vf;
 
   assign issue_kind = '{issue_grant, issue_doorbell, issue_scrub, issue_software, issue_gather, issue_write};
   assign issue_valid = |issue_kind;
+
+  // the kinds are one-hot, so the address is an and-or of the sources
+  assign issue_vf = ({LOCAL_BITS{issue_grant}} & grant_vf) | ({LOCAL_BITS{issue_scrub}} & scrub_vf) |
+                    ({LOCAL_BITS{issue_gather | issue_write}} & engine_vf) |
+                    ({LOCAL_BITS{issue_software}} & software_vf) | ({LOCAL_BITS{issue_doorbell}} & doorbell_vf);
 
   // stage registers
   logic                  math_valid;
@@ -166,8 +176,6 @@ module iba_rmw
   // read stage
   kind_t       read_kind;
   logic [19:0] read_bytes;
-  logic        read_from_write;
-  logic        read_from_old;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -179,18 +187,52 @@ module iba_rmw
     end
   end
 
-  // the operation now in the math stage writes at the next edge, the one in the write stage at this edge
+  // qualified by read_valid
   always_ff @(posedge clk) begin
     if (rst) begin
       read_vf <= '0;
       read_bytes <= '0;
-      read_from_write <= 1'b0;
-      read_from_old <= 1'b0;
-    end else if (issue_valid) begin
+    end else begin
       read_vf <= issue_vf;
       read_bytes <= issue_bytes;
-      read_from_write <= math_valid && math_vf == issue_vf;
-      read_from_old <= write_valid && write_vf == issue_vf;
+    end
+  end
+
+  // forwarding selects: the operation now in the math stage writes at the next edge, the one in the write
+  // stage at this edge; every source is compared from registers and the issue kind only picks the result
+  logic [4:0] source_in_math;
+  logic [4:0] source_in_write;
+  logic [4:0] source_taken;
+  logic       from_write_next;
+  logic       from_old_next;
+  logic       state_from_write;
+  logic       state_from_old;
+  logic       usage_from_write;
+  logic       usage_from_old;
+
+  assign source_in_math = {math_valid && math_vf == grant_vf, math_valid && math_vf == scrub_vf,
+                           math_valid && math_vf == engine_vf, math_valid && math_vf == software_vf,
+                           math_valid && math_vf == doorbell_vf};
+  assign source_in_write = {write_valid && write_vf == grant_vf, write_valid && write_vf == scrub_vf,
+                            write_valid && write_vf == engine_vf, write_valid && write_vf == software_vf,
+                            write_valid && write_vf == doorbell_vf};
+  assign source_taken = {issue_grant, issue_scrub, issue_gather | issue_write, issue_software, issue_doorbell};
+  assign from_write_next = |(source_taken & source_in_math);
+  assign from_old_next = |(source_taken & source_in_write);
+
+  // one copy of each select for the state word and one for the usage word; they load in every cycle,
+  // because the forwarded words count only under read_valid
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state_from_write <= 1'b0;
+      state_from_old <= 1'b0;
+      usage_from_write <= 1'b0;
+      usage_from_old <= 1'b0;
+    end else begin
+      state_from_write <= from_write_next;
+      state_from_old <= from_old_next;
+      usage_from_write <= from_write_next;
+      usage_from_old <= from_old_next;
     end
   end
 
@@ -202,14 +244,18 @@ module iba_rmw
   logic [63:0] config_now;
 
   always_comb begin
-    if (read_from_write) begin
+    if (state_from_write) begin
       state_now = write_state;
-      usage_now = write_usage;
-    end else if (read_from_old) begin
+    end else if (state_from_old) begin
       state_now = old_state;
-      usage_now = old_usage;
     end else begin
       state_now = state_read;
+    end
+    if (usage_from_write) begin
+      usage_now = write_usage;
+    end else if (usage_from_old) begin
+      usage_now = old_usage;
+    end else begin
       usage_now = usage_read;
     end
     config_now = config_read;
@@ -422,17 +468,13 @@ module iba_rmw
       config_write_fields = 4'b1000;
     end
     if (operand_kind.gather) begin
-      merged_usage[USAGE_GRANTED_LSB +: USAGE_GRANTED_BITS] = '0;
-      merged_usage[USAGE_DEMAND_LSB +: USAGE_DEMAND_BITS] = new_demand;
       usage_write_fields = 4'hf;
     end
     if (operand_kind.grant) begin
-      merged_usage[USAGE_GRANTED_LSB +: USAGE_GRANTED_BITS] = new_granted;
       merged_usage[USAGE_KEYED_BIT] = 1'b0;
       usage_write_fields = 4'hf;
     end
     if (operand_kind.doorbell | operand_kind.grant | operand_kind.scrub) begin
-      merged_state[STATE_BACKLOG_LSB +: STATE_BACKLOG_BITS] = new_backlog;
       merged_state[STATE_LAST_LSB +: STATE_LAST_BITS] = operand_time;
       state_write_fields = 4'hf;
     end
@@ -441,7 +483,7 @@ module iba_rmw
     end
   end
 
-  // math stage
+  // math stage; the backlog and the usage counters are merged here, apart from the software fields
   logic [25:0] math_meter_product;
   logic [13:0] math_inprof_increment;
   logic [13:0] math_excess_increment;
@@ -457,6 +499,9 @@ module iba_rmw
   logic        math_overflow;
   logic [63:0] math_state;
   logic [63:0] math_usage;
+  logic [22:0] math_backlog;
+  logic [23:0] math_granted;
+  logic [15:0] math_demand;
   logic [3:0]  math_state_fields;
   logic [3:0]  math_usage_fields;
 
@@ -491,12 +536,15 @@ module iba_rmw
     math_length <= operand_length;
     math_overflow <= operand_kind.doorbell & backlog_sum[23];
     math_state <= merged_state;
+    math_backlog <= new_backlog;
+    math_granted <= operand_kind.grant ? new_granted : '0;
+    math_demand <= new_demand;
     math_state_fields <= state_write_fields;
     math_usage_fields <= usage_write_fields;
   end
 
   assign eng_gather_ack = math_valid & math_kind.gather;
-  assign eng_demand = eng_gather_ack ? math_usage[USAGE_DEMAND_LSB +: USAGE_DEMAND_BITS] : '0;
+  assign eng_demand = eng_gather_ack ? math_demand : '0;
   assign eng_keyed = eng_gather_ack & math_usage[USAGE_KEYED_BIT];
 
   // second arithmetic stage: refill, profile and finish tag
@@ -549,7 +597,14 @@ module iba_rmw
     final_state = math_state;
     final_usage = math_usage;
     if (math_kind.doorbell | math_kind.grant | math_kind.scrub) begin
+      final_state[STATE_BACKLOG_LSB +: STATE_BACKLOG_BITS] = math_backlog;
       final_state[STATE_TOKENS_LSB +: STATE_TOKENS_BITS] = new_tokens;
+    end
+    if (math_kind.gather | math_kind.grant) begin
+      final_usage[USAGE_GRANTED_LSB +: USAGE_GRANTED_BITS] = math_granted;
+    end
+    if (math_kind.gather) begin
+      final_usage[USAGE_DEMAND_LSB +: USAGE_DEMAND_BITS] = math_demand;
     end
     if (math_keys) begin
       final_state[STATE_FINISH_LSB +: STATE_FINISH_BITS] = finish_tag;
@@ -595,5 +650,7 @@ module iba_rmw
   // invariants
   assert property (@(posedge clk) disable iff (rst) $onehot0(issue_kind));
   assert property (@(posedge clk) disable iff (rst) sweep_active |-> !issue_valid && !write_valid);
+  assert property (@(posedge clk) disable iff (rst) issue_valid |=> state_from_write == $past(math_valid && math_vf == issue_vf) && usage_from_write == state_from_write);
+  assert property (@(posedge clk) disable iff (rst) issue_valid |=> state_from_old == $past(write_valid && write_vf == issue_vf) && usage_from_old == state_from_old);
 
 endmodule

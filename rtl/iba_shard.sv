@@ -60,7 +60,6 @@ module iba_shard
   localparam int ENTRY_BITS = 16 + LOCAL_BITS;
   localparam int QUEUE_DEPTH = 8;
   localparam int QUEUE_COUNT_BITS = $clog2(QUEUE_DEPTH) + 1;
-  localparam logic [1:0] INSERT = 2'd0;
   localparam logic [1:0] SIFT = 2'd1;
   localparam logic [1:0] HOLE = 2'd2;
 
@@ -119,6 +118,7 @@ module iba_shard
   logic [1:0]                  heap_mode;
   logic                        root_valid;
   logic [ENTRY_BITS-1:0]       root;
+  logic [ENTRY_BITS-1:0]       root_next;
   logic                        root_valid_next;
   logic [1:0]                  top_valid;
   logic [LOCAL_BITS-1:0]       top_left_vf;
@@ -133,26 +133,19 @@ module iba_shard
 
   // a pick always starts a step; a waiting key rides on it, else it starts its own step
   assign heap_start = pick | insert_go;
-
-  always_comb begin
-    if (!pick) begin
-      heap_mode = INSERT;
-    end else if (queue_nonempty) begin
-      heap_mode = SIFT;
-    end else begin
-      heap_mode = HOLE;
-    end
-  end
+  assign heap_mode = queue_nonempty ? SIFT : HOLE;
 
   iba_heap #(.LOCAL_BITS(LOCAL_BITS)) u_heap (
     .clk             (clk),
     .rst             (rst),
     .scan_en         (scan_en),
-    .start           (heap_start),
-    .start_mode      (heap_mode),
+    .insert          (insert_go),
+    .remove          (pick),
+    .remove_mode     (heap_mode),
     .carried         (queue_head),
     .root_valid      (root_valid),
     .root            (root),
+    .root_next       (root_next),
     .root_valid_next (root_valid_next),
     .top_valid       (top_valid),
     .top_left_vf     (top_left_vf),
@@ -175,24 +168,34 @@ module iba_shard
   );
 
   // an insertion starts two cycles after the last step at the earliest, and the head is invalid while it runs
-  logic insert_go_next;
-  logic hold_head;
+  logic                  insert_go_next;
+  logic                  hold_head;
+  logic                  head_next;
+  logic                  head_live;
+  logic [ENTRY_BITS-1:0] head_entry;
 
   assign insert_go_next = sweep_done & (queue_nonempty | key_valid) & ~pick & ~insert_go & ~heap_full;
+  assign head_next = sweep_done & root_valid_next & ~insert_go_next & ~hold_head;
 
+  // the head leaves from registers of its own, because the selector compares it far away in the same cycle;
+  // head_live is the copy for the shard's own logic
   always_ff @(posedge clk) begin
     if (rst) begin
       insert_go <= 1'b0;
       head_valid <= 1'b0;
+      head_live <= 1'b0;
+      head_entry <= '0;
     end else begin
       insert_go <= insert_go_next;
-      head_valid <= sweep_done & root_valid_next & ~insert_go_next & ~hold_head;
+      head_valid <= head_next;
+      head_live <= head_next;
+      head_entry <= root_next;
     end
   end
 
-  assign head_inprof = root[ENTRY_BITS-1];
-  assign head_tag = root[ENTRY_BITS-2:LOCAL_BITS];
-  assign head_vf = root[LOCAL_BITS-1:0];
+  assign head_inprof = head_entry[ENTRY_BITS-1];
+  assign head_tag = head_entry[ENTRY_BITS-2:LOCAL_BITS];
+  assign head_vf = head_entry[LOCAL_BITS-1:0];
 
   // slot arbiter
   logic                  scrub_owed;
@@ -229,7 +232,7 @@ module iba_shard
     .read_vf          (read_vf),
     .operand_valid    (operand_valid),
     .operand_vf       (operand_vf),
-    .head_valid       (head_valid),
+    .head_valid       (head_live),
     .root_valid       (root_valid),
     .root_vf          (root[LOCAL_BITS-1:0]),
     .top_valid        (top_valid),
@@ -272,23 +275,25 @@ module iba_shard
     end
   end
 
-  // read-modify-write pipeline
-  logic [LOCAL_BITS-1:0] issue_vf;
+  // time bases cross the die, so they are registered first; the meter time is then one tick late at worst,
+  // and a virtual time one cycle old only moves forward, so a start tag taken from it is never stale
+  logic [9:0]  meter_time_q;
+  logic [14:0] vtime_inprof_q;
+  logic [14:0] vtime_excess_q;
 
-  always_comb begin
-    if (pick) begin
-      issue_vf = root[LOCAL_BITS-1:0];
-    end else if (take_scrub) begin
-      issue_vf = scrub_vf;
-    end else if (take_engine) begin
-      issue_vf = engine_vf;
-    end else if (take_software) begin
-      issue_vf = sw_vf;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      meter_time_q <= '0;
+      vtime_inprof_q <= '0;
+      vtime_excess_q <= '0;
     end else begin
-      issue_vf = doorbell_vf;
+      meter_time_q <= meter_time;
+      vtime_inprof_q <= vtime_inprof;
+      vtime_excess_q <= vtime_excess;
     end
   end
 
+  // read-modify-write pipeline
   iba_rmw #(.LOCAL_BITS(LOCAL_BITS)) u_rmw (
     .clk            (clk),
     .rst            (rst),
@@ -300,11 +305,15 @@ module iba_shard
     .issue_software (take_software),
     .issue_gather   (take_engine & eng_gather_req),
     .issue_write    (take_engine & ~eng_gather_req),
-    .issue_vf       (issue_vf),
+    .grant_vf       (root[LOCAL_BITS-1:0]),
+    .scrub_vf       (scrub_vf),
+    .engine_vf      (engine_vf),
+    .software_vf    (sw_vf),
+    .doorbell_vf    (doorbell_vf),
     .issue_bytes    (doorbell_bytes),
-    .meter_time     (meter_time),
-    .vtime_inprof   (vtime_inprof),
-    .vtime_excess   (vtime_excess),
+    .meter_time     (meter_time_q),
+    .vtime_inprof   (vtime_inprof_q),
+    .vtime_excess   (vtime_excess_q),
     .sw_write       (sw_write),
     .sw_mem         (sw_mem),
     .sw_wdata       (sw_wdata),
@@ -331,6 +340,10 @@ module iba_shard
     .overflow_pulse (overflow_pulse),
     .overflow_vf    (overflow_vf)
   );
+
+  // head register
+  assert property (@(posedge clk) disable iff (rst) head_valid |-> head_entry == root && root_valid);
+  assert property (@(posedge clk) disable iff (rst) head_live == head_valid);
 
   // selector contract
   assert property (@(posedge clk) disable iff (rst) pick |-> $past(head_valid));

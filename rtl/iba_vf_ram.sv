@@ -31,7 +31,8 @@ module iba_vf_ram #(
       .write_fields  (write_fields)
     );
   end else begin : g_two
-    // 256 words: two 128x64 macros, the top address bit selects the macro
+    // 256 words: two 128x64 macros, the top address bit selects the macro; both are read, so the read
+    // enable does not wait for the address
     logic        read_upper;
     logic [63:0] lower_data;
     logic [63:0] upper_data;
@@ -39,7 +40,7 @@ module iba_vf_ram #(
     always_ff @(posedge clk) begin
       if (rst) begin
         read_upper <= 1'b0;
-      end else if (read_enable) begin
+      end else begin
         read_upper <= read_address[7];
       end
     end
@@ -48,7 +49,7 @@ module iba_vf_ram #(
 
     iba_ram_rf128x64 u_lower (
       .clk           (clk),
-      .read_enable   (read_enable & ~read_address[7]),
+      .read_enable   (read_enable),
       .read_address  (read_address[6:0]),
       .read_data     (lower_data),
       .write_enable  (write_enable & ~write_address[7]),
@@ -59,7 +60,7 @@ module iba_vf_ram #(
 
     iba_ram_rf128x64 u_upper (
       .clk           (clk),
-      .read_enable   (read_enable & read_address[7]),
+      .read_enable   (read_enable),
       .read_address  (read_address[6:0]),
       .read_data     (upper_data),
       .write_enable  (write_enable & write_address[7]),
