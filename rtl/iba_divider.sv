@@ -7,6 +7,7 @@ module iba_divider #(
   input  logic                     start,
   input  logic [DIVIDEND_BITS-1:0] dividend,
   input  logic [DIVISOR_BITS-1:0]  divisor,
+  input  logic [DIVISOR_BITS-1:0]  start_remainder,
   output logic                     done,
   output logic [DIVIDEND_BITS-1:0] quotient
 );
@@ -19,10 +20,13 @@ module iba_divider #(
   logic [DIVISOR_BITS-1:0] divisor_held;
   logic [STEP_BITS-1:0]    steps_left;
   logic [DIVISOR_BITS:0]   trial;
+  logic [DIVISOR_BITS+1:0] difference;
   logic                    fits;
 
+  // one subtraction gives both the test and the new remainder
   assign trial = {remainder, quotient[DIVIDEND_BITS-1]};
-  assign fits = trial >= {1'b0, divisor_held};
+  assign difference = {1'b0, trial} - {2'b00, divisor_held};
+  assign fits = ~difference[DIVISOR_BITS+1];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -36,11 +40,11 @@ module iba_divider #(
       busy <= 1'b1;
       done <= 1'b0;
       steps_left <= STEP_BITS'(DIVIDEND_BITS);
-      remainder <= '0;
+      remainder <= start_remainder;
       divisor_held <= divisor;
       quotient <= dividend;
     end else if (busy) begin
-      remainder <= fits ? DIVISOR_BITS'(trial - {1'b0, divisor_held}) : trial[DIVISOR_BITS-1:0];
+      remainder <= fits ? difference[DIVISOR_BITS-1:0] : trial[DIVISOR_BITS-1:0];
       quotient <= {quotient[DIVIDEND_BITS-2:0], fits};
       steps_left <= steps_left - 1'b1;
       busy <= steps_left != STEP_BITS'(1);
@@ -51,5 +55,6 @@ module iba_divider #(
   end
 
   assert property (@(posedge clk) disable iff (rst) start |-> divisor != '0);
+  assert property (@(posedge clk) disable iff (rst) start |-> start_remainder < divisor);
 
 endmodule

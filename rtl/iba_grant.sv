@@ -63,13 +63,18 @@ module iba_grant
     end
   end
 
+  // the flag is decoded from the count and the return, not from the sum, to keep the spend path short
+  logic available_next;
+
+  assign available_next = return_counts | ~((credit_count == 8'd0) | ((credit_count == 8'd1) & spend));
+
   always_ff @(posedge clk) begin
     if (rst) begin
       credit_count <= '0;
       credit_available <= 1'b0;
     end else begin
       credit_count <= count_next;
-      credit_available <= count_next != 8'd0;
+      credit_available <= available_next;
     end
   end
 
@@ -124,11 +129,25 @@ module iba_grant
     if (rst) begin
       grant_vf <= '0;
       grant_bytes <= '0;
-      grant_count <= '0;
     end else begin
       grant_vf <= merged_vf;
       grant_bytes <= merged_bytes;
-      grant_count <= grant_count + {31'd0, grant_valid};
+    end
+  end
+
+  // grant counter with the carry into the upper half decoded a cycle ahead
+  logic low_full;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      grant_count <= '0;
+      low_full <= 1'b0;
+    end else begin
+      grant_count[15:0] <= grant_count[15:0] + {15'd0, grant_valid};
+      low_full <= grant_valid ? grant_count[15:0] == 16'hfffe : grant_count[15:0] == 16'hffff;
+      if (grant_valid && low_full) begin
+        grant_count[31:16] <= grant_count[31:16] + 16'd1;
+      end
     end
   end
 

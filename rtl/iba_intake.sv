@@ -21,66 +21,76 @@ module iba_intake
   input  logic [SHARDS-1:0]                      db_ready
 );
 
-  // skid buffers
-  logic [3:0][1:0][VF_BITS-1:0]    entry_vf;
-  logic [3:0][1:0][BYTES_BITS-1:0] entry_bytes;
-  logic [3:0]                      write_pointer;
-  logic [3:0]                      read_pointer;
-  logic [3:0][1:0]                 count;
-  logic [3:0][1:0]                 count_next;
-  logic [3:0]                      push;
-  logic [3:0]                      pop;
+  // skid buffers as a head and a spare register, so the head needs no read multiplexer, with the target shard
+  // decoded as the doorbell enters
   logic [3:0]                      head_valid;
   logic [3:0][VF_BITS-1:0]         head_vf;
   logic [3:0][BYTES_BITS-1:0]      head_bytes;
+  logic [3:0][SHARDS-1:0]          head_target;
+  logic [3:0]                      spare_valid;
+  logic [3:0][VF_BITS-1:0]         spare_vf;
+  logic [3:0][BYTES_BITS-1:0]      spare_bytes;
+  logic [3:0][SHARDS-1:0]          spare_target;
+  logic [3:0][SHARDS-1:0]          host_target;
+  logic [3:0]                      push;
+  logic [3:0]                      pop;
+  logic [3:0]                      head_load;
+  logic [3:0]                      spare_load;
+  logic [3:0]                      head_valid_next;
+  logic [3:0]                      spare_valid_next;
 
-  // round robin over the hosts, one per shard
-  logic [SHARDS-1:0][1:0]          turn;
+  // round robin over the hosts, one per shard, with the first host in line held one-hot
+  logic [SHARDS-1:0][3:0]          turn;
   logic [SHARDS-1:0][3:0]          request;
   logic [SHARDS-1:0][3:0]          chosen;
-  logic [SHARDS-1:0][1:0]          chosen_host;
   logic [SHARDS-1:0]               any_request;
 
   always_comb begin
     for (int h = 0; h < 4; h++) begin
       push[h] = host_valid[h] & host_ready[h];
-      head_valid[h] = count[h] != 2'd0;
-      head_vf[h] = entry_vf[h][read_pointer[h]];
-      head_bytes[h] = entry_bytes[h][read_pointer[h]];
+      for (int s = 0; s < SHARDS; s++) begin
+        host_target[h][s] = host_vf[h][SHARD_BITS-1:0] == SHARD_BITS'(s);
+      end
     end
   end
 
   always_comb begin
     for (int s = 0; s < SHARDS; s++) begin
       for (int h = 0; h < 4; h++) begin
-        request[s][h] = head_valid[h] & (head_vf[h][SHARD_BITS-1:0] == SHARD_BITS'(s));
+        request[s][h] = head_valid[h] & head_target[h][s];
       end
     end
   end
 
+  // host h loses to host o when o requests and comes earlier in line from the turn
   always_comb begin
     for (int s = 0; s < SHARDS; s++) begin
-      logic [1:0] candidate;
-      chosen[s] = 4'b0000;
-      chosen_host[s] = 2'd0;
-      any_request[s] = 1'b0;
-      for (int k = 0; k < 4; k++) begin
-        candidate = turn[s] + 2'(k);
-        if (request[s][candidate] && !any_request[s]) begin
-          chosen[s][candidate] = 1'b1;
-          chosen_host[s] = candidate;
-          any_request[s] = 1'b1;
+      for (int h = 0; h < 4; h++) begin
+        logic blocked;
+        blocked = 1'b0;
+        for (int o = 0; o < 4; o++) begin
+          for (int t = 0; t < 4; t++) begin
+            if (o != h && ((o - t + 4) % 4) < ((h - t + 4) % 4)) begin
+              blocked = blocked | (turn[s][t] & request[s][o]);
+            end
+          end
         end
+        chosen[s][h] = request[s][h] & ~blocked;
       end
+      any_request[s] = |request[s];
     end
   end
 
-  // crossbar to the shard request registers
+  // crossbar to the shard request registers, an and-or over the one-hot choice
   always_comb begin
     for (int s = 0; s < SHARDS; s++) begin
       db_valid[s] = any_request[s] & db_ready[s];
-      db_vf[s] = head_vf[chosen_host[s]][VF_BITS-1:SHARD_BITS];
-      db_bytes[s] = head_bytes[chosen_host[s]];
+      db_vf[s] = '0;
+      db_bytes[s] = '0;
+      for (int h = 0; h < 4; h++) begin
+        db_vf[s] = db_vf[s] | ({LOCAL_BITS{chosen[s][h]}} & head_vf[h][VF_BITS-1:SHARD_BITS]);
+        db_bytes[s] = db_bytes[s] | ({BYTES_BITS{chosen[s][h]}} & head_bytes[h]);
+      end
     end
   end
 
@@ -90,17 +100,21 @@ module iba_intake
       for (int s = 0; s < SHARDS; s++) begin
         pop[h] = pop[h] | (chosen[s][h] & db_ready[s]);
       end
-      count_next[h] = count[h] + {1'b0, push[h]} - {1'b0, pop[h]};
+      head_load[h] = ~head_valid[h] | pop[h];
+      // loading the spare on every push is harmless where it stays empty, and keeps pop out of its enable
+      spare_load[h] = push[h];
+      head_valid_next[h] = (head_valid[h] & ~pop[h]) | spare_valid[h] | push[h];
+      spare_valid_next[h] = spare_valid[h] ? (~pop[h] | push[h]) : (head_valid[h] & ~pop[h] & push[h]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      turn <= '0;
+      turn <= {SHARDS{4'b0001}};
     end else begin
       for (int s = 0; s < SHARDS; s++) begin
         if (db_valid[s]) begin
-          turn[s] <= chosen_host[s] + 2'd1;
+          turn[s] <= {chosen[s][2:0], chosen[s][3]};
         end
       end
     end
@@ -108,23 +122,31 @@ module iba_intake
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_pointer <= '0;
-      read_pointer <= '0;
-      count <= '0;
+      head_valid <= '0;
+      spare_valid <= '0;
     end else begin
-      for (int h = 0; h < 4; h++) begin
-        write_pointer[h] <= write_pointer[h] ^ push[h];
-        read_pointer[h] <= read_pointer[h] ^ pop[h];
-        count[h] <= count_next[h];
-      end
+      head_valid <= head_valid_next;
+      spare_valid <= spare_valid_next;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int h = 0; h < 4; h++) begin
-      if (push[h]) begin
-        entry_vf[h][write_pointer[h]] <= host_vf[h];
-        entry_bytes[h][write_pointer[h]] <= host_bytes[h];
+      if (head_load[h]) begin
+        if (spare_valid[h]) begin
+          head_vf[h] <= spare_vf[h];
+          head_bytes[h] <= spare_bytes[h];
+          head_target[h] <= spare_target[h];
+        end else begin
+          head_vf[h] <= host_vf[h];
+          head_bytes[h] <= host_bytes[h];
+          head_target[h] <= host_target[h];
+        end
+      end
+      if (spare_load[h]) begin
+        spare_vf[h] <= host_vf[h];
+        spare_bytes[h] <= host_bytes[h];
+        spare_target[h] <= host_target[h];
       end
     end
   end
@@ -137,14 +159,18 @@ module iba_intake
       host_ready <= '0;
     end else begin
       for (int h = 0; h < 4; h++) begin
-        host_ready[h] <= core_ready & (count_next[h] != 2'd2);
+        host_ready[h] <= core_ready & ~(head_valid_next[h] & spare_valid_next[h]);
       end
     end
   end
 
   // skid buffer never overfills
   for (genvar h = 0; h < 4; h++) begin : g_check
-    assert property (@(posedge clk) disable iff (rst) push[h] |-> (count[h] != 2'd2) || pop[h]);
+    assert property (@(posedge clk) disable iff (rst) push[h] |-> !spare_valid[h] || pop[h]);
+    assert property (@(posedge clk) disable iff (rst) spare_valid[h] |-> head_valid[h]);
+  end
+  for (genvar s = 0; s < SHARDS; s++) begin : g_turn_check
+    assert property (@(posedge clk) disable iff (rst) db_valid[s] |-> $onehot(turn[s]));
   end
 
 endmodule

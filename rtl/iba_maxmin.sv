@@ -61,8 +61,19 @@ module iba_maxmin
   logic        window_elapsed;
   logic        start;
 
+  // the last count of the window is registered, so a new WINDOW value counts from the next cycle
+  logic [31:0] window_last;
+
   assign window_limit = (window_length < WINDOW_MINIMUM) ? WINDOW_MINIMUM : window_length;
-  assign window_elapsed = window_count >= window_limit - 32'd1;
+  assign window_elapsed = window_count >= window_last;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      window_last <= WINDOW_MINIMUM - 32'd1;
+    end else begin
+      window_last <= window_limit - 32'd1;
+    end
+  end
   assign start = engine_enable & window_elapsed & ~busy;
 
   always_ff @(posedge clk) begin
@@ -120,6 +131,8 @@ module iba_maxmin
   logic [SHARDS-1:0]                  port_ack;
   logic [SHARDS-1:0][LOCAL_BITS-1:0]  port_vf;
   logic [SHARDS-1:0][LANES-1:0]       port_take;
+  logic [SHARDS-1:0][16:0]            port_data;
+  logic [LANES-1:0]                   lane_outstanding;
 
   always_comb begin
     for (int s = 0; s < SHARDS; s++) begin
@@ -128,7 +141,7 @@ module iba_maxmin
       port_take[s] = '0;
       taken = 1'b0;
       for (int m = 0; m < LANES; m++) begin
-        if (!port_busy[s] && !taken && lane_state[m] == LANE_REQUEST &&
+        if (!port_busy[s] && !taken && lane_state[m] == LANE_REQUEST && !lane_outstanding[m] &&
             lane_shard[m] == SHARD_BITS'(s)) begin
           port_take[s][m] = 1'b1;
           taken = 1'b1;
@@ -148,6 +161,15 @@ module iba_maxmin
 
   assign gather_vf = port_vf;
   assign write_vf = port_vf;
+
+  // gather results are registered where they arrive, and written to the working memory a cycle later
+  always_ff @(posedge engine_clk) begin
+    for (int s = 0; s < SHARDS; s++) begin
+      if (gather_ack[s]) begin
+        port_data[s] <= {gather_keyed[s], gather_demand[s]};
+      end
+    end
+  end
 
   always_ff @(posedge engine_clk) begin
     if (rst) begin
@@ -222,6 +244,7 @@ module iba_maxmin
     .start    (level_start),
     .dividend (remaining),
     .divisor  (unsatisfied),
+    .start_remainder (11'd0),
     .done     (level_done),
     .quotient (level_quotient)
   );
@@ -357,21 +380,22 @@ module iba_maxmin
   // lane dividers for the inverse
   logic [LANES-1:0]        divide_start;
   logic [LANES-1:0]        divide_done;
-  logic [LANES-1:0][24:0]  divide_quotient;
+  logic [LANES-1:0][16:0]  divide_quotient;
   logic [LANES-1:0][15:0]  divide_divisor;
   logic [LANES-1:0][23:0]  lane_allocation;
 
-  localparam logic [24:0] INVERSE_DIVIDEND = 25'h100_0000;
-
+  // 2^24 / alloc for alloc from 256 to 65535, which needs only the low 17 quotient bits: the upper eight
+  // dividend bits (128) are loaded as the starting remainder, since they are below every such divisor
   for (genvar m = 0; m < LANES; m++) begin : g_lane_divider
-    iba_divider #(.DIVIDEND_BITS(25), .DIVISOR_BITS(16)) u_divider (
-      .clk      (engine_clk),
-      .rst      (rst),
-      .start    (divide_start[m]),
-      .dividend (INVERSE_DIVIDEND),
-      .divisor  (divide_divisor[m]),
-      .done     (divide_done[m]),
-      .quotient (divide_quotient[m])
+    iba_divider #(.DIVIDEND_BITS(17), .DIVISOR_BITS(16)) u_divider (
+      .clk             (engine_clk),
+      .rst             (rst),
+      .start           (divide_start[m]),
+      .dividend        (17'd0),
+      .divisor         (divide_divisor[m]),
+      .start_remainder (16'd128),
+      .done            (divide_done[m]),
+      .quotient        (divide_quotient[m])
     );
   end
 
@@ -381,15 +405,24 @@ module iba_maxmin
       logic satisfied;
       satisfied = ~lane_word[m][16] & ({8'd0, lane_word[m][15:0]} <= level);
       lane_allocation[m] = satisfied ? {8'd0, lane_word[m][15:0]} : level;
-      divide_divisor[m] = (lane_allocation[m][15:0] == 16'd0) ? 16'd1 : lane_allocation[m][15:0];
-      divide_start[m] = lane_state[m] == LANE_ALLOCATE && lane_allocation[m][23:16] == 8'd0;
+      divide_divisor[m] = lane_allocation[m][15:0];
+      divide_start[m] = lane_state[m] == LANE_ALLOCATE && lane_allocation[m][23:16] == 8'd0 &&
+                        lane_allocation[m][15:8] != 8'd0;
     end
   end
 
   // lane sequence
+  logic [LANES-1:0]                  store_pending;
+  logic [LANES-1:0][7:0]             store_address;
+  logic [LANES-1:0][SHARD_BITS-1:0]  store_shard;
+
   always_ff @(posedge engine_clk) begin
     if (rst) begin
       lane_state <= {LANES{LANE_IDLE}};
+      lane_outstanding <= '0;
+      store_pending <= '0;
+      store_address <= '0;
+      store_shard <= '0;
       lane_address <= '0;
       lane_word <= '0;
       lane_inverse <= '0;
@@ -406,6 +439,19 @@ module iba_maxmin
         end
         memory_enable[m] <= 1'b0;
         memory_write[m] <= 1'b0;
+        store_pending[m] <= 1'b0;
+        if (store_pending[m]) begin
+          memory_enable[m] <= 1'b1;
+          memory_write[m] <= 1'b1;
+          memory_address[m] <= store_address[m];
+          memory_write_data[m] <= port_data[store_shard[m]];
+        end
+        // a write-back request is left in flight while the lane prepares its next inverse
+        if (lane_complete[m]) begin
+          lane_outstanding[m] <= 1'b0;
+        end else if (taken && state == ENGINE_WRITEBACK) begin
+          lane_outstanding[m] <= 1'b1;
+        end
         if (state == ENGINE_SCAN) begin
           memory_enable[m] <= scan_issuing;
           memory_address[m] <= scan_address;
@@ -422,21 +468,25 @@ module iba_maxmin
           end
           LANE_REQUEST: begin
             if (taken) begin
-              lane_state[m] <= LANE_WAIT;
+              if (state == ENGINE_WRITEBACK) begin
+                lane_address[m] <= lane_address[m] + 8'd1;
+                lane_state[m] <= lane_last[m] ? LANE_WAIT : LANE_READ;
+              end else begin
+                lane_state[m] <= LANE_WAIT;
+              end
             end
           end
           LANE_WAIT: begin
-            if (lane_complete[m]) begin
-              lane_address[m] <= lane_address[m] + 8'd1;
-              if (state == ENGINE_GATHER) begin
-                memory_enable[m] <= 1'b1;
-                memory_write[m] <= 1'b1;
-                memory_address[m] <= lane_address[m];
-                memory_write_data[m] <= {gather_keyed[lane_shard[m]], gather_demand[lane_shard[m]]};
+            if (state == ENGINE_GATHER) begin
+              if (lane_complete[m]) begin
+                lane_address[m] <= lane_address[m] + 8'd1;
+                store_pending[m] <= 1'b1;
+                store_address[m] <= lane_address[m];
+                store_shard[m] <= lane_shard[m];
                 lane_state[m] <= lane_last[m] ? LANE_DONE : LANE_REQUEST;
-              end else begin
-                lane_state[m] <= lane_last[m] ? LANE_DONE : LANE_READ;
               end
+            end else if (!lane_outstanding[m] || lane_complete[m]) begin
+              lane_state[m] <= LANE_DONE;
             end
           end
           LANE_READ: begin
@@ -452,13 +502,14 @@ module iba_maxmin
             lane_state[m] <= LANE_ALLOCATE;
           end
           LANE_ALLOCATE: begin
-            lane_inverse[m] <= 16'd256;
+            // below 256 the inverse is above its maximum, above 65535 below its minimum
+            lane_inverse[m] <= (lane_allocation[m][23:16] != 8'd0) ? 16'd256 : 16'hffff;
             lane_state[m] <= divide_start[m] ? LANE_DIVIDE : LANE_REQUEST;
           end
           LANE_DIVIDE: begin
             if (divide_done[m]) begin
-              lane_inverse[m] <= (divide_quotient[m] > 25'd65535) ? 16'hffff :
-                                 (divide_quotient[m] < 25'd256) ? 16'd256 : divide_quotient[m][15:0];
+              lane_inverse[m] <= divide_quotient[m][16] ? 16'hffff :
+                                 (divide_quotient[m] < 17'd256) ? 16'd256 : divide_quotient[m][15:0];
               lane_state[m] <= LANE_REQUEST;
             end
           end

@@ -18,69 +18,53 @@ module iba_select
   output logic [TAG_BITS-1:0]                pick_tag
 );
 
-  // eight leaves, the upper four unused with four shards
-  localparam int LEAVES = 8;
+  // eligibility, all flop outputs
+  logic [SHARDS-1:0] eligible;
 
-  logic [LEAVES-1:0]                eligible;
-  logic [LEAVES-1:0]                leaf_inprof;
-  logic [LEAVES-1:0][TAG_BITS-1:0]  leaf_tag;
-  logic [LEAVES-1:0][LEAVES-1:0]    right_first;
+  assign eligible = head_valid & ~pick & {SHARDS{credit_available}};
+  assign spend = |eligible;
+
+  // every pairwise compare in parallel: later[l][r] says head r goes before head l (l < r), so equal keys
+  // keep the lower shard
+  logic [SHARDS-1:0][SHARDS-1:0] later;
 
   always_comb begin
-    eligible = '0;
-    leaf_inprof = '0;
-    leaf_tag = '0;
-    for (int s = 0; s < SHARDS; s++) begin
-      eligible[s] = head_valid[s] & ~pick[s] & credit_available;
-      leaf_inprof[s] = head_inprof[s];
-      leaf_tag[s] = head_tag[s];
-    end
-  end
-
-  // every compare of the tree in one level: right_first[l][r] says leaf r goes before leaf l (l < r),
-  // so equal keys keep the lower index and the later levels only select
-  always_comb begin
-    right_first = '0;
-    for (int l = 0; l < LEAVES; l++) begin
-      for (int r = l + 1; r < LEAVES; r++) begin
-        right_first[l][r] = key_before(leaf_inprof[r], leaf_tag[r], leaf_inprof[l], leaf_tag[l]);
+    later = '0;
+    for (int l = 0; l < SHARDS; l++) begin
+      for (int r = l + 1; r < SHARDS; r++) begin
+        later[l][r] = key_before(head_inprof[r], head_tag[r], head_inprof[l], head_tag[l]);
       end
     end
   end
 
-  // pairs
-  logic [3:0]      pair_valid;
-  logic [3:0][2:0] pair_winner;
+  // one-hot winner: eligible and no eligible head ahead of it
+  logic [SHARDS-1:0] winner;
 
   always_comb begin
-    for (int p = 0; p < 4; p++) begin
-      logic take_right;
-      take_right = eligible[2*p+1] & (~eligible[2*p] | right_first[2*p][2*p+1]);
-      pair_valid[p] = eligible[2*p] | eligible[2*p+1];
-      pair_winner[p] = take_right ? 3'(2*p+1) : 3'(2*p);
+    for (int s = 0; s < SHARDS; s++) begin
+      winner[s] = eligible[s];
+      for (int o = 0; o < SHARDS; o++) begin
+        if (o < s) begin
+          winner[s] = winner[s] & (~eligible[o] | later[o][s]);
+        end else if (o > s) begin
+          winner[s] = winner[s] & (~eligible[o] | ~later[s][o]);
+        end
+      end
     end
   end
 
-  // quads
-  logic [1:0]      quad_valid;
-  logic [1:0][2:0] quad_winner;
+  // and-or select of the winning key
+  logic                selected_inprof;
+  logic [TAG_BITS-1:0] selected_tag;
 
   always_comb begin
-    for (int q = 0; q < 2; q++) begin
-      logic take_right;
-      take_right = pair_valid[2*q+1] & (~pair_valid[2*q] | right_first[pair_winner[2*q]][pair_winner[2*q+1]]);
-      quad_valid[q] = pair_valid[2*q] | pair_valid[2*q+1];
-      quad_winner[q] = take_right ? pair_winner[2*q+1] : pair_winner[2*q];
+    selected_inprof = 1'b0;
+    selected_tag = '0;
+    for (int s = 0; s < SHARDS; s++) begin
+      selected_inprof = selected_inprof | (winner[s] & head_inprof[s]);
+      selected_tag = selected_tag | ({TAG_BITS{winner[s]}} & head_tag[s]);
     end
   end
-
-  // root
-  logic       take_upper;
-  logic [2:0] winner;
-
-  assign take_upper = quad_valid[1] & (~quad_valid[0] | right_first[quad_winner[0]][quad_winner[1]]);
-  assign winner = take_upper ? quad_winner[1] : quad_winner[0];
-  assign spend = |eligible;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -89,12 +73,10 @@ module iba_select
       pick_inprof <= 1'b0;
       pick_tag <= '0;
     end else begin
-      for (int s = 0; s < SHARDS; s++) begin
-        pick[s] <= spend & (winner == 3'(s));
-      end
+      pick <= winner;
       pick_valid <= spend;
-      pick_inprof <= leaf_inprof[winner];
-      pick_tag <= leaf_tag[winner];
+      pick_inprof <= selected_inprof;
+      pick_tag <= selected_tag;
     end
   end
 

@@ -37,22 +37,29 @@ module iba_vtime
     end
   end
 
-  // class virtual times move forward only
-  logic [TAG_BITS-1:0] ahead_inprof;
-  logic [TAG_BITS-1:0] ahead_excess;
+  // class virtual times move forward only: the tag is ahead when (tag - vtime) mod 2^15 lies in [1, 2^14),
+  // written as an inequality and a compare of the low bits rather than a subtraction
+  function automatic logic tag_ahead(input logic [TAG_BITS-1:0] tag, input logic [TAG_BITS-1:0] vtime);
+    logic low_below;
+    low_below = tag[TAG_BITS-2:0] < vtime[TAG_BITS-2:0];
+    return (tag != vtime) & ~(tag[TAG_BITS-1] ^ vtime[TAG_BITS-1] ^ low_below);
+  endfunction
 
-  assign ahead_inprof = pick_tag - vtime_inprof;
-  assign ahead_excess = pick_tag - vtime_excess;
+  logic advance_inprof;
+  logic advance_excess;
+
+  assign advance_inprof = pick_valid & pick_inprof & tag_ahead(pick_tag, vtime_inprof);
+  assign advance_excess = pick_valid & ~pick_inprof & tag_ahead(pick_tag, vtime_excess);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       vtime_inprof <= '0;
       vtime_excess <= '0;
-    end else if (pick_valid) begin
-      if (pick_inprof && ahead_inprof != '0 && !ahead_inprof[TAG_BITS-1]) begin
+    end else begin
+      if (advance_inprof) begin
         vtime_inprof <= pick_tag;
       end
-      if (!pick_inprof && ahead_excess != '0 && !ahead_excess[TAG_BITS-1]) begin
+      if (advance_excess) begin
         vtime_excess <= pick_tag;
       end
     end

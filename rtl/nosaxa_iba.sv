@@ -5,8 +5,11 @@ module nosaxa_iba
 ) (
   input  logic        clk,
   input  logic        axi_clk,
+  // each reset enters its synchronizer and clears the port handshake registers
+  /* verilator lint_off SYNCASYNCNET */
   input  logic        rst_n,
   input  logic        axi_rst_n,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic        time_tick,
 
   input  logic        host0_valid,
@@ -67,11 +70,16 @@ module nosaxa_iba
 
   assign scan_out = '0;
 
-  // resets
-  logic core_rst;
-  logic axi_rst;
+  // resets, one registered core branch for each shard and each unit group
+  localparam int RESET_INTAKE = SHARDS;
+  localparam int RESET_SELECT = SHARDS + 1;
+  localparam int RESET_ENGINE = SHARDS + 2;
+  localparam int RESET_REGS = SHARDS + 3;
 
-  iba_reset_sync u_core_reset (
+  logic [SHARDS+3:0] core_rst;
+  logic              axi_rst;
+
+  iba_reset_sync #(.COPIES(SHARDS + 4)) u_core_reset (
     .clk        (clk),
     .port_rst_n (rst_n),
     .scan_mode  (scan_mode),
@@ -143,7 +151,7 @@ module nosaxa_iba
   iba_intake #(.SHARDS(SHARDS)) u_intake (
     .clk        (clk),
     .rst_n      (rst_n),
-    .rst        (core_rst),
+    .rst        (core_rst[RESET_INTAKE]),
     .core_ready (core_ready),
     .host_valid ({host3_valid, host2_valid, host1_valid, host0_valid}),
     .host_vf    ({host3_vf, host2_vf, host1_vf, host0_vf}),
@@ -164,7 +172,7 @@ module nosaxa_iba
   for (genvar s = 0; s < SHARDS; s++) begin : g_shard
     iba_shard #(.SHARDS(SHARDS), .SHARD_INDEX(s)) u_shard (
       .clk            (clk),
-      .rst            (core_rst),
+      .rst            (core_rst[s]),
       .scan_en        (scan_en),
       .db_valid       (db_valid[s]),
       .db_vf          (db_vf[s]),
@@ -210,7 +218,7 @@ module nosaxa_iba
   // selector and grant port
   iba_select #(.SHARDS(SHARDS)) u_select (
     .clk              (clk),
-    .rst              (core_rst),
+    .rst              (core_rst[RESET_SELECT]),
     .head_valid       (head_valid),
     .head_inprof      (head_inprof),
     .head_tag         (head_tag),
@@ -225,7 +233,7 @@ module nosaxa_iba
   iba_grant #(.SHARDS(SHARDS)) u_grant (
     .clk              (clk),
     .rst_n            (rst_n),
-    .rst              (core_rst),
+    .rst              (core_rst[RESET_SELECT]),
     .sweep_done       (&sweep_done),
     .spend            (spend),
     .credit_available (credit_available),
@@ -245,7 +253,7 @@ module nosaxa_iba
 
   iba_vtime u_vtime (
     .clk          (clk),
-    .rst          (core_rst),
+    .rst          (core_rst[RESET_SELECT]),
     .time_tick    (time_tick),
     .pick_valid   (pick_valid),
     .pick_inprof  (pick_inprof),
@@ -258,7 +266,7 @@ module nosaxa_iba
   // max-min engine
   iba_maxmin #(.SHARDS(SHARDS)) u_maxmin (
     .clk           (clk),
-    .rst           (core_rst),
+    .rst           (core_rst[RESET_ENGINE]),
     .scan_en       (scan_en),
     .engine_enable (engine_enable),
     .window_length (window_length),
@@ -288,7 +296,7 @@ module nosaxa_iba
 
   iba_regs #(.SHARDS(SHARDS)) u_regs (
     .clk            (clk),
-    .rst            (core_rst),
+    .rst            (core_rst[RESET_REGS]),
     .scan_en        (scan_en),
     .core_ready     (core_ready),
     .req            (req),
