@@ -1,6 +1,7 @@
 module iba_axi (
   input  logic        axi_clk,
   input  logic        axi_rst_n,
+  input  logic        rst_n,
   input  logic        rst,
 
   input  logic        s_axi_awvalid,
@@ -41,89 +42,99 @@ module iba_axi (
   localparam logic [1:0] RESPONSE_OKAY = 2'b00;
   localparam logic [1:0] RESPONSE_SLVERR = 2'b10;
 
-  typedef enum logic [2:0] {
-    AXI_IDLE,
-    AXI_READ_ADDRESS,
-    AXI_WRITE_ADDRESS,
-    AXI_REQUEST,
-    AXI_RESPONSE
-  } axi_state_t;
+  // one write and one read held, each until its response handshake
+  logic        aw_taken;
+  logic        w_taken;
+  logic        ar_taken;
+  logic [15:2] write_address;
+  logic [15:2] read_address;
+  logic        aw_fire;
+  logic        w_fire;
+  logic        ar_fire;
+  logic        b_fire;
+  logic        r_fire;
+  logic        aw_taken_next;
+  logic        w_taken_next;
+  logic        ar_taken_next;
+  logic        write_pending;
+  logic        read_pending;
+  logic        core_free;
 
-  axi_state_t state;
-  logic       prefer_read;
-  logic       address_taken;
-  logic       data_taken;
-  logic       address_done;
-  logic       data_done;
-  logic       response_taken;
-  logic       accept;
+  assign aw_fire = s_axi_awvalid & s_axi_awready;
+  assign w_fire = s_axi_wvalid & s_axi_wready;
+  assign ar_fire = s_axi_arvalid & s_axi_arready;
+  assign b_fire = s_axi_bvalid & s_axi_bready;
+  assign r_fire = s_axi_rvalid & s_axi_rready;
+  assign aw_taken_next = (aw_taken | aw_fire) & ~b_fire;
+  assign w_taken_next = (w_taken | w_fire) & ~b_fire;
+  assign ar_taken_next = (ar_taken | ar_fire) & ~r_fire;
 
-  // a new transfer needs the core ready and its previous transfer fully closed
-  assign accept = core_ready & core_idle & ~ack;
-  assign address_done = address_taken | (s_axi_awvalid & s_axi_awready);
-  assign data_done = data_taken | (s_axi_wvalid & s_axi_wready);
-  assign response_taken = (s_axi_bvalid & s_axi_bready) | (s_axi_rvalid & s_axi_rready);
+  // held and not yet sent to the core or answered
+  assign write_pending = aw_taken & w_taken & ~s_axi_bvalid & ~(req & req_write);
+  assign read_pending = ar_taken & ~s_axi_rvalid & ~(req & ~req_write);
 
-  // handshake outputs, cleared at the pin reset
-  always_ff @(posedge axi_clk or negedge axi_rst_n) begin
-    if (!axi_rst_n) begin
+  // the core takes a new request once its previous one is fully closed
+  assign core_free = core_ready & core_idle & ~ack;
+
+  // address and data readies, cleared by either port reset so that nothing is taken while the core is in reset.
+  // the clear is a kit cell so that synthesis keeps it a single gate.
+  logic ready_clear_n;
+
+  AND2x2_ASAP7_75t_L u_ready_clear (
+    .A (axi_rst_n),
+    .B (rst_n),
+    .Y (ready_clear_n)
+  );
+
+  always_ff @(posedge axi_clk or negedge ready_clear_n) begin
+    if (!ready_clear_n) begin
       s_axi_awready <= 1'b0;
       s_axi_wready <= 1'b0;
       s_axi_arready <= 1'b0;
-      s_axi_bvalid <= 1'b0;
-      s_axi_rvalid <= 1'b0;
     end else if (rst) begin
       s_axi_awready <= 1'b0;
       s_axi_wready <= 1'b0;
       s_axi_arready <= 1'b0;
+    end else begin
+      s_axi_awready <= core_ready & ~aw_taken_next;
+      s_axi_wready <= core_ready & ~w_taken_next;
+      s_axi_arready <= core_ready & ~ar_taken_next;
+    end
+  end
+
+  // responses, cleared at the pin reset. a held access with the core in reset ends with an error.
+  always_ff @(posedge axi_clk or negedge axi_rst_n) begin
+    if (!axi_rst_n) begin
+      s_axi_bvalid <= 1'b0;
+      s_axi_rvalid <= 1'b0;
+    end else if (rst) begin
       s_axi_bvalid <= 1'b0;
       s_axi_rvalid <= 1'b0;
     end else begin
-      case (state)
-        AXI_IDLE: begin
-          if (accept && s_axi_arvalid && (prefer_read || !s_axi_awvalid)) begin
-            s_axi_arready <= 1'b1;
-          end else if (accept && s_axi_awvalid) begin
-            s_axi_awready <= 1'b1;
-            s_axi_wready <= 1'b1;
-          end
-        end
-        AXI_READ_ADDRESS: begin
-          s_axi_arready <= 1'b0;
-        end
-        AXI_WRITE_ADDRESS: begin
-          if (s_axi_awvalid) begin
-            s_axi_awready <= 1'b0;
-          end
-          if (s_axi_wvalid) begin
-            s_axi_wready <= 1'b0;
-          end
-        end
-        AXI_REQUEST: begin
-          if (ack || !core_ready) begin
-            s_axi_bvalid <= req_write;
-            s_axi_rvalid <= ~req_write;
-          end
-        end
-        AXI_RESPONSE: begin
-          if (response_taken) begin
-            s_axi_bvalid <= 1'b0;
-            s_axi_rvalid <= 1'b0;
-          end
-        end
-        default: begin
-          s_axi_awready <= 1'b0;
-        end
-      endcase
+      if (b_fire) begin
+        s_axi_bvalid <= 1'b0;
+      end
+      if (r_fire) begin
+        s_axi_rvalid <= 1'b0;
+      end
+      if (req && (ack || !core_ready)) begin
+        s_axi_bvalid <= s_axi_bvalid | req_write;
+        s_axi_rvalid <= s_axi_rvalid | ~req_write;
+      end else if (!req && !core_ready && write_pending) begin
+        s_axi_bvalid <= 1'b1;
+      end else if (!req && !core_ready && read_pending) begin
+        s_axi_rvalid <= 1'b1;
+      end
     end
   end
 
   always_ff @(posedge axi_clk) begin
     if (rst) begin
-      state <= AXI_IDLE;
-      prefer_read <= 1'b0;
-      address_taken <= 1'b0;
-      data_taken <= 1'b0;
+      aw_taken <= 1'b0;
+      w_taken <= 1'b0;
+      ar_taken <= 1'b0;
+      write_address <= '0;
+      read_address <= '0;
       req <= 1'b0;
       req_write <= 1'b0;
       req_address <= '0;
@@ -133,65 +144,51 @@ module iba_axi (
       s_axi_rresp <= RESPONSE_OKAY;
       s_axi_rdata <= '0;
     end else begin
-      case (state)
-        AXI_IDLE: begin
-          address_taken <= 1'b0;
-          data_taken <= 1'b0;
-          if (accept && s_axi_arvalid && (prefer_read || !s_axi_awvalid)) begin
-            state <= AXI_READ_ADDRESS;
-          end else if (accept && s_axi_awvalid) begin
-            state <= AXI_WRITE_ADDRESS;
-          end
-        end
-        AXI_READ_ADDRESS: begin
-          // arvalid was seen in idle and stays up until the handshake
-          state <= AXI_REQUEST;
-          prefer_read <= 1'b0;
-          req <= 1'b1;
-          req_write <= 1'b0;
-          req_address <= s_axi_araddr[15:2];
-        end
-        AXI_WRITE_ADDRESS: begin
-          if (s_axi_awvalid && s_axi_awready) begin
-            address_taken <= 1'b1;
-            req_address <= s_axi_awaddr[15:2];
-          end
-          if (s_axi_wvalid && s_axi_wready) begin
-            data_taken <= 1'b1;
-            req_wdata <= s_axi_wdata;
-            req_strobe <= s_axi_wstrb;
-          end
-          if (address_done && data_done) begin
-            state <= AXI_REQUEST;
-            prefer_read <= 1'b1;
-            req <= 1'b1;
-            req_write <= 1'b1;
-          end
-        end
-        AXI_REQUEST: begin
-          // a core reset ends an accepted transfer with an error
-          if (ack || !core_ready) begin
-            state <= AXI_RESPONSE;
-            req <= 1'b0;
+      aw_taken <= aw_taken_next;
+      w_taken <= w_taken_next;
+      ar_taken <= ar_taken_next;
+      if (aw_fire) begin
+        write_address <= s_axi_awaddr[15:2];
+      end
+      // the core samples the data only when a write request rises, so it may be taken during a read
+      if (w_fire) begin
+        req_wdata <= s_axi_wdata;
+        req_strobe <= s_axi_wstrb;
+      end
+      if (ar_fire) begin
+        read_address <= s_axi_araddr[15:2];
+      end
+
+      // core transfer, the write first
+      if (req) begin
+        if (ack || !core_ready) begin
+          req <= 1'b0;
+          if (req_write) begin
             s_axi_bresp <= ack ? RESPONSE_OKAY : RESPONSE_SLVERR;
+          end else begin
             s_axi_rresp <= ack ? RESPONSE_OKAY : RESPONSE_SLVERR;
             s_axi_rdata <= ack ? ack_rdata : 32'd0;
           end
         end
-        AXI_RESPONSE: begin
-          if (response_taken) begin
-            state <= AXI_IDLE;
-          end
-        end
-        default: begin
-          state <= AXI_IDLE;
-        end
-      endcase
+      end else if (!core_ready && write_pending) begin
+        s_axi_bresp <= RESPONSE_SLVERR;
+      end else if (!core_ready && read_pending) begin
+        s_axi_rresp <= RESPONSE_SLVERR;
+        s_axi_rdata <= 32'd0;
+      end else if (core_free && write_pending) begin
+        req <= 1'b1;
+        req_write <= 1'b1;
+        req_address <= write_address;
+      end else if (core_free && read_pending) begin
+        req <= 1'b1;
+        req_write <= 1'b0;
+        req_address <= read_address;
+      end
     end
   end
 
-  assert property (@(posedge axi_clk) disable iff (rst) s_axi_arready |-> s_axi_arvalid);
-  assert property (@(posedge axi_clk) disable iff (rst) req && !ack && core_ready |=> req);
-  assert property (@(posedge axi_clk) disable iff (rst) !req && ack |=> !req);
+  assert property (@(posedge axi_clk) disable iff (rst || !axi_rst_n || !rst_n) req && !ack && core_ready |=> req);
+  assert property (@(posedge axi_clk) disable iff (rst || !axi_rst_n || !rst_n) !req && ack |=> !req);
+  assert property (@(posedge axi_clk) disable iff (rst || !axi_rst_n || !rst_n) !core_ready |-> !(aw_fire || w_fire || ar_fire));
 
 endmodule

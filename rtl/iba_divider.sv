@@ -4,6 +4,8 @@ module iba_divider #(
 ) (
   input  logic                     clk,
   input  logic                     rst,
+  // raw port reset, read only by the assertions
+  input  logic                     port_rst_n,
   input  logic                     start,
   input  logic [DIVIDEND_BITS-1:0] dividend,
   input  logic [DIVISOR_BITS-1:0]  divisor,
@@ -54,7 +56,7 @@ module iba_divider #(
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst) start |-> divisor != '0);
-  assert property (@(posedge clk) disable iff (rst) start |-> start_remainder < divisor);
+  assert property (@(posedge clk) disable iff (rst || !port_rst_n) start |-> divisor != '0);
+  assert property (@(posedge clk) disable iff (rst || !port_rst_n) start |-> start_remainder < divisor);
 
 endmodule

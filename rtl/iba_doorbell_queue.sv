@@ -3,6 +3,8 @@ module iba_doorbell_queue #(
 ) (
   input  logic                  clk,
   input  logic                  rst,
+  // raw port reset, read only by the assertions
+  input  logic                  port_rst_n,
   input  logic                  push,
   input  logic [LOCAL_BITS-1:0] push_vf,
   input  logic [19:0]           push_bytes,
@@ -51,7 +53,7 @@ module iba_doorbell_queue #(
 
   assign count = {1'b0, head_valid} + {1'b0, second_valid};
 
-  assert property (@(posedge clk) disable iff (rst) push |-> !(head_valid && second_valid && !pop));
-  assert property (@(posedge clk) disable iff (rst) pop |-> head_valid);
+  assert property (@(posedge clk) disable iff (rst || !port_rst_n) push |-> !(head_valid && second_valid && !pop));
+  assert property (@(posedge clk) disable iff (rst || !port_rst_n) pop |-> head_valid);
 
 endmodule

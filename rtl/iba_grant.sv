@@ -151,8 +151,8 @@ module iba_grant
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst) spend |-> credit_count != 8'd0);
-  assert property (@(posedge clk) disable iff (rst) credit_available == (credit_count != 8'd0));
-  assert property (@(posedge clk) disable iff (rst) (gnt_valid & (gnt_valid - 1'b1)) == '0);
+  assert property (@(posedge clk) disable iff (rst || !rst_n) spend |-> credit_count != 8'd0);
+  assert property (@(posedge clk) disable iff (rst || !rst_n) credit_available == (credit_count != 8'd0));
+  assert property (@(posedge clk) disable iff (rst || !rst_n) (gnt_valid & (gnt_valid - 1'b1)) == '0);
 
 endmodule

@@ -6,6 +6,8 @@ module iba_heap
 ) (
   input  logic                  clk,
   input  logic                  rst,
+  // raw port reset, read only by the assertions
+  input  logic                  port_rst_n,
   input  logic                  scan_en,
   input  logic                  insert,
   input  logic                  remove,
@@ -388,6 +390,9 @@ module iba_heap
       assign step_carried[0] = remove ? carried_by[1] : carried_by[0];
       assign step_count_up[0] = remove ? count_up_by[1] : count_up_by[0];
       assign step_count_down[0] = remove ? count_down_by[1] : count_down_by[0];
+
+      // an insertion only descends into a subtree with room
+      assert property (@(posedge clk) disable iff (rst || !port_rst_n) insert && descend_by[0] |-> |child_free);
     end else begin : g_step
       iba_heap_step #(
         .ENTRY_BITS (ENTRY_BITS),
@@ -411,6 +416,9 @@ module iba_heap
         .count_up     (step_count_up[k]),
         .count_down   (step_count_down[k])
       );
+
+      assert property (@(posedge clk) disable iff (rst || !port_rst_n)
+                       level_active[k] && level_mode[k] == INSERT && step_descend[k] |-> |child_free);
     end
   end
 
@@ -465,9 +473,9 @@ module iba_heap
   );
 
   // invariants
-  assert property (@(posedge clk) disable iff (rst) (start && start_mode == INSERT) |-> !full);
-  assert property (@(posedge clk) disable iff (rst) (start && start_mode != INSERT) |-> root_valid);
-  assert property (@(posedge clk) disable iff (rst) start |=> !start);
-  assert property (@(posedge clk) disable iff (rst) (level_active[LOWER] && level_mode[LOWER] == INSERT) |-> !g_level[LOWER].node_valid);
+  assert property (@(posedge clk) disable iff (rst || !port_rst_n) (start && start_mode == INSERT) |-> !full);
+  assert property (@(posedge clk) disable iff (rst || !port_rst_n) (start && start_mode != INSERT) |-> root_valid);
+  assert property (@(posedge clk) disable iff (rst || !port_rst_n) start |=> !start);
+  assert property (@(posedge clk) disable iff (rst || !port_rst_n) (level_active[LOWER] && level_mode[LOWER] == INSERT) |-> !g_level[LOWER].node_valid);
 
 endmodule

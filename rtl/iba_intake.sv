@@ -166,11 +166,11 @@ module iba_intake
 
   // skid buffer never overfills
   for (genvar h = 0; h < 4; h++) begin : g_check
-    assert property (@(posedge clk) disable iff (rst) push[h] |-> !spare_valid[h] || pop[h]);
-    assert property (@(posedge clk) disable iff (rst) spare_valid[h] |-> head_valid[h]);
+    assert property (@(posedge clk) disable iff (rst || !rst_n) push[h] |-> !spare_valid[h] || pop[h]);
+    assert property (@(posedge clk) disable iff (rst || !rst_n) spare_valid[h] |-> head_valid[h]);
   end
   for (genvar s = 0; s < SHARDS; s++) begin : g_turn_check
-    assert property (@(posedge clk) disable iff (rst) db_valid[s] |-> $onehot(turn[s]));
+    assert property (@(posedge clk) disable iff (rst || !rst_n) db_valid[s] |-> $onehot(turn[s]));
   end
 
 endmodule

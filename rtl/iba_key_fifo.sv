@@ -5,6 +5,8 @@ module iba_key_fifo #(
 ) (
   input  logic                  clk,
   input  logic                  rst,
+  // raw port reset, read only by the assertions
+  input  logic                  port_rst_n,
   input  logic                  push,
   input  logic [WIDTH-1:0]      push_entry,
   input  logic                  pop,
@@ -43,7 +45,7 @@ module iba_key_fifo #(
   assign nonempty = count != '0;
   assign head = entries[read_pointer];
 
-  assert property (@(posedge clk) disable iff (rst) push |-> (count != (POINTER_BITS + 1)'(DEPTH)) || pop);
-  assert property (@(posedge clk) disable iff (rst) pop |-> nonempty);
+  assert property (@(posedge clk) disable iff (rst || !port_rst_n) push |-> (count != (POINTER_BITS + 1)'(DEPTH)) || pop);
+  assert property (@(posedge clk) disable iff (rst || !port_rst_n) pop |-> nonempty);
 
 endmodule

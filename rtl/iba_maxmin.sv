@@ -7,6 +7,8 @@ module iba_maxmin
 ) (
   input  logic                              clk,
   input  logic                              rst,
+  // raw port reset, read only by the assertions
+  input  logic                              port_rst_n,
   input  logic                              scan_en,
 
   input  logic                              engine_enable,
@@ -38,7 +40,8 @@ module iba_maxmin
     ENGINE_DIVIDE,
     ENGINE_SCAN,
     ENGINE_EVALUATE,
-    ENGINE_WRITEBACK
+    ENGINE_WRITEBACK,
+    ENGINE_STOP
   } engine_state_t;
 
   typedef enum logic [3:0] {
@@ -59,34 +62,54 @@ module iba_maxmin
   logic [31:0] window_limit;
   logic [31:0] window_count;
   logic        window_elapsed;
+  logic        first_run;
+  logic        low_full;
+  logic        run_end;
   logic        start;
 
-  // the last count of the window is registered, so a new WINDOW value counts from the next cycle
-  logic [31:0] window_last;
+  // the end is registered one count early, so elapsed is a flop and a new WINDOW value counts from the next cycle
+  logic [31:0] window_penultimate;
 
   assign window_limit = (window_length < WINDOW_MINIMUM) ? WINDOW_MINIMUM : window_length;
-  assign window_elapsed = window_count >= window_last;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      window_last <= WINDOW_MINIMUM - 32'd1;
+      window_penultimate <= WINDOW_MINIMUM - 32'd2;
     end else begin
-      window_last <= window_limit - 32'd1;
+      window_penultimate <= window_limit - 32'd2;
     end
   end
-  assign start = engine_enable & window_elapsed & ~busy;
+
+  // a run starts when the bit is set, then once per window, each only after the last write-back
+  assign start = engine_enable & ~busy & (first_run | window_elapsed);
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      first_run <= 1'b1;
+    end else if (!engine_enable) begin
+      first_run <= 1'b1;
+    end else if (start) begin
+      first_run <= 1'b0;
+    end
+  end
+
+  // count split in halves, the carry into the upper half decoded a cycle ahead
+  always_ff @(posedge clk) begin
+    if (rst) begin
       window_count <= '0;
-      windows <= '0;
+      window_elapsed <= 1'b0;
+      low_full <= 1'b0;
     end else if (start) begin
       window_count <= '0;
-      windows <= windows + 32'd1;
-    end else if (!engine_enable && !busy) begin
-      window_count <= '0;
-    end else if (!window_elapsed) begin
-      window_count <= window_count + 32'd1;
+      window_elapsed <= 1'b0;
+      low_full <= 1'b0;
+    end else if (engine_enable && !window_elapsed) begin
+      window_count[15:0] <= window_count[15:0] + 16'd1;
+      low_full <= window_count[15:0] == 16'hfffe;
+      if (low_full) begin
+        window_count[31:16] <= window_count[31:16] + 16'd1;
+      end
+      window_elapsed <= window_count >= window_penultimate;
     end
   end
 
@@ -104,6 +127,11 @@ module iba_maxmin
   );
 
   assign busy = state != ENGINE_IDLE;
+
+  // clearing the bit drops the run, once the shard requests in flight are acknowledged
+  logic stopping;
+
+  assign stopping = busy & (~engine_enable | (state == ENGINE_STOP));
 
   // lanes, one per working memory; lane m holds VFs 256*m to 256*m+255
   lane_state_t [LANES-1:0]            lane_state;
@@ -141,7 +169,7 @@ module iba_maxmin
       port_take[s] = '0;
       taken = 1'b0;
       for (int m = 0; m < LANES; m++) begin
-        if (!port_busy[s] && !taken && lane_state[m] == LANE_REQUEST && !lane_outstanding[m] &&
+        if (!port_busy[s] && !taken && !stopping && lane_state[m] == LANE_REQUEST && !lane_outstanding[m] &&
             lane_shard[m] == SHARD_BITS'(s)) begin
           port_take[s][m] = 1'b1;
           taken = 1'b1;
@@ -241,6 +269,7 @@ module iba_maxmin
   iba_divider #(.DIVIDEND_BITS(24), .DIVISOR_BITS(11)) u_level_divider (
     .clk      (engine_clk),
     .rst      (rst),
+    .port_rst_n (port_rst_n),
     .start    (level_start),
     .dividend (remaining),
     .divisor  (unsatisfied),
@@ -310,6 +339,9 @@ module iba_maxmin
       satisfied_count <= '0;
       scan_address <= '0;
       scan_issuing <= 1'b0;
+    end else if (stopping && !run_end) begin
+      state <= (port_busy == '0) ? ENGINE_IDLE : ENGINE_STOP;
+      scan_issuing <= 1'b0;
     end else begin
       case (state)
         ENGINE_IDLE: begin
@@ -377,6 +409,17 @@ module iba_maxmin
     end
   end
 
+  // a run counts once its write-back has ended
+  assign run_end = state == ENGINE_WRITEBACK && lane_state == {LANES{LANE_DONE}};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      windows <= '0;
+    end else if (run_end) begin
+      windows <= windows + 32'd1;
+    end
+  end
+
   // lane dividers for the inverse
   logic [LANES-1:0]        divide_start;
   logic [LANES-1:0]        divide_done;
@@ -390,6 +433,7 @@ module iba_maxmin
     iba_divider #(.DIVIDEND_BITS(17), .DIVISOR_BITS(16)) u_divider (
       .clk             (engine_clk),
       .rst             (rst),
+      .port_rst_n      (port_rst_n),
       .start           (divide_start[m]),
       .dividend        (17'd0),
       .divisor         (divide_divisor[m]),
@@ -433,7 +477,9 @@ module iba_maxmin
     end else begin
       for (int m = 0; m < LANES; m++) begin
         logic taken;
+        logic drop;
         taken = 1'b0;
+        drop = stopping & ~run_end;
         for (int s = 0; s < SHARDS; s++) begin
           taken = taken | port_take[s][m];
         end
@@ -456,74 +502,79 @@ module iba_maxmin
           memory_enable[m] <= scan_issuing;
           memory_address[m] <= scan_address;
         end
-        case (lane_state[m])
-          LANE_IDLE: begin
-            lane_address[m] <= '0;
-            if (state == ENGINE_IDLE && start) begin
-              lane_state[m] <= LANE_REQUEST;
-            end
-            if (state == ENGINE_EVALUATE && stop_passes) begin
-              lane_state[m] <= LANE_READ;
-            end
-          end
-          LANE_REQUEST: begin
-            if (taken) begin
-              if (state == ENGINE_WRITEBACK) begin
-                lane_address[m] <= lane_address[m] + 8'd1;
-                lane_state[m] <= lane_last[m] ? LANE_WAIT : LANE_READ;
-              end else begin
-                lane_state[m] <= LANE_WAIT;
+        if (drop) begin
+          lane_state[m] <= LANE_IDLE;
+          lane_outstanding[m] <= 1'b0;
+        end else begin
+          case (lane_state[m])
+            LANE_IDLE: begin
+              lane_address[m] <= '0;
+              if (state == ENGINE_IDLE && start) begin
+                lane_state[m] <= LANE_REQUEST;
+              end
+              if (state == ENGINE_EVALUATE && stop_passes) begin
+                lane_state[m] <= LANE_READ;
               end
             end
-          end
-          LANE_WAIT: begin
-            if (state == ENGINE_GATHER) begin
-              if (lane_complete[m]) begin
-                lane_address[m] <= lane_address[m] + 8'd1;
-                store_pending[m] <= 1'b1;
-                store_address[m] <= lane_address[m];
-                store_shard[m] <= lane_shard[m];
-                lane_state[m] <= lane_last[m] ? LANE_DONE : LANE_REQUEST;
-              end
-            end else if (!lane_outstanding[m] || lane_complete[m]) begin
-              lane_state[m] <= LANE_DONE;
-            end
-          end
-          LANE_READ: begin
-            memory_enable[m] <= 1'b1;
-            memory_address[m] <= lane_address[m];
-            lane_state[m] <= LANE_READ_WAIT;
-          end
-          LANE_READ_WAIT: begin
-            lane_state[m] <= LANE_READ_DATA;
-          end
-          LANE_READ_DATA: begin
-            lane_word[m] <= memory_read_data[m][16:0];
-            lane_state[m] <= LANE_ALLOCATE;
-          end
-          LANE_ALLOCATE: begin
-            // below 256 the inverse is above its maximum, above 65535 below its minimum
-            lane_inverse[m] <= (lane_allocation[m][23:16] != 8'd0) ? 16'd256 : 16'hffff;
-            lane_state[m] <= divide_start[m] ? LANE_DIVIDE : LANE_REQUEST;
-          end
-          LANE_DIVIDE: begin
-            if (divide_done[m]) begin
-              lane_inverse[m] <= divide_quotient[m][16] ? 16'hffff :
-                                 (divide_quotient[m] < 17'd256) ? 16'd256 : divide_quotient[m][15:0];
-              lane_state[m] <= LANE_REQUEST;
-            end
-          end
-          LANE_DONE: begin
-            if (state == ENGINE_GATHER || state == ENGINE_WRITEBACK) begin
-              if (lane_state == {LANES{LANE_DONE}}) begin
-                lane_state[m] <= LANE_IDLE;
+            LANE_REQUEST: begin
+              if (taken) begin
+                if (state == ENGINE_WRITEBACK) begin
+                  lane_address[m] <= lane_address[m] + 8'd1;
+                  lane_state[m] <= lane_last[m] ? LANE_WAIT : LANE_READ;
+                end else begin
+                  lane_state[m] <= LANE_WAIT;
+                end
               end
             end
-          end
-          default: begin
-            lane_state[m] <= LANE_IDLE;
-          end
-        endcase
+            LANE_WAIT: begin
+              if (state == ENGINE_GATHER) begin
+                if (lane_complete[m]) begin
+                  lane_address[m] <= lane_address[m] + 8'd1;
+                  store_pending[m] <= 1'b1;
+                  store_address[m] <= lane_address[m];
+                  store_shard[m] <= lane_shard[m];
+                  lane_state[m] <= lane_last[m] ? LANE_DONE : LANE_REQUEST;
+                end
+              end else if (!lane_outstanding[m] || lane_complete[m]) begin
+                lane_state[m] <= LANE_DONE;
+              end
+            end
+            LANE_READ: begin
+              memory_enable[m] <= 1'b1;
+              memory_address[m] <= lane_address[m];
+              lane_state[m] <= LANE_READ_WAIT;
+            end
+            LANE_READ_WAIT: begin
+              lane_state[m] <= LANE_READ_DATA;
+            end
+            LANE_READ_DATA: begin
+              lane_word[m] <= memory_read_data[m][16:0];
+              lane_state[m] <= LANE_ALLOCATE;
+            end
+            LANE_ALLOCATE: begin
+              // below 256 the inverse is above its maximum, above 65535 below its minimum
+              lane_inverse[m] <= (lane_allocation[m][23:16] != 8'd0) ? 16'd256 : 16'hffff;
+              lane_state[m] <= divide_start[m] ? LANE_DIVIDE : LANE_REQUEST;
+            end
+            LANE_DIVIDE: begin
+              if (divide_done[m]) begin
+                lane_inverse[m] <= divide_quotient[m][16] ? 16'hffff :
+                                   (divide_quotient[m] < 17'd256) ? 16'd256 : divide_quotient[m][15:0];
+                lane_state[m] <= LANE_REQUEST;
+              end
+            end
+            LANE_DONE: begin
+              if (state == ENGINE_GATHER || state == ENGINE_WRITEBACK) begin
+                if (lane_state == {LANES{LANE_DONE}}) begin
+                  lane_state[m] <= LANE_IDLE;
+                end
+              end
+            end
+            default: begin
+              lane_state[m] <= LANE_IDLE;
+            end
+          endcase
+        end
       end
     end
   end

@@ -1,5 +1,8 @@
 package iba_pkg;
 
+  // the word layout is listed whole, so a few fields and limits have no reader in the RTL
+  /* verilator lint_off UNUSEDPARAM */
+
   // sizes
   localparam int VFS = 1024;
   localparam int VF_BITS = 10;
@@ -73,5 +76,7 @@ package iba_pkg;
                                       input logic b_inprof, input logic [TAG_BITS-1:0] b_tag);
     return (a_inprof & ~b_inprof) | ((a_inprof == b_inprof) & tag_older(a_tag, b_tag));
   endfunction
+
+  /* verilator lint_on UNUSEDPARAM */
 
 endpackage

@@ -7,6 +7,8 @@ module iba_regs
 ) (
   input  logic                                 clk,
   input  logic                                 rst,
+  // raw port reset, read only by the assertions
+  input  logic                                 port_rst_n,
   input  logic                                 scan_en,
   input  logic                                 core_ready,
 
@@ -249,8 +251,8 @@ module iba_regs
   end
 
   // four-phase order
-  assert property (@(posedge clk) disable iff (rst) !ack && !req |=> !ack);
-  assert property (@(posedge clk) disable iff (rst) ack && req |=> ack);
-  assert property (@(posedge clk) disable iff (rst) (sw_req & (sw_req - 1'b1)) == '0);
+  assert property (@(posedge clk) disable iff (rst || !port_rst_n) !ack && !req |=> !ack);
+  assert property (@(posedge clk) disable iff (rst || !port_rst_n) ack && req |=> ack);
+  assert property (@(posedge clk) disable iff (rst || !port_rst_n) (sw_req & (sw_req - 1'b1)) == '0);
 
 endmodule

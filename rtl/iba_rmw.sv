@@ -7,6 +7,8 @@ module iba_rmw
 ) (
   input  logic                  clk,
   input  logic                  rst,
+  // raw port reset, read only by the assertions
+  input  logic                  port_rst_n,
 
   // reset sweep
   input  logic                  sweep_active,
@@ -45,6 +47,8 @@ module iba_rmw
   output logic                  operand_valid,
   output logic [LOCAL_BITS-1:0] operand_vf,
   output logic                  operand_keys,
+  output logic                  config_write_valid,
+  output logic [LOCAL_BITS-1:0] config_write_vf,
   output logic                  math_keys,
 
   // new key, written into the insertion queue at the next edge
@@ -126,17 +130,34 @@ module iba_rmw
   assign memory_write_address = sweep_active ? sweep_address : write_vf;
   assign state_write_enable = sweep_active | (write_valid & (|write_state_fields));
   assign usage_write_enable = sweep_active | (write_valid & (|write_usage_fields));
-  assign config_write_enable = sweep_active | (operand_valid & (|config_write_fields));
   assign state_fields = sweep_active ? 4'hf : write_state_fields;
   assign usage_fields = sweep_active ? 4'hf : write_usage_fields;
-  assign config_fields = sweep_active ? 4'hf : config_write_fields;
   assign state_write_data = sweep_active ? 64'd0 : write_state;
   assign usage_write_data = sweep_active ? 64'd0 : write_usage;
-  assign config_write_data = sweep_active ? 64'd0 : merged_config;
 
-  // configuration words change only by software and engine writes, which write from the operand stage, two
-  // cycles after their read; the interlock keeps every other access of the VF out of those two cycles, so the
-  // configuration needs no forwarding
+  // configuration writes leave the operand stage through a register, so the software and engine operands end
+  // at a flop and not at the macro pins. the interlock keeps every other access of the VF out of the read and
+  // operand stages and out of this register, so the configuration needs no forwarding.
+  logic [LOCAL_BITS-1:0] config_write_address;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      config_write_enable <= 1'b0;
+      config_write_valid <= 1'b0;
+      config_write_vf <= '0;
+      config_write_address <= '0;
+      config_write_data <= '0;
+      config_fields <= '0;
+    end else begin
+      config_write_enable <= sweep_active | (operand_valid & (|config_write_fields));
+      config_write_valid <= ~sweep_active & operand_valid & (|config_write_fields);
+      config_write_vf <= operand_vf;
+      config_write_address <= sweep_active ? sweep_address : operand_vf;
+      config_write_data <= sweep_active ? 64'd0 : merged_config;
+      config_fields <= sweep_active ? 4'hf : config_write_fields;
+    end
+  end
+
   iba_vf_ram #(.WORDS(WORDS)) u_config (
     .clk           (clk),
     .rst           (rst),
@@ -144,7 +165,7 @@ module iba_rmw
     .read_address  (issue_vf),
     .read_data     (config_read),
     .write_enable  (config_write_enable),
-    .write_address (sweep_active ? sweep_address : operand_vf),
+    .write_address (config_write_address),
     .write_data    (config_write_data),
     .write_fields  (config_fields)
   );
@@ -648,9 +669,9 @@ module iba_rmw
   end
 
   // invariants
-  assert property (@(posedge clk) disable iff (rst) $onehot0(issue_kind));
-  assert property (@(posedge clk) disable iff (rst) sweep_active |-> !issue_valid && !write_valid);
-  assert property (@(posedge clk) disable iff (rst) issue_valid |=> state_from_write == $past(math_valid && math_vf == issue_vf) && usage_from_write == state_from_write);
-  assert property (@(posedge clk) disable iff (rst) issue_valid |=> state_from_old == $past(write_valid && write_vf == issue_vf) && usage_from_old == state_from_old);
+  assert property (@(posedge clk) disable iff (rst || !port_rst_n) $onehot0(issue_kind));
+  assert property (@(posedge clk) disable iff (rst || !port_rst_n) sweep_active |-> !issue_valid && !write_valid);
+  assert property (@(posedge clk) disable iff (rst || !port_rst_n) issue_valid |=> state_from_write == $past(math_valid && math_vf == issue_vf) && usage_from_write == state_from_write);
+  assert property (@(posedge clk) disable iff (rst || !port_rst_n) issue_valid |=> state_from_old == $past(write_valid && write_vf == issue_vf) && usage_from_old == state_from_old);
 
 endmodule

@@ -5,6 +5,8 @@ module iba_select
 ) (
   input  logic                               clk,
   input  logic                               rst,
+  // raw port reset, read only by the assertions
+  input  logic                               port_rst_n,
 
   input  logic [SHARDS-1:0]                  head_valid,
   input  logic [SHARDS-1:0]                  head_inprof,
@@ -81,8 +83,8 @@ module iba_select
   end
 
   // one pick at most, and only with a credit
-  assert property (@(posedge clk) disable iff (rst) (pick & (pick - 1'b1)) == '0);
-  assert property (@(posedge clk) disable iff (rst) pick_valid == (pick != '0));
-  assert property (@(posedge clk) disable iff (rst) spend |-> credit_available);
+  assert property (@(posedge clk) disable iff (rst || !port_rst_n) (pick & (pick - 1'b1)) == '0);
+  assert property (@(posedge clk) disable iff (rst || !port_rst_n) pick_valid == (pick != '0));
+  assert property (@(posedge clk) disable iff (rst || !port_rst_n) spend |-> credit_available);
 
 endmodule

@@ -10,6 +10,8 @@ module iba_shard
 ) (
   input  logic                  clk,
   input  logic                  rst,
+  // raw port reset, read only by the assertions
+  input  logic                  port_rst_n,
   input  logic                  scan_en,
 
   input  logic                  db_valid,
@@ -71,19 +73,21 @@ module iba_shard
   logic [LOCAL_BITS-1:0] sweep_address;
   logic                  sweep_active;
 
+  // the macro write ports take the sweep from its own flop, never from the reset itself; the sweep writes
+  // zeros to word 0 while the reset lasts, which the sweep then repeats
   always_ff @(posedge clk) begin
     if (rst) begin
       sweep_address <= '0;
       sweep_done <= 1'b0;
+      sweep_active <= 1'b1;
     end else if (!sweep_done) begin
       sweep_address <= sweep_address + 1'b1;
       if (sweep_address == LOCAL_BITS'(WORDS - 1)) begin
         sweep_done <= 1'b1;
+        sweep_active <= 1'b0;
       end
     end
   end
-
-  assign sweep_active = ~sweep_done & ~rst;
 
   // slots granted this cycle
   logic take_scrub;
@@ -103,6 +107,7 @@ module iba_shard
   iba_doorbell_queue #(.LOCAL_BITS(LOCAL_BITS)) u_doorbells (
     .clk        (clk),
     .rst        (rst),
+    .port_rst_n (port_rst_n),
     .push       (doorbell_accept),
     .push_vf    (db_vf),
     .push_bytes (db_bytes),
@@ -138,6 +143,7 @@ module iba_shard
   iba_heap #(.LOCAL_BITS(LOCAL_BITS)) u_heap (
     .clk             (clk),
     .rst             (rst),
+    .port_rst_n      (port_rst_n),
     .scan_en         (scan_en),
     .insert          (insert_go),
     .remove          (pick),
@@ -159,6 +165,7 @@ module iba_shard
   ) u_keys (
     .clk        (clk),
     .rst        (rst),
+    .port_rst_n (port_rst_n),
     .push       (key_valid),
     .push_entry (key),
     .pop        (heap_start & queue_nonempty),
@@ -208,6 +215,8 @@ module iba_shard
   logic                  operand_valid;
   logic [LOCAL_BITS-1:0] operand_vf;
   logic                  operand_keys;
+  logic                  config_write_valid;
+  logic [LOCAL_BITS-1:0] config_write_vf;
   logic                  math_keys;
 
   assign engine_request = eng_gather_req | eng_write_req;
@@ -232,6 +241,8 @@ module iba_shard
     .read_vf          (read_vf),
     .operand_valid    (operand_valid),
     .operand_vf       (operand_vf),
+    .config_write_valid (config_write_valid),
+    .config_write_vf  (config_write_vf),
     .head_valid       (head_live),
     .root_valid       (root_valid),
     .root_vf          (root[LOCAL_BITS-1:0]),
@@ -297,6 +308,7 @@ module iba_shard
   iba_rmw #(.LOCAL_BITS(LOCAL_BITS)) u_rmw (
     .clk            (clk),
     .rst            (rst),
+    .port_rst_n     (port_rst_n),
     .sweep_active   (sweep_active),
     .sweep_address  (sweep_address),
     .issue_grant    (pick),
@@ -324,6 +336,8 @@ module iba_shard
     .read_may_key   (read_may_key),
     .operand_valid  (operand_valid),
     .operand_vf     (operand_vf),
+    .config_write_valid (config_write_valid),
+    .config_write_vf (config_write_vf),
     .operand_keys   (operand_keys),
     .math_keys      (math_keys),
     .key_valid      (key_valid),
@@ -342,11 +356,11 @@ module iba_shard
   );
 
   // head register
-  assert property (@(posedge clk) disable iff (rst) head_valid |-> head_entry == root && root_valid);
-  assert property (@(posedge clk) disable iff (rst) head_live == head_valid);
+  assert property (@(posedge clk) disable iff (rst || !port_rst_n) head_valid |-> head_entry == root && root_valid);
+  assert property (@(posedge clk) disable iff (rst || !port_rst_n) head_live == head_valid);
 
   // selector contract
-  assert property (@(posedge clk) disable iff (rst) pick |-> $past(head_valid));
-  assert property (@(posedge clk) disable iff (rst) pick |-> !$past(pick));
+  assert property (@(posedge clk) disable iff (rst || !port_rst_n) pick |-> $past(head_valid));
+  assert property (@(posedge clk) disable iff (rst || !port_rst_n) pick |-> !$past(pick));
 
 endmodule

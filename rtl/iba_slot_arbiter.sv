@@ -23,6 +23,8 @@ module iba_slot_arbiter #(
   input  logic [LOCAL_BITS-1:0] read_vf,
   input  logic                  operand_valid,
   input  logic [LOCAL_BITS-1:0] operand_vf,
+  input  logic                  config_write_valid,
+  input  logic [LOCAL_BITS-1:0] config_write_vf,
 
   // entries that can be the head in this cycle or the next
   input  logic                  head_valid,
@@ -95,7 +97,8 @@ module iba_slot_arbiter #(
   // is forwarded; a grant of the VF can start in the next cycle; the VF can be the head in the next cycle
   always_comb begin
     for (int r = 0; r < 4; r++) begin
-      interlocked[r] = (read_valid && read_vf == request_vf[r]) || (operand_valid && operand_vf == request_vf[r]);
+      interlocked[r] = (read_valid && read_vf == request_vf[r]) || (operand_valid && operand_vf == request_vf[r]) ||
+                       (config_write_valid && config_write_vf == request_vf[r]);
       picked_next[r] = head_valid && root_valid && root_vf == request_vf[r];
       near_head[r] = (root_valid && root_vf == request_vf[r]) || (top_valid[0] && top_left_vf == request_vf[r]) ||
                      (top_valid[1] && top_right_vf == request_vf[r]) || (queue_valid && queue_vf == request_vf[r]);

@@ -173,6 +173,7 @@ module nosaxa_iba
     iba_shard #(.SHARDS(SHARDS), .SHARD_INDEX(s)) u_shard (
       .clk            (clk),
       .rst            (core_rst[s]),
+      .port_rst_n     (rst_n),
       .scan_en        (scan_en),
       .db_valid       (db_valid[s]),
       .db_vf          (db_vf[s]),
@@ -219,6 +220,7 @@ module nosaxa_iba
   iba_select #(.SHARDS(SHARDS)) u_select (
     .clk              (clk),
     .rst              (core_rst[RESET_SELECT]),
+    .port_rst_n       (rst_n),
     .head_valid       (head_valid),
     .head_inprof      (head_inprof),
     .head_tag         (head_tag),
@@ -267,6 +269,7 @@ module nosaxa_iba
   iba_maxmin #(.SHARDS(SHARDS)) u_maxmin (
     .clk           (clk),
     .rst           (core_rst[RESET_ENGINE]),
+    .port_rst_n    (rst_n),
     .scan_en       (scan_en),
     .engine_enable (engine_enable),
     .window_length (window_length),
@@ -297,6 +300,7 @@ module nosaxa_iba
   iba_regs #(.SHARDS(SHARDS)) u_regs (
     .clk            (clk),
     .rst            (core_rst[RESET_REGS]),
+    .port_rst_n     (rst_n),
     .scan_en        (scan_en),
     .core_ready     (core_ready),
     .req            (req),
@@ -334,6 +338,7 @@ module nosaxa_iba
   iba_axi u_axi (
     .axi_clk       (axi_clk),
     .axi_rst_n     (axi_rst_n),
+    .rst_n         (rst_n),
     .rst           (axi_rst),
     .s_axi_awvalid (s_axi_awvalid),
     .s_axi_awready (s_axi_awready),
