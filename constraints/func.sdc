@@ -23,11 +23,12 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# the memories have a typical view only, so they get twice the cells' derate
-set macro_cells [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_32x46 */fakeram_256x64}]
+# the memories have a typical view only, so they get twice the cells' derate. Their setup and hold
+# requirements both grow by it, since an early derate below one would shrink the hold check.
+set macro_cells [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64 */fakeregfile_32x46 */fakeram_256x64}]
 set_timing_derate -early 0.90 -cell_delay $macro_cells
 set_timing_derate -late 1.10 -cell_delay $macro_cells
-set_timing_derate -early 0.90 -cell_check $macro_cells
+set_timing_derate -early 1.10 -cell_check $macro_cells
 set_timing_derate -late 1.10 -cell_check $macro_cells
 
 # the tester holds scan_en and scan_mode low outside test, so functional timing sees neither the shift path

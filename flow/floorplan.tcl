@@ -8,23 +8,24 @@ link_design nosaxa_iba
 read_sdc $::env(SDC)
 
 # outline
-set x0 0.0
-set y0 0.0
-set x1 $die_width
-set y1 $die_height
+set m $core_margin
 set xn $notch_x
 set yn $notch_y
-set m $core_margin
 initialize_floorplan -site $site \
-  -die_area [list $x0 $y0 $x1 $y0 $x1 $yn $xn $yn $xn $y1 $x0 $y1] \
-  -core_area [list [expr {$x0 + $m}] [expr {$y0 + $m}] [expr {$x1 - $m}] [expr {$y0 + $m}] \
-                   [expr {$x1 - $m}] [expr {$yn - $m}] [expr {$xn - $m}] [expr {$yn - $m}] \
-                   [expr {$xn - $m}] [expr {$y1 - $m}] [expr {$x0 + $m}] [expr {$y1 - $m}]]
+  -die_area [list 0 0 $die_width 0 $die_width $yn $xn $yn $xn $die_height 0 $die_height] \
+  -core_area [list $m $m [expr {$die_width - $m}] $m [expr {$die_width - $m}] [expr {$yn - $m}] \
+                   [expr {$xn - $m}] [expr {$yn - $m}] [expr {$xn - $m}] [expr {$die_height - $m}] \
+                   $m [expr {$die_height - $m}]]
 source $platform/openRoad/make_tracks.tcl
 
-# macros by master and instance name
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set core_left $m
+set core_right [expr {$die_width - $m}]
+set core_bottom $m
+set core_top [expr {$die_height - $m}]
+
+# macros by master and hierarchy
 set shard_macros [dict create]
 set engine_macros {}
 foreach inst [$block getInsts] {
@@ -32,113 +33,121 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {$master eq "fakeram_256x64"} {
     lappend engine_macros $name
-  } elseif {[string match fakeregfile_* $master]} {
-    if {![regexp {shard[^0-9.]*([0-9]+)} $name -> shard]} {
-      error "macro $name lies in no shard"
-    }
-    if {$master eq "fakeregfile_32x46"} {
-      set role heap
-    } elseif {[regexp -nocase {state} $name]} {
-      set role state
-    } elseif {[regexp -nocase {conf|cfg} $name]} {
-      set role config
-    } elseif {[regexp -nocase {usage} $name]} {
-      set role usage
-    } else {
-      error "macro $name has no known role"
-    }
-    set names {}
-    if {[dict exists $shard_macros $shard $role]} { set names [dict get $shard_macros $shard $role] }
-    dict set shard_macros $shard $role [lappend names $name]
+    continue
+  }
+  if {![string match fakeregfile_* $master]} continue
+  if {![regexp {^g_shard\\?\[([0-9]+)\\?\]\.u_shard\.(.*)$} $name -> shard path]} {
+    error "macro $name lies in no shard"
+  }
+  switch -regexp -matchvar match -- $path {
+    {^u_rmw\.u_(state|config|usage)\..*u_(lower|upper)\.} { set role [lindex $match 1]; set half [lindex $match 2] }
+    {^u_heap\.u_(upper|lower)\.} { set role heap; set half [lindex $match 1] }
+    default { error "macro $name has no known role" }
+  }
+  if {[dict exists $shard_macros $shard $role $half]} { error "two $role $half memories in shard $shard" }
+  dict set shard_macros $shard $role $half $name
+}
+if {[lsort -integer [dict keys $shard_macros]] ne $shard_order || [llength $engine_macros] != 4} {
+  error "expected shards $shard_order and 4 engine memories, found [dict keys $shard_macros] and\
+    [llength $engine_macros]"
+}
+
+proc macro_size {name} {
+  set master [[$::block findInst $name] getMaster]
+  list [expr {[$master getWidth] / double($::dbu)}] [expr {[$master getHeight] / double($::dbu)}]
+}
+
+proc snap {value step {direction ceil}} {
+  if {$direction eq "ceil"} {
+    expr {ceil($value / $step - 1e-6) * $step}
+  } else {
+    expr {floor($value / $step + 1e-6) * $step}
   }
 }
-set shard_count [dict size $shard_macros]
-if {$shard_count != 8 || [llength $engine_macros] != 4} {
-  error "expected 8 shards and 4 engine memories, found $shard_count and [llength $engine_macros]"
-}
 
-set tall_width 8.36
-set tall_height 33.6
-set heap_height 16.8
-set ram_width 16.72
-set ram_height 42.0
-# the memories are no whole number of sites wide, so abutting backs keep two sites apart after snapping
-set group_width [expr {2 * $tall_width + $spine_width + 2 * $site_width}]
-set core_left [expr {$x0 + $m}]
-set core_right [expr {$x1 - $m}]
-set core_bottom [expr {$y0 + $m}]
-set core_top [expr {$y1 - $m}]
-
-proc snap {value step} {
-  expr {ceil($value / $step - 1e-6) * $step}
-}
-
-# a column's pins face the spine: the west column is mirrored so that its pins lie on its east edge
-proc place_column {name x y orient} {
+# upright only: MY puts the pins on the east edge, R0 on the west edge
+proc place_macro {name x y orient {direction ceil}} {
   set inst [$::block findInst $name]
   $inst setOrient $orient
-  $inst setLocation [expr {round([snap $x 0.054] * $::dbu)}] [expr {round([snap $y 0.048] * $::dbu)}]
+  $inst setLocation [expr {round([snap $x $::site_width] * $::dbu)}] \
+    [expr {round([snap $y 0.048 $direction] * $::dbu)}]
   $inst setPlacementStatus FIRM
 }
 
-proc roles {shard} {
-  set roles [dict get $::shard_macros $shard]
-  foreach role {state config usage heap} count {1 1 1 2} {
-    if {![dict exists $roles $role] || [llength [dict get $roles $role]] != $count} {
-      error "shard $shard needs $count $role memories"
+# a column of two macros against the south or north edge, the lower half nearest the edge
+proc place_column {shard role x orient edge} {
+  set halves [dict get $::shard_macros $shard $role]
+  set y [expr {$edge eq "south" ? $::core_bottom : $::core_top}]
+  foreach half {lower upper} {
+    if {![dict exists $halves $half]} { error "shard $shard has no $role $half memory" }
+    set name [dict get $halves $half]
+    set height [lindex [macro_size $name] 1]
+    if {$edge eq "south"} {
+      place_macro $name $x $y $orient
+      set y [expr {$y + $height}]
+    } else {
+      set y [snap [expr {$y - $height}] 0.048 floor]
+      place_macro $name $x $y $orient floor
     }
   }
-  return $roles
+  return $y
 }
 
-# south shards: heap and usage at the die edge, state and configuration above them towards the intake
-set south_order {0 1 2 3 4 5}
-set south_left [list $core_left [expr {$core_left + $group_width}] [expr {$core_left + 2 * $group_width}] \
-  [expr {$core_right - 3 * $group_width}] [expr {$core_right - 2 * $group_width}] [expr {$core_right - $group_width}]]
-set group_box [dict create]
-foreach shard $south_order left $south_left {
-  set roles [roles $shard]
-  set right [expr {$left + $tall_width + $spine_width}]
-  lassign [lsort [dict get $roles heap]] level5 level6
-  place_column [lindex [dict get $roles usage] 0] $left $core_bottom MY
-  place_column [lindex [dict get $roles state] 0] $left [expr {$core_bottom + $tall_height}] MY
-  place_column $level5 $right $core_bottom R0
-  place_column $level6 $right [expr {$core_bottom + $heap_height}] R0
-  place_column [lindex [dict get $roles config] 0] $right [expr {$core_bottom + $tall_height}] R0
-  dict set group_box $shard [list $left $core_bottom [expr {$left + $group_width}] [expr {$yn - $m}]]
+# shard groups
+# shard 0 at the west end of the south edge, shards 2 and 3 east of the selector gap, mirrored so that their
+# heap spines face it, and shard 1 hanging from the north edge against the notch, with its spines opening
+# towards the intake. Two whole shards in each southern quarter would fill them to about 80% and leave the
+# north-west quarter near 30%.
+set tall_width [lindex [macro_size [dict get $shard_macros 0 state lower]] 0]
+set spacer [expr {2 * $site_width}]
+set group_width [expr {($xn - $selector_gap / 2 - $core_left) / 2}]
+set spine [expr {floor(($group_width - 4 * $tall_width - 5 * $spacer) / 2 / $site_width) * $site_width}]
+set group_used [expr {4 * $tall_width + 2 * $spine + 4 * $spacer}]
+set west_columns {state MY config R0 usage MY heap R0}
+set east_columns {heap MY usage R0 config MY state R0}
+set groups [list \
+  0 $core_left south $west_columns \
+  1 [expr {$xn - $m - $group_used}] north $west_columns \
+  2 [expr {$xn + $selector_gap / 2 + $spacer}] south $east_columns \
+  3 [expr {$xn + $selector_gap / 2 + $group_width + $spacer}] south $east_columns]
+set spine_boxes {}
+foreach {shard left edge columns} $groups {
+  set x $left
+  set ends {}
+  foreach {role orient} $columns {
+    lappend ends [place_column $shard $role $x $orient $edge]
+    if {$orient eq "MY"} {
+      set x [expr {$x + $tall_width + $spine + $spacer}]
+    } else {
+      set x [expr {$x + $tall_width + $spacer}]
+    }
+  }
+
+  # spines between the facing columns, with the mouth where the longer column ends
+  foreach {first second} {0 1 2 3} {
+    set spine_left [expr {$left + ($first / 2) * (2 * $tall_width + $spine + 2 * $spacer) + $tall_width}]
+    set pair [list [lindex $ends $first] [lindex $ends $second]]
+    set mouth [expr {$edge eq "south" ? [::tcl::mathfunc::max {*}$pair] : [::tcl::mathfunc::min {*}$pair]}]
+    lappend spine_boxes [list $shard $edge [lindex $columns [expr {2 * $first}]] \
+      [lindex $columns [expr {2 * $second}]] $spine_left [expr {$spine_left + $spine + $spacer}] $mouth]
+  }
 }
 
-# engine memories in the north-west corner, facing each other across the engine's own spine
-set north_right [expr {$xn - $m}]
-set engine_spine [expr {$north_right - $core_left - 2 * $group_width - 2 * $ram_width - 2 * $site_width}]
+# engine memories in the north-west corner, two along the west edge and two across the engine's spine
+set ram_width [lindex [macro_size [lindex $engine_macros 0]] 0]
+set ram_height [lindex [macro_size [lindex $engine_macros 0]] 1]
 lassign [lsort -dictionary $engine_macros] ram0 ram1 ram2 ram3
-place_column $ram0 $core_left [expr {$core_top - $ram_height}] MY
-place_column $ram1 $core_left [expr {$core_top - 2 * $ram_height}] MY
-place_column $ram2 [expr {$core_left + $ram_width + $engine_spine}] [expr {$core_top - $ram_height}] R0
-place_column $ram3 [expr {$core_left + $ram_width + $engine_spine}] [expr {$core_top - 2 * $ram_height}] R0
-
-# north shards hang from the north edge, mirrored top to bottom against the south ones
-set north_left [list [expr {$north_right - 2 * $group_width}] [expr {$north_right - $group_width}]]
-foreach shard {6 7} left $north_left {
-  set roles [roles $shard]
-  set right [expr {$left + $tall_width + $spine_width}]
-  lassign [lsort [dict get $roles heap]] level5 level6
-  place_column [lindex [dict get $roles usage] 0] $left [expr {$core_top - $tall_height}] MY
-  place_column [lindex [dict get $roles state] 0] $left [expr {$core_top - 2 * $tall_height}] MY
-  place_column $level5 $right [expr {$core_top - $heap_height}] R0
-  place_column $level6 $right [expr {$core_top - 2 * $heap_height}] R0
-  place_column [lindex [dict get $roles config] 0] $right [expr {$core_top - 2 * $tall_height}] R0
-  dict set group_box $shard [list $left [expr {$yn + $m}] [expr {$left + $group_width}] $core_top]
-}
+set engine_east [expr {$core_left + $ram_width + $engine_spine}]
+place_macro $ram0 $core_left [expr {$core_top - $ram_height}] MY floor
+place_macro $ram1 $core_left [expr {$core_top - 2 * $ram_height}] MY floor
+place_macro $ram2 $engine_east [expr {$core_top - $ram_height}] R0 floor
+place_macro $ram3 $engine_east [expr {$core_top - 2 * $ram_height}] R0 floor
 
 # halos
-# rows stop one halo short of every macro edge; the pin edge keeps a wider strip free for the hold buffers
-# that come after the clock tree, and the mouth of each spine is kept thin so its wires can leave
-proc blockage {x0 y0 x1 y1 soft} {
-  set dbu $::dbu
-  set box [odb::dbBlockage_create $::block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
-  if {$soft} { $box setSoft }
+# rows stop one halo short of every macro edge, and the pin edge keeps a wider strip free for the hold
+# buffers that come after the clock tree
+proc blockage {x0 y0 x1 y1 args} {
+  create_blockage -region [list $x0 $y0 $x1 $y1] {*}$args
 }
 set endcap [[ord::get_db] findMaster TAPCELL_ASAP7_75t_L]
 set endcap_width [expr {[$endcap getWidth] / double($dbu)}]
@@ -151,82 +160,48 @@ foreach inst [$block getInsts] {
   set bottom [expr {[$box yMin] / double($dbu)}]
   set top [expr {[$box yMax] / double($dbu)}]
   if {[$inst getOrient] eq "MY"} {
-    blockage [expr {$right + $inner}] $bottom [expr {$right + $pin_halo}] $top 0
+    blockage [expr {$right + $inner}] $bottom [expr {$right + $pin_halo}] $top
   } else {
-    blockage [expr {$left - $pin_halo}] $bottom [expr {$left - $inner}] $top 0
+    blockage [expr {$left - $pin_halo}] $bottom [expr {$left - $inner}] $top
   }
 }
-dict for {shard box} $group_box {
-  lassign $box left bottom right top
-  set spine_left [expr {$left + $tall_width + $pin_halo}]
-  set spine_right [expr {$right - $tall_width - $pin_halo}]
-  if {$shard < 6} {
-    set mouth [expr {$core_bottom + 2 * $tall_height}]
-    blockage $spine_left $mouth $spine_right [expr {$mouth + $mouth_depth}] 1
+
+# the mouth of each spine is kept thin so that its wires can leave
+foreach entry $spine_boxes {
+  lassign $entry shard edge west east spine_left spine_right mouth
+  set depth [expr {$edge eq "south" ? $mouth_depth : -$mouth_depth}]
+  blockage [expr {$spine_left + $pin_halo}] [::tcl::mathfunc::min $mouth [expr {$mouth + $depth}]] \
+    [expr {$spine_right - $pin_halo}] [::tcl::mathfunc::max $mouth [expr {$mouth + $depth}]] -soft
+}
+
+# the late change needs room beside the heap levels, so a strip of the heap spine along their pin edge is
+# kept for spare gates and later buffers. The router's legalizer treats a partial blockage as a full one,
+# and would push the spares out of it, so the strip is soft.
+set eco_strips [dict create]
+foreach entry $spine_boxes {
+  lassign $entry shard edge west east spine_left spine_right mouth
+  if {$west ne "heap" && $east ne "heap"} continue
+  set heap [[$block findInst [dict get $shard_macros $shard heap lower]] getBBox]
+  set upper [[$block findInst [dict get $shard_macros $shard heap upper]] getBBox]
+  set bottom [expr {min([$heap yMin], [$upper yMin]) / double($dbu)}]
+  set top [expr {max([$heap yMax], [$upper yMax]) / double($dbu)}]
+  if {$east eq "heap"} {
+    set strip [list [expr {$spine_right - $pin_halo - $eco_strip_width}] $bottom \
+      [expr {$spine_right - $pin_halo}] $top]
   } else {
-    set mouth [expr {$core_top - 2 * $tall_height}]
-    blockage $spine_left [expr {$mouth - $mouth_depth}] $spine_right $mouth 1
+    set strip [list [expr {$spine_left + $pin_halo}] $bottom \
+      [expr {$spine_left + $pin_halo + $eco_strip_width}] $top]
   }
+  blockage {*}$strip -soft
+  dict set eco_strips $shard $strip
 }
 
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $edge_halo -halo_width_y $edge_halo
 
-# shard fences
-# each shard's logic stays in its strip, so that its macro paths stay short. Synthesis keeps the names of
-# registers only, so each gate joins the shard that most of its neighbours on nets of up to 64 pins belong
-# to, and the gates that lean to the top level stay unfenced
-set shard_of [dict create]
-foreach inst [$block getInsts] {
-  if {[regexp {^g_shard\\?\[([0-9]+)\\?\]\.} [$inst getName] -> shard]} {
-    dict set shard_of [$inst getName] $shard
-  } elseif {[regexp {^u_} [$inst getName]]} {
-    dict set shard_of [$inst getName] top
-  }
-}
-set changed 1
-while {$changed} {
-  set changed 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $shard_of $name] || [[$inst getMaster] isBlock]} continue
-    set votes [dict create]
-    foreach term [$inst getITerms] {
-      set net [$term getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 64} continue
-      foreach other [$net getITerms] {
-        set other_name [[$other getInst] getName]
-        if {[dict exists $shard_of $other_name]} { dict incr votes [dict get $shard_of $other_name] }
-      }
-    }
-    if {![dict size $votes]} continue
-    set ranked [lsort -integer -decreasing -stride 2 -index 1 $votes]
-    dict set shard_of $name [lindex $ranked 0]
-    set changed 1
-  }
-}
-
-dict for {shard box} $group_box {
-  lassign $box left bottom right top
-  set region [odb::dbRegion_create $block shard_$shard]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] \
-    [expr {round($right * $dbu)}] [expr {round($top * $dbu)}]
-  set group [odb::dbGroup_create $region shard_$shard]
-  set members 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $shard_of $name] && [dict get $shard_of $name] eq $shard && ![[$inst getMaster] isBlock]} {
-      $group addInst $inst
-      incr members
-    }
-  }
-  puts "fence shard_$shard: $members cells"
-}
-
 # pins
-# the west edge carries clocks, resets, time tick, axi and scan below the engine memories; hosts sit on the
-# notch edges beside its inner corner, and the grant port at the middle of the south edge
+# the west edge carries clocks, resets, time tick, axi and scan between shard 0 and the engine memories;
+# hosts sit on the notch edges beside its inner corner, and the grant port at the middle of the south edge
 proc port_names {patterns} {
   set names {}
   foreach pattern $patterns {
@@ -255,6 +230,9 @@ proc pin_row {names layer edge start step} {
 set west [port_names {clk axi_clk rst_n axi_rst_n time_tick s_axi_aw* s_axi_w* s_axi_b* s_axi_ar* s_axi_r* \
   scan_en scan_mode scan_in* scan_out*}]
 set west_top [expr {$core_top - 2 * $ram_height - $pin_halo - 2.0}]
+set west_bottom [expr {$west_top - [llength $west] * $pin_pitch}]
+set shard_top [expr {$core_bottom + 2 * [lindex [macro_size [dict get $shard_macros 0 state lower]] 1]}]
+if {$west_bottom < $shard_top + $mouth_depth} { error "the west pins reach down to the shard 0 macros" }
 pin_row $west $pin_layer_horizontal west $west_top [expr {-$pin_pitch}]
 
 set south [port_names {grant_valid grant_vf* grant_bytes* grant_active credit_return}]
@@ -266,4 +244,10 @@ pin_row [port_names {host2_* host3_*}] $pin_layer_horizontal notch_vertical [exp
 set unplaced [lmap term [$block getBTerms] { expr {[$term getFirstPinPlacementStatus] eq "NONE" ? [$term getName] : [continue]} }]
 if {[llength $unplaced]} { error "ports without a pin: $unplaced" }
 
+# the placement step reads the strips back for the spare gates
+set handle [open $build/flow/floorplan_boxes.tcl w]
+puts $handle [list set eco_strips $eco_strips]
+close $handle
+
+report_design_area
 write_db $build/flow/floorplan.odb

@@ -4,7 +4,7 @@ set build $::env(BUILD_DIR)
 # libraries
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
 set cell_lefs [list $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
-set macro_masters {fakeregfile_128x64 fakeregfile_32x46 fakeram_256x64}
+set macro_masters {fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64}
 set macro_lefs [lmap master $macro_masters { string cat $platform/lef/$master.lef }]
 set slow_libs {}
 foreach vt {LVT SLVT} {
@@ -17,6 +17,18 @@ foreach vt {LVT SLVT} {
 }
 lappend slow_libs {*}[lmap master $macro_masters { string cat $platform/lib/NLDM/$master.lib }]
 
+# the fast corner for hold; the memories have their one typical view at both corners
+set fast_libs {}
+foreach vt {LVT SLVT} {
+  lappend fast_libs \
+    $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_FF_nldm_211120.lib.gz \
+    $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_FF_nldm_220122.lib.gz \
+    $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_FF_nldm_211120.lib.gz \
+    $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_FF_nldm_211120.lib.gz \
+    $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib
+}
+lappend fast_libs {*}[lmap master $macro_masters { string cat $platform/lib/NLDM/$master.lib }]
+
 # cells the layout steps may not add; the same list as synthesis
 set dont_use {
   DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* DFFLQN*_ASAP7_75t_*
@@ -26,11 +38,12 @@ set dont_use {
 }
 
 # outline
-# a 1.5:1 rectangle with its north-east quarter cut away, in whole rows and sites
+# a 1.5:1 rectangle with its north-east quarter cut away, in whole rows and sites; the height is a multiple
+# of four rows and twenty sites, so that the notch corner lies on the same grid
 set site asap7sc7p5t
 set row_height 0.270
 set site_width 0.054
-set die_height 211.68
+set die_height 203.04
 set die_width [expr {1.5 * $die_height}]
 set notch_x [expr {$die_width / 2}]
 set notch_y [expr {$die_height / 2}]
@@ -45,14 +58,28 @@ set pin_layer_horizontal M4
 set pin_layer_vertical M5
 
 # macro groups
-# each shard stands in two macro columns that face each other across a spine of its own logic; the spine
-# holds the read-modify-write datapath between the state and configuration macros and the heap levels beside
-# the heap macros
-set spine_width 31.48
+# each shard stands on the south edge in four macro columns, two macros high: state and configuration face
+# each other across the read-modify-write spine, usage and the heap levels across the heap spine, and the heap
+# spine is the one nearest the selector gap in the middle of the south edge
+set shard_order {0 1 2 3}
+set shard_quarters {0 south_west 1 north_west 2 south_east 3 south_east}
+set quarter_spread 8.0
+set selector_gap 20.0
+set engine_spine 24.0
 set pin_halo 3.0
 set edge_halo 1.08
 set mouth_depth 3.0
 set pin_pitch 0.192
+
+# room for the late change beside the heap levels: a strip of the heap spine left to spare gates and later
+# buffers, so that the density there stays below 70%
+set eco_strip_width 8.0
+set eco_density_limit 70.0
+set spare_masters {
+  NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L INVx1_ASAP7_75t_L BUFx2_ASAP7_75t_L AO22x1_ASAP7_75t_L
+  XOR2x1_ASAP7_75t_L
+}
+set spares_per_master 8
 
 # power grid
 set strap_m5_pitch 12.0
@@ -75,3 +102,16 @@ set scan_twins {
   DFFHQNx2_ASAP7_75t_SL SDFHx2_ASAP7_75t_SL DFFHQNx3_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL
 }
 set scan_unswapped_masters {DFFASRHQNx1_ASAP7_75t_L DFFASRHQNx1_ASAP7_75t_SL}
+
+# scan chains, stitched after placement
+set scan_chains 16
+set scan_band_height 10.8
+set scan_lockup_latch DLLx1_ASAP7_75t_L
+set scan_port_buffer BUFx2_ASAP7_75t_L
+
+# clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_max_skew 30
+set hold_margin 5
+set hold_branch_buffer BUFx2_ASAP7_75t_L

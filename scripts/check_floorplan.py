@@ -7,9 +7,12 @@ import sys
 
 MACROS = {
     "fakeregfile_128x64": (8.36, 33.6),
-    "fakeregfile_32x46": (6.08, 16.8),
+    "fakeregfile_64x64": (8.36, 28.0),
     "fakeram_256x64": (16.72, 42.0),
 }
+MACRO_COUNT = 36
+SPARE = re.compile(r"^spare_(\d+)_(\w+?)_\d+$")
+FLOP = re.compile(r"^(DFF|SDF|DHL|DLL|ICG)")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 
@@ -17,9 +20,9 @@ LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 def read_settings(path):
     values = {}
     for line in open(path):
-        match = re.match(r"\s*set\s+(\w+)\s+(\S+)\s*$", line)
+        match = re.match(r"\s*set\s+(\w+)\s+(\S+|\{[^{}]*\})\s*$", line)
         if match:
-            values[match.group(1)] = match.group(2)
+            values[match.group(1)] = match.group(2).strip("{}")
     return values
 
 
@@ -48,7 +51,15 @@ def read_def(path):
             if name and place and not supply:
                 pins.append((name.group(1), float(place.group(1)) / units, float(place.group(2)) / units,
                              layer.group(1) if layer else None))
-    return die, components, pins
+    blockages = []
+    section = re.search(r"\nBLOCKAGES \d+ ;(.*?)\nEND BLOCKAGES", text, re.S)
+    if section:
+        for entry in section.group(1).split(";"):
+            partial = re.search(r"(PARTIAL\s+[\d.]+|SOFT)", entry)
+            rect = re.search(r"RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+            if partial and rect:
+                blockages.append((partial.group(1), [float(v) / units for v in rect.groups()]))
+    return die, components, pins, blockages
 
 
 def cell_widths(lef_paths):
@@ -85,7 +96,7 @@ def main():
         print("usage: check_floorplan.py PLACED.def settings.tcl")
         return 2
     settings = read_settings(sys.argv[2])
-    die, components, pins = read_def(sys.argv[1])
+    die, components, pins, partial_blockages = read_def(sys.argv[1])
     failures = []
 
     def check(condition, text):
@@ -101,13 +112,16 @@ def main():
     check(die_corners == sorted((round(x, 3), round(y, 3)) for x, y in outline),
           f"die is the L of {width:.2f} x {height:.2f} um without its north-east quarter")
 
-    platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
+    margin = float(settings["core_margin"])
+    if "FLOW_HOME" not in os.environ:
+        print("FAIL  FLOW_HOME is not set, so the cell sizes cannot be read")
+        return 1
+    platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
     sizes = cell_widths([os.path.join(platform, name) for name in
                          ("asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef")])
     sizes.update(MACROS)
 
     # utilization over the L
-    margin = float(settings["core_margin"])
     core = [(margin, margin), (width - margin, margin), (width - margin, notch_y - margin),
             (notch_x - margin, notch_y - margin), (notch_x - margin, height - margin), (margin, height - margin)]
     used = 0.0
@@ -126,7 +140,13 @@ def main():
 
     # macros
     macros = [c for c in components if c[1] in MACROS]
-    check(len(macros) == 44, f"{len(macros)} macros placed, 44 expected")
+    check(len(macros) == MACRO_COUNT, f"{len(macros)} macros placed, {MACRO_COUNT} expected")
+    quarters = {
+        "south_west": (0, 0, notch_x, notch_y),
+        "south_east": (notch_x, 0, width, notch_y),
+        "north_west": (0, notch_y, notch_x, height),
+    }
+    shard_quarters = dict(zip(*[iter(settings["shard_quarters"].split())] * 2))
     boxes = []
     for name, master, x, y, orient in macros:
         w, h = MACROS[master]
@@ -134,16 +154,84 @@ def main():
         corners = [(x, y), (x + w, y), (x, y + h), (x + w, y + h)]
         check(all(inside(core, cx + (1e-3 if cx == x else -1e-3), cy + (1e-3 if cy == y else -1e-3))
                   for cx, cy in corners), f"{name} lies inside the L")
-        shard = re.search(r"shard[^0-9.]*([0-9]+)", name)
+        shard = re.match(r"g_shard\[(\d+)\]", name)
         if shard:
-            index = int(shard.group(1))
-            quarter_x = (0, notch_x) if index in (0, 1, 2, 6, 7) else (notch_x, width)
-            quarter_y = (0, notch_y) if index < 6 else (notch_y, height)
-            check(quarter_x[0] - 1e-3 <= x and x + w <= quarter_x[1] + 1e-3 and
-                  quarter_y[0] - 1e-3 <= y and y + h <= quarter_y[1] + 1e-3,
-                  f"{name} lies in the region of shard {index}")
+            wanted = shard_quarters.get(shard.group(1))
+        else:
+            wanted = "north_west"
+        if wanted:
+            qx0, qy0, qx1, qy1 = quarters[wanted]
+            check(qx0 - 1e-3 <= x and x + w <= qx1 + 1e-3 and qy0 - 1e-3 <= y and y + h <= qy1 + 1e-3,
+                  f"{name} lies in the {wanted.replace('_', '-')} quarter")
+        else:
+            check(False, f"{name} belongs to no quarter in the settings")
+        if not shard:
+            check(abs(x - margin) < 1e-3 or orient == "N", f"{name} stands along the west edge, pins facing east")
         pin_side = "left" if orient == "N" else "right"
         boxes.append((name, x, y, x + w, y + h, pin_side))
+
+    # utilization by quarter
+    quarter_used = dict.fromkeys(quarters, 0.0)
+    for name, master, x, y, orient in components:
+        if master not in sizes:
+            continue
+        w, h = sizes[master]
+        for quarter, (qx0, qy0, qx1, qy1) in quarters.items():
+            if qx0 <= x + w / 2 < qx1 and qy0 <= y + h / 2 < qy1:
+                quarter_used[quarter] += w * h
+    quarter_core = {
+        "south_west": (notch_x - margin) * (notch_y - 2 * margin),
+        "south_east": (notch_x - margin) * (notch_y - 2 * margin),
+        "north_west": (notch_x - 2 * margin) * notch_y,
+    }
+    shares = {q: 100 * quarter_used[q] / quarter_core[q] for q in quarters}
+    spread = max(shares.values()) - min(shares.values())
+    check(spread <= float(settings["quarter_spread"]),
+          "quarters at " + ", ".join(f"{q.replace('_', '-')} {v:.1f}%" for q, v in shares.items())
+          + f", {spread:.1f} points apart")
+
+    # room for the late change: partial blockages beside the heap levels, spares in them
+    halo = float(settings["pin_halo"])
+    limit = float(settings["eco_density_limit"])
+    heaps = [b for b, c in zip(boxes, macros) if ".u_heap." in c[0]]
+    strips = []
+    for kind, (x0, y0, x1, y1) in partial_blockages:
+        beside = [h for h in heaps if min(y1, h[4]) - max(y0, h[2]) > 1.0 and
+                  (0 <= h[1] - x1 <= halo + 0.2 or 0 <= x0 - h[3] <= halo + 0.2)]
+        if beside:
+            strips.append((kind, x0, y0, x1, y1))
+    check(len(strips) == len(heaps) // 2,
+          f"{len(strips)} soft or partial blockages beside the heap levels of {len(heaps) // 2} shards")
+    spares = {}
+    spare_flops = []
+    for name, master, x, y, orient in components:
+        match = SPARE.match(name)
+        if not match or master not in sizes:
+            continue
+        if FLOP.match(master):
+            spare_flops.append(name)
+        w, h = sizes[master]
+        near = any(x0 - halo <= x + w / 2 <= x1 + halo and y0 <= y + h / 2 <= y1 for _, x0, y0, x1, y1 in strips)
+        spares.setdefault(match.group(1), [0, 0])
+        spares[match.group(1)][0] += 1
+        spares[match.group(1)][1] += near
+    for kind, x0, y0, x1, y1 in strips:
+        used = 0.0
+        for name, master, x, y, orient in components:
+            if master in MACROS or master not in sizes:
+                continue
+            w, h = sizes[master]
+            overlap_x = max(0.0, min(x + w, x1) - max(x, x0))
+            overlap_y = max(0.0, min(y + h, y1) - max(y, y0))
+            used += overlap_x * overlap_y
+        local = 100 * used / ((x1 - x0) * (y1 - y0))
+        check(local < limit, f"density {local:.1f}% beside the heap levels at x {x0:.1f} to {x1:.1f},"
+              f" y {y0:.1f} to {y1:.1f}, below {limit}%")
+    check(not spare_flops, f"{len(spare_flops)} spare flops or clock gates")
+    for shard in sorted(shard_quarters):
+        count, near = spares.get(shard, [0, 0])
+        check(count >= 24 and near == count,
+              f"shard {shard} has {count} spare gates, {near} of them beside its heap levels")
 
     # keep-outs: the pin-edge halo holds no logic, and nothing lies in the notch
     halo = float(settings["pin_halo"])
