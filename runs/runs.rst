@@ -1,0 +1,64 @@
+Runs
+====
+
+Each row is one run of the flow at full size. Slack is at the slow corner for setup and at the fast corner
+for hold, in ps. Area is the design area (cells and macros) in um^2 as the stage reports it. A dash means
+the stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+   * - 001 (eight shards)
+     - ea219d0
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 26,450
+   * - 001 (four shards)
+     - ea219d0
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 22,837
+   * - 002
+     - ea219d0
+     - global placement (eight shards)
+     - -1,600.7
+     - -248,722
+     - \-
+     - \-
+     - \-
+     - 29,631
+   * - 003
+     - 5c67a30
+     - global placement (four shards)
+     - +24.2
+     - 0
+     - \-
+     - \-
+     - \-
+     - 26,096
+   * - 003
+     - 5c67a30
+     - clock tree and repair
+     - met
+     - 0
+     - +5.3
+     - \-
+     - \-
+     - 27,262
