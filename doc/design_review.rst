@@ -2,8 +2,9 @@ Design review
 =============
 
 The plan was reviewed before design work by reviewers who had no part in
-it. Every finding below was accepted, and the design carries its fix. A test
-is named by its testbench run (``+test=NAME``).
+it, and every finding was accepted. The last table holds the findings of the
+implementation, from simulation and the placement runs. A test is named by
+its testbench run (``+test=NAME``).
 
 .. list-table:: Review of the plan
    :header-rows: 1
@@ -32,8 +33,9 @@ is named by its testbench run (``+test=NAME``).
      - A VF waits in the heap longer than the meter time's range, and its
        refill wraps to a few ticks.
      - serious
-     - The scrubber refreshes every VF, backlogged ones too, within one
-       walk of at most 2,048 cycles.
+     - The scrubber refreshes every VF, backlogged ones too. A scrub slot
+       is owed after ``2^(11 - LOCAL_BITS) - 1`` cycles without one, so a
+       walk is equally short with either shard count.
      - ``long_wait``
    * - R4
      - The heap's clock gate is closed during reset, so the root keeps a
@@ -62,7 +64,7 @@ is named by its testbench run (``+test=NAME``).
      - serious
      - An operation moves one level per cycle and consecutive operations
        are two levels apart, with registered bypasses only.
-     - ``back_to_back``, placed timing of the heap paths
+     - ``back_to_back``, placed timing of the heap paths (run 003)
    * - R8
      - With one credit left the selector chooses three grants that reach
        the port without credit.
@@ -91,12 +93,13 @@ is named by its testbench run (``+test=NAME``).
        tags are never compared.
      - ``stale_tag``
    * - R12
-     - Each of 5,416 macro inputs driven by a flip-flop fails hold at the
-       fast corner, and the budgets hold no buffers for them.
+     - Each macro input driven by a flip-flop fails hold at the fast corner,
+       and the budgets hold no buffers for them.
      - serious
-     - Up to two hold buffers per input, placed in the pin-edge halos, and a
-       trial outline of 285 x 190 um.
-     - Routed hold at the fast corner, utilization check
+     - Up to two hold buffers per input, placed in the pin-edge halos and
+       counted in the area budget of the outline.
+     - Hold at the fast corner after the clock tree (run 003), routed hold,
+       utilization check
    * - R13
      - A shard granted every other cycle with doorbells in between never
        gives an AXI read a slot.
@@ -139,8 +142,9 @@ is named by its testbench run (``+test=NAME``).
      - Doorbells to one shard take every RMW slot, so the engine never
        gathers or writes back.
      - fixed
-     - One engine slot is owed in every 16 cycles, and the window is at
-       least 16,384 cycles.
+     - An engine slot is owed in every 16 cycles, after the owed scrub
+       slot, which comes at the shorter interval of R3. A run then ends well
+       inside the shortest window.
      - ``engine_starve``
    * - 4
      - Doorbells to one VF overflow its backlog field.
@@ -162,3 +166,29 @@ is named by its testbench run (``+test=NAME``).
      - The DMA engine waits for ``grant_active``, and a return counts only
        if ``grant_active`` was high in the cycle it was driven.
      - ``credit_reset``
+
+.. list-table:: Findings of the implementation
+   :header-rows: 1
+   :widths: 6 34 12 30 18
+
+   * - Item
+     - Failing case
+     - Status
+     - Fix in the design
+     - Covered by
+   * - I1
+     - At four shards a scrub slot owed once in every 16 cycles lets a walk
+       take 4,096 cycles, and the meter time wraps between two refreshes at
+       the fastest tick.
+     - fixed
+     - The scrub slot is owed at the interval of R3, so a walk takes at most
+       2,048 cycles with either shard count.
+     - Shard-level simulation, ``long_wait``
+   * - I2
+     - In the first placement the shard heads reached the selector through
+       multiplexers behind the heap root and an eight-way modular minimum,
+       and the loop missed timing by 1,601 ps (run 002).
+     - fixed
+     - Head registers in each shard and a selector of parallel pairwise
+       compares, changed in the RTL.
+     - Placed timing (runs 002 and 003)

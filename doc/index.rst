@@ -2,7 +2,7 @@ Nosaxa-IBA
 ==========
 
 Nosaxa-IBA is the per-VF ingress bandwidth arbiter of a multi-host DPU, a
-flat ASAP7 block at 1.11 GHz with 44 SRAM macros.
+flat ASAP7 block at 1.11 GHz with four shards and 36 SRAM macros.
 
 * `Specification <specification.rst>`_
 * `Interface <interface.rst>`_

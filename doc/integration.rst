@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Nosaxa-IBA is delivered as one hard block, ``nosaxa_iba``, built with eight
+Nosaxa-IBA is delivered as one hard block, ``nosaxa_iba``, built with four
 shards. It sits in the L-shaped space beside the PCIe doorbell block, with
 its host ports facing that block and its grant port facing the DMA read
 engine. Its ports and protocols are specified in the interface document.
@@ -31,10 +31,11 @@ minimum length.
 Pins
 ----
 
-Pins on the west and notch vertical edges use M4 and M6, and pins on the
-south and notch horizontal edges use M5 and M7. The positions below are for
-the trial outline of 285 x 190 um with the origin at the south-west corner.
-Buses run in ascending bit order along the edge.
+Pins on the west and notch vertical edges use M4, and pins on the south and
+notch horizontal edges use M5. They stand 0.192 um apart. The positions
+below are for the outline of the specification (section Floorplan), with
+the origin at the south-west corner. Buses run in ascending bit order along
+the edge.
 
 .. list-table::
    :header-rows: 1
@@ -44,25 +45,26 @@ Buses run in ascending bit order along the edge.
      - Ports, in order along the edge
      - Span
    * - West
-     - ``scan_in``, ``scan_out``, ``scan_en``, ``scan_mode``, then the AXI
-       AW, W, B, AR and R channels, then ``time_tick``, ``rst_n``,
-       ``axi_rst_n``, ``axi_clk``, ``clk``, south to north
-     - y = 60 to 100 um
+     - ``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n``, ``time_tick``, then
+       the AXI AW, W, B, AR and R channels, then ``scan_en``,
+       ``scan_mode``, ``scan_in``, ``scan_out``, north to south
+     - y = 111.9 down to 82.7 um, below the engine macros
    * - South
      - ``grant_valid``, ``grant_vf``, ``grant_bytes``, ``grant_active``,
        ``credit_return``, west to east
-     - centred on x = 142.5 um, within 14 um
+     - centred on x = 152.28 um, 5 um wide
    * - Notch, horizontal edge
      - ``host0_*`` then ``host1_*``, from the inner corner eastwards
-     - from x = 145 um
+     - from x = 154.28 um
    * - Notch, vertical edge
      - ``host2_*`` then ``host3_*``, from the inner corner northwards
-     - from y = 97 um
+     - from y = 103.52 um
    * - Outer north and east
      - none
      -
 
-Each host group is ordered ``valid``, ``ready``, ``vf``, ``bytes``.
+Each host group is ordered ``bytes``, ``ready``, ``valid``, ``vf``, and
+each AXI channel by port name in the same way.
 
 Drivers, loads and budgets
 --------------------------
@@ -97,11 +99,14 @@ and output delays in the SDC.
 Power
 -----
 
-For analysis each ``fakeregfile_128x64`` draws 2.0 mW, each
-``fakeregfile_32x46`` 1.0 mW and each ``fakeram_256x64`` 2.5 mW, 74 mW for
-the 44 macros. Cell power comes from the activity of the sustained-workload
-testbench run. The package's bumps land on the block's M9 mesh as described
-in the specification's section on the power grid.
+For analysis each ``fakeregfile_128x64`` draws 2.0 mW and each
+``fakeram_256x64`` 2.5 mW. The specification gives no figure for the
+``fakeregfile_64x64``, so it is taken at the 2.0 mW of the
+``fakeregfile_128x64`` as an estimate, since it has the same width and is
+read and written as often. The 36 macros then draw 74 mW. Cell power comes
+from the activity of the sustained-workload testbench run. The package's
+bumps land on the block's M9 mesh as described in the specification's
+section on the power grid.
 
 The static drop within the block stays within the specification's limit of
 3% of the supply on each rail, from the bump pads to the cell and macro
@@ -142,7 +147,6 @@ Scan
 
 The block has 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``,
 balanced within one flip-flop. In ``shift`` mode ``scan_en`` and
-``scan_mode`` are high and both clocks run at 100 MHz from the tester. A
-chain that crosses from one clock domain to the other does so through a
-lockup latch. The chain order for the tester is taken from the routed
-netlist.
+``scan_mode`` are high and both clocks run at 100 MHz from the tester. The
+``axi_clk`` flip-flops close the last chain behind a lockup latch. The chain
+order for the tester is taken from the routed netlist.

@@ -173,10 +173,10 @@ In the table ``N`` is 0 to 3.
      -
      - Chain outputs
 
-The AXI ready and valid outputs (``awready``, ``wready``, ``bvalid``,
-``arready``, ``rvalid``) are registered and cleared asynchronously by
-``axi_rst_n``. ``awready``, ``wready`` and ``arready`` are also cleared
-asynchronously by ``rst_n``. The slave has no protection ports.
+The AXI ready and valid outputs are registered. ``awready``, ``wready``
+and ``arready`` are cleared asynchronously by ``rst_n`` or ``axi_rst_n``,
+and ``bvalid`` and ``rvalid`` by ``axi_rst_n`` only. The slave has no
+protection ports.
 
 Host doorbell ports
 -------------------
@@ -236,23 +236,22 @@ Meter tick
 ----------
 
 ``time_tick`` toggles once per meter tick, with at least four ``clk`` cycles
-between toggles (five with four shards, as the specification's section on
-meter time width explains). Each toggle advances the meter time
+between toggles. Each toggle advances the meter time
 (METER_TIME) by one. The meter time is 0 after a core reset, and toggles
 made while the core is in reset are not counted.
 
 AXI4-Lite slave
 ---------------
 
-The slave holds at most one write and one read. While the core is ready,
-``awready`` is high until a write address is taken and ``wready`` until
-write data is taken, and both rise again after the B handshake. ``arready``
-is high until a read address is taken and rises again after the R
-handshake. AW and W can arrive in either order, and the write is performed
-when both are held. If a write and a read are both held, the write is
-performed first. Address bits 1 and 0 are ignored. While the core is ready,
-a response is driven within 32 ``axi_clk`` cycles after the access is
-held.
+The slave holds one write and one read at once. ``awready``, ``wready``
+and ``arready`` are high while the core is ready and their channel holds
+nothing, so ``awready`` and ``wready`` rise again after the B handshake and
+``arready`` after the R handshake. AW and W can arrive in either order, and
+the write is performed when both are held. If a write and a read are both
+held, the write is performed first. Address bits 1 and 0 are ignored. While
+the core is ready, a response is driven within 32 ``axi_clk`` cycles after
+the access is held. A held access whose core is not ready ends with
+SLVERR.
 
 Transfer between the clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -431,9 +430,11 @@ whole cycle. Resets may be asserted and released in any order.
      - Returns the AXI slave to idle and drops every response still owed.
        A request that has reached the core completes there (a write takes
        effect), and the core waits for the request to fall. Registers,
-       memories and the core's traffic are not affected. The slave accepts
-       an address again within 4 ``axi_clk`` cycles after ``axi_rst_n``
-       rises, once the core is ready and its acknowledge is low.
+       memories and the core's traffic are not affected. The synchronizer
+       holds the reset for three ``axi_clk`` edges after ``axi_rst_n``
+       rises, and the slave accepts an address again within 8 ``axi_clk``
+       cycles after that rise, once the core is ready and its acknowledge
+       is low.
 
 Ordering and collisions
 -----------------------

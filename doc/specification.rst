@@ -9,17 +9,18 @@ within their committed rate are served first. The remaining bandwidth is
 shared by weighted finish tags, whose weights a max-min engine recomputes
 every window from measured demand.
 
-The block is one flat level, ``nosaxa_iba``, on ASAP7 with 44 SRAM macros and
-about 80,000 cells. Its ports, protocols and registers are specified in
-the interface document, and its integration in the integration notes.
+The block is one flat level, ``nosaxa_iba``, on ASAP7 at 1.11 GHz, built
+with four shards and 36 SRAM macros. Its ports, protocols and registers are
+specified in the interface document, and its integration in the integration
+notes.
 
 Function
 --------
 
-The size parameter ``SHARDS`` is 8 (the planned build) or 4, and any other
-value is an elaboration error. Each shard serves ``1024 / SHARDS`` VFs. VF
-``v`` lives in shard ``v % SHARDS`` at local index ``v / SHARDS``, so the
-global index of a shard's local VF ``l`` is ``l * SHARDS + shard``.
+The size parameter ``SHARDS`` is 4 (the build) or 8, and any other value is
+an elaboration error. Each shard serves ``VFS_PER_SHARD = 1024 / SHARDS``
+VFs. VF ``v`` lives in shard ``v % SHARDS`` at local index ``v / SHARDS``,
+so the global index of a shard's local VF ``l`` is ``l * SHARDS + shard``.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +29,7 @@ global index of a shard's local VF ``l`` is ``l * SHARDS + shard``.
    * - Unit
      - Module
      - Function
-     - Cells (estimate)
+     - Cells
    * - Intake
      - ``iba_intake``
      - Two-entry skid buffer for each host port, steering to the shard of the
@@ -36,9 +37,10 @@ global index of a shard's local VF ``l`` is ``l * SHARDS + shard``.
      - 3,000
    * - Shard (one per ``SHARDS``)
      - ``iba_shard``
-     - Read-modify-write (RMW) of VF state, committed-rate meter, finish
-       tag, insertion FIFO, pipelined heap, scrubber
-     - 8,500 each
+     - Slot arbiter, read-modify-write (RMW) pipeline of VF state,
+       committed-rate meter, finish tag, insertion FIFO, pipelined heap,
+       head register, scrubber
+     - 17,600 each
    * - Selector and grant
      - ``iba_select``, ``iba_grant``
      - Minimum over the shard heads, credit counter, grant register
@@ -57,10 +59,24 @@ global index of a shard's local VF ``l`` is ``l * SHARDS + shard``.
      - Every macro, clock gate and synchronizer
      -
 
+The shard figure is from synthesis (run 001), and the others are estimates
+made before the RTL.
+
 Shards work independently, so doorbells and grants of VFs in different
 shards proceed concurrently, in the way that independent banks let a
 pipelined memory overlap requests (Direct Rambus Technology: The New Main
 Memory Standard, section "Direct RDRAM architecture").
+
+Shard count
+~~~~~~~~~~~
+
+Synthesis of the whole RTL gave 110,740 cells with eight shards and 80,768
+with four (run 001). Four shards come nearest the planned 80,000 cells and
+fit the size that sign-off handles in one level, so the build uses four
+shards of 256 VFs. Eight shards remain an accepted value of ``SHARDS`` and
+are the alternative build. Four shards were estimated to remove 40% of the
+cells, and they removed 27%, because a shard of 256 VFs has about 17,600
+cells against 12,300 at 128.
 
 Shard pipeline
 --------------
@@ -68,10 +84,10 @@ Shard pipeline
 RMW slots
 ~~~~~~~~~
 
-Every shard starts one RMW in each cycle. An RMW reads the VF's state,
-configuration and usage words in the same cycle and writes the state and
-usage words back a fixed number of cycles later. The slot goes to the first
-of these that has a request:
+Every shard starts at most one RMW in each cycle. An RMW reads the VF's
+state, configuration and usage words in the same cycle and writes the state
+and usage words back a fixed number of cycles later. The slot goes to the
+first of these that has a request:
 
 #. a grant (the shard was picked by the selector),
 #. an owed scrub slot,
@@ -81,10 +97,56 @@ of these that has a request:
 #. an engine access,
 #. a scrub.
 
-A scrub slot is owed when the scrubber has had no slot in the last 15
-cycles, and an engine slot is owed when the engine has waited 15 cycles
-with a request pending. A shard is picked at most every other cycle, so a
-software access reaches an RMW slot within six cycles of its request.
+A scrub slot is owed after ``2^(11 - LOCAL_BITS) - 1`` cycles without one,
+where ``LOCAL_BITS`` is the width of the local VF index (7 cycles with four
+shards, 15 with eight). An engine slot is owed when the engine has waited
+15 cycles with a request pending, so it gets one slot in 16 cycles at the
+least. A shard is picked at most every other cycle, so a software access
+reaches an RMW slot within six cycles of its request.
+
+Doorbells wait for their slot in a two-entry doorbell register inside the
+shard. A grant never waits, so a request for a VF that the next cycle can
+grant (the VF is the valid head) waits instead and withdraws the head for
+one cycle. A request that takes a slot for a VF at or near the head (the
+root, the two nodes below it or the front of the insertion FIFO) also
+withdraws the head for one cycle. Spare engine and scrub slots are not
+taken for such a VF.
+
+RMW stages
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 76
+
+   * - Stage
+     - Cycle
+     - Work
+   * - Issue
+     - 0
+     - The slot is chosen and the VF's address goes to the three memories.
+       The forwarding selects are computed from registers.
+   * - Read
+     - 1
+     - The memories return their words, and the forwarded word replaces a
+       stale one. The grant length, the inverse limits and the elapsed
+       meter time are computed.
+   * - Operand
+     - 2
+     - Products (elapsed time and rate, length and inverse), backlog, usage
+       counters, start tags and compares. Software and engine fields are
+       merged. The grant's byte count, the software read data and the
+       engine's write acknowledge leave from this stage's registers.
+   * - Math
+     - 3
+     - Refill, profile decision and finish tag. The new key goes to the
+       insertion FIFO and the gather result to the engine.
+   * - Write
+     - 4
+     - The state and usage words are written at the end of the cycle.
+
+A 256-word memory is two ``fakeregfile_128x64`` macros. Both are read, and
+the top address bit, registered with the read, selects the word.
 
 Forwarding
 ~~~~~~~~~~
@@ -94,10 +156,28 @@ fixed latency and no idle slot between a read and a write, as in a pipelined
 zero-bus-turnaround SRAM (reference chapter on synchronous SRAM, section on
 ZBT devices and Figure 8.12). The macros return the old word when one
 address is read and written in the same cycle, and the design never relies
-on that. A second RMW of a VF that starts before the first has written its
-words takes its operands from the in-flight result instead of the memory.
-Whether a doorbell makes a VF newly backlogged is decided from this
-forwarded backlog and from nothing else.
+on that.
+
+An RMW that starts three cycles after an RMW of the same VF takes its words
+from the earlier RMW's math result, and one that starts four cycles after
+takes them from the words written at its own read edge, both held in
+registers. An RMW of the same VF one or two cycles after another is held
+back by an interlock. Whether a doorbell makes a VF newly backlogged is
+decided from this forwarded backlog and from nothing else.
+
+Configuration writes of software and the engine are registered inside the
+shard after the operand stage and written to the macro a cycle later. The
+interlock also holds back every other access of the VF while such a write is
+in that register, so the configuration needs no forwarding.
+
+Time bases
+~~~~~~~~~~
+
+The meter time and the two virtual times cross the die, so each shard
+registers them on entry and uses them one cycle late. The meter time is then
+one tick late at worst. A start tag taken from a virtual time one cycle old
+is harmless, because virtual time only moves forward and every live tag is
+still at or after the older value.
 
 Meter
 ~~~~~
@@ -168,56 +248,96 @@ profile and ``b`` is not, or both are of one class and
 ``(a.tag - b.tag) mod 2^15 >= 2^14``. The order of equal keys is free in
 this release (the late ECO gives them to the lower VF index).
 
-An entry is ``{inprof, tag[14:0], vf}`` with a 7-bit local VF index (8 bits
-with four shards). The root and the levels above the last two are
-flip-flops. The last two levels are macros whose words each hold a sibling
-pair, so one read fetches both children. With eight shards levels 0 to 4
-(31 entries) are flip-flops and levels 5 and 6 (32 and 64 entries) are the
-two 32x46 macros. Levels 0 to 6 hold 127 entries, and a VF between its grant
-and its reinsertion, or in the holding register, covers the 128th. With four
-shards levels 0 to 5 are flip-flops and levels 6 and 7 are 64x64 macros.
-The valid bit of every macro entry is a flip-flop.
+An entry is ``{inprof, tag[14:0], vf}`` with the local VF index, 24 bits
+with four shards. The heap has ``LOCAL_BITS`` levels. The last two levels
+are macros whose words each hold a sibling pair, so one read fetches both
+children. The levels above them are flip-flops, and the valid bit of every
+macro entry is a flip-flop too.
 
-The heap takes one operation every two cycles. An operation removes the
-root, inserts an entry, or both at once, and moves down one level per
-cycle, so consecutive operations are two levels apart and every bypass comes
-from a registered result. The compare at each level drives the read address
-of the next level's pair. A heap-level macro is read in one cycle and
-written in the next.
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
 
-A grant removes the root. The re-key of a still-backlogged VF is inserted
-together with a later removal where there is one. A pending insertion waits
-at most one step, then takes the operation slot ahead of a removal at the
-cost of that step's removal.
+   * - Levels
+     - Four shards (build)
+     - Eight shards
+   * - Flip-flops
+     - 0 to 5 (63 entries)
+     - 0 to 4 (31 entries)
+   * - Macros
+     - 6 and 7 (64 and 128 entries), ``fakeregfile_64x64``
+     - 5 and 6 (32 and 64 entries), ``fakeregfile_32x46``
+   * - Capacity
+     - 255 entries
+     - 127 entries
+
+A shard has one VF more than its heap has entries. That VF is covered by
+the one in flight between its grant and its reinsertion, or by a key that
+waits in the insertion FIFO until the next removal.
+
+The heap takes at most one operation every two cycles. An operation removes
+the root, inserts an entry, or both at once, and moves down one level per
+cycle, so consecutive operations are two levels apart. The flip-flop levels
+keep the number of entries below each node, and an insertion descends into a
+subtree with room.
+
+Each step registers what the next level's step needs, so every step starts
+from registers. The compare at one level selects a node of the next level,
+and that node, the entry counts below it and its pair of children are
+loaded into registers for the next step. The macro levels are read one step
+ahead. The compare two levels above a macro level drives its read address,
+the pair leaves the macro as the operation reaches the level above, and it
+is registered for the step at the macro level itself. A macro level's step
+result is written one cycle after its step, and the two latest writes are
+taken from registers in place of the read data.
+
+A grant removes the root. A key that waits in the insertion FIFO rides on
+the next removal, which then removes the root and inserts the key in one
+operation. Without a removal the key starts an insertion of its own, and
+the head is withdrawn for the cycle of that step.
+
+Head register
+~~~~~~~~~~~~~
+
+The head outputs leave the shard straight from flip-flops of their own,
+loaded with the root that the heap's step writes at the same edge, because
+the selector compares them far away in the same cycle. A second copy of the
+valid bit serves the shard's own logic. The head is valid when the root is
+valid, the sweep has ended, no insertion step starts and no slot request
+withdraws it.
 
 Insertion FIFO
 ~~~~~~~~~~~~~~
 
 A key that cannot enter the heap at once waits in the shard's insertion
-FIFO of eight entries. The shard raises ``db_ready`` only while the FIFO has
-a free entry for every doorbell in its RMW pipeline and one more, so no key
-is ever dropped.
+FIFO of eight entries. The shard raises ``db_ready``, a register, only while
+the FIFO has room for every key that can still arrive. These are the keys in
+the FIFO, every RMW in the pipeline that can key, every doorbell waiting for
+its slot, and three more for the cycles before ``db_ready`` falls. No key is
+ever dropped.
 
 Scrubber
 ~~~~~~~~
 
 The scrubber walks the shard's local VFs in order, idle and backlogged
 alike, and its RMW only refreshes the meter. It takes spare slots and its
-owed slot, so a walk takes at most ``16 * VFS_PER_SHARD`` cycles. Its
-clock gate closes while it waits for a slot.
+owed slot, so a walk takes at most ``2^(11 - LOCAL_BITS) * VFS_PER_SHARD``
+cycles, which is 2,048 cycles with either shard count. Its clock gate
+closes while it waits for a slot.
 
 Selector and grant
 ------------------
 
 In each cycle the selector considers the heads of the shards that hold a
 valid root and were not picked in the previous cycle, but only while the
-credit count is non-zero. It picks the smallest head by the heap order,
-with equal keys going to the lowest shard index, registers the one-hot pick,
-spends one credit and moves the virtual time of the pick's class. The picked
-shard's grant RMW reads the stored grant length, and its result reaches the
-grant register at the port exactly three cycles after the pick register
-(``GRANT_LATENCY``) in every shard, so grants leave in the order of their
-picks. ``grant_vf`` is the global index of the granted VF.
+credit count is non-zero. All pairwise compares run in parallel, and the
+smallest head by the heap order wins, with equal keys going to the lowest
+shard index. The selector registers the one-hot pick, spends one credit and
+moves the virtual time of the pick's class. The picked shard's grant RMW
+reads the stored grant length, and its result reaches the grant register at
+the port exactly three cycles after the pick register (``GRANT_LATENCY``)
+in every shard, so grants leave in the order of their picks. ``grant_vf``
+is the global index of the granted VF.
 
 Each head is the smallest key in its shard's heap. A key that is still in
 the RMW pipeline or the insertion FIFO is not yet a candidate, and every key
@@ -237,8 +357,11 @@ Throughput
    * - Backlog in one shard only
      - One every two cycles
    * - One backlogged VF
-     - **to be measured** per 1,000 cycles (bounded by the VF's own loop of
-       pick, grant RMW, re-key and reinsertion)
+     - One every six cycles, the VF's own loop through the shard
+
+A lone VF's loop runs from its pick register through the grant RMW, the key
+in the insertion FIFO four cycles later, the insertion step and the head
+register to the next pick register, six edges after the first.
 
 64-byte grants at one per cycle carry 568 Gb/s against the pipe's 400 Gb/s.
 
@@ -248,7 +371,8 @@ Latency
 A doorbell to an idle block (every credit available, the VF not keyed) is
 granted within the specification's limit of 12 cycles. The budget counts
 rising edges of ``clk`` after the edge of the host handshake, up to the edge
-that sets ``grant_valid``.
+that sets ``grant_valid``. A doorbell presented to an idle shard makes its
+head six cycles later, and the grant reaches the port at the eleventh edge.
 
 .. list-table::
    :header-rows: 1
@@ -259,19 +383,23 @@ that sets ``grant_valid``.
    * - 1
      - Intake skid buffer
    * - 2
-     - Shard request register, after the crossbar
+     - Shard doorbell register, after the crossbar
    * - 3
-     - State, configuration and usage read captured by the macros
+     - RMW issue, read address captured by the macros
    * - 4
-     - Read data registered
-   * - 5 and 6
-     - Meter and tag arithmetic
+     - Operand registers, with the words read
+   * - 5
+     - Math registers
+   * - 6
+     - Key in the insertion FIFO, insertion step started
    * - 7
-     - Heap root written, state and usage words written
+     - Heap root written and head register loaded
    * - 8
      - Selector pick registered
-   * - 9 and 10
-     - Grant RMW reads the stored grant length
+   * - 9
+     - Grant RMW read address captured
+   * - 10
+     - Grant length in the operand registers
    * - 11
      - Grant register at the port
 
@@ -280,7 +408,7 @@ Memories
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 20 12 50
+   :widths: 18 22 14 46
 
    * - Memory
      - Macro
@@ -288,19 +416,19 @@ Memories
      - Access
    * - Configuration
      - ``fakeregfile_128x64``
-     - one per shard
+     - two per shard
      - Read by every RMW, written by software and by the engine through one
-       write port with a 16-bit field mask, software first
+       write port with a 16-bit field mask
    * - State
      - ``fakeregfile_128x64``
-     - one per shard
+     - two per shard
      - RMW every cycle
    * - Usage
      - ``fakeregfile_128x64``
-     - one per shard
+     - two per shard
      - RMW every cycle, including the engine's gather
-   * - Heap levels
-     - ``fakeregfile_32x46`` (``fakeregfile_64x64`` with four shards)
+   * - Heap levels 6 and 7
+     - ``fakeregfile_64x64``
      - two per shard
      - One read and one write per step
    * - Engine working values
@@ -308,12 +436,16 @@ Memories
      - four, shared
      - Single port, VFs ``256k`` to ``256k + 255`` in memory ``k``
 
+With eight shards each configuration, state and usage memory is one
+``fakeregfile_128x64``, and the heap levels are ``fakeregfile_32x46``
+macros, 44 macros in all.
+
 The register files are two-clock 1R1W macros with both clocks tied to
 ``clk``. Every macro stands behind an ``iba_ram_*`` wrapper, which widens
-the 4-bit field mask to the macro's per-bit mask. After a core reset every
-shard writes zero to each of its configuration, state and usage words in a
-sweep of exactly ``VFS_PER_SHARD`` cycles. A cleared configuration word acts
-as inverse weight 256, rate 0, burst 0 and excess inverse 256.
+the field mask to the macro's per-bit mask. After a core reset every shard
+writes zero to each of its configuration, state and usage words in a sweep
+of exactly ``VFS_PER_SHARD`` cycles. A cleared configuration word acts as
+inverse weight 256, rate 0, burst 0 and excess inverse 256.
 
 Every 64-bit word is written by 16-bit fields, field ``k`` being bits
 ``16k+15`` to ``16k``.
@@ -388,23 +520,23 @@ Every 64-bit word is written by 16-bit fields, field ``k`` being bits
    :header-rows: 1
    :widths: 25 25 50
 
-   * - Eight shards (46 bits)
-     - Four shards (64 bits)
+   * - Four shards (64 bits)
+     - Eight shards (46 bits)
      - Content
-   * - 22:0
-     - 23:0
+   * - 23:0
+     - 22:0
      - Left child entry
-   * - 45:23
-     - 47:24
+   * - 47:24
+     - 45:23
      - Right child entry
-   * -
-     - 63:48
+   * - 63:48
+     -
      - Zero
 
 An entry is ``{inprof, tag, vf}`` from its most significant bit down. Word
 ``n`` of a level's macro holds the children ``2n`` and ``2n + 1`` of node
-``n`` of the level above, so the level-5 macro uses words 0 to 15 with eight
-shards.
+``n`` of the level above, so the level-6 macro uses words 0 to 31 and the
+level-7 macro words 0 to 63.
 
 .. list-table:: Engine working word (word ``v % 256`` of memory ``v / 256``)
    :header-rows: 1
@@ -419,10 +551,7 @@ shards.
    * - 16
      - Keyed
      - Keyed flag from the gather
-   * - 17
-     - Satisfied
-     - Set in the pass that satisfies the VF
-   * - 63:18
+   * - 63:17
      - Zero
      -
 
@@ -430,33 +559,35 @@ Max-min engine
 --------------
 
 The engine runs while CONTROL bit 0 is set. A run starts when the bit is
-set, and again each time the window (the WINDOW register, values below
-16,384 acting as 16,384) has elapsed since the last start, but never before
-the last run's write-back ends. WINDOWS counts the runs whose write-back has
-ended. Clearing the bit stops the engine after its outstanding memory
-access, and the rest of that run is dropped.
+set and then once per window (the WINDOW register, values below 16,384
+acting as 16,384) since the last start, never while a run is busy. WINDOWS
+counts the runs whose write-back has ended. Clearing the bit stops the run
+once its requests in flight are acknowledged, and the rest of that run is
+dropped.
 
 A run has three phases, all in exact integer arithmetic.
 
 #. Gather. Each VF's usage word gets one engine RMW, which computes
    ``demand = min(65535, demand - (demand >> 2) + ((granted >> 6) >> 2))``,
    clears ``granted`` and returns the new demand and the keyed flag. These
-   are stored in the working memories, four VFs per cycle at most.
+   are stored in the working memories. The gather takes four VFs at a time,
+   one for each working memory, with one request in flight in each shard.
 #. Water filling. With ``C`` the CAPACITY register and ``n`` = 1,024 VFs,
-   each pass computes ``level = floor(C / n)`` and marks satisfied every
-   unsatisfied VF that is not keyed and whose demand is at most ``level``.
-   ``C`` then drops by their demands and ``n`` by their count. The engine
-   stops after a pass that satisfies no VF, after the fourth pass, or when
-   ``n`` reaches zero. A satisfied VF's allocation is its demand, and an
+   each pass computes ``level = floor(C / n)`` and counts as satisfied every
+   VF that is not keyed and whose demand is at most ``level``. ``C`` less
+   their demands and 1,024 less their count give the next pass's ``C`` and
+   ``n``. Each pass reads the four working memories in parallel and counts
+   the satisfied set whole, which only grows from pass to pass. The engine
+   stops after a pass that adds no VF, after the fourth pass, or when every
+   VF is satisfied. A satisfied VF's allocation is its demand, and an
    unsatisfied VF's allocation is the level of the last pass.
 #. Write-back. Every VF gets
    ``clamp(floor(2^24 / max(allocation, 1)), 256, 65535)`` in configuration
-   field 3, through the configuration write port.
+   field 3, through the configuration write port. Allocations below 256
+   give 65,535 and allocations above 65,535 give 256, without a division.
 
-The engine uses owed and spare slots only, never a grant's. The owed slot
-bounds the gather at 2,048 cycles, and the minimum window of 16,384 cycles
-leaves room for the passes (256 cycles each) and the write-back, so a run
-always ends within its window.
+The engine uses owed and spare slots only, never a grant's. A run takes
+about 3,500 to 6,800 cycles, well inside the minimum window.
 
 Fairness error
 --------------
@@ -486,66 +617,98 @@ Meter time width
 ----------------
 
 A VF's meter is refreshed by every scrub, so at most one scrub walk passes
-between two refreshes. With eight shards a walk takes at most
-16 x 128 = 2,048 cycles, and ``time_tick`` toggles at most once in four
-cycles, so at most 512 ticks pass between refreshes. A 10-bit meter time
-(1,024 ticks) therefore never wraps between refreshes. With four shards a
-walk takes up to 4,096 cycles, and 10 bits suffice only if ``time_tick``
-toggles at most once in five cycles.
+between two refreshes. A walk is bounded as given in section Scrubber, and
+``time_tick`` toggles at most once in four cycles, so at most 512 ticks pass
+between two refreshes. A 10-bit meter time (1,024 ticks) therefore never
+wraps between them, with either shard count.
 
 Clocks, resets and modes
 ------------------------
 
 ``clk`` runs at 1.11 GHz (period 900.9 ps), and ``axi_clk`` at half that
 rate with aligned edges, as the integration notes require. Both are created
-on their ports, and
-transfers between them are timed as synchronous paths of one ``clk`` period
-in each direction. No synchronizer sits between them, and every signal that
-crosses is a held level launched from a flip-flop, in the four-phase
-handshake of the interface document. ``time_tick`` passes a two-flip-flop
-synchronizer and an edge detector, and each toggle advances the meter time.
+on their ports, and transfers between them are timed as synchronous paths of
+one ``clk`` period in each direction. No synchronizer sits between them, and
+every signal that crosses is a held level launched from a flip-flop, in the
+four-phase handshake of the interface document. ``time_tick`` passes a
+two-flip-flop synchronizer and an edge detector, and each toggle advances
+the meter time.
 
 ``rst_n`` resets the core domain and ``axi_rst_n`` the AXI domain. Each
-passes an ``iba_reset_sync`` of two flip-flops without asynchronous clear,
-so the reset is synchronized on assertion and on release and every
-functional flip-flop of the domain sees it at the same edge. Functional
-flip-flops reset synchronously, because no ASAP7 scan flip-flop has an
-asynchronous reset. Only the port handshake registers use the raw port
-reset as an asynchronous clear. Every clock gate's enable includes its
+passes an ``iba_reset_sync`` of two flip-flops without asynchronous clear
+and a third stage of branch registers, one for each shard and unit group,
+each placed beside its loads. The reset is synchronized on assertion and on
+release, and every functional flip-flop of the domain sees it at the same
+edge. The synchronized core reset lasts while ``rst_n`` is low and three
+``clk`` cycles more. The sweep then takes 256 cycles, and ``hostN_ready``,
+address acceptance on the AXI slave and ``grant_active`` come 259 cycles
+after ``rst_n`` rises.
+
+Functional flip-flops reset synchronously, because no ASAP7 scan flip-flop
+has an asynchronous reset. Only the port handshake registers use the raw
+port reset as an asynchronous clear. Every clock gate's enable includes its
 domain's synchronous reset, so gated flip-flops see the reset. What a reset
-does at the ports, and each reset's minimum length, are given in
-the interface document.
+does at the ports, and each reset's minimum length, are given in the
+interface document.
 
 The modes are ``func`` and ``shift``. In ``shift`` both clocks run at
 100 MHz from the tester, ``scan_mode`` and ``scan_en`` are high, and the 16
 chains shift. ``scan_mode`` selects the inverted raw port resets instead of
-the synchronizer outputs.
+the synchronizer outputs. That bypass is built from kit cells (an AND and an
+OR gate for each branch), so that case analysis with ``scan_mode`` low
+blocks the raw reset in ``func`` mode.
 
 Scan
 ~~~~
 
-Scan flip-flops replace every functional flip-flop except the reset and tick
-synchronizers and the asynchronously cleared handshake registers. The 16
-chains are balanced within one flip-flop, stitched by placement after the
-first global placement, and kept within one clock domain, with a lockup
-latch where a chain must cross. Clock gates are ``ICGx1_ASAP7_75t_L`` or
-larger behind ``iba_clock_gate``, with the test enable on ``scan_en``. They
-gate the heap levels, the engine, the registers and each shard's scrubber.
+Scan flip-flops replace every functional flip-flop except 26, which stay out
+of the chains. These are the reset and tick synchronizers, the reset branch
+registers and the asynchronously cleared handshake registers. The 16 chains
+hold 1,249 or 1,250 flip-flops each and are stitched by location after
+global placement. The 119 ``axi_clk`` flip-flops close the last chain
+behind one lockup latch. Clock gates are ``ICGx1_ASAP7_75t_L`` or larger
+behind ``iba_clock_gate``, with the test enable on ``scan_en``. They gate the
+heap levels, the engine, the registers and each shard's scrubber.
 
 Floorplan
 ---------
 
 The outline is an L, a 1.5:1 rectangle with its north-east quarter removed
-for the PCIe doorbell block. The trial outline is 285 x 190 um. It comes
-from 62% utilization (cells and macros over the L's area) with 11,190 um^2
-of macros and about 13,800 um^2 of cells after scan, the clock tree and hold
-repair::
+for the PCIe doorbell block. The die is 304.56 x 203.04 um, and the notch's
+inner corner lies at (152.28, 101.52) from the south-west corner. Both sizes
+are whole rows and sites, and the height is a multiple of four rows and
+twenty sites, so the notch corner lies on the same grid. The core is inset
+2.16 um on every side, which gives an L core area of::
 
-    L area = (11,190 + 13,800) / 0.62 = 40,310 um^2 = 0.75 * 1.5 * H^2
-    H = 189.3 um, W = 1.5 * H = 284 um
+    300.24 x 198.72 - 152.28 x 101.52 = 44,204 um^2
 
-The outline is recomputed from the first placed cell area and fixed at RTL
-freeze.
+The outline was set for 62% utilization from the area of the netlist with
+the first shard fixes. The final netlist comes to 62.6% by the budget
+below, which rests on the typical-only macro views for the macro outlines
+and on estimates for the items that come after placement.
+
+.. list-table:: Area budget
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Area (um^2)
+   * - Cells after synthesis
+     - 12,480
+   * - Scan flip-flops
+     - 1,460
+   * - Timing repair
+     - 1,110
+   * - Clock tree
+     - 250
+   * - Hold buffers
+     - 710
+   * - Taps, end caps and spares
+     - 240
+   * - Macros
+     - 11,423
+   * - Total
+     - 27,670
 
 .. list-table:: Macros
    :header-rows: 1
@@ -555,100 +718,65 @@ freeze.
      - Size (um)
      - Count
      - Area (um^2)
-     - Signal inputs each
+     - Flop-driven inputs each
    * - ``fakeregfile_128x64``
      - 8.36 x 33.60
      - 24
      - 6,741
      - 144
-   * - ``fakeregfile_32x46``
-     - 6.08 x 16.80
-     - 16
-     - 1,634
-     - 104
+   * - ``fakeregfile_64x64``
+     - 8.36 x 28.00
+     - 8
+     - 1,873
+     - 142
    * - ``fakeram_256x64``
      - 16.72 x 42.00
      - 4
      - 2,809
      - 74
 
-.. list-table:: Regions (trial outline, origin at the south-west corner)
-   :header-rows: 1
-   :widths: 24 18 18 40
+Each shard needs about 5,700 um^2 with its eight macros, and the engine,
+registers and time base about 4,100 um^2. Two whole shards in each southern
+quarter would fill those quarters to about 80% and leave the north-west
+quarter near 30%. Shard 1 therefore stands in the north-west quarter,
+hanging from the north edge against the notch, with its spines opening
+towards the intake. Shard 0 stands at the west end of the south edge, and
+shards 2 and 3 east of a 20 um selector gap at the centre of the south
+edge. The three quarters then come within three points of each other.
 
-   * - Region
-     - x (um)
-     - y (um)
-     - Contents
-   * - South-west quarter
-     - 0 to 142.5
-     - 0 to 95
-     - Shards 0, 1 and 2
-   * - South-east quarter
-     - 142.5 to 285
-     - 0 to 95
-     - Shards 3, 4 and 5
-   * - North-west quarter
-     - 0 to 142.5
-     - 95 to 190
-     - Shards 6 and 7, the engine and its four macros
-   * - West edge, middle
-     - 0 to 40
-     - 60 to 100
-     - Registers, AXI slave and time base, beside their pins
-   * - Notch corner
-     - about 142.5
-     - about 95
-     - Intake
-   * - South edge centre
-     - about 142.5
-     - 35 to 55
-     - Selector, credit counter, grant registers
+Placed, the L is at 59.0% (south-west quarter 57.8%, south-east 58.4%,
+north-west 60.8%), and at 61.7% after the clock tree and hold repair
+(run 003).
 
 Macro groups
 ~~~~~~~~~~~~
 
-Each shard's five macros form one row, 33.6 um tall and about 45 um wide
-with its halos, and the two heap-level macros are stacked in one column.
-From west to east the row holds the configuration macro (MY), the state
-macro (R0), the usage macro (MY) and the heap-level column (R0, level 6
-below level 5), so the pin edges face each other in two channels that
-lead to the shard's logic. The first channel
-serves the RMW logic and the second the heap's flip-flop levels. Macros are
-never rotated, because their pins lie on one vertical M4 edge. Each pin edge
-has a 3 um halo (facing pin edges 6 um apart), which holds the hold buffers
-of both macros at about 20% density, and the other edges have a 1 um halo.
-The macros block M1 to M4 only, so M5 to M7 route over them.
+Each shard's macros form four columns, two macros high, about 70 um wide
+with the spines between them. State and configuration face each other
+across the read-modify-write spine, and usage and the two heap levels face
+each other across the heap spine. Shards 2 and 3 are mirrored, so that
+their heap spines face the selector gap. Level 7 stands nearest the edge,
+with level 6 above it. The engine macros stand in the north-west corner in
+two columns of two, facing each other across a 24 um spine.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 22 78
+Macros are never rotated, because their pins lie on one vertical M4 edge.
+Each pin edge keeps a 3 um halo for hold buffers, and the other edges a 1.08
+um halo. Soft blockages keep the spine mouths clear. An 8 um soft strip
+beside each shard's heap levels holds the spare gates of the late ECO and
+keeps the density there low. The macros block M1 to M4 only, so M5 to M7
+route over them.
 
-   * - Group
-     - Placement
-   * - Shards 0, 1, 2
-     - Along the south edge, west to east from x = 0, logic to the north
-   * - Shards 3, 4, 5
-     - Along the south edge, east of the grant pins to x = 285, logic to the
-       north
-   * - Shards 6, 7
-     - Along the north edge east of the engine macros, logic to the south
-   * - Engine
-     - Two columns of two in the north-west corner, pin edges facing a
-       shared channel, logic to the east
-
-Region fences hold each shard's logic to a strip as wide as its macro row,
-so that its macro paths stay short. Soft blockages keep logic out of the
-channel mouths.
+No region fences are used. Fences closed the shard strips to clock and
+repair buffers, and placement alone keeps each shard together.
 
 Pin sides
 ~~~~~~~~~
 
 The host ports sit on the notch's two edges near its inner corner, the
 grant port and ``credit_return`` at the centre of the south edge, and the
-clocks, resets, ``time_tick``, AXI4-Lite and scan ports on the west edge.
-The outer north and east edges carry no pins. The integration notes give the
-order and layers.
+clocks, resets, ``time_tick``, AXI4-Lite and scan ports on the west edge
+between shard 0 and the engine macros. The outer north and east edges carry
+no pins. The integration notes give the order and layers.
 
 Power grid
 ~~~~~~~~~~
@@ -661,9 +789,15 @@ bumps 50 um apart with the VSS grid offset from the VDD grid by 25 um in x,
 and each bump's 16 um pad feeds the M9 straps beneath it. The drop limit is
 in the integration notes (section Power).
 
-``clk`` enters on the west edge and is driven from a root near the centre of
-the L. The macros' clock pins join the register tree. ``axi_clk`` has a
-small tree beside the AXI logic.
+Clock tree
+~~~~~~~~~~
+
+``clk`` enters on the west edge and is driven from a root buffer at the
+centre of the L, with its wires estimated on M5. The macros' clock pins sit
+on leaf buffers of their own on the register tree, each a twin of the leaf
+that drives the nearest flip-flop. After the clock tree the skew is 12.9 ps
+and the insertion delay 291 to 304 ps (run 003). ``axi_clk`` has a small
+tree beside the AXI logic.
 
 Timing budgets
 --------------
@@ -703,21 +837,23 @@ against 5% on cells and nets, and figures that rest on them are estimates.
      -
      - about 30 ps
    * - Macro inputs driven by a flip-flop
-     - 24 x 144 + 16 x 104 + 4 x 74
-     - 5,416
+     - 24 x 144 + 8 x 142 + 4 x 74
+     - 4,888
 
-The tightest heap paths run from a level's macro output through its compare
-to the next level's read address, inside the budget between macros. Host
-inputs and grant outputs are registered at the pins. The longest loop runs
-from a shard head to the selector and back to the shard, over up to 300 um
-of wire, and closes in one cycle each way with the selector at the south
-edge centre.
+The tightest heap paths run from a level's macro output into the registers
+of the next step, and from those registers to the next macro's read
+address, each inside the budget between macros. Host inputs and grant
+outputs are registered at the pins. The longest loop runs from the shard
+head registers to the selector in the south edge gap and back to the shards,
+and closes in one cycle each way. After placement the heads into the
+selector keep 112 ps and the selector's outputs 182 ps of slack (run 003,
+an estimate).
 
 At the fast corner each macro input driven directly by a flip-flop is about
 33 ps short of hold, so the budget is up to two hold buffers on each of the
-5,416 inputs (about 8,000 cells and 800 um^2). They are placed in the
-pin-edge halos and come after synthesis, so they lie outside the planned
-cell count but inside the outline.
+4,888 inputs. They are placed in the pin-edge halos and come after
+synthesis, so they lie outside the synthesized cell count but inside the
+area budget.
 
 Threshold voltage
 ~~~~~~~~~~~~~~~~~
@@ -734,8 +870,10 @@ which adds the VF index to every heap compare and to the selector's compare
 placement. To leave room for it:
 
 * every heap compare and the selector keep at least 50 ps of setup slack at
-  sign-off,
+  sign-off (the heap compares keep 69.5 ps after placement, run 003, an
+  estimate),
 * the logic beside each shard's heap-level macros stays below 70% local
   density,
-* 100 spare cells (two-input gates, AOI and OAI gates, XOR and XNOR gates
-  and inverters, inputs tied) sit beside each shard's heap-level macros.
+* 48 spare gates (eight each of NAND2, NOR2, inverter, buffer, AO22 and
+  XOR2, inputs tied low) sit in the strip beside each shard's heap-level
+  macros.
