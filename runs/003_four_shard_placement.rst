@@ -75,7 +75,7 @@ the early sign-off run ended SIGNOFF PARTIAL with the sdc, constrained and excep
 first try failed the sdc check, because an early cell-check derate of 0.90 on the memories shrank their
 hold checks. The early derate on checks is now 1.10.
 
-Scan stitching and the clock tree ran as a trial: 16 chains of 1,226 or 1,227 flops, the axi flops behind
+Scan stitching and the clock tree ran as a trial: 16 chains of 1,249 or 1,250 flops, the axi flops behind
 one lockup latch, a tree with 13 ps of skew at 291 to 304 ps of latency, and setup met at the slow corner
 with hold within 5 ps at the fast one. Shift-mode hold still misses on ``axi_rst_n`` to the asynchronous
 clears of the AXI handshake registers (-24 ps). Routing was not run.
