@@ -197,6 +197,23 @@ module iba_tb;
   longint ticks = 0;
   longint last_tick_cycle = -100000;
   longint ticks_since_reset = 0;
+  longint ticks_at_release = 0;
+  longint release_cycle = 0;
+  longint first_tick_after_release = -1;
+  bit quiet_release = 1;
+
+  // the meter counts from the core reset; a tick near the release may or may not count
+  always @(posedge rst_n) begin
+    ticks_at_release = ticks;
+    release_cycle = cycle;
+    first_tick_after_release = -1;
+    quiet_release = cycle - last_tick_cycle > 3 * CORE_RESET_MIN;
+  end
+
+  function automatic bit meter_settled();
+    return quiet_release && (first_tick_after_release < 0 ||
+                             (first_tick_after_release - release_cycle > 8 && cycle - last_tick_cycle > 16 * vfs_per_shard + 64));
+  endfunction
 
   initial begin
     forever begin
@@ -207,6 +224,7 @@ module iba_tb;
         time_tick = ~time_tick;
         ticks++;
         last_tick_cycle = cycle;
+        if (rst_n && first_tick_after_release < 0) first_tick_after_release = cycle;
       end
     end
   end
@@ -440,6 +458,7 @@ module iba_tb;
 
   task automatic axi_write(input int address, input int data, input int strobes, output int response,
                            output bit aborted, input int w_delay = 0);
+    axi_transfers_open++;
     axi_write_body(address, data, strobes, response, aborted, w_delay);
     axi_transfers_open--;
     axi_last_close = axi_cycle;
@@ -516,6 +535,7 @@ module iba_tb;
   endtask
 
   task automatic axi_read(input int address, output int data, output int response, output bit aborted);
+    axi_transfers_open++;
     axi_read_body(address, data, response, aborted);
     axi_transfers_open--;
     axi_last_close = axi_cycle;
@@ -796,14 +816,21 @@ module iba_tb;
     read_word(MEM_STATE, vf, word);
     check(word[22:0] == 23'(s.backlog()),
           $sformatf("%s: VF %0d backlog %0d, model %0d", what, vf, word[22:0], s.backlog()));
-    if (s.token_low == s.token_high && s.meter_low == s.meter_high) begin
+    begin
       longint projected;
-      projected = s.token_low + (model.meter_at(cycle) - s.meter_high) * s.rate;
+      longint projected_high;
+      projected = s.token_low + (model.meter_at(cycle) > s.meter_high ? model.meter_at(cycle) - s.meter_high : 0) * s.rate;
+      projected_high = s.token_high + (model.meter_at(cycle) - s.meter_low) * s.rate;
       if (projected > s.burst) projected = s.burst;
-      if (model.meter_at(cycle) == s.meter_high || cycle - last_tick_cycle > 16 * vfs_per_shard + 64)
+      if (projected_high > s.burst) projected_high = s.burst;
+      if (projected == projected_high &&
+          ((s.meter_low == s.meter_high && model.meter_at(cycle) == s.meter_high) || meter_settled()))
         check(word[38:23] == 16'(projected),
               $sformatf("%s: VF %0d tokens %0d, model %0d", what, vf, word[38:23], projected));
     end
+    if (meter_settled())
+      check(word[63:54] == 10'(ticks - ticks_at_release),
+            $sformatf("%s: VF %0d last meter time %0d, meter %0d", what, vf, word[63:54], 10'(ticks - ticks_at_release)));
     if (s.tag_known && s.ever_keyed)
       check(word[53:39] == 15'(s.finish_tag),
             $sformatf("%s: VF %0d finish tag %0d, model %0d", what, vf, word[53:39], s.finish_tag));
@@ -916,7 +943,20 @@ module iba_tb;
     check_counters("after idle latency");
   endtask
 
+  // doorbells accepted per 1,000 cycles over the next count acceptances
+  task automatic accept_rate(input int count, output int rate);
+    longint start_count;
+    longint first_at;
+    start_count = doorbells_accepted;
+    while (doorbells_accepted == start_count) @(posedge clk);
+    first_at = cycle;
+    while (doorbells_accepted < start_count + count && cycle - first_at < 20000) @(posedge clk);
+    rate = int'((doorbells_accepted - start_count - 1) * 1000 / (cycle - first_at + 1));
+  endtask
+
   task automatic case_insert_burst();
+    int rate;
+
     liveness_bound = 4000;
 
     // four hosts, VFs 0, 8, 16 and 24 of shard 0, one per cycle
@@ -942,11 +982,28 @@ module iba_tb;
     // every VF of shard 5 at the rate of the hosts, credits held
     dma_hold = 1;
     for (int k = 0; k < vfs_per_shard; k++) post(k % 4, vf_of(5, k), 64 + ((k * 53) % 4000));
+    accept_rate(vfs_per_shard, rate);
+    $display("FIGURE newly_keyed_doorbells_per_kcycle_held %0d", rate);
     wait_accepted(4000);
     wait_cycles(200);
     dma_hold = 0;
     restart_waits();
     drain(2000, "a full shard with credits held");
+
+    // every VF of shard 6 while its own grants flow
+    for (int k = 0; k < 4; k++) post(k, vf_of(6, 4 * k + 1), 200000);
+    wait_accepted();
+    wait_cycles(40);
+    for (int k = 0; k < vfs_per_shard; k++) if (k % 4 != 1 || k >= 16) post(k % 4, vf_of(6, k), 64 + ((k * 29) % 4000));
+    accept_rate(vfs_per_shard - 4, rate);
+    $display("FIGURE newly_keyed_doorbells_per_kcycle_granting %0d", rate);
+    drain(8000, "a full shard with grants flowing");
+
+    // every VF of shard 7 with ten grants of backlog each, re-keyed as they are granted
+    for (int k = 0; k < vfs_per_shard; k++) post(k % 4, vf_of(7, k), 40000);
+    accept_rate(vfs_per_shard, rate);
+    $display("FIGURE newly_keyed_doorbells_per_kcycle_rekeying %0d", rate);
+    drain(12000, "a full shard re-keyed while granted");
     check_counters("after the bursts");
     liveness_bound = 0;
   endtask
@@ -1147,6 +1204,110 @@ module iba_tb;
     dma_hold = 0;
     drain(400, "credit starvation");
     check_counters("after credit starvation");
+    case_select_order();
+  endtask
+
+  // keys of one grant each, all in their heaps before any credit flows
+  task automatic key_single_grants(input int vfs [$], input int inverses [$], input bit inprof [$]);
+    longint ticks_before;
+    reset_with_credits_held();
+    foreach (vfs[i]) begin
+      set_config(vfs[i], inprof[i] ? 0 : 3, inverses[i]);
+      if (inprof[i]) begin
+        set_config(vfs[i], 1, 65535);
+        set_config(vfs[i], 2, 65535);
+      end
+    end
+    tick_interval = 6;
+    ticks_before = ticks;
+    tick_enable = 1;
+    while (ticks < ticks_before + 2) @(posedge clk);
+    tick_enable = 0;
+    wait_cycles(20);
+    foreach (vfs[i]) post(i % 4, vfs[i], 4096);
+    wait_accepted();
+    wait_cycles(KEY_TO_HEAP_LIMIT + 40);
+  endtask
+
+  task automatic case_select_order();
+    int vfs [$];
+    int inverses [$];
+    bit inprof [$];
+    int start;
+    int a;
+    int b;
+
+    // one credit at a time: grants follow the heap order over all shards
+    for (int i = 0; i < 32; i++) begin
+      vfs.push_back(vf_of(i % 4, 3 + i / 4));
+      inverses.push_back(256 + 64 * ((i * 7) % 16) + 8 * i);
+      inprof.push_back(i % 3 != 2);
+    end
+    key_single_grants(vfs, inverses, inprof);
+    start = grant_order.size();
+    for (int round = 0; round < vfs.size(); round++) begin
+      dma_budget = 1;
+      wait_cycles(30);
+    end
+    check(grant_order.size() - start == vfs.size(),
+          $sformatf("%0d grants for %0d keys", grant_order.size() - start, vfs.size()));
+    for (int i = start + 1; i < grant_order.size(); i++) begin
+      a = grant_order[i - 1];
+      b = grant_order[i];
+      check(model.vf[a].tag_known && model.vf[b].tag_known, "model: key tags unknown");
+      check(!key_before(model.vf[b].key_inprof, model.vf[b].finish_tag, model.vf[a].key_inprof, model.vf[a].finish_tag),
+            $sformatf("VF %0d (class %0d tag %0d) granted before VF %0d (class %0d tag %0d) with single credits", a,
+                      model.vf[a].key_inprof, model.vf[a].finish_tag, b, model.vf[b].key_inprof, model.vf[b].finish_tag));
+    end
+    check_vtime("single credits");
+    check_counters("after single credits");
+
+    // one deep shard of excess keys, one credit at a time
+    vfs.delete();
+    inverses.delete();
+    inprof.delete();
+    for (int k = 0; k < 40; k++) begin
+      vfs.push_back(vf_of(2, 3 + (k * 11) % 40));
+      inverses.push_back(256 + 24 * ((k * 17) % 40) + k);
+      inprof.push_back(0);
+    end
+    key_single_grants(vfs, inverses, inprof);
+    start = grant_order.size();
+    for (int round = 0; round < vfs.size(); round++) begin
+      dma_budget = 1;
+      wait_cycles(24);
+    end
+    check(grant_order.size() - start == vfs.size(),
+          $sformatf("%0d grants for %0d keys in one shard", grant_order.size() - start, vfs.size()));
+    for (int i = start + 1; i < grant_order.size(); i++) begin
+      a = grant_order[i - 1];
+      b = grant_order[i];
+      check(!key_before(model.vf[b].key_inprof, model.vf[b].finish_tag, model.vf[a].key_inprof, model.vf[a].finish_tag),
+            $sformatf("VF %0d (tag %0d) granted before VF %0d (tag %0d) from one shard", a, model.vf[a].finish_tag, b,
+                      model.vf[b].finish_tag));
+    end
+
+    // credits flowing: shard 1 ends its two picks early while shard 0 still picks older tags
+    vfs.delete();
+    inverses.delete();
+    inprof.delete();
+    for (int k = 0; k < 8; k++) begin
+      vfs.push_back(vf_of(0, 3 + k));
+      inverses.push_back(256 + 64 * k);
+      inprof.push_back(1);
+    end
+    vfs.push_back(vf_of(1, 3));
+    inverses.push_back(288);
+    inprof.push_back(1);
+    vfs.push_back(vf_of(1, 4));
+    inverses.push_back(8000);
+    inprof.push_back(1);
+    key_single_grants(vfs, inverses, inprof);
+    dma_hold = 0;
+    drain(400, "picks out of tag order");
+    check(model.vtime_known[1] && model.vtime[1] == 1000, $sformatf("model: in-profile virtual time %0d", model.vtime[1]));
+    check_vtime("picks out of tag order");
+    check_counters("after select order");
   endtask
 
   task automatic case_len_fixed();
@@ -1241,6 +1402,9 @@ module iba_tb;
     drain(400, "excess inverse 0");
     check_vtime("excess inverse 0");
     check_state_word(ex_low, "excess inverse 0");
+    wait_cycles(16 * vfs_per_shard + 100);
+    check_state_word(in_high, "full bucket after a scrub walk");
+    check_state_word(in_low, "full bucket after a scrub walk");
     check_counters("after software inverses");
 
     // engine inverses at both ends: one keyed VF and a capacity of 2^24 - 1
@@ -1331,7 +1495,7 @@ module iba_tb;
     reset_with_credits_held();
     for (int k = 0; k < vfs_per_shard; k++) begin
       post(k % 4, vf_of(0, k), 64 + ((k * 37) % 32) * 128 + k);
-      post((k + 1) % 4, vf_of(5, k), 64 + ((k * 11) % 32) * 128 + 3 * k);
+      post((k + 1) % 4, vf_of(7, k), 64 + ((k * 11) % 32) * 128 + 3 * k);
     end
     wait_accepted(4000);
     wait_cycles(KEY_TO_HEAP_LIMIT + 40);
@@ -1340,7 +1504,7 @@ module iba_tb;
 
     // one VF alone is bounded by its own loop
     lone = vf_of(7, 9);
-    post(0, lone, 64 * 4096);
+    for (int h = 0; h < 4; h++) post(h, lone, 1048575);
     wait_accepted();
     wait_cycles(50);
     start = model.vf[lone].grants;
@@ -1611,55 +1775,141 @@ module iba_tb;
     check_counters("after shard drift");
   endtask
 
+  bit starve_pressure = 0;
+
+  // keyed VFs of the engine case: every sixteenth of shard 0 and four of shard 1
+  function automatic bit starve_keyed(int v);
+    int local_index;
+    local_index = v / shards;
+    return ((v % shards) == 0 && local_index % 16 == 0) || ((v % shards) == 1 && local_index % 64 == 1);
+  endfunction
+
+  // bytes granted before the engine runs, for the drained VFs with demand
+  function automatic int starve_bytes(int v);
+    int local_index;
+    int units;
+    local_index = v / shards;
+    if (starve_keyed(v) || local_index % 5 != 2) return 0;
+    units = 8 + (v * 97) % 600 + (((v * 31) % 7) == 0 ? 1500 + (v * 13) % 1200 : 0);
+    return 256 * units + (v * 29) % 256;
+  endfunction
+
+  task automatic check_engine_inverses(input longint allocation[VFS], input bit every, input string what);
+    int data;
+    for (int v = 0; v < VFS; v++) begin
+      if (every || starve_keyed(v) || starve_bytes(v) > 0 || v % 7 == 0) begin
+        read_register(memory_address(MEM_CONFIG, v, 1), data);
+        check(((data >> 16) & 'hFFFF) == engine_inverse(allocation[v]),
+              $sformatf("%s: engine inverse of VF %0d is %0d, model %0d (allocation %0d)", what, v,
+                        (data >> 16) & 'hFFFF, engine_inverse(allocation[v]), allocation[v]));
+      end
+    end
+  endtask
+
   task automatic case_engine_starve();
     int data;
-    int waited;
     int demand [VFS];
     bit keyed_flag [VFS];
     longint allocation [VFS];
     int passes;
     longint enabled_at;
+    logic [63:0] word;
 
-    write_register(ADDR_CAPACITY, 'h100000);
-    write_register(ADDR_WINDOW, 16384);
-    for (int k = 0; k < vfs_per_shard; k++) post(k % 4, vf_of(0, k), 40000);
+    // demand of the first window, drained before the engine runs
+    for (int v = 0; v < VFS; v++) if (starve_bytes(v) > 0) post(v % 4, v, starve_bytes(v));
     wait_accepted(6000);
+    drain(20000, "engine demand traffic");
+
+    // keyed VFs stay backlogged through both runs, the queue drains one grant in eight cycles
+    dma_drain_every = 8;
+    for (int v = 0; v < VFS; v++) begin
+      if (starve_keyed(v)) begin
+        post(v % 4, v, 1048575);
+        post((v + 1) % 4, v, 1048575);
+      end
+    end
+    wait_accepted();
+    for (int v = 0; v < VFS; v++) model.vf[v].excess_known = 0;
+
+    // doorbells into shard 0 on every host while the first run gathers
+    starve_pressure = 1;
     background_running++;
     fork
       begin
-        repeat (3000) begin
+        while (starve_pressure) begin
           @(posedge clk);
-          for (int h = 0; h < 4; h++) if (host_queue[h].size() < 2) post(h, vf_of(0, $urandom_range(vfs_per_shard - 1)), 64);
+          for (int h = 0; h < 4; h++) begin
+            if (host_queue[h].size() < 2) begin
+              int local_index;
+              local_index = $urandom_range(vfs_per_shard - 1);
+              post(h, vf_of(0, local_index), starve_keyed(vf_of(0, local_index)) ? 64 : 0);
+            end
+          end
         end
         background_running--;
       end
     join_none
+
+    // first run: stops after a pass that satisfies nobody
+    write_register(ADDR_CAPACITY, 120000);
+    write_register(ADDR_WINDOW, 16384);
     enabled_at = cycle;
     write_register(ADDR_CONTROL, 1);
     expect_register(ADDR_STATUS, 4, 4, "engine busy");
-    waited = 0;
     data = 0;
     while (data == 0 && cycle - enabled_at < 16384 + 200) begin
       wait_cycles(250);
       read_register(ADDR_WINDOWS, data);
     end
-    check(data >= 1, $sformatf("engine run not ended %0d cycles after it started", cycle - enabled_at));
+    check(data == 1, $sformatf("%0d engine runs ended %0d cycles after the first started", data, cycle - enabled_at));
     $display("engine run ended by cycle %0d of its window", cycle - enabled_at);
-    write_register(ADDR_CONTROL, 0);
-
+    starve_pressure = 0;
+    write_register(ADDR_CAPACITY, 60000);
     foreach (demand[v]) begin
-      demand[v] = 0;
-      keyed_flag[v] = (v % shards) == 0;
+      demand[v] = demand_after(0, starve_bytes(v));
+      keyed_flag[v] = starve_keyed(v);
+      check(starve_keyed(v) ? model.vf[v].backlog() > 0 : model.vf[v].window_granted == starve_bytes(v),
+            $sformatf("bench: VF %0d left its planned state", v));
     end
-    water_fill(demand, keyed_flag, 'h100000, allocation, passes);
-    for (int v = 0; v < VFS; v += 3) begin
-      read_register(memory_address(MEM_CONFIG, v, 1), data);
-      check(((data >> 16) & 'hFFFF) == engine_inverse(allocation[v]),
-            $sformatf("engine inverse of VF %0d is %0d, model %0d", v, (data >> 16) & 'hFFFF, engine_inverse(allocation[v])));
-      if (v > 96) v += 29;
-    end
+    water_fill(demand, keyed_flag, 120000, allocation, passes);
+    check(passes == 3, $sformatf("model: %0d passes in the first run", passes));
+    check_engine_inverses(allocation, 0, "first run");
+    check(cycle - enabled_at < 16384, "bench: first run checks overran the window");
+
+    // second run: the smoothed demand decays, all four passes
     while (background_running > 0) @(posedge clk);
-    drain(20000, "engine starve");
+    data = 0;
+    while (data < 2 && cycle - enabled_at < 2 * 16384 + 200) begin
+      wait_cycles(250);
+      read_register(ADDR_WINDOWS, data);
+    end
+    write_register(ADDR_CONTROL, 0);
+    $display("second engine run ended by cycle %0d", cycle - enabled_at);
+    expect_register(ADDR_WINDOWS, 2, 'hFFFFFFFF, "engine runs");
+    expect_register(ADDR_STATUS, 0, 4, "engine idle");
+    foreach (demand[v]) begin
+      demand[v] = demand_after(demand[v], 0);
+      check(starve_keyed(v) ? model.vf[v].backlog() > 0 : model.vf[v].window_granted == starve_bytes(v),
+            $sformatf("bench: VF %0d left its planned state", v));
+    end
+    water_fill(demand, keyed_flag, 60000, allocation, passes);
+    check(passes == 4, $sformatf("model: %0d passes in the second run", passes));
+    check_engine_inverses(allocation, 1, "second run");
+
+    // usage words after two gathers
+    for (int v = 0; v < VFS; v += 3) begin
+      if (starve_keyed(v)) begin
+        read_word(MEM_USAGE, v, word);
+        check(word[54] == 1 && word[52:40] == 4096, $sformatf("usage word of keyed VF %0d 0x%016x", v, word));
+      end else if (starve_bytes(v) > 0 || v % 39 == 0) begin
+        read_word(MEM_USAGE, v, word);
+        check(word[23:0] == 0 && word[39:24] == 16'(demand[v]) && word[54] == 0,
+              $sformatf("usage word of VF %0d 0x%016x after two gathers, demand %0d", v, word, demand[v]));
+      end
+    end
+
+    dma_drain_every = 1;
+    drain(40000, "engine starve");
     check_counters("after engine starve");
   endtask
 
