@@ -1,5 +1,6 @@
 NUM_THREADS ?= 8
 SHARDS ?= 4
+PYTHON_EXE ?= python3
 BUILD := build
 SYNTH := $(BUILD)/synth
 FLOW := $(BUILD)/flow
@@ -10,10 +11,12 @@ comma := ,
 
 SOURCES := rtl/iba_pkg.sv $(filter-out rtl/iba_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
 SETTINGS := flow/settings.tcl
-STAGE_ENV := BUILD_DIR=$(BUILD) NETLIST=$(SYNTH)/nosaxa_iba.v SDC=$(FUNC_SDC)
+STAGE_ENV := BUILD_DIR=$(BUILD) NETLIST=$(SYNTH)/nosaxa_iba.v SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC)
 
-.PHONY: all synth floorplan place picture check_floorplan test_check_floorplan ci stitch cts route finish eco signoff clean FORCE
+.PHONY: all synth floorplan place picture check_floorplan test_check_floorplan ci stitch cts route check_route gds eco \
+  check_scan test_check_scan check_reset_x test_check_reset_x check_vt test_check_vt finish signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place picture check_floorplan
@@ -111,10 +114,15 @@ define signoff_step
 endef
 
 ci:
-	$(call signoff_step,--only lock$(comma)design$(comma)bench,signoff_ci,PARTIAL OPEN)
+	$(call signoff_step,--only lock$(comma)design$(comma)bench$(comma)mutants,signoff_ci,PARTIAL OPEN)
+	$(MAKE) check_reset_x test_check_reset_x
 	$(MAKE) place
 	$(call signoff_step,--early $(FLOW)/place.def,signoff_early,PARTIAL)
 	$(MAKE) check_floorplan test_check_floorplan
+	$(MAKE) stitch cts route
+	$(MAKE) check_route
+	$(MAKE) equiv test_equiv
+	$(MAKE) check_scan test_check_scan check_vt test_check_vt
 
 # scan chains stitched by location, then clock trees and timing repair at both corners
 $(FLOW)/stitch.sha: $(FLOW)/place.odb FORCE
@@ -133,9 +141,149 @@ $(FLOW)/cts.odb: $(FLOW)/cts.sha
 
 cts: $(FLOW)/cts.odb
 
+# netlist of the last stage, the routed design, and a functional copy for the equivalence check
+NETLIST_STAGE ?= final
+
+$(FLOW)/$(NETLIST_STAGE).v $(FLOW)/$(NETLIST_STAGE)_functional.v &: $(FLOW)/$(NETLIST_STAGE).odb flow/netlist.tcl
+	BUILD_DIR=$(BUILD) STAGE=$(NETLIST_STAGE) $(LAYOUT) flow/netlist.tcl > $(FLOW)/$(NETLIST_STAGE)_netlist.log 2>&1 \
+	  || { tail -20 $(FLOW)/$(NETLIST_STAGE)_netlist.log; exit 1; }
+
+netlist: $(FLOW)/$(NETLIST_STAGE)_functional.v
+
+# equivalence of that netlist with the source
+include tools/equiv.mk
+
+# global route, timing repair on it, detailed route and fill, in both modes
+$(FLOW)/route.sha: $(FLOW)/cts.odb FORCE
+	$(call stamp,$< $(FUNC_SDC) $(SHIFT_SDC) $(SETTINGS) flow/route_setup.tcl flow/route.tcl,threads=$(NUM_THREADS))
+
+$(FLOW)/final.odb: $(FLOW)/route.sha
+	$(STAGE_ENV) $(LAYOUT) flow/route.tcl > $(FLOW)/route.log 2>&1 || { tail -20 $(FLOW)/route.log; exit 1; }
+
+$(FLOW)/final.def $(FLOW)/route_summary.txt: $(FLOW)/final.odb
+
+$(FLOW)/routed.png: $(FLOW)/final.def flow/routed_picture.tcl
+	BUILD_DIR=$(BUILD) DEF=$< IMAGE=$@ $(PICTURE) flow/routed_picture.tcl > $(FLOW)/routed_picture.log 2>&1 \
+	  || { tail -20 $(FLOW)/routed_picture.log; exit 1; }
+
+route: $(FLOW)/final.odb $(FLOW)/routed.png
+
+# an unrouted net, a router violation or negative slack at any corner stops the flow
+check_route: $(FLOW)/route_summary.txt
+	python3 scripts/check_route.py $< signoff/pending
+
+# the kit's cells and the routed DEF in one GDS; the memories have no layout and stay empty cells
+$(FLOW)/final.gds: $(FLOW)/final.def scripts/write_gds.py
+	$(PYTHON_EXE) scripts/write_gds.py $< $@ > $(FLOW)/gds.log 2>&1 || { tail -20 $(FLOW)/gds.log; exit 1; }
+
+gds: $(FLOW)/final.gds
+
+# timing repair on the routed design, with the sign-off run's parasitics where they exist; the routed
+# database is written again in place
+ECO_PARASITICS ?= $(BUILD)/so_full
+
+eco: $(FLOW)/final.odb
+	$(STAGE_ENV) PARASITICS=$(ECO_PARASITICS) $(LAYOUT) flow/eco.tcl > $(FLOW)/eco.log 2>&1 \
+	  || { tail -20 $(FLOW)/eco.log; exit 1; }
+	$(MAKE) $(FLOW)/routed.png check_route
+
+# simulation runs, and their models: the kit's cells, read in place, and the project's macros
+include tools/sim.mk
+
+SIM_MODEL_DIR = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+KIT_MODELS = $(sort $(wildcard $(SIM_MODEL_DIR)/asap7sc7p5t_*_RVT_TT_*.v))
+PHYSICAL_MODELS = $(SIM_MODEL_DIR)/empty.v
+MACRO_MODELS := models/fakeregfile_128x64.sv models/fakeregfile_64x64.sv models/fakeregfile_32x46.sv \
+  models/fakeram_256x64.sv
+
+# wrappers for the LVT and SLVT cells that a design names, then the file list of a run: name, folder,
+# design files, testbench
+define sim_files
+	@test -n "$(KIT_MODELS)" || { echo "no cell models under $(SIM_MODEL_DIR)"; exit 1; }
+	@mkdir -p $(2)
+	@python3 scripts/sim_cells.py $(2)/$(1)_cells.v --models $(KIT_MODELS) $(PHYSICAL_MODELS) --design $(3)
+	@printf '%s\n' $(2)/$(1)_cells.v $(KIT_MODELS) $(PHYSICAL_MODELS) $(MACRO_MODELS) $(3) $(4) > $(2)/$(1).f
+endef
+
+# scan shift through every chain of the last stage's netlist, in shift mode with both clocks running. The
+# chains are traced in the netlist for their lengths and inversions (each scan flop passes on QN), and the
+# simulation shifts a flush and then a pseudo-random stream through all of them. Run: name, netlist; the
+# result goes to NAME.status, 0 only when both passed.
+SCAN := $(BUILD)/scan
+SCAN_NETLIST := $(FLOW)/$(NETLIST_STAGE).v
+SCAN_CUT_CHAIN := 5
+
+define scan_run
+	@rm -f $(SCAN)/$(1).hex $(SCAN)/$(1).status
+	$(call sim_files,$(1),$(SCAN),$(2),tb/scan_tb.sv)
+	@python3 scripts/scan_chains.py $(2) --models $(KIT_MODELS) --table $(SCAN)/$(1).hex > $(SCAN)/$(1).trace 2>&1; \
+	  trace=$$?; grep -E 'BROKEN|^scan chains|^FAIL' $(SCAN)/$(1).trace; \
+	  if [ -s $(SCAN)/$(1).hex ]; then $(call simulate_netlist,$(SCAN)/$(1).f,scan_tb,+chains=$(SCAN)/$(1).hex) \
+	    > $(SCAN)/$(1).log 2>&1; simulation=$$?; else echo "no chain table" > $(SCAN)/$(1).log; simulation=1; fi; \
+	  grep -E '^(chain|scan shift|ERROR|FATAL)' $(SCAN)/$(1).log; \
+	  if [ $$trace = 0 ] && [ $$simulation = 0 ] && grep -q '^scan shift: all 16 chains pass' $(SCAN)/$(1).log; \
+	  then echo 0; else echo 1; fi > $(SCAN)/$(1).status
+endef
+
+check_scan: $(SCAN_NETLIST)
+	$(call scan_run,netlist,$(SCAN_NETLIST))
+	@if [ "$$(cat $(SCAN)/netlist.status)" != 0 ]; then echo "make check_scan: failed on $(SCAN_NETLIST), see $(SCAN)/netlist.log"; \
+	  exit 1; fi
+
+# a copy of the netlist with one flop's shift input cut, which has to fail in that chain alone
+test_check_scan: $(SCAN_NETLIST)
+	@mkdir -p $(SCAN)
+	@python3 scripts/scan_chains.py $(SCAN_NETLIST) --models $(KIT_MODELS) --cut $(SCAN_CUT_CHAIN) $(SCAN)/cut.v
+	$(call scan_run,cut,$(SCAN)/cut.v)
+	@if [ "$$(cat $(SCAN)/cut.status)" = 1 ] && grep -Eq '^chain +$(SCAN_CUT_CHAIN): .*, [1-9][0-9]* wrong$$' $(SCAN)/cut.log \
+	  && grep -q 'scan shift: 1 of 16 chains failed' $(SCAN)/cut.log; then echo "cut chain $(SCAN_CUT_CHAIN) refused as expected"; \
+	  else echo "make test_check_scan: the cut in chain $(SCAN_CUT_CHAIN) was not found"; exit 1; fi
+
+# control outputs known after both resets at their minimum lengths, in a four-state run of the source
+RESET_X := $(BUILD)/reset_x
+RESET_X_MUTANT := rtl/iba_axi.sv
+
+define reset_x_run
+	@rm -f $(RESET_X)/$(1).status
+	$(call sim_files,$(1),$(RESET_X),$(2),tb/reset_x_tb.sv)
+	@$(call simulate_rtl,$(RESET_X)/$(1).f,reset_x_tb) > $(RESET_X)/$(1).log 2>&1; simulation=$$?; \
+	  grep -Ev '^\s*Time: ' $(RESET_X)/$(1).log | tail -n 25; \
+	  if [ $$simulation = 0 ] && grep -q '^reset_x: every control output known' $(RESET_X)/$(1).log; \
+	  then echo 0; else echo 1; fi > $(RESET_X)/$(1).status
+endef
+
+check_reset_x:
+	$(call reset_x_run,source,$(SOURCES))
+	@if [ "$$(cat $(RESET_X)/source.status)" != 0 ]; then echo "make check_reset_x: failed, see $(RESET_X)/source.log"; exit 1; fi
+
+# the AXI slave with the reset of its address flag removed, which leaves awready unknown once the core is ready
+test_check_reset_x:
+	@mkdir -p $(RESET_X)
+	sed "/^ *aw_taken <= 1'b0;$$/d" $(RESET_X_MUTANT) > $(RESET_X)/$(notdir $(RESET_X_MUTANT))
+	@if cmp -s $(RESET_X_MUTANT) $(RESET_X)/$(notdir $(RESET_X_MUTANT)); then \
+	  echo "make test_check_reset_x: no reset of aw_taken in $(RESET_X_MUTANT) to remove"; exit 1; fi
+	$(call reset_x_run,mutant,$(patsubst $(RESET_X_MUTANT),$(RESET_X)/$(notdir $(RESET_X_MUTANT)),$(SOURCES)))
+	@if [ "$$(cat $(RESET_X)/mutant.status)" = 1 ] && grep -q 's_axi_awready unknown' $(RESET_X)/mutant.log; then \
+	  echo "missing reset found as expected"; else echo "make test_check_reset_x: the missing reset was not found"; exit 1; fi
+
+# share of SLVT among the standard cells of the newest layout DEF
+VT_SLVT_LIMIT := 25
+VT_DEF ?= $(firstword $(shell ls -t $(wildcard $(FLOW)/final.def $(FLOW)/cts.def $(FLOW)/stitch.def $(FLOW)/place.def) 2>/dev/null))
+
+check_vt:
+	@test -n "$(VT_DEF)" || { echo "make check_vt: no layout DEF in $(FLOW)"; exit 1; }
+	python3 scripts/check_vt.py $(VT_DEF) $(VT_SLVT_LIMIT)
+
+test_check_vt:
+	@mkdir -p $(BUILD)
+	python3 scripts/check_vt.py tests/cases/vt_bad.def $(VT_SLVT_LIMIT) > $(BUILD)/check_vt_bad.txt 2>&1; \
+	  status=$$?; cat $(BUILD)/check_vt_bad.txt; \
+	  if [ $$status -eq 1 ] && grep -q 'FAIL' $(BUILD)/check_vt_bad.txt; then echo "bad case refused as expected"; \
+	  else echo "the check passed a DEF with too many SLVT cells"; exit 1; fi
+
 # later stages
-route finish eco signoff:
+finish signoff:
 	@echo "make $@: this stage is not written yet" >&2; exit 1
 
 clean:
-	rm -rf $(SYNTH) $(FLOW)
+	rm -rf $(SYNTH) $(FLOW) $(EQUIV)

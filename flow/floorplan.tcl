@@ -66,11 +66,27 @@ proc snap {value step {direction ceil}} {
 }
 
 # upright only: MY puts the pins on the east edge, R0 on the west edge
+# The signal pins stand on M4 at the pin edge, 0.024 um from the ends of the memory's own M4 supply stripes.
+# Where an M5 track runs over them, the router reaches them by vias whose M4 ends break the spacing to those
+# stripes, and no round of routing clears it, so a macro off the core edge moves up to seven sites into its
+# spine until its pins lie midway between two M5 tracks.
 proc place_macro {name x y orient {direction ceil}} {
   set inst [$::block findInst $name]
   $inst setOrient $orient
-  $inst setLocation [expr {round([snap $x $::site_width] * $::dbu)}] \
-    [expr {round([snap $y 0.048 $direction] * $::dbu)}]
+  set x [snap $x $::site_width]
+  if {abs($x - $::core_left) > 1e-6} {
+    set width [expr {[[$inst getMaster] getWidth] / double($::dbu)}]
+    set pin [expr {$orient eq "MY" ? $x + $width - 0.012 : $x + 0.012}]
+    set step [expr {$orient eq "MY" ? $::site_width : -$::site_width}]
+    set best 0
+    set best_offset 1.0
+    for {set k 0} {$k < 8} {incr k} {
+      set phase [expr {fmod(($pin + $k * $step - $::m5_track_offset) / $::m5_track_pitch, 1.0)}]
+      if {abs($phase - 0.5) < $best_offset - 1e-6} { set best $k; set best_offset [expr {abs($phase - 0.5)}] }
+    }
+    set x [expr {$x + $best * $step}]
+  }
+  $inst setLocation [expr {round($x * $::dbu)}] [expr {round([snap $y 0.048 $direction] * $::dbu)}]
   $inst setPlacementStatus FIRM
 }
 
@@ -211,16 +227,27 @@ proc port_names {patterns} {
   }
   return $names
 }
+# The location is the pin's centre, so each pin stands half its length inside the edge. The router takes
+# the notch for an obstruction, and a pin that touches it breaks the end-of-line rules, so pins on the notch
+# stop a gap short of it.
 proc pin_row {names layer edge start step} {
   set track 0.048
+  set depth 0.24
+  set inset [expr {$depth / 2}]
   set position $start
   foreach name $names {
     set along [expr {0.012 + round(($position - 0.012) / $track) * $track}]
     switch $edge {
-      west { set location [list 0.0 $along]; set size {0.24 0.024} }
-      south { set location [list $along 0.0]; set size {0.024 0.24} }
-      notch_horizontal { set location [list $along $::notch_y]; set size {0.024 0.24} }
-      notch_vertical { set location [list $::notch_x $along]; set size {0.24 0.024} }
+      west { set location [list $inset $along]; set size [list $depth 0.024] }
+      south { set location [list $along $inset]; set size [list 0.024 $depth] }
+      notch_horizontal {
+        set location [list $along [expr {$::notch_y - $::notch_pin_gap - $inset}]]
+        set size [list 0.024 $depth]
+      }
+      notch_vertical {
+        set location [list [expr {$::notch_x - $::notch_pin_gap - $inset}] $along]
+        set size [list $depth 0.024]
+      }
     }
     place_pin -pin_name $name -layer $layer -location $location -pin_size $size
     set position [expr {$position + $step}]

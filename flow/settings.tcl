@@ -70,6 +70,9 @@ set pin_halo 3.0
 set edge_halo 1.08
 set mouth_depth 3.0
 set pin_pitch 0.192
+set notch_pin_gap 0.096
+set m5_track_offset 0.012
+set m5_track_pitch 0.048
 
 # room for the late change beside the heap levels: a strip of the heap spine left to spare gates and later
 # buffers, so that the density there stays below 70%
@@ -115,3 +118,11 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_max_skew 30
 set hold_margin 5
 set hold_branch_buffer BUFx2_ASAP7_75t_L
+
+# routing
+# M1 keeps half its tracks for pin access. The memories close M1 to M4, so M6 is the only horizontal layer
+# across their columns; its straps already count as blockages, and at the stock 0.25 it overflowed there.
+set route_adjustments {M1 0.5 M2 0.25 M3 0.25 M4 0.25 M5 0.2 M6 0.05 M7 0.15}
+set route_setup_floor -10.0
+set route_hold_floor -5.0
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

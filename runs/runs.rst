@@ -62,3 +62,48 @@ the stage did not produce the figure.
      - \-
      - \-
      - 27,262
+   * - 004
+     - 11a224b
+     - global route and repair (pins inside the die)
+     - +16.5
+     - 0
+     - +6.7
+     - 0
+     - \-
+     - 27,464
+   * - 004
+     - 11a224b
+     - global route and repair (notch pins off the notch)
+     - +1.5
+     - 0
+     - +6.7
+     - 0
+     - \-
+     - 27,466
+   * - 005
+     - 11a224b
+     - detailed route and fill (pins half outside the die)
+     - \-
+     - \-
+     - \-
+     - 0
+     - 1,731
+     - \-
+   * - 005
+     - 11a224b
+     - detailed route and fill (notch pins off the notch)
+     - \-
+     - \-
+     - \-
+     - 0
+     - 1,439
+     - 27,466
+   * - 005
+     - 11a224b
+     - detailed route and fill (memories at mid-track)
+     - +7.6
+     - 0
+     - +6.9
+     - 0
+     - 17
+     - 27,466

@@ -46,11 +46,16 @@ def read_def(path):
         for entry in section.group(1).split(";"):
             name = re.search(r"-\s+(\S+)", entry)
             place = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
-            layer = re.search(r"\+\s+LAYER\s+(\S+)", entry)
+            layer = re.search(r"\+\s+LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
             supply = re.search(r"\+\s+USE\s+(POWER|GROUND)", entry)
             if name and place and not supply:
-                pins.append((name.group(1), float(place.group(1)) / units, float(place.group(2)) / units,
-                             layer.group(1) if layer else None))
+                x, y = float(place.group(1)) / units, float(place.group(2)) / units
+                if layer:
+                    x0, y0, x1, y1 = (float(v) / units for v in layer.groups()[1:])
+                    box = (x + x0, y + y0, x + x1, y + y1)
+                else:
+                    box = (x, y, x, y)
+                pins.append((name.group(1), box, layer.group(1) if layer else None))
     blockages = []
     section = re.search(r"\nBLOCKAGES \d+ ;(.*?)\nEND BLOCKAGES", text, re.S)
     if section:
@@ -256,25 +261,33 @@ def main():
           + (f", first {crowded[0][0]} beside {crowded[0][1]}" if crowded else ""))
     check(not notch, f"{len(notch)} cells in the notch")
 
-    # pins by side
-    def side(x, y):
-        if abs(x) < 1e-3:
+    # pins by side: each shape touches its edge from inside the die, or on the notch stops the set gap short
+    gap = float(settings["notch_pin_gap"]) + 1e-3
+
+    def side(box):
+        x0, y0, x1, y1 = box
+        if abs(x0) < 1e-3:
             return "west"
-        if abs(y) < 1e-3:
+        if abs(y0) < 1e-3:
             return "south"
-        if abs(y - notch_y) < 1e-3 and x > notch_x - 1e-3:
+        if -1e-3 < notch_y - y1 < gap and x0 > notch_x - 1e-3:
             return "notch"
-        if abs(x - notch_x) < 1e-3 and y > notch_y - 1e-3:
+        if -1e-3 < notch_x - x1 < gap and y0 > notch_y - 1e-3:
             return "notch"
-        if abs(x - width) < 1e-3:
+        if abs(x1 - width) < 1e-3:
             return "east"
-        if abs(y - height) < 1e-3:
+        if abs(y1 - height) < 1e-3:
             return "north"
         return "inside"
 
     wrong = []
-    for name, x, y, layer in pins:
-        where = side(x, y)
+    for name, box, layer in pins:
+        x0, y0, x1, y1 = box
+        if not all(inside(outline, cx + (1e-3 if cx == x0 else -1e-3), cy + (1e-3 if cy == y0 else -1e-3))
+                   for cx in (x0, x1) for cy in (y0, y1)):
+            wrong.append(f"{name} reaches outside the die")
+            continue
+        where = side(box)
         if re.match(r"host\d_", name):
             wanted = "notch"
         elif re.match(r"grant_|credit_return", name):

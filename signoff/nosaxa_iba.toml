@@ -2,7 +2,7 @@ include = "signoff/nosaxa_iba.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/synth/synth.v"
+synth = "build/synth/nosaxa_iba.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
 

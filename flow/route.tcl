@@ -1,0 +1,61 @@
+set route_input cts
+source [file dirname [info script]]/route_setup.tcl
+
+# global route
+file delete -force $build/flow/route_congestion.rpt $build/flow/route_congestion_repaired.rpt
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $build/flow/route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage route_global
+
+# repair on the global routes, then the touched nets are routed again
+global_route -start_incremental
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/flow/route_congestion_repaired.rpt
+check_placement
+estimate_parasitics -global_routing
+report_stage route_repaired
+
+# detailed routing starts only from a route without overflow that meets timing or nearly so
+set overflow [overflow_count $build/flow/route_congestion_repaired.rpt]
+set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+puts [format "global route: overflow %d (%d before repair), setup %.1f ps, hold %.1f ps" $overflow \
+  [overflow_count $build/flow/route_congestion.rpt] $setup $hold]
+if {$overflow > 0 || $setup < $route_setup_floor || $hold < $route_hold_floor} {
+  write_db $build/flow/route_global.odb
+  error [format "global route: overflow %d, setup %.1f ps, hold %.1f ps; detailed routing needs none, %.1f and %.1f" \
+    $overflow $setup $hold $route_setup_floor $route_hold_floor]
+}
+
+# vias onto the memories' M4 pins stay inside the pins, clear of the supply stripes beside them; a second
+# call goes on from the first one's wires where a few markers are left
+detailed_route -output_drc $build/flow/route_drc.rpt -via_in_pin_bottom_layer M4 -via_in_pin_top_layer M4 -verbose 1
+if {[overflow_count $build/flow/route_drc.rpt] > 0} {
+  detailed_route -output_drc $build/flow/route_drc.rpt -via_in_pin_bottom_layer M4 -via_in_pin_top_layer M4 -verbose 1
+}
+
+# every row filled between the taps
+filler_placement $fill_cells
+global_connect
+check_placement
+
+write_db $build/flow/final.odb
+write_def $build/flow/final.def
+
+# timing on extracted wires, once the database is written
+# a layout with opens or shorts yields no parasitics; the global-route estimate then stands in, and the
+# route check fails on the router's violations anyway
+if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
+  puts "extraction: $message"
+  estimate_parasitics -global_routing
+} else {
+  write_spef $build/flow/final.spef
+  read_spef $build/flow/final.spef
+}
+report_stage route_final
+write_route_summary $build/flow/route_drc.rpt
