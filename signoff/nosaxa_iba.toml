@@ -31,6 +31,13 @@ model = ["models/fakeregfile_32x46.sv"]
 name = "fakeram_256x64"
 model = ["models/fakeram_256x64.sv"]
 
+# bumps of the package on M9: each rail's on a 50 um grid, VSS 25 um east of VDD, each 16 um pad
+# feeding the straps of its net beneath it
+[power]
+# written by scripts/power_sources.py from the routed DEF; do not edit by hand
+sources.VDD = [["M9", 22.160, 25.000], ["M9", 82.160, 25.000], ["M9", 70.160, 25.000], ["M9", 130.160, 25.000], ["M9", 118.160, 25.000], ["M9", 178.160, 25.000], ["M9", 226.160, 25.000], ["M9", 274.160, 25.000], ["M9", 22.160, 75.000], ["M9", 82.160, 75.000], ["M9", 70.160, 75.000], ["M9", 130.160, 75.000], ["M9", 118.160, 75.000], ["M9", 178.160, 75.000], ["M9", 226.160, 75.000], ["M9", 274.160, 75.000], ["M9", 22.160, 125.000], ["M9", 82.160, 125.000], ["M9", 70.160, 125.000], ["M9", 130.160, 125.000], ["M9", 118.160, 125.000], ["M9", 22.160, 175.000], ["M9", 82.160, 175.000], ["M9", 70.160, 175.000], ["M9", 130.160, 175.000], ["M9", 118.160, 175.000]]
+sources.VSS = [["M9", 52.160, 25.000], ["M9", 100.160, 25.000], ["M9", 148.160, 25.000], ["M9", 196.160, 25.000], ["M9", 256.160, 25.000], ["M9", 244.160, 25.000], ["M9", 292.160, 25.000], ["M9", 52.160, 75.000], ["M9", 100.160, 75.000], ["M9", 148.160, 75.000], ["M9", 196.160, 75.000], ["M9", 256.160, 75.000], ["M9", 244.160, 75.000], ["M9", 292.160, 75.000], ["M9", 52.160, 125.000], ["M9", 100.160, 125.000], ["M9", 148.160, 125.000], ["M9", 52.160, 175.000], ["M9", 100.160, 175.000], ["M9", 148.160, 175.000]]
+
 # the 64x64 heap-level macro of the four-shard build has no figure in the specification; it is
 # taken at the 128x64 figure, since it has the same width and is read and written as often
 [power.macro_mw]
