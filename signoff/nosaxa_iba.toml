@@ -1,6 +1,10 @@
 include = "signoff/nosaxa_iba.limits.toml"
 design = "design.json"
 
+# axi_clk is clk divided by two in the chip's clock controller, with aligned rising edges, and the SDC
+# times the two together; every signal between them is a held level of a four-phase handshake
+related_clocks = [["axi_clk", "clk"]]
+
 [files]
 synth = "build/synth/nosaxa_iba.v"
 def = "build/flow/final.def"
@@ -43,6 +47,16 @@ sources.VSS = [["M9", 52.160, 25.000], ["M9", 100.160, 25.000], ["M9", 148.160, 
 [power.macro_mw]
 fakeregfile_64x64 = 2.0
 
+# the port handshake registers are cleared by the raw port resets, so that no port completes a transfer
+# in the cycle in which its reset is asserted; they have no synchronizer by design, and their release is
+# harmless because each is set again only by logic that the synchronized reset holds
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axi_rst_n"]
+to = ["u_intake.host_ready", "u_grant.grant_valid", "u_grant.grant_active", "u_axi.s_axi_awready", "u_axi.s_axi_wready", "u_axi.s_axi_arready", "u_axi.s_axi_bvalid", "u_axi.s_axi_rvalid"]
+modes = ["func"]
+reason = "asynchronous clear of the port handshake registers, required so that no port completes a transfer into reset"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "axi_rst_n"]
@@ -53,6 +67,18 @@ reason = "outside pins, each released through its own two-flop synchronizer"
 scheme = "synchroniser"
 from = ["time_tick"]
 reason = "the meter tick toggles asynchronously at the pin"
+
+# the scan lockup latch closes the last chain, where it passes from clk to axi_clk flops
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch between the clk and axi_clk parts of the last scan chain"
+
+# registers are 32-bit words, so the two low address bits select no byte
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "the register map is word-aligned; byte lanes are chosen by the write strobes"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
