@@ -107,3 +107,21 @@ the stage did not produce the figure.
      - 0
      - 17
      - 27,466
+   * - 007
+     - 64037da
+     - CI on a clean checkout, detailed route and fill
+     - +7.6
+     - 0
+     - +6.9
+     - 0
+     - 17
+     - 27,466
+   * - 008
+     - 64037da
+     - whole sign-off run on run 005's database
+     - met
+     - 0
+     - met
+     - \-
+     - 16
+     - \-
