@@ -12,11 +12,11 @@ four threads. It took about 40 minutes.
      - checks
    * - pass
      - lock, design, size, placement, lvs, equiv, grid, bench, parasitics, slack (45 of 45), corners,
-       coverage, rtl, macros, exceptions, constrained, clocks, sdc, gatesim (24 of 24)
+       coverage, rtl, macros, exceptions, constrained, clocks, sdc, gatesim (24 of 24), mutants, goals (3 of 3)
    * - fail
      - structure, crossings, electrical, routing, drc (3 markers in rules that stock blocks do not break)
    * - error
-     - power, ir
+     - power, ir, record (no runs/signoff.csv yet)
    * - not applicable
      - antenna (the kit has no antenna rules), rebuilt, frozen
 
@@ -37,5 +37,4 @@ the two checks passed (structure 7 of 7, crossings 5 of 5). The slew misses sit 
 the core reset synchronizer's last stage to its branch gates. Power and drop stopped on the locked macro
 power table, which names the 32x46 macro that only the eight-shard build holds. DRC ran on 131 of the die's 651
 windows and found two M5.S.2 markers at (276.16, 36.2), beside a router marker there, and one
-V0.M1.AUX.3 marker at (166.55, 92.75). Mutants, goals and faults were still running when this record was
-written.
+V0.M1.AUX.3 marker at (166.55, 92.75). The verdict was SIGNOFF FAIL with 21 checks passed.
