@@ -9,9 +9,10 @@ ir_drop_pct = 3
 top_layer = "M7"
 top_supply_layer = "M9"
 
+# macro powers for analysis, for the memories that every shard count holds; the heap macros differ
+# between the four- and eight-shard builds, so their figure is in the design's own configuration
 [power.macro_mw]
 fakeregfile_128x64 = 2.0
-fakeregfile_32x46 = 1.0
 fakeram_256x64 = 2.5
 
 # core 1.11 GHz, axi divided by two; hold 8 ps, setup 27 ps
@@ -88,3 +89,15 @@ min = 500
 [[goal]]
 figure = "bench_idle_latency_cycles"
 max = 12
+
+# bytes granted to a VF with a committed rate and a standing backlog, while every other VF sends
+# excess traffic, in percent of its committed rate over the run
+[[goal]]
+figure = "bench_committed_rate_pct"
+min = 95
+
+# outline fixed at RTL freeze: the 1.5:1 bounding box of the L whose core holds the routed design at 62%
+[[goal]]
+figure = "die_area_um2"
+min = 61837
+max = 61838
