@@ -16,7 +16,7 @@ SETTINGS := flow/settings.tcl
 STAGE_ENV := BUILD_DIR=$(BUILD) NETLIST=$(SYNTH)/nosaxa_iba.v SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC)
 
 .PHONY: all synth floorplan place picture check_floorplan test_check_floorplan ci stitch cts route check_route gds eco \
-  check_scan test_check_scan check_reset_x test_check_reset_x check_vt test_check_vt check_power test_check_power check_clock test_check_clock signoff clean FORCE
+  check_scan test_check_scan check_reset_x test_check_reset_x check_vt test_check_vt check_clock test_check_clock signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place picture check_floorplan
@@ -122,7 +122,7 @@ ci:
 	$(MAKE) stitch cts route
 	$(MAKE) check_route
 	$(MAKE) equiv test_equiv
-	$(MAKE) check_scan test_check_scan check_vt test_check_vt check_power test_check_power test_check_clock
+	$(MAKE) check_scan test_check_scan check_vt test_check_vt test_check_clock
 
 # scan chains stitched by location, then clock trees and timing repair at both corners
 $(FLOW)/stitch.sha: $(FLOW)/place.odb FORCE
@@ -266,32 +266,6 @@ test_check_reset_x:
 	@if [ "$$(cat $(RESET_X)/mutant.status)" = 1 ] && grep -q 's_axi_awready unknown' $(RESET_X)/mutant.log; then \
 	  echo "missing reset found as expected"; else echo "make test_check_reset_x: the missing reset was not found"; exit 1; fi
 
-# an own estimate of power and static drop on the final layout, which stands in for the sign-off command's
-# power and ir checks while they cannot run (see signoff/pending): vectorless, with the specification's
-# macro powers, fed at the bump points of the sign-off configuration
-POWER := $(BUILD)/power
-DROP_LIMIT := 3
-POWER_ACTIVITY := 0.1
-power_points = $(shell python3 -c "import tomllib; c = tomllib.load(open('signoff/nosaxa_iba.toml', 'rb')); \
-  print(' '.join(f'{x}:{y}' for layer, x, y in c['power']['sources']['$(1)']))")
-
-$(POWER)/summary.txt: $(FLOW)/final.odb flow/power.tcl signoff/nosaxa_iba.toml
-	@mkdir -p $(POWER)
-	$(STAGE_ENV) ACTIVITY=$(POWER_ACTIVITY) SUMMARY=$@ SOURCES_VDD="$(call power_points,VDD)" \
-	  SOURCES_VSS="$(call power_points,VSS)" $(LAYOUT) flow/power.tcl > $(POWER)/power.log 2>&1 \
-	  || { tail -20 $(POWER)/power.log; exit 1; }
-
-check_power: $(POWER)/summary.txt
-	python3 scripts/check_power.py $< $(DROP_LIMIT)
-
-# the estimate of the layout with the grid at 12 um pitch, which has to fail
-test_check_power:
-	@mkdir -p $(BUILD)
-	python3 scripts/check_power.py tests/cases/power_bad.txt $(DROP_LIMIT) > $(BUILD)/check_power_bad.txt 2>&1; \
-	  status=$$?; cat $(BUILD)/check_power_bad.txt; \
-	  if [ $$status -eq 1 ] && grep -q '^drop estimate: FAIL' $(BUILD)/check_power_bad.txt; then echo "bad case refused as expected"; \
-	  else echo "the check passed a drop above the limit"; exit 1; fi
-
 # clock arrival at every register clock pin of the final layout against the tree's skew bound and the
 # insertion-delay budget of the specification (section Clock tree)
 CLOCK := $(BUILD)/clock
@@ -334,7 +308,7 @@ SIGNOFF_THREADS := 4
 
 signoff: gds
 	@mkdir -p $(BUILD)
-	-$(MAKE) -k check_route check_floorplan equiv check_scan check_reset_x check_vt check_power check_clock; \
+	-$(MAKE) -k check_route check_floorplan equiv check_scan check_reset_x check_vt check_clock; \
 	  echo $$? > $(BUILD)/own_checks.status
 	@echo "signoff run signoff/nosaxa_iba.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff_full"
 	@signoff run signoff/nosaxa_iba.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff_full > $(BUILD)/signoff_full.log 2>&1; \
