@@ -2029,6 +2029,229 @@ module iba_tb;
     liveness_bound = 0;
   endtask
 
+  // more keys than the first levels of shard 2 hold, so removals compare two valid children below the root
+  task automatic case_deep_order();
+    int start;
+    int a;
+    int b;
+
+    reset_with_credits_held();
+    for (int k = 0; k < 120; k++) post(k % 4, vf_of(2, k), 64 + ((k * 37) % 32) * 128);
+    wait_accepted(4000);
+    wait_cycles(KEY_TO_HEAP_LIMIT + 40);
+    start = grant_order.size();
+    dma_hold = 0;
+    drain(2000, "deep shard");
+    check(grant_order.size() - start == 120, $sformatf("%0d grants for 120 keys", grant_order.size() - start));
+    for (int i = start + 1; i < grant_order.size(); i++) begin
+      a = grant_order[i - 1];
+      b = grant_order[i];
+      check(!key_before(model.vf[b].key_inprof, model.vf[b].finish_tag, model.vf[a].key_inprof, model.vf[a].finish_tag),
+            $sformatf("VF %0d (tag %0d) granted before VF %0d (tag %0d) from a deep shard", a, model.vf[a].finish_tag, b,
+                      model.vf[b].finish_tag));
+    end
+    check_counters("after the deep shard");
+  endtask
+
+  // last meter time of a VF, from the upper half of its state word
+  task automatic read_last_meter(input int vf, output int last);
+    int data;
+    read_register(memory_address(MEM_STATE, vf, 1), data);
+    last = (data >> 22) & 'h3FF;
+  endtask
+
+  // zero-byte doorbells into shard 3 from every host, each to another VF than the last
+  bit pressure_on = 0;
+
+  task automatic shard_pressure(input int skip);
+    int next_local;
+    next_local = 0;
+    pressure_on = 1;
+    background_running++;
+    fork
+      begin
+        while (pressure_on) begin
+          @(posedge clk);
+          for (int h = 0; h < 4; h++) begin
+            if (host_queue[h].size() < 2) begin
+              if (next_local == skip) next_local = (next_local + 1) % vfs_per_shard;
+              post(h, vf_of(3, next_local), 0);
+              next_local = (next_local + 1) % vfs_per_shard;
+            end
+          end
+        end
+        background_running--;
+      end
+    join_none
+  endtask
+
+  task automatic doorbell_rate(input int cycles, output int rate);
+    longint start_count;
+    start_count = doorbells_accepted;
+    wait_cycles(cycles);
+    rate = int'((doorbells_accepted - start_count) * 1000 / cycles);
+  endtask
+
+  // a doorbell in every cycle leaves the scrubber its owed slots and the engine one slot in sixteen cycles
+  task automatic case_shard_pressure();
+    int probe;
+    int last;
+    int meter;
+    int alone;
+    int with_engine;
+    int limit;
+
+    probe = vf_of(3, 77);
+    tick_interval = 8;
+    tick_enable = 1;
+    wait_cycles(40);
+    shard_pressure(77);
+    wait_cycles(200);
+    doorbell_rate(1000, alone);
+    $display("doorbells per 1000 cycles into one shard: %0d alone", alone);
+    wait_cycles(3800);
+    read_last_meter(probe, last);
+    read_register(ADDR_METER_TIME, meter);
+    limit = (2048 + 200) / tick_interval;
+    $display("VF %0d last refreshed %0d ticks before the meter time", probe, (meter - last + 1024) % 1024);
+    check(((meter - last + 1024) % 1024) <= limit,
+          $sformatf("VF %0d last refreshed at meter time %0d, meter now %0d, more than a scrub walk ago", probe, last,
+                    meter & 'h3FF));
+    tick_enable = 0;
+
+    // the gather of an engine run waits for owed slots in shard 3
+    write_register(ADDR_CAPACITY, 120000);
+    write_register(ADDR_WINDOW, 16384);
+    write_register(ADDR_CONTROL, 1);
+    wait_cycles(300);
+    doorbell_rate(1000, with_engine);
+    $display("doorbells per 1000 cycles into one shard: %0d during a gather", with_engine);
+    check(alone - with_engine <= 1000 / 16 + 8,
+          $sformatf("engine gather took %0d of 1000 slots from waiting doorbells", alone - with_engine));
+    pressure_on = 0;
+    write_register(ADDR_CONTROL, 0);
+    while (background_running > 0) @(posedge clk);
+    wait_accepted();
+    wait_cycles(100);
+    check_counters("after shard pressure");
+  endtask
+
+  // the first run after a core reset, with the working memories still holding the words of an earlier run;
+  // the keyed VFs then share the capacity, and every other VF is satisfied with no demand
+  task automatic engine_after_reset(input int keyed [$], input string what);
+    int data;
+    int demand [VFS];
+    bit keyed_flag [VFS];
+    longint allocation [VFS];
+    int passes;
+    longint capacity;
+    longint enabled_at;
+
+    capacity = keyed.size() * 4096;
+    for (int round = 0; round < 2; round++) begin
+      if (round == 1) begin
+        reset_with_credits_held();
+        foreach (keyed[i]) post(i % 4, keyed[i], 4 * 4096);
+        wait_accepted();
+        wait_cycles(40);
+      end
+      write_register(ADDR_CAPACITY, int'(capacity));
+      write_register(ADDR_WINDOW, 16384);
+      enabled_at = cycle;
+      write_register(ADDR_CONTROL, 1);
+      data = 0;
+      while (data == 0 && cycle - enabled_at < 16384) begin
+        wait_cycles(250);
+        read_register(ADDR_WINDOWS, data);
+      end
+      write_register(ADDR_CONTROL, 0);
+      check(data == 1, $sformatf("%s: engine run %0d, %0d runs ended", what, round, data));
+    end
+
+    foreach (demand[v]) begin
+      demand[v] = 0;
+      keyed_flag[v] = model.vf[v].backlog() > 0;
+    end
+    water_fill(demand, keyed_flag, capacity, allocation, passes);
+    check(passes == 2, $sformatf("model: %0d passes after the reset", passes));
+    for (int v = 0; v < VFS; v++) begin
+      if (keyed_flag[v] || v % 64 == 63 || v % 97 == 0) begin
+        read_register(memory_address(MEM_CONFIG, v, 1), data);
+        check(((data >> 16) & 'hFFFF) == engine_inverse(allocation[v]),
+              $sformatf("%s: engine inverse of VF %0d is %0d, model %0d", what, v, (data >> 16) & 'hFFFF,
+                        engine_inverse(allocation[v])));
+      end
+    end
+    dma_hold = 0;
+    drain(2000, what);
+    check_counters({"after ", what});
+  endtask
+
+  // twelve keyed VFs away from the last word of each working memory, which case_engine_last_word covers
+  task automatic case_engine_rerun();
+    int keyed [$];
+    for (int k = 0; k < 12; k++) keyed.push_back(vf_of(k % 4, 10 + k));
+    engine_after_reset(keyed, "engine rerun");
+  endtask
+
+  // the last VF of each working memory keyed; the first pass reads these words from the earlier run and
+  // fails, so this case is listed as a miss and is not among the bench runs
+  task automatic case_engine_last_word();
+    int keyed [$];
+    for (int m = 0; m < 4; m++) keyed.push_back(256 * m + 255);
+    engine_after_reset(keyed, "engine last word");
+  endtask
+
+  // a software access to the left child of shard 0's root withdraws that head for one cycle, so one of the single
+  // credits swept across the access goes to the head of shard 1
+  task automatic case_software_near_head();
+    int root_vf;
+    int child_vf;
+    int rival_vf;
+    int data;
+    int withdrawn;
+    longint previous;
+    longint ticks_before;
+
+    reset_with_credits_held();
+    root_vf = vf_of(0, 40);
+    child_vf = vf_of(0, 1);
+    rival_vf = vf_of(1, 5);
+    set_config(root_vf, 1, 65535);
+    set_config(root_vf, 2, 65535);
+    tick_interval = 8;
+    ticks_before = ticks;
+    tick_enable = 1;
+    while (ticks < ticks_before + 2) @(posedge clk);
+    post(0, root_vf, 1000000);
+    post(1, rival_vf, 1000000);
+    wait_cycles(20);
+    post(0, child_vf, 1000000);
+    wait_accepted();
+    wait_cycles(40);
+
+    withdrawn = 0;
+    for (int offset = 0; offset < 24; offset++) begin
+      previous = grants_seen;
+      fork
+        read_register(memory_address(MEM_USAGE, child_vf, 0), data);
+        begin
+          wait_cycles(offset);
+          dma_budget = 1;
+        end
+      join
+      while (grants_seen == previous) @(posedge clk);
+      if (last_grant_vf == rival_vf) withdrawn++;
+      wait_cycles(20);
+    end
+    tick_enable = 0;
+    $display("software accesses below the head: %0d of 24 single credits went to shard 1", withdrawn);
+    check(withdrawn > 0, $sformatf("software accesses to VF %0d below the head never withdrew the head", child_vf));
+    dma_hold = 0;
+    drain(4000, "software near head");
+    check_counters("after software near head");
+  endtask
+
   task automatic run_case(input string name);
     ticks_at_case = ticks;
     case (name)
@@ -2051,6 +2274,11 @@ module iba_tb;
       "shard_drift": case_shard_drift();
       "engine_starve": case_engine_starve();
       "backlog_overflow": case_backlog_overflow();
+      "deep_order": case_deep_order();
+      "shard_pressure": case_shard_pressure();
+      "engine_rerun": case_engine_rerun();
+      "engine_last_word": case_engine_last_word();
+      "software_near_head": case_software_near_head();
       default: fail($sformatf("unknown case %s", name));
     endcase
   endtask
