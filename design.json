@@ -71,11 +71,11 @@
       "+test=long_wait,promote_excess",
       "+test=credit_reset,len_fixed,backlog_overflow",
       "+test=inverse_range",
-      "+test=axi_resets",
-      "+test=axi_under_load",
+      "+test=axi_resets,axi_under_load",
       "+test=reset_in_transfer",
       "+test=reset_random +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=engine_starve"
+      "+test=engine_starve",
+      "+test=deep_order,software_near_head,shard_pressure,engine_rerun"
     ]
   },
   "spec": "doc/specification.rst",
