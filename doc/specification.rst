@@ -803,11 +803,11 @@ macro grid joins each macro's M4 supply stripes to the M5 straps above it.
    * - M6
      - horizontal
      - 0.288
-     - 12
+     - 6
    * - M7
      - vertical
      - 0.544
-     - 12
+     - 6
    * - M8
      - horizontal
      - 1.6
@@ -819,17 +819,23 @@ macro grid joins each macro's M4 supply stripes to the M5 straps above it.
    * - M5 over macros
      - vertical
      - 0.12
-     - 2.16
+     - 1.08
 
-The M5 pitch is set by the drop. The rails of the channels between the
-memories are fed only where an M5 strap crosses them, and at a 12 um pitch
-the rails alone held about a third of the estimated drop. M6 keeps the
-wider pitch, because it is the only horizontal layer across the memory
-columns.
-For the static drop analysis the package's bumps land on M9, each rail's
-bumps 50 um apart with the VSS grid offset from the VDD grid by 25 um in x,
-and each bump's 16 um pad feeds the M9 straps beneath it. The drop limit is
-in the integration notes (section Power).
+The pitches are set by the static drop at the workload's power. The
+memories draw most of it, about 8 mW in each 8.4 by 33.6 um register file,
+so their supply current is dense and must pass from the mesh through M7, M6
+and the macro grid's M5 straps to their M4 stripes. With M6 and M7 at 12 um
+the drop reached 6.5% on VDD and 7.1% on VSS at memory pins (run 013).
+Halving the M6 pitch removed about half of it, and the M7 pitch and the
+denser M5 over the memories most of the rest. M5 in the core and the mesh
+were already dense enough.
+
+For the static drop analysis the package's bumps land on M9. Each rail's
+bumps stand on a 50 um grid, the VSS bumps 25 um east of the VDD bumps, and
+the array is centred on the die, so that each die edge has bumps of both
+rails within 40 um. Each bump's 16 um pad feeds the M9 straps of its net
+beneath it along 12 um of their length. The drop limit is in the
+integration notes (section Power).
 
 Clock tree
 ~~~~~~~~~~

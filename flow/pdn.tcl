@@ -30,7 +30,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # macro grids: M5 straps across each memory's M4 supply stripes
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells $macro_masters \
   -halo [list $edge_halo $edge_halo $edge_halo $edge_halo]
-add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.6
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch $macro_m5_pitch -offset 0.6
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
 

@@ -89,17 +89,21 @@ set spares_per_master 8
 # power grid
 # At 12 um of M5 and mesh pitch and 24 um of M7 pitch, the own drop estimate of the routed layout read 5.7%
 # on VDD and 7.1% on VSS against the 3% of the specification, with about a third of it in the M1 and M2 rails
-# between M5 straps, most at the rails of the channels between memories, and a third in the M8 and M9 mesh
-# between bumps. Trials at the clock-tree stage, with 2 um mesh straps: 4.5% and 5.2% as it was; 2.6% and
-# 2.7% with only M7 and the mesh at half pitch; 2.0% and 1.8% with M5 at half pitch as well; 1.3% with M6 at
-# half pitch too, which is kept for routing over the memory columns. The mesh stays at the 1.6 um width that
-# has passed the layout rules.
+# between M5 straps, and a third in the M8 and M9 mesh between bumps. M5 and the mesh went to 6 um and M7 to
+# 12 um. The sign-off drop analysis then read 6.5% and 7.1% with the workload's power, 319 mW, of which the
+# memories draw 282 mW, about 8 mW in each 8 by 34 um register file. The worst pins were memory supply pins
+# at the die's corners, far from the bumps of their rail, and trials on the routed layout with the
+# workload's memory powers put the drop between the mesh and the memories' M5 straps: M6 at 6 um instead of
+# 12 um halved it, M7 at 6 um and M5 over the memories at 1.08 um took a little more, and M5 at 3 um in the
+# core or a denser grid in the mesh gave little. The bump array is centred on the die (see the specification,
+# section Power grid).
 set strap_m5_pitch 6.0
-set strap_m6_pitch 12.0
-set strap_m7_pitch 12.0
+set strap_m6_pitch 6.0
+set strap_m7_pitch 6.0
 set mesh_pitch 6.0
 set mesh_width 1.6
 set m7_width 0.544
+set macro_m5_pitch 1.08
 
 # placement
 set place_density 0.64

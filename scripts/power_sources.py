@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
 """Print the [power] sources of the sign-off configuration from the bump model and a routed DEF.
 
-Each rail's bumps stand on a 50 um grid, VSS offset from VDD by 25 um in x, and each bump's 16 um pad
-feeds the M9 straps of its own net beneath it. A source point is placed on every such strap at the
-bump's height.
+Each rail's bumps stand on a 50 um grid, VSS offset from VDD by 25 um in x, and the array is centred on
+the die. Each bump's 16 um pad feeds the M9 straps of its own net beneath it, so source points are placed
+on every such strap at the bump's height and 6 um above and below it.
 """
 
 import re
@@ -12,6 +12,7 @@ import sys
 PITCH = 50.0
 PAD = 16.0
 OFFSET = {"VDD": 0.0, "VSS": 25.0}
+ALONG_PAD = (-6.0, 0.0, 6.0)
 
 
 def straps(text, net, scale):
@@ -34,18 +35,22 @@ def main():
     width = max(die[0::2])
     height = max(die[1::2])
     print("# written by scripts/power_sources.py from the routed DEF; do not edit by hand")
+    columns = int(width // (PITCH / 2))
+    rows = int(height // PITCH)
+    first_x = (width - (columns - 1) * PITCH / 2) / 2
+    first_y = (height - (rows - 1) * PITCH) / 2
     for net in ("VDD", "VSS"):
         points = []
         lines = straps(text, net, scale)
-        y = PITCH / 2
-        while y < height:
-            x = PITCH / 2 + OFFSET[net]
+        for row in range(rows):
+            y = first_y + row * PITCH
+            x = first_x + OFFSET[net]
             while x < width:
                 for strap_x, low, high in lines:
-                    if abs(strap_x - x) <= PAD / 2 and low <= y <= high:
-                        points.append(f'["M9", {strap_x:.3f}, {y:.3f}]')
+                    for step in ALONG_PAD:
+                        if abs(strap_x - x) <= PAD / 2 and low <= y + step <= high:
+                            points.append(f'["M9", {strap_x:.3f}, {y + step:.3f}]')
                 x += PITCH
-            y += PITCH
         if not points:
             sys.exit(f"no bump of {net} lands on its straps")
         print(f"sources.{net} = [" + ", ".join(points) + "]")

@@ -39,8 +39,8 @@ model = ["models/fakeram_256x64.sv"]
 # feeding the straps of its net beneath it
 [power]
 # written by scripts/power_sources.py from the routed DEF; do not edit by hand
-sources.VDD = [["M9", 31.160, 25.000], ["M9", 25.160, 25.000], ["M9", 19.160, 25.000], ["M9", 79.160, 25.000], ["M9", 73.160, 25.000], ["M9", 67.160, 25.000], ["M9", 127.160, 25.000], ["M9", 121.160, 25.000], ["M9", 181.160, 25.000], ["M9", 175.160, 25.000], ["M9", 169.160, 25.000], ["M9", 229.160, 25.000], ["M9", 223.160, 25.000], ["M9", 217.160, 25.000], ["M9", 277.160, 25.000], ["M9", 271.160, 25.000], ["M9", 31.160, 75.000], ["M9", 25.160, 75.000], ["M9", 19.160, 75.000], ["M9", 79.160, 75.000], ["M9", 73.160, 75.000], ["M9", 67.160, 75.000], ["M9", 127.160, 75.000], ["M9", 121.160, 75.000], ["M9", 181.160, 75.000], ["M9", 175.160, 75.000], ["M9", 169.160, 75.000], ["M9", 229.160, 75.000], ["M9", 223.160, 75.000], ["M9", 217.160, 75.000], ["M9", 277.160, 75.000], ["M9", 271.160, 75.000], ["M9", 31.160, 125.000], ["M9", 25.160, 125.000], ["M9", 19.160, 125.000], ["M9", 79.160, 125.000], ["M9", 73.160, 125.000], ["M9", 67.160, 125.000], ["M9", 127.160, 125.000], ["M9", 121.160, 125.000], ["M9", 31.160, 175.000], ["M9", 25.160, 175.000], ["M9", 19.160, 175.000], ["M9", 79.160, 175.000], ["M9", 73.160, 175.000], ["M9", 67.160, 175.000], ["M9", 127.160, 175.000], ["M9", 121.160, 175.000]]
-sources.VSS = [["M9", 52.160, 25.000], ["M9", 46.160, 25.000], ["M9", 106.160, 25.000], ["M9", 100.160, 25.000], ["M9", 94.160, 25.000], ["M9", 154.160, 25.000], ["M9", 148.160, 25.000], ["M9", 142.160, 25.000], ["M9", 202.160, 25.000], ["M9", 196.160, 25.000], ["M9", 256.160, 25.000], ["M9", 250.160, 25.000], ["M9", 244.160, 25.000], ["M9", 298.160, 25.000], ["M9", 292.160, 25.000], ["M9", 52.160, 75.000], ["M9", 46.160, 75.000], ["M9", 106.160, 75.000], ["M9", 100.160, 75.000], ["M9", 94.160, 75.000], ["M9", 154.160, 75.000], ["M9", 148.160, 75.000], ["M9", 142.160, 75.000], ["M9", 202.160, 75.000], ["M9", 196.160, 75.000], ["M9", 256.160, 75.000], ["M9", 250.160, 75.000], ["M9", 244.160, 75.000], ["M9", 298.160, 75.000], ["M9", 292.160, 75.000], ["M9", 52.160, 125.000], ["M9", 46.160, 125.000], ["M9", 106.160, 125.000], ["M9", 100.160, 125.000], ["M9", 94.160, 125.000], ["M9", 148.160, 125.000], ["M9", 142.160, 125.000], ["M9", 52.160, 175.000], ["M9", 46.160, 175.000], ["M9", 106.160, 175.000], ["M9", 100.160, 175.000], ["M9", 94.160, 175.000], ["M9", 148.160, 175.000], ["M9", 142.160, 175.000]]
+sources.VDD = [["M9", 19.160, 20.520], ["M9", 19.160, 26.520], ["M9", 19.160, 32.520], ["M9", 13.160, 20.520], ["M9", 13.160, 26.520], ["M9", 13.160, 32.520], ["M9", 7.160, 20.520], ["M9", 7.160, 26.520], ["M9", 7.160, 32.520], ["M9", 67.160, 20.520], ["M9", 67.160, 26.520], ["M9", 67.160, 32.520], ["M9", 61.160, 20.520], ["M9", 61.160, 26.520], ["M9", 61.160, 32.520], ["M9", 121.160, 20.520], ["M9", 121.160, 26.520], ["M9", 121.160, 32.520], ["M9", 115.160, 20.520], ["M9", 115.160, 26.520], ["M9", 115.160, 32.520], ["M9", 109.160, 20.520], ["M9", 109.160, 26.520], ["M9", 109.160, 32.520], ["M9", 169.160, 20.520], ["M9", 169.160, 26.520], ["M9", 169.160, 32.520], ["M9", 163.160, 20.520], ["M9", 163.160, 26.520], ["M9", 163.160, 32.520], ["M9", 157.160, 20.520], ["M9", 157.160, 26.520], ["M9", 157.160, 32.520], ["M9", 217.160, 20.520], ["M9", 217.160, 26.520], ["M9", 217.160, 32.520], ["M9", 211.160, 20.520], ["M9", 211.160, 26.520], ["M9", 211.160, 32.520], ["M9", 271.160, 20.520], ["M9", 271.160, 26.520], ["M9", 271.160, 32.520], ["M9", 265.160, 20.520], ["M9", 265.160, 26.520], ["M9", 265.160, 32.520], ["M9", 259.160, 20.520], ["M9", 259.160, 26.520], ["M9", 259.160, 32.520], ["M9", 19.160, 70.520], ["M9", 19.160, 76.520], ["M9", 19.160, 82.520], ["M9", 13.160, 70.520], ["M9", 13.160, 76.520], ["M9", 13.160, 82.520], ["M9", 7.160, 70.520], ["M9", 7.160, 76.520], ["M9", 7.160, 82.520], ["M9", 67.160, 70.520], ["M9", 67.160, 76.520], ["M9", 67.160, 82.520], ["M9", 61.160, 70.520], ["M9", 61.160, 76.520], ["M9", 61.160, 82.520], ["M9", 121.160, 70.520], ["M9", 121.160, 76.520], ["M9", 121.160, 82.520], ["M9", 115.160, 70.520], ["M9", 115.160, 76.520], ["M9", 115.160, 82.520], ["M9", 109.160, 70.520], ["M9", 109.160, 76.520], ["M9", 109.160, 82.520], ["M9", 169.160, 70.520], ["M9", 169.160, 76.520], ["M9", 169.160, 82.520], ["M9", 163.160, 70.520], ["M9", 163.160, 76.520], ["M9", 163.160, 82.520], ["M9", 157.160, 70.520], ["M9", 157.160, 76.520], ["M9", 157.160, 82.520], ["M9", 217.160, 70.520], ["M9", 217.160, 76.520], ["M9", 217.160, 82.520], ["M9", 211.160, 70.520], ["M9", 211.160, 76.520], ["M9", 211.160, 82.520], ["M9", 271.160, 70.520], ["M9", 271.160, 76.520], ["M9", 271.160, 82.520], ["M9", 265.160, 70.520], ["M9", 265.160, 76.520], ["M9", 265.160, 82.520], ["M9", 259.160, 70.520], ["M9", 259.160, 76.520], ["M9", 259.160, 82.520], ["M9", 19.160, 120.520], ["M9", 19.160, 126.520], ["M9", 19.160, 132.520], ["M9", 13.160, 120.520], ["M9", 13.160, 126.520], ["M9", 13.160, 132.520], ["M9", 7.160, 120.520], ["M9", 7.160, 126.520], ["M9", 7.160, 132.520], ["M9", 67.160, 120.520], ["M9", 67.160, 126.520], ["M9", 67.160, 132.520], ["M9", 61.160, 120.520], ["M9", 61.160, 126.520], ["M9", 61.160, 132.520], ["M9", 121.160, 120.520], ["M9", 121.160, 126.520], ["M9", 121.160, 132.520], ["M9", 115.160, 120.520], ["M9", 115.160, 126.520], ["M9", 115.160, 132.520], ["M9", 109.160, 120.520], ["M9", 109.160, 126.520], ["M9", 109.160, 132.520], ["M9", 19.160, 170.520], ["M9", 19.160, 176.520], ["M9", 19.160, 182.520], ["M9", 13.160, 170.520], ["M9", 13.160, 176.520], ["M9", 13.160, 182.520], ["M9", 7.160, 170.520], ["M9", 7.160, 176.520], ["M9", 7.160, 182.520], ["M9", 67.160, 170.520], ["M9", 67.160, 176.520], ["M9", 67.160, 182.520], ["M9", 61.160, 170.520], ["M9", 61.160, 176.520], ["M9", 61.160, 182.520], ["M9", 121.160, 170.520], ["M9", 121.160, 176.520], ["M9", 121.160, 182.520], ["M9", 115.160, 170.520], ["M9", 115.160, 176.520], ["M9", 115.160, 182.520], ["M9", 109.160, 170.520], ["M9", 109.160, 176.520], ["M9", 109.160, 182.520]]
+sources.VSS = [["M9", 46.160, 20.520], ["M9", 46.160, 26.520], ["M9", 46.160, 32.520], ["M9", 40.160, 20.520], ["M9", 40.160, 26.520], ["M9", 40.160, 32.520], ["M9", 34.160, 20.520], ["M9", 34.160, 26.520], ["M9", 34.160, 32.520], ["M9", 94.160, 20.520], ["M9", 94.160, 26.520], ["M9", 94.160, 32.520], ["M9", 88.160, 20.520], ["M9", 88.160, 26.520], ["M9", 88.160, 32.520], ["M9", 82.160, 20.520], ["M9", 82.160, 26.520], ["M9", 82.160, 32.520], ["M9", 142.160, 20.520], ["M9", 142.160, 26.520], ["M9", 142.160, 32.520], ["M9", 136.160, 20.520], ["M9", 136.160, 26.520], ["M9", 136.160, 32.520], ["M9", 196.160, 20.520], ["M9", 196.160, 26.520], ["M9", 196.160, 32.520], ["M9", 190.160, 20.520], ["M9", 190.160, 26.520], ["M9", 190.160, 32.520], ["M9", 184.160, 20.520], ["M9", 184.160, 26.520], ["M9", 184.160, 32.520], ["M9", 244.160, 20.520], ["M9", 244.160, 26.520], ["M9", 244.160, 32.520], ["M9", 238.160, 20.520], ["M9", 238.160, 26.520], ["M9", 238.160, 32.520], ["M9", 232.160, 20.520], ["M9", 232.160, 26.520], ["M9", 232.160, 32.520], ["M9", 292.160, 20.520], ["M9", 292.160, 26.520], ["M9", 292.160, 32.520], ["M9", 286.160, 20.520], ["M9", 286.160, 26.520], ["M9", 286.160, 32.520], ["M9", 46.160, 70.520], ["M9", 46.160, 76.520], ["M9", 46.160, 82.520], ["M9", 40.160, 70.520], ["M9", 40.160, 76.520], ["M9", 40.160, 82.520], ["M9", 34.160, 70.520], ["M9", 34.160, 76.520], ["M9", 34.160, 82.520], ["M9", 94.160, 70.520], ["M9", 94.160, 76.520], ["M9", 94.160, 82.520], ["M9", 88.160, 70.520], ["M9", 88.160, 76.520], ["M9", 88.160, 82.520], ["M9", 82.160, 70.520], ["M9", 82.160, 76.520], ["M9", 82.160, 82.520], ["M9", 142.160, 70.520], ["M9", 142.160, 76.520], ["M9", 142.160, 82.520], ["M9", 136.160, 70.520], ["M9", 136.160, 76.520], ["M9", 136.160, 82.520], ["M9", 196.160, 70.520], ["M9", 196.160, 76.520], ["M9", 196.160, 82.520], ["M9", 190.160, 70.520], ["M9", 190.160, 76.520], ["M9", 190.160, 82.520], ["M9", 184.160, 70.520], ["M9", 184.160, 76.520], ["M9", 184.160, 82.520], ["M9", 244.160, 70.520], ["M9", 244.160, 76.520], ["M9", 244.160, 82.520], ["M9", 238.160, 70.520], ["M9", 238.160, 76.520], ["M9", 238.160, 82.520], ["M9", 232.160, 70.520], ["M9", 232.160, 76.520], ["M9", 232.160, 82.520], ["M9", 292.160, 70.520], ["M9", 292.160, 76.520], ["M9", 292.160, 82.520], ["M9", 286.160, 70.520], ["M9", 286.160, 76.520], ["M9", 286.160, 82.520], ["M9", 46.160, 120.520], ["M9", 46.160, 126.520], ["M9", 46.160, 132.520], ["M9", 40.160, 120.520], ["M9", 40.160, 126.520], ["M9", 40.160, 132.520], ["M9", 34.160, 120.520], ["M9", 34.160, 126.520], ["M9", 34.160, 132.520], ["M9", 94.160, 120.520], ["M9", 94.160, 126.520], ["M9", 94.160, 132.520], ["M9", 88.160, 120.520], ["M9", 88.160, 126.520], ["M9", 88.160, 132.520], ["M9", 82.160, 120.520], ["M9", 82.160, 126.520], ["M9", 82.160, 132.520], ["M9", 142.160, 120.520], ["M9", 142.160, 126.520], ["M9", 142.160, 132.520], ["M9", 136.160, 120.520], ["M9", 136.160, 126.520], ["M9", 136.160, 132.520], ["M9", 46.160, 170.520], ["M9", 46.160, 176.520], ["M9", 46.160, 182.520], ["M9", 40.160, 170.520], ["M9", 40.160, 176.520], ["M9", 40.160, 182.520], ["M9", 34.160, 170.520], ["M9", 34.160, 176.520], ["M9", 34.160, 182.520], ["M9", 94.160, 170.520], ["M9", 94.160, 176.520], ["M9", 94.160, 182.520], ["M9", 88.160, 170.520], ["M9", 88.160, 176.520], ["M9", 88.160, 182.520], ["M9", 82.160, 170.520], ["M9", 82.160, 176.520], ["M9", 82.160, 182.520], ["M9", 142.160, 170.520], ["M9", 142.160, 176.520], ["M9", 142.160, 182.520], ["M9", 136.160, 170.520], ["M9", 136.160, 176.520], ["M9", 136.160, 182.520]]
 
 # the 64x64 heap-level macro of the four-shard build has no figure in the specification; it is
 # taken at the 128x64 figure, since it has the same width and is read and written as often
