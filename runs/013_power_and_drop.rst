@@ -54,3 +54,18 @@ the memories alone, as macro grids, did not do better than the core straps at 6 
 
 Fix, carried into the next layout: M6 and M7 at 6 um, M5 over the memories at 1.08 um, and the bump array
 centred on the die with each 16 um pad feeding the M9 straps beneath it at three points along its height.
+
+The flow then ran from the floorplan with this grid on the run 011 netlist. Its route stage left 7 router
+markers, among them a short between two signal nets on M6 at (223.43, 64.96) and three M4 markers at a pin of
+shard 3's lower state memory, so the ECO stage stopped at extraction and the run made no final database. The
+sign-off power and ir checks on the route stage's database, with its supplies connected, passed::
+
+   PASS  power        4 of 4 items passed, 358 s
+   PASS  ir           2 of 2 items passed, 499 s
+         drop/VDD: 2.8239 % (at most 3), 19.8 mV at g_shard[1].u_shard.u_heap.u_lower.g_rf64x64.u_ram.macro (145.66, 186.528)
+         drop/VSS: 2.328 % (at most 3), 16.3 mV at g_shard[0].u_shard.u_rmw.u_state.g_two.u_lower.macro (6.34, 18.72)
+   figures: power_mw=319.26
+
+The worst VDD pin now lies at the top of the north-west arm beside the notch, 37 um from the nearest VDD bump,
+with 0.18 points of margin. The denser M6 and M7 take routing room, and the markers of this trial are
+carried into the placement work on router markers.
