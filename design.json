@@ -75,7 +75,7 @@
       "+test=reset_in_transfer",
       "+test=reset_random +verilator+rand+reset+2 +verilator+seed+7",
       "+test=engine_starve",
-      "+test=deep_order,software_near_head,shard_pressure,engine_rerun"
+      "+test=deep_order,software_near_head,shard_pressure,engine_rerun,engine_last_word"
     ]
   },
   "spec": "doc/specification.rst",

@@ -192,3 +192,13 @@ its testbench run (``+test=NAME``).
      - Head registers in each shard and a selector of parallel pairwise
        compares, changed in the RTL.
      - Placed timing (runs 002 and 003)
+   * - I3
+     - The engine's scan read the working memories one cycle early, because
+       their address is registered before the macro. The first pass of a
+       run counted the last VF of each memory with the word that the
+       gather's last store left, and a run whose first pass decided the stop
+       gave those four VFs wrong inverses.
+     - fixed
+     - One more stage in the scan pipeline, so that the data register takes
+       the macro's output of its own address.
+     - ``engine_last_word``

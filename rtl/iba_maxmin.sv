@@ -280,9 +280,10 @@ module iba_maxmin
 
   assign level_start = state == ENGINE_LEVEL;
 
-  // scan pipeline: address, macro read, data register, mask, accumulate
+  // scan pipeline: address, macro address register, macro read, data register, mask, accumulate
   logic [7:0]              scan_address;
   logic                    scan_issuing;
+  logic                    scan_addressed;
   logic                    scan_read;
   logic                    scan_data_valid;
   logic                    scan_mask_valid;
@@ -303,6 +304,7 @@ module iba_maxmin
 
   always_ff @(posedge engine_clk) begin
     if (rst) begin
+      scan_addressed <= 1'b0;
       scan_read <= 1'b0;
       scan_data_valid <= 1'b0;
       scan_mask_valid <= 1'b0;
@@ -310,7 +312,8 @@ module iba_maxmin
       scan_masked <= '0;
       scan_satisfied <= '0;
     end else begin
-      scan_read <= scan_issuing;
+      scan_addressed <= scan_issuing;
+      scan_read <= scan_addressed;
       scan_data_valid <= scan_read;
       scan_mask_valid <= scan_data_valid;
       for (int m = 0; m < LANES; m++) begin
@@ -381,7 +384,7 @@ module iba_maxmin
             satisfied_sum <= satisfied_sum + 26'(scan_sum);
             satisfied_count <= satisfied_count + 11'(scan_count);
           end
-          if (!scan_issuing && !scan_read && !scan_data_valid && !scan_mask_valid) begin
+          if (!scan_issuing && !scan_addressed && !scan_read && !scan_data_valid && !scan_mask_valid) begin
             state <= ENGINE_EVALUATE;
           end
         end
