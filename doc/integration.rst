@@ -100,23 +100,23 @@ Power
 -----
 
 For analysis each ``fakeregfile_128x64`` draws 2.0 mW and each
-``fakeram_256x64`` 2.5 mW. The specification gives no figure for the
+``fakeram_256x64`` 2.5 mW in addition to the power that their typical
+timing views give. The specification gives no figure for the
 ``fakeregfile_64x64``, so it is taken at the 2.0 mW of the
 ``fakeregfile_128x64`` as an estimate, since it has the same width and is
-read and written as often. The 36 macros then draw 74 mW. Cell power comes
-from the activity of the sustained-workload testbench run. The package's
-bumps land on the block's M9 mesh as described in the specification's
-section on the power grid.
+read and written as often. Cell and macro power come from the activity of
+the sustained-workload testbench run, which gives 319 mW, 282 mW of it in
+the memories (run 013, estimate on typical-only memory views).
 
+The block assumes the package's bumps on its M9 mesh in a 50 um grid for
+each rail, the VSS bumps 25 um east of the VDD bumps, with the array centred
+on the die's bounding box (first VDD column at x = 14.78 um, first row at
+y = 26.52 um), each 16 um pad feeding the M9 straps of its rail beneath it.
 The static drop within the block stays within the specification's limit of
 3% of the supply on each rail, from the bump pads to the cell and macro
-pins. The sign-off command has not measured it (see the README). The
-project's own vectorless estimate of the final layout, with every net
-toggling 0.1 times a clock period, reads 133 mW, of which 74 mW are the
-macros, and a worst drop of 2.1% on VDD and 2.9% on VSS (run 011,
-estimates). In the chip the drops of the levels add, so this 3% is the block's
-share, and the package and chip levels above the bumps must keep their own
-drop within the rest of the chip's budget.
+pins, at that power. In the chip the drops of the levels add, so this 3% is
+the block's share, and the package and chip levels above the bumps must
+keep their own drop within the rest of the chip's budget.
 
 Hand-off
 --------
