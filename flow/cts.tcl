@@ -8,6 +8,7 @@ read_sdc $::env(SDC)
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $dont_use
+set_placement_padding -masters $padded_masters -left $padding_sites -right $padding_sites
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set db [ord::get_db]
@@ -15,23 +16,10 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # memory clock pins
-# the tree builder would give the memories a tree of their own, clocked well before the flops around them,
-# so their clock pins leave the net now and join a leaf of the register tree afterwards
-set memory_pins {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  foreach term [$inst getITerms] {
-    if {[[$term getMTerm] getName] ni {clk rclk wclk}} continue
-    set net [$term getNet]
-    set sinks [lmap other [$net getITerms] {
-      expr {[[$other getInst] getMaster] ne [$inst getMaster] && [$other isInputSignal] &&
-            [[$other getMTerm] getName] eq "CLK" && ![[[$other getInst] getMaster] isBlock] ?
-            [$other getInst] : [continue]}
-    }]
-    lappend memory_pins [list $term $net $sinks]
-    $term disconnect
-  }
-}
+# the memories stay on the register tree as ordinary sinks, each clock pin about 50 flops' load. Hung on
+# buffers copied from the leaves after the tree was built, they loaded its upper nets with wire that the tree
+# had not balanced (35.5 ps of skew on the routed layout of run 011, against 12 ps for the same netlist with
+# the memories on the tree at the estimate of this stage).
 
 # root near the centre of the L, where the paths to the far shards are equal
 set centre_x [expr {5.0 * $die_width / 12}]
@@ -39,42 +27,8 @@ set centre_y [expr {5.0 * $die_height / 12}]
 insert_buffer -net clk -buffer_cell $clock_root_buffer -location [list $centre_x $centre_y] \
   -buffer_name clock_root -net_name clock_centre
 
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_tree_skew
 
-# each memory gets a leaf buffer of its own, a twin of the leaf that drives the nearest flop that shared
-# its clock net, so that it sits on the same level of the register tree as that flop
-set memory_leaves [dict create]
-foreach entry $memory_pins {
-  lassign $entry term net sinks
-  set memory [$term getInst]
-  if {![dict exists $memory_leaves [$memory getName]]} {
-    set box [$memory getBBox]
-    set x [expr {[$box xMin] + [$box dx] / 2}]
-    set y [expr {[$box yMin] + [$box dy] / 2}]
-    set best ""
-    set best_distance 1e18
-    foreach sink $sinks {
-      lassign [$sink getLocation] sx sy
-      set distance [expr {abs($sx - $x) + abs($sy - $y)}]
-      if {$distance < $best_distance} { set best $sink; set best_distance $distance }
-    }
-    if {$best eq ""} { error "memory [$memory getName] shares its clock with no flop" }
-    set leaf_net [[$best findITerm CLK] getNet]
-    set leaf [[$leaf_net getFirstOutput] getInst]
-    set parent [[$leaf findITerm A] getNet]
-    set twin [odb::dbInst_create $block [$leaf getMaster] clock_leaf_[dict size $memory_leaves]]
-    set edge [expr {[$memory getOrient] eq "MY" ? [$box xMax] + $pin_halo * $dbu : [$box xMin] - $pin_halo * $dbu}]
-    $twin setLocation [expr {round($edge)}] [expr {round($y)}]
-    $twin setPlacementStatus PLACED
-    [$twin findITerm A] connect $parent
-    set twin_net [odb::dbNet_create $block clock_leaf_net_[dict size $memory_leaves]]
-    $twin_net setSigType CLOCK
-    [$twin findITerm Y] connect $twin_net
-    dict set memory_leaves [$memory getName] $twin_net
-  }
-  $term connect [dict get $memory_leaves [$memory getName]]
-}
-puts "clock: [dict size $memory_leaves] memories on leaves of their own"
 
 # constraints again, now on the built tree
 set ::clock_tree_built 1

@@ -80,7 +80,7 @@ proc route_touched {touched report} {
   }
   global_route -end_incremental
   file delete -force $report
-  set route_args [list -output_drc $report -via_in_pin_bottom_layer M4 -via_in_pin_top_layer M4 -verbose 1]
+  set route_args [list -output_drc $report -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M4 -verbose 1]
   if {[catch {detailed_route {*}$route_args} message]} {
     if {![string match *DRT-1231* $message]} { error $message }
     foreach {match name} [regexp -all -inline {net\s+(\S+)} $message] {

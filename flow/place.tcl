@@ -8,6 +8,7 @@ source $platform/setRC.tcl
 # the clock estimate uses M5, where the tree will run, in place of the platform's mean figure
 set_wire_rc -clock -layer M5
 set_dont_use $dont_use
+set_placement_padding -masters $padded_masters -left $padding_sites -right $padding_sites
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # every port that switches gets its own buffer at the pin

@@ -18,6 +18,7 @@ source $platform/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 set_dont_use $dont_use
+set_placement_padding -masters $padded_masters -left $padding_sites -right $padding_sites
 set_routing_layers -signal $signal_layers -clock $clock_layers
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground

@@ -5,6 +5,7 @@ foreach lib $slow_libs { read_liberty $lib }
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
 set_dont_use $dont_use
+set_placement_padding -masters $padded_masters -left $padding_sites -right $padding_sites
 
 set db [ord::get_db]
 set block [ord::get_db_block]

@@ -108,6 +108,13 @@ set macro_m5_pitch 1.08
 # placement
 set place_density 0.64
 
+# AOI221x1 has its B2 input inside the cell, between the output and an M1 obstruction, and the router's
+# only clean access to it depends on the cells beside it: 4 of the 11 such cells of run 011 kept an M1
+# corner-spacing marker at B2 through every round. Two free sites on either side let its pins be reached
+# on their own.
+set padded_masters {AOI221x1_ASAP7_75t_L AOI221x1_ASAP7_75t_SL}
+set padding_sites 2
+
 # scan
 # the reset and tick synchronizers stay out of the chains; the asynchronous-clear handshake registers have
 # no scan twin and stay out as well
@@ -129,7 +136,12 @@ set scan_port_buffer BUFx2_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_max_skew 30
-set hold_margin 5
+# the builder's bound holds its own reserve for legalizing and routing, and it spends what is left of it on
+# purpose: at 30 ps the tree itself came to 25 ps
+set clock_tree_skew 20
+# the flow's hold slack read 0.4 ps above sign-off's at the fast corner (run 012), and the specification
+# wants 6.6 ps at sign-off
+set hold_margin 8
 set hold_branch_buffer BUFx2_ASAP7_75t_L
 
 # routing
