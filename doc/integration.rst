@@ -152,5 +152,5 @@ Scan
 The block has 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``,
 balanced within one flip-flop. In ``shift`` mode ``scan_en`` and
 ``scan_mode`` are high and both clocks run at 100 MHz from the tester. The
-``axi_clk`` flip-flops close the last chain behind a lockup latch. The chain
+``axi_clk`` flip-flops close the last chain, with no lockup latch. The chain
 order for the tester is taken from the routed netlist.

@@ -665,9 +665,12 @@ Scan flip-flops replace every functional flip-flop except 26, which stay out
 of the chains. These are the reset and tick synchronizers, the reset branch
 registers and the asynchronously cleared handshake registers. The 16 chains
 hold 1,249 or 1,250 flip-flops each and are stitched by location after
-global placement. The 119 ``axi_clk`` flip-flops close the last chain
-behind one lockup latch. Clock gates are ``ICGx1_ASAP7_75t_L`` or larger
-behind ``iba_clock_gate``, with the test enable on ``scan_en``. They gate the
+global placement. The 119 ``axi_clk`` flip-flops close the last chain,
+where the last ``clk`` flip-flop drives the first ``axi_clk`` flip-flop
+directly. No lockup latch is needed there, because the ``axi_clk`` tree is
+far shorter than the ``clk`` tree, so the capturing flip-flop is always
+clocked before the launching one. Clock gates are ``ICGx1_ASAP7_75t_L`` or
+larger behind ``iba_clock_gate``, with the test enable on ``scan_en``. They gate the
 heap levels, the engine, the registers and each shard's scrubber.
 
 Floorplan

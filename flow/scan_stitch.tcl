@@ -53,7 +53,10 @@ foreach port {clk axi_clk} {
   }]
 }
 
-# chains balanced within one flop; the axi flops close the last chain behind a lockup latch
+# chains balanced within one flop; the axi flops close the last chain
+# The last core flop drives the first axi flop directly. The axi_clk tree ends about 200 ps before the clk
+# tree, so the axi flop captures before the core flop launches and shift holds without a lockup latch, which
+# would take half a clk period from the func path.
 set core_flops [dict get $flops clk]
 set axi_flops [dict get $flops axi_clk]
 set total [expr {[llength $core_flops] + [llength $axi_flops]}]
@@ -85,10 +88,9 @@ proc port_buffer {port name} {
 }
 
 set scan_enable [[$block findBTerm scan_en] getNet]
-set lockup_master [$db findMaster $scan_lockup_latch]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set members [lindex $chains $chain]
-  if {$chain == $scan_chains - 1} { lappend members lockup {*}$axi_flops }
+  if {$chain == $scan_chains - 1} { lappend members {*}$axi_flops }
 
   # scan input through its own buffer at the pin
   set input [port_buffer "scan_in\[$chain\]" scan_in_buffer_$chain]
@@ -96,24 +98,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set previous [odb::dbNet_create $block scan_chain_${chain}_in]
   [$input findITerm Y] connect $previous
 
-  set last ""
   foreach member $members {
-    if {$member eq "lockup"} {
-      # the latch is open while the launching clock is low, so the first axi flop sees the last core
-      # bit a half period late whatever the skew between the two trees
-      set latch [odb::dbInst_create $block $lockup_master scan_lockup_$chain]
-      place_near $latch {*}[centre $last]
-      [$latch findITerm D] connect $previous
-      [$latch findITerm CLK] connect [[$last findITerm CLK] getNet]
-      set previous [odb::dbNet_create $block scan_lockup_${chain}_q]
-      [$latch findITerm Q] connect $previous
-      continue
-    }
     set shift_in [$member findITerm SI]
     $shift_in disconnect
     $shift_in connect $previous
     set previous [[$member findITerm QN] getNet]
-    set last $member
   }
 
   # scan output: the tie of the unstitched netlist gives way to a buffer at the pin
@@ -130,7 +119,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set output [port_buffer "scan_out\[$chain\]" scan_out_buffer_$chain]
   [$output findITerm A] connect $previous
   [$output findITerm Y] connect $out_net
-  puts "scan: chain $chain holds [llength [lsearch -all -not $members lockup]] flops"
+  puts "scan: chain $chain holds [llength $members] flops"
 }
 puts "scan: [llength $core_flops] core and [llength $axi_flops] axi flops in $scan_chains chains"
 

@@ -129,7 +129,6 @@ set scan_unswapped_masters {DFFASRHQNx1_ASAP7_75t_L DFFASRHQNx1_ASAP7_75t_SL}
 # scan chains, stitched after placement
 set scan_chains 16
 set scan_band_height 10.8
-set scan_lockup_latch DLLx1_ASAP7_75t_L
 set scan_port_buffer BUFx2_ASAP7_75t_L
 
 # clock tree

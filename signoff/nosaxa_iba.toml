@@ -68,12 +68,6 @@ scheme = "synchroniser"
 from = ["time_tick"]
 reason = "the meter tick toggles asynchronously at the pin"
 
-# the scan lockup latch closes the last chain, where it passes from clk to axi_clk flops
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latch between the clk and axi_clk parts of the last scan chain"
-
 # registers are 32-bit words, so the two low address bits select no byte
 [[allow]]
 what = "unread_input"
