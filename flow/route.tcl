@@ -2,7 +2,8 @@ set route_input cts
 source [file dirname [info script]]/route_setup.tcl
 
 # global route
-file delete -force $build/flow/route_congestion.rpt $build/flow/route_congestion_repaired.rpt
+file delete -force $build/flow/route_congestion.rpt $build/flow/route_congestion_incremental.rpt \
+  $build/flow/route_congestion_repaired.rpt
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -15,8 +16,16 @@ global_route -start_incremental
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/flow/route_congestion_repaired.rpt
+global_route -end_incremental -congestion_report_file $build/flow/route_congestion_incremental.rpt
 check_placement
+
+# The incremental route keeps every untouched net where it lay, so the repair's new nets over the memories
+# found their gcells full (4 one-track overflows after repair against 2 before it, run 014). The whole design
+# is routed again for the gate. The markers of the incremental route stay in the database and a route without
+# overflow would report them again, so they go first.
+set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+if {$markers ne "NULL"} { odb::dbMarkerCategory_destroy $markers }
+global_route -congestion_report_file $build/flow/route_congestion_repaired.rpt
 estimate_parasitics -global_routing
 report_stage route_repaired
 

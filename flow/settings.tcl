@@ -146,7 +146,9 @@ set hold_branch_buffer BUFx2_ASAP7_75t_L
 # routing
 # M1 keeps half its tracks for pin access. The memories close M1 to M4, so M6 is the only horizontal layer
 # across their columns; its straps already count as blockages, and at the stock 0.25 it overflowed there.
-set route_adjustments {M1 0.5 M2 0.25 M3 0.25 M4 0.25 M5 0.2 M6 0.05 M7 0.15}
+# With the M6 straps at 6 um, even 0.05 left one-track overflows on M6 over shard 2's upper usage and
+# configuration memories (run 014). M6 has no pins to reach over the memories, so it keeps no reserve.
+set route_adjustments {M1 0.5 M2 0.25 M3 0.25 M4 0.25 M5 0.2 M6 0.0 M7 0.15}
 set route_setup_floor -10.0
 set route_hold_floor -5.0
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
