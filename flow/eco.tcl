@@ -141,6 +141,7 @@ filler_placement $fill_cells
 global_connect
 check_placement
 
+open_memory_pin_edges
 write_db $build/flow/final.odb
 write_def $build/flow/final.def
 

@@ -39,6 +39,7 @@ set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
 puts [format "global route: overflow %d (%d before repair), setup %.1f ps, hold %.1f ps" $overflow \
   [overflow_count $build/flow/route_congestion.rpt] $setup $hold]
 if {$overflow > $overflow_allowance || $setup < $route_setup_floor || $hold < $route_hold_floor} {
+  open_memory_pin_edges
   write_db $build/flow/route_global.odb
   error [format "global route: overflow %d, setup %.1f ps, hold %.1f ps; detailed routing needs %d at most, %.1f and %.1f" \
     $overflow $setup $hold $overflow_allowance $route_setup_floor $route_hold_floor]
@@ -55,6 +56,7 @@ if {[overflow_count $build/flow/route_drc.rpt] > 0} {
 }
 
 # the routed database, before fill; the ECO stage goes on from it and writes the final database
+open_memory_pin_edges
 write_db $build/flow/route.odb
 write_def $build/flow/route.def
 

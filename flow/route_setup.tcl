@@ -23,6 +23,38 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 
+# memory pin edges
+# A memory pin is 24 nm square, 24 nm short of the memory's M4 supply stripes. Where the router set its V4 on
+# the M5 track just inside the memory, the via's M4 reached the stripe and shorted it (five shorts among 22
+# markers at seven pins, run 014), so M5 is closed to vias along the inside of each pin edge. The track just
+# outside stays open, and its via's M4 ends on the pin. The obstructions go again before a database is
+# written.
+set pin_edge_obstructions {}
+proc close_memory_pin_edges {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set layer [[[ord::get_db] getTech] findLayer M5]
+  set near [expr {round(0.024 * $dbu)}]
+  set far [expr {round(0.24 * $dbu)}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "MY"} {
+      set x0 [expr {[$box xMax] - $far}]
+      set x1 [expr {[$box xMax] - $near}]
+    } else {
+      set x0 [expr {[$box xMin] + $near}]
+      set x1 [expr {[$box xMin] + $far}]
+    }
+    lappend ::pin_edge_obstructions [odb::dbObstruction_create $block $layer $x0 [$box yMin] $x1 [$box yMax]]
+  }
+}
+proc open_memory_pin_edges {} {
+  foreach obstruction $::pin_edge_obstructions { odb::dbObstruction_destroy $obstruction }
+  set ::pin_edge_obstructions {}
+}
+close_memory_pin_edges
+
 # slack by scene, totals and the worst paths of a step
 proc report_stage {stage} {
   set file $::build/flow/${stage}_summary.txt
