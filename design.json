@@ -67,8 +67,8 @@
       "+test=workload",
       "+test=one_shard,idle_latency",
       "+test=insert_burst,back_to_back,credit_starve",
-      "+test=vtime_classes,stale_tag,shard_drift",
-      "+test=long_wait,promote_excess",
+      "+test=vtime_classes,stale_tag,shard_drift,drift_wrap",
+      "+test=long_wait,promote_excess,committed_rate",
       "+test=credit_reset,len_fixed,backlog_overflow",
       "+test=inverse_range",
       "+test=axi_resets,axi_under_load",

@@ -112,12 +112,20 @@ package iba_model_pkg;
     longint cycle;
   } doorbell_t;
 
+  // a virtual time also as the integer it would be without the 15-bit wrap
   typedef struct {
     longint cycle;
     int value;
+    longint unwrapped;
   } vtime_change_t;
 
   typedef int intq_t[$];
+
+  typedef struct {
+    longint cycle;
+    int vf;
+    longint unwrapped;
+  } pick_record_t;
 
   typedef struct {
     int vf;
@@ -152,6 +160,11 @@ package iba_model_pkg;
     bit key_inprof;
     bit tag_known;
     int finish_tag;
+    bit unwrapped_known;
+    longint finish_unwrapped;
+    bit rekey_known[2];
+    int rekey_options[2][$];
+    longint rekey_options_unwrapped[2][$];
     bit ever_keyed;
     longint grants;
     longint last_grant_cycle;
@@ -181,6 +194,9 @@ package iba_model_pkg;
       key_inprof = 0;
       tag_known = 1;
       finish_tag = 0;
+      unwrapped_known = 1;
+      finish_unwrapped = 0;
+      rekey_known = '{0, 0};
       ever_keyed = 0;
       grants = 0;
       last_grant_cycle = -1;
@@ -195,7 +211,12 @@ package iba_model_pkg;
   class iba_model;
     vf_state vf[VFS];
     int vtime[2];
+    longint vtime_unwrapped[2];
     bit vtime_known[2];
+    // while a pick of an uncertain tag leaves a few possible virtual times, all of them are followed
+    bit vtime_lost[2];
+    int vtime_options[2][$];
+    longint vtime_options_unwrapped[2][$];
     vtime_change_t vtime_history[2][$];
     longint meter_by_cycle[$];
     longint total_grants;
@@ -206,6 +227,10 @@ package iba_model_pkg;
     int doorbell_window;
     int order_slack;
     string order_error;
+    string drift_error;
+    longint drift_lag_max;
+    longint span_max;
+    pick_record_t pick_log[2][$];
     grant_record_t grant_log[MAX_SHARDS][$];
     int shards;
 
@@ -227,8 +252,15 @@ package iba_model_pkg;
       end
       vtime[0] = 0;
       vtime[1] = 0;
+      vtime_unwrapped[0] = 0;
+      vtime_unwrapped[1] = 0;
       vtime_known[0] = 1;
       vtime_known[1] = 1;
+      for (int c = 0; c < 2; c++) begin
+        vtime_lost[c] = 0;
+        vtime_options[c] = '{0};
+        vtime_options_unwrapped[c] = '{0};
+      end
       vtime_history[0].delete();
       vtime_history[1].delete();
       total_grants = 0;
@@ -236,6 +268,11 @@ package iba_model_pkg;
       first_overflow_vf = 0;
       overflow_flag = 0;
       order_error = "";
+      drift_error = "";
+      drift_lag_max = 0;
+      span_max = 0;
+      pick_log[0].delete();
+      pick_log[1].delete();
       foreach (grant_log[i]) grant_log[i].delete();
     endfunction
 
@@ -290,17 +327,39 @@ package iba_model_pkg;
 
     // every virtual time that a key made in [low, high] may have read
     function automatic void vtimes_between_into(int class_index, longint low, longint high, ref int values[$]);
-      int current;
+      longint latest;
       values.delete();
-      if (!vtime_known[class_index]) return;
-      current = 0;
+      if (vtime_lost[class_index]) return;
+      latest = -1000000;
       foreach (vtime_history[class_index][i]) begin
-        if (vtime_history[class_index][i].cycle <= low) current = vtime_history[class_index][i].value;
+        if (vtime_history[class_index][i].cycle <= low) latest = vtime_history[class_index][i].cycle;
       end
-      values.push_back(current);
+      if (latest == -1000000) values.push_back(0);
+      foreach (vtime_history[class_index][i]) begin
+        if (vtime_history[class_index][i].cycle == latest) values.push_back(vtime_history[class_index][i].value);
+      end
       foreach (vtime_history[class_index][i]) begin
         if (vtime_history[class_index][i].cycle > low && vtime_history[class_index][i].cycle <= high)
           values.push_back(vtime_history[class_index][i].value);
+      end
+    endfunction
+
+    // the same virtual times, unwrapped
+    function automatic void vtimes_unwrapped_between_into(int class_index, longint low, longint high, ref longint values[$]);
+      longint latest;
+      values.delete();
+      if (vtime_lost[class_index]) return;
+      latest = -1000000;
+      foreach (vtime_history[class_index][i]) begin
+        if (vtime_history[class_index][i].cycle <= low) latest = vtime_history[class_index][i].cycle;
+      end
+      if (latest == -1000000) values.push_back(0);
+      foreach (vtime_history[class_index][i]) begin
+        if (vtime_history[class_index][i].cycle == latest) values.push_back(vtime_history[class_index][i].unwrapped);
+      end
+      foreach (vtime_history[class_index][i]) begin
+        if (vtime_history[class_index][i].cycle > low && vtime_history[class_index][i].cycle <= high)
+          values.push_back(vtime_history[class_index][i].unwrapped);
       end
     endfunction
 
@@ -308,6 +367,57 @@ package iba_model_pkg;
       int values[$];
       vtimes_between_into(class_index, low, high, values);
       return values;
+    endfunction
+
+    function void lose_vtime(int class_index);
+      vtime_lost[class_index] = 1;
+      vtime_known[class_index] = 0;
+      vtime_options[class_index].delete();
+      vtime_options_unwrapped[class_index].delete();
+    endfunction
+
+    // every possible virtual time against every tag the pick may have had
+    function void move_vtime(int class_index, int tags[$], longint tags_unwrapped[$], int v, longint pick_cycle);
+      int results[$];
+      longint results_unwrapped[$];
+      longint lag;
+      longint lag_least;
+      bit changed;
+      bit seen;
+      int moved;
+
+      lag_least = 64'h7fffffffffffffff;
+      changed = 0;
+      foreach (vtime_options[class_index][o]) begin
+        foreach (tags[t]) begin
+          lag = tags_unwrapped[t] < 0 ? 0 : vtime_options_unwrapped[class_index][o] - tags_unwrapped[t];
+          if (lag < lag_least) lag_least = lag < 0 ? 0 : lag;
+          moved = vtime_after(vtime_options[class_index][o], tags[t]);
+          if (moved != vtime_options[class_index][o]) changed = 1;
+          seen = 0;
+          foreach (results[r]) if (results[r] == moved) seen = 1;
+          if (!seen) begin
+            results.push_back(moved);
+            results_unwrapped.push_back(vtime_options_unwrapped[class_index][o] + tag_wrap(moved - vtime_options[class_index][o]));
+          end
+        end
+      end
+      if (lag_least > drift_lag_max) drift_lag_max = lag_least;
+      if (lag_least >= TAG_HALF && drift_error == "")
+        drift_error = $sformatf("VF %0d picked at cycle %0d with tag %0d of class %0d, %0d behind the class's virtual time %0d",
+                                v, pick_cycle, tags[0], class_index, lag_least, vtime_options[class_index][0]);
+      if (results.size() > 8) begin
+        lose_vtime(class_index);
+        return;
+      end
+      vtime_options[class_index] = results;
+      vtime_options_unwrapped[class_index] = results_unwrapped;
+      vtime_known[class_index] = results.size() == 1;
+      vtime[class_index] = results[0];
+      vtime_unwrapped[class_index] = results_unwrapped[0];
+      if (changed) begin
+        foreach (results[r]) vtime_history[class_index].push_back('{pick_cycle, results[r], results_unwrapped[r]});
+      end
     endfunction
 
     // checks one grant at the port and advances the mirror; returns an empty string when it is legal
@@ -331,6 +441,11 @@ package iba_model_pkg;
       int start;
       int tag;
       int candidates[$];
+      longint unwrapped_candidates[$];
+      longint start_unwrapped;
+      longint tag_unwrapped;
+      int possible[$];
+      longint possible_unwrapped[$];
       bit restart;
       longint key_event;
       grant_record_t record;
@@ -401,34 +516,72 @@ package iba_model_pkg;
       end else begin
         inverse = inprof ? inverse_used(s.inverse) : inverse_used(s.excess);
         candidates = vtimes_between(class_index, key_low - 2, key_high + 2);
+        vtimes_unwrapped_between_into(class_index, key_low - 2, key_high + 2, unwrapped_candidates);
+        // a re-key reads the virtual time left by its own pick
+        if (!newly && s.rekey_known[class_index]) begin
+          candidates = s.rekey_options[class_index];
+          unwrapped_candidates = s.rekey_options_unwrapped[class_index];
+        end
         restart = newly || !s.class_known || s.key_inprof != inprof;
         tag = -1;
+        tag_unwrapped = -1;
         if ((!inprof && !s.excess_known) || candidates.size() == 0 || (!restart && !s.tag_known)) begin
           s.tag_known = 0;
         end else begin
+          // a start tag lies at most 8192 ahead of the virtual time it was taken from
           foreach (candidates[i]) begin
             start = restart ? candidates[i] : start_tag(s.finish_tag, candidates[i]);
-            if (i == 0) tag = start;
-            else if (tag != start) tag = -1;
+            start_unwrapped = unwrapped_candidates[i] + tag_wrap(start - candidates[i]);
+            possible.push_back(tag_wrap(start + tag_increment(bytes, inverse)));
+            possible_unwrapped.push_back(start_unwrapped + tag_increment(bytes, inverse));
+            if (i == 0) begin
+              tag = start;
+              tag_unwrapped = start_unwrapped;
+            end else begin
+              if (tag != start) tag = -1;
+              if (tag_unwrapped != start_unwrapped) tag_unwrapped = -1;
+            end
           end
           s.tag_known = tag >= 0;
+          s.unwrapped_known = tag_unwrapped >= 0;
           if (s.tag_known) s.finish_tag = tag_wrap(tag + tag_increment(bytes, inverse));
+          if (s.tag_known) s.finish_unwrapped = tag_unwrapped + tag_increment(bytes, inverse);
         end
         s.class_known = 1;
         s.key_inprof = inprof;
       end
 
-      // virtual time moves at the pick
-      if (s.class_known && s.tag_known && vtime_known[class_index]) begin
-        if (vtime_after(vtime[class_index], s.finish_tag) != vtime[class_index]) begin
-          vtime[class_index] = s.finish_tag;
-          vtime_history[class_index].push_back('{cycle - GRANT_LATENCY, s.finish_tag});
-        end
+      // virtual time moves at the pick; a key that fell 2^14 or more behind its class's virtual time has been
+      // compared wrongly across the wrap
+      if (s.class_known && s.tag_known) begin
+        possible = '{s.finish_tag};
+        possible_unwrapped = '{s.unwrapped_known ? s.finish_unwrapped : -1};
+      end
+      if (s.class_known && !vtime_lost[class_index] && possible.size() > 0) begin
+        move_vtime(class_index, possible, possible_unwrapped, v, cycle - GRANT_LATENCY);
       end else if (s.class_known) begin
-        vtime_known[class_index] = 0;
+        lose_vtime(class_index);
       end else begin
-        vtime_known[0] = 0;
-        vtime_known[1] = 0;
+        lose_vtime(0);
+        lose_vtime(1);
+      end
+
+      // every key of the class picked while this one was live lies within 2^14 of it, or some compare of two
+      // live keys was wrong
+      if (s.class_known && s.tag_known && s.unwrapped_known) begin
+        for (int i = pick_log[class_index].size() - 1; i >= 0 && i >= pick_log[class_index].size() - 4096; i--) begin
+          pick_record_t other;
+          longint span;
+          other = pick_log[class_index][i];
+          if (other.cycle <= key_high + 2) break;
+          span = other.unwrapped - s.finish_unwrapped;
+          if (span < 0) span = -span;
+          if (span > span_max) span_max = span;
+          if (span >= TAG_HALF && drift_error == "")
+            drift_error = $sformatf("VF %0d (tag %0d of class %0d) picked at cycle %0d while the key of VF %0d, %0d apart, was live",
+                                    other.vf, tag_wrap(other.unwrapped), class_index, other.cycle, v, span);
+        end
+        pick_log[class_index].push_back('{cycle - GRANT_LATENCY, v, s.finish_unwrapped});
       end
 
       // a key older than this one, in its heap past the bound, must have gone first
@@ -457,6 +610,12 @@ package iba_model_pkg;
         end
       end
       grant_log[shard].push_back(record);
+
+      for (int c = 0; c < 2; c++) begin
+        s.rekey_known[c] = !vtime_lost[c];
+        s.rekey_options[c] = vtime_options[c];
+        s.rekey_options_unwrapped[c] = vtime_options_unwrapped[c];
+      end
 
       s.ever_keyed = 1;
       s.granted += bytes;

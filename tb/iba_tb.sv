@@ -763,6 +763,14 @@ module iba_tb;
     end
   end
 
+  // tags compared across the wrap: two keys of a class that are live together lie within 2^14 of each other
+  always @(posedge clk) begin
+    if (judging && grant_valid && model.drift_error != "") begin
+      fail(model.drift_error);
+      model.drift_error = "";
+    end
+  end
+
   // cases
 
   function automatic longint ticks_now();
@@ -1775,6 +1783,96 @@ module iba_tb;
     check_counters("after shard drift");
   endtask
 
+  // a VF with a committed rate against excess traffic from every other VF of the block; its excess inverse is the
+  // largest, so only its committed rate can give it more than a few grants
+  task automatic case_committed_rate();
+    int committed;
+    int rate;
+    int burst;
+    longint refill_ticks;
+    longint window_ticks;
+    longint window_bytes;
+    longint start_ticks;
+    longint start_bytes;
+    int figure;
+
+    committed = vf_of(1, 5);
+    rate = 120;
+    burst = 65535;
+    refill_ticks = burst / rate;
+    set_config(committed, 1, rate);
+    set_config(committed, 2, burst);
+    set_config(committed, 3, 65535);
+    tick_interval = 5;
+    tick_enable = 1;
+
+    // every other VF keyed as excess before any credit flows
+    dma_hold = 1;
+    for (int v = 0; v < VFS; v++) if (v != committed) post(v % 4, v, 1048575);
+    wait_accepted(8000);
+    while (ticks_now() < refill_ticks + 16) @(posedge clk);
+
+    // a full bucket and a standing backlog; one refill passes before the measured run
+    post(0, committed, 1048575);
+    wait_accepted();
+    dma_hold = 0;
+    liveness_bound = 0;
+    while (ticks_now() < 2 * refill_ticks + 16) @(posedge clk);
+    start_ticks = ticks_now();
+    start_bytes = model.vf[committed].granted;
+    while (ticks_now() < start_ticks + 10 * refill_ticks) @(posedge clk);
+    window_ticks = ticks_now() - start_ticks;
+    window_bytes = model.vf[committed].granted - start_bytes;
+    figure = int'(window_bytes * 100 / (longint'(rate) * window_ticks));
+    $display("committed rate: %0d bytes in %0d ticks at %0d bytes per tick (%0d before), %0d grants of the block",
+             window_bytes, window_ticks, rate, start_bytes, grants_seen);
+    $display("FIGURE committed_rate_pct %0d", figure);
+    check(figure >= 95, $sformatf("VF %0d received %0d%% of its committed rate", committed, figure));
+    tick_enable = 0;
+  endtask
+
+  // the load of shard_drift with in-profile traffic in shard 0, long enough for the excess virtual time to wrap
+  // many times while shard 0's excess keys wait behind its in-profile ones
+  task automatic case_drift_wrap();
+    int light;
+    longint previous;
+
+    // keyed before any credit flows, so that the model knows every tag
+    reset_with_credits_held();
+    light = vf_of(2, 3);
+    for (int s = 0; s < 2; s++) for (int k = 0; k < 4; k++) set_config(vf_of(s, k), 3, 65535);
+    for (int k = 4; k < 7; k++) begin
+      set_config(vf_of(0, k), 1, 65535);
+      set_config(vf_of(0, k), 2, 65535);
+    end
+    tick_interval = 5;
+    tick_enable = 1;
+    while (ticks_now() < 4) @(posedge clk);
+    for (int round = 0; round < 3; round++) begin
+      for (int s = 0; s < 2; s++) for (int k = 0; k < 4; k++) post(k, vf_of(s, k), 1000000);
+    end
+    for (int k = 4; k < 7; k++) post(k % 4, vf_of(0, k), 15 * 4096);
+    wait_accepted();
+    wait_cycles(40);
+    dma_hold = 0;
+    liveness_bound = 20000;
+    for (int round = 0; round < 20; round++) begin
+      wait_cycles(150);
+      previous = doorbells_accepted;
+      post(round % 4, light, 64);
+      while (doorbells_accepted == previous) @(posedge clk);
+      if (round % 8 == 7) for (int k = 4; k < 7; k++) post(k % 4, vf_of(0, k), 15 * 4096);
+    end
+    drain(20000, "drift wrap");
+    tick_enable = 0;
+    $display("excess virtual time %0d unwrapped, widest span of two live keys %0d, %0d grants", model.vtime_unwrapped[0],
+             model.span_max, grants_seen);
+    $display("FIGURE drift_span_max %0d", model.span_max);
+    check_vtime("drift wrap");
+    check_counters("after drift wrap");
+    liveness_bound = 0;
+  endtask
+
   bit starve_pressure = 0;
 
   // keyed VFs of the engine case: every sixteenth of shard 0 and four of shard 1
@@ -2272,6 +2370,8 @@ module iba_tb;
       "reset_in_transfer": case_reset_in_transfer();
       "promote_excess": case_promote_excess();
       "shard_drift": case_shard_drift();
+      "committed_rate": case_committed_rate();
+      "drift_wrap": case_drift_wrap();
       "engine_starve": case_engine_starve();
       "backlog_overflow": case_backlog_overflow();
       "deep_order": case_deep_order();
