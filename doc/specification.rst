@@ -209,8 +209,9 @@ from the refreshed word::
 The start tag is the class's virtual time ``V_c`` when the VF is newly
 backlogged or its class differs from the class of its last key (usage bit
 53). Otherwise it is the stored finish tag ``F`` clamped to
-``[V_c, V_c + 8192]``, where ``F`` lies behind ``V_c`` when
-``(F - V_c) mod 2^15 >= 2^14``. The RMW stores ``tag`` as the finish tag and
+``[V_c, V_c + 4096]``, where ``F`` lies behind ``V_c`` when
+``(F - V_c) mod 2^15 >= 2^14``. A new tag therefore lies between
+``V_c + 1`` and ``V_c + 12,287``. The RMW stores ``tag`` as the finish tag and
 ``len``, ``c`` and the keyed flag in the usage word. The grant moves exactly
 ``len`` bytes, and doorbells that arrive later are served by later grants.
 A doorbell of 0 bytes refreshes the meter and changes nothing else.
@@ -223,21 +224,114 @@ reporting the VF to the ERROR register when it saturates. A grant subtracts
 the stored grant length from the backlog, adds it to the window's granted
 bytes (saturating at 2^24 - 1), presents it as the grant's byte count, and
 re-keys the VF if its backlog is still non-zero. Otherwise it clears the
-keyed flag.
+keyed flag. A grant of a paired VF follows section Promotion instead.
+
+Promotion
+~~~~~~~~~
+
+A VF keyed as excess whose tokens refill while its key waits is promoted:
+it gets a second, in-profile key beside the waiting excess key, and the VF
+is then paired (usage bit 55). Its in-profile key wins over every excess
+key, so the VF is served within its committed rate without waiting for its
+excess turn, and its excess key keeps its place and later serves the VF's
+share of the excess bandwidth. Neither key is ever discarded, so every entry
+of the heap ends in a grant.
+
+A doorbell RMW of a keyed VF, a scrub RMW, and a grant RMW that leaves the
+VF paired with only its excess key (below) promote the VF when all of these
+hold after the meter refresh:
+
+- the VF is keyed, its last key is excess (usage bit 53 clear) and it is not
+  paired;
+- its tokens cover the stored grant length ``len`` and so does its burst;
+- its backlog, after a doorbell's bytes are added, is at least ``2 * len``,
+  so that both keys can be granted ``len`` bytes;
+- the shard's insertion FIFO is empty at the RMW's math stage.
+
+The promotion key is ``{1, tag, vf}`` with ``tag = V_1 + inc``, where ``inc``
+is computed as in section Keying from ``len`` and the in-profile inverse
+weight; its start is the in-profile virtual time, since the last key's class
+differs. The RMW takes ``len`` from the tokens and sets usage bit 55. It
+leaves the stored finish tag, the grant length and usage bit 53 as they
+are, so that they go on describing the excess key.
+
+The grant RMW of a paired VF takes the class of its pick from the pick
+register. It subtracts ``len`` from the backlog as every grant does, clears
+usage bit 55 and keeps the VF keyed, because the other key still waits. It
+stores no new grant length, so the other key is also granted ``len`` bytes,
+which the backlog still holds. When the in-profile key was granted, the
+same RMW promotes the VF again if the conditions above hold, and the VF
+stays paired. When the excess key was granted first (its in-profile key was
+still in the pipeline or the FIFO), the RMW sets usage bit 53 and stores the
+in-profile virtual time as the finish tag, so that the VF's next key after
+its in-profile grant starts from a virtual time again.
+
+Committed-rate guarantee
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A VF with committed rate ``R`` bytes per tick, burst ``B`` and a standing
+backlog of at least two grant lengths receives at least its committed rate,
+however many other VFs of the block are backlogged as excess, when:
+
+- its grant length is ``len`` (4,096 bytes with a standing backlog) and
+  ``B >= R * 512 + len``, so that its bucket never fills between two
+  promotions: the scrubber refreshes every VF within 2,048 cycles, which is
+  512 ticks at the fastest tick (section Meter time width);
+- the committed rates of the VFs of one shard, in bytes per cycle, add up to
+  less than the shard's throughput of 2,048 bytes per cycle (one grant of
+  4,096 bytes every two cycles), and those of the block to less than the
+  DMA credits return.
+
+The VF then spends each refill as a run of in-profile grants, one every six
+cycles, from its next promotion on. The testbench run ``committed_rate``
+measures the share over ten refills and prints ``FIGURE committed_rate_pct``.
 
 Virtual time
 ~~~~~~~~~~~~
 
 Each class (in profile and excess) has its own 15-bit virtual time, 0 after
-reset. When the selector registers a pick of class ``c`` with tag ``t``, it
-sets ``V_c = t`` if ``(t - V_c) mod 2^15`` lies in ``[1, 2^14)``, so each
-virtual time moves only forward and only to the tag of a grant of its class.
-The registered values are sent to every shard. Tags of idle VFs are never
-compared, because a newly backlogged VF starts from ``V_c``.
+reset. When the selector registers a pick of class ``c`` with tag ``t``, the
+virtual time moves forward to ``t`` if ``(t - V_c) mod 2^15`` lies in
+``[1, 2^14)``, but never past the class's floor (below). The registered
+values are sent to every shard. Tags of idle VFs are never compared,
+because a newly backlogged VF starts from ``V_c``.
 
-A legal increment is at most 8,191 (``4096 * 65535 >> 15``), so a new tag
-lies between ``V_c + 1`` and ``V_c + 16,383`` of the virtual time at its
-keying, inside the range that the 15-bit modular compare orders correctly.
+A legal increment is at most 8,191 (``4096 * 65535 >> 15``), and the start
+clamp of section Keying puts every new tag between ``V_c + 1`` and
+``V_c + 12,287`` of the virtual time at its keying.
+
+Virtual-time floor
+~~~~~~~~~~~~~~~~~~
+
+A key that waits while the virtual time of its class moves on falls behind
+it: excess keys below a shard's in-profile root, or keys of a shard that is
+picked only every other cycle. Left without a bound, a waiting key could
+fall 2^14 or more behind and compare wrongly against new keys. The floor
+keeps every live key of class ``c`` (made and not yet granted) within
+``[V_c - 4095, V_c + 12,287]``, a span below 2^14, so that every compare of
+two live keys of one class is correct.
+
+The tag space is cut into eight bins of 4,096 tags, bin ``b`` holding the
+tags ``4096 b`` to ``4096 b + 4095``. Each shard counts its live keys of
+each class in each bin: a count rises when the RMW's math stage makes a key
+and falls when the selector picks that entry. The shard registers the
+occupied bins of each class (8 bits) for the selector. The selector ORs the
+shards' bins, adds the bin of ``V_c(n - 8) + 1``, the class's virtual time
+eight cycles earlier plus one, and takes the oldest of these bins, scanning
+forward from the bin of ``V_c - 4095``. The floor is the last tag of that
+bin, and ``V_c`` moves to ``t`` or to the floor, whichever comes first, and
+only when it is ahead.
+
+Every key that the bins do not show yet was made within the last eight
+cycles, from a virtual time at least ``V_c(n - 8)``, so its tag is at least
+``V_c(n - 8) + 1``, which the added bin covers. Every live key therefore lies
+at or after the first tag of the floor's bin, and ``V_c`` at or before its
+last tag, 4,095 later. The virtual time advances by at most one bin in eight
+cycles, 512 tags a cycle on average. Grants at one a cycle move it faster
+than that only with increments above 512, which are 4 KB grants at inverse
+weights above 4,096. While it lags, the start clamp holds continuing VFs
+within 4,096 of it, and their shares then follow their weights less
+closely; no key is left out of order by it.
 
 Heap
 ~~~~
@@ -273,7 +367,10 @@ macro entry is a flip-flop too.
 
 A shard has one VF more than its heap has entries. That VF is covered by
 the one in flight between its grant and its reinsertion, or by a key that
-waits in the insertion FIFO until the next removal.
+waits in the insertion FIFO until the next removal. A paired VF holds two
+entries. A promotion needs an empty FIFO, so while the heap is full every
+promotion key waits in the FIFO, the FIFO then holds at most one such key at
+a time, and the doorbell admission of section Insertion FIFO counts it.
 
 The heap takes at most one operation every two cycles. An operation removes
 the root, inserts an entry, or both at once, and moves down one level per
@@ -312,9 +409,9 @@ Insertion FIFO
 A key that cannot enter the heap at once waits in the shard's insertion
 FIFO of eight entries. The shard raises ``db_ready``, a register, only while
 the FIFO has room for every key that can still arrive. These are the keys in
-the FIFO, every RMW in the pipeline that can key, every doorbell waiting for
-its slot, and three more for the cycles before ``db_ready`` falls. No key is
-ever dropped.
+the FIFO, every RMW in the pipeline that can key (grants, doorbells and,
+since they can promote, scrubs), every doorbell waiting for its slot, and
+three more for the cycles before ``db_ready`` falls. No key is ever dropped.
 
 Scrubber
 ~~~~~~~~
@@ -334,7 +431,7 @@ credit count is non-zero. All pairwise compares run in parallel, and the
 smallest head by the heap order wins, with equal keys going to the lowest
 shard index. The selector registers the one-hot pick, spends one credit and
 moves the virtual time of the pick's class. The picked shard's grant RMW
-reads the stored grant length, and its result reaches the grant register at
+takes the class of the pick and reads the stored grant length, and its result reaches the grant register at
 the port exactly three cycles after the pick register (``GRANT_LATENCY``)
 in every shard, so grants leave in the order of their picks. ``grant_vf``
 is the global index of the granted VF.
@@ -512,7 +609,10 @@ Every 64-bit word is written by 16-bit fields, field ``k`` being bits
    * - 54
      - Keyed
      - 1 while the backlog is non-zero
-   * - 63:55
+   * - 55
+     - Paired
+     - 1 while the VF holds an in-profile promotion key beside its excess key
+   * - 63:56
      - Zero
      -
 
