@@ -393,6 +393,10 @@ software writes these words only while the VF is not keyed (usage bit 54 is
 0) and no doorbell for it is outstanding. Otherwise the VF's later service
 is not specified until its backlog next reaches zero.
 
+Bits 55:40 of a usage word (the grant length, the key class, the keyed flag
+and the paired flag) are kept by the hardware: a write of field 2 or 3
+changes only bits 39:32 and leaves them as they are.
+
 Scan ports
 ----------
 

@@ -244,9 +244,15 @@ hold after the meter refresh:
 - the VF is keyed, its last key is excess (usage bit 53 clear) and it is not
   paired;
 - its tokens cover the stored grant length ``len`` and so does its burst;
-- its backlog, after a doorbell's bytes are added, is at least ``2 * len``,
-  so that both keys can be granted ``len`` bytes;
-- the shard's insertion FIFO is empty at the RMW's math stage.
+- its backlog after the RMW's own change (a doorbell's bytes added, a
+  grant's ``len`` subtracted) is at least ``2 * len``, so that both keys can
+  be granted ``len`` bytes;
+- no promotion key of the shard waits in the insertion FIFO, and none is
+  one stage ahead in the pipeline.
+
+Each FIFO entry carries a promotion bit, and the shard keeps a flag while a
+promotion key waits, so at most one promotion key of a shard is in the FIFO
+at a time, and the doorbell admission reserves one entry for it.
 
 The promotion key is ``{1, tag, vf}`` with ``tag = V_1 + inc``, where ``inc``
 is computed as in section Keying from ``len`` and the in-profile inverse
@@ -255,13 +261,19 @@ differs. The RMW takes ``len`` from the tokens and sets usage bit 55. It
 leaves the stored finish tag, the grant length and usage bit 53 as they
 are, so that they go on describing the excess key.
 
+The two keys of a paired VF can meet near the root, so after a pick the
+shard's head is withdrawn for the next cycle when the picked VF is also at
+one of the root's two children or at the front of the insertion FIFO. The
+VF's second grant RMW then starts four cycles or more after its first, and
+takes the first one's words by forwarding.
+
 The grant RMW of a paired VF takes the class of its pick from the pick
 register. It subtracts ``len`` from the backlog as every grant does, clears
 usage bit 55 and keeps the VF keyed, because the other key still waits. It
 stores no new grant length, so the other key is also granted ``len`` bytes,
 which the backlog still holds. When the in-profile key was granted, the
-same RMW promotes the VF again if the conditions above hold, and the VF
-stays paired. When the excess key was granted first (its in-profile key was
+same RMW promotes the VF again if the conditions above hold (its backlog
+then counts after this grant's ``len``), and the VF stays paired. When the excess key was granted first (its in-profile key was
 still in the pipeline or the FIFO), the RMW sets usage bit 53 and stores the
 in-profile virtual time as the finish tag, so that the VF's next key after
 its in-profile grant starts from a virtual time again.
@@ -274,9 +286,13 @@ backlog of at least two grant lengths receives at least its committed rate,
 however many other VFs of the block are backlogged as excess, when:
 
 - its grant length is ``len`` (4,096 bytes with a standing backlog) and
-  ``B >= R * 512 + len``, so that its bucket never fills between two
-  promotions: the scrubber refreshes every VF within 2,048 cycles, which is
-  512 ticks at the fastest tick (section Meter time width);
+  ``B >= R * W + 2 * len``, where ``W = 2048 / p`` is the number of ticks in
+  a scrub walk at one tick every ``p`` cycles (512 at the fastest tick,
+  section Meter time width). The scrubber refreshes every VF within 2,048
+  cycles, so the bucket never fills between two promotions, with one grant
+  length to spare for a promotion that waits for the FIFO. With 16-bit burst
+  and token fields this holds up to ``R = (65,535 - 2 * len) / W``, which is
+  112 bytes per tick at 4 KB grants and the fastest tick;
 - the committed rates of the VFs of one shard, in bytes per cycle, add up to
   less than the shard's throughput of 2,048 bytes per cycle (one grant of
   4,096 bytes every two cycles), and those of the block to less than the
@@ -313,7 +329,7 @@ two live keys of one class is correct.
 
 The tag space is cut into eight bins of 4,096 tags, bin ``b`` holding the
 tags ``4096 b`` to ``4096 b + 4095``. Each shard counts its live keys of
-each class in each bin: a count rises when the RMW's math stage makes a key
+each class in each bin, in 9-bit counts: a count rises when the RMW's math stage makes a key
 and falls when the selector picks that entry. The shard registers the
 occupied bins of each class (8 bits) for the selector. The selector ORs the
 shards' bins, adds the bin of ``V_c(n - 8) + 1``, the class's virtual time
