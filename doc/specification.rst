@@ -190,7 +190,9 @@ token bucket from the 10-bit meter time ``T``::
     last    = T
 
 Software and engine RMWs leave the meter as it is. A software write
-replaces the fields that its field mask selects and nothing else.
+replaces the fields that its field mask selects and nothing else, except
+that bits 63:40 of a usage word (the grant length, the key class, the keyed
+and paired flags and the zero bits above them) are kept.
 
 Keying
 ~~~~~~
@@ -247,12 +249,14 @@ hold after the meter refresh:
 - its backlog after the RMW's own change (a doorbell's bytes added, a
   grant's ``len`` subtracted) is at least ``2 * len``, so that both keys can
   be granted ``len`` bytes;
-- no promotion key of the shard waits in the insertion FIFO, and none is
-  one stage ahead in the pipeline.
+- no promotion key of the shard waits in the insertion FIFO, and the
+  shard's heap is not full.
 
-Each FIFO entry carries a promotion bit, and the shard keeps a flag while a
-promotion key waits, so at most one promotion key of a shard is in the FIFO
-at a time, and the doorbell admission reserves one entry for it.
+Each FIFO entry carries a promotion bit. The shard's flag rises at the edge
+that writes a promotion key into the FIFO and falls when that entry leaves
+it, so the RMW one stage behind already sees the flag, and at most one
+promotion key of a shard is in the FIFO at a time. The doorbell admission
+reserves one entry for it.
 
 The promotion key is ``{1, tag, vf}`` with ``tag = V_1 + inc``, where ``inc``
 is computed as in section Keying from ``len`` and the in-profile inverse
@@ -264,17 +268,20 @@ are, so that they go on describing the excess key.
 The two keys of a paired VF can meet near the root, so after a pick the
 shard's head is withdrawn for the next cycle when the picked VF is also at
 one of the root's two children or at the front of the insertion FIFO. The
-VF's second grant RMW then starts four cycles or more after its first, and
-takes the first one's words by forwarding.
+removal of the pick makes one of these the new root, and it cannot be
+picked before the third cycle after the first pick. The VF's second grant
+RMW then starts three cycles or more after its first, and takes the first
+one's words by forwarding.
 
-The grant RMW of a paired VF takes the class of its pick from the pick
-register. It subtracts ``len`` from the backlog as every grant does, clears
+The grant RMW of a paired VF takes the class of its pick from the root's
+in-profile bit in the pick cycle, which holds the picked key. It subtracts ``len`` from the backlog as every grant does, clears
 usage bit 55 and keeps the VF keyed, because the other key still waits. It
 stores no new grant length, so the other key is also granted ``len`` bytes,
 which the backlog still holds. When the in-profile key was granted, the
 same RMW promotes the VF again if the conditions above hold (its backlog
-then counts after this grant's ``len``), and the VF stays paired. When the excess key was granted first (its in-profile key was
-still in the pipeline or the FIFO), the RMW sets usage bit 53 and stores the
+then counts after this grant's ``len``), and the VF stays paired. When the
+excess key was granted first (its in-profile key was still in the pipeline
+or the FIFO), the RMW sets usage bit 53 and stores the
 in-profile virtual time as the finish tag, so that the VF's next key after
 its in-profile grant starts from a virtual time again.
 
@@ -384,9 +391,11 @@ macro entry is a flip-flop too.
 A shard has one VF more than its heap has entries. That VF is covered by
 the one in flight between its grant and its reinsertion, or by a key that
 waits in the insertion FIFO until the next removal. A paired VF holds two
-entries. A promotion needs an empty FIFO, so while the heap is full every
-promotion key waits in the FIFO, the FIFO then holds at most one such key at
-a time, and the doorbell admission of section Insertion FIFO counts it.
+entries. While the heap is full, every removal carries a FIFO key in and
+every grant makes at most one key, so the FIFO does not grow, and a
+promotion, which would add a key for good, is refused. At most one
+promotion key waits in the FIFO at any time, in the entry that the doorbell
+admission of section Insertion FIFO reserves for it.
 
 The heap takes at most one operation every two cycles. An operation removes
 the root, inserts an entry, or both at once, and moves down one level per
@@ -426,8 +435,9 @@ A key that cannot enter the heap at once waits in the shard's insertion
 FIFO of eight entries. The shard raises ``db_ready``, a register, only while
 the FIFO has room for every key that can still arrive. These are the keys in
 the FIFO, every RMW in the pipeline that can key (grants, doorbells and,
-since they can promote, scrubs), every doorbell waiting for its slot, and
-three more for the cycles before ``db_ready`` falls. No key is ever dropped.
+since they can promote, scrubs), every doorbell waiting for its slot, one
+entry for a promotion key while none waits, and three more for the cycles
+before ``db_ready`` falls. No key is ever dropped.
 
 Scrubber
 ~~~~~~~~

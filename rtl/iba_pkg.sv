@@ -53,11 +53,18 @@ package iba_pkg;
   localparam int USAGE_NEXT_LEN_BITS = 13;
   localparam int USAGE_CLASS_BIT = 53;
   localparam int USAGE_KEYED_BIT = 54;
+  localparam int USAGE_PAIRED_BIT = 55;
+  localparam int USAGE_SOFTWARE_BITS = 40;
 
   // inverse limits
   localparam int INVERSE_MIN = 256;
   localparam int INVERSE_MAX = 65535;
   localparam int INCREMENT_MAX = 8192;
+
+  // live keys counted by tag bin, tag[14:12]
+  localparam int BINS = 8;
+  localparam int BIN_BITS = 3;
+  localparam int BIN_COUNT_BITS = 9;
 
   // heap entry {inprof, tag, vf}, vf width from the shard count
   function automatic int entry_bits(input int shards);

@@ -21,6 +21,8 @@ module iba_rmw
   input  logic                  issue_software,
   input  logic                  issue_gather,
   input  logic                  issue_write,
+  // class of the picked key, with the grant
+  input  logic                  issue_inprof,
   input  logic [LOCAL_BITS-1:0] grant_vf,
   input  logic [LOCAL_BITS-1:0] scrub_vf,
   input  logic [LOCAL_BITS-1:0] engine_vf,
@@ -40,6 +42,9 @@ module iba_rmw
   input  logic [3:0]            sw_wmask,
   input  logic [15:0]           eng_inverse,
 
+  // a promotion key of the shard waits in the insertion queue, or the heap is full
+  input  logic                  promotion_blocked,
+
   // operations in flight, for the interlock and the insertion reservation
   output logic                  read_valid,
   output logic [LOCAL_BITS-1:0] read_vf,
@@ -54,6 +59,7 @@ module iba_rmw
   // new key, written into the insertion queue at the next edge
   output logic                  key_valid,
   output logic [ENTRY_BITS-1:0] key,
+  output logic                  key_promotion,
 
   output logic                  gnt_valid,
   output logic [LOCAL_BITS-1:0] gnt_vf,
@@ -197,6 +203,7 @@ module iba_rmw
   // read stage
   kind_t       read_kind;
   logic [19:0] read_bytes;
+  logic        read_inprof;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -213,9 +220,11 @@ module iba_rmw
     if (rst) begin
       read_vf <= '0;
       read_bytes <= '0;
+      read_inprof <= 1'b0;
     end else begin
       read_vf <= issue_vf;
       read_bytes <= issue_bytes;
+      read_inprof <= issue_inprof;
     end
   end
 
@@ -257,7 +266,7 @@ module iba_rmw
     end
   end
 
-  assign read_may_key = read_valid & (read_kind.grant | read_kind.doorbell);
+  assign read_may_key = read_valid & (read_kind.grant | read_kind.doorbell | read_kind.scrub);
 
   // forwarding
   logic [63:0] state_now;
@@ -290,6 +299,11 @@ module iba_rmw
   logic [12:0] doorbell_length;
   logic        newly_backlogged;
   logic        read_keys;
+  logic        keyed_now;
+  logic        paired_now;
+  logic        class_now;
+  logic        read_promotes;
+  logic        stored_length;
   logic [15:0] inverse_now;
   logic [15:0] excess_now;
   logic [9:0]  elapsed_now;
@@ -311,14 +325,25 @@ module iba_rmw
   end
 
   assign doorbell_length = (|read_bytes[19:12]) ? MAX_LENGTH : {1'b0, read_bytes[11:0]};
+  assign keyed_now = usage_now[USAGE_KEYED_BIT];
+  assign paired_now = usage_now[USAGE_PAIRED_BIT];
+  assign class_now = usage_now[USAGE_CLASS_BIT];
   assign newly_backlogged = read_kind.doorbell & (backlog_now == '0) & (read_bytes != '0);
-  assign read_keys = newly_backlogged | (read_kind.grant & (grant_length != '0));
+  assign read_keys = newly_backlogged | (read_kind.grant & ~paired_now & (grant_length != '0));
+
+  // promotion candidates: a doorbell or scrub of a VF keyed as excess and not paired, or the grant of a
+  // paired VF whose in-profile key was picked; their operand is the stored grant length
+  assign read_promotes = keyed_now & ~class_now & ~newly_backlogged &
+                         (read_kind.grant ? paired_now & read_inprof : (read_kind.doorbell | read_kind.scrub) & ~paired_now);
+  assign stored_length = paired_now | (keyed_now & ~read_kind.grant);
   assign inverse_now = (config_now[15:8] == '0) ? MIN_INVERSE : config_now[15:0];
   assign excess_now = (config_now[63:56] == '0) ? MIN_INVERSE : config_now[63:48];
   assign elapsed_now = meter_time - state_now[STATE_LAST_LSB +: STATE_LAST_BITS];
 
   // operand stage
   kind_t                 operand_kind;
+  logic                  operand_promotes;
+  logic                  operand_inprof;
   logic [19:0]           operand_bytes;
   logic [63:0]           operand_state;
   logic [63:0]           operand_usage;
@@ -334,12 +359,14 @@ module iba_rmw
       operand_valid <= 1'b0;
       operand_kind <= '0;
       operand_keys <= 1'b0;
+      operand_promotes <= 1'b0;
       operand_vf <= '0;
       operand_usage <= '0;
     end else begin
       operand_valid <= read_valid;
       operand_kind <= read_kind;
       operand_keys <= read_valid & read_keys;
+      operand_promotes <= read_valid & read_promotes;
       operand_vf <= read_vf;
       operand_usage <= usage_now;
     end
@@ -349,7 +376,14 @@ module iba_rmw
     operand_bytes <= read_bytes;
     operand_state <= state_now;
     operand_config <= config_now;
-    operand_length <= read_kind.grant ? grant_length : doorbell_length;
+    operand_inprof <= read_inprof;
+    if (stored_length) begin
+      operand_length <= next_length_now;
+    end else if (read_kind.grant) begin
+      operand_length <= grant_length;
+    end else begin
+      operand_length <= doorbell_length;
+    end
     operand_inverse <= inverse_now;
     operand_excess <= excess_now;
     operand_elapsed <= elapsed_now;
@@ -401,7 +435,14 @@ module iba_rmw
   logic [16:0] tokens_over_burst;
   logic [16:0] tokens_over_length;
   logic [16:0] burst_over_length;
+  // only the sign of the backlog compare is read
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [24:0] backlog_over_pair;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        operand_paired;
+  logic        excess_first;
   logic [63:0] software_mask;
+  logic [63:0] usage_software_mask;
   logic [63:0] merged_state;
   logic [63:0] merged_usage;
   logic [3:0]  state_write_fields;
@@ -438,14 +479,14 @@ module iba_rmw
   end
 
   // start tag per class: a granted VF that keeps its class starts from its finish tag, kept within
-  // 8192 ahead of the class virtual time; otherwise the class virtual time
+  // 4096 ahead of the class virtual time; otherwise the class virtual time
   function automatic logic [14:0] start_tag(input logic [14:0] finish, input logic [14:0] vtime, input logic rebase);
     logic [14:0] ahead;
     ahead = finish - vtime;
     if (rebase || ahead[14]) begin
       return vtime;
-    end else if (ahead[13] && ahead[12:0] != '0) begin
-      return vtime + 15'd8192;
+    end else if (ahead[13] || (ahead[12] && ahead[11:0] != '0)) begin
+      return vtime + 15'd4096;
     end else begin
       return finish;
     end
@@ -458,8 +499,21 @@ module iba_rmw
   assign tokens_over_length = {1'b0, operand_tokens} - {4'd0, operand_length};
   assign burst_over_length = {1'b0, operand_burst} - {4'd0, operand_length};
 
+  // a promotion leaves two grant lengths of backlog after the RMW's own change: a doorbell's bytes added,
+  // a grant's length subtracted
+  assign backlog_over_pair = {2'b00, operand_backlog} + {5'd0, operand_kind.doorbell ? operand_bytes : 20'd0} -
+                             {11'd0, operand_length, 1'b0} - {12'd0, operand_kind.grant ? operand_length : 13'd0};
+
+  // the grant of a paired VF keeps it keyed; one whose excess key went first marks the in-profile key as
+  // the last one and starts the VF's next key from the virtual time
+  assign operand_paired = operand_usage[USAGE_PAIRED_BIT];
+  assign excess_first = operand_kind.grant & operand_paired & ~operand_inprof;
+
   // software and engine writes merge their fields here
   assign software_mask = {{16{sw_wmask[3]}}, {16{sw_wmask[2]}}, {16{sw_wmask[1]}}, {16{sw_wmask[0]}}};
+
+  // the grant length and the flags of the usage word are the hardware's own
+  assign usage_software_mask = software_mask & {{(64 - USAGE_SOFTWARE_BITS){1'b0}}, {USAGE_SOFTWARE_BITS{1'b1}}};
 
   always_comb begin
     merged_state = operand_state;
@@ -479,7 +533,7 @@ module iba_rmw
           state_write_fields = sw_wmask;
         end
         default: begin
-          merged_usage = (operand_usage & ~software_mask) | (sw_wdata & software_mask);
+          merged_usage = (operand_usage & ~usage_software_mask) | (sw_wdata & usage_software_mask);
           usage_write_fields = sw_wmask;
         end
       endcase
@@ -492,14 +546,19 @@ module iba_rmw
       usage_write_fields = 4'hf;
     end
     if (operand_kind.grant) begin
-      merged_usage[USAGE_KEYED_BIT] = 1'b0;
+      merged_usage[USAGE_KEYED_BIT] = operand_paired;
+      merged_usage[USAGE_PAIRED_BIT] = 1'b0;
       usage_write_fields = 4'hf;
+    end
+    if (excess_first) begin
+      merged_usage[USAGE_CLASS_BIT] = 1'b1;
+      merged_state[STATE_FINISH_LSB +: STATE_FINISH_BITS] = vtime_inprof;
     end
     if (operand_kind.doorbell | operand_kind.grant | operand_kind.scrub) begin
       merged_state[STATE_LAST_LSB +: STATE_LAST_BITS] = operand_time;
       state_write_fields = 4'hf;
     end
-    if (operand_keys) begin
+    if (operand_keys || operand_promotes) begin
       usage_write_fields = 4'hf;
     end
   end
@@ -516,6 +575,8 @@ module iba_rmw
   logic [16:0] math_tokens_over_length;
   logic [15:0] math_burst_over_length;
   logic        math_burst_covers;
+  logic        math_backlog_covers;
+  logic        math_promotes;
   logic [12:0] math_length;
   logic        math_overflow;
   logic [63:0] math_state;
@@ -531,12 +592,14 @@ module iba_rmw
       math_valid <= 1'b0;
       math_kind <= '0;
       math_keys <= 1'b0;
+      math_promotes <= 1'b0;
       math_vf <= '0;
       math_usage <= '0;
     end else begin
       math_valid <= operand_valid;
       math_kind <= operand_kind;
       math_keys <= operand_keys;
+      math_promotes <= operand_promotes;
       math_vf <= operand_vf;
       math_usage <= merged_usage;
     end
@@ -554,6 +617,7 @@ module iba_rmw
     math_tokens_over_length <= tokens_over_length;
     math_burst_over_length <= burst_over_length[15:0];
     math_burst_covers <= ~burst_over_length[16];
+    math_backlog_covers <= ~backlog_over_pair[24];
     math_length <= operand_length;
     math_overflow <= operand_kind.doorbell & backlog_sum[23];
     math_state <= merged_state;
@@ -576,7 +640,10 @@ module iba_rmw
   logic [27:0] refill_over_length;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [15:0] refilled;
+  logic        covers;
   logic        inprof;
+  logic        promote;
+  logic        take_tokens;
   logic [15:0] new_tokens;
   logic [14:0] inprof_tag;
   logic [14:0] excess_tag;
@@ -598,10 +665,13 @@ module iba_rmw
   assign refill_over_burst = {2'b00, math_meter_product} + {{11{math_tokens_over_burst[16]}}, math_tokens_over_burst};
   assign refill_over_length = {2'b00, math_meter_product} + {{11{math_tokens_over_length[16]}}, math_tokens_over_length};
   assign refilled = refill_over_burst[27] ? refill_sum[15:0] : math_burst;
-  assign inprof = math_keys & math_burst_covers & ~refill_over_length[27];
+  assign covers = math_burst_covers & ~refill_over_length[27];
+  assign inprof = math_keys & covers;
+  assign promote = math_promotes & covers & math_backlog_covers & ~promotion_blocked;
+  assign take_tokens = inprof | promote;
 
   always_comb begin
-    if (!inprof) begin
+    if (!take_tokens) begin
       new_tokens = refilled;
     end else if (refill_over_burst[27]) begin
       new_tokens = refill_over_length[15:0];
@@ -612,7 +682,7 @@ module iba_rmw
 
   assign inprof_tag = math_inprof_start + increment(math_inprof_increment);
   assign excess_tag = math_excess_start + increment(math_excess_increment);
-  assign finish_tag = inprof ? inprof_tag : excess_tag;
+  assign finish_tag = take_tokens ? inprof_tag : excess_tag;
 
   always_comb begin
     final_state = math_state;
@@ -633,10 +703,14 @@ module iba_rmw
       final_usage[USAGE_CLASS_BIT] = inprof;
       final_usage[USAGE_KEYED_BIT] = 1'b1;
     end
+    if (promote) begin
+      final_usage[USAGE_PAIRED_BIT] = 1'b1;
+    end
   end
 
-  assign key_valid = math_valid & math_keys;
-  assign key = {inprof, finish_tag, math_vf};
+  assign key_valid = math_valid & (math_keys | promote);
+  assign key = {take_tokens, finish_tag, math_vf};
+  assign key_promotion = math_valid & promote;
 
   // write stage
   always_ff @(posedge clk) begin
@@ -672,6 +746,8 @@ module iba_rmw
   assert property (@(posedge clk) disable iff (rst || !port_rst_n) $onehot0(issue_kind));
   assert property (@(posedge clk) disable iff (rst || !port_rst_n) sweep_active |-> !issue_valid && !write_valid);
   assert property (@(posedge clk) disable iff (rst || !port_rst_n) issue_valid |=> state_from_write == $past(math_valid && math_vf == issue_vf) && usage_from_write == state_from_write);
+  assert property (@(posedge clk) disable iff (rst || !port_rst_n) math_valid |-> !(math_keys && math_promotes));
+  assert property (@(posedge clk) disable iff (rst || !port_rst_n) issue_inprof |-> issue_grant);
   assert property (@(posedge clk) disable iff (rst || !port_rst_n) issue_valid |=> state_from_old == $past(write_valid && write_vf == issue_vf) && usage_from_old == state_from_old);
 
 endmodule

@@ -132,9 +132,12 @@ module iba_shard
   logic                        insert_go;
   logic                        queue_nonempty;
   logic [ENTRY_BITS-1:0]       queue_head;
+  logic                        queue_head_promotion;
   logic [QUEUE_COUNT_BITS-1:0] queue_count;
+  logic                        queue_pop;
   logic                        key_valid;
   logic [ENTRY_BITS-1:0]       key;
+  logic                        key_promotion;
 
   // a pick always starts a step; a waiting key rides on it, else it starts its own step
   assign heap_start = pick | insert_go;
@@ -159,30 +162,61 @@ module iba_shard
     .full            (heap_full)
   );
 
+  // each queue entry carries its promotion bit
+  assign queue_pop = heap_start & queue_nonempty;
+
   iba_key_fifo #(
-    .WIDTH (ENTRY_BITS),
+    .WIDTH (ENTRY_BITS + 1),
     .DEPTH (QUEUE_DEPTH)
   ) u_keys (
     .clk        (clk),
     .rst        (rst),
     .port_rst_n (port_rst_n),
     .push       (key_valid),
-    .push_entry (key),
-    .pop        (heap_start & queue_nonempty),
+    .push_entry ({key_promotion, key}),
+    .pop        (queue_pop),
     .nonempty   (queue_nonempty),
-    .head       (queue_head),
+    .head       ({queue_head_promotion, queue_head}),
     .count      (queue_count)
   );
+
+  // one promotion key of the shard in the queue at a time; the flag rises at the edge that writes the key,
+  // so the RMW one stage behind it already sees it
+  logic promotion_waiting;
+  logic promotion_blocked;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      promotion_waiting <= 1'b0;
+    end else if (key_valid && key_promotion) begin
+      promotion_waiting <= 1'b1;
+    end else if (queue_pop && queue_head_promotion) begin
+      promotion_waiting <= 1'b0;
+    end
+  end
+
+  // a full heap takes no key of its own, and a promotion then would add one to the queue for good
+  assign promotion_blocked = promotion_waiting | heap_full;
 
   // an insertion starts two cycles after the last step at the earliest, and the head is invalid while it runs
   logic                  insert_go_next;
   logic                  hold_head;
+  logic                  pair_hold;
   logic                  head_next;
   logic                  head_live;
   logic [ENTRY_BITS-1:0] head_entry;
 
   assign insert_go_next = sweep_done & (queue_nonempty | key_valid) & ~pick & ~insert_go & ~heap_full;
-  assign head_next = sweep_done & root_valid_next & ~insert_go_next & ~hold_head;
+  assign head_next = sweep_done & root_valid_next & ~insert_go_next & ~hold_head & ~pair_hold;
+
+  // the other key of a paired VF can be the next root: the head then waits a cycle, so that the VF's
+  // second grant starts three cycles after its first at the earliest, where it takes the first one's words
+  // by forwarding
+  logic [LOCAL_BITS-1:0] picked_vf;
+
+  assign picked_vf = root[LOCAL_BITS-1:0];
+  assign pair_hold = pick & ((top_valid[0] && top_left_vf == picked_vf) || (top_valid[1] && top_right_vf == picked_vf) ||
+                             (queue_nonempty && queue_head[LOCAL_BITS-1:0] == picked_vf));
 
   // the head leaves from registers of its own, because the selector compares it far away in the same cycle;
   // head_live is the copy for the shard's own logic
@@ -273,7 +307,9 @@ module iba_shard
   logic [QUEUE_COUNT_BITS+1:0] reserved_next;
 
   assign doorbell_count_next = doorbell_count + 2'(doorbell_accept) - 2'(take_doorbell);
-  assign reserved_next = (QUEUE_COUNT_BITS + 2)'(queue_count) + (QUEUE_COUNT_BITS + 2)'(math_keys) +
+  // one entry stays reserved for a promotion key while none waits
+  assign reserved_next = (QUEUE_COUNT_BITS + 2)'(queue_count) + (QUEUE_COUNT_BITS + 2)'(~promotion_waiting) +
+                         (QUEUE_COUNT_BITS + 2)'(math_keys) +
                          (QUEUE_COUNT_BITS + 2)'(doorbell_count) + (QUEUE_COUNT_BITS + 2)'(doorbell_accept) +
                          (QUEUE_COUNT_BITS + 2)'(read_may_key) + (QUEUE_COUNT_BITS + 2)'(operand_keys) +
                          (QUEUE_COUNT_BITS + 2)'(1);
@@ -317,6 +353,7 @@ module iba_shard
     .issue_software (take_software),
     .issue_gather   (take_engine & eng_gather_req),
     .issue_write    (take_engine & ~eng_gather_req),
+    .issue_inprof   (pick & root[ENTRY_BITS-1]),
     .grant_vf       (root[LOCAL_BITS-1:0]),
     .scrub_vf       (scrub_vf),
     .engine_vf      (engine_vf),
@@ -331,6 +368,7 @@ module iba_shard
     .sw_wdata       (sw_wdata),
     .sw_wmask       (sw_wmask),
     .eng_inverse    (eng_inverse),
+    .promotion_blocked (promotion_blocked),
     .read_valid     (read_valid),
     .read_vf        (read_vf),
     .read_may_key   (read_may_key),
@@ -342,6 +380,7 @@ module iba_shard
     .math_keys      (math_keys),
     .key_valid      (key_valid),
     .key            (key),
+    .key_promotion  (key_promotion),
     .gnt_valid      (gnt_valid),
     .gnt_vf         (gnt_vf),
     .gnt_bytes      (gnt_bytes),
@@ -362,5 +401,9 @@ module iba_shard
   // selector contract
   assert property (@(posedge clk) disable iff (rst || !port_rst_n) pick |-> $past(head_valid));
   assert property (@(posedge clk) disable iff (rst || !port_rst_n) pick |-> !$past(pick));
+
+  // promotion keys
+  assert property (@(posedge clk) disable iff (rst || !port_rst_n) key_valid && key_promotion |-> !promotion_waiting && !heap_full);
+  assert property (@(posedge clk) disable iff (rst || !port_rst_n) key_promotion |-> key_valid && key[ENTRY_BITS-1]);
 
 endmodule
