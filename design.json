@@ -25,6 +25,7 @@
     "rtl/iba_shard.sv",
     "rtl/iba_slot_arbiter.sv",
     "rtl/iba_sync.sv",
+    "rtl/iba_tag_bins.sv",
     "rtl/iba_vf_ram.sv",
     "rtl/iba_vtime.sv",
     "rtl/nosaxa_iba.sv"

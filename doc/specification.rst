@@ -335,19 +335,46 @@ keeps every live key of class ``c`` (made and not yet granted) within
 two live keys of one class is correct.
 
 The tag space is cut into eight bins of 4,096 tags, bin ``b`` holding the
-tags ``4096 b`` to ``4096 b + 4095``. Each shard counts its live keys of
-each class in each bin, in 9-bit counts: a count rises when the RMW's math stage makes a key
-and falls when the selector picks that entry. The shard registers the
-occupied bins of each class (8 bits) for the selector. The selector ORs the
-shards' bins, adds the bin of ``V_c(n - 8) + 1``, the class's virtual time
-eight cycles earlier plus one, and takes the oldest of these bins, scanning
-forward from the bin of ``V_c - 4095``. The floor is the last tag of that
-bin, and ``V_c`` moves to ``t`` or to the floor, whichever comes first, and
-only when it is ahead.
+tags ``4096 b`` to ``4096 b + 4095`` (tag bits 14:12). Each shard counts
+its live keys of each class in each bin, in 9-bit counts, which hold the 255
+heap entries and every key in the FIFO and the pipeline with either shard
+count. A count rises at the edge after the one that writes a new key into
+the FIFO, from a register of the key's class and bin, and falls at the edge
+after a pick, by the class and bin of the shard's root. The shard registers
+the occupied bins of each class (8 bits) at the same edge as the counts, and
+the selector registers the OR of the shards' bins on arrival. It adds the
+bin of ``V_c(n - 8) + 1``, the class's virtual time eight cycles earlier
+plus one, and takes the oldest of these bins, scanning forward from the bin
+of ``V_c - 4095``. The floor is the last tag of that bin, and ``V_c`` moves
+to ``t`` or to the floor, whichever comes first, and only when it is ahead.
 
-Every key that the bins do not show yet was made within the last eight
-cycles, from a virtual time at least ``V_c(n - 8)``, so its tag is at least
-``V_c(n - 8) + 1``, which the added bin covers. Every live key therefore lies
+A key reaches the selector's view of the bins five edges after the virtual
+time that its start tag was taken from:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Edge
+     - Step
+   * - 0
+     - ``V_c`` register loaded
+   * - 1
+     - Shard's entry register of the virtual time
+   * - 2
+     - Start tag in the math-stage registers
+   * - 3
+     - Key in the FIFO and in the bin counts' key register
+   * - 4
+     - Count and the shard's occupied bins
+   * - 5
+     - Selector's register of the block's bins, read by the next update
+
+The update that follows edge ``n`` therefore sees every key made from a
+virtual time of edge ``n - 5`` or earlier. Every key that the bins do not
+show yet was made from a virtual time at least ``V_c(n - 4)``, so its tag is
+at least ``V_c(n - 8) + 1``, which the added bin covers with four cycles to
+spare. Every live key therefore lies
 at or after the first tag of the floor's bin, and ``V_c`` at or before its
 last tag, 4,095 later. The virtual time advances by at most one bin in eight
 cycles, 512 tags a cycle on average. Grants at one a cycle move it faster

@@ -32,6 +32,8 @@ module iba_shard
   input  logic [9:0]            meter_time,
   input  logic [14:0]           vtime_inprof,
   input  logic [14:0]           vtime_excess,
+  output logic [BINS-1:0]       bins_inprof,
+  output logic [BINS-1:0]       bins_excess,
 
   input  logic                  sw_req,
   input  logic                  sw_write,
@@ -392,6 +394,21 @@ module iba_shard
     .eng_write_ack  (eng_write_ack),
     .overflow_pulse (overflow_pulse),
     .overflow_vf    (overflow_vf)
+  );
+
+  // live keys by tag bin
+  iba_tag_bins u_bins (
+    .clk             (clk),
+    .rst             (rst),
+    .port_rst_n      (port_rst_n),
+    .key_valid       (key_valid),
+    .key_inprof      (key[ENTRY_BITS-1]),
+    .key_bin         (key[ENTRY_BITS-2 -: BIN_BITS]),
+    .pick            (pick),
+    .pick_inprof     (root[ENTRY_BITS-1]),
+    .pick_bin        (root[ENTRY_BITS-2 -: BIN_BITS]),
+    .occupied_inprof (bins_inprof),
+    .occupied_excess (bins_excess)
   );
 
   // head register

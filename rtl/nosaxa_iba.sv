@@ -125,6 +125,8 @@ module nosaxa_iba
   logic [SHARDS-1:0]                        overflow_pulse;
   logic [SHARDS-1:0][LOCAL_BITS-1:0]        overflow_vf;
   logic [SHARDS-1:0]                        sweep_done;
+  logic [SHARDS-1:0][BINS-1:0]              bins_inprof;
+  logic [SHARDS-1:0][BINS-1:0]              bins_excess;
 
   // time bases and status
   logic [METER_BITS-1:0] meter_time;
@@ -193,6 +195,8 @@ module nosaxa_iba
       .meter_time     (meter_time),
       .vtime_inprof   (vtime_inprof),
       .vtime_excess   (vtime_excess),
+      .bins_inprof    (bins_inprof[s]),
+      .bins_excess    (bins_excess[s]),
       .sw_req         (sw_req[s]),
       .sw_write       (sw_write),
       .sw_mem         (sw_mem),
@@ -253,13 +257,29 @@ module nosaxa_iba
     .grant_count      (grant_count)
   );
 
+  // occupied tag bins of the whole block
+  logic [BINS-1:0] block_bins_inprof;
+  logic [BINS-1:0] block_bins_excess;
+
+  always_comb begin
+    block_bins_inprof = '0;
+    block_bins_excess = '0;
+    for (int s = 0; s < SHARDS; s++) begin
+      block_bins_inprof = block_bins_inprof | bins_inprof[s];
+      block_bins_excess = block_bins_excess | bins_excess[s];
+    end
+  end
+
   iba_vtime u_vtime (
     .clk          (clk),
     .rst          (core_rst[RESET_SELECT]),
+    .port_rst_n   (rst_n),
     .time_tick    (time_tick),
     .pick_valid   (pick_valid),
     .pick_inprof  (pick_inprof),
     .pick_tag     (pick_tag),
+    .bins_inprof  (block_bins_inprof),
+    .bins_excess  (block_bins_excess),
     .meter_time   (meter_time),
     .vtime_inprof (vtime_inprof),
     .vtime_excess (vtime_excess)
