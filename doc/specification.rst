@@ -268,14 +268,15 @@ are, so that they go on describing the excess key.
 The two keys of a paired VF can meet near the root, so after a pick the
 shard's head is withdrawn for the next cycle when the picked VF is also at
 one of the root's two children or at the front of the insertion FIFO. The
-removal of the pick makes one of these the new root, and it cannot be
-picked before the third cycle after the first pick. The VF's second grant
-RMW then starts three cycles or more after its first, and takes the first
-one's words by forwarding.
+removal of the pick makes one of these the new root, whose pick is then
+registered three edges after the first pick at the earliest. The VF's
+second grant RMW starts three cycles or more after its first, and takes the
+first one's words from its math result by forwarding.
 
 The grant RMW of a paired VF takes the class of its pick from the root's
-in-profile bit in the pick cycle, which holds the picked key. It subtracts ``len`` from the backlog as every grant does, clears
-usage bit 55 and keeps the VF keyed, because the other key still waits. It
+in-profile bit in the pick cycle, when the root still holds the picked key.
+It subtracts ``len`` from the backlog as every grant does, clears usage bit
+55 and keeps the VF keyed, because the other key still waits. It
 stores no new grant length, so the other key is also granted ``len`` bytes,
 which the backlog still holds. When the in-profile key was granted, the
 same RMW promotes the VF again if the conditions above hold (its backlog
