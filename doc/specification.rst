@@ -831,7 +831,8 @@ and the macro grid's M5 straps to their M4 stripes. With M6 and M7 at 12 um
 the drop reached 6.5% on VDD and 7.1% on VSS at memory pins (run 013).
 Halving the M6 pitch removed about half of it, and the M7 pitch and the
 denser M5 over the memories most of the rest. M5 in the core and the mesh
-were already dense enough.
+were already dense enough. On the final layout of run 014 the drop is 2.83%
+on VDD and 2.33% on VSS at 320 mW (estimate on typical-only memory views).
 
 For the static drop analysis the package's bumps land on M9. Each rail's
 bumps stand on a 50 um grid, the VSS bumps 25 um east of the VDD bumps, and
@@ -844,10 +845,16 @@ Clock tree
 ~~~~~~~~~~
 
 ``clk`` enters on the west edge and is driven from a root buffer at the
-centre of the L, with its wires estimated on M5. The macros' clock pins sit
-on leaf buffers of their own on the register tree, each a twin of the leaf
-that drives the nearest flip-flop. ``axi_clk`` has a small tree beside
-the AXI logic.
+centre of the L, with its wires estimated on M5. The macros' clock pins are
+ordinary sinks of the register tree, which is built to a skew of 20 ps so
+that legalization and routing stay within the 30 ps target. ``axi_clk``
+has a small tree beside the AXI logic.
+
+The insertion delay is set by distance. The farthest flip-flops, at the
+south-east end of shard 3, lie about 410 um from the ``clk`` pin along the
+tree, which takes nine buffer levels. A tree without the centre root
+buffer, larger clusters at the leaves and larger buffers were all later at
+the clock tree stage (run 014).
 
 The trees are held to the targets below at the slow corner, on extracted
 wires and without derates. The insertion bound keeps the 5% early and late
@@ -859,16 +866,16 @@ derates on the clock paths, about a tenth of the insertion delay, near the
 
    * - target
      - bound
-     - final layout (run 011)
+     - final layout (run 014)
    * - skew among the flip-flops of one clock
      - 30 ps
-     - 35.5 ps (``clk``), 1.0 ps (``axi_clk``)
+     - 15.9 ps (``clk``), 1.3 ps (``axi_clk``)
    * - insertion delay to any flip-flop
      - 300 ps
-     - 295.4 ps (``clk``), 105.9 ps (``axi_clk``)
+     - 290.0 ps (``clk``), 108.8 ps (``axi_clk``)
    * - macro clock pins against the flip-flops
      - within 30 ps of their range
-     - 247.6 to 317.3 ps, against 259.9 to 295.4 ps
+     - 272.6 to 285.7 ps, against 274.1 to 290.0 ps
 
 Timing budgets
 --------------

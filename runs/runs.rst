@@ -161,3 +161,57 @@ the stage did not produce the figure.
      - \-
      - 1
      - \-
+   * - 014 (padding and tree trial)
+     - a30784c
+     - global route, stopped at the gate (lockup path)
+     - -16.1
+     - -16.1
+     - +8.7
+     - 3
+     - \-
+     - \-
+   * - 014 (no lockup latch)
+     - 2e4179d
+     - global route, stopped at the gate (overflow)
+     - +29.8
+     - 0
+     - +8.4
+     - 4
+     - \-
+     - \-
+   * - 014 (whole route after repair, M6 at 0.05)
+     - 2e4179d and the route of ba46be3
+     - global route, stopped at the gate (overflow)
+     - +31.4
+     - 0
+     - +5.8
+     - 3
+     - \-
+     - \-
+   * - 014 (M6 without reserve)
+     - ba46be3
+     - detailed route (shorts at memory pins), ECO stopped at extraction
+     - +5.7
+     - 0
+     - +7.9
+     - 0
+     - 22
+     - \-
+   * - 014
+     - 9d036f6
+     - detailed route, ECO, fill and GDS
+     - +10.8
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 27,264
+   * - 014 (sign-off slack, routing, drc, power and ir)
+     - 9d036f6
+     - sign-off checks on run 014's final layout
+     - +26.0
+     - 0
+     - +7.3
+     - \-
+     - 0
+     - \-
