@@ -130,9 +130,18 @@ skew::
          drop/VSS: 2.3277 % (at most 3), 16.3 mV at g_shard[0].u_shard.u_rmw.u_state.g_two.u_lower.macro (6.34, 18.72)
          fail pending/*: nothing fails under the pending row nosaxa_iba:ir: remove the row
 
-No V0.M1.AUX.3 marker is left in the windows drawn, against two in run 012, so the vias kept inside M1 pins
-removed the stub that widened a pin's M1 over its V0. The bump source points written by
+A second draw of 131 windows (``--seed 2``), run after the drc row was removed, passed as well, and the
+electrical, clocks and structure checks passed on the same layout::
+
+   PASS  drc          3 of 3 items passed, 1702 s
+   PASS  electrical   13 of 13 items passed, 892 s
+   PASS  clocks       16 of 16 items passed, 1805 s
+   PASS  structure    7 of 7 items passed, 68 s
+
+No V0.M1.AUX.3 marker is left in either draw, against two in run 012, so the vias kept inside M1 pins
+removed the stub that widened a pin's M1 over its V0. The structure check finds no latch, so the lockup
+latch's entry under [[allow]] is not missed. The bump source points written by
 ``scripts/power_sources.py`` from the final DEF are the same as those in the configuration, since the grid
 is unchanged. Hold at sign-off is 0.1 ps above the flow's own figure and 0.7 ps above the 6.6 ps of the
-specification. The whole sign-off run was not repeated, and equivalence, LVS, the bench and the electrical
-checks were not run on this layout.
+specification. The routed netlist is proved equal to the source (make equiv, 24 s). The whole sign-off run
+was not repeated, and LVS, gate-level simulation and the bench were not run on this layout.
