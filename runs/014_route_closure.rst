@@ -5,11 +5,12 @@ The flow ran from the floorplan on the frozen netlist with the new power grid, f
 stage to a filled database and a GDS. It started from a trial that padded AOI221x1 by two sites, kept the
 memories on the register tree as ordinary sinks (tree built to 20 ps, hold margin 8 ps) and kept vias inside
 pins from M1 to M4. That trial had stopped at the route gate with an overflow of 3 and setup at -16.1 ps.
-Four runs followed, each from the stage whose inputs changed.
+Four runs followed. Three of them restarted at the floorplan, since the settings take part in every stage's
+stamp, and the clock tree stage's database came out byte for byte the same each time.
 
 Lockup latch. The only failing path was func-mode ``axi_clk``, from ``scan_lockup_15`` (a latch open while
 ``clk`` is low) into ``u_axi.s_axi_rresp[0]/SI``. The latch launches on the falling ``clk`` edge, whose clock
-arrives about 340 ps into the tree, and the ``axi_clk`` flop captures at about 110 ps, so half a ``clk``
+arrives 368 ps into the tree, and the ``axi_clk`` flop captures at about 110 ps, so half a ``clk``
 period was lost to the difference between the trees. A lockup latch is needed only where the capturing clock
 can come later than the launching one, and here it always comes earlier. The last chain now passes from
 the last core flop's QN straight to the first axi flop's SI. Setup on ``axi_clk`` went from -16.1 ps to
