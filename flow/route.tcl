@@ -29,6 +29,18 @@ global_route -congestion_report_file $build/flow/route_congestion_repaired.rpt
 estimate_parasitics -global_routing
 report_stage route_repaired
 
+# the whole route moves wires that the hold repair had counted on, and the endpoints it left just above the
+# margin came out 4 ps under it (run 015); they are padded once more on the new routes
+if {[sta::worst_slack_cmd min] * 1e12 < $hold_margin} {
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build/flow/route_congestion_repaired.rpt
+  check_placement
+  estimate_parasitics -global_routing
+  report_stage route_repaired
+}
+
 # detailed routing starts only from a route that meets timing or nearly so, and without overflow beyond a
 # single track or two at a gcell edge, which the global router's own rounds leave over the memory columns
 # (one track over shard 0's usage memories with the 6 um grid) and the detailed router clears
