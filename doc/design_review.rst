@@ -2,9 +2,13 @@ Design review
 =============
 
 The plan was reviewed before design work by reviewers who had no part in
-it, and every finding was accepted. The last table holds the findings of the
-implementation, from simulation and the placement runs. A test is named by
-its testbench run (``+test=NAME``).
+it, and every finding was accepted. The table of the implementation holds
+the findings from simulation and the placement runs. The promotion and the
+virtual-time floor, which came after RTL freeze from the second review's
+cases 1 and 2, were reviewed in the same way before their RTL was written,
+from the requirements and the specification alone, and every finding was
+accepted (last table). A test is named by its testbench run
+(``+test=NAME``).
 
 .. list-table:: Review of the plan
    :header-rows: 1
@@ -126,18 +130,22 @@ its testbench run (``+test=NAME``).
      - Covered by
    * - 1
      - A VF keyed as excess stays excess after its tokens refill, because
-       its waiting key is never promoted, and it misses its committed rate.
-     - open
-     - None in this release. Listed as a known weakness.
-     - ``promote_excess``
+       its waiting key is never promoted, and it misses its committed rate
+       (0% of it in ``committed_rate`` on the frozen RTL).
+     - fixed after freeze
+     - Promotion: the VF gets a second, in-profile key beside its waiting
+       excess key (specification, section Promotion), reviewed in the third
+       table below.
+     - ``promote_excess``, ``committed_rate``
    * - 2
      - The tags of a VF that keeps its backlog drift from the virtual time,
        and shards drift apart.
-     - partly fixed
-     - A continuing VF's start tag is clamped to ``[V, V + 8192]``. Entries
-       left behind their class's virtual time by more than 2^14 after a
-       long wait remain open and listed.
-     - ``shard_drift``
+     - fixed after freeze
+     - A continuing VF's start tag is clamped to ``[V, V + 4096]``, and the
+       virtual time of each class stops at a floor given by the oldest bin
+       of live keys (specification, section Virtual-time floor), so every
+       live key stays within ``[V - 4095, V + 12,287]``.
+     - ``shard_drift``, ``drift_wrap``, ``floor_hold``
    * - 3
      - Doorbells to one shard take every RMW slot, so the engine never
        gathers or writes back.
@@ -202,3 +210,59 @@ its testbench run (``+test=NAME``).
      - One more stage in the scan pipeline, so that the data register takes
        the macro's output of its own address.
      - ``engine_last_word``
+
+.. list-table:: Review of the promotion and the virtual-time floor
+   :header-rows: 1
+   :widths: 6 34 12 30 18
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix in the design
+     - Covered by
+   * - P1
+     - The two keys of a paired VF meet near the root: the second is picked
+       two cycles after the first, and its grant RMW reads the word that the
+       first has not yet written, so 8 KB are granted against a backlog
+       that falls by 4 KB and the VF is left keyed without a key.
+     - serious
+     - After a pick the head is withdrawn for one cycle when the picked VF
+       is also at a child of the root or at the front of the FIFO, so the
+       second grant RMW starts where forwarding covers it.
+     - ``paired_inprof_first``, ``paired_excess_first``
+   * - P2
+     - A promotion that needs an empty FIFO at its math stage never comes in
+       a shard picked every other cycle, since a grant's key is then always
+       in the FIFO; a VF at 100 bytes per tick got 53% of its rate. With
+       ``B = R * 512 + len`` one missed promotion in ten refills gives 91%.
+     - serious
+     - One FIFO entry is reserved for a promotion key, marked by a bit in
+       the entry, and a promotion waits only while another one is in the
+       FIFO. The guarantee asks ``B >= R * W + 2 * len``.
+     - ``committed_rate``, ``promote_full_heap``
+   * - P3
+     - With 16-bit burst and token fields the guarantee cannot hold above
+       119 bytes per tick at the fastest tick, which the guarantee did not
+       say.
+     - moderate
+     - The range is stated: up to ``(65,535 - 2 * len) / W`` bytes per tick.
+     - ``committed_rate`` (inside the range)
+   * - P4
+     - A software write of usage field 3 can set or clear the paired bit, so
+       a VF is granted beyond its backlog or left keyed without a key.
+     - moderate
+     - Software writes leave bits 55:40 of the usage word as they are.
+     - ``usage_bits``
+   * - P5
+     - A re-promotion at a grant could read the backlog before the grant's
+       own ``len`` is taken, and the second key then exceeds the backlog.
+     - minor
+     - The condition reads the backlog after the RMW's own change.
+     - ``grant_beyond_backlog``
+   * - P6
+     - Bin counts of 8 bits wrap at 256 keys in one bin with four shards,
+       and the floor then passes live keys.
+     - minor
+     - 9-bit counts, with an assertion against underflow and overflow.
+     - Unit test of the floor and the bins
+
