@@ -11,6 +11,9 @@ package iba_model_pkg;
   localparam longint BACKLOG_MAX = 64'd8388607;
   localparam longint GRANTED_MAX = 64'd16777215;
   localparam int GRANT_LATENCY = 3;
+  localparam int START_CLAMP = 4096;
+  localparam int BIN_SIZE = 4096;
+  localparam int TRACKS_MAX = 6;
 
   // tag arithmetic
 
@@ -38,18 +41,28 @@ package iba_model_pkg;
     return int'(product);
   endfunction
 
-  // start tag of a key that stays in its class
-  function automatic int start_tag(int finish, int vtime);
-    if (tag_wrap(finish - vtime) >= TAG_HALF) return vtime;
-    if (tag_wrap(finish - vtime) > INCREMENT_MAX) return tag_wrap(vtime + INCREMENT_MAX);
-    return finish;
+  // unwrapped tags: bins of 4,096 and the start clamp
+  function automatic longint bin_end(longint value);
+    longint bin;
+    bin = value >= 0 ? value / BIN_SIZE : -((-value + BIN_SIZE - 1) / BIN_SIZE);
+    return bin * BIN_SIZE + BIN_SIZE - 1;
   endfunction
 
-  // a pick of tag t moves the class's virtual time only forward
-  function automatic int vtime_after(int vtime, int tag);
+  // the design compares the stored finish tag with the virtual time modulo 2^15
+  function automatic longint clamp_start(longint finish, longint vtime);
     int distance;
-    distance = tag_wrap(tag - vtime);
-    return (distance >= 1 && distance < TAG_HALF) ? tag : vtime;
+    distance = tag_wrap(finish - vtime);
+    if (distance >= TAG_HALF) return vtime;
+    if (distance > START_CLAMP) return vtime + START_CLAMP;
+    return vtime + distance;
+  endfunction
+
+  function automatic longint smaller(longint a, longint b);
+    return a < b ? a : b;
+  endfunction
+
+  function automatic longint larger(longint a, longint b);
+    return a > b ? a : b;
   endfunction
 
   // engine arithmetic
@@ -112,19 +125,11 @@ package iba_model_pkg;
     longint cycle;
   } doorbell_t;
 
-  // a virtual time also as the integer it would be without the 15-bit wrap
-  typedef struct {
-    longint cycle;
-    int value;
-    longint unwrapped;
-  } vtime_change_t;
-
-  typedef int intq_t[$];
-
   typedef struct {
     longint cycle;
     int vf;
-    longint unwrapped;
+    longint low;
+    longint high;
   } pick_record_t;
 
   typedef struct {
@@ -134,7 +139,105 @@ package iba_model_pkg;
     bit inprof;
     bit tag_known;
     int tag;
+    bit tag_bounded;
+    longint tag_low;
+    longint tag_high;
   } grant_record_t;
+
+  // the key a grant took: class, tag interval and the last cycle at which it can have been made
+  typedef struct {
+    bit class_known;
+    bit inprof;
+    bit tag_bounded;
+    longint tag_low;
+    longint tag_high;
+    longint made_by;
+  } pick_t;
+
+  typedef struct {
+    int vf;
+    int generation;
+    longint made_from;
+    longint ready;
+    int length_min;
+  } pending_key_t;
+
+  // one account of the keys a VF holds; a VF keeps several while the grants seen cannot tell them apart
+  //   0  one key, made at a doorbell or at the last grant, evaluated at its grant
+  //   1  an excess key of held_len bytes and known tag, with a promotion key possibly beside it
+  //   2  a promotion key alone, after its excess key was granted first
+  //   3  unknown keys, until the backlog is empty
+  class key_track;
+    int kind;
+    int cut;
+    longint token_low;
+    longint token_high;
+    longint meter_low;
+    longint meter_high;
+    bit class_known;
+    bit key_inprof;
+    bit tag_bounded;
+    longint finish_low;
+    longint finish_high;
+    bit rekey_valid;
+    longint rekey_low[2];
+    longint rekey_high[2];
+    int held_len;
+    longint held_made_by;
+    longint promo_low;
+    longint promo_high;
+    bit restart_next;
+    longint lost_since;
+
+    function key_track copy();
+      key_track other;
+      other = new();
+      other.kind = kind;
+      other.cut = cut;
+      other.token_low = token_low;
+      other.token_high = token_high;
+      other.meter_low = meter_low;
+      other.meter_high = meter_high;
+      other.class_known = class_known;
+      other.key_inprof = key_inprof;
+      other.tag_bounded = tag_bounded;
+      other.finish_low = finish_low;
+      other.finish_high = finish_high;
+      other.rekey_valid = rekey_valid;
+      other.rekey_low = rekey_low;
+      other.rekey_high = rekey_high;
+      other.held_len = held_len;
+      other.held_made_by = held_made_by;
+      other.promo_low = promo_low;
+      other.promo_high = promo_high;
+      other.restart_next = restart_next;
+      other.lost_since = lost_since;
+      return other;
+    endfunction
+
+    function bit same_shape(key_track other);
+      return kind == other.kind && cut == other.cut && class_known == other.class_known &&
+             key_inprof == other.key_inprof && held_len == other.held_len && restart_next == other.restart_next &&
+             rekey_valid == other.rekey_valid && tag_bounded == other.tag_bounded;
+    endfunction
+
+    function void widen(key_track other);
+      token_low = smaller(token_low, other.token_low);
+      token_high = larger(token_high, other.token_high);
+      meter_low = smaller(meter_low, other.meter_low);
+      meter_high = larger(meter_high, other.meter_high);
+      finish_low = smaller(finish_low, other.finish_low);
+      finish_high = larger(finish_high, other.finish_high);
+      for (int c = 0; c < 2; c++) begin
+        rekey_low[c] = smaller(rekey_low[c], other.rekey_low[c]);
+        rekey_high[c] = larger(rekey_high[c], other.rekey_high[c]);
+      end
+      held_made_by = larger(held_made_by, other.held_made_by);
+      promo_low = smaller(promo_low, other.promo_low);
+      promo_high = larger(promo_high, other.promo_high);
+      lost_since = smaller(lost_since, other.lost_since);
+    endfunction
+  endclass
 
   // per VF mirror; token counts are kept as an interval because the meter time at keying is only known to a window
   class vf_state;
@@ -148,33 +251,37 @@ package iba_model_pkg;
     longint accepted;
     longint granted;
     longint window_granted;
-    int cut;
-    longint last_key_cycle;
+    bit ever_keyed;
+    longint grants;
+    longint last_grant_cycle;
+    longint pending_since;
+    key_track tracks[$];
+    int generation;
 
+    // summary of the tracks, as the state and usage words hold it
     longint token_low;
     longint token_high;
     longint meter_low;
     longint meter_high;
-
     bit class_known;
     bit key_inprof;
     bit tag_known;
     int finish_tag;
     bit unwrapped_known;
     longint finish_unwrapped;
-    bit rekey_known[2];
-    int rekey_options[2][$];
-    longint rekey_options_unwrapped[2][$];
-    bit ever_keyed;
-    longint grants;
-    longint last_grant_cycle;
-    longint pending_since;
+
+    // bounds of the live keys' tags, for the floor
+    bit live_low_on[2];
+    longint live_low[2];
+    bit live_high_on[2];
+    longint live_high[2];
 
     function new();
       reset();
     endfunction
 
     function void reset();
+      key_track first;
       inverse = 0;
       rate = 0;
       burst = 0;
@@ -184,40 +291,105 @@ package iba_model_pkg;
       accepted = 0;
       granted = 0;
       window_granted = 0;
-      cut = 0;
-      last_key_cycle = 0;
-      token_low = 0;
-      token_high = 0;
-      meter_low = 0;
-      meter_high = 0;
-      class_known = 1;
-      key_inprof = 0;
-      tag_known = 1;
-      finish_tag = 0;
-      unwrapped_known = 1;
-      finish_unwrapped = 0;
-      rekey_known = '{0, 0};
       ever_keyed = 0;
       grants = 0;
       last_grant_cycle = -1;
       pending_since = -1;
+      generation = 0;
+      first = new();
+      first.kind = 0;
+      first.cut = 0;
+      first.token_low = 0;
+      first.token_high = 0;
+      first.meter_low = 0;
+      first.meter_high = 0;
+      first.class_known = 1;
+      first.key_inprof = 0;
+      first.tag_bounded = 1;
+      first.finish_low = 0;
+      first.finish_high = 0;
+      first.rekey_valid = 0;
+      first.held_len = 0;
+      first.restart_next = 0;
+      first.lost_since = 0;
+      tracks.delete();
+      tracks.push_back(first);
+      live_low_on = '{0, 0};
+      live_high_on = '{0, 0};
+      summarize();
     endfunction
 
     function longint backlog();
       return accepted - granted;
     endfunction
+
+    function longint accepted_by(longint cycle);
+      longint sum;
+      sum = accepted;
+      for (int i = doorbells.size() - 1; i >= 0 && doorbells[i].cycle > cycle; i--) sum -= doorbells[i].bytes;
+      return sum;
+    endfunction
+
+    // first cycle at which the accepted bytes reached a total
+    function longint accepted_reached(longint total);
+      longint sum;
+      sum = 0;
+      foreach (doorbells[i]) begin
+        sum += doorbells[i].bytes;
+        if (sum >= total) return doorbells[i].cycle;
+      end
+      return 64'h3fffffffffffffff;
+    endfunction
+
+    function void summarize();
+      key_track first;
+      first = tracks[0];
+      token_low = first.token_low;
+      token_high = first.token_high;
+      meter_low = first.meter_low;
+      meter_high = first.meter_high;
+      class_known = first.class_known;
+      key_inprof = first.key_inprof;
+      tag_known = first.tag_bounded && first.finish_low == first.finish_high;
+      foreach (tracks[i]) begin
+        token_low = smaller(token_low, tracks[i].token_low);
+        token_high = larger(token_high, tracks[i].token_high);
+        meter_low = smaller(meter_low, tracks[i].meter_low);
+        meter_high = larger(meter_high, tracks[i].meter_high);
+        if (!tracks[i].class_known || tracks[i].key_inprof != first.key_inprof) class_known = 0;
+        if (!tracks[i].tag_bounded || tracks[i].finish_low != first.finish_low || tracks[i].finish_high != first.finish_low)
+          tag_known = 0;
+      end
+      finish_tag = tag_wrap(first.finish_low);
+      unwrapped_known = tag_known;
+      finish_unwrapped = first.finish_low;
+    endfunction
+
+    // a promotion key may stand beside the VF's excess key without a grant of it seen yet
+    function bit promotion_possible();
+      if (backlog() < 2 || burst < 1) return 0;
+      foreach (tracks[i]) if (tracks[i].kind == 1 || tracks[i].kind == 3 || (tracks[i].kind == 0 && rate > 0)) return 1;
+      return 0;
+    endfunction
   endclass
 
   class iba_model;
     vf_state vf[VFS];
+
+    // each class's virtual time as an interval of unwrapped values, with its history by pick cycle
+    longint vtime_low[2];
+    longint vtime_high[2];
+    longint history_cycle[2][$];
+    longint history_low[2][$];
+    longint history_high[2][$];
     int vtime[2];
     longint vtime_unwrapped[2];
     bit vtime_known[2];
-    // while a pick of an uncertain tag leaves a few possible virtual times, all of them are followed
-    bit vtime_lost[2];
-    int vtime_options[2][$];
-    longint vtime_options_unwrapped[2][$];
-    vtime_change_t vtime_history[2][$];
+
+    int live_low_count[2][longint];
+    int live_high_count[2][longint];
+    pending_key_t pending_keys[$];
+
     longint meter_by_cycle[$];
     longint total_grants;
     longint overflow_count;
@@ -230,6 +402,7 @@ package iba_model_pkg;
     string drift_error;
     longint drift_lag_max;
     longint span_max;
+    longint floor_held;
     pick_record_t pick_log[2][$];
     grant_record_t grant_log[MAX_SHARDS][$];
     int shards;
@@ -247,22 +420,24 @@ package iba_model_pkg;
     function void reset(longint meter_now = 0);
       foreach (vf[v]) begin
         vf[v].reset();
-        vf[v].meter_low = meter_now;
-        vf[v].meter_high = meter_now;
+        vf[v].tracks[0].meter_low = meter_now;
+        vf[v].tracks[0].meter_high = meter_now;
+        vf[v].summarize();
       end
-      vtime[0] = 0;
-      vtime[1] = 0;
-      vtime_unwrapped[0] = 0;
-      vtime_unwrapped[1] = 0;
-      vtime_known[0] = 1;
-      vtime_known[1] = 1;
       for (int c = 0; c < 2; c++) begin
-        vtime_lost[c] = 0;
-        vtime_options[c] = '{0};
-        vtime_options_unwrapped[c] = '{0};
+        vtime_low[c] = 0;
+        vtime_high[c] = 0;
+        history_cycle[c].delete();
+        history_low[c].delete();
+        history_high[c].delete();
+        history_cycle[c].push_back(-64'sd1000000);
+        history_low[c].push_back(0);
+        history_high[c].push_back(0);
+        live_low_count[c].delete();
+        live_high_count[c].delete();
       end
-      vtime_history[0].delete();
-      vtime_history[1].delete();
+      pending_keys.delete();
+      summarize_vtime();
       total_grants = 0;
       overflow_count = 0;
       first_overflow_vf = 0;
@@ -271,9 +446,18 @@ package iba_model_pkg;
       drift_error = "";
       drift_lag_max = 0;
       span_max = 0;
+      floor_held = 0;
       pick_log[0].delete();
       pick_log[1].delete();
       foreach (grant_log[i]) grant_log[i].delete();
+    endfunction
+
+    function void summarize_vtime();
+      for (int c = 0; c < 2; c++) begin
+        vtime_known[c] = vtime_low[c] == vtime_high[c];
+        vtime[c] = tag_wrap(vtime_low[c]);
+        vtime_unwrapped[c] = vtime_low[c];
+      end
     endfunction
 
     // meter time, as ticks generated up to each cycle
@@ -288,6 +472,29 @@ package iba_model_pkg;
       return meter_by_cycle[cycle];
     endfunction
 
+    // last history entry at or before a cycle
+    function int history_index(int c, longint cycle);
+      int low;
+      int high;
+      int middle;
+      low = 0;
+      high = history_cycle[c].size() - 1;
+      while (low < high) begin
+        middle = (low + high + 1) / 2;
+        if (history_cycle[c][middle] <= cycle) low = middle;
+        else high = middle - 1;
+      end
+      return low;
+    endfunction
+
+    function longint vtime_low_at(int c, longint cycle);
+      return history_low[c][history_index(c, cycle)];
+    endfunction
+
+    function longint vtime_high_at(int c, longint cycle);
+      return history_high[c][history_index(c, cycle)];
+    endfunction
+
     function void configure(int v, int field, int value);
       case (field)
         0: vf[v].inverse = value;
@@ -300,10 +507,48 @@ package iba_model_pkg;
       endcase
     endfunction
 
+    function void inverse_range(vf_state s, int c, output int low, output int high);
+      if (c == 1) begin
+        low = inverse_used(s.inverse);
+        high = low;
+      end else if (s.excess_known) begin
+        low = inverse_used(s.excess);
+        high = low;
+      end else begin
+        low = INVERSE_MIN;
+        high = INVERSE_MAX;
+      end
+    endfunction
+
+    // live-key bounds of one VF, kept in ordered counts so that the oldest bound is the first index
+    function void set_live(int v, int c, bit low_on, longint low, bit high_on, longint high);
+      vf_state s;
+      s = vf[v];
+      if (s.live_low_on[c]) begin
+        live_low_count[c][s.live_low[c]]--;
+        if (live_low_count[c][s.live_low[c]] == 0) live_low_count[c].delete(s.live_low[c]);
+      end
+      if (s.live_high_on[c]) begin
+        live_high_count[c][s.live_high[c]]--;
+        if (live_high_count[c][s.live_high[c]] == 0) live_high_count[c].delete(s.live_high[c]);
+      end
+      s.live_low_on[c] = low_on;
+      s.live_low[c] = low;
+      s.live_high_on[c] = high_on;
+      s.live_high[c] = high;
+      if (low_on) live_low_count[c][low]++;
+      if (high_on) live_high_count[c][high]++;
+    endfunction
+
+    function bit surely_excess(vf_state s, key_track t);
+      return s.burst == 0 || (s.rate == 0 && t.token_high == 0);
+    endfunction
+
     // backlog saturates; the excess of a doorbell is dropped and flagged
     function void doorbell(int v, longint bytes, longint cycle);
       doorbell_t entry;
       longint room;
+      bit newly;
       room = BACKLOG_MAX - vf[v].backlog();
       if (bytes > room) begin
         bytes = room;
@@ -311,11 +556,24 @@ package iba_model_pkg;
         if (!overflow_flag) first_overflow_vf = v;
         overflow_flag = 1;
       end
+      newly = vf[v].backlog() == 0 && bytes > 0;
       entry.bytes = bytes;
       entry.cycle = cycle;
       vf[v].doorbells.push_back(entry);
-      if (vf[v].backlog() == 0 && bytes > 0) vf[v].pending_since = cycle;
+      if (newly) vf[v].pending_since = cycle;
       vf[v].accepted += bytes;
+
+      // a newly backlogged VF starts from the virtual time of its class
+      if (newly) begin
+        bit excess_only;
+        excess_only = 1;
+        foreach (vf[v].tracks[i]) if (!surely_excess(vf[v], vf[v].tracks[i])) excess_only = 0;
+        vf[v].generation++;
+        set_live(v, 0, 1, vtime_low_at(0, cycle - 4) + 1, 0, 0);
+        set_live(v, 1, !excess_only, vtime_low_at(1, cycle - 4) + 1, 0, 0);
+        pending_keys.push_back('{v, vf[v].generation, cycle - 4, cycle + doorbell_window + 4,
+                                 bytes < GRANT_MAX ? int'(bytes) : GRANT_MAX});
+      end
     endfunction
 
     function longint prefix(int v, int count);
@@ -325,300 +583,662 @@ package iba_model_pkg;
       return sum;
     endfunction
 
-    // every virtual time that a key made in [low, high] may have read
-    function automatic void vtimes_between_into(int class_index, longint low, longint high, ref int values[$]);
-      longint latest;
-      values.delete();
-      if (vtime_lost[class_index]) return;
-      latest = -1000000;
-      foreach (vtime_history[class_index][i]) begin
-        if (vtime_history[class_index][i].cycle <= low) latest = vtime_history[class_index][i].cycle;
+    // whether a doorbell or scrub RMW in [first, last] can promote the VF, and its tokens after that RMW
+    function bit promotion_window(vf_state s, key_track t, int length, longint first, longint last, output longint at,
+                                  output longint tokens_low, output longint tokens_high, output longint meters_low,
+                                  output longint meters_high);
+      longint needed;
+      longint reached;
+      longint low;
+      longint high;
+      longint middle;
+      if (s.burst < length || last < first) return 0;
+      if (s.accepted_by(last - 4) - s.granted < 2 * length) return 0;
+      tokens_high = t.token_high + (meter_at(last) - t.meter_low) * s.rate;
+      if (tokens_high > s.burst) tokens_high = s.burst;
+      if (tokens_high < length) return 0;
+
+      // earliest cycle at which the tokens can cover the length
+      low = first;
+      high = last;
+      while (low < high) begin
+        middle = (low + high) / 2;
+        needed = t.token_high + (meter_at(middle) - t.meter_low) * s.rate;
+        if (needed >= length) high = middle;
+        else low = middle + 1;
       end
-      if (latest == -1000000) values.push_back(0);
-      foreach (vtime_history[class_index][i]) begin
-        if (vtime_history[class_index][i].cycle == latest) values.push_back(vtime_history[class_index][i].value);
-      end
-      foreach (vtime_history[class_index][i]) begin
-        if (vtime_history[class_index][i].cycle > low && vtime_history[class_index][i].cycle <= high)
-          values.push_back(vtime_history[class_index][i].value);
-      end
+      at = low;
+      reached = s.accepted_reached(s.granted + 2 * length) + 2;
+      if (reached > at) at = reached;
+      if (at > last) return 0;
+
+      meters_low = meter_at(at - 4);
+      meters_high = meter_at(last);
+      tokens_low = t.token_low + (meters_low > t.meter_high ? meters_low - t.meter_high : 0) * s.rate;
+      if (tokens_low > s.burst) tokens_low = s.burst;
+      tokens_low = (tokens_low > length ? tokens_low : length) - length;
+      tokens_high -= length;
+      return 1;
     endfunction
 
-    // the same virtual times, unwrapped
-    function automatic void vtimes_unwrapped_between_into(int class_index, longint low, longint high, ref longint values[$]);
-      longint latest;
-      values.delete();
-      if (vtime_lost[class_index]) return;
-      latest = -1000000;
-      foreach (vtime_history[class_index][i]) begin
-        if (vtime_history[class_index][i].cycle <= low) latest = vtime_history[class_index][i].cycle;
-      end
-      if (latest == -1000000) values.push_back(0);
-      foreach (vtime_history[class_index][i]) begin
-        if (vtime_history[class_index][i].cycle == latest) values.push_back(vtime_history[class_index][i].unwrapped);
-      end
-      foreach (vtime_history[class_index][i]) begin
-        if (vtime_history[class_index][i].cycle > low && vtime_history[class_index][i].cycle <= high)
-          values.push_back(vtime_history[class_index][i].unwrapped);
-      end
+    // tag interval of a key of one class from a start interval
+    function void key_tag(vf_state s, int c, int length, bit bounded, longint start_low, longint start_high,
+                          output bit tag_bounded, output longint tag_low, output longint tag_high);
+      int inverse_low;
+      int inverse_high;
+      inverse_range(s, c, inverse_low, inverse_high);
+      tag_bounded = bounded;
+      tag_low = start_low + tag_increment(length, inverse_low);
+      tag_high = start_high + tag_increment(length, inverse_high);
     endfunction
 
-    function automatic intq_t vtimes_between(int class_index, longint low, longint high);
-      int values[$];
-      vtimes_between_into(class_index, low, high, values);
-      return values;
+    function void promotion_tag(vf_state s, int length, longint first, longint last, output pick_t granted);
+      granted.class_known = 1;
+      granted.inprof = 1;
+      key_tag(s, 1, length, 1, vtime_low_at(1, first - 2), vtime_high_at(1, last + 2), granted.tag_bounded,
+              granted.tag_low, granted.tag_high);
+      granted.made_by = last;
     endfunction
 
-    function void lose_vtime(int class_index);
-      vtime_lost[class_index] = 1;
-      vtime_known[class_index] = 0;
-      vtime_options[class_index].delete();
-      vtime_options_unwrapped[class_index].delete();
+    // the grants that one track allows for this grant, each with the track that follows it
+    function void expand(int v, key_track t, int bytes, longint cycle, ref key_track next[$], ref pick_t picks[$],
+                         ref string failure);
+      vf_state s;
+      longint pick;
+      key_track follow;
+      pick_t granted;
+      longint at;
+      longint tokens_low;
+      longint tokens_high;
+      longint meters_low;
+      longint meters_high;
+
+      s = vf[v];
+      pick = cycle - GRANT_LATENCY;
+
+      case (t.kind)
+        0: begin
+          int index;
+          longint sum;
+          longint available;
+          bit newly;
+          bit ambiguous;
+          int cases;
+          bit case_newly[2];
+          longint case_low[2];
+          longint case_high[2];
+          longint key_low;
+          longint key_high;
+          longint refreshed_low;
+          longint refreshed_high;
+
+          // find the earliest doorbell cut that gives this length at keying
+          index = t.cut;
+          sum = prefix(v, index);
+          while (1) begin
+            available = sum - s.granted;
+            if (available >= GRANT_MAX && bytes == GRANT_MAX) break;
+            if (available == bytes) break;
+            if (available > bytes || index >= s.doorbells.size() || s.doorbells[index].cycle >= cycle) begin
+              failure = $sformatf("VF %0d granted %0d bytes, backlog at keying cannot give that (accepted %0d, granted %0d)",
+                                  v, bytes, s.accepted, s.granted);
+              return;
+            end
+            sum += s.doorbells[index].bytes;
+            index++;
+          end
+
+          // newly backlogged when the last doorbell of the cut found an empty backlog; a doorbell accepted close to
+          // the grant that emptied the backlog may have found it empty or not, and both are followed
+          newly = !s.ever_keyed || (index > t.cut && prefix(v, index - 1) == s.granted);
+          ambiguous = newly && s.last_grant_cycle >= 0 && s.doorbells[index - 1].cycle <= s.last_grant_cycle + key_window;
+          cases = 0;
+          if (newly && index > 0 && !(s.ever_keyed && s.doorbells[index - 1].cycle < s.last_grant_cycle - GRANT_LATENCY - doorbell_window)) begin
+            // a doorbell keys in its own RMW, which may wait behind higher slots
+            case_newly[cases] = 1;
+            case_low[cases] = s.doorbells[index - 1].cycle;
+            case_high[cases] = s.doorbells[index - 1].cycle + doorbell_window;
+            if (ambiguous) case_low[cases] = s.last_grant_cycle - GRANT_LATENCY - 1;
+            cases++;
+          end
+          if (!newly || (s.ever_keyed && s.doorbells[index - 1].cycle <= s.last_grant_cycle)) begin
+            // a re-key is in the grant's RMW
+            case_newly[cases] = 0;
+            case_low[cases] = s.last_grant_cycle - GRANT_LATENCY - 1;
+            case_high[cases] = s.last_grant_cycle + 1;
+            cases++;
+          end
+
+          for (int k = 0; k < cases; k++) begin
+            newly = case_newly[k];
+            key_low = case_low[k];
+            key_high = case_high[k];
+            if (key_high > cycle - GRANT_LATENCY) key_high = cycle - GRANT_LATENCY;
+            if (key_low < 0) key_low = 0;
+            if (key_low > key_high) key_low = key_high;
+
+            // meter refresh at keying
+            meters_low = meter_at(key_low - 4);
+            meters_high = meter_at(key_high);
+            refreshed_low = t.token_low + (meters_low > t.meter_high ? meters_low - t.meter_high : 0) * s.rate;
+            refreshed_high = t.token_high + (meters_high - t.meter_low) * s.rate;
+            if (refreshed_low > s.burst) refreshed_low = s.burst;
+            if (refreshed_high > s.burst) refreshed_high = s.burst;
+
+            for (int c = 1; c >= 0; c--) begin
+              longint vtime_first;
+              longint vtime_last;
+              bit restart;
+              bit start_bounded;
+              longint start_low;
+              longint start_high;
+              bit tag_bounded;
+              longint tag_low;
+              longint tag_high;
+
+              if (c == 1 && refreshed_high < bytes) continue;
+              if (c == 0 && refreshed_low >= bytes) continue;
+
+              // start tag from every virtual time the key may have read; a re-key reads the one left by its own pick
+              if (!newly && t.rekey_valid) begin
+                vtime_first = t.rekey_low[c];
+                vtime_last = t.rekey_high[c];
+              end else begin
+                vtime_first = vtime_low_at(c, key_low - 2);
+                vtime_last = vtime_high_at(c, key_high + 2);
+              end
+              restart = newly || !t.class_known || t.key_inprof != c || t.restart_next;
+              start_bounded = 1;
+              if (restart) begin
+                start_low = vtime_first;
+                start_high = vtime_last;
+              end else if (!t.tag_bounded || t.finish_high - vtime_first >= TAG_HALF || vtime_last - t.finish_low >= TAG_HALF) begin
+                start_bounded = 0;
+                start_low = vtime_first;
+                start_high = vtime_last + START_CLAMP;
+              end else begin
+                start_low = clamp_start(t.finish_low, vtime_first);
+                start_high = clamp_start(t.finish_high, vtime_last);
+              end
+              key_tag(s, c, bytes, start_bounded, start_low, start_high, tag_bounded, tag_low, tag_high);
+
+              // the key itself is granted
+              follow = t.copy();
+              follow.kind = 0;
+              follow.cut = index;
+              follow.meter_low = meters_low;
+              follow.meter_high = meters_high;
+              if (c == 1) begin
+                follow.token_low = (refreshed_low > bytes ? refreshed_low : bytes) - bytes;
+                follow.token_high = refreshed_high - bytes;
+              end else begin
+                follow.token_low = refreshed_low;
+                follow.token_high = refreshed_high < bytes - 1 ? refreshed_high : bytes - 1;
+              end
+              follow.class_known = 1;
+              follow.key_inprof = c;
+              follow.tag_bounded = tag_bounded;
+              follow.finish_low = tag_low;
+              follow.finish_high = tag_high;
+              follow.restart_next = 0;
+              follow.rekey_valid = 1;
+              follow.held_len = 0;
+              granted.class_known = 1;
+              granted.inprof = c;
+              granted.tag_bounded = tag_bounded;
+              granted.tag_low = tag_low;
+              granted.tag_high = tag_high;
+              granted.made_by = key_high;
+              next.push_back(follow);
+              picks.push_back(granted);
+
+              // an excess key may have been promoted after it was made
+              if (c == 0) begin
+                key_track excess_key;
+                excess_key = follow.copy();
+                if (promotion_window(s, excess_key, bytes, key_low + 1, pick - 3, at, tokens_low, tokens_high,
+                                     meters_low, meters_high) && s.backlog() - bytes >= bytes) begin
+                  follow = excess_key.copy();
+                  follow.kind = 1;
+                  follow.held_len = bytes;
+                  follow.held_made_by = key_high;
+                  follow.promo_low = pick;
+                  follow.token_low = tokens_low;
+                  follow.token_high = tokens_high;
+                  follow.meter_low = meters_low;
+                  follow.meter_high = meters_high;
+                  follow.rekey_valid = 0;
+                  promotion_tag(s, bytes, at, pick - 3, granted);
+                  next.push_back(follow);
+                  picks.push_back(granted);
+                end
+                if (promotion_window(s, excess_key, bytes, key_low + 1, pick + 1, at, tokens_low, tokens_high,
+                                     meters_low, meters_high) && s.backlog() - bytes >= bytes) begin
+                  follow = excess_key.copy();
+                  follow.kind = 2;
+                  follow.held_len = bytes;
+                  follow.held_made_by = key_high;
+                  follow.promo_low = at;
+                  follow.promo_high = pick + 1;
+                  follow.token_low = tokens_low;
+                  follow.token_high = tokens_high;
+                  follow.meter_low = meters_low;
+                  follow.meter_high = meters_high;
+                  follow.key_inprof = 1;
+                  follow.restart_next = 1;
+                  follow.rekey_valid = 0;
+                  follow.tag_bounded = 0;
+                  next.push_back(follow);
+                  picks.push_back(granted_excess(tag_bounded, tag_low, tag_high, key_high));
+                end
+              end
+            end
+          end
+          if (next.size() == 0 && failure == "")
+            failure = $sformatf("VF %0d granted %0d bytes, no class fits its tokens", v, bytes);
+        end
+
+        1: begin
+          if (bytes != t.held_len) begin
+            failure = $sformatf("VF %0d granted %0d bytes while its excess key holds %0d", v, bytes, t.held_len);
+            return;
+          end
+
+          // another promotion key
+          if (promotion_window(s, t, bytes, t.promo_low, pick - 3, at, tokens_low, tokens_high, meters_low, meters_high) &&
+              s.backlog() - bytes >= bytes) begin
+            follow = t.copy();
+            follow.promo_low = pick;
+            follow.token_low = tokens_low;
+            follow.token_high = tokens_high;
+            follow.meter_low = meters_low;
+            follow.meter_high = meters_high;
+            promotion_tag(s, bytes, at, pick - 3, granted);
+            next.push_back(follow);
+            picks.push_back(granted);
+          end
+
+          // the excess key, alone
+          follow = t.copy();
+          follow.kind = 0;
+          follow.rekey_valid = 1;
+          follow.held_len = 0;
+          next.push_back(follow);
+          picks.push_back(granted_excess(t.tag_bounded, t.finish_low, t.finish_high, t.held_made_by));
+
+          // the excess key first, its promotion key still on the way to the heap
+          if (promotion_window(s, t, bytes, t.promo_low, pick + 1, at, tokens_low, tokens_high, meters_low, meters_high) &&
+              s.backlog() - bytes >= bytes) begin
+            follow = t.copy();
+            follow.kind = 2;
+            follow.promo_low = at;
+            follow.promo_high = pick + 1;
+            follow.token_low = tokens_low;
+            follow.token_high = tokens_high;
+            follow.meter_low = meters_low;
+            follow.meter_high = meters_high;
+            follow.key_inprof = 1;
+            follow.restart_next = 1;
+            follow.tag_bounded = 0;
+            next.push_back(follow);
+            picks.push_back(granted_excess(t.tag_bounded, t.finish_low, t.finish_high, t.held_made_by));
+          end
+        end
+
+        2: begin
+          if (bytes != t.held_len) begin
+            failure = $sformatf("VF %0d granted %0d bytes while its promotion key holds %0d", v, bytes, t.held_len);
+            return;
+          end
+          promotion_tag(s, bytes, t.promo_low, t.promo_high, granted);
+          follow = t.copy();
+          follow.kind = 0;
+          follow.rekey_valid = 1;
+          follow.held_len = 0;
+          next.push_back(follow);
+          picks.push_back(granted);
+        end
+
+        default: begin
+          follow = t.copy();
+          if (s.backlog() == bytes) begin
+            follow.kind = 0;
+            follow.cut = s.doorbells.size();
+            follow.class_known = 0;
+            follow.tag_bounded = 0;
+            follow.rekey_valid = 0;
+            follow.token_low = 0;
+            follow.token_high = s.burst;
+            follow.meter_low = meter_at(cycle);
+            follow.meter_high = meter_at(cycle);
+          end
+          granted.class_known = 0;
+          granted.inprof = 0;
+          granted.tag_bounded = 0;
+          granted.tag_low = 0;
+          granted.tag_high = 0;
+          granted.made_by = cycle;
+          next.push_back(follow);
+          picks.push_back(granted);
+        end
+      endcase
     endfunction
 
-    // every possible virtual time against every tag the pick may have had
-    function void move_vtime(int class_index, int tags[$], longint tags_unwrapped[$], int v, longint pick_cycle);
-      int results[$];
-      longint results_unwrapped[$];
+    function string class_name(bit inprof);
+      if (inprof) return "in profile";
+      return "excess";
+    endfunction
+
+    function pick_t granted_excess(bit bounded, longint low, longint high, longint made_by);
+      pick_t granted;
+      granted.class_known = 1;
+      granted.inprof = 0;
+      granted.tag_bounded = bounded;
+      granted.tag_low = low;
+      granted.tag_high = high;
+      granted.made_by = made_by;
+      return granted;
+    endfunction
+
+    // a pick moves its class's virtual time forward to its tag, but never past the floor that the oldest bin of live
+    // keys sets; the floor is known only to an interval, from bounds of the live keys' tags
+    function void move_vtime(int c, bit bounded, longint tag_low, longint tag_high, bit maybe_other, int v, longint pick);
+      longint earlier_low;
+      longint earlier_high;
+      longint floor_low;
+      longint floor_high;
+      longint lowest;
+      longint oldest;
+      longint new_low;
+      longint new_high;
       longint lag;
-      longint lag_least;
-      bit changed;
-      bit seen;
-      int moved;
 
-      lag_least = 64'h7fffffffffffffff;
-      changed = 0;
-      foreach (vtime_options[class_index][o]) begin
-        foreach (tags[t]) begin
-          lag = tags_unwrapped[t] < 0 ? 0 : vtime_options_unwrapped[class_index][o] - tags_unwrapped[t];
-          if (lag < lag_least) lag_least = lag < 0 ? 0 : lag;
-          moved = vtime_after(vtime_options[class_index][o], tags[t]);
-          if (moved != vtime_options[class_index][o]) changed = 1;
-          seen = 0;
-          foreach (results[r]) if (results[r] == moved) seen = 1;
-          if (!seen) begin
-            results.push_back(moved);
-            results_unwrapped.push_back(vtime_options_unwrapped[class_index][o] + tag_wrap(moved - vtime_options[class_index][o]));
+      earlier_low = vtime_low_at(c, pick - 9);
+      earlier_high = vtime_high_at(c, pick - 7);
+      floor_high = bin_end(earlier_high + 1);
+      if (live_high_count[c].first(oldest)) floor_high = smaller(floor_high, bin_end(oldest));
+      lowest = earlier_low + 1;
+      if (live_low_count[c].first(oldest)) lowest = smaller(lowest, oldest);
+      floor_low = larger(bin_end(vtime_low[c] - 4095), bin_end(lowest));
+
+      if (!maybe_other && bounded) begin
+        lag = vtime_low[c] - tag_high;
+        if (lag > drift_lag_max) drift_lag_max = lag;
+        if (lag >= TAG_HALF && drift_error == "")
+          drift_error = $sformatf("VF %0d picked at cycle %0d with tag %0d of class %0d, %0d behind the class's virtual time %0d",
+                                  v, pick, tag_wrap(tag_high), c, lag, tag_wrap(vtime_low[c]));
+      end
+
+      new_high = larger(vtime_high[c], bounded ? smaller(tag_high, floor_high) : floor_high);
+      new_low = (maybe_other || !bounded) ? vtime_low[c] : larger(vtime_low[c], smaller(tag_low, floor_low));
+      if (bounded && !maybe_other && tag_low > floor_high) floor_held++;
+      if (new_low != vtime_low[c] || new_high != vtime_high[c]) begin
+        vtime_low[c] = new_low;
+        vtime_high[c] = new_high;
+        history_cycle[c].push_back(pick);
+        history_low[c].push_back(new_low);
+        history_high[c].push_back(new_high);
+      end
+    endfunction
+
+    // doorbell keys whose window has closed start from the virtual time of their class, so their tags are bounded
+    // both ways; the upper bound counts only where the class is certain
+    function void settle_pending(longint pick);
+      while (pending_keys.size() > 0 && pending_keys[0].ready <= pick) begin
+        pending_key_t entry;
+        vf_state s;
+        bit excess_only;
+        int inverse_low;
+        int inverse_high;
+        entry = pending_keys.pop_front();
+        s = vf[entry.vf];
+        if (s.generation == entry.generation && s.backlog() > 0) begin
+          excess_only = 1;
+          foreach (s.tracks[i]) if (!surely_excess(s, s.tracks[i])) excess_only = 0;
+          inverse_range(s, 0, inverse_low, inverse_high);
+          set_live(entry.vf, 0, 1, vtime_low_at(0, entry.made_from) + tag_increment(entry.length_min, inverse_low),
+                   excess_only, vtime_high_at(0, entry.ready - 2) + tag_increment(GRANT_MAX, inverse_high));
+          inverse_range(s, 1, inverse_low, inverse_high);
+          if (!excess_only)
+            set_live(entry.vf, 1, 1, vtime_low_at(1, entry.made_from) + tag_increment(entry.length_min, inverse_low), 0, 0);
+        end
+      end
+    endfunction
+
+    // live-key bounds of a VF from its tracks after a grant; before the move only keys already live at the pick count,
+    // after it the re-key reads the virtual time that the pick left
+    function void track_bounds(int v, longint pick, bit after_move);
+      vf_state s;
+      bit low_on[2];
+      longint low[2];
+      bit high_all[2];
+      longint high[2];
+      int length_min;
+      s = vf[v];
+      length_min = s.backlog() < GRANT_MAX ? int'(s.backlog()) : GRANT_MAX;
+      for (int c = 0; c < 2; c++) begin
+        low_on[c] = 0;
+        low[c] = 0;
+        high_all[c] = after_move && s.backlog() > 0;
+        high[c] = -64'sh3fffffffffffffff;
+      end
+      if (s.backlog() > 0) begin
+        foreach (s.tracks[i]) begin
+          key_track t;
+          longint bound[2];
+          bit on[2];
+          int inverse_low;
+          int inverse_high;
+          t = s.tracks[i];
+          on = '{0, 0};
+          case (t.kind)
+            0: begin
+              if (after_move) begin
+                for (int c = 0; c < 2; c++) begin
+                  bit restart;
+                  longint start_low;
+                  longint start_high;
+                  restart = !t.class_known || t.key_inprof != c || t.restart_next || !t.tag_bounded;
+                  start_low = restart ? t.rekey_low[c] : clamp_start(t.finish_low, t.rekey_low[c]);
+                  start_high = restart ? t.rekey_high[c] + (t.tag_bounded || !t.class_known || t.key_inprof != c ||
+                               t.restart_next ? 0 : START_CLAMP) : clamp_start(t.finish_high, t.rekey_high[c]);
+                  inverse_range(s, c, inverse_low, inverse_high);
+                  on[c] = c == 0 || !surely_excess(s, t);
+                  bound[c] = (t.rekey_valid ? start_low : vtime_low_at(c, pick - 4)) + tag_increment(length_min, inverse_low);
+                  if (c == 1 && s.rate > 0) bound[c] = smaller(bound[c], vtime_low[1] + tag_increment(length_min, inverse_low));
+                  if (c == 0 && surely_excess(s, t) && t.rekey_valid)
+                    high[0] = larger(high[0], start_high + tag_increment(GRANT_MAX, inverse_high));
+                  else
+                    high_all[c] = 0;
+                end
+              end else begin
+                high_all = '{0, 0};
+              end
+            end
+            1: begin
+              on[0] = 1;
+              bound[0] = t.tag_bounded ? t.finish_low : vtime_low_at(0, t.held_made_by - 30) + 1;
+              if (after_move) begin
+                inverse_range(s, 1, inverse_low, inverse_high);
+                on[1] = 1;
+                bound[1] = vtime_low[1] + tag_increment(t.held_len, inverse_low);
+              end
+              if (t.tag_bounded) high[0] = larger(high[0], t.finish_high);
+              else high_all[0] = 0;
+              high_all[1] = 0;
+            end
+            2: begin
+              inverse_range(s, 1, inverse_low, inverse_high);
+              on[1] = 1;
+              bound[1] = vtime_low_at(1, t.promo_low - 4) + tag_increment(t.held_len, inverse_low);
+              high_all = '{0, 0};
+            end
+            default: begin
+              on = '{1, 1};
+              bound[0] = vtime_low_at(0, t.lost_since - 4) + 1;
+              bound[1] = vtime_low_at(1, t.lost_since - 4) + 1;
+              high_all = '{0, 0};
+            end
+          endcase
+          for (int c = 0; c < 2; c++) begin
+            if (on[c]) begin
+              low[c] = low_on[c] ? smaller(low[c], bound[c]) : bound[c];
+              low_on[c] = 1;
+            end
           end
         end
       end
-      if (lag_least > drift_lag_max) drift_lag_max = lag_least;
-      if (lag_least >= TAG_HALF && drift_error == "")
-        drift_error = $sformatf("VF %0d picked at cycle %0d with tag %0d of class %0d, %0d behind the class's virtual time %0d",
-                                v, pick_cycle, tags[0], class_index, lag_least, vtime_options[class_index][0]);
-      if (results.size() > 8) begin
-        lose_vtime(class_index);
-        return;
-      end
-      vtime_options[class_index] = results;
-      vtime_options_unwrapped[class_index] = results_unwrapped;
-      vtime_known[class_index] = results.size() == 1;
-      vtime[class_index] = results[0];
-      vtime_unwrapped[class_index] = results_unwrapped[0];
-      if (changed) begin
-        foreach (results[r]) vtime_history[class_index].push_back('{pick_cycle, results[r], results_unwrapped[r]});
-      end
+      for (int c = 0; c < 2; c++) set_live(v, c, low_on[c], low[c], high_all[c], high[c]);
     endfunction
 
     // checks one grant at the port and advances the mirror; returns an empty string when it is legal
     function string grant(int v, int bytes, longint cycle);
       vf_state s;
-      int index;
-      longint sum;
-      longint available;
-      longint key_low;
-      longint key_high;
-      longint tokens_low;
-      longint tokens_high;
-      longint meter_low;
-      longint meter_high;
-      bit inprof_known;
+      key_track next[$];
+      key_track merged[$];
+      pick_t picks[$];
+      string failure;
+      longint pick;
+      bit class_seen[2];
+      bit class_unknown;
+      bit bounded[2];
+      longint tag_low[2];
+      longint tag_high[2];
+      bit known;
       bit inprof;
-      bit newly;
-      bit ambiguous;
-      int class_index;
-      int inverse;
-      int start;
-      int tag;
-      int candidates[$];
-      longint unwrapped_candidates[$];
-      longint start_unwrapped;
-      longint tag_unwrapped;
-      int possible[$];
-      longint possible_unwrapped[$];
-      bit restart;
-      longint key_event;
+      longint made_by;
       grant_record_t record;
       int shard;
 
       s = vf[v];
+      pick = cycle - GRANT_LATENCY;
       if (bytes < 1 || bytes > GRANT_MAX) return $sformatf("grant of %0d bytes to VF %0d", bytes, v);
+      if (bytes > s.backlog())
+        return $sformatf("VF %0d granted %0d bytes with a backlog of %0d (accepted %0d, granted %0d)", v, bytes, s.backlog(),
+                         s.accepted, s.granted);
 
-      // find the earliest doorbell cut that gives this length at keying
-      index = s.cut;
-      sum = prefix(v, index);
-      while (1) begin
-        available = sum - s.granted;
-        if (available >= GRANT_MAX && bytes == GRANT_MAX) break;
-        if (available == bytes) break;
-        if (available > bytes || index >= s.doorbells.size() || s.doorbells[index].cycle >= cycle)
-          return $sformatf("VF %0d granted %0d bytes, backlog at keying cannot give that (accepted %0d, granted %0d)",
-                           v, bytes, s.accepted, s.granted);
-        sum += s.doorbells[index].bytes;
-        index++;
-      end
+      failure = "";
+      foreach (s.tracks[i]) expand(v, s.tracks[i], bytes, cycle, next, picks, failure);
+      if (next.size() == 0) return failure;
 
-      // newly backlogged when the last doorbell of the cut found an empty backlog
-      newly = !s.ever_keyed || (index > s.cut && prefix(v, index - 1) == s.granted);
-      ambiguous = newly && s.last_grant_cycle >= 0 && s.doorbells[index - 1].cycle <= s.last_grant_cycle + key_window;
-
-      // window in which the key was made
-      // a doorbell keys in its own RMW, which may wait behind higher slots; a re-key is in the grant's RMW
-      if (newly && index > 0) begin
-        key_low = s.doorbells[index - 1].cycle;
-        key_high = s.doorbells[index - 1].cycle + doorbell_window;
-        if (ambiguous) key_low = s.last_grant_cycle - GRANT_LATENCY - 1;
-      end else begin
-        key_low = s.last_grant_cycle - GRANT_LATENCY - 1;
-        key_high = s.last_grant_cycle + 1;
-      end
-      if (key_high > cycle - GRANT_LATENCY) key_high = cycle - GRANT_LATENCY;
-      if (key_low < 0) key_low = 0;
-      if (key_low > key_high) key_low = key_high;
-      s.cut = index;
-
-      // meter refresh, then class and charge
-      meter_low = meter_at(key_low - 4);
-      meter_high = meter_at(key_high);
-      tokens_low = s.token_low + (meter_low > s.meter_high ? meter_low - s.meter_high : 0) * s.rate;
-      tokens_high = s.token_high + (meter_high - s.meter_low) * s.rate;
-      if (tokens_low > s.burst) tokens_low = s.burst;
-      if (tokens_high > s.burst) tokens_high = s.burst;
-      inprof_known = tokens_low >= bytes || tokens_high < bytes;
-      inprof = tokens_low >= bytes;
-      if (inprof_known && inprof) begin
-        tokens_low -= bytes;
-        tokens_high -= bytes;
-      end else if (!inprof_known) begin
-        tokens_high = (tokens_high - bytes > bytes - 1) ? tokens_high - bytes : bytes - 1;
-        tokens_low = 0;
-      end
-      s.token_low = tokens_low;
-      s.token_high = tokens_high;
-      s.meter_low = meter_low;
-      s.meter_high = meter_high;
-
-      // finish tag, from every virtual time the key may have read
-      class_index = inprof ? 1 : 0;
-      if (!inprof_known) begin
-        s.class_known = 0;
-        s.tag_known = 0;
-      end else begin
-        inverse = inprof ? inverse_used(s.inverse) : inverse_used(s.excess);
-        candidates = vtimes_between(class_index, key_low - 2, key_high + 2);
-        vtimes_unwrapped_between_into(class_index, key_low - 2, key_high + 2, unwrapped_candidates);
-        // a re-key reads the virtual time left by its own pick
-        if (!newly && s.rekey_known[class_index]) begin
-          candidates = s.rekey_options[class_index];
-          unwrapped_candidates = s.rekey_options_unwrapped[class_index];
-        end
-        restart = newly || !s.class_known || s.key_inprof != inprof;
-        tag = -1;
-        tag_unwrapped = -1;
-        if ((!inprof && !s.excess_known) || candidates.size() == 0 || (!restart && !s.tag_known)) begin
-          s.tag_known = 0;
+      // what the pick was, over every account
+      class_seen = '{0, 0};
+      class_unknown = 0;
+      bounded = '{1, 1};
+      tag_low = '{64'sh3fffffffffffffff, 64'sh3fffffffffffffff};
+      tag_high = '{-64'sh3fffffffffffffff, -64'sh3fffffffffffffff};
+      made_by = -1;
+      foreach (picks[i]) begin
+        if (picks[i].made_by > made_by) made_by = picks[i].made_by;
+        if (!picks[i].class_known) begin
+          class_unknown = 1;
         end else begin
-          // a start tag lies at most 8192 ahead of the virtual time it was taken from
-          foreach (candidates[i]) begin
-            start = restart ? candidates[i] : start_tag(s.finish_tag, candidates[i]);
-            start_unwrapped = unwrapped_candidates[i] + tag_wrap(start - candidates[i]);
-            possible.push_back(tag_wrap(start + tag_increment(bytes, inverse)));
-            possible_unwrapped.push_back(start_unwrapped + tag_increment(bytes, inverse));
-            if (i == 0) begin
-              tag = start;
-              tag_unwrapped = start_unwrapped;
-            end else begin
-              if (tag != start) tag = -1;
-              if (tag_unwrapped != start_unwrapped) tag_unwrapped = -1;
-            end
-          end
-          s.tag_known = tag >= 0;
-          s.unwrapped_known = tag_unwrapped >= 0;
-          if (s.tag_known) s.finish_tag = tag_wrap(tag + tag_increment(bytes, inverse));
-          if (s.tag_known) s.finish_unwrapped = tag_unwrapped + tag_increment(bytes, inverse);
+          class_seen[picks[i].inprof] = 1;
+          if (!picks[i].tag_bounded) bounded[picks[i].inprof] = 0;
+          tag_low[picks[i].inprof] = smaller(tag_low[picks[i].inprof], picks[i].tag_low);
+          tag_high[picks[i].inprof] = larger(tag_high[picks[i].inprof], picks[i].tag_high);
         end
-        s.class_known = 1;
-        s.key_inprof = inprof;
+      end
+      known = !class_unknown && (class_seen[0] != class_seen[1]);
+      inprof = class_seen[1];
+
+      // merge accounts of the same shape
+      foreach (next[i]) begin
+        bit found;
+        found = 0;
+        foreach (merged[j]) begin
+          if (!found && merged[j].same_shape(next[i])) begin
+            merged[j].widen(next[i]);
+            found = 1;
+          end
+        end
+        if (!found) merged.push_back(next[i]);
+      end
+      if (merged.size() > TRACKS_MAX) begin
+        key_track lost;
+        lost = merged[0].copy();
+        lost.kind = 3;
+        lost.lost_since = s.last_grant_cycle >= 0 ? s.last_grant_cycle - 30 : 0;
+        foreach (merged[j]) begin
+          lost.widen(merged[j]);
+          if ((merged[j].kind == 1 || merged[j].kind == 2) && merged[j].held_made_by - 30 < lost.lost_since)
+            lost.lost_since = merged[j].held_made_by - 30;
+          if (merged[j].kind == 3 && merged[j].lost_since < lost.lost_since) lost.lost_since = merged[j].lost_since;
+        end
+        merged.delete();
+        merged.push_back(lost);
       end
 
-      // virtual time moves at the pick; a key that fell 2^14 or more behind its class's virtual time has been
-      // compared wrongly across the wrap
-      if (s.class_known && s.tag_known) begin
-        possible = '{s.finish_tag};
-        possible_unwrapped = '{s.unwrapped_known ? s.finish_unwrapped : -1};
+      s.tracks = merged;
+      s.ever_keyed = 1;
+      s.granted += bytes;
+      s.generation++;
+
+      // live bounds, then the virtual time, then what the re-keys read from it
+      settle_pending(pick);
+      track_bounds(v, pick, 0);
+      for (int c = 0; c < 2; c++) begin
+        if (class_seen[c] || class_unknown)
+          move_vtime(c, bounded[c] && !class_unknown, tag_low[c], tag_high[c], class_unknown || class_seen[1 - c], v, pick);
       end
-      if (s.class_known && !vtime_lost[class_index] && possible.size() > 0) begin
-        move_vtime(class_index, possible, possible_unwrapped, v, cycle - GRANT_LATENCY);
-      end else if (s.class_known) begin
-        lose_vtime(class_index);
-      end else begin
-        lose_vtime(0);
-        lose_vtime(1);
+      summarize_vtime();
+      foreach (s.tracks[j]) begin
+        if (s.tracks[j].kind == 0 && s.tracks[j].rekey_valid) begin
+          for (int c = 0; c < 2; c++) begin
+            s.tracks[j].rekey_low[c] = vtime_low[c];
+            s.tracks[j].rekey_high[c] = vtime_high[c];
+          end
+        end
       end
+      track_bounds(v, pick, 1);
 
       // every key of the class picked while this one was live lies within 2^14 of it, or some compare of two
       // live keys was wrong
-      if (s.class_known && s.tag_known && s.unwrapped_known) begin
-        for (int i = pick_log[class_index].size() - 1; i >= 0 && i >= pick_log[class_index].size() - 4096; i--) begin
+      if (known && bounded[inprof]) begin
+        for (int i = pick_log[inprof].size() - 1; i >= 0 && i >= pick_log[inprof].size() - 4096; i--) begin
           pick_record_t other;
           longint span;
-          other = pick_log[class_index][i];
-          if (other.cycle <= key_high + 2) break;
-          span = other.unwrapped - s.finish_unwrapped;
-          if (span < 0) span = -span;
+          other = pick_log[inprof][i];
+          if (other.cycle <= made_by + 2) break;
+          span = larger(other.low - tag_high[inprof], tag_low[inprof] - other.high);
+          if (span < 0) span = 0;
           if (span > span_max) span_max = span;
           if (span >= TAG_HALF && drift_error == "")
             drift_error = $sformatf("VF %0d (tag %0d of class %0d) picked at cycle %0d while the key of VF %0d, %0d apart, was live",
-                                    other.vf, tag_wrap(other.unwrapped), class_index, other.cycle, v, span);
+                                    other.vf, tag_wrap(other.low), inprof, other.cycle, v, span);
         end
-        pick_log[class_index].push_back('{cycle - GRANT_LATENCY, v, s.finish_unwrapped});
+        pick_log[inprof].push_back('{pick, v, tag_low[inprof], tag_high[inprof]});
       end
 
       // a key older than this one, in its heap past the bound, must have gone first
-      key_event = newly && index > 0 ? s.doorbells[index - 1].cycle : s.last_grant_cycle;
-      if (ambiguous && s.last_grant_cycle > key_event) key_event = s.last_grant_cycle;
       record.vf = v;
       record.cycle = cycle;
-      record.class_known = s.class_known;
-      record.inprof = s.key_inprof;
-      record.tag_known = s.tag_known;
-      record.tag = s.finish_tag;
+      record.class_known = known;
+      record.inprof = inprof;
+      record.tag_bounded = known && bounded[inprof];
+      record.tag_low = tag_low[inprof];
+      record.tag_high = tag_high[inprof];
+      record.tag_known = record.tag_bounded && record.tag_low == record.tag_high;
+      record.tag = tag_wrap(record.tag_low);
       shard = v % shards;
-      if (s.class_known && order_error == "") begin
+      if (known && order_error == "") begin
         for (int i = grant_log[shard].size() - 1; i >= 0; i--) begin
           grant_record_t other;
           other = grant_log[shard][i];
-          if (other.cycle <= key_event + order_slack) break;
+          if (other.cycle <= made_by + order_slack) break;
           if (other.vf != v && other.class_known &&
               ((record.inprof && !other.inprof) ||
-               (record.inprof == other.inprof && record.tag_known && other.tag_known && tag_older(record.tag, other.tag)))) begin
+               (record.inprof == other.inprof && record.tag_bounded && other.tag_bounded && record.tag_high < other.tag_low))) begin
             order_error = $sformatf("VF %0d (%s tag %0d) granted at cycle %0d before VF %0d (%s tag %0d), keyed by cycle %0d",
-                                    other.vf, other.inprof ? "in profile" : "excess", other.tag, other.cycle,
-                                    v, record.inprof ? "in profile" : "excess", record.tag, key_event);
+                                    other.vf, class_name(other.inprof), other.tag, other.cycle,
+                                    v, class_name(record.inprof), record.tag, made_by);
             break;
           end
         end
       end
       grant_log[shard].push_back(record);
 
-      for (int c = 0; c < 2; c++) begin
-        s.rekey_known[c] = !vtime_lost[c];
-        s.rekey_options[c] = vtime_options[c];
-        s.rekey_options_unwrapped[c] = vtime_options_unwrapped[c];
-      end
-
-      s.ever_keyed = 1;
-      s.granted += bytes;
+      s.summarize();
       s.window_granted += bytes;
       if (s.window_granted > GRANTED_MAX) s.window_granted = GRANTED_MAX;
       s.grants++;
@@ -626,6 +1246,34 @@ package iba_model_pkg;
       s.pending_since = s.backlog() > 0 ? cycle : -1;
       total_grants++;
       return "";
+    endfunction
+
+    // a register read of both virtual times, taken somewhere in [first, last]: each lies in the interval that the
+    // picks and the floor allow, and not past the floor that the oldest live key of known tag sets
+    function string vtime_read(int value, longint first, longint last);
+      string message;
+      message = "";
+      for (int c = 0; c < 2; c++) begin
+        int read;
+        longint low;
+        longint high;
+        longint oldest;
+        string name;
+        name = "excess";
+        if (c == 1) name = "in-profile";
+        read = c == 1 ? value & 'h7FFF : (value >> 16) & 'h7FFF;
+        low = vtime_low_at(c, first - 2);
+        high = vtime_high_at(c, last + 2);
+        if (high - low < TAG_MODULUS && tag_wrap(read - low) > high - low && message == "") begin
+          message = $sformatf("%s virtual time %0d read in cycles %0d to %0d, the picks allow %0d to %0d",
+                              name, read, first, last, tag_wrap(low), tag_wrap(high));
+          if (live_high_count[c].first(oldest) && tag_wrap(read - bin_end(oldest)) >= 1 &&
+              tag_wrap(read - bin_end(oldest)) < TAG_HALF && drift_error == "")
+            drift_error = $sformatf("%s virtual time %0d read in cycles %0d to %0d lies past the floor %0d of a live key",
+                                    name, read, first, last, tag_wrap(bin_end(oldest)));
+        end
+      end
+      return message;
     endfunction
 
     function bit last_class_inprof(int v);

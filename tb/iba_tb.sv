@@ -344,6 +344,10 @@ module iba_tb;
   int last_grant_bytes = 0;
   longint grants_since_reset = 0;
   int grant_order [$];
+  longint last_grant_of_vf [VFS];
+  int closest_grants = 1000;
+
+  initial foreach (last_grant_of_vf[v]) last_grant_of_vf[v] = -100;
 
   always @(posedge clk) begin
     string message;
@@ -357,6 +361,10 @@ module iba_tb;
       check(last_grant_cycle_of_shard[shard] != cycle - 1,
             $sformatf("shard %0d granted in two consecutive cycles", shard));
       last_grant_cycle_of_shard[shard] = cycle;
+      if (cycle - last_grant_of_vf[grant_vf] < closest_grants) closest_grants = int'(cycle - last_grant_of_vf[grant_vf]);
+      check(cycle - last_grant_of_vf[grant_vf] >= 3,
+            $sformatf("VF %0d granted %0d cycles after its last grant", grant_vf, cycle - last_grant_of_vf[grant_vf]));
+      last_grant_of_vf[grant_vf] = cycle;
       message = model.grant(grant_vf, grant_bytes, cycle);
       if (message != "") fail(message);
       grants_seen++;
@@ -696,6 +704,7 @@ module iba_tb;
       last_grant_cycle_of_shard[s] = -10;
       grants_per_shard[s] = 0;
     end
+    foreach (last_grant_of_vf[v]) last_grant_of_vf[v] = -100;
     wait_cycles(4);
   endtask
 
@@ -806,15 +815,16 @@ module iba_tb;
     expect_register(ADDR_STATUS, 3, 3, {what, " STATUS"});
   endtask
 
+  // the register is sampled between the address handshake and the data, and judged once those picks are seen
   task automatic check_vtime(input string what);
     int data;
+    longint first;
+    string message;
+    first = cycle;
     read_register(ADDR_VTIME, data);
-    if (model.vtime_known[1])
-      check((data & 'h7FFF) == model.vtime[1],
-            $sformatf("%s: in-profile virtual time %0d, model %0d", what, data & 'h7FFF, model.vtime[1]));
-    if (model.vtime_known[0])
-      check(((data >> 16) & 'h7FFF) == model.vtime[0],
-            $sformatf("%s: excess virtual time %0d, model %0d", what, (data >> 16) & 'h7FFF, model.vtime[0]));
+    wait_cycles(GRANT_LATENCY + 2);
+    message = model.vtime_read(data, first, cycle - GRANT_LATENCY - 2);
+    check(message == "", $sformatf("%s: %s", what, message));
   endtask
 
   task automatic check_state_word(input int vf, input string what);
@@ -833,7 +843,8 @@ module iba_tb;
       if (projected_high > s.burst) projected_high = s.burst;
       if (projected == projected_high &&
           ((s.meter_low == s.meter_high && model.meter_at(cycle) == s.meter_high) || meter_settled()))
-        check(word[38:23] == 16'(projected),
+        check(word[38:23] == 16'(projected) ||
+              (s.promotion_possible() && word[38:23] < 16'(projected) && word[38:23] >= 16'(projected - GRANT_MAX)),
               $sformatf("%s: VF %0d tokens %0d, model %0d", what, vf, word[38:23], projected));
     end
     if (meter_settled())
@@ -1095,7 +1106,7 @@ module iba_tb;
     dma_drain = 0;
     for (int k = 0; k < 16; k++) post(k % 4, vf_of(4, k), 100);
     drain(400, "queue fill");
-    post(0, vf, 8192);
+    post(0, vf, 8191);
     wait_accepted();
     wait_cycles(40);
 
@@ -1111,7 +1122,8 @@ module iba_tb;
           $sformatf("tokens %0d after %0d ticks at rate 8", word[38:23], ticks_now()));
     check(word[63:54] == 10'(ticks_now() % 1024), $sformatf("last meter time %0d", word[63:54]));
 
-    // the waiting key was excess, the next one is in profile
+    // the waiting key was excess and, with less than two grant lengths of backlog, not promoted; the next one is in
+    // profile
     dma_drain = 1;
     drain(400, "long wait");
     check(model.vf[vf].class_known && model.vf[vf].key_inprof,
@@ -1394,7 +1406,10 @@ module iba_tb;
     wait_cycles(20);
     post(0, in_high, 5 * 4096);
     drain(400, "in-profile inverse 65535");
-    check(model.vf[in_high].tag_known && model.vf[in_high].finish_tag == (5 * 8191) % 32768, "model: tags at inverse 65535");
+    // five increments of 8,191: the floor holds the virtual time at 4,095, 8,191 and 12,287 as the tags pass those
+    // bins, so the clamped starts are 0, 8,191, 8,191, 12,287 and 12,287
+    check(model.vf[in_high].tag_known && model.vf[in_high].finish_tag == 20478,
+          $sformatf("model: last tag %0d at inverse 65535", model.vf[in_high].finish_tag));
     check_vtime("in-profile inverse 65535");
     check_state_word(in_high, "in-profile inverse 65535");
     post(1, in_low, 64);
@@ -1711,12 +1726,15 @@ module iba_tb;
     liveness_bound = 0;
   endtask
 
+  // an excess key whose tokens refill while it waits gets an in-profile key beside it, which goes ahead of the
+  // rival's excess keys; the excess key then keeps its place
   task automatic case_promote_excess();
     int promoted;
     int rival;
-    int classes [$];
+    int start;
+    int position;
     int rival_between;
-    int seen;
+    logic [63:0] word;
 
     reset_with_credits_held();
     promoted = vf_of(5, 1);
@@ -1734,25 +1752,314 @@ module iba_tb;
     tick_enable = 0;
     wait_cycles(16 * vfs_per_shard + 100);
     check_state_word(promoted, "tokens refilled while keyed excess");
+    read_word(MEM_USAGE, promoted, word);
+    check(word[55] == 1 && word[54] == 1 && word[53] == 0 && word[52:40] == 4096,
+          $sformatf("usage word of the promoted VF 0x%016x", word));
+    read_word(MEM_STATE, promoted, word);
+    check(word[38:23] == 10 * 512 - 4096, $sformatf("tokens %0d after the promotion", word[38:23]));
+    start = grant_order.size();
     dma_hold = 0;
     drain(1000, "promote excess");
 
-    // classes of its grants and the rival's grants between the first two
-    seen = 0;
+    position = position_in_order(promoted, start);
     rival_between = 0;
-    foreach (model.grant_log[promoted % shards][i]) begin
-      if (model.grant_log[promoted % shards][i].vf == promoted) begin
-        classes.push_back(model.grant_log[promoted % shards][i].class_known ? int'(model.grant_log[promoted % shards][i].inprof) : -1);
-        seen++;
-      end else if (seen == 1) begin
-        rival_between++;
-      end
-    end
-    check(classes.size() == 3 && classes[0] == 0 && classes[1] == 1 && classes[2] == 0,
-          $sformatf("classes of the promoted VF's keys %p", classes));
-    check(rival_between <= 16, $sformatf("%0d excess grants of the shard before the promoted key", rival_between));
+    for (int i = start; i < position; i++) if (grant_order[i] == rival) rival_between++;
+    check(position >= 0 && rival_between == 0,
+          $sformatf("%0d excess grants of the shard before the promotion key", rival_between));
+    check(model.vf[promoted].grants == 3, $sformatf("%0d grants of the promoted VF", model.vf[promoted].grants));
     check_state_word(promoted, "after promotion");
     check_counters("after promote excess");
+  endtask
+
+  // a paired VF whose in-profile key is the root and whose excess key is one of the root's children: the two
+  // grants come from one shard, the second no sooner than three cycles after the first
+  task automatic case_paired_inprof_first();
+    int paired;
+    int start;
+    logic [63:0] word;
+
+    reset_with_credits_held();
+    paired = vf_of(0, 1);
+    set_config(paired, 1, 1024);
+    set_config(paired, 2, 8192);
+    for (int k = 2; k < 10; k++) set_config(vf_of(0, k), 3, 2000);
+    post(0, paired, 2 * 4096);
+    wait_accepted();
+    wait_cycles(20);
+    for (int k = 2; k < 10; k++) post(k % 4, vf_of(0, k), 3 * 4096);
+    wait_accepted();
+    tick_interval = 8;
+    tick_enable = 1;
+    while (ticks_now() < 6) @(posedge clk);
+    tick_enable = 0;
+    wait_cycles(16 * vfs_per_shard + 100);
+    read_word(MEM_USAGE, paired, word);
+    check(word[55] == 1 && word[54] == 1 && word[53] == 0,
+          $sformatf("usage word of the paired VF before its grants 0x%016x", word));
+
+    start = grant_order.size();
+    dma_hold = 0;
+    drain(1000, "paired, in-profile key first");
+    check(grant_order.size() > start + 1 && grant_order[start] == paired && grant_order[start + 1] == paired,
+          $sformatf("grants of the paired VF at %0d and %0d of the shard's grants", position_in_order(paired, start) - start,
+                    position_in_order(paired, position_in_order(paired, start) + 1) - start));
+    check(model.vf[paired].grants == 2, $sformatf("%0d grants of the paired VF", model.vf[paired].grants));
+    read_word(MEM_USAGE, paired, word);
+    check(word[55:54] == 0, $sformatf("usage word of the paired VF after its grants 0x%016x", word));
+    check_state_word(paired, "paired, in-profile key first");
+    check_counters("after paired, in-profile key first");
+  endtask
+
+  // a doorbell promotes a VF whose excess key is the valid root, and a single credit follows it at each offset; at
+  // some offsets the excess key is picked before the promotion key reaches the heap
+  task automatic case_paired_excess_first();
+    int paired;
+    int outcome [3];
+    longint previous;
+    longint ticks_before;
+    logic [63:0] usage;
+    logic [63:0] state;
+
+    paired = vf_of(2, 1);
+    outcome = '{0, 0, 0};
+    for (int offset = 0; offset < 10; offset++) begin
+      reset_with_credits_held();
+      set_config(paired, 1, 4096);
+      set_config(paired, 2, 8192);
+      post(0, paired, 2 * 4096);
+      wait_accepted();
+      wait_cycles(20);
+
+      // one tick fills the bucket to one grant length
+      ticks_before = ticks;
+      tick_interval = 4;
+      tick_enable = 1;
+      while (ticks == ticks_before) @(posedge clk);
+      tick_enable = 0;
+      wait_cycles(8);
+      previous = doorbells_accepted;
+      post(1, paired, 64);
+      while (doorbells_accepted == previous) @(posedge clk);
+      wait_cycles(offset);
+      dma_budget = 1;
+      wait_cycles(40);
+      check(model.vf[paired].grants == 1, $sformatf("offset %0d: %0d grants for one credit", offset, model.vf[paired].grants));
+
+      // the excess key granted first leaves bit 53 set and the in-profile virtual time, 0, as the tag; the in-profile
+      // key granted first leaves the excess key's tag of 32, and a grant without a promotion re-keys from it to 64
+      read_word(MEM_USAGE, paired, usage);
+      read_word(MEM_STATE, paired, state);
+      check(usage[54] == 1 && usage[55] == 0, $sformatf("offset %0d: usage word after one grant 0x%016x", offset, usage));
+      if (usage[53] && state[53:39] == 0) outcome[0]++;
+      else if (!usage[53] && state[53:39] == 32) outcome[1]++;
+      else outcome[2]++;
+      dma_hold = 0;
+      drain(400, $sformatf("paired, offset %0d", offset));
+      check(model.vf[paired].grants == 3, $sformatf("offset %0d: %0d grants of the paired VF", offset, model.vf[paired].grants));
+      check_state_word(paired, $sformatf("paired, offset %0d", offset));
+    end
+    $display("paired VF over 10 offsets: excess key first %0d, in-profile key first %0d, not promoted %0d", outcome[0],
+             outcome[1], outcome[2]);
+    check(outcome[0] > 0, "no offset granted the excess key before its promotion key");
+    check(outcome[1] > 0, "no offset granted the promotion key first");
+    check_counters("after paired, excess key first");
+  endtask
+
+  // every VF of shard 3 keyed with no credit: the heap is full and a key waits in the insertion FIFO, so a VF whose
+  // bucket fills is not promoted, since its key would stay for good; once the other VFs drain it is served in full
+  task automatic case_promote_full_heap();
+    int promoted;
+    logic [63:0] word;
+
+    reset_with_credits_held();
+    promoted = vf_of(3, vfs_per_shard - 40);
+    set_config(promoted, 1, 1024);
+    set_config(promoted, 2, 8192);
+    for (int k = 0; k < vfs_per_shard; k++) post(k % 4, vf_of(3, k), vf_of(3, k) == promoted ? 3 * 4096 : 64 + k);
+    wait_accepted(4000);
+    wait_cycles(40);
+    tick_interval = 8;
+    tick_enable = 1;
+    while (ticks_now() < 6) @(posedge clk);
+    tick_enable = 0;
+    wait_cycles(16 * vfs_per_shard + 100);
+    read_word(MEM_USAGE, promoted, word);
+    check(word[55] == 0 && word[54] == 1 && word[53] == 0,
+          $sformatf("usage word 0x%016x: promoted with the shard's heap full", word));
+    read_word(MEM_STATE, promoted, word);
+    check(word[38:23] == 6 * 1024, $sformatf("tokens %0d with the shard's heap full", word[38:23]));
+
+    // doorbells of keyed VFs still pass the admission
+    for (int k = 0; k < 8; k++) post(k % 4, vf_of(3, k), 100);
+    wait_accepted(400);
+
+    dma_hold = 0;
+    drain(4000, "promotion with the heap full");
+    check(model.vf[promoted].grants == 3, $sformatf("%0d grants of the VF", model.vf[promoted].grants));
+    check_counters("after a full heap");
+  endtask
+
+  // two VFs whose buckets fill while their excess keys wait: one with a backlog of two grant lengths is promoted,
+  // one with less is not, and its key waits for its excess turn behind eight rivals' keys
+  task automatic case_promote_refused();
+    int short_vf;
+    int long_vf;
+    int start;
+    int position;
+    int rival_before;
+    logic [63:0] word;
+
+    reset_with_credits_held();
+    short_vf = vf_of(6, 1);
+    long_vf = vf_of(6, 2);
+    for (int i = 0; i < 2; i++) begin
+      int vf;
+      vf = i == 0 ? short_vf : long_vf;
+      set_config(vf, 1, 1024);
+      set_config(vf, 2, 8192);
+      set_config(vf, 3, 65535);
+    end
+    for (int k = 0; k < 8; k++) post(k % 4, vf_of(6, 8 + k), 3 * 4096);
+    post(1, short_vf, 2 * 4096 - 1);
+    post(2, long_vf, 2 * 4096);
+    wait_accepted();
+    wait_cycles(20);
+    tick_interval = 8;
+    tick_enable = 1;
+    while (ticks_now() < 6) @(posedge clk);
+    tick_enable = 0;
+    wait_cycles(16 * vfs_per_shard + 100);
+    read_word(MEM_USAGE, short_vf, word);
+    check(word[55] == 0 && word[54] == 1, $sformatf("usage word 0x%016x of the VF with a backlog of 8,191", word));
+    read_word(MEM_STATE, short_vf, word);
+    check(word[38:23] == 6 * 1024, $sformatf("tokens %0d of the VF with a backlog of 8,191", word[38:23]));
+    read_word(MEM_USAGE, long_vf, word);
+    check(word[55] == 1 && word[54] == 1, $sformatf("usage word 0x%016x of the VF with a backlog of 8,192", word));
+
+    start = grant_order.size();
+    dma_hold = 0;
+    drain(2000, "promotion refused");
+    position = position_in_order(short_vf, start);
+    rival_before = 0;
+    for (int i = start; i < position; i++) if (grant_order[i] % shards == 6 % shards && grant_order[i] / shards >= 8) rival_before++;
+    check(position >= 0 && rival_before == 24,
+          $sformatf("VF with a backlog of 8,191 granted after %0d of the rivals' 24 grants", rival_before));
+    check(grant_order[start] == long_vf, $sformatf("first grant to VF %0d, not to the promoted VF", grant_order[start]));
+    check(model.vf[short_vf].grants == 2 && model.vf[long_vf].grants == 2,
+          $sformatf("grants %0d and %0d of the two VFs", model.vf[short_vf].grants, model.vf[long_vf].grants));
+    check_counters("after promotion refused");
+  endtask
+
+  // the model refuses a grant beyond the backlog, including the second of two grant lengths that only a promotion
+  // with a backlog of two lengths allows
+  task automatic case_grant_beyond_backlog();
+    iba_model scratch;
+    string message;
+
+    scratch = new();
+    scratch.shards = shards;
+    for (int c = 0; c < 600; c++) scratch.record_meter(c, c / 8);
+    for (int v = 5; v <= 6; v++) begin
+      scratch.configure(v, 1, 1024);
+      scratch.configure(v, 2, 8192);
+    end
+    scratch.doorbell(5, 2 * 4096 - 1, 10);
+    scratch.doorbell(6, 2 * 4096, 10);
+    message = scratch.grant(6, 4096, 300);
+    check(message == "", $sformatf("model: first of two grant lengths refused: %s", message));
+    message = scratch.grant(6, 4096, 320);
+    check(message == "", $sformatf("model: second of two grant lengths refused: %s", message));
+    message = scratch.grant(5, 4096, 300);
+    check(message == "", $sformatf("model: first grant of 8,191 bytes refused: %s", message));
+    message = scratch.grant(5, 4096, 320);
+    $display("model on a second 4,096-byte grant of 8,191 bytes: %s", message);
+    check(message != "", "model accepted a second grant of 4,096 bytes with 4,095 left");
+    message = scratch.grant(5, 4095, 340);
+    check(message == "", $sformatf("model: the remaining 4,095 bytes refused: %s", message));
+    message = scratch.grant(5, 1, 360);
+    check(message != "", "model accepted a grant with no backlog");
+  endtask
+
+  // software writes of the usage word's upper half leave the grant length, class, keyed and paired bits alone
+  task automatic case_usage_bits();
+    int vf;
+    logic [63:0] original;
+    logic [63:0] after;
+
+    vf = vf_of(5, 3);
+    set_config(vf, 1, 65535);
+    set_config(vf, 2, 65535);
+    tick_interval = 4;
+    tick_enable = 1;
+    while (ticks_now() < 2) @(posedge clk);
+    tick_enable = 0;
+    wait_cycles(20);
+    post(0, vf, 3000);
+    drain(400, "usage bits, first doorbell");
+    read_word(MEM_USAGE, vf, original);
+    check(original[52:40] == 3000 && original[53] == 1 && original[55:54] == 0, $sformatf("usage word 0x%016x", original));
+    write_register(memory_address(MEM_USAGE, vf, 1), 'hFFFFFFFF, 'hF);
+    read_word(MEM_USAGE, vf, after);
+    check(after[55:40] == original[55:40] && after[39:32] == 8'hFF && after[63:56] == 0 && after[31:0] == original[31:0],
+          $sformatf("usage word 0x%016x after writing ones over 0x%016x", after, original));
+
+    // the VF is served as before
+    post(1, vf, 5000);
+    drain(400, "usage bits, after the write");
+    check(model.vf[vf].grants == 3, $sformatf("%0d grants after the write", model.vf[vf].grants));
+    read_word(MEM_USAGE, vf, after);
+    check(after[55:54] == 0 && after[52:40] == 904, $sformatf("usage word 0x%016x after the grants", after));
+    check_counters("after usage bits");
+  endtask
+
+  // an excess key of tag 8191 waits under shard 0's in-profile roots while shard 1's excess VFs are granted; the
+  // floor holds the excess virtual time at the last tag of that key's bin until the key is granted
+  task automatic case_floor_hold();
+    int held;
+    int data;
+    int reads;
+    longint first;
+    string message;
+
+    reset_with_credits_held();
+    held = vf_of(0, 0);
+    set_config(held, 3, 65535);
+    for (int k = 0; k < 4; k++) set_config(vf_of(1, k), 3, 65535);
+    for (int k = 4; k < 7; k++) begin
+      set_config(vf_of(0, k), 1, 65535);
+      set_config(vf_of(0, k), 2, 65535);
+    end
+    tick_interval = 5;
+    tick_enable = 1;
+    while (ticks_now() < 4) @(posedge clk);
+    post(0, held, 4096);
+    for (int k = 0; k < 4; k++) post(k, vf_of(1, k), 1000000);
+    for (int k = 4; k < 7; k++) post(k % 4, vf_of(0, k), 60 * 4096);
+    wait_accepted();
+    wait_cycles(40);
+    dma_hold = 0;
+    wait_cycles(60);
+
+    reads = 0;
+    while (model.vf[held].grants == 0 && model.vf[vf_of(0, 4)].grants < 50) begin
+      first = cycle;
+      read_register(ADDR_VTIME, data);
+      wait_cycles(GRANT_LATENCY + 2);
+      message = model.vtime_read(data, first, cycle - GRANT_LATENCY - 2);
+      check(message == "", $sformatf("floor hold: %s", message));
+      if (model.vf[held].grants == 0) begin
+        check(((data >> 16) & 'h7FFF) == 8191,
+              $sformatf("excess virtual time %0d while an excess key of tag 8191 waits", (data >> 16) & 'h7FFF));
+        reads++;
+      end
+    end
+    $display("floor hold: %0d reads of the excess virtual time with the key of tag 8191 waiting, %0d floor holds in the model",
+             reads, model.floor_held);
+    check(reads >= 3, $sformatf("only %0d reads while the excess key waited", reads));
+    tick_enable = 0;
+    drain(20000, "floor hold");
+    check_vtime("floor hold");
+    check_counters("after floor hold");
   endtask
 
   task automatic case_shard_drift();
@@ -1800,6 +2107,10 @@ module iba_tb;
     rate = 120;
     burst = 65535;
     refill_ticks = burst / rate;
+
+    // the guarantee needs B >= R * W + 2 * len, with W = 2048 / p ticks in a scrub walk at one tick every p cycles
+    check(longint'(burst) * 5 >= longint'(rate) * 2048 + 2 * GRANT_MAX * 5,
+          "bench: burst below the committed-rate condition at one tick in five cycles");
     set_config(committed, 1, rate);
     set_config(committed, 2, burst);
     set_config(committed, 3, 65535);
@@ -1857,7 +2168,10 @@ module iba_tb;
     dma_hold = 0;
     liveness_bound = 20000;
     for (int round = 0; round < 20; round++) begin
-      wait_cycles(150);
+      for (int i = 0; i < 3; i++) begin
+        wait_cycles(30);
+        check_vtime($sformatf("drift wrap round %0d", round));
+      end
       previous = doorbells_accepted;
       post(round % 4, light, 64);
       while (doorbells_accepted == previous) @(posedge clk);
@@ -1868,6 +2182,8 @@ module iba_tb;
     $display("excess virtual time %0d unwrapped, widest span of two live keys %0d, %0d grants", model.vtime_unwrapped[0],
              model.span_max, grants_seen);
     $display("FIGURE drift_span_max %0d", model.span_max);
+    $display("drift wrap: widest lag of a pick behind the virtual time %0d, %0d picks held by the floor in the model",
+             model.drift_lag_max, model.floor_held);
     check_vtime("drift wrap");
     check_counters("after drift wrap");
     liveness_bound = 0;
@@ -2369,6 +2685,13 @@ module iba_tb;
       "axi_under_load": case_axi_under_load();
       "reset_in_transfer": case_reset_in_transfer();
       "promote_excess": case_promote_excess();
+      "paired_inprof_first": case_paired_inprof_first();
+      "paired_excess_first": case_paired_excess_first();
+      "promote_full_heap": case_promote_full_heap();
+      "promote_refused": case_promote_refused();
+      "grant_beyond_backlog": case_grant_beyond_backlog();
+      "usage_bits": case_usage_bits();
+      "floor_hold": case_floor_hold();
       "shard_drift": case_shard_drift();
       "committed_rate": case_committed_rate();
       "drift_wrap": case_drift_wrap();
