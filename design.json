@@ -67,10 +67,10 @@
     "plusargs": [
       "+test=workload",
       "+test=one_shard,idle_latency",
-      "+test=insert_burst,back_to_back,credit_starve",
-      "+test=vtime_classes,stale_tag,shard_drift,drift_wrap",
-      "+test=long_wait,promote_excess,committed_rate",
-      "+test=credit_reset,len_fixed,backlog_overflow",
+      "+test=insert_burst,back_to_back,credit_starve,promote_full_heap",
+      "+test=vtime_classes,stale_tag,shard_drift,drift_wrap,floor_hold",
+      "+test=long_wait,promote_excess,committed_rate,paired_inprof_first,paired_excess_first",
+      "+test=credit_reset,len_fixed,backlog_overflow,promote_refused,grant_beyond_backlog,usage_bits",
       "+test=inverse_range",
       "+test=axi_resets,axi_under_load",
       "+test=reset_in_transfer",
