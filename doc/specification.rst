@@ -494,6 +494,22 @@ Each head is the smallest key in its shard's heap. A key that is still in
 the RMW pipeline or the insertion FIFO is not yet a candidate, and every key
 is in its heap 1,024 cycles after it was made.
 
+Key admission
+~~~~~~~~~~~~~
+
+A doorbell that a host port has accepted waits in the intake while its
+shard's ``db_ready`` is low, and its key is made only when it reaches its
+RMW slot. In a shard that is picked every other cycle, every heap step
+carries a removal and the granted VF's re-key, so the insertion FIFO does
+not drain, and ``db_ready`` rises only when a VF of the shard leaves the
+heap with an empty backlog. Newly backlogged VFs of such a shard then enter
+at about 52 in 1,000 cycles (``insert_burst``, run 006), and a doorbell can
+wait in the intake for longer than 1,024 cycles (``axi_under_load``). Keys
+of shards that are picked less often enter at once. This is a property of
+the heap's one step every two cycles, not a fault, and it misses no stated
+requirement: the grants per cycle and the committed rates hold while it
+lasts.
+
 Throughput
 ----------
 
