@@ -507,8 +507,9 @@ at about 52 in 1,000 cycles (``insert_burst``, run 006), and a doorbell can
 wait in the intake for longer than 1,024 cycles (``axi_under_load``). Keys
 of shards that are picked less often enter at once. This is a property of
 the heap's one step every two cycles, not a fault, and it misses no stated
-requirement: the grants per cycle and the committed rates hold while it
-lasts.
+requirement: the grants per cycle hold while it lasts, and so does the
+committed rate of a VF that is already keyed. A newly backlogged VF of such
+a shard, committed rate or not, waits for admission.
 
 Throughput
 ----------
