@@ -123,6 +123,10 @@ package iba_model_pkg;
   typedef struct {
     longint bytes;
     longint cycle;
+    int requested;
+    longint entered;
+    bit newly;
+    int generation;
   } doorbell_t;
 
   typedef struct {
@@ -389,6 +393,7 @@ package iba_model_pkg;
     int live_low_count[2][longint];
     int live_high_count[2][longint];
     pending_key_t pending_keys[$];
+    longint admission_wait_max;
 
     longint meter_by_cycle[$];
     longint total_grants;
@@ -437,6 +442,7 @@ package iba_model_pkg;
         live_high_count[c].delete();
       end
       pending_keys.delete();
+      admission_wait_max = 0;
       summarize_vtime();
       total_grants = 0;
       overflow_count = 0;
@@ -549,6 +555,7 @@ package iba_model_pkg;
       doorbell_t entry;
       longint room;
       bit newly;
+      entry.requested = int'(bytes);
       room = BACKLOG_MAX - vf[v].backlog();
       if (bytes > room) begin
         bytes = room;
@@ -559,6 +566,9 @@ package iba_model_pkg;
       newly = vf[v].backlog() == 0 && bytes > 0;
       entry.bytes = bytes;
       entry.cycle = cycle;
+      entry.entered = -1;
+      entry.newly = newly;
+      entry.generation = vf[v].generation + newly;
       vf[v].doorbells.push_back(entry);
       if (newly) vf[v].pending_since = cycle;
       vf[v].accepted += bytes;
@@ -571,9 +581,32 @@ package iba_model_pkg;
         vf[v].generation++;
         set_live(v, 0, 1, vtime_low_at(0, cycle - 4) + 1, 0, 0);
         set_live(v, 1, !excess_only, vtime_low_at(1, cycle - 4) + 1, 0, 0);
-        pending_keys.push_back('{v, vf[v].generation, cycle - 4, cycle + doorbell_window + 4,
-                                 bytes < GRANT_MAX ? int'(bytes) : GRANT_MAX});
       end
+    endfunction
+
+    // a doorbell enters its shard: the oldest waiting one of the VF with these bytes, as hosts of one VF can
+    // overtake each other in the intake; 0 when none waits
+    function bit admit(int v, int bytes, longint cycle);
+      vf_state s;
+      s = vf[v];
+      foreach (s.doorbells[i]) begin
+        if (s.doorbells[i].entered < 0 && s.doorbells[i].requested == bytes) begin
+          s.doorbells[i].entered = cycle;
+          if (cycle - s.doorbells[i].cycle > admission_wait_max) admission_wait_max = cycle - s.doorbells[i].cycle;
+
+          // the key of a newly backlogged VF is made in this doorbell's RMW
+          if (s.doorbells[i].newly)
+            pending_keys.push_back('{v, s.doorbells[i].generation, cycle - 4, cycle + doorbell_window + 4,
+                                     s.doorbells[i].bytes < GRANT_MAX ? int'(s.doorbells[i].bytes) : GRANT_MAX});
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
+    // shard entry of a doorbell; one not yet in its shard counts as entering at the grant
+    function longint entered(vf_state s, int index, longint cycle);
+      return s.doorbells[index].entered >= 0 ? s.doorbells[index].entered : cycle;
     endfunction
 
     function longint prefix(int v, int count);
@@ -663,6 +696,7 @@ package iba_model_pkg;
           longint available;
           bit newly;
           bit ambiguous;
+          longint arrival;
           int cases;
           bit case_newly[2];
           longint case_low[2];
@@ -691,17 +725,19 @@ package iba_model_pkg;
           // newly backlogged when the last doorbell of the cut found an empty backlog; a doorbell accepted close to
           // the grant that emptied the backlog may have found it empty or not, and both are followed
           newly = !s.ever_keyed || (index > t.cut && prefix(v, index - 1) == s.granted);
-          ambiguous = newly && s.last_grant_cycle >= 0 && s.doorbells[index - 1].cycle <= s.last_grant_cycle + key_window;
+          arrival = 0;
+          if (index > 0) arrival = entered(s, index - 1, cycle);
+          ambiguous = newly && s.last_grant_cycle >= 0 && arrival <= s.last_grant_cycle + key_window;
           cases = 0;
-          if (newly && index > 0 && !(s.ever_keyed && s.doorbells[index - 1].cycle < s.last_grant_cycle - GRANT_LATENCY - doorbell_window)) begin
-            // a doorbell keys in its own RMW, which may wait behind higher slots
+          if (newly && index > 0 && !(s.ever_keyed && arrival < s.last_grant_cycle - GRANT_LATENCY - doorbell_window)) begin
+            // a doorbell keys in its own RMW after it entered the shard, which may wait behind higher slots
             case_newly[cases] = 1;
-            case_low[cases] = s.doorbells[index - 1].cycle;
-            case_high[cases] = s.doorbells[index - 1].cycle + doorbell_window;
+            case_low[cases] = arrival;
+            case_high[cases] = arrival + doorbell_window;
             if (ambiguous) case_low[cases] = s.last_grant_cycle - GRANT_LATENCY - 1;
             cases++;
           end
-          if (!newly || (s.ever_keyed && s.doorbells[index - 1].cycle <= s.last_grant_cycle)) begin
+          if (!newly || (s.ever_keyed && arrival <= s.last_grant_cycle)) begin
             // a re-key is in the grant's RMW
             case_newly[cases] = 0;
             case_low[cases] = s.last_grant_cycle - GRANT_LATENCY - 1;
