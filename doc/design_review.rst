@@ -210,6 +210,17 @@ accepted (last table). A test is named by its testbench run
      - One more stage in the scan pipeline, so that the data register takes
        the macro's output of its own address.
      - ``engine_last_word``
+   * - I4
+     - In a shard picked every other cycle, every heap step carries a
+       removal and a re-key, so newly backlogged VFs enter at about 52 in
+       1,000 cycles, and a doorbell waits in the intake for up to 1,572
+       cycles in ``axi_under_load``.
+     - known property
+     - None: it follows from one heap step in two cycles and misses no
+       stated requirement. Stated in the specification, section Key
+       admission, and the model takes a key's window from its doorbell's
+       entry into the shard.
+     - ``insert_burst``, ``axi_under_load``
 
 .. list-table:: Review of the promotion and the virtual-time floor
    :header-rows: 1
