@@ -6,3 +6,5 @@ simulate_rtl = $(SIMULATE) --threads $(SIM_THREADS) --build-threads $(SIM_THREAD
   --top $(2) $(3)
 simulate_netlist = $(SIMULATE) -nospecify --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) -f $(1) --top $(2) \
   $(3)
+# the design's testbench, whose top has no parameters: the source keeps its default shard count
+simulate_bench = $(SIMULATE) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) -f $(1) --top $(2) $(3)
