@@ -318,3 +318,6 @@ signoff: gds
 
 clean:
 	rm -rf $(SYNTH) $(FLOW) $(EQUIV)
+
+# the late ECO on the frozen database
+include eco/eco.mk

@@ -1,0 +1,110 @@
+# the late ECO: equal keys of one class go to the lower VF index. The frozen rtl/ and tb/ stay as they
+# are, and the patched copies live under build/eco/src.
+ECO := $(BUILD)/eco
+ECO_SRC := $(ECO)/src
+ECO_PATCHES := eco/rtl.patch eco/bench.patch
+ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(SOURCES))
+ECO_BENCH := $(ECO_SRC)/tb/iba_model.sv $(ECO_SRC)/tb/iba_tb.sv
+ECO_DESIGN := $(ECO)/design.json
+ECO_SYNTH := $(ECO)/synth
+
+.PHONY: eco_sources eco_bench test_eco_bench eco_synth
+
+# patched copies of the source and the bench
+$(ECO)/sources.sha: FORCE
+	$(call stamp,$(ECO_PATCHES) $(SOURCES) $(wildcard tb/*.sv) design.json scripts/eco_design.py,)
+
+$(ECO_SRC)/applied: $(ECO)/sources.sha
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	$(foreach patch,$(ECO_PATCHES),patch -d $(ECO_SRC) -p1 --quiet --no-backup-if-mismatch < $(patch) &&) true
+	python3 scripts/eco_design.py design.json $(ECO_SRC) tied_tags $(ECO_DESIGN)
+	touch $@
+
+$(ECO_RTL) $(ECO_BENCH) $(ECO_DESIGN): $(ECO_SRC)/applied
+
+eco_sources: $(ECO_SRC)/applied
+
+# every run of the design's bench and the tied keys, on the patched source; each run's log and status
+# go to build/eco/bench. A run that fails is repeated with the frozen source and bench: the simulator starts
+# every register unknown, and a run that fails there in the same way is no change of the ECO's.
+ECO_BENCH_DIR := $(ECO)/bench
+eco_runs = $(shell python3 -c "import json, sys; print(' '.join(repr(p) for p in json.load(open(sys.argv[1]))['bench']['plusargs']))" $(1))
+
+eco_bench: $(ECO_SRC)/applied
+	@mkdir -p $(ECO_BENCH_DIR)
+	$(call sim_files,patched,$(ECO_BENCH_DIR),$(ECO_RTL),$(ECO_BENCH))
+	$(call sim_files,baseline,$(ECO_BENCH_DIR),$(SOURCES),tb/iba_model.sv tb/iba_tb.sv)
+	@index=0; changed=0; for run in $(call eco_runs,$(ECO_DESIGN)); do \
+	  index=$$((index + 1)); log=$(ECO_BENCH_DIR)/patched_$$index.log; \
+	  $(call simulate_bench,$(ECO_BENCH_DIR)/patched.f,iba_tb,$$run) > $$log 2>&1; \
+	  result=$$(grep -h '^BENCH ' $$log | tail -n 1); \
+	  if [ "$$result" != "BENCH PASS" ]; then \
+	    $(call simulate_bench,$(ECO_BENCH_DIR)/baseline.f,iba_tb,$$run) > $(ECO_BENCH_DIR)/baseline_$$index.log 2>&1; \
+	    baseline=$$(grep -h '^BENCH ' $(ECO_BENCH_DIR)/baseline_$$index.log | tail -n 1); \
+	    if [ -n "$$result" ] && [ "$$result" = "$$baseline" ]; then result="$$result (the same on the frozen design)"; \
+	    else changed=$$((changed + 1)); fi; \
+	  fi; echo "$$run: $${result:-no verdict}"; \
+	done; echo $$changed > $(ECO_BENCH_DIR)/patched.status
+	@if [ "$$(cat $(ECO_BENCH_DIR)/patched.status)" != 0 ]; then \
+	  echo "make eco_bench: $$(cat $(ECO_BENCH_DIR)/patched.status) runs fail on the patched source only"; exit 1; fi
+
+# the tied keys on the frozen source, which has to fail on the grant order
+test_eco_bench: $(ECO_SRC)/applied
+	@mkdir -p $(ECO_BENCH_DIR)
+	$(call sim_files,frozen,$(ECO_BENCH_DIR),$(SOURCES),$(ECO_BENCH))
+	-$(call simulate_bench,$(ECO_BENCH_DIR)/frozen.f,iba_tb,+test=tied_tags) > $(ECO_BENCH_DIR)/frozen.log 2>&1
+	@grep -E '^BENCH' $(ECO_BENCH_DIR)/frozen.log | head -n 8
+	@if grep -q '^BENCH FAIL' $(ECO_BENCH_DIR)/frozen.log && grep -Eq 'tied_tags.*(granted before|expected VF)' \
+	  $(ECO_BENCH_DIR)/frozen.log; then echo "frozen source refused on the tied keys as expected"; \
+	  else echo "make test_eco_bench: the frozen source passed the tied keys"; exit 1; fi
+
+# synthesis of the patched source, with the frozen build's script and settings
+$(ECO)/synth.sha: $(ECO_SRC)/applied FORCE
+	$(call stamp,$(ECO_RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,threads=$(NUM_THREADS) shards=$(SHARDS))
+
+$(ECO_SYNTH)/nosaxa_iba.v: $(ECO)/synth.sha
+	@mkdir -p $(ECO_SYNTH)/reports
+	rm -rf $(ECO_SYNTH)/stages
+	$(SYNTHESIZE) $@ $(ECO_SYNTH)/stages $(ECO_SYNTH)/reports $(NUM_THREADS) $(FUNC_SDC) $(SHARDS) $(ECO_RTL) \
+	  > $(ECO_SYNTH)/synth.log 2>&1 || { tail -20 $(ECO_SYNTH)/synth.log; exit 1; }
+
+eco_synth: $(ECO_SYNTH)/nosaxa_iba.v
+
+# the ECO stage on the routed database as it stands: its netlist, the patch towards the patched synthesis,
+# then the change, legalization and routing of the touched nets. The frozen flow is not rebuilt here.
+ECO_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ECO_LIBS = $(foreach vt,LVT SLVT,$(addprefix $(ECO_LIB_DIR)/asap7sc7p5t_,AO_$(vt)_SS_nldm_211120.lib.gz \
+  INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  SEQ_$(vt)_SS_nldm_220123.lib)) \
+  $(addprefix $(ECO_LIB_DIR)/,$(addsuffix .lib,fakeregfile_128x64 fakeregfile_32x46 fakeregfile_64x64 fakeram_256x64))
+ECO_HELD := scan_en scan_mode
+ECO_UNCOMPARED := ^scan_out
+
+.PHONY: eco_layout eco_gds
+
+$(ECO)/frozen.v: flow/eco_netlist.tcl
+	@test -f $(FLOW)/final.odb || { echo "no routed database $(FLOW)/final.odb: make route first"; exit 1; }
+	@mkdir -p $(ECO)
+	BUILD_DIR=$(BUILD) DATABASE=$(FLOW)/final.odb NETLIST=$@ $(LAYOUT) flow/eco_netlist.tcl > $(ECO)/frozen_netlist.log 2>&1 \
+	  || { tail -20 $(ECO)/frozen_netlist.log; exit 1; }
+
+$(ECO)/patch.txt $(ECO)/patch_report.txt &: $(ECO)/frozen.v $(ECO_SYNTH)/nosaxa_iba.v scripts/eco_patch.py scripts/netlist_logic.py
+	python3 scripts/eco_patch.py $(ECO)/frozen.v $(ECO_SYNTH)/nosaxa_iba.v --libs $(ECO_LIBS) --hold $(ECO_HELD) \
+	  --ignore '$(ECO_UNCOMPARED)' --patch $(ECO)/patch.txt --report $(ECO)/patch_report.txt > $(ECO)/patch.log 2>&1 \
+	  || { tail -20 $(ECO)/patch.log; exit 1; }
+	@head -n 6 $(ECO)/patch_report.txt
+
+$(ECO)/eco_final.odb $(ECO)/eco_final.def $(ECO)/eco_final.v $(ECO)/eco_summary.txt &: $(ECO)/patch.txt \
+  flow/eco_change.tcl flow/route_setup.tcl $(SETTINGS)
+	$(STAGE_ENV) ECO_DIR=$(ECO) $(LAYOUT) flow/eco_change.tcl > $(ECO)/eco_change.log 2>&1 \
+	  || { tail -20 $(ECO)/eco_change.log; exit 1; }
+	@cat $(ECO)/eco_summary.txt
+
+eco_layout: $(ECO)/eco_final.odb
+
+$(ECO)/eco_final.gds: $(ECO)/eco_final.def scripts/write_gds.py
+	$(PYTHON_EXE) scripts/write_gds.py $< $@ > $(ECO)/gds.log 2>&1 || { tail -20 $(ECO)/gds.log; exit 1; }
+
+eco_gds: $(ECO)/eco_final.gds

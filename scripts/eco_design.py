@@ -1,0 +1,21 @@
+#!/usr/bin/env python3
+"""Write the design description of the patched source: its files under the patched copy, and one more bench run."""
+
+import json
+import sys
+
+
+def main():
+    source, folder, cases, output = sys.argv[1:5]
+    design = json.load(open(source))
+    moved = lambda path: f"{folder}/{path}" if path.startswith(("rtl/", "tb/")) else path
+    design["files"] = [moved(path) for path in design["files"]]
+    design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
+    design["model"] = moved(design["model"])
+    design["bench"]["plusargs"].append("+test=" + cases)
+    json.dump(design, open(output, "w"), indent=2)
+    print(f"{output}: {len(design['files'])} files, {len(design['bench']['plusargs'])} bench runs")
+
+
+if __name__ == "__main__":
+    main()
