@@ -64,3 +64,12 @@ test_equiv: $(EQUIV)/reference.v $(EQUIV_NETLIST) $(SYNTH)/nosaxa_iba.v
 	    tail -20 $(EQUIV)/mutant.log; exit 1; fi
 
 .PHONY: equiv test_equiv
+
+# the late ECO: the reference from the patched source, with the same options
+ECO_EQUIV := $(BUILD)/eco/equiv
+
+$(ECO_EQUIV)/reference.v: $(BUILD)/eco/src/applied
+	@mkdir -p $(ECO_EQUIV)
+	gatesyn ref --top nosaxa_iba -G SHARDS=$(SHARDS) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+	  --threads $(EQUIV_THREADS) --findings $(ECO_EQUIV)/reference.findings -o $@ $(ECO_RTL) \
+	  > $(ECO_EQUIV)/reference.log 2>&1 || { tail -20 $(ECO_EQUIV)/reference.log; exit 1; }
