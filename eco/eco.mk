@@ -90,6 +90,10 @@ $(ECO)/frozen.v: flow/eco_netlist.tcl
 	BUILD_DIR=$(BUILD) DATABASE=$(FLOW)/final.odb NETLIST=$@ $(LAYOUT) flow/eco_netlist.tcl > $(ECO)/frozen_netlist.log 2>&1 \
 	  || { tail -20 $(ECO)/frozen_netlist.log; exit 1; }
 
+$(ECO)/frozen_functional.v: $(ECO)/frozen.v
+	BUILD_DIR=$(BUILD) DATABASE=$(FLOW)/final.odb NETLIST=$(ECO)/frozen_copy.v FUNCTIONAL=$@ $(LAYOUT) flow/eco_netlist.tcl \
+	  > $(ECO)/frozen_functional.log 2>&1 || { tail -20 $(ECO)/frozen_functional.log; exit 1; }
+
 $(ECO)/patch.txt $(ECO)/patch_report.txt &: $(ECO)/frozen.v $(ECO_SYNTH)/nosaxa_iba.v scripts/eco_patch.py scripts/netlist_logic.py
 	python3 scripts/eco_patch.py $(ECO)/frozen.v $(ECO_SYNTH)/nosaxa_iba.v --libs $(ECO_LIBS) --hold $(ECO_HELD) \
 	  --ignore '$(ECO_UNCOMPARED)' --patch $(ECO)/patch.txt --report $(ECO)/patch_report.txt > $(ECO)/patch.log 2>&1 \
@@ -108,3 +112,33 @@ $(ECO)/eco_final.gds: $(ECO)/eco_final.def scripts/write_gds.py
 	$(PYTHON_EXE) scripts/write_gds.py $< $@ > $(ECO)/gds.log 2>&1 || { tail -20 $(ECO)/gds.log; exit 1; }
 
 eco_gds: $(ECO)/eco_final.gds
+
+# equivalence of the ECO netlist with the patched source, with the frozen build's job and the patched
+# synthesis as hints; the frozen netlist against the same reference must not be proved (the checker ends
+# it as inconclusive, since the changed registers leave it no relation between the two)
+ECO_FUNCTIONAL := $(ECO)/eco_final_functional.v
+
+$(ECO_FUNCTIONAL): $(ECO)/eco_final.odb flow/eco_netlist.tcl
+	BUILD_DIR=$(BUILD) DATABASE=$< NETLIST=$(ECO)/eco_final_netlist.v FUNCTIONAL=$@ $(LAYOUT) flow/eco_netlist.tcl \
+	  > $(ECO)/eco_netlist.log 2>&1 || { tail -20 $(ECO)/eco_netlist.log; exit 1; }
+
+.PHONY: eco_equiv test_eco_equiv
+eco_equiv test_eco_equiv: EQUIV := $(ECO_EQUIV)
+eco_equiv test_eco_equiv: SYNTH := $(ECO_SYNTH)
+
+eco_equiv: $(ECO_EQUIV)/reference.v $(ECO_FUNCTIONAL) $(ECO_SYNTH)/nosaxa_iba.v
+	$(call equiv_run,eco,$(ECO_FUNCTIONAL))
+	@status=$$(cat $(EQUIV)/eco.status); if [ "$$status" != 0 ]; then \
+	  echo "make eco_equiv: the ECO netlist is not proved equal to the patched source (exit $$status)"; \
+	  tail -20 $(EQUIV)/eco.log; exit 1; fi
+
+test_eco_equiv: $(ECO_EQUIV)/reference.v $(ECO)/frozen_functional.v $(ECO_SYNTH)/nosaxa_iba.v
+	$(call equiv_run,frozen,$(ECO)/frozen_functional.v)
+	@status=$$(cat $(EQUIV)/frozen.status); \
+	  if [ "$$status" = 1 -o "$$status" = 2 ] && grep -Eq '"verdict": *"(NOT-EQUIVALENT|INCONCLUSIVE)"' $(EQUIV)/frozen.json; then \
+	    echo "frozen netlist not proved against the patched source, as expected (exit $$status)"; \
+	  else echo "make test_eco_equiv: the frozen netlist was not refused (exit $$status)"; exit 1; fi
+
+# the cells that the ECO removed, moved or resized, written under [frozen] except of its configuration
+eco_except: $(ECO)/eco_summary.txt
+	python3 scripts/eco_frozen_except.py $(ECO)/eco_changed.txt signoff/nosaxa_iba_eco.toml

@@ -70,6 +70,48 @@ proc net_shapes {} {
   return $shapes
 }
 
+# the touched nets lose their wires and are routed again; a pin without access on an untouched net stops
+# the router (DRT-1231), and those nets are routed afresh too
+proc route_touched {before report} {
+  set block [ord::get_db_block]
+  set touched {}
+  dict for {name pins} [net_shapes] {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} { lappend touched $name }
+  }
+  foreach name $touched {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  global_route -end_incremental
+  file delete -force $report
+  set route_args [list -output_drc $report -via_in_pin_bottom_layer M4 -via_in_pin_top_layer M4 -verbose 1]
+  if {[catch {detailed_route {*}$route_args} message]} {
+    if {![string match *DRT-1231* $message]} { error $message }
+    foreach {match name} [regexp -all -inline {net\s+(\S+)} $message] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    detailed_route {*}$route_args
+  }
+  if {[overflow_count $report] > 0} { detailed_route {*}$route_args }
+  return $touched
+}
+
+# legalization with every cell locked that has not moved since the start
+proc legalize_new {places} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places $name] &&
+        [lindex [dict get $places $name] 0] eq [$inst getLocation]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+}
+
 set places [dict create]
 foreach inst [$block getInsts] { dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]] }
 
@@ -104,9 +146,12 @@ foreach line $lines {
   }
 }
 set removed 0
+set changed_cells {}
 foreach line $lines {
   if {[lindex $line 0] eq "remove"} {
-    odb::dbInst_destroy [find_inst [lindex $line 1]]
+    set inst [find_inst [lindex $line 1]]
+    lappend changed_cells "removed [string map {\\[ [ \\] ]} [$inst getName]]"
+    odb::dbInst_destroy $inst
     incr removed
   }
 }
@@ -206,15 +251,7 @@ foreach inst $added {
 puts "eco: [llength $added] new cells, $used_spares spares used, $in_strips new cells in the strips, $removed cells removed"
 
 # only the new cells move: every other cell is locked for the legalizer
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added $inst] < 0} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
+legalize_new $places
 
 # timing repair only where a scene is negative. The old nets keep their extracted parasitics, and the nets
 # whose pins changed get estimates; estimates for every net read 250 ps worse than the extraction and made
@@ -225,18 +262,49 @@ puts [format "eco: setup %.1f ps, hold %.1f ps after placement" [expr {$setup_no
 repair_design
 if {$setup_now < 0} { repair_timing -setup }
 if {[sta::worst_slack_cmd min] < 0} { repair_timing -hold -hold_margin 0 }
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places $name] &&
-      [lindex [dict get $places $name] 0] eq [$inst getLocation]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+legalize_new $places
+check_placement
+
+set drc_report $eco/eco_drc.rpt
+set touched [route_touched $before $drc_report]
+
+# a second round on the extracted wires: setup repair where it is negative, and new cells within half a
+# micron of a router marker moved two sites, so that their nets are routed afresh
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $eco/eco_round.spef
+read_spef $eco/eco_round.spef
+set markers {}
+set handle [open $drc_report]
+foreach line [split [read $handle] "\n"] {
+  if {[regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $line match x0 y0 x1 y1]} {
+    lappend markers [list $x0 $y0 $x1 $y1]
   }
 }
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement
+close $handle
+puts [format "eco: setup %.1f ps, hold %.1f ps and %d router markers after the first route" \
+  [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}] [llength $markers]]
+if {[sta::worst_slack_cmd max] < 0 || [llength $markers]} {
+  global_route -start_incremental
+  set before [net_shapes]
+  set step [expr {round(2 * $site_width * $dbu)}]
+  foreach inst [$block getInsts] {
+    if {[dict exists $places [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+    set box [$inst getBBox]
+    foreach marker $markers {
+      lassign $marker mx0 my0 mx1 my1
+      if {[$box xMin] / double($dbu) - 0.5 <= $mx1 && $mx0 <= [$box xMax] / double($dbu) + 0.5 &&
+          [$box yMin] / double($dbu) - 0.5 <= $my1 && $my0 <= [$box yMax] / double($dbu) + 0.5} {
+        $inst setLocation [expr {[$box xMin] + $step}] [$box yMin]
+        break
+      }
+    }
+  }
+  if {[sta::worst_slack_cmd max] < 0} { repair_timing -setup }
+  if {[sta::worst_slack_cmd min] < 0} { repair_timing -hold -hold_margin 0 }
+  legalize_new $places
+  check_placement
+  set touched [lsort -unique [concat $touched [route_touched $before $drc_report]]]
+}
 
 # placed cells that moved or changed size, against the start
 set moved 0
@@ -245,33 +313,13 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $places $name]} continue
   lassign [dict get $places $name] location master
-  if {$location ne [$inst getLocation]} { incr moved }
-  if {$master ne [[$inst getMaster] getName]} { incr resized }
+  set plain [string map {\\[ [ \\] ]} $name]
+  if {$location ne [$inst getLocation]} { incr moved; lappend changed_cells "moved $plain" }
+  if {$master ne [[$inst getMaster] getName]} { incr resized; lappend changed_cells "resized $plain" }
 }
-
-# the touched nets lose their wires and are routed again; a pin without access on an untouched net stops
-# the router (DRT-1231), and those nets are routed afresh too
-set touched {}
-dict for {name pins} [net_shapes] {
-  if {![dict exists $before $name] || [dict get $before $name] ne $pins} { lappend touched $name }
-}
-foreach name $touched {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-global_route -end_incremental
-set drc_report $eco/eco_drc.rpt
-file delete -force $drc_report
-set route_args [list -output_drc $drc_report -via_in_pin_bottom_layer M4 -via_in_pin_top_layer M4 -verbose 1]
-if {[catch {detailed_route {*}$route_args} message]} {
-  if {![string match *DRT-1231* $message]} { error $message }
-  foreach {match name} [regexp -all -inline {net\s+(\S+)} $message] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  }
-  detailed_route {*}$route_args
-}
-if {[overflow_count $drc_report] > 0} { detailed_route {*}$route_args }
+set handle [open $eco/eco_changed.txt w]
+puts $handle [join $changed_cells "\n"]
+close $handle
 
 filler_placement $fill_cells
 global_connect

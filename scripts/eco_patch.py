@@ -51,6 +51,7 @@ class Patch:
         self.count = 0
         self.new_sim = Simulation(new, words, held=held)
         self.plain_words = words // 4
+        self.check = None
 
     # old nets by function, for reuse; nets of spares and of the scan path stay out
     def index_old(self, simulation):
@@ -69,6 +70,17 @@ class Patch:
             key = (~value).tobytes()
             if key not in self.by_function and not self.skip.search(net):
                 self.inverted.setdefault(key, net)
+
+    # an old net stands for a new one only if they also agree on the check words, where those are drawn
+    def agrees(self, old_net, new_net, inverted=False):
+        if self.check is None:
+            return True
+        check_old, check_new = self.check
+        old_value = check_old.net_value(old_net)
+        new_value = check_new.net_value(new_net)
+        if old_value is None or new_value is None:
+            return True
+        return (old_value ^ new_value).tobytes() == (check_old.one if inverted else check_old.zero).tobytes()
 
     def fresh(self, stem):
         self.count += 1
@@ -90,7 +102,7 @@ class Patch:
         if value is None:
             value = self.new_sim.net_value(net)
         key = value.tobytes()
-        if key in self.by_function:
+        if key in self.by_function and self.agrees(self.by_function[key], net):
             self.built[net] = self.by_function[key]
             return self.built[net]
         driver = self.new.driver.get(net)
@@ -99,7 +111,8 @@ class Patch:
         instance, pin = driver
         master = self.new.masters[instance]
         cell = self.library.cells[master]
-        if key in self.inverted and self.library.is_logic(master) and len(cell["inputs"]) > 1:
+        if key in self.inverted and self.library.is_logic(master) and len(cell["inputs"]) > 1 and \
+                self.agrees(self.inverted[key], net, inverted=True):
             source = self.inverted[key]
             output = self.fresh("net")
             self.new_nets.append(output)
@@ -196,8 +209,9 @@ def main():
     parser.add_argument("--hold", nargs="*", default=[], help="input ports held at 0 in both netlists")
     parser.add_argument("--ignore", default=r"^$", help="output ports that are not compared")
     parser.add_argument("--keep", default=r"^spare_|^scan_|^FILLER|^TAP", help="old cells never reused or removed")
-    parser.add_argument("--words", type=int, default=64)
+    parser.add_argument("--words", type=int, default=192)
     parser.add_argument("--rounds", type=int, default=6)
+    parser.add_argument("--check-seeds", type=int, nargs="*", default=[17, 19])
     parser.add_argument("--patch", required=True)
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
@@ -307,6 +321,28 @@ def main():
         elif key[0] in patch.added:
             patch.old.instances[key[0]][key[1]] = source
             patch.added[key[0]][1][key[1]] = source
+
+    # the patch is judged again on words drawn from other seeds; endpoints that differ there take the new
+    # cone whole, and old nets stand in for new ones only where both seeds agree
+    for seed in arguments.check_seeds:
+        old.index()
+        check_new = Simulation(new, arguments.words, held=held, seed=seed)
+        check_old = Simulation(old, arguments.words, held=held, seed=seed)
+        check_new_ends = endpoints(new, check_new)
+        check_old_ends = endpoints(old, check_old)
+        wrong = [key for key in check_new_ends if key in check_old_ends and
+                 not (key[0] == "port" and ignored.search(key[1])) and
+                 check_old_ends[key][1].tobytes() != check_new_ends[key][1].tobytes()]
+        print(f"check with seed {seed}: {len(wrong)} endpoints differ", flush=True)
+        if not wrong:
+            continue
+        simulation = Simulation(old, arguments.words, held=held)
+        patch.index_old(simulation)
+        patch.check = (check_old, check_new)
+        for key in sorted(wrong):
+            patch.rewire(key[0], key[1], patch.build(new_ends[key][0]))
+            fallback += 1
+        patch.check = None
 
     # check, then sweep the gates that lost every load
     old.index()
