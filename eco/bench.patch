@@ -106,11 +106,11 @@
    task automatic case_len_fixed();
      int vf;
      logic [63:0] word;
-@@ -2051,6 +2126,7 @@
-       "shard_drift": case_shard_drift();
+@@ -2275,6 +2350,7 @@
        "engine_starve": case_engine_starve();
        "backlog_overflow": case_backlog_overflow();
+       "deep_order": case_deep_order();
 +      "tied_tags": case_tied_tags();
-       default: fail($sformatf("unknown case %s", name));
-     endcase
-   endtask
+       "shard_pressure": case_shard_pressure();
+       "engine_rerun": case_engine_rerun();
+       "engine_last_word": case_engine_last_word();

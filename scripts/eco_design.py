@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Write the design description of the patched source: its files under the patched copy, and one more bench run."""
+"""Write the design description of the patched source: its files under the patched copy, and the new cases
+joined to the last bench run, since the bench may have twelve runs at most."""
 
 import json
 import sys
@@ -12,7 +13,12 @@ def main():
     design["files"] = [moved(path) for path in design["files"]]
     design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
     design["model"] = moved(design["model"])
-    design["bench"]["plusargs"].append("+test=" + cases)
+    runs = design["bench"]["plusargs"]
+    last = runs[-1].split(" ")
+    if not last[0].startswith("+test="):
+        raise SystemExit(f"the last bench run {runs[-1]!r} names no cases")
+    last[0] += "," + cases
+    runs[-1] = " ".join(last)
     json.dump(design, open(output, "w"), indent=2)
     print(f"{output}: {len(design['files'])} files, {len(design['bench']['plusargs'])} bench runs")
 
