@@ -321,3 +321,61 @@ clean:
 
 # the late ECO on the frozen database
 include eco/eco.mk
+
+# hand-off views, from the ECO database once it exists and from the frozen final database before
+HANDOFF := $(BUILD)/handoff
+HANDOFF_SOURCE ?= $(if $(wildcard $(ECO)/eco_final.odb),$(ECO)/eco_final,$(FLOW)/final)
+HANDOFF_CORNERS := slow fast
+HANDOFF_COMMITTED := nosaxa_iba.lef nosaxa_iba_pins.csv $(foreach corner,$(HANDOFF_CORNERS),nosaxa_iba_$(corner).lib)
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,$(HANDOFF_COMMITTED) nosaxa_iba.v nosaxa_iba.gds \
+  $(foreach corner,$(HANDOFF_CORNERS),nosaxa_iba_$(corner).spef) nosaxa_iba_func.sdc nosaxa_iba_shift.sdc)
+HANDOFF_ENV := BUILD_DIR=$(BUILD) DATABASE=$(HANDOFF_SOURCE).odb
+
+# the committed views lose the writer's stamp line, which names a tool version, so that they still compare
+# equal after an upgrade
+HANDOFF_UNSTAMP = sed -i '/generated-by: /d'
+
+.PHONY: handoff update_handoff
+
+$(HANDOFF)/source.txt: FORCE
+	@mkdir -p $(HANDOFF)
+	@echo $(HANDOFF_SOURCE) > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(HANDOFF)/nosaxa_iba.lef $(HANDOFF)/nosaxa_iba.v $(HANDOFF)/nosaxa_iba_pins.csv &: $(HANDOFF_SOURCE).odb $(HANDOFF)/source.txt \
+  flow/abstract.tcl $(SETTINGS)
+	$(HANDOFF_ENV) LEF=$(HANDOFF)/nosaxa_iba.lef NETLIST=$(HANDOFF)/nosaxa_iba.v PIN_ORDER=$(HANDOFF)/nosaxa_iba_pins.csv \
+	  $(LAYOUT) flow/abstract.tcl > $(HANDOFF)/abstract.log 2>&1 || { tail -20 $(HANDOFF)/abstract.log; exit 1; }
+	$(HANDOFF_UNSTAMP) $(HANDOFF)/nosaxa_iba.lef
+
+# the timing views are written from the functional constraints without their driving cells, which the
+# model would otherwise count into every arc from the clock port
+$(HANDOFF)/func_undriven.sdc: $(FUNC_SDC)
+	@mkdir -p $(HANDOFF)
+	grep -v '^set_driving_cell' $< > $@
+	@if grep -q 'set_driving_cell' $@; then echo "a driving cell is left in $@"; exit 1; fi
+
+$(HANDOFF)/nosaxa_iba_%.lib $(HANDOFF)/nosaxa_iba_%.spef: $(HANDOFF_SOURCE).odb $(HANDOFF)/source.txt \
+  $(HANDOFF)/func_undriven.sdc flow/timing_view.tcl $(SETTINGS)
+	$(HANDOFF_ENV) CORNER=$* SDC=$(HANDOFF)/func_undriven.sdc LIBERTY=$(HANDOFF)/nosaxa_iba_$*.lib \
+	  SPEF=$(HANDOFF)/nosaxa_iba_$*.spef $(LAYOUT) flow/timing_view.tcl > $(HANDOFF)/timing_$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF)/timing_$*.log; exit 1; }
+	$(HANDOFF_UNSTAMP) $(HANDOFF)/nosaxa_iba_$*.lib
+
+$(HANDOFF)/nosaxa_iba_func.sdc: $(HANDOFF_SOURCE).odb $(HANDOFF)/source.txt $(FUNC_SDC) flow/write_sdc.tcl
+	$(HANDOFF_ENV) SDC=$(FUNC_SDC) OUTPUT=$@ $(LAYOUT) flow/write_sdc.tcl > $(HANDOFF)/sdc_func.log 2>&1 \
+	  || { tail -20 $(HANDOFF)/sdc_func.log; exit 1; }
+
+$(HANDOFF)/nosaxa_iba_shift.sdc: $(HANDOFF_SOURCE).odb $(HANDOFF)/source.txt $(SHIFT_SDC) flow/write_sdc.tcl
+	$(HANDOFF_ENV) SDC=$(SHIFT_SDC) OUTPUT=$@ $(LAYOUT) flow/write_sdc.tcl > $(HANDOFF)/sdc_shift.log 2>&1 \
+	  || { tail -20 $(HANDOFF)/sdc_shift.log; exit 1; }
+
+$(HANDOFF)/nosaxa_iba.gds: $(HANDOFF_SOURCE).def $(HANDOFF)/source.txt scripts/write_gds.py
+	$(PYTHON_EXE) scripts/write_gds.py $< $@ > $(HANDOFF)/gds.log 2>&1 || { tail -20 $(HANDOFF)/gds.log; exit 1; }
+
+handoff: $(HANDOFF_VIEWS)
+	@echo "hand-off views from $(HANDOFF_SOURCE) in $(HANDOFF)"
+
+# the committed views, which the sign-off command compares with the ones just built
+update_handoff: handoff
+	@mkdir -p handoff
+	cp $(addprefix $(HANDOFF)/,$(HANDOFF_COMMITTED)) handoff/
