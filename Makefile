@@ -341,11 +341,12 @@ $(HANDOFF)/source.txt: FORCE
 	@mkdir -p $(HANDOFF)
 	@echo $(HANDOFF_SOURCE) > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(HANDOFF)/nosaxa_iba.lef $(HANDOFF)/nosaxa_iba.v $(HANDOFF)/nosaxa_iba_pins.csv &: $(HANDOFF_SOURCE).odb $(HANDOFF)/source.txt \
-  flow/abstract.tcl $(SETTINGS)
+$(HANDOFF)/nosaxa_iba.lef $(HANDOFF)/nosaxa_iba.v $(HANDOFF)/nosaxa_iba_pins.csv &: $(HANDOFF_SOURCE).odb \
+  $(HANDOFF_SOURCE).def $(HANDOFF)/source.txt flow/abstract.tcl scripts/abstract_outline.py $(SETTINGS)
 	$(HANDOFF_ENV) LEF=$(HANDOFF)/nosaxa_iba.lef NETLIST=$(HANDOFF)/nosaxa_iba.v PIN_ORDER=$(HANDOFF)/nosaxa_iba_pins.csv \
 	  $(LAYOUT) flow/abstract.tcl > $(HANDOFF)/abstract.log 2>&1 || { tail -20 $(HANDOFF)/abstract.log; exit 1; }
 	$(HANDOFF_UNSTAMP) $(HANDOFF)/nosaxa_iba.lef
+	python3 scripts/abstract_outline.py $(HANDOFF)/nosaxa_iba.lef $(HANDOFF_SOURCE).def
 
 # the timing views are written from the functional constraints without their driving cells, which the
 # model would otherwise count into every arc from the clock port
