@@ -17,6 +17,10 @@ pins must stay within 20 ps. The SDC holds that skew as inter-clock
 uncertainty, added to the setup and hold uncertainty of every path between
 ``clk`` and ``axi_clk``.
 
+Both clocks must run while either reset is asserted. In ``shift`` mode the
+tester drives both clock pins at 100 MHz, with the same 20 ps bound on their
+skew.
+
 Resets
 ------
 
@@ -24,9 +28,29 @@ Resets
 through the block's own synchronizers. The chip's reset controller must
 assert each reset in the first half of a cycle of its domain clock, so that
 the cleared handshake outputs reach the partner before its next sampling
-edge. Both clocks must run while either reset is asserted. At power-up both
-resets are held until the clocks are stable and then for at least their
-minimum length.
+edge. At power-up both resets are held until the clocks are stable and then
+for at least their minimum length. After that the two resets may be
+asserted and released in any order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 56
+
+   * - Reset
+     - Minimum length
+     - Ready again after release
+   * - ``rst_n``
+     - 8 ``clk`` cycles
+     - ``hostN_ready``, ``grant_active`` and AXI address acceptance rise
+       259 ``clk`` cycles after ``rst_n`` rises, once the sweep of the
+       memories ends
+   * - ``axi_rst_n``
+     - 4 ``axi_clk`` cycles
+     - the AXI slave accepts an address within 8 ``axi_clk`` cycles, once
+       the core is ready
+
+What each reset clears, and what happens to a transfer that it interrupts,
+is given in the interface document (section Resets).
 
 Pins
 ----
@@ -64,7 +88,42 @@ the edge.
      -
 
 Each host group is ordered ``bytes``, ``ready``, ``valid``, ``vf``, and
-each AXI channel by port name in the same way.
+each AXI channel by port name in the same way. The pin order view of the
+hand-off lists every signal pin with its edge, its place along the edge,
+its layer and its centre. Each pin is 0.24 um deep, and the notch pins stop
+0.096 um short of the notch edges.
+
+Neighbours
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Neighbour
+     - Ports
+     - What the block assumes
+   * - PCIe doorbell block, in the notch
+     - ``host0_*`` to ``host3_*``
+     - Inputs launched from ``clk`` flip-flops within the budget below.
+       At most 8,388,607 bytes are outstanding for each VF.
+   * - DMA read engine
+     - ``grant_*``, ``credit_return``
+     - A grant queue of at most 255 entries. ``credit_return`` stays low
+       until ``grant_active`` has been sampled high, and then returns one
+       credit for each free entry, one per cycle.
+   * - AXI4-Lite master
+     - ``s_axi_*``
+     - Word-aligned accesses on ``axi_clk``. The slave holds one write and
+       one read at once and answers within 32 ``axi_clk`` cycles while the
+       core is ready.
+   * - Clock and reset controller
+     - ``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n``, ``time_tick``
+     - The clock relation and resets above, and at least four ``clk``
+       cycles between toggles of ``time_tick``.
+   * - Tester
+     - ``scan_*``
+     - ``scan_en`` and ``scan_mode`` low in every functional mode.
 
 Drivers, loads and budgets
 --------------------------
@@ -118,39 +177,99 @@ pins, at that power. In the chip the drops of the levels add, so this 3% is
 the block's share, and the package and chip levels above the bumps must
 keep their own drop within the rest of the chip's budget.
 
+Keep-outs
+---------
+
+The block uses every layer over the whole L, signals on M1 to M7 and its
+supply mesh on M8 and M9, and the abstract blocks every layer over the L,
+so no chip wire may cross the block. The notch is free for the doorbell
+block and carries no obstruction. The chip's wires meet the signal pins on
+their own layers from outside the edge. The package bumps land directly on
+the block's M9 straps in the array given above, so the chip must keep the
+bump array over the block as it is assumed there.
+
+Late ECO
+--------
+
+After sign-off, equal keys of one class (in profile or excess, with equal
+finish tags) are granted in the order of the global VF index, lower first,
+within a shard and across shards. This replaces the row for equal keys in
+the interface document (section Ordering and collisions), under which the
+order within a shard was free. Every heap compare and the selector's
+compare take the VF index as the last key. The change goes into the frozen
+routed database as a functional ECO. The outline, pins, pin order, ports
+and the places of every frozen cell are kept, so the LEF and the pin order
+do not change, and the netlist, GDS, SPEF and Liberty views are rebuilt
+from the ECO database.
+
 Hand-off
 --------
 
-The Makefile builds every view from the final routed database.
+``make handoff`` writes every view into ``build/handoff``. It takes the ECO
+database once ``make eco_layout`` has built it, and the frozen final
+database (``make route``) before that. The LEF, the pin order and both
+Liberty views are also committed in ``handoff/``, and the sign-off run
+compares them with the ones just built. ``make update_handoff`` copies new
+views there.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 16 30 54
 
    * - View
+     - File in ``build/handoff``
      - Content
    * - GDS
-     - Merged layout with the standard cells and macros
+     - ``nosaxa_iba.gds``
+     - Merged layout with the standard cells. The memories stay empty
+       cells, since the PDK has no layout for them.
    * - LEF
-     - Abstract with the outline, pins, M1 to M7 obstructions and the M9
-       supply pins
+     - ``nosaxa_iba.lef``
+     - Abstract with the bounding box, signal pins, M9 supply pins and
+       obstructions over the L on every layer
    * - Liberty
-     - Timing model of the block at the slow and fast corners
+     - ``nosaxa_iba_slow.lib``, ``nosaxa_iba_fast.lib``
+     - Timing model of the ``func`` mode at each corner, written with that
+       corner alone loaded and without the SDC's driving cells
    * - Netlist
+     - ``nosaxa_iba.v``
      - Verilog netlist after routing, with scan stitched
    * - SPEF
-     - Extracted parasitics at the slow and fast corners
+     - ``nosaxa_iba_slow.spef``, ``nosaxa_iba_fast.spef``
+     - Extracted parasitics. ASAP7 has one set of extraction rules, so both
+       carry the same values.
    * - SDC
-     - Constraints of the ``func`` and ``shift`` modes
+     - ``nosaxa_iba_func.sdc``, ``nosaxa_iba_shift.sdc``
+     - Constraints of each mode, with the port budgets written against
+       their reference pins
    * - Pin order
-     - Every pin with its edge, layer and centre in micrometres, in the
-       order of the table above
+     - ``nosaxa_iba_pins.csv``
+     - Every signal pin with its edge, order along the edge, layer and
+       centre in micrometres
 
 Scan
 ----
 
-The block has 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``,
-balanced within one flip-flop. In ``shift`` mode ``scan_en`` and
+The block has 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``, of
+1,249 or 1,250 flip-flops each. In ``shift`` mode ``scan_en`` and
 ``scan_mode`` are high and both clocks run at 100 MHz from the tester. The
 ``axi_clk`` flip-flops close the last chain, with no lockup latch. The chain
 order for the tester is taken from the routed netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 52
+
+   * - Mode
+     - ``scan_en``
+     - ``scan_mode``
+     - Use
+   * - ``func``
+     - 0
+     - 0
+     - Normal operation. The resets pass their synchronizers.
+   * - ``shift``
+     - 1
+     - 1
+     - The chains shift, and the raw port resets bypass their
+       synchronizers.
