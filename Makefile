@@ -306,7 +306,7 @@ test_check_vt:
 # all of its checks with four threads, since the whole run does not fit in memory with more
 SIGNOFF_THREADS := 4
 
-signoff: gds
+signoff: gds handoff
 	@mkdir -p $(BUILD)
 	-$(MAKE) -k check_route check_floorplan equiv check_scan check_reset_x check_vt check_clock; \
 	  echo $$? > $(BUILD)/own_checks.status

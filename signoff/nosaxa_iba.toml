@@ -79,3 +79,12 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
+
+# committed hand-off views that the late ECO keeps as they are, written again by make handoff
+[[rebuilt]]
+committed = "handoff/nosaxa_iba.lef"
+built = "build/handoff/nosaxa_iba.lef"
+
+[[rebuilt]]
+committed = "handoff/nosaxa_iba_pins.csv"
+built = "build/handoff/nosaxa_iba_pins.csv"

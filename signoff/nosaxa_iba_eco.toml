@@ -1,0 +1,121 @@
+include = "signoff/nosaxa_iba.limits.toml"
+design = "build/eco/design.json"
+
+# axi_clk is clk divided by two in the chip's clock controller, with aligned rising edges, and the SDC
+# times the two together; every signal between them is a held level of a four-phase handshake
+related_clocks = [["axi_clk", "clk"]]
+
+# the late ECO: the patched source's design description and bench are written by make eco_sources, and
+# the layout is the frozen database with the changed logic brought in (make eco_layout eco_gds)
+[files]
+synth = "build/eco/synth/nosaxa_iba.v"
+def = "build/eco/eco_final.def"
+gds = "build/eco/eco_final.gds"
+
+# outline, pins and every cell of the frozen database stay in place. make eco_except lists the gates of
+# the old compare cones that the patch leaves without loads and the cells that timing repair resized; the
+# fill is removed and placed again around the new cells.
+[frozen]
+start = "build/flow/final.def"
+keep = ["outline", "pins", "pin_order", "ports", "placement"]
+except = []
+reason = "gates of the old compare cones that the widened compares leave without loads, cells that timing repair resized, and fill placed again around the new cells"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# the kit's register files ship a model with other ports
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["models/fakeregfile_32x46.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+# bumps of the package on M9: each rail's on a 50 um grid, VSS 25 um east of VDD, each 16 um pad
+# feeding the straps of its net beneath it
+[power]
+# written by scripts/power_sources.py from the routed DEF; do not edit by hand
+sources.VDD = [["M9", 19.160, 20.520], ["M9", 19.160, 26.520], ["M9", 19.160, 32.520], ["M9", 13.160, 20.520], ["M9", 13.160, 26.520], ["M9", 13.160, 32.520], ["M9", 7.160, 20.520], ["M9", 7.160, 26.520], ["M9", 7.160, 32.520], ["M9", 67.160, 20.520], ["M9", 67.160, 26.520], ["M9", 67.160, 32.520], ["M9", 61.160, 20.520], ["M9", 61.160, 26.520], ["M9", 61.160, 32.520], ["M9", 121.160, 20.520], ["M9", 121.160, 26.520], ["M9", 121.160, 32.520], ["M9", 115.160, 20.520], ["M9", 115.160, 26.520], ["M9", 115.160, 32.520], ["M9", 109.160, 20.520], ["M9", 109.160, 26.520], ["M9", 109.160, 32.520], ["M9", 169.160, 20.520], ["M9", 169.160, 26.520], ["M9", 169.160, 32.520], ["M9", 163.160, 20.520], ["M9", 163.160, 26.520], ["M9", 163.160, 32.520], ["M9", 157.160, 20.520], ["M9", 157.160, 26.520], ["M9", 157.160, 32.520], ["M9", 217.160, 20.520], ["M9", 217.160, 26.520], ["M9", 217.160, 32.520], ["M9", 211.160, 20.520], ["M9", 211.160, 26.520], ["M9", 211.160, 32.520], ["M9", 271.160, 20.520], ["M9", 271.160, 26.520], ["M9", 271.160, 32.520], ["M9", 265.160, 20.520], ["M9", 265.160, 26.520], ["M9", 265.160, 32.520], ["M9", 259.160, 20.520], ["M9", 259.160, 26.520], ["M9", 259.160, 32.520], ["M9", 19.160, 70.520], ["M9", 19.160, 76.520], ["M9", 19.160, 82.520], ["M9", 13.160, 70.520], ["M9", 13.160, 76.520], ["M9", 13.160, 82.520], ["M9", 7.160, 70.520], ["M9", 7.160, 76.520], ["M9", 7.160, 82.520], ["M9", 67.160, 70.520], ["M9", 67.160, 76.520], ["M9", 67.160, 82.520], ["M9", 61.160, 70.520], ["M9", 61.160, 76.520], ["M9", 61.160, 82.520], ["M9", 121.160, 70.520], ["M9", 121.160, 76.520], ["M9", 121.160, 82.520], ["M9", 115.160, 70.520], ["M9", 115.160, 76.520], ["M9", 115.160, 82.520], ["M9", 109.160, 70.520], ["M9", 109.160, 76.520], ["M9", 109.160, 82.520], ["M9", 169.160, 70.520], ["M9", 169.160, 76.520], ["M9", 169.160, 82.520], ["M9", 163.160, 70.520], ["M9", 163.160, 76.520], ["M9", 163.160, 82.520], ["M9", 157.160, 70.520], ["M9", 157.160, 76.520], ["M9", 157.160, 82.520], ["M9", 217.160, 70.520], ["M9", 217.160, 76.520], ["M9", 217.160, 82.520], ["M9", 211.160, 70.520], ["M9", 211.160, 76.520], ["M9", 211.160, 82.520], ["M9", 271.160, 70.520], ["M9", 271.160, 76.520], ["M9", 271.160, 82.520], ["M9", 265.160, 70.520], ["M9", 265.160, 76.520], ["M9", 265.160, 82.520], ["M9", 259.160, 70.520], ["M9", 259.160, 76.520], ["M9", 259.160, 82.520], ["M9", 19.160, 120.520], ["M9", 19.160, 126.520], ["M9", 19.160, 132.520], ["M9", 13.160, 120.520], ["M9", 13.160, 126.520], ["M9", 13.160, 132.520], ["M9", 7.160, 120.520], ["M9", 7.160, 126.520], ["M9", 7.160, 132.520], ["M9", 67.160, 120.520], ["M9", 67.160, 126.520], ["M9", 67.160, 132.520], ["M9", 61.160, 120.520], ["M9", 61.160, 126.520], ["M9", 61.160, 132.520], ["M9", 121.160, 120.520], ["M9", 121.160, 126.520], ["M9", 121.160, 132.520], ["M9", 115.160, 120.520], ["M9", 115.160, 126.520], ["M9", 115.160, 132.520], ["M9", 109.160, 120.520], ["M9", 109.160, 126.520], ["M9", 109.160, 132.520], ["M9", 19.160, 170.520], ["M9", 19.160, 176.520], ["M9", 19.160, 182.520], ["M9", 13.160, 170.520], ["M9", 13.160, 176.520], ["M9", 13.160, 182.520], ["M9", 7.160, 170.520], ["M9", 7.160, 176.520], ["M9", 7.160, 182.520], ["M9", 67.160, 170.520], ["M9", 67.160, 176.520], ["M9", 67.160, 182.520], ["M9", 61.160, 170.520], ["M9", 61.160, 176.520], ["M9", 61.160, 182.520], ["M9", 121.160, 170.520], ["M9", 121.160, 176.520], ["M9", 121.160, 182.520], ["M9", 115.160, 170.520], ["M9", 115.160, 176.520], ["M9", 115.160, 182.520], ["M9", 109.160, 170.520], ["M9", 109.160, 176.520], ["M9", 109.160, 182.520]]
+sources.VSS = [["M9", 46.160, 20.520], ["M9", 46.160, 26.520], ["M9", 46.160, 32.520], ["M9", 40.160, 20.520], ["M9", 40.160, 26.520], ["M9", 40.160, 32.520], ["M9", 34.160, 20.520], ["M9", 34.160, 26.520], ["M9", 34.160, 32.520], ["M9", 94.160, 20.520], ["M9", 94.160, 26.520], ["M9", 94.160, 32.520], ["M9", 88.160, 20.520], ["M9", 88.160, 26.520], ["M9", 88.160, 32.520], ["M9", 82.160, 20.520], ["M9", 82.160, 26.520], ["M9", 82.160, 32.520], ["M9", 142.160, 20.520], ["M9", 142.160, 26.520], ["M9", 142.160, 32.520], ["M9", 136.160, 20.520], ["M9", 136.160, 26.520], ["M9", 136.160, 32.520], ["M9", 196.160, 20.520], ["M9", 196.160, 26.520], ["M9", 196.160, 32.520], ["M9", 190.160, 20.520], ["M9", 190.160, 26.520], ["M9", 190.160, 32.520], ["M9", 184.160, 20.520], ["M9", 184.160, 26.520], ["M9", 184.160, 32.520], ["M9", 244.160, 20.520], ["M9", 244.160, 26.520], ["M9", 244.160, 32.520], ["M9", 238.160, 20.520], ["M9", 238.160, 26.520], ["M9", 238.160, 32.520], ["M9", 232.160, 20.520], ["M9", 232.160, 26.520], ["M9", 232.160, 32.520], ["M9", 292.160, 20.520], ["M9", 292.160, 26.520], ["M9", 292.160, 32.520], ["M9", 286.160, 20.520], ["M9", 286.160, 26.520], ["M9", 286.160, 32.520], ["M9", 46.160, 70.520], ["M9", 46.160, 76.520], ["M9", 46.160, 82.520], ["M9", 40.160, 70.520], ["M9", 40.160, 76.520], ["M9", 40.160, 82.520], ["M9", 34.160, 70.520], ["M9", 34.160, 76.520], ["M9", 34.160, 82.520], ["M9", 94.160, 70.520], ["M9", 94.160, 76.520], ["M9", 94.160, 82.520], ["M9", 88.160, 70.520], ["M9", 88.160, 76.520], ["M9", 88.160, 82.520], ["M9", 82.160, 70.520], ["M9", 82.160, 76.520], ["M9", 82.160, 82.520], ["M9", 142.160, 70.520], ["M9", 142.160, 76.520], ["M9", 142.160, 82.520], ["M9", 136.160, 70.520], ["M9", 136.160, 76.520], ["M9", 136.160, 82.520], ["M9", 196.160, 70.520], ["M9", 196.160, 76.520], ["M9", 196.160, 82.520], ["M9", 190.160, 70.520], ["M9", 190.160, 76.520], ["M9", 190.160, 82.520], ["M9", 184.160, 70.520], ["M9", 184.160, 76.520], ["M9", 184.160, 82.520], ["M9", 244.160, 70.520], ["M9", 244.160, 76.520], ["M9", 244.160, 82.520], ["M9", 238.160, 70.520], ["M9", 238.160, 76.520], ["M9", 238.160, 82.520], ["M9", 232.160, 70.520], ["M9", 232.160, 76.520], ["M9", 232.160, 82.520], ["M9", 292.160, 70.520], ["M9", 292.160, 76.520], ["M9", 292.160, 82.520], ["M9", 286.160, 70.520], ["M9", 286.160, 76.520], ["M9", 286.160, 82.520], ["M9", 46.160, 120.520], ["M9", 46.160, 126.520], ["M9", 46.160, 132.520], ["M9", 40.160, 120.520], ["M9", 40.160, 126.520], ["M9", 40.160, 132.520], ["M9", 34.160, 120.520], ["M9", 34.160, 126.520], ["M9", 34.160, 132.520], ["M9", 94.160, 120.520], ["M9", 94.160, 126.520], ["M9", 94.160, 132.520], ["M9", 88.160, 120.520], ["M9", 88.160, 126.520], ["M9", 88.160, 132.520], ["M9", 82.160, 120.520], ["M9", 82.160, 126.520], ["M9", 82.160, 132.520], ["M9", 142.160, 120.520], ["M9", 142.160, 126.520], ["M9", 142.160, 132.520], ["M9", 136.160, 120.520], ["M9", 136.160, 126.520], ["M9", 136.160, 132.520], ["M9", 46.160, 170.520], ["M9", 46.160, 176.520], ["M9", 46.160, 182.520], ["M9", 40.160, 170.520], ["M9", 40.160, 176.520], ["M9", 40.160, 182.520], ["M9", 34.160, 170.520], ["M9", 34.160, 176.520], ["M9", 34.160, 182.520], ["M9", 94.160, 170.520], ["M9", 94.160, 176.520], ["M9", 94.160, 182.520], ["M9", 88.160, 170.520], ["M9", 88.160, 176.520], ["M9", 88.160, 182.520], ["M9", 82.160, 170.520], ["M9", 82.160, 176.520], ["M9", 82.160, 182.520], ["M9", 142.160, 170.520], ["M9", 142.160, 176.520], ["M9", 142.160, 182.520], ["M9", 136.160, 170.520], ["M9", 136.160, 176.520], ["M9", 136.160, 182.520]]
+
+# the 64x64 heap-level macro of the four-shard build has no figure in the specification; it is
+# taken at the 128x64 figure, since it has the same width and is read and written as often
+[power.macro_mw]
+fakeregfile_64x64 = 2.0
+
+# the port handshake registers are cleared by the raw port resets, so that no port completes a transfer
+# in the cycle in which its reset is asserted; they have no synchronizer by design, and their release is
+# harmless because each is set again only by logic that the synchronized reset holds
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axi_rst_n"]
+to = ["u_intake.host_ready", "u_grant.grant_valid", "u_grant.grant_active", "u_axi.s_axi_awready", "u_axi.s_axi_wready", "u_axi.s_axi_arready", "u_axi.s_axi_bvalid", "u_axi.s_axi_rvalid"]
+modes = ["func"]
+reason = "asynchronous clear of the port handshake registers, required so that no port completes a transfer into reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "outside pins, each released through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["time_tick"]
+reason = "the meter tick toggles asynchronously at the pin"
+
+# the scan lockup latch closes the last chain, where it passes from clk to axi_clk flops
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch between the clk and axi_clk parts of the last scan chain"
+
+# registers are 32-bit words, so the two low address bits select no byte
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "the register map is word-aligned; byte lanes are chosen by the write strobes"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement"
+
+# committed hand-off views that the late ECO keeps as they are, written again by make handoff
+[[rebuilt]]
+committed = "handoff/nosaxa_iba.lef"
+built = "build/handoff/nosaxa_iba.lef"
+
+[[rebuilt]]
+committed = "handoff/nosaxa_iba_pins.csv"
+built = "build/handoff/nosaxa_iba_pins.csv"
+
+# the ECO's own bounds: the new cells, and no frozen cell moved
+[[goal]]
+figure = "cells_added"
+max = 8000
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# the timing views, which the ECO changes, written again by make handoff from the ECO database
+[[rebuilt]]
+committed = "handoff/nosaxa_iba_*.lib"
+built = "build/handoff/nosaxa_iba_*.lib"
