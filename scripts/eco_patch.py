@@ -211,7 +211,8 @@ def main():
     parser.add_argument("--keep", default=r"^spare_|^scan_|^FILLER|^TAP", help="old cells never reused or removed")
     parser.add_argument("--words", type=int, default=192)
     parser.add_argument("--rounds", type=int, default=6)
-    parser.add_argument("--check-seeds", type=int, nargs="*", default=[17, 19])
+    parser.add_argument("--check-seeds", type=int, nargs="*", default=[17, 19, 23, 29, 31, 37, 41])
+    parser.add_argument("--check-words", type=int, default=64)
     parser.add_argument("--patch", required=True)
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
@@ -289,9 +290,9 @@ def main():
                 patch.new_nets.append(output)
                 patch.add_instance(patch.fresh("inv"), patch.inverter, {"A": source, "Y": output})
                 source = output
-            loads = [(i, p) for i, p in old.loads.get(o, []) if (i, p) in differing_set or
-                     (i in old.instances and library.is_logic(old.masters[i]) and
-                      any(n in cone for q, n in old.instances[i].items() if old.is_output(i, q)))]
+            # every load moves: the new netlist has no use for the old function, and a load outside the cones
+            # seen so far only waits for words that show its difference
+            loads = [(i, p) for i, p in old.loads.get(o, []) if i in old.instances and not skip.search(i)]
             for instance, pin in loads:
                 patch.rewire(instance, pin, source)
             covered |= fan_out(old, o)
@@ -326,8 +327,8 @@ def main():
     # cone whole, and old nets stand in for new ones only where both seeds agree
     for seed in arguments.check_seeds:
         old.index()
-        check_new = Simulation(new, arguments.words, held=held, seed=seed)
-        check_old = Simulation(old, arguments.words, held=held, seed=seed)
+        check_new = Simulation(new, arguments.check_words, held=held, seed=seed)
+        check_old = Simulation(old, arguments.check_words, held=held, seed=seed)
         check_new_ends = endpoints(new, check_new)
         check_old_ends = endpoints(old, check_old)
         wrong = [key for key in check_new_ends if key in check_old_ends and
