@@ -84,8 +84,12 @@ ECO_UNCOMPARED := ^scan_out
 
 .PHONY: eco_layout eco_gds
 
-$(ECO)/frozen.v: flow/eco_netlist.tcl
+# the frozen database may come from another build, so its content is stamped instead of a rule of its own
+$(ECO)/frozen.sha: FORCE
 	@test -f $(FLOW)/final.odb || { echo "no routed database $(FLOW)/final.odb: make route first"; exit 1; }
+	$(call stamp,$(FLOW)/final.odb $(FLOW)/final.def $(FLOW)/final.spef,)
+
+$(ECO)/frozen.v: $(ECO)/frozen.sha flow/eco_netlist.tcl
 	@mkdir -p $(ECO)
 	BUILD_DIR=$(BUILD) DATABASE=$(FLOW)/final.odb NETLIST=$@ $(LAYOUT) flow/eco_netlist.tcl > $(ECO)/frozen_netlist.log 2>&1 \
 	  || { tail -20 $(ECO)/frozen_netlist.log; exit 1; }
