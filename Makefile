@@ -337,12 +337,14 @@ HANDOFF_UNSTAMP = sed -i '/generated-by: /d'
 
 .PHONY: handoff update_handoff
 
-$(HANDOFF)/source.txt: FORCE
-	@mkdir -p $(HANDOFF)
-	@echo $(HANDOFF_SOURCE) > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+# the source is stamped, not built here: make route or make eco_layout writes it
+$(HANDOFF)/source.sha: FORCE
+	@test -f $(HANDOFF_SOURCE).odb -a -f $(HANDOFF_SOURCE).def || \
+	  { echo "no database $(HANDOFF_SOURCE).odb and .def: make route, or make eco_layout, first"; exit 1; }
+	$(call stamp,$(HANDOFF_SOURCE).odb $(HANDOFF_SOURCE).def,)
 
-$(HANDOFF)/nosaxa_iba.lef $(HANDOFF)/nosaxa_iba.v $(HANDOFF)/nosaxa_iba_pins.csv &: $(HANDOFF_SOURCE).odb \
-  $(HANDOFF_SOURCE).def $(HANDOFF)/source.txt flow/abstract.tcl scripts/abstract_outline.py $(SETTINGS)
+$(HANDOFF)/nosaxa_iba.lef $(HANDOFF)/nosaxa_iba.v $(HANDOFF)/nosaxa_iba_pins.csv &: $(HANDOFF)/source.sha \
+  flow/abstract.tcl scripts/abstract_outline.py $(SETTINGS)
 	$(HANDOFF_ENV) LEF=$(HANDOFF)/nosaxa_iba.lef NETLIST=$(HANDOFF)/nosaxa_iba.v PIN_ORDER=$(HANDOFF)/nosaxa_iba_pins.csv \
 	  $(LAYOUT) flow/abstract.tcl > $(HANDOFF)/abstract.log 2>&1 || { tail -20 $(HANDOFF)/abstract.log; exit 1; }
 	$(HANDOFF_UNSTAMP) $(HANDOFF)/nosaxa_iba.lef
@@ -355,23 +357,23 @@ $(HANDOFF)/func_undriven.sdc: $(FUNC_SDC)
 	grep -v '^set_driving_cell' $< > $@
 	@if grep -q 'set_driving_cell' $@; then echo "a driving cell is left in $@"; exit 1; fi
 
-$(HANDOFF)/nosaxa_iba_%.lib $(HANDOFF)/nosaxa_iba_%.spef: $(HANDOFF_SOURCE).odb $(HANDOFF)/source.txt \
-  $(HANDOFF)/func_undriven.sdc flow/timing_view.tcl $(SETTINGS)
+$(HANDOFF)/nosaxa_iba_%.lib $(HANDOFF)/nosaxa_iba_%.spef: $(HANDOFF)/source.sha $(HANDOFF)/func_undriven.sdc \
+  flow/timing_view.tcl $(SETTINGS)
 	$(HANDOFF_ENV) CORNER=$* SDC=$(HANDOFF)/func_undriven.sdc LIBERTY=$(HANDOFF)/nosaxa_iba_$*.lib \
 	  SPEF=$(HANDOFF)/nosaxa_iba_$*.spef $(LAYOUT) flow/timing_view.tcl > $(HANDOFF)/timing_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF)/timing_$*.log; exit 1; }
 	$(HANDOFF_UNSTAMP) $(HANDOFF)/nosaxa_iba_$*.lib
 
-$(HANDOFF)/nosaxa_iba_func.sdc: $(HANDOFF_SOURCE).odb $(HANDOFF)/source.txt $(FUNC_SDC) flow/write_sdc.tcl
+$(HANDOFF)/nosaxa_iba_func.sdc: $(HANDOFF)/source.sha $(FUNC_SDC) flow/write_sdc.tcl
 	$(HANDOFF_ENV) SDC=$(FUNC_SDC) OUTPUT=$@ $(LAYOUT) flow/write_sdc.tcl > $(HANDOFF)/sdc_func.log 2>&1 \
 	  || { tail -20 $(HANDOFF)/sdc_func.log; exit 1; }
 
-$(HANDOFF)/nosaxa_iba_shift.sdc: $(HANDOFF_SOURCE).odb $(HANDOFF)/source.txt $(SHIFT_SDC) flow/write_sdc.tcl
+$(HANDOFF)/nosaxa_iba_shift.sdc: $(HANDOFF)/source.sha $(SHIFT_SDC) flow/write_sdc.tcl
 	$(HANDOFF_ENV) SDC=$(SHIFT_SDC) OUTPUT=$@ $(LAYOUT) flow/write_sdc.tcl > $(HANDOFF)/sdc_shift.log 2>&1 \
 	  || { tail -20 $(HANDOFF)/sdc_shift.log; exit 1; }
 
-$(HANDOFF)/nosaxa_iba.gds: $(HANDOFF_SOURCE).def $(HANDOFF)/source.txt scripts/write_gds.py
-	$(PYTHON_EXE) scripts/write_gds.py $< $@ > $(HANDOFF)/gds.log 2>&1 || { tail -20 $(HANDOFF)/gds.log; exit 1; }
+$(HANDOFF)/nosaxa_iba.gds: $(HANDOFF)/source.sha scripts/write_gds.py
+	$(PYTHON_EXE) scripts/write_gds.py $(HANDOFF_SOURCE).def $@ > $(HANDOFF)/gds.log 2>&1 || { tail -20 $(HANDOFF)/gds.log; exit 1; }
 
 handoff: $(HANDOFF_VIEWS)
 	@echo "hand-off views from $(HANDOFF_SOURCE) in $(HANDOFF)"
