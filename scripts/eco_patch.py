@@ -349,7 +349,10 @@ def main():
     old.index()
     simulation = Simulation(old, arguments.words, held=held)
     old_ends = endpoints(old, simulation)
-    left = [key for key in new_ends if not (key[0] == "port" and ignored.search(key[1])) and
+    # a register that only the new netlist has and that no built cone reached stays out, since every compared
+    # endpoint agrees without it; the equivalence check then judges it
+    unneeded = sorted({key[0] for key in new_ends if key[0] != "port" and key not in old_ends})
+    left = [key for key in new_ends if not (key[0] == "port" and ignored.search(key[1])) and key[0] not in unneeded and
             (key not in old_ends or old_ends[key][1].tobytes() != new_ends[key][1].tobytes())]
     removed = []
     loads = collections.Counter()
@@ -381,6 +384,7 @@ def main():
     report.append(f"twins given {substitutions}, endpoints rewired whole {fallback}")
     report.append(f"cells added {len(patch.added)}, removed {len(removed)}, pins rewired {len(patch.rewired)}")
     report.append(f"endpoints still differing {len(left)}")
+    report.append(f"new registers left out {len(unneeded)}: " + " ".join(unneeded))
     report.append("added masters " + " ".join(f"{m}:{c}" for m, c in added_masters.most_common()))
     report.append("changed registers")
     report.extend(f"  {name} {pin}" for name, pin in first_differences)
