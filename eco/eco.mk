@@ -143,11 +143,10 @@ test_eco_equiv: $(ECO_EQUIV)/reference.v $(ECO)/frozen_functional.v $(ECO_SYNTH)
 	    echo "frozen netlist not proved against the patched source, as expected (exit $$status)"; \
 	  else echo "make test_eco_equiv: the frozen netlist was not refused (exit $$status)"; exit 1; fi
 
-# the cells that the ECO removed, moved or resized, written under [frozen] except of its configuration,
-# with the fill, which the ECO stage takes out and places again around the new cells
+# the cells that the ECO removed or moved, written under [frozen] except of its configuration
 .PHONY: eco_except eco_config
 eco_except: $(ECO)/eco_summary.txt
-	python3 scripts/eco_frozen_except.py $(ECO)/eco_changed.txt signoff/nosaxa_iba_eco.toml --also 'FILLER_*'
+	python3 scripts/eco_frozen_except.py $(ECO)/eco_changed.txt signoff/nosaxa_iba_eco.toml
 
 # the ECO's configuration takes modes, macros, power sources and the rest from the frozen one
 eco_config:

@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""Write the cells that the ECO removed, moved or resized into the except list of the ECO's frozen check."""
+"""Write the cells that the ECO removed or moved into the except list of the ECO's frozen check.
+
+A resized cell keeps its place and the fill is not compared, so neither is listed: the check fails on an
+except name that matches no change."""
 
 import argparse
 import re
@@ -10,10 +13,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("changed")
     parser.add_argument("configuration")
-    parser.add_argument("--also", nargs="*", default=[], help="name patterns listed as well")
     arguments = parser.parse_args()
-    names = sorted({line.split(maxsplit=1)[1].strip() for line in open(arguments.changed) if line.strip()})
-    names = arguments.also + [name for name in names if name not in arguments.also]
+    names = sorted({line.split(maxsplit=1)[1].strip() for line in open(arguments.changed)
+                    if line.split(maxsplit=1)[:1] in (["removed"], ["moved"])})
     text = open(arguments.configuration).read()
     listed = "except = [" + ", ".join(f'"{name}"' for name in names) + "]"
     text, count = re.subn(r"^except = \[.*?\]$", lambda match: listed, text, count=1, flags=re.M | re.S)
