@@ -1,6 +1,6 @@
 --- a/tb/iba_model.sv
 +++ b/tb/iba_model.sv
-@@ -26,6 +26,11 @@
+@@ -29,6 +29,11 @@
      return (a_inprof && !b_inprof) || (a_inprof == b_inprof && tag_older(a_tag, b_tag));
    endfunction
  
@@ -12,19 +12,20 @@
    function automatic int inverse_used(int field);
      return field < INVERSE_MIN ? INVERSE_MIN : field;
    endfunction
-@@ -448,7 +453,8 @@
-           if (other.cycle <= key_event + order_slack) break;
+@@ -1228,7 +1233,9 @@
+           if (other.cycle <= made_by + order_slack) break;
            if (other.vf != v && other.class_known &&
                ((record.inprof && !other.inprof) ||
--               (record.inprof == other.inprof && record.tag_known && other.tag_known && tag_older(record.tag, other.tag)))) begin
-+               (record.inprof == other.inprof && record.tag_known && other.tag_known &&
-+                key_index_before(record.inprof, record.tag, v, other.inprof, other.tag, other.vf)))) begin
+-               (record.inprof == other.inprof && record.tag_bounded && other.tag_bounded && record.tag_high < other.tag_low))) begin
++               (record.inprof == other.inprof && record.tag_bounded && other.tag_bounded && record.tag_high < other.tag_low) ||
++               (record.inprof == other.inprof && record.tag_known && other.tag_known && record.tag_low == other.tag_low &&
++                v < other.vf))) begin
              order_error = $sformatf("VF %0d (%s tag %0d) granted at cycle %0d before VF %0d (%s tag %0d), keyed by cycle %0d",
-                                     other.vf, other.inprof ? "in profile" : "excess", other.tag, other.cycle,
-                                     v, record.inprof ? "in profile" : "excess", record.tag, key_event);
+                                     other.vf, class_name(other.inprof), other.tag, other.cycle,
+                                     v, class_name(record.inprof), record.tag, made_by);
 --- a/tb/iba_tb.sv
 +++ b/tb/iba_tb.sv
-@@ -1310,6 +1310,81 @@
+@@ -1330,6 +1330,81 @@
      check_counters("after select order");
    endtask
  
@@ -106,7 +107,7 @@
    task automatic case_len_fixed();
      int vf;
      logic [63:0] word;
-@@ -2275,6 +2350,7 @@
+@@ -2698,6 +2773,7 @@
        "engine_starve": case_engine_starve();
        "backlog_overflow": case_backlog_overflow();
        "deep_order": case_deep_order();

@@ -12,7 +12,7 @@
    // the three compares run side by side
 --- a/rtl/iba_pkg.sv
 +++ b/rtl/iba_pkg.sv
-@@ -77,6 +77,15 @@
+@@ -84,6 +84,15 @@
      return (a_inprof & ~b_inprof) | ((a_inprof == b_inprof) & tag_older(a_tag, b_tag));
    endfunction
  
@@ -78,7 +78,7 @@
    logic [SHARDS-1:0]                        pick;
    logic [SHARDS-1:0]                        gnt_valid;
    logic [SHARDS-1:0][LOCAL_BITS-1:0]        gnt_vf;
-@@ -182,10 +183,7 @@
+@@ -184,10 +185,7 @@
        .head_valid     (head_valid[s]),
        .head_inprof    (head_inprof[s]),
        .head_tag       (head_tag[s]),
@@ -90,7 +90,7 @@
        .pick           (pick[s]),
        .gnt_valid      (gnt_valid[s]),
        .gnt_vf         (gnt_vf[s]),
-@@ -224,6 +222,7 @@
+@@ -228,6 +226,7 @@
      .head_valid       (head_valid),
      .head_inprof      (head_inprof),
      .head_tag         (head_tag),
