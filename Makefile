@@ -305,13 +305,15 @@ test_check_vt:
 # the whole sign-off: every result rebuilt to GDS, the project's own checks, then the sign-off command on
 # all of its checks with four threads, since the whole run does not fit in memory with more
 SIGNOFF_THREADS := 4
+# SIGNOFF_RECORD=--record adds the run's figures to runs/signoff.csv
+SIGNOFF_RECORD ?=
 
 signoff: gds handoff
 	@mkdir -p $(BUILD)
 	-$(MAKE) -k check_route check_floorplan equiv check_scan check_reset_x check_vt check_clock; \
 	  echo $$? > $(BUILD)/own_checks.status
-	@echo "signoff run signoff/nosaxa_iba.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff_full"
-	@signoff run signoff/nosaxa_iba.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff_full > $(BUILD)/signoff_full.log 2>&1; \
+	@echo "signoff run signoff/nosaxa_iba.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff_full"
+	@signoff run signoff/nosaxa_iba.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff_full > $(BUILD)/signoff_full.log 2>&1; \
 	  status=$$?; tail -n 60 $(BUILD)/signoff_full.log; \
 	  if [ "$$(cat $(BUILD)/own_checks.status)" != 0 ]; then echo "make signoff: an own check failed, see above"; exit 1; fi; \
 	  exit $$status

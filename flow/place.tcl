@@ -27,7 +27,9 @@ proc put {inst x y} {
   $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
   $inst setPlacementStatus PLACED
 }
-# three columns across the strip, a row of ties and gates every few rows, clear of both ends of the strip
+# three columns across the strip, a row of ties and gates every few rows, two rows clear of both ends of the
+# strip: the strip's ends lie off the row grid, and one row of clearance let the legalizer push a gate of
+# shard 1 out of it (run 015)
 set spare_count 0
 dict for {shard strip} $eco_strips {
   lassign $strip x0 y0 x1 y1
@@ -37,11 +39,11 @@ dict for {shard strip} $eco_strips {
     for {set k 0} {$k < $spares_per_master} {incr k} { lappend slots [list spare $name $k] }
   }
   set rows [expr {([llength $slots] + 2) / 3}]
-  set step [expr {($y1 - $y0 - 2 * $row_height) / $rows}]
+  set step [expr {($y1 - $y0 - 4 * $row_height) / $rows}]
   set index 0
   foreach slot $slots {
     set x [expr {$x0 + ($index % 3) * ($x1 - $x0) / 3}]
-    set y [expr {$y0 + $row_height + ($index / 3) * $step}]
+    set y [expr {$y0 + 2 * $row_height + ($index / 3) * $step}]
     lassign $slot kind name k
     if {$kind eq "tie"} {
       set tie [odb::dbInst_create $block $tie_master spare_tie_${shard}_$name]
