@@ -11,10 +11,13 @@ global_route -congestion_report_file $build/flow/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage route_global
 
-# repair on the global routes, then the touched nets are routed again
+# repair on the global routes, then the touched nets are routed again. Hold is padded further than at the
+# clock tree stage, since these wires are estimates: endpoints left just above 8 ps came out up to 6.6 ps
+# lower after detailed routing (run 017).
+set route_hold_margin 12
 global_route -start_incremental
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/flow/route_congestion_incremental.rpt
 check_placement
@@ -31,9 +34,9 @@ report_stage route_repaired
 
 # the whole route moves wires that the hold repair had counted on, and the endpoints it left just above the
 # margin came out 4 ps under it (run 015); they are padded once more on the new routes
-if {[sta::worst_slack_cmd min] * 1e12 < $hold_margin} {
+if {[sta::worst_slack_cmd min] * 1e12 < $route_hold_margin} {
   global_route -start_incremental
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $route_hold_margin
   detailed_placement
   global_route -end_incremental -congestion_report_file $build/flow/route_congestion_repaired.rpt
   check_placement
