@@ -103,9 +103,7 @@ proc touched_nets {before after} {
 }
 
 # the markers' cells, then repairs. Only what the extracted layout misses is repaired: slew,
-# capacitance and fanout always, setup or hold only where their slack is negative, since hold repair on a
-# layout that meets hold still pads every endpoint that meets it narrowly (868 buffers and 1,738 rerouted
-# nets in a trial, which left 230 router markers)
+# capacitance and fanout always, setup where its slack is negative, and hold under the margin below
 global_route -start_incremental
 set before [net_shapes]
 set boxes [marker_boxes $build/flow/route_drc.rpt]
@@ -116,8 +114,11 @@ if {[sta::worst_slack_cmd max] < 0} {
 } else {
   puts [format "eco: setup slack %.1f ps, no setup repair" [expr {[sta::worst_slack_cmd max] * 1e12}]]
 }
-if {[sta::worst_slack_cmd min] < 0} {
-  repair_timing -hold -hold_margin 0
+# hold under 7 ps is padded to 7 ps on the extracted wires, to keep the 6.6 ps of run 012 at sign-off;
+# detailed routing had taken up to 6.7 ps of the route stage's 12 ps margin (run 017)
+set eco_hold_target 7.0
+if {[sta::worst_slack_cmd min] * 1e12 < $eco_hold_target} {
+  repair_timing -hold -hold_margin $eco_hold_target
 } else {
   puts [format "eco: hold slack %.1f ps, no hold repair" [expr {[sta::worst_slack_cmd min] * 1e12}]]
 }
