@@ -463,13 +463,33 @@ Where requests meet on one VF, word or counter, the outcome is as follows.
        while it is enabled, and the last writer wins.
    * - A read and a write of one address held by the AXI slave together
      - The write is performed first.
-   * - Equal keys
-     - In different shards the lower shard index wins. Within a shard the
-       order is free in this release.
+   * - Equal keys (two keys of one class with equal tags)
+     - The lower global VF index wins, in the heap and in the selector
+       (section Equal keys below). The frozen database, before the late
+       ECO, gives them to the lower shard index across shards and leaves
+       their order within a shard free.
    * - A credit return in the cycle of a spend
      - The count becomes ``count - spend + return``.
    * - A backlog that would pass 8,388,607 bytes
      - It saturates, ERROR bit 1 is set and the VF is recorded.
+
+Equal keys
+~~~~~~~~~~
+
+Wherever two keys of one class with equal finish tags meet, the key of the
+lower VF index is served first. In a shard's heap the compare takes the
+local index. In the selector the shard heads are ordered by the global
+index, which is the local index and then the shard, since VF ``v`` lies in
+shard ``v mod SHARDS`` at local index ``v / SHARDS``. The rule holds from
+the late ECO on.
+
+For example, with four shards and every credit free, VFs 9, 6 and 13 are
+keyed as excess with tag 500, each with a backlog of one grant, while
+nothing else is backlogged. VF 9 is local
+index 2 of shard 1, VF 6 local index 1 of shard 2, and VF 13 local index 3
+of shard 1. VF 6 is granted first, because its global index is the lowest,
+then VF 9, then VF 13. The frozen database granted VF 9 first, since it took
+the lower shard index, and could take VF 13 before VF 9 in shard 1.
 
 Resets in the middle of a transfer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -390,8 +390,10 @@ Heap
 The heap holds one entry per keyed VF and orders entries by the in-profile
 bit and then by tag. Entry ``a`` is served before ``b`` if ``a`` is in
 profile and ``b`` is not, or both are of one class and
-``(a.tag - b.tag) mod 2^15 >= 2^14``. The order of equal keys is free in
-this release (the late ECO gives them to the lower VF index).
+``(a.tag - b.tag) mod 2^15 >= 2^14``. Of two equal keys the one of the lower
+local VF index is served first, from the late ECO on (section Reserved room
+for the late ECO, and the interface document's section Equal keys). The
+frozen database leaves their order free.
 
 An entry is ``{inprof, tag[14:0], vf}`` with the local VF index, 24 bits
 with four shards. The heap has ``LOCAL_BITS`` levels. The last two levels
@@ -482,8 +484,9 @@ Selector and grant
 In each cycle the selector considers the heads of the shards that hold a
 valid root and were not picked in the previous cycle, but only while the
 credit count is non-zero. All pairwise compares run in parallel, and the
-smallest head by the heap order wins, with equal keys going to the lowest
-shard index. The selector registers the one-hot pick, spends one credit and
+smallest head by the heap order wins. Equal keys go to the lower global VF
+index (the local index, then the shard) from the late ECO on, and to the
+lowest shard index in the frozen database. The selector registers the one-hot pick, spends one credit and
 moves the virtual time of the pick's class. The picked shard's grant RMW
 takes the class of the pick and reads the stored grant length, and its result reaches the grant register at
 the port exactly three cycles after the pick register (``GRANT_LATENCY``)
