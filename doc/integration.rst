@@ -251,7 +251,7 @@ Scan
 ----
 
 The block has 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``, of
-1,249 or 1,250 flip-flops each. In ``shift`` mode ``scan_en`` and
+1,298 or 1,299 flip-flops each. In ``shift`` mode ``scan_en`` and
 ``scan_mode`` are high and both clocks run at 100 MHz from the tester. The
 ``axi_clk`` flip-flops close the last chain, with no lockup latch. The chain
 order for the tester is taken from the routed netlist.

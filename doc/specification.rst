@@ -838,7 +838,7 @@ Scan
 Scan flip-flops replace every functional flip-flop except 26, which stay out
 of the chains. These are the reset and tick synchronizers, the reset branch
 registers and the asynchronously cleared handshake registers. The 16 chains
-hold 1,249 or 1,250 flip-flops each and are stitched by location after
+hold 1,298 or 1,299 flip-flops each and are stitched by location after
 global placement. The 119 ``axi_clk`` flip-flops close the last chain,
 where the last ``clk`` flip-flop drives the first ``axi_clk`` flip-flop
 directly. No lockup latch is needed there, because the ``axi_clk`` tree is

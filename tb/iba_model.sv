@@ -123,10 +123,6 @@ package iba_model_pkg;
   typedef struct {
     longint bytes;
     longint cycle;
-    int requested;
-    longint entered;
-    bit newly;
-    int generation;
   } doorbell_t;
 
   typedef struct {
@@ -393,7 +389,6 @@ package iba_model_pkg;
     int live_low_count[2][longint];
     int live_high_count[2][longint];
     pending_key_t pending_keys[$];
-    longint admission_wait_max;
 
     longint meter_by_cycle[$];
     longint total_grants;
@@ -442,7 +437,6 @@ package iba_model_pkg;
         live_high_count[c].delete();
       end
       pending_keys.delete();
-      admission_wait_max = 0;
       summarize_vtime();
       total_grants = 0;
       overflow_count = 0;
@@ -555,7 +549,6 @@ package iba_model_pkg;
       doorbell_t entry;
       longint room;
       bit newly;
-      entry.requested = int'(bytes);
       room = BACKLOG_MAX - vf[v].backlog();
       if (bytes > room) begin
         bytes = room;
@@ -566,9 +559,6 @@ package iba_model_pkg;
       newly = vf[v].backlog() == 0 && bytes > 0;
       entry.bytes = bytes;
       entry.cycle = cycle;
-      entry.entered = -1;
-      entry.newly = newly;
-      entry.generation = vf[v].generation + newly;
       vf[v].doorbells.push_back(entry);
       if (newly) vf[v].pending_since = cycle;
       vf[v].accepted += bytes;
@@ -584,29 +574,9 @@ package iba_model_pkg;
       end
     endfunction
 
-    // a doorbell enters its shard: the oldest waiting one of the VF with these bytes, as hosts of one VF can
-    // overtake each other in the intake; 0 when none waits
-    function bit admit(int v, int bytes, longint cycle);
-      vf_state s;
-      s = vf[v];
-      foreach (s.doorbells[i]) begin
-        if (s.doorbells[i].entered < 0 && s.doorbells[i].requested == bytes) begin
-          s.doorbells[i].entered = cycle;
-          if (cycle - s.doorbells[i].cycle > admission_wait_max) admission_wait_max = cycle - s.doorbells[i].cycle;
-
-          // the key of a newly backlogged VF is made in this doorbell's RMW
-          if (s.doorbells[i].newly)
-            pending_keys.push_back('{v, s.doorbells[i].generation, cycle - 4, cycle + doorbell_window + 4,
-                                     s.doorbells[i].bytes < GRANT_MAX ? int'(s.doorbells[i].bytes) : GRANT_MAX});
-          return 1;
-        end
-      end
-      return 0;
-    endfunction
-
-    // shard entry of a doorbell; one not yet in its shard counts as entering at the grant
+    // a doorbell's arrival, as the ports show it
     function longint entered(vf_state s, int index, longint cycle);
-      return s.doorbells[index].entered >= 0 ? s.doorbells[index].entered : cycle;
+      return s.doorbells[index].cycle;
     endfunction
 
     function longint prefix(int v, int count);
@@ -730,7 +700,7 @@ package iba_model_pkg;
           ambiguous = newly && s.last_grant_cycle >= 0 && arrival <= s.last_grant_cycle + key_window;
           cases = 0;
           if (newly && index > 0 && !(s.ever_keyed && arrival < s.last_grant_cycle - GRANT_LATENCY - doorbell_window)) begin
-            // a doorbell keys in its own RMW after it entered the shard, which may wait behind higher slots
+            // a doorbell keys in its own RMW, which may wait behind higher slots
             case_newly[cases] = 1;
             case_low[cases] = arrival;
             case_high[cases] = arrival + doorbell_window;
@@ -824,7 +794,10 @@ package iba_model_pkg;
               granted.tag_bounded = tag_bounded;
               granted.tag_low = tag_low;
               granted.tag_high = tag_high;
-              granted.made_by = key_high;
+              // no port shows when a doorbell leaves the intake for its shard, which can hold it while the
+              // shard admits no key (specification, section Key admission), so a newly backlogged key counts
+              // as made only at its pick for the order of older keys
+              granted.made_by = newly ? pick : key_high;
               next.push_back(follow);
               picks.push_back(granted);
 

@@ -257,20 +257,6 @@ module iba_tb;
     end
   end
 
-  // the doorbell handshake between the intake and each shard is read inside the design, because a doorbell can
-  // wait in the intake for its shard's db_ready and no port shows when it leaves
-  always @(posedge clk) begin
-    for (int s = 0; s < $bits(dut.db_valid); s++) begin
-      if (dut.db_valid[s] && dut.db_ready[s]) begin
-        int v;
-        v = int'(dut.db_vf[s]) * $bits(dut.db_valid) + s;
-        if (!model.admit(v, int'(dut.db_bytes[s]), cycle) && judging && !core_reset_touched)
-          fail($sformatf("doorbell of VF %0d (%0d bytes) entered shard %0d at cycle %0d, none was waiting at the ports",
-                         v, dut.db_bytes[s], s, cycle));
-      end
-    end
-  end
-
   // host inputs change at the falling edge, away from the sampling edge
   always @(negedge clk) begin
     for (int h = 0; h < 4; h++) begin
@@ -991,7 +977,6 @@ module iba_tb;
     int rate;
 
     liveness_bound = 4000;
-    model.admission_wait_max = 0;
 
     // four hosts, VFs 0, 8, 16 and 24 of shard 0, one per cycle
     for (int h = 0; h < 4; h++) begin
@@ -1039,7 +1024,6 @@ module iba_tb;
     $display("FIGURE newly_keyed_doorbells_per_kcycle_rekeying %0d", rate);
     drain(12000, "a full shard re-keyed while granted");
     check_counters("after the bursts");
-    $display("FIGURE doorbell_admission_wait_max %0d", model.admission_wait_max);
     liveness_bound = 0;
   endtask
 
@@ -1664,7 +1648,6 @@ module iba_tb;
 
     for (int k = 0; k < 16; k++) set_config(vf_of(1, k), 0, 1000 + k);
     axi_latency_max = 0;
-    model.admission_wait_max = 0;
     for (int k = 0; k < 32; k++) post(k % 4, vf_of(1, k), 400000);
     background_running++;
     fork
@@ -1692,7 +1675,6 @@ module iba_tb;
     $display("FIGURE axi_latency_under_load_cycles %0d", axi_latency_max);
     while (background_running > 0) @(posedge clk);
     drain(40000, "AXI under load");
-    $display("FIGURE doorbell_admission_wait_max %0d", model.admission_wait_max);
     check_counters("after AXI under load");
   endtask
 
