@@ -98,11 +98,33 @@ $(ECO)/frozen_functional.v: $(ECO)/frozen.v
 	BUILD_DIR=$(BUILD) DATABASE=$(FLOW)/final.odb NETLIST=$(ECO)/frozen_copy.v FUNCTIONAL=$@ $(LAYOUT) flow/eco_netlist.tcl \
 	  > $(ECO)/frozen_functional.log 2>&1 || { tail -20 $(ECO)/frozen_functional.log; exit 1; }
 
-$(ECO)/patch.txt $(ECO)/patch_report.txt &: $(ECO)/frozen.v $(ECO_SYNTH)/nosaxa_iba.v scripts/eco_patch.py scripts/netlist_logic.py
-	python3 scripts/eco_patch.py $(ECO)/frozen.v $(ECO_SYNTH)/nosaxa_iba.v --libs $(ECO_LIBS) --hold $(ECO_HELD) \
-	  --ignore '$(ECO_UNCOMPARED)' --patch $(ECO)/patch.txt --report $(ECO)/patch_report.txt > $(ECO)/patch.log 2>&1 \
-	  || { tail -20 $(ECO)/patch.log; exit 1; }
+# endpoints named by an earlier equivalence check are rebuilt too, one per line as instance and pin
+ECO_ENDPOINTS := $(wildcard eco/endpoints.txt)
+
+$(ECO)/patch.txt $(ECO)/patch_report.txt &: $(ECO)/frozen.v $(ECO_SYNTH)/nosaxa_iba.v scripts/eco_cones.py \
+  scripts/netlist_logic.py $(ECO_ENDPOINTS)
+	python3 scripts/eco_cones.py $(ECO)/frozen.v $(ECO_SYNTH)/nosaxa_iba.v --libs $(ECO_LIBS) --hold $(ECO_HELD) \
+	  --ignore '$(ECO_UNCOMPARED)' $(if $(ECO_ENDPOINTS),--endpoints $(ECO_ENDPOINTS)) --patch $(ECO)/patch.txt \
+	  --report $(ECO)/patch_report.txt > $(ECO)/patch.log 2>&1 || { tail -20 $(ECO)/patch.log; exit 1; }
 	@head -n 6 $(ECO)/patch_report.txt
+
+# the frozen database with the patch alone, before any placement, for an early equivalence check
+$(ECO)/patched.odb: $(ECO)/patch.txt flow/eco_change.tcl flow/route_setup.tcl $(SETTINGS)
+	$(STAGE_ENV) ECO_DIR=$(ECO) ECO_PATCH_ONLY=1 $(LAYOUT) flow/eco_change.tcl > $(ECO)/eco_patch_only.log 2>&1 \
+	  || { tail -20 $(ECO)/eco_patch_only.log; exit 1; }
+
+$(ECO)/patched_functional.v: $(ECO)/patched.odb flow/eco_netlist.tcl
+	BUILD_DIR=$(BUILD) DATABASE=$< NETLIST=$(ECO)/patched_netlist.v FUNCTIONAL=$@ $(LAYOUT) flow/eco_netlist.tcl \
+	  > $(ECO)/patched_netlist.log 2>&1 || { tail -20 $(ECO)/patched_netlist.log; exit 1; }
+
+.PHONY: eco_patch_equiv
+eco_patch_equiv: EQUIV := $(ECO_EQUIV)
+eco_patch_equiv: SYNTH := $(ECO_SYNTH)
+eco_patch_equiv: $(ECO_EQUIV)/reference.v $(ECO)/patched_functional.v $(ECO_SYNTH)/nosaxa_iba.v
+	$(call equiv_run,patched,$(ECO)/patched_functional.v)
+	@status=$$(cat $(EQUIV)/patched.status); if [ "$$status" != 0 ]; then \
+	  echo "make eco_patch_equiv: the patched netlist is not proved equal to the patched source (exit $$status)"; \
+	  tail -20 $(EQUIV)/patched.log; exit 1; fi
 
 $(ECO)/eco_final.odb $(ECO)/eco_final.def $(ECO)/eco_final.v $(ECO)/eco_summary.txt &: $(ECO)/patch.txt \
   flow/eco_change.tcl flow/route_setup.tcl $(SETTINGS)

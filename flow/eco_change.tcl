@@ -1,4 +1,4 @@
-# the functional ECO on the final database: the patch of scripts/eco_patch.py brings in the changed logic,
+# the functional ECO on the final database: the patch of scripts/eco_cones.py brings in the changed logic,
 # spares beside the heap levels take what they can, the rest goes into the ECO strips or beside its pins,
 # only the new cells are legalized, and only the touched nets are routed again
 set route_input final
@@ -84,7 +84,7 @@ proc route_touched {before report} {
   }
   global_route -end_incremental
   file delete -force $report
-  set route_args [list -output_drc $report -via_in_pin_bottom_layer M4 -via_in_pin_top_layer M4 -verbose 1]
+  set route_args [list -output_drc $report -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M4 -verbose 1]
   if {[catch {detailed_route {*}$route_args} message]} {
     if {![string match *DRT-1231* $message]} { error $message }
     foreach {match name} [regexp -all -inline {net\s+(\S+)} $message] {
@@ -154,6 +154,11 @@ foreach line $lines {
     odb::dbInst_destroy $inst
     incr removed
   }
+}
+
+if {[info exists ::env(ECO_PATCH_ONLY)]} {
+  write_db $eco/patched.odb
+  exit
 }
 
 # a new cell goes to the middle of the cells on its nets, taken in the patch's order, inputs first
@@ -325,6 +330,7 @@ filler_placement $fill_cells
 global_connect
 check_placement
 
+open_memory_pin_edges
 write_db $eco/eco_final.odb
 write_def $eco/eco_final.def
 write_verilog $eco/eco_final.v
