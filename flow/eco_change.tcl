@@ -161,7 +161,9 @@ if {[info exists ::env(ECO_PATCH_ONLY)]} {
   exit
 }
 
-# a new cell goes to the middle of the cells on its nets, taken in the patch's order, inputs first
+# a new cell goes to the middle of the cells on its nets, taken in the patch's order, inputs first. A
+# copied cone reaches from its registers to its endpoint, so a few passes are made to draw its cells
+# together.
 proc neighbours_centre {inst} {
   set sum_x 0
   set sum_y 0
@@ -185,7 +187,7 @@ proc neighbours_centre {inst} {
 
 set core [$block getCoreArea]
 proc clamp {value low high} { return [expr {max($low, min($high, $value))}] }
-foreach pass {1 2} {
+foreach pass {1 2 3 4 5 6} {
   foreach inst $added {
     set centre [neighbours_centre $inst]
     if {$centre eq {}} { set centre [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]] }

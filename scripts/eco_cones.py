@@ -24,16 +24,17 @@ ONE_ID = ("const", 1)
 
 def basis(count):
     rows = 1 << count
-    words = max(1, (rows + 63) // 64)
-    index = np.arange(words * 64, dtype=np.uint64)
+    words = max(1, rows // 64)
+    patterns = [0xAAAAAAAAAAAAAAAA, 0xCCCCCCCCCCCCCCCC, 0xF0F0F0F0F0F0F0F0, 0xFF00FF00FF00FF00,
+                0xFFFF0000FFFF0000, 0xFFFFFFFF00000000]
+    index = np.arange(words, dtype=np.uint64)
     columns = []
     for variable in range(count):
-        bits = (index >> np.uint64(variable)) & np.uint64(1)
-        packed = np.zeros(words, dtype=np.uint64)
-        for word in range(words):
-            chunk = bits[word * 64:(word + 1) * 64]
-            packed[word] = np.uint64(int("".join(str(int(b)) for b in chunk[::-1]), 2))
-        columns.append(packed)
+        if variable < 6:
+            columns.append(np.full(words, np.uint64(patterns[variable]), dtype=np.uint64))
+        else:
+            bits = (index >> np.uint64(variable - 6)) & np.uint64(1)
+            columns.append(np.where(bits == 1, ~np.uint64(0), np.uint64(0)).astype(np.uint64))
     mask = np.full(words, ~np.uint64(0), dtype=np.uint64)
     if rows < 64:
         mask[0] = np.uint64((1 << rows) - 1)
@@ -176,6 +177,10 @@ class Patch:
         self.new_nets = []
         self.rewired = {}
         self.count = 0
+        self.proved = 0
+        self.cut_limit = 16
+        self.gate_limit = 400
+        self.inverter = "INVx1_ASAP7_75t_L"
 
     # old nets by identity; nets of spares and of the scan path are never reused
     def index_old(self):
@@ -246,6 +251,11 @@ class Patch:
             if waiting:
                 stack.extend(waiting)
                 continue
+            found = self.proved_match(current)
+            if found is not None:
+                self.realized[identity] = found
+                stack.pop()
+                continue
             connections = {}
             for other, other_net in self.new.instances[instance].items():
                 if self.new.is_output(instance, other):
@@ -260,6 +270,156 @@ class Patch:
                     self.realized.setdefault(self.new_structure.identity(other_net), connections[other])
             stack.pop()
         return self.net_for(net)
+
+    # old nets that agree with the new one on the shared words are candidates, and one is kept only if the
+    # two cones agree on every value of the nets where they meet. Both cones stop at old nets that already
+    # stand for new ones and at sources, and the truth tables over those cut nets are compared whole.
+    def proved_match(self, net):
+        value = self.new_values.value.get(net)
+        if value is None:
+            return None
+        candidates = [(o, False) for o in self.by_value.get(value.tobytes(), [])[:3]]
+        candidates += [(o, True) for o in self.by_value.get((~value).tobytes(), [])[:2]]
+        if not candidates:
+            return None
+        new_cone = self.new_cone(net)
+        if new_cone is None:
+            return None
+        gates, cuts = new_cone
+        for old_net, inverted in candidates:
+            old_cone = self.old_cone(old_net, set(cuts.values()))
+            if old_cone is None:
+                continue
+            old_gates, old_cuts = old_cone
+            names = sorted(set(cuts.values()) | old_cuts)
+            if len(names) > self.cut_limit:
+                continue
+            if len(names) not in self.identities.bases:
+                self.identities.bases[len(names)] = basis(len(names))
+            columns, mask = self.identities.bases[len(names)]
+            by_name = dict(zip(names, columns))
+            new_table = self.evaluate(self.new, gates, {n: by_name[c] for n, c in cuts.items()}, net, mask)
+            old_table = self.evaluate(self.old, old_gates, {n: by_name[n] for n in old_cuts | set(cuts.values())
+                                                            if n in by_name}, old_net, mask)
+            if new_table is None or old_table is None:
+                continue
+            if inverted:
+                old_table = ~old_table & mask
+            if not np.array_equal(new_table, old_table):
+                continue
+            self.proved += 1
+            if not inverted:
+                return old_net
+            output = self.fresh("net")
+            self.new_nets.append(output)
+            self.add_instance(self.fresh("inv"), self.inverter, {"A": old_net, "Y": output})
+            return output
+        return None
+
+    def resolve(self, netlist, net):
+        seen = 0
+        while net in netlist.aliases and netlist.aliases[net] != net and seen < 100:
+            net = netlist.aliases[net]
+            seen += 1
+        return net
+
+    # gates of the new cone in order, and the old net that each cut stands for
+    def new_cone(self, root):
+        library = self.library
+        gates = []
+        cuts = {}
+        done = set()
+        stack = [root]
+        while stack:
+            current = stack[-1]
+            if current in done or current in cuts:
+                stack.pop()
+                continue
+            if constant(current) is not None:
+                done.add(current)
+                stack.pop()
+                continue
+            target = self.resolve(self.new, current)
+            realized = self.realized.get(self.new_structure.identity(target))
+            if current != root and realized is not None and realized in self.old_nets:
+                cuts[current] = realized
+                stack.pop()
+                continue
+            driver = self.new.driver.get(target)
+            if driver is None or not library.is_logic(self.new.masters[driver[0]]):
+                return None
+            instance, pin = driver
+            cell = library.cells[self.new.masters[instance]]
+            inputs = [self.new.instances[instance].get(p) for p in cell["inputs"]]
+            waiting = [n for n in inputs if n is not None and n not in done and n not in cuts]
+            if waiting:
+                if len(gates) + len(stack) > self.gate_limit:
+                    return None
+                stack.extend(waiting)
+                continue
+            gates.append((current, cell["code"][pin], inputs))
+            done.add(current)
+            stack.pop()
+            if len(cuts) > self.cut_limit:
+                return None
+        return gates, cuts
+
+    def old_cone(self, root, stops):
+        library = self.library
+        gates = []
+        cuts = set()
+        done = set()
+        stack = [root]
+        while stack:
+            current = stack[-1]
+            if current in done or current in cuts:
+                stack.pop()
+                continue
+            if constant(current) is not None:
+                done.add(current)
+                stack.pop()
+                continue
+            driver = self.old.driver.get(current)
+            if current in stops or driver is None or not library.is_logic(self.old.masters[driver[0]]):
+                cuts.add(current)
+                stack.pop()
+                if len(cuts | stops) > self.cut_limit:
+                    return None
+                continue
+            instance, pin = driver
+            cell = library.cells[self.old.masters[instance]]
+            inputs = [self.old.instances[instance].get(p) for p in cell["inputs"]]
+            waiting = [n for n in inputs if n is not None and n not in done and n not in cuts]
+            if waiting:
+                if len(gates) + len(stack) > self.gate_limit:
+                    return None
+                stack.extend(waiting)
+                continue
+            gates.append((current, cell["code"][pin], inputs))
+            done.add(current)
+            stack.pop()
+        return gates, cuts
+
+    def evaluate(self, netlist, gates, cuts, root, mask):
+        zero = np.zeros(len(mask), dtype=np.uint64)
+        one = ~zero
+        values = dict(cuts)
+
+        def value_of(net):
+            if net is None:
+                return zero
+            bit = constant(net)
+            if bit is not None:
+                return one if bit else zero
+            return values.get(net)
+
+        for output, code, inputs in gates:
+            operands = tuple(value_of(n) for n in inputs)
+            if any(v is None for v in operands):
+                return None
+            values[output] = code(operands, zero, one) & mask
+        result = value_of(root)
+        return None if result is None else result & mask
 
     def net_for(self, net):
         bit = constant(net)
@@ -330,6 +490,14 @@ def main():
     held = {("port", port): 0 for port in arguments.hold}
     old_values = Simulation(old, arguments.words, held=held)
     new_values = Simulation(new, arguments.words, held=held)
+    patch.new_values = new_values
+    patch.old_nets = set(old.driver) | set(old.inputs)
+    patch.by_value = {}
+    for net, value in old_values.value.items():
+        driver = old.driver.get(net)
+        if keep.search(net) or (driver and keep.search(driver[0])) or not value.any() or not (~value).any():
+            continue
+        patch.by_value.setdefault(value.tobytes(), []).append(net)
     named = set()
     for path in arguments.endpoints:
         with open(path) as handle:
@@ -352,12 +520,11 @@ def main():
         patch.rewire(instance, pin, patch.build(new_ends[(instance, pin)]))
     patch.finish_sequential()
 
-    # every compared endpoint again, on the patched netlist from scratch
+    # the changed endpoints again, simulated on the patched netlist from scratch
     old.index()
-    check = Structure(old, patch.identities, "patched")
-    left = [key for key in changed if
-            check.identity(old.instances[key[0]][key[1]] if key[0] != "port" else key[1]) !=
-            patch.new_structure.identity(new_ends[key])]
+    check = Simulation(old, arguments.words, held=held)
+    left = [key for key in changed if check.input_value(old.instances[key[0]][key[1]]).tobytes() !=
+            new_values.input_value(new_ends[key]).tobytes()]
     unneeded = sorted({key[0] for key in new_ends if key[0] != "port" and key[0] not in old.instances})
 
     # sweep the gates that lost every load
@@ -394,7 +561,7 @@ def main():
     added_masters = collections.Counter(master for master, _ in patch.added.values())
     report = [f"changed endpoints {len(changed)} in {len(registers)} registers and macros",
               f"new registers added {sum(1 for m, _ in patch.added.values() if not library.is_logic(m))}",
-              f"endpoints given an old net of their identity {reused}",
+              f"endpoints given an old net of their identity {reused}, gates proved equal to an old net {patch.proved}",
               f"cells added {len(patch.added)}, removed {len(removed)}, pins rewired {len(patch.rewired)}",
               f"endpoints still differing {len(left)}",
               f"new registers left out {len(unneeded)}: " + " ".join(unneeded),
