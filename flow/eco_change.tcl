@@ -97,13 +97,14 @@ proc route_touched {before report} {
   return $touched
 }
 
-# legalization with every cell locked that has not moved since the start
+# legalization with every frozen cell locked that keeps its place and size, so that only new and resized
+# cells move
 proc legalize_new {places} {
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places $name] &&
-        [lindex [dict get $places $name] 0] eq [$inst getLocation]} {
+        [dict get $places $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
