@@ -465,6 +465,7 @@ def main():
     parser.add_argument("--hold", nargs="*", default=[], help="input ports held at 0 in both netlists")
     parser.add_argument("--endpoints", nargs="*", default=[], help="files of endpoints (instance pin) to rebuild")
     parser.add_argument("--words", type=int, default=256)
+    parser.add_argument("--seeds", type=int, nargs="+", default=[7, 17, 19, 23, 29, 31, 37, 41])
     parser.add_argument("--libs", nargs="+", required=True)
     parser.add_argument("--ignore", default=r"^$", help="output ports that are not compared")
     parser.add_argument("--keep", default=r"^spare_|^scan_|^FILLER|^TAP", help="old cells never reused or removed")
@@ -488,8 +489,8 @@ def main():
     old_ends = endpoints(old)
     new_ends = endpoints(new)
     held = {("port", port): 0 for port in arguments.hold}
-    old_values = Simulation(old, arguments.words, held=held)
-    new_values = Simulation(new, arguments.words, held=held)
+    old_values = Simulation(old, arguments.words, held=held, seed=arguments.seeds[0])
+    new_values = Simulation(new, arguments.words, held=held, seed=arguments.seeds[0])
     patch.new_values = new_values
     patch.old_nets = set(old.driver) | set(old.inputs)
     patch.by_value = {}
@@ -502,15 +503,21 @@ def main():
     for path in arguments.endpoints:
         with open(path) as handle:
             named |= {tuple(line.split()) for line in handle if len(line.split()) == 2}
-    changed = []
-    for key in sorted(new_ends):
-        if key not in old_ends or (key[0] == "port" and ignored.search(key[1])):
-            continue
-        if patch.old_structure.identity(old_ends[key]) == patch.new_structure.identity(new_ends[key]):
-            continue
-        if key in named or old_values.input_value(old_ends[key]).tobytes() != \
-                new_values.input_value(new_ends[key]).tobytes():
-            changed.append(key)
+    # a tie shows only on some words, so every seed adds the endpoints that differ on it (seed 7 alone
+    # missed 945 that seed 17 showed)
+    compared = [key for key in sorted(new_ends) if key in old_ends and not (key[0] == "port" and ignored.search(key[1]))
+                and patch.old_structure.identity(old_ends[key]) != patch.new_structure.identity(new_ends[key])]
+    found = set(key for key in compared if key in named)
+    for seed in arguments.seeds:
+        if seed == arguments.seeds[0]:
+            old_seed, new_seed = old_values, new_values
+        else:
+            old_seed = Simulation(old, arguments.words, held=held, seed=seed)
+            new_seed = Simulation(new, arguments.words, held=held, seed=seed)
+        found |= {key for key in compared if old_seed.input_value(old_ends[key]).tobytes() !=
+                  new_seed.input_value(new_ends[key]).tobytes()}
+        print(f"seed {seed}: {len(found)} changed endpoints", flush=True)
+    changed = [key for key in compared if key in found]
     ports = [key for key in changed if key[0] == "port"]
     if ports:
         raise RuntimeError("changed output ports: " + " ".join(key[1] for key in ports))
@@ -522,7 +529,7 @@ def main():
 
     # the changed endpoints again, simulated on the patched netlist from scratch
     old.index()
-    check = Simulation(old, arguments.words, held=held)
+    check = Simulation(old, arguments.words, held=held, seed=arguments.seeds[0])
     left = [key for key in changed if check.input_value(old.instances[key[0]][key[1]]).tobytes() !=
             new_values.input_value(new_ends[key]).tobytes()]
     unneeded = sorted({key[0] for key in new_ends if key[0] != "port" and key[0] not in old.instances})
