@@ -205,14 +205,16 @@ from the ECO database.
 The patched source is synthesized with the frozen build's script. Every
 register and macro input whose value differs between the routed netlist
 and the patched synthesis, on shared random values of the registers,
-ports and macro outputs, takes the patched synthesis's whole cone up to
+ports and macro outputs drawn from eight seeds, takes the patched synthesis's whole cone up to
 its registers, ports and macros. Inside a cone, a routed net stands in for
 a synthesized one only where both have the same driver function over the
 same inputs, after buffers, drive strengths, threshold voltages and the
 order of inputs are set aside. Routed gates that lose every load are
 removed. Endpoints that an equivalence check names later can be listed in
-``eco/endpoints.txt``, and are rebuilt too. The result is proved against
-the patched source by the equivalence check before and after placement.
+``eco/endpoints.txt``, and are rebuilt too. The result is checked against
+the patched source by the equivalence check, on the frozen database with
+the patch alone (``make eco_patch_equiv``) and on the ECO layout (``make
+eco_equiv``).
 
 Hand-off
 --------

@@ -215,3 +215,12 @@ the stage did not produce the figure.
      - \-
      - 0
      - \-
+   * - 016 (late ECO, copied cones)
+     - 5247bf6
+     - ECO stage, first route; stopped in the second round
+     - -436.5
+     - \-
+     - +7.1
+     - \-
+     - \-
+     - \-
