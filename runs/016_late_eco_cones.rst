@@ -1,5 +1,5 @@
 Run 016: the late ECO as copied cones, on the promotion and floor database
-=========================================================================
+==========================================================================
 
 The late ECO (equal keys of one class go to the lower VF index) was moved onto the design with the
 committed-rate promotion and the virtual-time floor. Its frozen database is run 015's routed final
@@ -9,12 +9,13 @@ four threads, and the ECO stage ran on three cores with four threads.
 Source and bench. The source patch applies to the new source unchanged apart from offsets. The model's
 same-shard order check now works on tag ranges, so the bench patch gained its own tie rule there: with both
 tags known and equal, the lower VF must go first. On the patched source the simulator passes tied_tags and
-every other run except one, and the frozen source fails tied_tags (make test_eco_bench)::
+every other run but two, and the frozen source fails tied_tags (make test_eco_bench)::
 
    BENCH ERROR at cycle 2566 (tied_tags): VF 88 (class 1 tag 125) granted before VF 68 (class 1 tag 125)
    frozen source refused on the tied keys as expected
 
-The run that still fails is committed_rate, on the patched source only (the frozen source passes it)::
+The axi_resets and axi_under_load run fails the same way on the frozen source, as it is listed for the
+frozen design. The other, committed_rate, fails on the patched source only (the frozen source passes it)::
 
    committed rate: 0 bytes in 5460 ticks at 120 bytes per tick (65536 before), 30098 grants of the block
    BENCH FAIL 1 errors, first: committed_rate: VF 21 received 0% of its committed rate
