@@ -1,4 +1,4 @@
-# the functional ECO on the final database: the patch of scripts/eco_patch.py brings in the changed logic,
+# the functional ECO on the final database: the patch of scripts/eco_cones.py brings in the changed logic,
 # spares beside the heap levels take what they can, the rest goes into the ECO strips or beside its pins,
 # only the new cells are legalized, and only the touched nets are routed again
 set route_input final
@@ -84,7 +84,7 @@ proc route_touched {before report} {
   }
   global_route -end_incremental
   file delete -force $report
-  set route_args [list -output_drc $report -via_in_pin_bottom_layer M4 -via_in_pin_top_layer M4 -verbose 1]
+  set route_args [list -output_drc $report -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M4 -verbose 1]
   if {[catch {detailed_route {*}$route_args} message]} {
     if {![string match *DRT-1231* $message]} { error $message }
     foreach {match name} [regexp -all -inline {net\s+(\S+)} $message] {
@@ -97,13 +97,14 @@ proc route_touched {before report} {
   return $touched
 }
 
-# legalization with every cell locked that has not moved since the start
+# legalization with every frozen cell locked that keeps its place and size, so that only new and resized
+# cells move
 proc legalize_new {places} {
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places $name] &&
-        [lindex [dict get $places $name] 0] eq [$inst getLocation]} {
+        [dict get $places $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -156,7 +157,14 @@ foreach line $lines {
   }
 }
 
-# a new cell goes to the middle of the cells on its nets, taken in the patch's order, inputs first
+if {[info exists ::env(ECO_PATCH_ONLY)]} {
+  write_db $eco/patched.odb
+  exit
+}
+
+# a new cell goes to the middle of the cells on its nets, taken in the patch's order, inputs first. A
+# copied cone reaches from its registers to its endpoint, so a few passes are made to draw its cells
+# together.
 proc neighbours_centre {inst} {
   set sum_x 0
   set sum_y 0
@@ -180,7 +188,7 @@ proc neighbours_centre {inst} {
 
 set core [$block getCoreArea]
 proc clamp {value low high} { return [expr {max($low, min($high, $value))}] }
-foreach pass {1 2} {
+foreach pass {1 2 3 4 5 6} {
   foreach inst $added {
     set centre [neighbours_centre $inst]
     if {$centre eq {}} { set centre [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]] }
@@ -325,6 +333,7 @@ filler_placement $fill_cells
 global_connect
 check_placement
 
+open_memory_pin_edges
 write_db $eco/eco_final.odb
 write_def $eco/eco_final.def
 write_verilog $eco/eco_final.v
