@@ -215,6 +215,60 @@ the stage did not produce the figure.
      - \-
      - 0
      - \-
+   * - 015 (promotion RTL, first pass)
+     - 798505a
+     - detailed route, ECO, fill and GDS
+     - +33.2
+     - 0
+     - +2.8
+     - 0
+     - 0
+     - \-
+   * - 015 (hold padded again after the whole route)
+     - 219cf2d
+     - detailed route, ECO, fill and GDS; sign-off slack check
+     - +32.3
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 28,176
+   * - 016 (trunk at twice the width)
+     - 219cf2d and a trial tree
+     - detailed route, ECO, fill and GDS
+     - +5.6
+     - 0
+     - +8.3
+     - 2
+     - 0
+     - \-
+   * - 017 (release candidate, spares clear of the strip ends)
+     - 4b62b69
+     - detailed route, ECO, fill and GDS
+     - +33.2
+     - 0
+     - +1.4
+     - 0
+     - 0
+     - \-
+   * - 017 (hold margin 12 ps at the route stage)
+     - 1aadb6e
+     - detailed route, ECO, fill and GDS
+     - +33.5
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - \-
+   * - 017 (hold padded to 7 ps at the ECO stage)
+     - 8a10418
+     - detailed route, ECO, fill and GDS; whole sign-off run
+     - +33.5
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - 28,287
    * - 018 (late ECO, copied cones)
      - 5247bf6
      - ECO stage, first route; stopped in the second round
