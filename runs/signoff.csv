@@ -1,21 +1,24 @@
 name,figure,value
 nosaxa_iba,bench_axi_latency_under_load_cycles,7
+nosaxa_iba,bench_committed_rate_pct,101
+nosaxa_iba,bench_drift_span_max,8191
 nosaxa_iba,bench_grants_per_kcycle,1000
 nosaxa_iba,bench_idle_latency_cycles,11
 nosaxa_iba,bench_lone_vf_grants_per_kcycle,167
-nosaxa_iba,bench_newly_keyed_doorbells_per_kcycle_granting,283
+nosaxa_iba,bench_newly_keyed_doorbells_per_kcycle_granting,288
 nosaxa_iba,bench_newly_keyed_doorbells_per_kcycle_held,518
 nosaxa_iba,bench_newly_keyed_doorbells_per_kcycle_rekeying,52
 nosaxa_iba,bench_one_shard_grants_per_kcycle,500
-nosaxa_iba,cell_area_um2,15813.7
+nosaxa_iba,cell_area_um2,16649.9
 nosaxa_iba,core_area_um2,59663.7
 nosaxa_iba,die_area_um2,61837.9
 nosaxa_iba,excepted_endpoints,38
 nosaxa_iba,exceptions,10
-nosaxa_iba,hold_slack_ns,0.006595
+nosaxa_iba,hold_slack_ns,0.01134
 nosaxa_iba,max_delays_ns,2.7027
 nosaxa_iba,period_ns,0.9009
-nosaxa_iba,setup_slack_ns,0.05436
-nosaxa_iba,synth_cells,84591
-nosaxa_iba,timed_endpoints,89168
-nosaxa_iba,wire_length_um,801372
+nosaxa_iba,power_mw,322.755
+nosaxa_iba,setup_slack_ns,0.041446
+nosaxa_iba,synth_cells,89926
+nosaxa_iba,timed_endpoints,92290
+nosaxa_iba,wire_length_um,844979
