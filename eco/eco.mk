@@ -60,6 +60,27 @@ test_eco_bench: $(ECO_SRC)/applied
 	  $(ECO_BENCH_DIR)/frozen.log; then echo "frozen source refused on the tied keys as expected"; \
 	  else echo "make test_eco_bench: the frozen source passed the tied keys"; exit 1; fi
 
+# the tied keys on copies of the patched source with the index compare broken, one copy per line of the
+# list; each has to fail on the grant order
+ECO_MUTANT_LIST ?= eco/mutants.txt
+ECO_MUTANT_DIR := $(ECO)/mutant
+eco_mutants = $(shell cut -f 1 $(ECO_MUTANT_LIST))
+
+.PHONY: test_eco_mutant
+test_eco_mutant: $(ECO_SRC)/applied $(ECO_MUTANT_LIST) scripts/eco_mutant.py
+	@mkdir -p $(ECO_MUTANT_DIR)
+	$(call sim_files,patched,$(ECO_MUTANT_DIR),$(ECO_RTL),$(ECO_BENCH))
+	@missed=0; for name in $(eco_mutants); do \
+	  python3 scripts/eco_mutant.py $(ECO_MUTANT_LIST) $$name $(ECO_SRC) $(ECO_MUTANT_DIR)/$$name || exit 1; \
+	  sed 's#^$(ECO_SRC)/#$(ECO_MUTANT_DIR)/'$$name'/#' $(ECO_MUTANT_DIR)/patched.f > $(ECO_MUTANT_DIR)/$$name.f; \
+	  $(call simulate_bench,$(ECO_MUTANT_DIR)/$$name.f,iba_tb,+test=tied_tags) > $(ECO_MUTANT_DIR)/$$name.log 2>&1; \
+	  if grep -q '^BENCH FAIL' $(ECO_MUTANT_DIR)/$$name.log && \
+	    grep -Eq 'tied_tags.*(granted before|expected VF)' $(ECO_MUTANT_DIR)/$$name.log; then \
+	    echo "$$name: refused, $$(grep -m 1 '^BENCH ERROR' $(ECO_MUTANT_DIR)/$$name.log)"; \
+	  else echo "$$name: not refused ($$(grep -h '^BENCH ' $(ECO_MUTANT_DIR)/$$name.log | tail -n 1))"; \
+	    missed=$$((missed + 1)); fi; \
+	done; if [ $$missed != 0 ]; then echo "make test_eco_mutant: $$missed mutants pass the tied keys"; exit 1; fi
+
 # synthesis of the patched source, with the frozen build's script and settings
 $(ECO)/synth.sha: $(ECO_SRC)/applied FORCE
 	$(call stamp,$(ECO_RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,threads=$(NUM_THREADS) shards=$(SHARDS))
