@@ -101,7 +101,6 @@ ECO_LIBS = $(foreach vt,LVT SLVT,$(addprefix $(ECO_LIB_DIR)/asap7sc7p5t_,AO_$(vt
   SEQ_$(vt)_SS_nldm_220123.lib)) \
   $(addprefix $(ECO_LIB_DIR)/,$(addsuffix .lib,fakeregfile_128x64 fakeregfile_32x46 fakeregfile_64x64 fakeram_256x64))
 ECO_HELD := scan_en scan_mode
-ECO_UNCOMPARED := ^scan_out
 
 .PHONY: eco_layout eco_gds
 
@@ -119,15 +118,17 @@ $(ECO)/frozen_functional.v: $(ECO)/frozen.v
 	BUILD_DIR=$(BUILD) DATABASE=$(FLOW)/final.odb NETLIST=$(ECO)/frozen_copy.v FUNCTIONAL=$@ $(LAYOUT) flow/eco_netlist.tcl \
 	  > $(ECO)/frozen_functional.log 2>&1 || { tail -20 $(ECO)/frozen_functional.log; exit 1; }
 
-# endpoints named by an earlier equivalence check are rebuilt too, one per line as instance and pin
-ECO_ENDPOINTS := $(wildcard eco/endpoints.txt)
+# the patch: the heap's and the selector's first signals that the change reaches are rebuilt from the
+# patched source and take the loads of their old nets; registers that still differ are rebuilt whole
+ECO_WORDS ?= 256
 
-$(ECO)/patch.txt $(ECO)/patch_report.txt &: $(ECO)/frozen.v $(ECO_SYNTH)/nosaxa_iba.v scripts/eco_cones.py \
-  scripts/netlist_logic.py $(ECO_ENDPOINTS)
-	python3 scripts/eco_cones.py $(ECO)/frozen.v $(ECO_SYNTH)/nosaxa_iba.v --libs $(ECO_LIBS) --hold $(ECO_HELD) \
-	  --ignore '$(ECO_UNCOMPARED)' $(if $(ECO_ENDPOINTS),--endpoints $(ECO_ENDPOINTS)) --patch $(ECO)/patch.txt \
-	  --report $(ECO)/patch_report.txt > $(ECO)/patch.log 2>&1 || { tail -20 $(ECO)/patch.log; exit 1; }
-	@head -n 6 $(ECO)/patch_report.txt
+$(ECO)/patch.txt $(ECO)/patch_report.txt &: $(ECO)/frozen.v $(ECO_REFERENCE)/frozen.json $(ECO_REFERENCE)/patched.json \
+  $(ECO_SYNTH)/nosaxa_iba.v scripts/eco_compares.py scripts/word_logic.py scripts/netlist_logic.py
+	python3 scripts/eco_compares.py $(ECO)/frozen.v $(ECO_REFERENCE)/frozen.json $(ECO_REFERENCE)/patched.json \
+	  --libs $(ECO_LIBS) --synthesis $(ECO_SYNTH)/nosaxa_iba.v --hold $(ECO_HELD) --words $(ECO_WORDS) \
+	  --patch $(ECO)/patch.txt --netlist $(ECO)/patched_logic.v --report $(ECO)/patch_report.txt \
+	  > $(ECO)/patch.log 2>&1 || { tail -20 $(ECO)/patch.log; exit 1; }
+	@head -n 8 $(ECO)/patch_report.txt
 
 # the frozen database with the patch alone, before any placement, for an early equivalence check
 $(ECO)/patched.odb: $(ECO)/patch.txt flow/eco_change.tcl flow/route_setup.tcl $(SETTINGS)

@@ -1,0 +1,731 @@
+#!/usr/bin/env python3
+"""Functional patch of a laid-out netlist at the first signals that a source change reaches.
+
+The frozen and the patched source are read as word-level references, and both references and the laid-out
+netlist are simulated from the same words of registers, ports and macro outputs. A named wire of the heap
+whose value differs between the two sources is a frontier where the laid-out netlist holds a net of its old
+value: the new value is built from the patched reference's cells, reusing every laid-out net of a needed
+value outside the fanout of the changed nets, and the loads of the old net move to the new one. A register
+that the changed compares reach but whose input lies outside that fanout, or that still differs on the
+words, has its whole input rebuilt, and registers that the frozen synthesis removed as unread come back as
+plain flops. The patched netlist is checked against the patched source on seeds of its own."""
+
+import argparse
+import collections
+import re
+import sys
+
+import numpy as np
+
+from netlist_logic import Library, Netlist, Simulation
+from word_logic import Reference, Evaluation, SEQUENTIAL_TYPES, as_int
+
+CELLS = {
+    "inv": ("INVx1_ASAP7_75t_L", lambda a: ~a),
+    "and2": ("AND2x2_ASAP7_75t_L", lambda a, b: a & b),
+    "and3": ("AND3x1_ASAP7_75t_L", lambda a, b, c: a & b & c),
+    "and4": ("AND4x1_ASAP7_75t_L", lambda a, b, c, d: a & b & c & d),
+    "or2": ("OR2x2_ASAP7_75t_L", lambda a, b: a | b),
+    "or3": ("OR3x1_ASAP7_75t_L", lambda a, b, c: a | b | c),
+    "or4": ("OR4x1_ASAP7_75t_L", lambda a, b, c, d: a | b | c | d),
+    "nand2": ("NAND2xp5_ASAP7_75t_L", lambda a, b: ~(a & b)),
+    "nor2": ("NOR2xp33_ASAP7_75t_L", lambda a, b: ~(a | b)),
+    "xor2": ("XOR2xp5_ASAP7_75t_L", lambda a, b: a ^ b),
+    "xnor2": ("XNOR2xp5_ASAP7_75t_L", lambda a, b: ~(a ^ b)),
+    "ao21": ("AO21x1_ASAP7_75t_L", lambda a1, a2, b: (a1 & a2) | b),
+    "ao22": ("AO22x1_ASAP7_75t_L", lambda a1, a2, b1, b2: (a1 & a2) | (b1 & b2)),
+}
+
+
+class Builder:
+    """New gates over literals (net, inverted), with the value of every new net."""
+
+    def __init__(self, library, values, zero):
+        self.library = library
+        self.values = values
+        self.zero = zero
+        self.one = ~zero
+        self.added = {}
+        self.new_nets = []
+        self.cache = {}
+        self.count = 0
+        self.pins = {}
+        for kind, (master, function) in CELLS.items():
+            cell = library.cells[master]
+            inputs = cell["inputs"]
+            output = next(iter(cell["outputs"]))
+            generator = np.random.default_rng(len(inputs))
+            words = [generator.integers(0, 2 ** 63, 4, dtype=np.uint64) for _ in inputs]
+            if not (cell["code"][output](tuple(words), self.zero[:4], self.one[:4]) == function(*words)).all():
+                raise RuntimeError(f"{master} does not compute {kind}")
+            self.pins[kind] = (master, inputs, output)
+
+    def value(self, literal):
+        net, inverted = literal
+        if net == "1'b0":
+            base = self.zero
+        elif net == "1'b1":
+            base = self.one
+        else:
+            base = self.values[net]
+        return ~base if inverted else base
+
+    def fresh(self):
+        self.count += 1
+        return self.count
+
+    def gate(self, kind, nets):
+        key = (kind, tuple(nets))
+        if kind in ("and2", "and3", "and4", "or2", "or3", "or4", "nand2", "nor2", "xor2", "xnor2"):
+            key = (kind, tuple(sorted(nets)))
+        found = self.cache.get(key)
+        if found:
+            return found
+        master, inputs, output = self.pins[kind]
+        number = self.fresh()
+        name = f"ecx_cell_{number}"
+        net = f"ecx_net_{number}"
+        connections = dict(zip(inputs, nets))
+        connections[output] = net
+        self.added[name] = (master, connections)
+        self.new_nets.append(net)
+        self.values[net] = CELLS[kind][1](*[self.values[n] for n in nets])
+        self.cache[key] = net
+        return net
+
+    def positive(self, literal):
+        net, inverted = literal
+        if net in ("1'b0", "1'b1"):
+            raise RuntimeError("constant reached a gate")
+        return self.gate("inv", [net]) if inverted else net
+
+    @staticmethod
+    def constant(literal):
+        net, inverted = literal
+        if net == "1'b0":
+            return 1 if inverted else 0
+        if net == "1'b1":
+            return 0 if inverted else 1
+        return None
+
+    def invert(self, literal):
+        return (literal[0], not literal[1])
+
+    def reduce(self, literals, identity):
+        kept = []
+        for literal in literals:
+            bit = self.constant(literal)
+            if bit == 1 - identity:
+                return ("1'b1", False) if identity == 0 else ("1'b0", False)
+            if bit is None and literal not in kept:
+                kept.append(literal)
+        if not kept:
+            return ("1'b1", False) if identity == 1 else ("1'b0", False)
+        return kept
+
+    def conjunction(self, literals):
+        kept = self.reduce(literals, 1)
+        if isinstance(kept, tuple):
+            return kept
+        while len(kept) > 1:
+            negative = [l for l in kept if l[1]]
+            if len(negative) >= 2:
+                first, second = negative[:2]
+                kept = [l for l in kept if l not in (first, second)]
+                kept.append((self.gate("nor2", [first[0], second[0]]), False))
+                continue
+            group, kept = kept[:4], kept[4:]
+            kept.append((self.gate(f"and{len(group)}", [self.positive(l) for l in group]), False))
+        return kept[0]
+
+    def disjunction(self, literals):
+        kept = self.reduce(literals, 0)
+        if isinstance(kept, tuple):
+            return kept
+        while len(kept) > 1:
+            negative = [l for l in kept if l[1]]
+            if len(negative) >= 2:
+                first, second = negative[:2]
+                kept = [l for l in kept if l not in (first, second)]
+                kept.append((self.gate("nand2", [first[0], second[0]]), False))
+                continue
+            group, kept = kept[:4], kept[4:]
+            kept.append((self.gate(f"or{len(group)}", [self.positive(l) for l in group]), False))
+        return kept[0]
+
+    def carry_into_top(self, a, b, carry):
+        """Carry out of a + b + carry, by a tree of generate and propagate pairs."""
+        if not a:
+            return carry
+        pairs = [(self.conjunction([x, y]), self.disjunction([x, y])) for x, y in zip(a, b)]
+        while len(pairs) > 1:
+            combined = []
+            for index in range(0, len(pairs) - 1, 2):
+                g_low, p_low = pairs[index]
+                g_high, p_high = pairs[index + 1]
+                if self.constant(g_low) is None and self.constant(p_high) is None and self.constant(g_high) is None:
+                    generate = (self.gate("ao21", [self.positive(p_high), self.positive(g_low),
+                                                   self.positive(g_high)]), False)
+                else:
+                    generate = self.disjunction([g_high, self.conjunction([p_high, g_low])])
+                combined.append((generate, self.conjunction([p_high, p_low])))
+            if len(pairs) % 2:
+                combined.append(pairs[-1])
+            pairs = combined
+        generate, propagate = pairs[0]
+        return self.disjunction([generate, self.conjunction([propagate, carry])])
+
+    def exclusive(self, a, b):
+        for first, second in ((a, b), (b, a)):
+            bit = self.constant(first)
+            if bit is not None:
+                return self.invert(second) if bit else second
+        inverted = a[1] != b[1]
+        return (self.gate("xor2", [a[0], b[0]]), inverted)
+
+    def choice(self, select, when_zero, when_one):
+        bit = self.constant(select)
+        if bit is not None:
+            return when_one if bit else when_zero
+        if when_zero == when_one:
+            return when_zero
+        if self.constant(when_zero) == 0:
+            return self.conjunction([select, when_one])
+        if self.constant(when_one) == 0:
+            return self.conjunction([self.invert(select), when_zero])
+        if self.constant(when_one) == 1:
+            return self.disjunction([select, when_zero])
+        if self.constant(when_zero) == 1:
+            return self.disjunction([self.invert(select), when_one])
+        high = self.positive(select)
+        low = self.positive(self.invert(select))
+        return (self.gate("ao22", [high, self.positive(when_one), low, self.positive(when_zero)]), False)
+
+
+class Patcher:
+    def __init__(self, frozen, patched_reference, frozen_reference, library, simulation, evaluation_old,
+                 evaluation_new, registers, keep):
+        self.netlist = frozen
+        self.reference = patched_reference
+        self.old_reference = frozen_reference
+        self.library = library
+        self.simulation = simulation
+        self.old_values = evaluation_old
+        self.new_values = evaluation_new
+        self.registers = registers
+        self.keep = keep
+        values = dict(simulation.value)
+        self.builder = Builder(library, values, simulation.zero)
+        self.tainted = set()
+        self.index = collections.defaultdict(list)
+        for net, value in simulation.value.items():
+            driver = frozen.driver.get(net)
+            if keep.search(net) or (driver and keep.search(driver[0])):
+                continue
+            self.index[value.tobytes()].append(net)
+        self.memo = {}
+        self.driver = {}
+        for name, cell in patched_reference.cells.items():
+            for pin, bits in cell["connections"].items():
+                if cell["port_directions"][pin] == "output":
+                    for position, bit in enumerate(bits):
+                        if not isinstance(bit, str):
+                            self.driver[bit] = (name, pin, position)
+        self.rewired = {}
+        self.new_registers = []
+        self.pending_registers = 0
+        self.register_master = "DFFHQNx1_ASAP7_75t_L"
+        self.register_names = {}
+        self.bit_name = {}
+        for name, bits in patched_reference.names.items():
+            for position, bit in enumerate(bits):
+                self.bit_name.setdefault(bit, name if len(bits) == 1 else f"{name}[{position}]")
+        self.data_of = {}
+        for name, cell in patched_reference.cells.items():
+            if cell["type"] in SEQUENTIAL_TYPES:
+                for q, d in zip(cell["connections"]["Q"], cell["connections"]["D"]):
+                    self.data_of[q] = d
+
+    def lookup(self, value):
+        for inverted, key in ((False, value.tobytes()), (True, (~value).tobytes())):
+            for net in self.index.get(key, []):
+                if net not in self.tainted:
+                    return (net, inverted)
+        return None
+
+    def fanout(self, nets):
+        seen = set()
+        stack = list(nets)
+        while stack:
+            net = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for instance, pin in self.netlist.loads.get(net, []):
+                if not self.library.is_logic(self.netlist.masters.get(instance, "")):
+                    continue
+                for other_pin, other in self.netlist.instances[instance].items():
+                    if self.netlist.is_output(instance, other_pin):
+                        stack.append(other)
+        return seen
+
+    def realize(self, bit):
+        if isinstance(bit, str):
+            return ("1'b1", False) if bit == "1" else ("1'b0", False)
+        if bit in self.memo:
+            return self.memo[bit]
+        stack = [bit]
+        while stack:
+            current = stack[-1]
+            if current in self.memo:
+                stack.pop()
+                continue
+            value = self.new_values.bit(current)
+            if not value.any():
+                self.memo[current] = ("1'b0", False)
+                stack.pop()
+                continue
+            if not (~value).any():
+                self.memo[current] = ("1'b1", False)
+                stack.pop()
+                continue
+            found = self.lookup(value)
+            if found is not None:
+                self.memo[current] = found
+                stack.pop()
+                continue
+            if current not in self.driver:
+                raise RuntimeError(f"no net of the value of source bit {current}")
+            name, pin, position = self.driver[current]
+            cell = self.reference.cells[name]
+            if cell["type"] in SEQUENTIAL_TYPES:
+                self.memo[current] = self.new_register(current, cell)
+                stack.pop()
+                continue
+            if not cell["type"].startswith("$"):
+                raise RuntimeError(f"no net of the value of {cell['type']} {name} {pin}[{position}]")
+            needed = [b for b in self.inputs_of(cell, position) if not isinstance(b, str) and b not in self.memo]
+            if needed:
+                stack.extend(needed)
+                continue
+            literal = self.build(cell, position)
+            if (self.builder.value(literal) != value).any():
+                raise RuntimeError(f"built {cell['type']} {name} bit {position} differs from the reference")
+            self.memo[current] = literal
+            self.index[self.builder.value((literal[0], False)).tobytes()].append(literal[0])
+            stack.pop()
+        return self.memo[bit]
+
+    # a register that the frozen synthesis removed as unread: a plain flop beside its neighbours, clocked
+    # from the clock net of the frozen register with the longest common name; its input follows later
+    def new_register(self, bit, cell):
+        name = self.bit_name[bit]
+        instance = self.register_names.get(name, name + "$_DFF_P_")
+        best = None
+        for other, frozen_instance in self.registers.items():
+            size = 0
+            while size < min(len(other), len(name)) and other[size] == name[size]:
+                size += 1
+            if best is None or size > best[0]:
+                best = (size, frozen_instance)
+        clock = self.netlist.instances[best[1]]["CLK"]
+        output = f"ecx_q_{len(self.new_registers)}"
+        self.builder.new_nets.append(output)
+        self.builder.added[instance] = (self.register_master, {"CLK": clock, "QN": output})
+        self.builder.values[output] = ~self.new_values.bit(bit)
+        self.new_registers.append((instance, self.data_of[bit]))
+        return (output, True)
+
+    def finish_registers(self):
+        while self.pending_registers < len(self.new_registers):
+            instance, data = self.new_registers[self.pending_registers]
+            self.pending_registers += 1
+            self.builder.added[instance][1]["D"] = self.builder.positive(self.realize(data))
+
+    def parameters(self, cell):
+        return {k: as_int(v) for k, v in cell.get("parameters", {}).items() if k.endswith(("WIDTH", "SIGNED"))}
+
+    def extended(self, cell, pin, width):
+        parameters = self.parameters(cell)
+        bits = list(cell["connections"][pin])
+        signed = parameters.get("A_SIGNED") and parameters.get("B_SIGNED", parameters.get("A_SIGNED"))
+        fill = bits[-1] if signed and bits else "0"
+        return (bits + [fill] * width)[:width]
+
+    def inputs_of(self, cell, position):
+        kind = cell["type"]
+        parameters = self.parameters(cell)
+        width = parameters.get("Y_WIDTH", parameters.get("WIDTH"))
+        connections = cell["connections"]
+        if kind in ("$and", "$or", "$xor", "$xnor", "$not"):
+            bits = [self.extended(cell, "A", width)[position]]
+            if kind != "$not":
+                bits.append(self.extended(cell, "B", width)[position])
+            return bits
+        if kind == "$mux":
+            return [connections["S"][0], connections["A"][position], connections["B"][position]]
+        if kind == "$pmux":
+            return list(connections["S"]) + [connections["A"][position]] + \
+                [connections["B"][k * width + position] for k in range(len(connections["S"]))]
+        if position > 0 and kind in ("$eq", "$ne", "$lt", "$le", "$gt", "$ge", "$reduce_or", "$reduce_and",
+                                     "$reduce_bool", "$logic_not", "$reduce_xor"):
+            return []
+        if kind in ("$reduce_or", "$reduce_and", "$reduce_bool", "$logic_not", "$reduce_xor"):
+            return list(connections["A"])
+        if kind in ("$eq", "$ne", "$lt", "$le", "$gt", "$ge"):
+            size = max(parameters["A_WIDTH"], parameters["B_WIDTH"]) + 1
+            return self.extended(cell, "A", size) + self.extended(cell, "B", size)
+        if kind in ("$add", "$sub"):
+            return self.extended(cell, "A", width)[:position + 1] + self.extended(cell, "B", width)[:position + 1]
+        raise RuntimeError(f"no gates for {kind}")
+
+    def build(self, cell, position):
+        kind = cell["type"]
+        parameters = self.parameters(cell)
+        width = parameters.get("Y_WIDTH", parameters.get("WIDTH"))
+        connections = cell["connections"]
+        builder = self.builder
+        get = self.realize
+        if kind == "$not":
+            return builder.invert(get(self.extended(cell, "A", width)[position]))
+        if kind in ("$and", "$or", "$xor", "$xnor"):
+            a = get(self.extended(cell, "A", width)[position])
+            b = get(self.extended(cell, "B", width)[position])
+            if kind == "$and":
+                return builder.conjunction([a, b])
+            if kind == "$or":
+                return builder.disjunction([a, b])
+            result = builder.exclusive(a, b)
+            return builder.invert(result) if kind == "$xnor" else result
+        if kind == "$mux":
+            return builder.choice(get(connections["S"][0]), get(connections["A"][position]),
+                                  get(connections["B"][position]))
+        if kind == "$pmux":
+            selects = [get(s) for s in connections["S"]]
+            terms = [builder.conjunction([builder.invert(s) for s in selects] + [get(connections["A"][position])])]
+            for k, select in enumerate(selects):
+                terms.append(builder.conjunction([select, get(connections["B"][k * width + position])]))
+            return builder.disjunction(terms)
+        if position > 0 and kind in ("$eq", "$ne", "$lt", "$le", "$gt", "$ge", "$reduce_or", "$reduce_and",
+                                     "$reduce_bool", "$logic_not", "$reduce_xor"):
+            return ("1'b0", False)
+        if kind in ("$reduce_or", "$reduce_bool", "$logic_not"):
+            result = builder.disjunction([get(b) for b in connections["A"]])
+            return builder.invert(result) if kind == "$logic_not" else result
+        if kind == "$reduce_and":
+            return builder.conjunction([get(b) for b in connections["A"]])
+        if kind in ("$eq", "$ne"):
+            size = max(parameters["A_WIDTH"], parameters["B_WIDTH"])
+            a = [get(b) for b in self.extended(cell, "A", size)]
+            b = [get(x) for x in self.extended(cell, "B", size)]
+            result = builder.conjunction([builder.invert(builder.exclusive(x, y)) for x, y in zip(a, b)])
+            return builder.invert(result) if kind == "$ne" else result
+        if kind in ("$lt", "$le", "$gt", "$ge"):
+            size = max(parameters["A_WIDTH"], parameters["B_WIDTH"]) + 1
+            a = [get(b) for b in self.extended(cell, "A", size)]
+            b = [get(x) for x in self.extended(cell, "B", size)]
+            if kind in ("$gt", "$le"):
+                a, b = b, a
+            complement = [builder.invert(y) for y in b]
+            carry = builder.carry_into_top(a[:-1], complement[:-1], ("1'b1", False))
+            result = builder.exclusive(builder.exclusive(a[-1], complement[-1]), carry)
+            return builder.invert(result) if kind in ("$le", "$ge") else result
+        if kind in ("$add", "$sub"):
+            a = [get(b) for b in self.extended(cell, "A", width)[:position + 1]]
+            b = [get(x) for x in self.extended(cell, "B", width)[:position + 1]]
+            if kind == "$sub":
+                b = [builder.invert(y) for y in b]
+            carry = builder.carry_into_top(a[:-1], b[:-1], ("1'b1", False) if kind == "$sub" else ("1'b0", False))
+            return builder.exclusive(builder.exclusive(a[-1], b[-1]), carry)
+        raise RuntimeError(f"no gates for {kind}")
+
+    def move_loads(self, net, literal):
+        target = self.builder.positive(literal)
+        for instance, pin in list(self.netlist.loads.get(net, [])):
+            if instance in self.builder.added:
+                continue
+            self.rewired[(instance, pin)] = target
+            self.netlist.instances[instance][pin] = target
+        return target
+
+
+def write_netlist(netlist, path, source_path, added, new_nets):
+    """The netlist as Verilog, with the patch's cells and nets, for the next patch step."""
+    with open(source_path) as handle:
+        text = handle.read()
+    header_end = text.index(";") + 1
+    body = text[header_end:text.rindex("endmodule")]
+    declarations = [s for s in body.split(";") if re.match(r"\s*(input|output|inout|wire|assign)\b", s)]
+
+    def escaped(name):
+        return name if re.fullmatch(r"[A-Za-z_][\w$]*|\d+'[bB][01]", name) else f"\\{name} "
+
+    def connection(pins):
+        groups = collections.OrderedDict()
+        for pin, net in pins.items():
+            base, _, rest = pin.partition("[")
+            if rest:
+                groups.setdefault(base, {})[int(rest[:-1])] = net
+            else:
+                groups[base] = net
+        parts = []
+        for base, net in groups.items():
+            if isinstance(net, dict):
+                bits = ", ".join(escaped(net[b]) for b in sorted(net, reverse=True))
+                parts.append(f".{base}({{{bits}}})")
+            else:
+                parts.append(f".{base}({escaped(net)})")
+        return ", ".join(parts)
+
+    with open(path, "w") as handle:
+        handle.write(text[:header_end] + "\n")
+        for statement in declarations:
+            handle.write(statement.strip() + ";\n")
+        for net in new_nets:
+            handle.write(f"  wire {escaped(net)};\n")
+        for name, connections in netlist.instances.items():
+            handle.write(f"  {netlist.masters[name]} {escaped(name)} ({connection(connections)});\n")
+        handle.write("endmodule\n")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("frozen")
+    parser.add_argument("frozen_reference")
+    parser.add_argument("patched_reference")
+    parser.add_argument("--libs", nargs="+", required=True)
+    parser.add_argument("--hold", nargs="*", default=[])
+    parser.add_argument("--scope", default=r"\.u_heap\.|^u_select\.", help="named wires that may be frontiers")
+    parser.add_argument("--keep", default=r"^spare_|^scan_|^FILLER|^TAP")
+    parser.add_argument("--words", type=int, default=64)
+    parser.add_argument("--seeds", type=int, nargs="+", default=[7, 17, 19])
+    parser.add_argument("--synthesis", help="the patched synthesis, for the names of new registers")
+    parser.add_argument("--check-seeds", type=int, nargs="+", default=[31, 37, 41],
+                        help="seeds of the last check alone, none of which chose what was rebuilt")
+    parser.add_argument("--changed", default=r"u_step\.(right_before_left|left_before_carried|right_before_carried|"
+                        r"carried_before_node)$|^u_select\.later", help="named wires that the change redefines")
+    parser.add_argument("--verbose", action="store_true")
+    parser.add_argument("--patch", required=True)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--report", required=True)
+    arguments = parser.parse_args()
+
+    library = Library(arguments.libs)
+    frozen = Netlist(arguments.frozen, library)
+    old_reference = Reference(arguments.frozen_reference, library, "nosaxa_iba")
+    new_reference = Reference(arguments.patched_reference, library, "nosaxa_iba")
+    held = {("port", port): 0 for port in arguments.hold}
+    keep = re.compile(arguments.keep)
+
+    registers = {}
+    for name in frozen.instances:
+        cell = library.cells.get(frozen.masters[name])
+        if cell is not None and cell["sequential"] and "$" in name:
+            registers[name.split("$")[0]] = name
+
+    def sources(simulation):
+        def source(kind, key):
+            if kind == "port":
+                return simulation.value.get(key, simulation.zero)
+            if kind == "register":
+                instance = registers.get(key)
+                if instance is None:
+                    return simulation.source((key, "Q"))
+                connections = frozen.instances[instance]
+                if "QN" in connections:
+                    return ~simulation.input_value(connections["QN"])
+                return simulation.input_value(connections["Q"])
+            instance, pin = key
+            if instance in frozen.instances and pin in frozen.instances[instance]:
+                return simulation.input_value(frozen.instances[instance][pin])
+            return simulation.source(key)
+        return source
+
+    simulation = Simulation(frozen, arguments.words, held=held, seed=arguments.seeds[0])
+    old_values = Evaluation(old_reference, arguments.words, sources(simulation))
+    new_values = Evaluation(new_reference, arguments.words, sources(simulation))
+    patcher = Patcher(frozen, new_reference, old_reference, library, simulation, old_values, new_values,
+                      registers, keep)
+    if arguments.synthesis:
+        for name in Netlist(arguments.synthesis, library).instances:
+            if "$" in name:
+                patcher.register_names[name.split("$")[0]] = name
+
+    def register_inputs(reference):
+        inputs = {}
+        names = {bit: name for name, bit in reference.named_bit.items()}
+        for cell in reference.cells.values():
+            if cell["type"] in SEQUENTIAL_TYPES:
+                for q, d in zip(cell["connections"]["Q"], cell["connections"]["D"]):
+                    if q in names:
+                        inputs[names[q]] = d
+        return inputs
+
+    inputs_of = {id(old_reference): register_inputs(old_reference), id(new_reference): register_inputs(new_reference)}
+
+    def merge():
+        for name, (master, connections) in patcher.builder.added.items():
+            frozen.instances[name] = connections
+            frozen.masters[name] = master
+            if "$" in name:
+                registers[name.split("$")[0]] = name
+        frozen.index()
+
+    # register inputs that differ from a reference on one seed; those where the frozen netlist already
+    # differs from the frozen source (registers named apart from their source, such as the port registers)
+    # are the evaluation's, not the patch's, and are left out
+    def differing(seed, reference, values=None):
+        check = Simulation(frozen, arguments.words, held=held, seed=seed)
+        evaluation = Evaluation(reference, arguments.words, sources(check))
+        found = []
+        for name, d in inputs_of[id(reference)].items():
+            instance = registers.get(name)
+            if instance is None or "D" not in frozen.instances[instance]:
+                continue
+            if (check.input_value(frozen.instances[instance]["D"]) != evaluation.bit(d)).any():
+                found.append(name)
+        return found
+
+    baseline = {seed: set(differing(seed, old_reference)) for seed in arguments.seeds + arguments.check_seeds}
+    print(f"register inputs apart before the patch: {len(baseline[arguments.seeds[0]])}", flush=True)
+
+    # frontiers in the order of evaluation, so that an earlier one covers the nets after it
+    scope = re.compile(arguments.scope)
+    rank = {}
+    for position, bit in enumerate(new_values.value):
+        rank.setdefault(bit, position)
+    named = sorted((rank.get(bit, 0), name) for name, bit in new_reference.named_bit.items()
+                   if scope.search(name) and not isinstance(bit, str))
+    frontiers = []
+    for _, name in named:
+        old_bit = old_reference.named_bit.get(name)
+        if old_bit is None or isinstance(old_bit, str):
+            continue
+        old = old_values.bit(old_bit)
+        new = new_values.bit(new_reference.named_bit[name])
+        if (old == new).all() or not old.any() or not (~old).any():
+            continue
+        origins = [(net, inverted) for inverted, key in ((False, old.tobytes()), (True, (~old).tobytes()))
+                   for net in patcher.index.get(key, []) if net not in patcher.tainted and net in frozen.driver]
+        if not origins:
+            continue
+        nets = {net for net, _ in origins}
+        roots = []
+        for net, inverted in origins:
+            driver = frozen.driver.get(net)
+            if driver is None or not library.is_logic(frozen.masters[driver[0]]):
+                continue
+            inputs = [n for p, n in frozen.instances[driver[0]].items() if not frozen.is_output(driver[0], p)]
+            if not any(n in nets for n in inputs):
+                roots.append((net, inverted))
+        if not roots:
+            continue
+        patcher.tainted |= patcher.fanout([net for net, _ in roots]) - {net for net, _ in roots}
+        before = len(patcher.builder.added)
+        literal = patcher.realize(new_reference.named_bit[name])
+        if arguments.verbose:
+            print(f"frontier {name}: {len(roots)} roots, {len(patcher.builder.added) - before} cells", flush=True)
+        for net, inverted in roots:
+            patcher.move_loads(net, patcher.builder.invert(literal) if inverted else literal)
+        frontiers.append((name, len(roots)))
+    # registers that the changed compares reach in the patched source; one whose frozen input lies
+    # outside the fanout of every moved net still computes the old function, so it is rebuilt whatever
+    # the random words show
+    compare = re.compile(arguments.changed)
+    reached = set(new_reference.named_bit[name] for name in new_reference.named_bit if compare.search(name))
+    loads = collections.defaultdict(list)
+    for cell in new_reference.cells.values():
+        if cell["type"] in SEQUENTIAL_TYPES:
+            continue
+        outputs = [b for p, bits in cell["connections"].items() if cell["port_directions"][p] == "output" for b in bits]
+        for pin, bits in cell["connections"].items():
+            if cell["port_directions"][pin] == "input":
+                for bit in bits:
+                    loads[bit].extend(outputs)
+    stack = list(reached)
+    while stack:
+        bit = stack.pop()
+        for other in loads.get(bit, []):
+            if not isinstance(other, str) and other not in reached:
+                reached.add(other)
+                stack.append(other)
+    endpoints = sorted(name for name, d in inputs_of[id(new_reference)].items() if d in reached)
+    untouched = [name for name in endpoints if name in registers
+                 and frozen.instances[registers[name]].get("D") not in patcher.tainted
+                 and (registers[name], "D") not in patcher.rewired]
+    print(f"{len(endpoints)} registers reached by the changed compares, {len(untouched)} with an untouched input",
+          flush=True)
+    rebuilt = []
+    for name in untouched:
+        instance = registers[name]
+        net = patcher.builder.positive(patcher.realize(inputs_of[id(new_reference)][name]))
+        if net != frozen.instances[instance]["D"]:
+            patcher.rewired[(instance, "D")] = net
+            frozen.instances[instance]["D"] = net
+            rebuilt.append(name)
+    patcher.finish_registers()
+
+    # register inputs that still differ, rebuilt from the patched source until no seed shows one
+    for _ in range(6):
+        merge()
+        residual = set()
+        for seed in arguments.seeds:
+            residual |= {name for name in differing(seed, new_reference) if name not in baseline[seed]
+                         and scope.search(name)}
+        if not residual:
+            break
+        for name in sorted(residual):
+            instance = registers[name]
+            net = patcher.builder.positive(patcher.realize(inputs_of[id(new_reference)][name]))
+            patcher.rewired[(instance, "D")] = net
+            frozen.instances[instance]["D"] = net
+            rebuilt.append(name)
+        patcher.finish_registers()
+        print(f"{len(residual)} register inputs rebuilt, {len(patcher.builder.added)} new cells", flush=True)
+    print(f"{len(patcher.new_registers)} new registers", flush=True)
+    print(f"{len(frontiers)} frontiers, {len(patcher.builder.added)} new cells, {len(patcher.rewired)} pins moved",
+          flush=True)
+
+    # the patched netlist against the patched source, on every seed
+    merge()
+    differing_groups = collections.Counter()
+    examples = {}
+    for seed in arguments.check_seeds:
+        for name in differing(seed, new_reference):
+            if name in baseline[seed]:
+                continue
+            group = re.sub(r"\[\d+\]", "[]", name)
+            differing_groups[group] += 1
+            examples.setdefault(group, name)
+    differing = differing_groups
+    report = [f"frontiers {len(frontiers)}", f"cells added {len(patcher.builder.added)}",
+              f"pins moved {len(patcher.rewired)}",
+              "added masters " + " ".join(f"{m}:{c}" for m, c in
+                                          collections.Counter(m for m, _ in patcher.builder.added.values()).most_common()),
+              f"register inputs rebuilt {len(rebuilt)}", f"new registers {len(patcher.new_registers)}",
+              f"register inputs still differing {sum(differing.values())} (over {len(arguments.check_seeds)} seeds)"]
+    report += [f"  {group} {count} e.g. {examples[group]}" for group, count in differing.most_common()]
+    report.append("frontiers")
+    report += [f"  {name} {roots}" for name, roots in frontiers]
+    report.append("changed registers")
+    report += [f"  {registers[name]} D" for name in endpoints if name in registers]
+    with open(arguments.report, "w") as handle:
+        handle.write("\n".join(report) + "\n")
+    print("\n".join(report[:5 + min(40, len(differing))]))
+
+    with open(arguments.patch, "w") as handle:
+        for net in patcher.builder.new_nets:
+            handle.write(f"net {net}\n")
+        for name, (master, _) in patcher.builder.added.items():
+            handle.write(f"add {name} {master}\n")
+        for name, (master, connections) in patcher.builder.added.items():
+            for pin, net in connections.items():
+                handle.write(f"connect {name} {pin} {net}\n")
+        for (instance, pin), net in patcher.rewired.items():
+            handle.write(f"rewire {instance} {pin} {net}\n")
+    write_netlist(frozen, arguments.netlist, arguments.frozen, patcher.builder.added, patcher.builder.new_nets)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
