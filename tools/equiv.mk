@@ -73,3 +73,18 @@ $(ECO_EQUIV)/reference.v: $(BUILD)/eco/src/applied
 	gatesyn ref --top nosaxa_iba -G SHARDS=$(SHARDS) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
 	  --threads $(EQUIV_THREADS) --findings $(ECO_EQUIV)/reference.findings -o $@ $(ECO_RTL) \
 	  > $(ECO_EQUIV)/reference.log 2>&1 || { tail -20 $(ECO_EQUIV)/reference.log; exit 1; }
+
+# word-level copies of the frozen and the patched source, read by the ECO's patch step
+ECO_REFERENCE := $(BUILD)/eco/reference
+
+$(ECO_REFERENCE)/frozen.json: $(EQUIV)/reference.sha
+	@mkdir -p $(ECO_REFERENCE)
+	gatesyn ref --top nosaxa_iba -G SHARDS=$(SHARDS) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+	  --threads $(EQUIV_THREADS) --json $@ -o $(ECO_REFERENCE)/frozen.v $(SOURCES) \
+	  > $(ECO_REFERENCE)/frozen.log 2>&1 || { tail -20 $(ECO_REFERENCE)/frozen.log; exit 1; }
+
+$(ECO_REFERENCE)/patched.json: $(BUILD)/eco/src/applied
+	@mkdir -p $(ECO_REFERENCE)
+	gatesyn ref --top nosaxa_iba -G SHARDS=$(SHARDS) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+	  --threads $(EQUIV_THREADS) --json $@ -o $(ECO_REFERENCE)/patched.v $(ECO_RTL) \
+	  > $(ECO_REFERENCE)/patched.log 2>&1 || { tail -20 $(ECO_REFERENCE)/patched.log; exit 1; }
