@@ -1,4 +1,4 @@
-# the functional ECO on the final database: the patch of scripts/eco_cones.py brings in the changed logic,
+# the functional ECO on the final database: the patch of scripts/eco_compares.py brings in the changed logic,
 # spares beside the heap levels take what they can, the rest goes into the ECO strips or beside its pins,
 # only the new cells are legalized, and only the touched nets are routed again
 set route_input final

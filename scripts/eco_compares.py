@@ -724,6 +724,9 @@ def main():
         for (instance, pin), net in patcher.rewired.items():
             handle.write(f"rewire {instance} {pin} {net}\n")
     write_netlist(frozen, arguments.netlist, arguments.frozen, patcher.builder.added, patcher.builder.new_nets)
+    if differing:
+        print(f"eco_compares: {sum(differing.values())} register inputs still differ from the patched source")
+        return 1
     return 0
 
 
