@@ -551,15 +551,36 @@ def main():
             if "$" in name:
                 patcher.register_names[name.split("$")[0]] = name
 
+    # endpoints: register inputs by register name, macro inputs by instance and pin
     def register_inputs(reference):
         inputs = {}
         names = {bit: name for name, bit in reference.named_bit.items()}
-        for cell in reference.cells.values():
+        for name, cell in reference.cells.items():
             if cell["type"] in SEQUENTIAL_TYPES:
                 for q, d in zip(cell["connections"]["Q"], cell["connections"]["D"]):
                     if q in names:
                         inputs[names[q]] = d
+            elif not cell["type"].startswith("$") and not library.is_logic(cell["type"]):
+                if library.cells.get(cell["type"], {}).get("clocks") is None:
+                    continue
+                for pin, bits in cell["connections"].items():
+                    if cell["port_directions"][pin] != "input" or pin in library.cells[cell["type"]]["clocks"]:
+                        continue
+                    for position, bit in enumerate(bits):
+                        label = pin if len(bits) == 1 else f"{pin}[{position}]"
+                        inputs[f"{name}/{label}"] = bit
         return inputs
+
+    def locate(name):
+        if "/" in name:
+            instance, pin = name.split("/", 1)
+            if instance in frozen.instances and pin in frozen.instances[instance]:
+                return instance, pin
+            return None
+        instance = registers.get(name)
+        if instance is None or "D" not in frozen.instances[instance]:
+            return None
+        return instance, "D"
 
     inputs_of = {id(old_reference): register_inputs(old_reference), id(new_reference): register_inputs(new_reference)}
 
@@ -579,15 +600,15 @@ def main():
         evaluation = Evaluation(reference, arguments.words, sources(check))
         found = []
         for name, d in inputs_of[id(reference)].items():
-            instance = registers.get(name)
-            if instance is None or "D" not in frozen.instances[instance]:
+            place = locate(name)
+            if place is None:
                 continue
-            if (check.input_value(frozen.instances[instance]["D"]) != evaluation.bit(d)).any():
+            if (check.input_value(frozen.instances[place[0]][place[1]]) != evaluation.bit(d)).any():
                 found.append(name)
         return found
 
     baseline = {seed: set(differing(seed, old_reference)) for seed in arguments.seeds + arguments.check_seeds}
-    print(f"register inputs apart before the patch: {len(baseline[arguments.seeds[0]])}", flush=True)
+    print(f"register and macro inputs apart before the patch: {len(baseline[arguments.seeds[0]])}", flush=True)
 
     # frontiers in the order of evaluation, so that an earlier one covers the nets after it
     scope = re.compile(arguments.scope)
@@ -650,18 +671,18 @@ def main():
                 reached.add(other)
                 stack.append(other)
     endpoints = sorted(name for name, d in inputs_of[id(new_reference)].items() if d in reached)
-    untouched = [name for name in endpoints if name in registers
-                 and frozen.instances[registers[name]].get("D") not in patcher.tainted
-                 and (registers[name], "D") not in patcher.rewired]
-    print(f"{len(endpoints)} registers reached by the changed compares, {len(untouched)} with an untouched input",
+    untouched = [name for name in endpoints if locate(name) is not None
+                 and frozen.instances[locate(name)[0]][locate(name)[1]] not in patcher.tainted
+                 and locate(name) not in patcher.rewired]
+    print(f"{len(endpoints)} register and macro inputs reached by the changed compares, {len(untouched)} with an untouched input",
           flush=True)
     rebuilt = []
     for name in untouched:
-        instance = registers[name]
+        instance, pin = locate(name)
         net = patcher.builder.positive(patcher.realize(inputs_of[id(new_reference)][name]))
-        if net != frozen.instances[instance]["D"]:
-            patcher.rewired[(instance, "D")] = net
-            frozen.instances[instance]["D"] = net
+        if net != frozen.instances[instance][pin]:
+            patcher.rewired[(instance, pin)] = net
+            frozen.instances[instance][pin] = net
             rebuilt.append(name)
     patcher.finish_registers()
 
@@ -675,13 +696,13 @@ def main():
         if not residual:
             break
         for name in sorted(residual):
-            instance = registers[name]
+            instance, pin = locate(name)
             net = patcher.builder.positive(patcher.realize(inputs_of[id(new_reference)][name]))
-            patcher.rewired[(instance, "D")] = net
-            frozen.instances[instance]["D"] = net
+            patcher.rewired[(instance, pin)] = net
+            frozen.instances[instance][pin] = net
             rebuilt.append(name)
         patcher.finish_registers()
-        print(f"{len(residual)} register inputs rebuilt, {len(patcher.builder.added)} new cells", flush=True)
+        print(f"{len(residual)} register and macro inputs rebuilt, {len(patcher.builder.added)} new cells", flush=True)
     print(f"{len(patcher.new_registers)} new registers", flush=True)
     print(f"{len(frontiers)} frontiers, {len(patcher.builder.added)} new cells, {len(patcher.rewired)} pins moved",
           flush=True)
@@ -702,16 +723,16 @@ def main():
               f"pins moved {len(patcher.rewired)}",
               "added masters " + " ".join(f"{m}:{c}" for m, c in
                                           collections.Counter(m for m, _ in patcher.builder.added.values()).most_common()),
-              f"register inputs rebuilt {len(rebuilt)}", f"new registers {len(patcher.new_registers)}",
-              f"register inputs still differing {sum(differing.values())} (over {len(arguments.check_seeds)} seeds)"]
+              f"register and macro inputs rebuilt {len(rebuilt)}", f"new registers {len(patcher.new_registers)}",
+              f"register and macro inputs still differing {sum(differing.values())} (over {len(arguments.check_seeds)} seeds)"]
     report += [f"  {group} {count} e.g. {examples[group]}" for group, count in differing.most_common()]
     report.append("frontiers")
     report += [f"  {name} {roots}" for name, roots in frontiers]
     report.append("changed registers")
-    report += [f"  {registers[name]} D" for name in endpoints if name in registers]
+    report += [f"  {locate(name)[0]} {locate(name)[1]}" for name in endpoints if locate(name) is not None]
     with open(arguments.report, "w") as handle:
         handle.write("\n".join(report) + "\n")
-    print("\n".join(report[:5 + min(40, len(differing))]))
+    print("\n".join(report[:report.index("frontiers")]))
 
     with open(arguments.patch, "w") as handle:
         for net in patcher.builder.new_nets:
@@ -725,7 +746,7 @@ def main():
             handle.write(f"rewire {instance} {pin} {net}\n")
     write_netlist(frozen, arguments.netlist, arguments.frozen, patcher.builder.added, patcher.builder.new_nets)
     if differing:
-        print(f"eco_compares: {sum(differing.values())} register inputs still differ from the patched source")
+        print(f"eco_compares: {sum(differing.values())} register and macro inputs still differ from the patched source")
         return 1
     return 0
 
