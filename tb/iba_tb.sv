@@ -1865,6 +1865,52 @@ module iba_tb;
     check_counters("after paired, excess key first");
   endtask
 
+  // a paired VF whose bucket refills while both keys wait is not promoted again, by a scrub or by a doorbell
+  task automatic case_paired_refill();
+    int paired;
+    int rate;
+    int burst;
+    logic [63:0] usage;
+    logic [63:0] state;
+
+    reset_with_credits_held();
+    paired = vf_of(1, 1);
+    rate = 512;
+    burst = 2 * GRANT_MAX;
+    set_config(paired, 1, rate);
+    set_config(paired, 2, burst);
+    for (int k = 2; k < 10; k++) set_config(vf_of(1, k), 3, 2000);
+    post(0, paired, 8 * GRANT_MAX);
+    wait_accepted();
+    wait_cycles(20);
+    for (int k = 2; k < 10; k++) post(k % 4, vf_of(1, k), 3 * GRANT_MAX);
+    wait_accepted();
+
+    // three scrub walks of refills, then a doorbell with the bucket full
+    tick_interval = 8;
+    tick_enable = 1;
+    while (ticks_now() < 3 * 2048 / tick_interval) @(posedge clk);
+    post(1, paired, 64);
+    wait_accepted();
+    wait_cycles(100);
+    tick_enable = 0;
+    wait_cycles(16 * vfs_per_shard + 100);
+    read_word(MEM_USAGE, paired, usage);
+    read_word(MEM_STATE, paired, state);
+    check(usage[55] == 1 && usage[54] == 1 && usage[53] == 0 && usage[52:40] == GRANT_MAX,
+          $sformatf("usage word of the paired VF after the refills 0x%016x", usage));
+    check(state[38:23] == 16'(burst), $sformatf("tokens %0d of the paired VF after the refills, burst %0d", state[38:23], burst));
+    check(state[22:0] == 8 * GRANT_MAX + 64, $sformatf("backlog %0d of the paired VF", state[22:0]));
+
+    dma_hold = 0;
+    drain(2000, "paired refill");
+    check(model.vf[paired].grants == 9, $sformatf("%0d grants of the paired VF", model.vf[paired].grants));
+    read_word(MEM_USAGE, paired, usage);
+    check(usage[55:54] == 0, $sformatf("usage word of the paired VF after its grants 0x%016x", usage));
+    check_state_word(paired, "paired refill");
+    check_counters("after paired refill");
+  endtask
+
   // every VF of shard 3 keyed with no credit: the heap is full and a key waits in the insertion FIFO, so a VF whose
   // bucket fills is not promoted, since its key would stay for good; once the other VFs drain it is served in full
   task automatic case_promote_full_heap();
@@ -2060,6 +2106,42 @@ module iba_tb;
     drain(20000, "floor hold");
     check_vtime("floor hold");
     check_counters("after floor hold");
+  endtask
+
+  // a lone VF of each shard and class at the largest inverse moves its class's virtual time once round every bin,
+  // which the model then knows exactly
+  task automatic case_bin_walk();
+    int vf;
+    string what;
+
+    tick_interval = 4;
+    tick_enable = 1;
+    while (ticks_now() < 2) @(posedge clk);
+    for (int c = 1; c >= 0; c--) begin
+      for (int s = 0; s < shards; s++) begin
+        vf = vf_of(s, 6 + c);
+        if (c == 1) begin
+          set_config(vf, 0, 65535);
+          set_config(vf, 1, 65535);
+          set_config(vf, 2, 65535);
+        end else begin
+          set_config(vf, 3, 65535);
+        end
+        what = $sformatf("bin walk, %s VF %0d of shard %0d", model.class_name(c), vf, s);
+        // two doorbells of twelve grants, so that the model's token bounds keep every key in profile
+        for (int round = 0; round < 2; round++) begin
+          wait_cycles(40);
+          post(s % 4, vf, 12 * GRANT_MAX);
+          drain(1000, what);
+        end
+        check(model.vtime_known[c], $sformatf("%s: model lost the virtual time", what));
+        check(model.vf[vf].class_known && model.vf[vf].key_inprof == c, $sformatf("%s: model: class of the keys", what));
+        check_vtime(what);
+        check_state_word(vf, what);
+      end
+    end
+    tick_enable = 0;
+    check_counters("after the bin walk");
   endtask
 
   task automatic case_shard_drift();
@@ -2562,6 +2644,7 @@ module iba_tb;
     longint enabled_at;
 
     capacity = keyed.size() * 4096;
+    // the run before the reset leaves every working word known
     for (int round = 0; round < 2; round++) begin
       if (round == 1) begin
         reset_with_credits_held();
@@ -2606,6 +2689,69 @@ module iba_tb;
     int keyed [$];
     for (int k = 0; k < 12; k++) keyed.push_back(vf_of(k % 4, 10 + k));
     engine_after_reset(keyed, "engine rerun");
+  endtask
+
+  // demand of the engine's first run after a core reset, in three groups beside 32 keyed VFs, so that water
+  // filling ends at its fourth pass
+  function automatic int first_run_demand(int v);
+    if (v >= 128 && v < 134) return 1570;
+    if (v >= 134 && v < 138) return 2690;
+    if (v >= 138 && v < 144) return 2830;
+    return 0;
+  endfunction
+
+  task automatic case_engine_first_run();
+    int data;
+    int demand [VFS];
+    bit keyed_flag [VFS];
+    longint allocation [VFS];
+    int passes;
+    longint enabled_at;
+
+    for (int round = 0; round < 2; round++) begin
+      if (round == 1) begin
+        reset_with_credits_held();
+        dma_hold = 0;
+        for (int v = 0; v < VFS; v++) if (first_run_demand(v) > 0) post(v % 4, v, 256 * first_run_demand(v));
+        wait_accepted(4000);
+        drain(20000, "engine first run, demand traffic");
+        dma_hold = 1;
+        for (int k = 0; k < 32; k++) post(k % 4, 64 + k, 4 * GRANT_MAX);
+        wait_accepted();
+        wait_cycles(40);
+      end
+      write_register(ADDR_CAPACITY, 128000);
+      write_register(ADDR_WINDOW, 16384);
+      enabled_at = cycle;
+      write_register(ADDR_CONTROL, 1);
+      data = 0;
+      while (data == 0 && cycle - enabled_at < 16384) begin
+        wait_cycles(250);
+        read_register(ADDR_WINDOWS, data);
+      end
+      write_register(ADDR_CONTROL, 0);
+      check(data == 1, $sformatf("engine first run: run %0d, %0d runs ended", round, data));
+    end
+
+    foreach (demand[v]) begin
+      demand[v] = demand_after(0, model.vf[v].window_granted);
+      keyed_flag[v] = model.vf[v].backlog() > 0;
+      check(keyed_flag[v] == (v >= 64 && v < 96) && (keyed_flag[v] || demand[v] == first_run_demand(v)),
+            $sformatf("bench: VF %0d left its planned state", v));
+    end
+    water_fill(demand, keyed_flag, 128000, allocation, passes);
+    check(passes == 4, $sformatf("model: %0d passes in the first run after the reset", passes));
+    for (int v = 0; v < VFS; v++) begin
+      if (keyed_flag[v] || demand[v] > 0 || v % 64 == 63 || v % 61 == 0) begin
+        read_register(memory_address(MEM_CONFIG, v, 1), data);
+        check(((data >> 16) & 'hFFFF) == engine_inverse(allocation[v]),
+              $sformatf("engine first run: engine inverse of VF %0d is %0d, model %0d (allocation %0d)", v,
+                        (data >> 16) & 'hFFFF, engine_inverse(allocation[v]), allocation[v]));
+      end
+    end
+    dma_hold = 0;
+    drain(2000, "engine first run");
+    check_counters("after the engine's first run");
   endtask
 
   // the last VF of each working memory keyed; the first pass reads these words from the earlier run and
@@ -2687,12 +2833,14 @@ module iba_tb;
       "promote_excess": case_promote_excess();
       "paired_inprof_first": case_paired_inprof_first();
       "paired_excess_first": case_paired_excess_first();
+      "paired_refill": case_paired_refill();
       "promote_full_heap": case_promote_full_heap();
       "promote_refused": case_promote_refused();
       "grant_beyond_backlog": case_grant_beyond_backlog();
       "usage_bits": case_usage_bits();
       "floor_hold": case_floor_hold();
       "shard_drift": case_shard_drift();
+      "bin_walk": case_bin_walk();
       "committed_rate": case_committed_rate();
       "drift_wrap": case_drift_wrap();
       "engine_starve": case_engine_starve();
@@ -2700,6 +2848,7 @@ module iba_tb;
       "deep_order": case_deep_order();
       "shard_pressure": case_shard_pressure();
       "engine_rerun": case_engine_rerun();
+      "engine_first_run": case_engine_first_run();
       "engine_last_word": case_engine_last_word();
       "software_near_head": case_software_near_head();
       default: fail($sformatf("unknown case %s", name));
