@@ -76,7 +76,8 @@
       "+test=reset_in_transfer",
       "+test=reset_random +verilator+rand+reset+2 +verilator+seed+7",
       "+test=engine_starve",
-      "+test=deep_order,software_near_head,shard_pressure,engine_rerun,engine_last_word"
+      "+test=deep_order,software_near_head,shard_pressure,engine_rerun,engine_last_word",
+      "+test=bin_walk,paired_refill,engine_first_run"
     ]
   },
   "spec": "doc/specification.rst",
