@@ -68,16 +68,15 @@
       "+test=workload",
       "+test=one_shard,idle_latency",
       "+test=insert_burst,back_to_back,credit_starve,promote_full_heap",
-      "+test=vtime_classes,stale_tag,shard_drift,drift_wrap,floor_hold",
-      "+test=long_wait,promote_excess,committed_rate,paired_inprof_first,paired_excess_first",
+      "+test=vtime_classes,stale_tag,shard_drift,drift_wrap,floor_hold,bin_walk",
+      "+test=long_wait,promote_excess,committed_rate,paired_inprof_first,paired_excess_first,paired_refill",
       "+test=credit_reset,len_fixed,backlog_overflow,promote_refused,grant_beyond_backlog,usage_bits",
       "+test=inverse_range",
       "+test=axi_resets,axi_under_load",
       "+test=reset_in_transfer",
       "+test=reset_random +verilator+rand+reset+2 +verilator+seed+7",
       "+test=engine_starve",
-      "+test=deep_order,software_near_head,shard_pressure,engine_rerun,engine_last_word",
-      "+test=bin_walk,paired_refill,engine_first_run"
+      "+test=deep_order,software_near_head,shard_pressure,engine_rerun,engine_first_run,engine_last_word"
     ]
   },
   "spec": "doc/specification.rst",
