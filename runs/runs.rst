@@ -278,3 +278,12 @@ the stage did not produce the figure.
      - \-
      - \-
      - \-
+   * - 020 (late ECO, first changed signals)
+     - 7c95da0
+     - patch step and its equivalence check; no layout
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
