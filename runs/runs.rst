@@ -278,6 +278,15 @@ the stage did not produce the figure.
      - \-
      - \-
      - \-
+   * - 019 (whole sign-off, new bench cases)
+     - 5d273eb
+     - whole sign-off run with --record on run 017's layout
+     - +41.4
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 28,287
    * - 020 (late ECO, first changed signals)
      - 7c95da0
      - patch step and its equivalence check; no layout
