@@ -125,7 +125,7 @@ ECO_WORDS ?= 256
 $(ECO)/patch.txt $(ECO)/patch_report.txt &: $(ECO)/frozen.v $(ECO_REFERENCE)/frozen.json $(ECO_REFERENCE)/patched.json \
   $(ECO_SYNTH)/nosaxa_iba.v scripts/eco_compares.py scripts/word_logic.py scripts/netlist_logic.py
 	python3 scripts/eco_compares.py $(ECO)/frozen.v $(ECO_REFERENCE)/frozen.json $(ECO_REFERENCE)/patched.json \
-	  --libs $(ECO_LIBS) --synthesis $(ECO_SYNTH)/nosaxa_iba.v --hold $(ECO_HELD) --words $(ECO_WORDS) \
+	  --libs $(ECO_LIBS) --synthesis $(ECO_SYNTH)/nosaxa_iba.v --hold $(ECO_HELD) --words $(ECO_WORDS) --jobs $(NUM_THREADS) \
 	  --patch $(ECO)/patch.txt --netlist $(ECO)/patched_logic.v --report $(ECO)/patch_report.txt \
 	  > $(ECO)/patch.log 2>&1 || { tail -20 $(ECO)/patch.log; exit 1; }
 	@head -n 8 $(ECO)/patch_report.txt

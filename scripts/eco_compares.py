@@ -12,6 +12,7 @@ plain flops. The patched netlist is checked against the patched source on seeds 
 
 import argparse
 import collections
+import multiprocessing
 import re
 import sys
 
@@ -19,6 +20,13 @@ import numpy as np
 
 from netlist_logic import Library, Netlist, Simulation
 from word_logic import Reference, Evaluation, SEQUENTIAL_TYPES, as_int
+
+WORK = {}
+
+
+def differing_worker(seed):
+    return WORK["differing"](seed)
+
 
 CELLS = {
     "inv": ("INVx1_ASAP7_75t_L", lambda a: ~a),
@@ -224,6 +232,7 @@ class Patcher:
                 continue
             self.index[value.tobytes()].append(net)
         self.memo = {}
+        self.exact_memo = {}
         self.driver = {}
         for name, cell in patched_reference.cells.items():
             for pin, bits in cell["connections"].items():
@@ -240,6 +249,12 @@ class Patcher:
         for name, bits in patched_reference.names.items():
             for position, bit in enumerate(bits):
                 self.bit_name.setdefault(bit, name if len(bits) == 1 else f"{name}[{position}]")
+        self.port_net = {}
+        for port, entry in patched_reference.ports.items():
+            if entry["direction"] == "input":
+                for position, bit in enumerate(entry["bits"]):
+                    label = port if len(entry["bits"]) == 1 else f"{port}[{position}]"
+                    self.port_net[bit] = label
         self.data_of = {}
         for name, cell in patched_reference.cells.items():
             if cell["type"] in SEQUENTIAL_TYPES:
@@ -281,12 +296,9 @@ class Patcher:
                 stack.pop()
                 continue
             value = self.new_values.bit(current)
-            if not value.any():
-                self.memo[current] = ("1'b0", False)
-                stack.pop()
-                continue
-            if not (~value).any():
-                self.memo[current] = ("1'b1", False)
+            # the words cannot tell a value that they hardly ever toggle from a constant or a rare condition
+            if min(self.ones(value), self.ones(~value)) < self.RARE:
+                self.memo[current] = self.realize_exact(current)
                 stack.pop()
                 continue
             found = self.lookup(value)
@@ -308,13 +320,68 @@ class Patcher:
             if needed:
                 stack.extend(needed)
                 continue
-            literal = self.build(cell, position)
+            literal = self.build(cell, position, self.realize)
             if (self.builder.value(literal) != value).any():
                 raise RuntimeError(f"built {cell['type']} {name} bit {position} differs from the reference")
             self.memo[current] = literal
             self.index[self.builder.value((literal[0], False)).tobytes()].append(literal[0])
             stack.pop()
         return self.memo[bit]
+
+    RARE = 64
+
+    @staticmethod
+    def ones(value):
+        return int(np.unpackbits(value.view(np.uint8)).sum())
+
+    def leaf(self, bit):
+        if bit in self.port_net:
+            net = self.port_net[bit]
+            if net not in self.netlist.inputs:
+                raise RuntimeError(f"no input port {net} in the laid-out netlist")
+            return (net, False)
+        found = self.lookup(self.new_values.bit(bit))
+        if found is not None:
+            return found
+        name, pin, position = self.driver[bit]
+        cell = self.reference.cells[name]
+        if cell["type"] in SEQUENTIAL_TYPES:
+            return self.new_register(bit, cell)
+        raise RuntimeError(f"no net of the value of {cell['type']} {name} {pin}[{position}]")
+
+    def exact_literal(self, bit):
+        if isinstance(bit, str):
+            return ("1'b1", False) if bit == "1" else ("1'b0", False)
+        return self.exact_memo[bit]
+
+    # the patched source's cells down to registers, ports and macro outputs, reusing no laid-out net
+    # between them, so that the result is right whatever the words show
+    def realize_exact(self, bit):
+        if isinstance(bit, str):
+            return ("1'b1", False) if bit == "1" else ("1'b0", False)
+        memo = self.exact_memo
+        stack = [bit]
+        while stack:
+            current = stack[-1]
+            if current in memo:
+                stack.pop()
+                continue
+            driver = self.driver.get(current)
+            cell = self.reference.cells[driver[0]] if driver else None
+            if cell is None or cell["type"] in SEQUENTIAL_TYPES or not cell["type"].startswith("$"):
+                memo[current] = self.leaf(current)
+                stack.pop()
+                continue
+            needed = [b for b in self.inputs_of(cell, driver[2]) if not isinstance(b, str) and b not in memo]
+            if needed:
+                stack.extend(needed)
+                continue
+            literal = self.build(cell, driver[2], self.exact_literal)
+            if (self.builder.value(literal) != self.new_values.bit(current)).any():
+                raise RuntimeError(f"built {cell['type']} {driver[0]} bit {driver[2]} differs from the reference")
+            memo[current] = literal
+            stack.pop()
+        return memo[bit]
 
     # a register that the frozen synthesis removed as unread: a plain flop beside its neighbours, clocked
     # from the clock net of the frozen register with the longest common name; its input follows later
@@ -379,13 +446,12 @@ class Patcher:
             return self.extended(cell, "A", width)[:position + 1] + self.extended(cell, "B", width)[:position + 1]
         raise RuntimeError(f"no gates for {kind}")
 
-    def build(self, cell, position):
+    def build(self, cell, position, get):
         kind = cell["type"]
         parameters = self.parameters(cell)
         width = parameters.get("Y_WIDTH", parameters.get("WIDTH"))
         connections = cell["connections"]
         builder = self.builder
-        get = self.realize
         if kind == "$not":
             return builder.invert(get(self.extended(cell, "A", width)[position]))
         if kind in ("$and", "$or", "$xor", "$xnor"):
@@ -495,15 +561,25 @@ def main():
     parser.add_argument("patched_reference")
     parser.add_argument("--libs", nargs="+", required=True)
     parser.add_argument("--hold", nargs="*", default=[])
-    parser.add_argument("--scope", default=r"\.u_heap\.|^u_select\.", help="named wires that may be frontiers")
+    parser.add_argument("--scope", default=r"\.u_heap\.|^u_select\.|\.u_shard\.(promotion_blocked|u_rmw\.(promote|take_tokens|key_valid))$",
+                        help="named wires that may be frontiers")
     parser.add_argument("--keep", default=r"^spare_|^scan_|^FILLER|^TAP")
     parser.add_argument("--words", type=int, default=64)
     parser.add_argument("--seeds", type=int, nargs="+", default=[7, 17, 19])
     parser.add_argument("--synthesis", help="the patched synthesis, for the names of new registers")
-    parser.add_argument("--check-seeds", type=int, nargs="+", default=[31, 37, 41],
+    parser.add_argument("--residual-seeds", type=int, nargs="*", default=[23, 29, 43, 47, 53, 59, 61, 67, 71, 73, 79, 83, 89, 97, 101, 103, 107],
+                        help="further seeds on which inputs that still differ are looked for")
+    parser.add_argument("--rebuild", help="register and macro inputs to rebuild exactly, one name a line")
+    parser.add_argument("--jobs", type=int, default=1)
+    parser.add_argument("--exact", default=r"\.g_flops\.count_q\[\d+\]\[0\]$",
+                        help="inputs reached by the change that are always built from the patched source alone")
+    parser.add_argument("--rare", type=int, default=Patcher.RARE,
+                        help="a value with fewer ones or zeros than this over the words is built exactly")
+    parser.add_argument("--check-seeds", type=int, nargs="+", default=[31, 37, 41, 109, 113, 127],
                         help="seeds of the last check alone, none of which chose what was rebuilt")
     parser.add_argument("--changed", default=r"u_step\.(right_before_left|left_before_carried|right_before_carried|"
-                        r"carried_before_node)$|^u_select\.later", help="named wires that the change redefines")
+                        r"carried_before_node)$|^u_select\.later|\.u_shard\.promotion_blocked$",
+                        help="named wires that the change redefines")
     parser.add_argument("--verbose", action="store_true")
     parser.add_argument("--patch", required=True)
     parser.add_argument("--netlist", required=True)
@@ -546,6 +622,7 @@ def main():
     new_values = Evaluation(new_reference, arguments.words, sources(simulation))
     patcher = Patcher(frozen, new_reference, old_reference, library, simulation, old_values, new_values,
                       registers, keep)
+    patcher.RARE = arguments.rare
     if arguments.synthesis:
         for name in Netlist(arguments.synthesis, library).instances:
             if "$" in name:
@@ -607,7 +684,16 @@ def main():
                 found.append(name)
         return found
 
-    baseline = {seed: set(differing(seed, old_reference)) for seed in arguments.seeds + arguments.check_seeds}
+    def differing_on(seeds, reference):
+        if arguments.jobs <= 1 or len(seeds) <= 1:
+            return [differing(seed, reference) for seed in seeds]
+        WORK["differing"] = lambda seed: differing(seed, reference)
+        with multiprocessing.get_context("fork").Pool(min(arguments.jobs, len(seeds))) as pool:
+            return pool.map(differing_worker, seeds)
+
+    search_seeds = arguments.seeds + arguments.residual_seeds
+    every_seed = search_seeds + arguments.check_seeds
+    baseline = dict(zip(every_seed, (set(found) for found in differing_on(every_seed, old_reference))))
     print(f"register and macro inputs apart before the patch: {len(baseline[arguments.seeds[0]])}", flush=True)
 
     # frontiers in the order of evaluation, so that an earlier one covers the nets after it
@@ -679,30 +765,59 @@ def main():
     rebuilt = []
     for name in untouched:
         instance, pin = locate(name)
-        net = patcher.builder.positive(patcher.realize(inputs_of[id(new_reference)][name]))
+        net = patcher.builder.positive(patcher.realize_exact(inputs_of[id(new_reference)][name]))
         if net != frozen.instances[instance][pin]:
             patcher.rewired[(instance, pin)] = net
             frozen.instances[instance][pin] = net
             rebuilt.append(name)
     patcher.finish_registers()
 
-    # register inputs that still differ, rebuilt from the patched source until no seed shows one
-    for _ in range(6):
-        merge()
-        residual = set()
-        for seed in arguments.seeds:
-            residual |= {name for name in differing(seed, new_reference) if name not in baseline[seed]
-                         and scope.search(name)}
-        if not residual:
-            break
-        for name in sorted(residual):
-            instance, pin = locate(name)
-            net = patcher.builder.positive(patcher.realize(inputs_of[id(new_reference)][name]))
+    # inputs named in the rebuild list are built again from the patched source alone, and so are inputs
+    # that still differ on a search seed
+    def rebuild_exactly(names, exact=True):
+        for name in sorted(names):
+            place = locate(name)
+            if place is None:
+                raise RuntimeError(f"no register or macro input {name} in the laid-out netlist")
+            instance, pin = place
+            realize = patcher.realize_exact if exact else patcher.realize
+            net = patcher.builder.positive(realize(inputs_of[id(new_reference)][name]))
             patcher.rewired[(instance, pin)] = net
             frozen.instances[instance][pin] = net
             rebuilt.append(name)
         patcher.finish_registers()
-        print(f"{len(residual)} register and macro inputs rebuilt, {len(patcher.builder.added)} new cells", flush=True)
+
+    if arguments.rebuild:
+        with open(arguments.rebuild) as handle:
+            listed = [line.split("#")[0].strip() for line in handle]
+        listed = [name for name in listed if name]
+        unknown = [name for name in listed if name not in inputs_of[id(new_reference)]]
+        if unknown:
+            raise RuntimeError(f"rebuild list names {len(unknown)} inputs the patched source lacks, e.g. {unknown[0]}")
+        rebuild_exactly(listed)
+        print(f"{len(listed)} listed register and macro inputs rebuilt exactly", flush=True)
+
+    # the child counts' write decode in the laid-out netlist leans on the old compare's relation to its
+    # operands, so a count moved to the new compare can be wrong on a few rare words: they are built anew
+    forced = re.compile(arguments.exact)
+    forced_names = [name for name in endpoints if forced.search(name) and locate(name) is not None]
+    rebuild_exactly(forced_names)
+    print(f"{len(forced_names)} reached inputs matching {arguments.exact} rebuilt exactly, "
+          f"{len(patcher.builder.added)} new cells", flush=True)
+
+    for _ in range(6):
+        merge()
+        residual = set()
+        for seed, found in zip(search_seeds, differing_on(search_seeds, new_reference)):
+            residual |= {name for name in found if name not in baseline[seed]}
+        if not residual:
+            break
+        # a first rebuild may reuse laid-out nets; an input that differs again is built from the source alone
+        again = residual & set(rebuilt)
+        rebuild_exactly(residual - again, exact=False)
+        rebuild_exactly(again)
+        print(f"{len(residual)} register and macro inputs rebuilt, {len(again)} of them exactly, "
+              f"{len(patcher.builder.added)} new cells", flush=True)
     print(f"{len(patcher.new_registers)} new registers", flush=True)
     print(f"{len(frontiers)} frontiers, {len(patcher.builder.added)} new cells, {len(patcher.rewired)} pins moved",
           flush=True)
@@ -711,8 +826,8 @@ def main():
     merge()
     differing_groups = collections.Counter()
     examples = {}
-    for seed in arguments.check_seeds:
-        for name in differing(seed, new_reference):
+    for seed, found in zip(arguments.check_seeds, differing_on(arguments.check_seeds, new_reference)):
+        for name in found:
             if name in baseline[seed]:
                 continue
             group = re.sub(r"\[\d+\]", "[]", name)
