@@ -28,6 +28,17 @@
    /* verilator lint_on UNUSEDPARAM */
  
  endpackage
+--- a/rtl/iba_rmw.sv
++++ b/rtl/iba_rmw.sv
+@@ -42,7 +42,7 @@
+   input  logic [3:0]            sw_wmask,
+   input  logic [15:0]           eng_inverse,
+ 
+-  // a promotion key of the shard waits in the insertion queue, or the heap is full
++  // a promotion key of the shard waits in the insertion queue, or the queue holds three keys or more
+   input  logic                  promotion_blocked,
+ 
+   // operations in flight, for the interlock and the insertion reservation
 --- a/rtl/iba_select.sv
 +++ b/rtl/iba_select.sv
 @@ -1,7 +1,8 @@
@@ -68,6 +79,38 @@
        end
      end
    end
+--- a/rtl/iba_shard.sv
++++ b/rtl/iba_shard.sv
+@@ -64,6 +64,7 @@
+   localparam int ENTRY_BITS = 16 + LOCAL_BITS;
+   localparam int QUEUE_DEPTH = 8;
+   localparam int QUEUE_COUNT_BITS = $clog2(QUEUE_DEPTH) + 1;
++  localparam int PROMOTION_QUEUE_LIMIT = 3;
+   localparam logic [1:0] SIFT = 2'd1;
+   localparam logic [1:0] HOLE = 2'd2;
+ 
+@@ -197,8 +198,9 @@
+     end
+   end
+ 
+-  // a full heap takes no key of its own, and a promotion then would add one to the queue for good
+-  assign promotion_blocked = promotion_waiting | heap_full;
++  // a promotion key that a removal carries in leaves the queue one key fuller while the VF stays paired, so
++  // promotions stop at three keys in the queue, which keeps the doorbell admission's count within the depth
++  assign promotion_blocked = promotion_waiting | (queue_count >= QUEUE_COUNT_BITS'(PROMOTION_QUEUE_LIMIT));
+ 
+   // an insertion starts two cycles after the last step at the earliest, and the head is invalid while it runs
+   logic                  insert_go_next;
+@@ -420,7 +422,8 @@
+   assert property (@(posedge clk) disable iff (rst || !port_rst_n) pick |-> !$past(pick));
+ 
+   // promotion keys
+-  assert property (@(posedge clk) disable iff (rst || !port_rst_n) key_valid && key_promotion |-> !promotion_waiting && !heap_full);
++  assert property (@(posedge clk) disable iff (rst || !port_rst_n) key_valid && key_promotion |->
++                   !promotion_waiting && queue_count < QUEUE_COUNT_BITS'(PROMOTION_QUEUE_LIMIT));
+   assert property (@(posedge clk) disable iff (rst || !port_rst_n) key_promotion |-> key_valid && key[ENTRY_BITS-1]);
+ 
+ endmodule
 --- a/rtl/nosaxa_iba.sv
 +++ b/rtl/nosaxa_iba.sv
 @@ -101,6 +101,7 @@
