@@ -12,7 +12,7 @@
    function automatic int inverse_used(int field);
      return field < INVERSE_MIN ? INVERSE_MIN : field;
    endfunction
-@@ -1228,7 +1233,9 @@
+@@ -1237,7 +1242,9 @@
            if (other.cycle <= made_by + order_slack) break;
            if (other.vf != v && other.class_known &&
                ((record.inprof && !other.inprof) ||
@@ -107,11 +107,183 @@
    task automatic case_len_fixed();
      int vf;
      logic [63:0] word;
-@@ -2698,6 +2773,7 @@
+@@ -1911,10 +1986,12 @@
+     check_counters("after paired refill");
+   endtask
+ 
+-  // every VF of shard 3 keyed with no credit: the heap is full and a key waits in the insertion FIFO, so a VF whose
+-  // bucket fills is not promoted, since its key would stay for good; once the other VFs drain it is served in full
++  // every VF of shard 3 keyed with no credit: the heap is full and one key waits in the insertion FIFO, which leaves
++  // room for a promotion, so a VF whose bucket fills is promoted and its in-profile key goes ahead of the excess keys
+   task automatic case_promote_full_heap();
+     int promoted;
++    int start;
++    int position;
+     logic [63:0] word;
+ 
+     reset_with_credits_held();
+@@ -1930,21 +2007,144 @@
+     tick_enable = 0;
+     wait_cycles(16 * vfs_per_shard + 100);
+     read_word(MEM_USAGE, promoted, word);
+-    check(word[55] == 0 && word[54] == 1 && word[53] == 0,
+-          $sformatf("usage word 0x%016x: promoted with the shard's heap full", word));
++    check(word[55] == 1 && word[54] == 1 && word[53] == 0,
++          $sformatf("usage word 0x%016x: not promoted with the shard's heap full", word));
+     read_word(MEM_STATE, promoted, word);
+-    check(word[38:23] == 6 * 1024, $sformatf("tokens %0d with the shard's heap full", word[38:23]));
++    check(word[38:23] == 6 * 1024 - 4096, $sformatf("tokens %0d after a promotion into the full heap", word[38:23]));
+ 
+     // doorbells of keyed VFs still pass the admission
+     for (int k = 0; k < 8; k++) post(k % 4, vf_of(3, k), 100);
+     wait_accepted(400);
+ 
++    start = grant_order.size();
+     dma_hold = 0;
+     drain(4000, "promotion with the heap full");
++    position = position_in_order(promoted, start);
++    check(position >= start && position < start + 4,
++          $sformatf("promoted VF granted at %0d of the shard's grants", position - start));
+     check(model.vf[promoted].grants == 3, $sformatf("%0d grants of the VF", model.vf[promoted].grants));
+     check_counters("after a full heap");
+   endtask
+ 
++  // every VF of shard 2 keyed with no credit, five of them in profile. Two VFs are promoted into the full heap in
++  // turn, and single credits on the in-profile keys carry both promotion keys in, so that each leaves one key more
++  // in the insertion FIFO; with three keys waiting, a third VF whose bucket covers its grant is refused
++  task automatic case_promote_queue_bound();
++    int paired [2];
++    int refused;
++    logic [63:0] word;
++
++    reset_with_credits_held();
++    paired = '{vf_of(2, 200), vf_of(2, 201)};
++    refused = vf_of(2, 202);
++    for (int k = 0; k < 5; k++) begin
++      set_config(vf_of(2, k), 1, 65535);
++      set_config(vf_of(2, k), 2, 65535);
++    end
++
++    // one grant length each, so that their buckets fill while they stay excess; far tags of both classes
++    for (int k = 200; k < 203; k++) begin
++      set_config(vf_of(2, k), 0, 65535);
++      set_config(vf_of(2, k), 1, 1024);
++      set_config(vf_of(2, k), 2, 8192);
++      set_config(vf_of(2, k), 3, 65535);
++    end
++    for (int k = vfs_per_shard - 1; k >= 5; k--) post(k % 4, vf_of(2, k), k >= 200 && k < 203 ? 4096 : 64 + k);
++    wait_accepted(4000);
++    tick_interval = 8;
++    tick_enable = 1;
++    while (ticks_now() < 10) @(posedge clk);
++    tick_enable = 0;
++    wait_cycles(20);
++    for (int k = 0; k < 5; k++) post(k % 4, vf_of(2, k), 3 * 4096);
++    wait_accepted(400);
++    wait_cycles(40);
++
++    // the first promotion, with the 256th key in the FIFO; two credits carry both keys in
++    post(0, paired[0], 4096);
++    wait_accepted();
++    wait_cycles(20);
++    for (int i = 0; i < 2; i++) begin
++      dma_budget = 1;
++      wait_cycles(30);
++    end
++
++    // the second, with two keys in the FIFO; three credits carry it in and leave three keys waiting
++    post(1, paired[1], 4096);
++    wait_accepted();
++    wait_cycles(20);
++    for (int i = 0; i < 3; i++) begin
++      dma_budget = 1;
++      wait_cycles(30);
++    end
++    for (int k = 0; k < 5; k++)
++      check(model.vf[vf_of(2, k)].grants == 1,
++            $sformatf("%0d grants of in-profile VF %0d before the third promotion", model.vf[vf_of(2, k)].grants, vf_of(2, k)));
++
++    post(2, refused, 4096);
++    wait_accepted();
++    wait_cycles(40);
++    foreach (paired[i]) begin
++      read_word(MEM_USAGE, paired[i], word);
++      check(word[55] == 1 && word[54] == 1 && word[53] == 0,
++            $sformatf("usage word 0x%016x of VF %0d: not promoted into the full heap", word, paired[i]));
++    end
++    read_word(MEM_USAGE, refused, word);
++    check(word[55] == 0 && word[54] == 1,
++          $sformatf("usage word 0x%016x of VF %0d: promoted with three keys in the FIFO", word, refused));
++    read_word(MEM_STATE, refused, word);
++    check(word[38:23] == 8192, $sformatf("tokens %0d of VF %0d with three keys in the FIFO", word[38:23], refused));
++
++    dma_hold = 0;
++    drain(4000, "promotion at the FIFO bound");
++    foreach (paired[i])
++      check(model.vf[paired[i]].grants == 2, $sformatf("%0d grants of paired VF %0d", model.vf[paired[i]].grants, paired[i]));
++    check(model.vf[refused].grants == 2, $sformatf("%0d grants of VF %0d", model.vf[refused].grants, refused));
++    check_counters("after the FIFO bound");
++  endtask
++
++  // every VF of shard 3 keyed as excess with no credit: local indices 0 to 127 hold one late key each, their tags
++  // in a scrambled order, and 128 to 255 hold eight grant lengths at the smallest increment. The late keys fill the
++  // heap's last level, and each new key of the upper group rides a removal down to them, where a late key of a
++  // lower index must stay below it
++  task automatic case_heap_tag_order();
++    int late;
++    int rounds;
++    int start;
++    int last_early;
++    int first_late;
++    int local_index;
++
++    reset_with_credits_held();
++    late = vfs_per_shard / 2;
++    rounds = 8;
++    for (int k = 0; k < late; k++) set_config(vf_of(3, k), 3, 65535 - 64 * ((k * 37) % late));
++    for (int k = 0; k < late; k++) post(k % 4, vf_of(3, k), GRANT_MAX);
++    wait_accepted(2000);
++    for (int k = late; k < vfs_per_shard; k++) post(k % 4, vf_of(3, k), rounds * GRANT_MAX);
++    wait_accepted(2000);
++    wait_cycles(40);
++
++    start = grant_order.size();
++    dma_hold = 0;
++    drain(8000, "late keys below the upper group");
++    check(grant_order.size() - start == late + rounds * (vfs_per_shard - late),
++          $sformatf("%0d grants for %0d keys", grant_order.size() - start, late + rounds * (vfs_per_shard - late)));
++
++    // every late key goes after the last key of the upper group
++    last_early = -1;
++    first_late = -1;
++    for (int i = start; i < grant_order.size(); i++) begin
++      local_index = grant_order[i] / shards;
++      if (local_index >= late) last_early = i;
++      else if (first_late < 0) first_late = i;
++    end
++    check(first_late > last_early, $sformatf("a late key granted at %0d, before the upper group's last grant at %0d",
++                                             first_late - start, last_early - start));
++    check_vtime("late keys below the upper group");
++    check_counters("after late keys below the upper group");
++  endtask
++
+   // two VFs whose buckets fill while their excess keys wait: one with a backlog of two grant lengths is promoted,
+   // one with less is not, and its key waits for its excess turn behind eight rivals' keys
+   task automatic case_promote_refused();
+@@ -2835,6 +3035,8 @@
+       "paired_excess_first": case_paired_excess_first();
+       "paired_refill": case_paired_refill();
+       "promote_full_heap": case_promote_full_heap();
++      "promote_queue_bound": case_promote_queue_bound();
++      "heap_tag_order": case_heap_tag_order();
+       "promote_refused": case_promote_refused();
+       "grant_beyond_backlog": case_grant_beyond_backlog();
+       "usage_bits": case_usage_bits();
+@@ -2846,6 +3048,7 @@
        "engine_starve": case_engine_starve();
        "backlog_overflow": case_backlog_overflow();
        "deep_order": case_deep_order();
 +      "tied_tags": case_tied_tags();
        "shard_pressure": case_shard_pressure();
        "engine_rerun": case_engine_rerun();
-       "engine_last_word": case_engine_last_word();
+       "engine_first_run": case_engine_first_run();
