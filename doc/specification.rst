@@ -249,8 +249,11 @@ hold after the meter refresh:
 - its backlog after the RMW's own change (a doorbell's bytes added, a
   grant's ``len`` subtracted) is at least ``2 * len``, so that both keys can
   be granted ``len`` bytes;
-- no promotion key of the shard waits in the insertion FIFO, and the
-  shard's heap is not full.
+- no promotion key of the shard waits in the insertion FIFO, and the FIFO
+  holds at most two keys (section Insertion FIFO).
+
+The bound on the FIFO holds from the late ECO on. The frozen database
+refuses instead every promotion while the shard's heap is full.
 
 Each FIFO entry carries a promotion bit. The shard's flag rises at the edge
 that writes a promotion key into the FIFO and falls when that entry leaves
@@ -304,7 +307,15 @@ however many other VFs of the block are backlogged as excess, when:
 - the committed rates of the VFs of one shard, in bytes per cycle, add up to
   less than the shard's throughput of 2,048 bytes per cycle (one grant of
   4,096 bytes every two cycles), and those of the block to less than the
-  DMA credits return.
+  DMA credits return;
+- its promotions find at most two keys in the shard's insertion FIFO
+  (section Promotion). While every heap step carries a removal, the FIFO
+  holds no more than the shard's keys beyond its heap's entries, which are
+  one for each keyed VF beyond the entries and one for each paired VF. In a
+  shard whose 256 VFs are all keyed and whose heap is full, the FIFO then
+  holds at most the 256th VF's key and one key for each other paired VF, so
+  the guarantee covers two committed-rate VFs of the shard at a time. The
+  run ``committed_rate`` has one.
 
 The VF then spends each refill as a run of in-profile grants, one every six
 cycles, from its next promotion on. The testbench run ``committed_rate``
@@ -421,11 +432,15 @@ macro entry is a flip-flop too.
 A shard has one VF more than its heap has entries. That VF is covered by
 the one in flight between its grant and its reinsertion, or by a key that
 waits in the insertion FIFO until the next removal. A paired VF holds two
-entries. While the heap is full, every removal carries a FIFO key in and
-every grant makes at most one key, so the FIFO does not grow, and a
-promotion, which would add a key for good, is refused. At most one
-promotion key waits in the FIFO at any time, in the entry that the doorbell
-admission of section Insertion FIFO reserves for it.
+entries. While the heap is full, and in a shard picked every other cycle
+whatever the heap's room, every heap step carries a removal, every removal
+carries a FIFO key in and every grant makes at most one key, so the FIFO
+does not drain. A promotion key that a removal carries in is then replaced
+in the FIFO by the key of that removal's grant, and the FIFO holds one key
+more for as long as the VF stays paired. Promotions are therefore bounded by
+the FIFO's count, not by the heap's room (section Insertion FIFO). At most
+one promotion key waits in the FIFO at any time, in the entry that the
+doorbell admission reserves for it.
 
 The heap takes at most one operation every two cycles. An operation removes
 the root, inserts an entry, or both at once, and moves down one level per
@@ -469,6 +484,40 @@ since they can promote, scrubs), every doorbell waiting for its slot, one
 entry for a promotion key while none waits, and three more for the cycles
 before ``db_ready`` falls. No key is ever dropped.
 
+A doorbell is admitted only while this count, without the three, is at most
+five, so admissions alone take it to six. A pick that finds the FIFO empty
+adds one, since its grant can key. A removal that carries a promotion key in
+adds one that stays while the VF is paired, because the grant's key takes
+the promotion key's place in the FIFO and the reserved entry is counted
+again. A promotion is therefore made only while the FIFO holds at most two
+keys (``PROMOTION_QUEUE_LIMIT = 3`` in ``iba_shard``). At its math stage the
+count is then at most seven, and the removal that later carries the
+promotion key in adds the eighth:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Entries
+     - Keys
+   * - Keys in the FIFO
+     - 2
+   * - The promotion key, in the reserved entry
+     - 1
+   * - RMWs at the read and operand stages
+     - 2
+   * - Doorbells in the doorbell queue, and one accepted in the cycle
+     - 2
+   * - The key more that the promotion leaves once a removal carries it in
+     - 1
+   * - Total
+     - 8
+
+No other promotion is made before that removal, and admissions stop at a
+count of six, so the count never passes the depth of eight and the FIFO
+never overflows, whatever the heap's room. A limit of four keys would allow
+nine.
+
 Scrubber
 ~~~~~~~~
 
@@ -511,8 +560,10 @@ wait in the intake for longer than 1,024 cycles (``axi_under_load``). Keys
 of shards that are picked less often enter at once. This is a property of
 the heap's one step every two cycles, not a fault, and it misses no stated
 requirement: the grants per cycle hold while it lasts, and so does the
-committed rate of a VF that is already keyed. A newly backlogged VF of such
-a shard, committed rate or not, waits for admission.
+committed rate of a VF that is already keyed while its promotions find at
+most two keys in the FIFO (section Committed-rate guarantee), and a FIFO
+held at three keys or more refuses promotions. A newly
+backlogged VF of such a shard, committed rate or not, waits for admission.
 
 Throughput
 ----------
@@ -1120,8 +1171,11 @@ Reserved room for the late ECO
 
 After sign-off, equal finish tags must break ties toward the lower VF index,
 which adds the VF index to every heap compare and to the selector's compare
-(global VF order across shards). The ECO keeps the outline, pins and macro
-placement. To leave room for it:
+(global VF order across shards). The tie rule takes the shards in strict
+turn when many keys share a tag, which keeps a heap full, so the ECO also
+replaces the refusal of a promotion into a full heap by the bound on the
+insertion FIFO (section Promotion). The ECO keeps the outline, pins and
+macro placement. To leave room for it:
 
 * every heap compare and the selector keep at least 50 ps of setup slack at
   sign-off (the heap compares keep 69.5 ps after placement, run 003, an
