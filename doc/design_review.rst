@@ -221,6 +221,21 @@ accepted (last table). A test is named by its testbench run
        admission, and the model takes a key's window from its doorbell's
        entry into the shard.
      - ``insert_burst``, ``axi_under_load``
+   * - I5
+     - On the source of the late ECO, the other 1,023 VFs of
+       ``committed_rate`` hold excess keys of one tag, and the tie rule
+       takes the shards in strict turn. Shard 1 holds 256 keys, its heap
+       stays full after the first refill, and every promotion of VF 21 is
+       refused, so it receives 0% of its committed rate.
+     - fixed in the late ECO
+     - A promotion waits only while a promotion key is in the insertion FIFO
+       or the FIFO holds three keys or more, whatever the heap's room, which
+       keeps the FIFO within its eight entries (specification, sections
+       Promotion and Insertion FIFO). The guarantee then covers two
+       committed-rate VFs of a shard with a full heap, and VF 21 receives
+       101% (make eco_bench). A FIFO that waiting doorbells hold at three
+       keys or more refuses promotions, as the guarantee states.
+     - ``committed_rate``, ``promote_full_heap``, ``promote_queue_bound``
 
 .. list-table:: Review of the promotion and the virtual-time floor
    :header-rows: 1
