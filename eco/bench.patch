@@ -122,7 +122,7 @@
      logic [63:0] word;
  
      reset_with_credits_held();
-@@ -1930,21 +2007,144 @@
+@@ -1930,21 +2007,146 @@
      tick_enable = 0;
      wait_cycles(16 * vfs_per_shard + 100);
      read_word(MEM_USAGE, promoted, word);
@@ -152,12 +152,14 @@
 +  // turn, and single credits on the in-profile keys carry both promotion keys in, so that each leaves one key more
 +  // in the insertion FIFO; with three keys waiting, a third VF whose bucket covers its grant is refused
 +  task automatic case_promote_queue_bound();
-+    int paired [2];
++    int first;
++    int second;
 +    int refused;
 +    logic [63:0] word;
 +
 +    reset_with_credits_held();
-+    paired = '{vf_of(2, 200), vf_of(2, 201)};
++    first = vf_of(2, 200);
++    second = vf_of(2, 201);
 +    refused = vf_of(2, 202);
 +    for (int k = 0; k < 5; k++) begin
 +      set_config(vf_of(2, k), 1, 65535);
@@ -183,7 +185,7 @@
 +    wait_cycles(40);
 +
 +    // the first promotion, with the 256th key in the FIFO; two credits carry both keys in
-+    post(0, paired[0], 4096);
++    post(0, first, 4096);
 +    wait_accepted();
 +    wait_cycles(20);
 +    for (int i = 0; i < 2; i++) begin
@@ -192,7 +194,7 @@
 +    end
 +
 +    // the second, with two keys in the FIFO; three credits carry it in and leave three keys waiting
-+    post(1, paired[1], 4096);
++    post(1, second, 4096);
 +    wait_accepted();
 +    wait_cycles(20);
 +    for (int i = 0; i < 3; i++) begin
@@ -206,10 +208,10 @@
 +    post(2, refused, 4096);
 +    wait_accepted();
 +    wait_cycles(40);
-+    foreach (paired[i]) begin
-+      read_word(MEM_USAGE, paired[i], word);
++    for (int i = 0; i < 2; i++) begin
++      read_word(MEM_USAGE, i == 0 ? first : second, word);
 +      check(word[55] == 1 && word[54] == 1 && word[53] == 0,
-+            $sformatf("usage word 0x%016x of VF %0d: not promoted into the full heap", word, paired[i]));
++            $sformatf("usage word 0x%016x of VF %0d: not promoted into the full heap", word, i == 0 ? first : second));
 +    end
 +    read_word(MEM_USAGE, refused, word);
 +    check(word[55] == 0 && word[54] == 1,
@@ -219,8 +221,8 @@
 +
 +    dma_hold = 0;
 +    drain(4000, "promotion at the FIFO bound");
-+    foreach (paired[i])
-+      check(model.vf[paired[i]].grants == 2, $sformatf("%0d grants of paired VF %0d", model.vf[paired[i]].grants, paired[i]));
++    check(model.vf[first].grants == 2 && model.vf[second].grants == 2,
++          $sformatf("%0d and %0d grants of the paired VFs", model.vf[first].grants, model.vf[second].grants));
 +    check(model.vf[refused].grants == 2, $sformatf("%0d grants of VF %0d", model.vf[refused].grants, refused));
 +    check_counters("after the FIFO bound");
 +  endtask
@@ -270,7 +272,7 @@
    // two VFs whose buckets fill while their excess keys wait: one with a backlog of two grant lengths is promoted,
    // one with less is not, and its key waits for its excess turn behind eight rivals' keys
    task automatic case_promote_refused();
-@@ -2835,6 +3035,8 @@
+@@ -2835,6 +3037,8 @@
        "paired_excess_first": case_paired_excess_first();
        "paired_refill": case_paired_refill();
        "promote_full_heap": case_promote_full_heap();
@@ -279,7 +281,7 @@
        "promote_refused": case_promote_refused();
        "grant_beyond_backlog": case_grant_beyond_backlog();
        "usage_bits": case_usage_bits();
-@@ -2846,6 +3048,7 @@
+@@ -2846,6 +3050,7 @@
        "engine_starve": case_engine_starve();
        "backlog_overflow": case_backlog_overflow();
        "deep_order": case_deep_order();
