@@ -258,6 +258,18 @@ foreach inst $added {
 }
 puts "eco: [llength $added] new cells, $used_spares spares used, $in_strips new cells in the strips, $removed cells removed"
 
+# the global placer spreads the new cells from those starts into the free sites around the frozen cells,
+# which stay fixed; the legalizer alone moved thousands of cells over a dozen rows
+set fixed {}
+foreach inst [$block getInsts] {
+  if {[dict exists $places [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus FIRM
+    lappend fixed $inst
+  }
+}
+global_placement -skip_initial_place -density $place_density
+foreach inst $fixed { $inst setPlacementStatus PLACED }
+
 # only the new cells move: every other cell is locked for the legalizer
 legalize_new $places
 
@@ -267,6 +279,9 @@ legalize_new $places
 set setup_now [sta::worst_slack_cmd max]
 set hold_now [sta::worst_slack_cmd min]
 puts [format "eco: setup %.1f ps, hold %.1f ps after placement" [expr {$setup_now * 1e12}] [expr {$hold_now * 1e12}]]
+# the new logic is a tenth of the design, so repair may spend area well past the default's trade of
+# area against period
+set_opt_config -area_per_period 20
 repair_design
 if {$setup_now < 0} { repair_timing -setup }
 if {[sta::worst_slack_cmd min] < 0} { repair_timing -hold -hold_margin 0 }
@@ -281,17 +296,22 @@ set touched [route_touched $before $drc_report]
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $eco/eco_round.spef
 read_spef $eco/eco_round.spef
-set markers {}
-set handle [open $drc_report]
-foreach line [split [read $handle] "\n"] {
-  if {[regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $line match x0 y0 x1 y1]} {
-    lappend markers [list $x0 $y0 $x1 $y1]
+proc drc_markers {report} {
+  set markers {}
+  set handle [open $report]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $line match x0 y0 x1 y1]} {
+      lappend markers [list $x0 $y0 $x1 $y1]
+    }
   }
+  close $handle
+  return $markers
 }
-close $handle
+set markers [drc_markers $drc_report]
 puts [format "eco: setup %.1f ps, hold %.1f ps and %d router markers after the first route" \
   [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}] [llength $markers]]
-if {[sta::worst_slack_cmd max] < 0 || [llength $markers]} {
+foreach round {2 3 4} {
+  if {[sta::worst_slack_cmd max] >= 0 && [llength $markers] == 0} break
   global_route -start_incremental
   set before [net_shapes]
   set step [expr {round(2 * $site_width * $dbu)}]
@@ -312,6 +332,12 @@ if {[sta::worst_slack_cmd max] < 0 || [llength $markers]} {
   legalize_new $places
   check_placement
   set touched [lsort -unique [concat $touched [route_touched $before $drc_report]]]
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $eco/eco_round.spef
+  read_spef $eco/eco_round.spef
+  set markers [drc_markers $drc_report]
+  puts [format "eco: setup %.1f ps, hold %.1f ps and %d router markers after round %d" \
+    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}] [llength $markers] $round]
 }
 
 # placed cells that moved or changed size, against the start
