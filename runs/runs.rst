@@ -296,3 +296,12 @@ the stage did not produce the figure.
      - \-
      - \-
      - \-
+   * - 021 (late ECO, exact patch and promotion bound)
+     - 9368cb0
+     - ECO stage to GDS, four rounds of repair and routing
+     - -116.6
+     - -501,100
+     - +2.1
+     - 0
+     - 0
+     - \-
