@@ -203,19 +203,25 @@ and the places of every frozen cell are kept, so the LEF and the pin order
 do not change, and the netlist, GDS, SPEF and Liberty views are rebuilt
 from the ECO database.
 
-The patched source is synthesized with the frozen build's script. Every
-register and macro input whose value differs between the routed netlist
-and the patched synthesis, on shared random values of the registers,
-ports and macro outputs drawn from eight seeds, takes the patched synthesis's whole cone up to
-its registers, ports and macros. Inside a cone, a routed net stands in for
-a synthesized one only where both have the same driver function over the
-same inputs, after buffers, drive strengths, threshold voltages and the
-order of inputs are set aside. Routed gates that lose every load are
-removed. Endpoints that an equivalence check names later can be listed in
-``eco/endpoints.txt``, and are rebuilt too. The result is checked against
-the patched source by the equivalence check, on the frozen database with
-the patch alone (``make eco_patch_equiv``) and on the ECO layout (``make
-eco_equiv``).
+The ECO also changes the promotion rule. A promotion is refused while the
+shard's insertion FIFO holds three keys or more, instead of while the heap
+is full, so the committed-rate guarantee covers two committed-rate VFs of a
+shard whose heap is full (specification, sections Promotion and
+Committed-rate guarantee).
+
+The patch step reads the frozen and the patched source as word-level
+references and simulates both with the routed netlist from shared random
+values of the registers, ports and macro outputs. Where a named signal of
+the heap, the selector or the promotion bound changes, the routed net of
+its old value takes the new value, built from the patched source's cells,
+and keeps its loads. Register and macro inputs that the change reaches
+outside those nets, the low bits of the heap's child counts, values that
+the random values hardly ever toggle, and inputs that still differ on any
+of 20 seeds are built from the patched source alone. The result is checked
+on six further seeds, and against the patched source by the equivalence
+check on the frozen database with the patch alone (``make
+eco_patch_equiv``) and on the ECO layout (``make eco_equiv``). The ECO is
+not closed: see the README for its state.
 
 Hand-off
 --------
