@@ -72,7 +72,8 @@ apart from the source there. The checker also found 32 registers of the patched 
 the local index bits of the lower heap level's pair (``u_lower.pair_q`` bits 0 to 7 and 24 to 31) in shards
 2 and 3, which the frozen netlist does not hold and the patch did not add (it added them in shards 0 and
 1). Whether the patch is wrong there or the checker cannot relate the registers was not settled. The frozen
-netlist against the frozen source is proved in 27 s.
+netlist against the frozen source is proved in 27 s. The same check of the ECO database's netlist (make
+eco_equiv) ended the same way after 875 s, on the same 42 points and the same 32 registers.
 
 Layout. The ECO stage (flow/eco_change.tcl) now spreads the new cells with the global placer, the frozen
 cells fixed, before the legalizer, since in run 018 the legalizer alone moved 6,125 cells over a dozen rows.
@@ -118,9 +119,11 @@ counts. The worst paths run from the upper heap memory's read data through the f
 the rebuilt compare into the step's direction, which then fans out to the 64 counts and nodes of level 5.
 The new cells are two-input gates of low drive in the order of the source's cells, where the frozen
 synthesis had merged the compare into its multiplexers, so the rebuilt cones are deeper than the frozen
-ones, which had 38.8 ps to spare. Repair gained 14 to 17 ps a round after the second.
+ones, which had 38.8 ps to spare. Repair gained 14 to 17 ps a round after the second. A copy of the stage
+with nine rounds (not committed) reached -123.8 ps after round 5 and gained nothing in the four rounds
+after it, so more rounds of the same repair will not close it: the cones themselves have to be shallower.
 
-Not run: the ECO's equivalence check after layout, the whole sign-off run of the ECO configuration, its
+Not run: the whole sign-off run of the ECO configuration, its
 gate-level runs, and the hand-off views from the ECO database. The sign-off command's mutants check on the
 patched source gave 29 of 30 over all modules and 19 of 20 in control logic, with the frozen design's two
 listed survivors (7 and 104) and the new compare's mutants caught.
