@@ -292,3 +292,60 @@ accepted (last table). A test is named by its testbench run
      - 9-bit counts, with an assertion against underflow and overflow.
      - Unit test of the floor and the bins
 
+
+.. list-table:: Review of the promotion bound of the late ECO
+   :header-rows: 1
+   :widths: 6 34 12 30 18
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix in the design
+     - Covered by
+   * - E1
+     - A shard whose heap is full and whose excess root keeps losing is
+       picked about once in 770 cycles. A promotion key then waits in the
+       FIFO for that shard's removals, up to about 1,500 cycles, and each
+       re-promotion waits again, so a VF that meets every stated condition
+       receives about 11 to 21% of its committed rate.
+     - serious
+     - open: the head could offer an in-profile key that waits at the FIFO
+       front, or the guarantee has to name how often the shard is picked
+     - none
+   * - E2
+     - Two shards picked in turn with about 100 keyed VFs each. Three
+       doorbells of idle VFs of one shard leave three keys in its FIFO for
+       good, since every removal carries one in and its grant re-keys, so
+       every later promotion of that shard is refused although its heap has
+       room. The frozen rule would have promoted there.
+     - serious
+     - open: bound the admission's whole count rather than the FIFO's keys,
+       or give promotions their own entry ahead of waiting keys
+     - none
+   * - E3
+     - The count of section Insertion FIFO is not a worst case: two picks on
+       an empty FIFO can add two keys, the carried-in promotion key adds
+       nothing beyond the reserve, scrubs enter without admission and can
+       take the count past eight, and "three more" covers only one cycle of
+       lag. A cycle model of the stated rules held the FIFO at six keys at
+       most (seven under looser readings of the timing), so no overflow was
+       found.
+     - gap in the text
+     - open: the derivation is to be written again from the admission rule
+     - none
+   * - E4
+     - A refused promotion is not queued, so the margin of one grant length
+       in ``B >= R * W + 2 * len`` covers a retry only within ``len / R``
+       ticks, and one refusal at a scrub loses most of a walk's refill.
+     - gap in the text
+     - open
+     - none
+   * - E5
+     - In the frozen design a promotion is refused only on a full heap, so in
+       a shard picked every other cycle whose heap has room each paired VF
+       keeps one more key in the FIFO, and about nine paired VFs could
+       overflow it. This was found by reasoning and has not been run.
+     - serious if confirmed
+     - open: the late ECO's bound of three keys prevents it; the frozen
+       database is not changed
+     - none

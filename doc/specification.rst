@@ -317,6 +317,12 @@ however many other VFs of the block are backlogged as excess, when:
   the guarantee covers two committed-rate VFs of the shard at a time. The
   run ``committed_rate`` has one.
 
+A review of the late ECO's bound found loads that meet these conditions and
+still miss the rate: a full heap in a shard that is seldom picked, where a
+promotion key waits for that shard's removals, and a shard picked every
+other cycle whose FIFO three waiting keys hold at the bound. Both are open
+(design review, items E1 and E2).
+
 The VF then spends each refill as a run of in-profile grants, one every six
 cycles, from its next promotion on. The testbench run ``committed_rate``
 measures the share over ten refills and prints ``FIGURE committed_rate_pct``.
