@@ -195,3 +195,10 @@ eco_except: $(ECO)/eco_summary.txt
 # the ECO's configuration takes modes, macros, power sources and the rest from the frozen one
 eco_config:
 	python3 scripts/eco_config.py signoff/nosaxa_iba.toml signoff/nosaxa_iba_eco.toml
+
+# the ECO layout's picture, new cells in red over the frozen ones (runs/eco_routed.png is a copy)
+.PHONY: eco_picture
+$(ECO)/eco_routed.png: $(ECO)/eco_final.def $(FLOW)/final.def scripts/eco_picture.py
+	python3 scripts/eco_picture.py $< $@ --frozen-def $(FLOW)/final.def
+
+eco_picture: $(ECO)/eco_routed.png

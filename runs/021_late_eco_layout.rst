@@ -92,6 +92,14 @@ with 77 moved cells under except), placement and routing, and left slack open::
    fail setup/func/SS: -0.11656 ns (at least 0), g_shard[1].u_shard.u_heap.u_upper.g_rf64x64.u_ram.macro/rdata_out[20]
    to g_shard[1].u_shard.u_heap.g_level[5].g_flops.count_q[28][0]$_SDFFE_PP0P_/D; 8238 of 46114 endpoints miss, by 501.1 ns in all
 
+.. image:: eco_routed.png
+   :width: 480
+   :alt: the ECO layout, new cells in red over the frozen cells
+
+The picture (``make eco_picture``, scripts/eco_picture.py, copied to ``runs/eco_routed.png``) shows the
+22,145 cells that the ECO database holds beyond the frozen one (the patch's cells and 101 repair buffers),
+grouped beside the heap levels of the four shards.
+
 .. list-table:: ECO figures (run 021)
    :header-rows: 1
 
