@@ -99,7 +99,8 @@ test_check_floorplan:
 
 # continuous integration
 # each sign-off run gets its own folder, and a verdict other than the accepted ones stops the target
-SIGNOFF := signoff run signoff/nosaxa_iba.toml -j $(NUM_THREADS)
+SIGNOFF_JOBS ?= $(NUM_THREADS)
+SIGNOFF = signoff run signoff/nosaxa_iba.toml -j $(SIGNOFF_JOBS)
 
 define signoff_step
 	@mkdir -p $(BUILD)
@@ -113,9 +114,20 @@ define signoff_step
 	  esac
 endef
 
+# the source checks and the layout share nothing, so they run side by side; the source checks are mostly
+# the simulator's compiles, which use one core each
+CI_CHECK_JOBS ?= 4
+
+.PHONY: ci_source ci_layout
 ci:
+	$(MAKE) -j 2 --output-sync=target ci_source ci_layout
+
+ci_source: SIGNOFF_JOBS := $(CI_CHECK_JOBS)
+ci_source:
 	$(call signoff_step,--only lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage,signoff_ci,PARTIAL OPEN)
 	$(MAKE) check_reset_x test_check_reset_x
+
+ci_layout:
 	$(MAKE) place
 	$(call signoff_step,--early $(FLOW)/place.def,signoff_early,PARTIAL)
 	$(MAKE) check_floorplan test_check_floorplan
