@@ -12,14 +12,22 @@
    function automatic int inverse_used(int field);
      return field < INVERSE_MIN ? INVERSE_MIN : field;
    endfunction
-@@ -1237,7 +1242,9 @@
+@@ -399,6 +404,7 @@
+     int doorbell_window;
+     int order_slack;
+     string order_error;
++    bit ties_by_index = 1;
+     string drift_error;
+     longint drift_lag_max;
+     longint span_max;
+@@ -1237,7 +1243,9 @@
            if (other.cycle <= made_by + order_slack) break;
            if (other.vf != v && other.class_known &&
                ((record.inprof && !other.inprof) ||
 -               (record.inprof == other.inprof && record.tag_bounded && other.tag_bounded && record.tag_high < other.tag_low))) begin
 +               (record.inprof == other.inprof && record.tag_bounded && other.tag_bounded && record.tag_high < other.tag_low) ||
-+               (record.inprof == other.inprof && record.tag_known && other.tag_known && record.tag_low == other.tag_low &&
-+                v < other.vf))) begin
++               (ties_by_index && record.inprof == other.inprof && record.tag_known && other.tag_known &&
++                record.tag_low == other.tag_low && v < other.vf))) begin
              order_error = $sformatf("VF %0d (%s tag %0d) granted at cycle %0d before VF %0d (%s tag %0d), keyed by cycle %0d",
                                      other.vf, class_name(other.inprof), other.tag, other.cycle,
                                      v, class_name(record.inprof), record.tag, made_by);
@@ -272,7 +280,192 @@
    // two VFs whose buckets fill while their excess keys wait: one with a backlog of two grant lengths is promoted,
    // one with less is not, and its key waits for its excess turn behind eight rivals' keys
    task automatic case_promote_refused();
-@@ -2835,6 +3037,8 @@
+@@ -2812,6 +3014,184 @@
+     check_counters("after software near head");
+   endtask
+ 
++  // share of a VF's committed rate over a number of its refills from now, in percent
++  task automatic committed_share(input int vf, input int rate, input int burst, input int refills, input string what,
++                                 output int figure);
++    longint start_ticks;
++    longint start_bytes;
++    longint window_ticks;
++    longint window_bytes;
++    start_ticks = ticks_now();
++    start_bytes = model.vf[vf].granted;
++    while (ticks_now() < start_ticks + refills * (burst / rate)) @(posedge clk);
++    window_ticks = ticks_now() - start_ticks;
++    window_bytes = model.vf[vf].granted - start_bytes;
++    figure = int'(window_bytes * 100 / (longint'(rate) * window_ticks));
++    $display("%s: VF %0d received %0d bytes in %0d ticks at %0d bytes per tick, %0d%%", what, vf, window_bytes,
++             window_ticks, rate, figure);
++  endtask
++
++  // review item E1: shard 1 holds a key of each of its VFs at the largest excess inverse, and every other VF of the
++  // block an excess key at the smallest, so the shard's heap stays full and its excess root wins about one pick in
++  // 770 by the weights. VF 21 meets every condition of the committed-rate guarantee; its keys wait in the FIFO for
++  // those picks
++  task automatic case_rare_pick_rate();
++    int committed;
++    int rate;
++    int burst;
++    longint refill_ticks;
++    longint start_cycle;
++    longint start_grants;
++    longint start_own;
++    longint start_block;
++    longint shard_picks;
++    int figure;
++
++    committed = vf_of(1, 5);
++    rate = 120;
++    burst = 65535;
++    refill_ticks = burst / rate;
++    check(longint'(burst) * 5 >= longint'(rate) * 2048 + 2 * GRANT_MAX * 5,
++          "bench: burst below the committed-rate condition at one tick in five cycles");
++    set_config(committed, 1, rate);
++    set_config(committed, 2, burst);
++    for (int k = 0; k < vfs_per_shard; k++) set_config(vf_of(1, k), 3, 65535);
++    tick_interval = 5;
++    tick_enable = 1;
++
++    // the shard's first keys are short and of staggered lengths, so that its tags spread over one increment of
++    // 8,191 and its picks come one per round of the other VFs, whose 4 KB keys move by 32
++    dma_hold = 1;
++    for (int k = 0; k < vfs_per_shard; k++) if (vf_of(1, k) != committed) post(k % 4, vf_of(1, k), 16 * (k + 1));
++    for (int v = 0; v < VFS; v++) if (v % shards != 1) post(v % 4, v, 1048575);
++    wait_accepted(8000);
++    for (int k = 0; k < vfs_per_shard; k++) if (vf_of(1, k) != committed) post(k % 4, vf_of(1, k), 1048575);
++    wait_accepted(8000);
++    while (ticks_now() < refill_ticks + 16) @(posedge clk);
++
++    // a full bucket and a standing backlog; one refill passes before the measured run
++    post(0, committed, 1048575);
++    post(1, committed, 1048575);
++    wait_accepted();
++    dma_hold = 0;
++    while (ticks_now() < 2 * refill_ticks + 16) @(posedge clk);
++    start_cycle = cycle;
++    start_grants = grants_per_shard[1];
++    start_own = model.vf[committed].grants;
++    start_block = grants_seen;
++    committed_share(committed, rate, burst, 10, "rare picks", figure);
++    shard_picks = grants_per_shard[1] - start_grants - (model.vf[committed].grants - start_own);
++    $display("rare picks: %0d grants of the block and %0d of shard 1's other VFs in %0d cycles, one in %0d",
++             grants_seen - start_block, shard_picks, cycle - start_cycle, (cycle - start_cycle) / (shard_picks + 1));
++    $display("FIGURE e1_committed_rate_pct %0d", figure);
++    check(figure >= 95, $sformatf("VF %0d received %0d%% of its committed rate in a rarely picked shard", committed, figure));
++    tick_enable = 0;
++  endtask
++
++  // review item E2: shards 2 and 3 hold 100 excess keys each and are picked in turn, and VF 22 of shard 2 meets every
++  // condition of the committed-rate guarantee. Its share is taken over three refills, then over ten after doorbells
++  // of three idle VFs of shard 2, whose keys stay in the FIFO while every removal carries one in and its grant re-keys
++  task automatic case_held_queue_rate();
++    int committed;
++    int rate;
++    int burst;
++    longint refill_ticks;
++    longint start_cycle;
++    longint start_grants [2];
++    int share_before;
++    int figure;
++
++    committed = vf_of(2, 5);
++    rate = 120;
++    burst = 65535;
++    refill_ticks = burst / rate;
++    check(longint'(burst) * 5 >= longint'(rate) * 2048 + 2 * GRANT_MAX * 5,
++          "bench: burst below the committed-rate condition at one tick in five cycles");
++    set_config(committed, 1, rate);
++    set_config(committed, 2, burst);
++    set_config(committed, 3, 65535);
++    tick_interval = 5;
++    tick_enable = 1;
++
++    dma_hold = 1;
++    for (int s = 2; s < 4; s++) for (int k = 8; k < 108; k++) post(k % 4, vf_of(s, k), 1048575);
++    wait_accepted(4000);
++    while (ticks_now() < refill_ticks + 16) @(posedge clk);
++    post(0, committed, 1048575);
++    post(1, committed, 1048575);
++    wait_accepted();
++    dma_hold = 0;
++    while (ticks_now() < 2 * refill_ticks + 16) @(posedge clk);
++    committed_share(committed, rate, burst, 3, "before the idle VFs", share_before);
++
++    // three idle VFs of shard 2 backlogged in one cycle
++    for (int h = 0; h < 3; h++) post(h, vf_of(2, 200 + h), 1048575);
++    wait_accepted();
++    start_cycle = cycle;
++    start_grants = '{grants_per_shard[2], grants_per_shard[3]};
++    committed_share(committed, rate, burst, 10, "after the idle VFs", figure);
++    $display("held queue: shards 2 and 3 granted %0d and %0d times in %0d cycles", grants_per_shard[2] - start_grants[0],
++             grants_per_shard[3] - start_grants[1], cycle - start_cycle);
++    $display("FIGURE e2_committed_rate_pct %0d", figure);
++    check(figure >= 95, $sformatf("VF %0d received %0d%% of its committed rate after three idle VFs of its shard",
++                                  committed, figure));
++    tick_enable = 0;
++  endtask
++
++  // review item E5: nine VFs of shard 2 with committed rates are promoted while credits are held, so that each is
++  // paired, then shards 2 and 3 with 100 excess keys each are picked in turn while the buckets refill. A FIFO that
++  // overflows loses or repeats a key, which the model refuses as a grant beyond a backlog or the drain finds as
++  // bytes left. The frozen design leaves equal keys in any order, so ties are not judged here
++  task automatic case_paired_queue_overflow();
++    int paired;
++    int errors_before;
++    bit overflow;
++    longint start_cycle;
++    longint start_grants;
++    longint committed_grants;
++    logic [63:0] word;
++
++    model.ties_by_index = 0;
++    errors_before = errors;
++    for (int k = 1; k <= 9; k++) begin
++      set_config(vf_of(2, k), 1, 120);
++      set_config(vf_of(2, k), 2, 65535);
++      set_config(vf_of(2, k), 3, 65535);
++    end
++    tick_interval = 5;
++    tick_enable = 1;
++    dma_hold = 1;
++    for (int k = 1; k <= 9; k++) post(k % 4, vf_of(2, k), 128 * GRANT_MAX);
++    for (int s = 2; s < 4; s++) for (int k = 20; k < 120; k++) post(k % 4, vf_of(s, k), 64 * GRANT_MAX);
++    wait_accepted(4000);
++
++    // two scrub walks once the buckets cover a grant length
++    while (ticks_now() < GRANT_MAX / 120 + 2 * 2048 / 5 + 16) @(posedge clk);
++    paired = 0;
++    for (int k = 1; k <= 9; k++) begin
++      read_word(MEM_USAGE, vf_of(2, k), word);
++      if (word[55]) paired++;
++    end
++    $display("paired queue: %0d of nine VFs paired before the credits flow", paired);
++
++    start_cycle = cycle;
++    start_grants = grants_per_shard[2];
++    committed_grants = 0;
++    for (int k = 1; k <= 9; k++) committed_grants -= model.vf[vf_of(2, k)].grants;
++    dma_hold = 0;
++    wait_cycles(12000);
++    for (int k = 1; k <= 9; k++) committed_grants += model.vf[vf_of(2, k)].grants;
++    $display("paired queue: shard 2 granted %0d times in %0d cycles, %0d of them to the nine VFs",
++             grants_per_shard[2] - start_grants, cycle - start_cycle, committed_grants);
++    tick_enable = 0;
++    drain(40000, "paired queue");
++    overflow = errors != errors_before;
++    $display("FIGURE e5_fifo_overflow %0d", overflow);
++    check(paired == 9, $sformatf("%0d of nine VFs paired before the credits flowed", paired));
++    model.ties_by_index = 1;
++    check_counters("after the paired queue");
++  endtask
++
+   task automatic run_case(input string name);
+     ticks_at_case = ticks;
+     case (name)
+@@ -2835,6 +3215,8 @@
        "paired_excess_first": case_paired_excess_first();
        "paired_refill": case_paired_refill();
        "promote_full_heap": case_promote_full_heap();
@@ -281,7 +474,7 @@
        "promote_refused": case_promote_refused();
        "grant_beyond_backlog": case_grant_beyond_backlog();
        "usage_bits": case_usage_bits();
-@@ -2846,6 +3050,7 @@
+@@ -2846,11 +3228,15 @@
        "engine_starve": case_engine_starve();
        "backlog_overflow": case_backlog_overflow();
        "deep_order": case_deep_order();
@@ -289,3 +482,11 @@
        "shard_pressure": case_shard_pressure();
        "engine_rerun": case_engine_rerun();
        "engine_first_run": case_engine_first_run();
+       "engine_last_word": case_engine_last_word();
+       "software_near_head": case_software_near_head();
++      "rare_pick_rate": case_rare_pick_rate();
++      "held_queue_rate": case_held_queue_rate();
++      "paired_queue_overflow": case_paired_queue_overflow();
+       default: fail($sformatf("unknown case %s", name));
+     endcase
+   endtask

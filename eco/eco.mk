@@ -202,3 +202,40 @@ $(ECO)/eco_routed.png: $(ECO)/eco_final.def $(FLOW)/final.def scripts/eco_pictur
 	python3 scripts/eco_picture.py $< $@ --frozen-def $(FLOW)/final.def
 
 eco_picture: $(ECO)/eco_routed.png
+
+# the loads of the review's open items E1, E2 and E5 (doc/design_review.rst) on the patched source, and E5 also on
+# the frozen source with the patched bench. Each run prints its figure, its verdict and how often the insertion
+# FIFO's assertions fired; a failing case is a listed miss and does not stop the target, a run without a verdict does
+ECO_PROBE_DIR := $(ECO)/probe
+ECO_PROBE_RUNS ?= patched:rare_pick_rate patched:held_queue_rate patched:paired_queue_overflow \
+  frozen:paired_queue_overflow
+
+.PHONY: eco_probe test_eco_probe
+eco_probe: $(ECO_SRC)/applied
+	@mkdir -p $(ECO_PROBE_DIR)
+	$(call sim_files,patched,$(ECO_PROBE_DIR),$(ECO_RTL),$(ECO_BENCH))
+	$(call sim_files,frozen,$(ECO_PROBE_DIR),$(SOURCES),$(ECO_BENCH))
+	@silent=0; for run in $(ECO_PROBE_RUNS); do \
+	  source=$${run%%:*}; name=$${run#*:}; log=$(ECO_PROBE_DIR)/$${source}_$$name.log; \
+	  $(call simulate_bench,$(ECO_PROBE_DIR)/$$source.f,iba_tb,+test=$$name) > $$log 2>&1; status=$$?; \
+	  verdict=$$(grep -h '^BENCH ' $$log | tail -n 1); figure=$$(grep -h '^FIGURE ' $$log | tail -n 1); \
+	  fired=$$(grep -c 'iba_key_fifo\.sv:' $$log); \
+	  echo "$$source $$name: $${figure:-no figure}; FIFO assertions fired $$fired times; $${verdict:-no verdict}"; \
+	  if [ -z "$$verdict" ] || [ $$status -ge 128 ]; then silent=$$((silent + 1)); fi; \
+	done; if [ $$silent != 0 ]; then echo "make eco_probe: $$silent runs ended without a verdict"; exit 1; fi
+
+# the E5 load on a copy of the patched source whose doorbell admission allows six keys more, which has to overflow
+# the FIFO and be seen doing so
+ECO_PROBE_LOOSE := $(ECO_PROBE_DIR)/loose/iba_shard.sv
+
+test_eco_probe: $(ECO_SRC)/applied
+	@mkdir -p $(dir $(ECO_PROBE_LOOSE))
+	sed '/db_ready <=/s/(QUEUE_DEPTH))/(QUEUE_DEPTH + 6))/' $(ECO_SRC)/rtl/iba_shard.sv > $(ECO_PROBE_LOOSE)
+	@if cmp -s $(ECO_SRC)/rtl/iba_shard.sv $(ECO_PROBE_LOOSE); then \
+	  echo "make test_eco_probe: no admission bound in iba_shard.sv to loosen"; exit 1; fi
+	$(call sim_files,loose,$(ECO_PROBE_DIR),$(patsubst $(ECO_SRC)/rtl/iba_shard.sv,$(ECO_PROBE_LOOSE),$(ECO_RTL)),$(ECO_BENCH))
+	-$(call simulate_bench,$(ECO_PROBE_DIR)/loose.f,iba_tb,+test=paired_queue_overflow) > $(ECO_PROBE_DIR)/loose.log 2>&1
+	@grep -h '^FIGURE ' $(ECO_PROBE_DIR)/loose.log
+	@if grep -q '^FIGURE e5_fifo_overflow 1$$' $(ECO_PROBE_DIR)/loose.log && grep -q 'iba_key_fifo\.sv:' $(ECO_PROBE_DIR)/loose.log; \
+	  then echo "overflow of the loosened admission found as expected"; \
+	  else echo "make test_eco_probe: the loosened admission's overflow was not found"; exit 1; fi
