@@ -308,15 +308,20 @@ SIGNOFF_THREADS := 4
 # SIGNOFF_RECORD=--record adds the run's figures to runs/signoff.csv
 SIGNOFF_RECORD ?=
 
-signoff: gds handoff
+# the frozen database and the ECO database, each with its own configuration, one whole run at a time
+signoff: gds eco_gds handoff
 	@mkdir -p $(BUILD)
-	-$(MAKE) -k check_route check_floorplan equiv check_scan check_reset_x check_vt check_clock; \
+	-$(MAKE) -k check_route check_floorplan equiv check_scan check_reset_x check_vt check_clock eco_equiv; \
 	  echo $$? > $(BUILD)/own_checks.status
 	@echo "signoff run signoff/nosaxa_iba.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff_full"
 	@signoff run signoff/nosaxa_iba.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff_full > $(BUILD)/signoff_full.log 2>&1; \
-	  status=$$?; tail -n 60 $(BUILD)/signoff_full.log; \
-	  if [ "$$(cat $(BUILD)/own_checks.status)" != 0 ]; then echo "make signoff: an own check failed, see above"; exit 1; fi; \
-	  exit $$status
+	  echo $$? > $(BUILD)/signoff_full.status; tail -n 60 $(BUILD)/signoff_full.log
+	@echo "signoff run signoff/nosaxa_iba_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff_eco"
+	@signoff run signoff/nosaxa_iba_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff_eco > $(BUILD)/signoff_eco.log 2>&1; \
+	  echo $$? > $(BUILD)/signoff_eco.status; tail -n 60 $(BUILD)/signoff_eco.log
+	@if [ "$$(cat $(BUILD)/own_checks.status)" != 0 ]; then echo "make signoff: an own check failed, see above"; exit 1; fi
+	@for run in full eco; do if [ "$$(cat $(BUILD)/signoff_$$run.status)" != 0 ]; then \
+	  echo "make signoff: the $$run run did not pass"; exit 1; fi; done
 
 clean:
 	rm -rf $(SYNTH) $(FLOW) $(EQUIV)
@@ -324,9 +329,9 @@ clean:
 # the late ECO on the frozen database
 include eco/eco.mk
 
-# hand-off views, from the ECO database once it exists and from the frozen final database before
+# hand-off views, from the ECO database; HANDOFF_SOURCE=$(FLOW)/final gives the frozen database's
 HANDOFF := $(BUILD)/handoff
-HANDOFF_SOURCE ?= $(if $(wildcard $(ECO)/eco_final.odb),$(ECO)/eco_final,$(FLOW)/final)
+HANDOFF_SOURCE ?= $(ECO)/eco_final
 HANDOFF_CORNERS := slow fast
 HANDOFF_COMMITTED := nosaxa_iba.lef nosaxa_iba_pins.csv $(foreach corner,$(HANDOFF_CORNERS),nosaxa_iba_$(corner).lib)
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,$(HANDOFF_COMMITTED) nosaxa_iba.v nosaxa_iba.gds \
@@ -339,8 +344,8 @@ HANDOFF_UNSTAMP = sed -i '/generated-by: /d'
 
 .PHONY: handoff update_handoff
 
-# the source is stamped, not built here: make route or make eco_layout writes it
-$(HANDOFF)/source.sha: FORCE
+# the source is stamped after make builds it with its own rule
+$(HANDOFF)/source.sha: $(HANDOFF_SOURCE).odb FORCE
 	@test -f $(HANDOFF_SOURCE).odb -a -f $(HANDOFF_SOURCE).def || \
 	  { echo "no database $(HANDOFF_SOURCE).odb and .def: make route, or make eco_layout, first"; exit 1; }
 	$(call stamp,$(HANDOFF_SOURCE).odb $(HANDOFF_SOURCE).def,)

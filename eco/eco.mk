@@ -121,11 +121,14 @@ $(ECO)/frozen_functional.v: $(ECO)/frozen.v
 # the patch: the heap's and the selector's first signals that the change reaches are rebuilt from the
 # patched source and take the loads of their old nets; registers that still differ are rebuilt whole
 ECO_WORDS ?= 256
+ECO_PATCH_OPTIONS ?= --cones synthesis --whole --remove-dead
 
-$(ECO)/patch.txt $(ECO)/patch_report.txt &: $(ECO)/frozen.v $(ECO_REFERENCE)/frozen.json $(ECO_REFERENCE)/patched.json \
-  $(ECO_SYNTH)/nosaxa_iba.v scripts/eco_compares.py scripts/word_logic.py scripts/netlist_logic.py
+$(ECO)/patch.sha: $(ECO)/frozen.v $(ECO_REFERENCE)/frozen.json $(ECO_REFERENCE)/patched.json $(ECO_SYNTH)/nosaxa_iba.v FORCE
+	$(call stamp,$(filter-out FORCE,$^) scripts/eco_compares.py scripts/word_logic.py scripts/netlist_logic.py,words=$(ECO_WORDS) $(ECO_PATCH_OPTIONS))
+
+$(ECO)/patch.txt $(ECO)/patch_report.txt &: $(ECO)/patch.sha
 	python3 scripts/eco_compares.py $(ECO)/frozen.v $(ECO_REFERENCE)/frozen.json $(ECO_REFERENCE)/patched.json \
-	  --libs $(ECO_LIBS) --synthesis $(ECO_SYNTH)/nosaxa_iba.v --hold $(ECO_HELD) --words $(ECO_WORDS) --jobs $(NUM_THREADS) \
+	  --libs $(ECO_LIBS) --synthesis $(ECO_SYNTH)/nosaxa_iba.v --hold $(ECO_HELD) --words $(ECO_WORDS) --jobs $(NUM_THREADS) $(ECO_PATCH_OPTIONS) \
 	  --patch $(ECO)/patch.txt --netlist $(ECO)/patched_logic.v --report $(ECO)/patch_report.txt \
 	  > $(ECO)/patch.log 2>&1 || { tail -20 $(ECO)/patch.log; exit 1; }
 	@head -n 8 $(ECO)/patch_report.txt
@@ -203,7 +206,7 @@ $(ECO)/eco_routed.png: $(ECO)/eco_final.def $(FLOW)/final.def scripts/eco_pictur
 
 eco_picture: $(ECO)/eco_routed.png
 
-# the loads of the review's open items E1, E2 and E5 (doc/design_review.rst) on the patched source, and E5 also on
+# the loads of the design review's open items E1, E2 and E5 on the patched source, and E5 also on
 # the frozen source with the patched bench. Each run prints its figure, its verdict and how often the insertion
 # FIFO's assertions fired; a failing case is a listed miss and does not stop the target, a run without a verdict does
 ECO_PROBE_DIR := $(ECO)/probe

@@ -18,7 +18,7 @@ import sys
 
 import numpy as np
 
-from netlist_logic import Library, Netlist, Simulation
+from netlist_logic import Library, Netlist, Simulation, constant
 from word_logic import Reference, Evaluation, SEQUENTIAL_TYPES, as_int
 
 WORK = {}
@@ -100,6 +100,24 @@ class Builder:
         self.values[net] = CELLS[kind][1](*[self.values[n] for n in nets])
         self.cache[key] = net
         return net
+
+    def copy(self, master, inputs, outputs):
+        """A copy of a library cell on the given input nets (constants as 1'b0 and 1'b1)."""
+        cell = self.library.cells[master]
+        number = self.fresh()
+        name = f"ecx_cell_{number}"
+        connections = dict(inputs)
+        values = tuple(self.values[inputs[p]] if inputs.get(p) not in ("1'b0", "1'b1", None)
+                       else (self.one if inputs.get(p) == "1'b1" else self.zero) for p in cell["inputs"])
+        made = {}
+        for pin in outputs:
+            net = f"ecx_net_{number}" if len(outputs) == 1 else f"ecx_net_{number}_{pin}"
+            connections[pin] = net
+            self.new_nets.append(net)
+            self.values[net] = cell["code"][pin](values, self.zero, self.one)
+            made[pin] = net
+        self.added[name] = (master, connections)
+        return made
 
     def positive(self, literal):
         net, inverted = literal
@@ -388,6 +406,8 @@ class Patcher:
     def new_register(self, bit, cell):
         name = self.bit_name[bit]
         instance = self.register_names.get(name, name + "$_DFF_P_")
+        if instance in self.builder.added:
+            return (self.builder.added[instance][1]["QN"], True)
         best = None
         for other, frozen_instance in self.registers.items():
             size = 0
@@ -515,6 +535,158 @@ class Patcher:
         return target
 
 
+class SynthesisCones:
+    """Cones of the patched synthesis copied into the laid-out netlist, down to its registers (paired by
+    name), ports and macro outputs. The synthesis is timing-driven and proved against the patched source,
+    so a copied cone is right by construction where its registers correspond, and it is no deeper than the
+    synthesis made it."""
+
+    def __init__(self, patcher, synthesis, held):
+        self.patcher = patcher
+        self.synthesis = synthesis
+        self.library = patcher.library
+        self.held = held
+        self.memo = {}
+        self.pending = []
+        self.registers = {}
+        for name, master in synthesis.masters.items():
+            cell = self.library.cells.get(master)
+            if cell is not None and cell["sequential"] and "$" in name:
+                self.registers[name.split("$")[0]] = name
+        self.copies = 0
+        self.registers_added = 0
+        self.ties = {}
+
+    def register_data(self, name):
+        instance = self.registers.get(name)
+        if instance is None:
+            raise RuntimeError(f"no register {name} in the patched synthesis")
+        return self.synthesis.instances[instance]["D"]
+
+    def macro_input(self, instance, pin):
+        connections = self.synthesis.instances.get(instance)
+        if connections is None or pin not in connections:
+            raise RuntimeError(f"no macro pin {instance}/{pin} in the patched synthesis")
+        return connections[pin]
+
+    def leaf(self, net, instance, pin):
+        netlist = self.patcher.netlist
+        master = self.synthesis.masters[instance]
+        cell = self.library.cells.get(master)
+        if cell is not None and cell["sequential"] and "$" in instance:
+            base = instance.split("$")[0]
+            frozen = self.patcher.registers.get(base)
+            added = self.patcher.builder.added.get(instance)
+            if frozen is None and added is not None:
+                return (added[1]["QN"], pin == "Q")
+            if frozen is None:
+                return self.new_register(instance, base, pin)
+            connections = netlist.instances[frozen]
+            if pin in connections:
+                return (connections[pin], False)
+            other = {"Q": "QN", "QN": "Q"}.get(pin)
+            if other in connections:
+                return (connections[other], True)
+            raise RuntimeError(f"register {frozen} has no output for {instance}/{pin}")
+        connections = netlist.instances.get(instance)
+        if connections is None or pin not in connections:
+            raise RuntimeError(f"no laid-out pin {instance}/{pin} for the synthesis net {net}")
+        return (connections[pin], False)
+
+    # a register that the frozen synthesis removed: a plain flop clocked like its nearest named neighbour
+    def new_register(self, instance, base, pin):
+        patcher = self.patcher
+        reference = patcher.reference
+        bit = reference.named_bit.get(base)
+        if bit is None:
+            raise RuntimeError(f"new register {base} is not named in the patched source")
+        best = None
+        for other, frozen_instance in patcher.registers.items():
+            size = 0
+            while size < min(len(other), len(base)) and other[size] == base[size]:
+                size += 1
+            if best is None or size > best[0]:
+                best = (size, frozen_instance)
+        clock = patcher.netlist.instances[best[1]]["CLK"]
+        output = f"ecx_sq_{self.registers_added}"
+        self.registers_added += 1
+        patcher.builder.new_nets.append(output)
+        patcher.builder.added[instance] = (patcher.register_master, {"CLK": clock, "QN": output})
+        patcher.builder.values[output] = ~patcher.new_values.bit(bit)
+        self.pending.append((instance, self.synthesis.instances[instance]["D"]))
+        literal = (output, True)
+        return literal if pin == "Q" else (output, False)
+
+    def literal(self, net):
+        synthesis = self.synthesis
+        memo = self.memo
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in memo:
+                stack.pop()
+                continue
+            bit = constant(current)
+            if bit is not None:
+                memo[current] = ("1'b1", False) if bit else ("1'b0", False)
+                stack.pop()
+                continue
+            alias = synthesis.aliases.get(current)
+            if alias is not None:
+                if alias not in memo:
+                    stack.append(alias)
+                    continue
+                memo[current] = memo[alias]
+                stack.pop()
+                continue
+            if current in synthesis.inputs:
+                if current not in self.patcher.netlist.inputs:
+                    raise RuntimeError(f"no input port {current} in the laid-out netlist")
+                else:
+                    memo[current] = (current, False)
+                stack.pop()
+                continue
+            driver = synthesis.driver.get(current)
+            if driver is None:
+                raise RuntimeError(f"synthesis net {current} has no driver")
+            instance, pin = driver
+            master = synthesis.masters[instance]
+            if not self.library.is_logic(master):
+                memo[current] = self.leaf(current, instance, pin)
+                stack.pop()
+                continue
+            cell = self.library.cells[master]
+            connections = synthesis.instances[instance]
+            needed = [connections[p] for p in cell["inputs"] if p in connections and connections[p] not in memo]
+            if needed:
+                stack.extend(needed)
+                continue
+            builder = self.patcher.builder
+            inputs = {p: self.net(memo[connections[p]]) for p in cell["inputs"] if p in connections}
+            outputs = builder.copy(master, inputs, [p for p in cell["outputs"] if p in connections])
+            for output_pin, new_net in outputs.items():
+                memo[connections[output_pin]] = (new_net, False)
+            self.copies += 1
+            stack.pop()
+        return memo[net]
+
+    # a constant input comes from a tie cell of the copy's own, since the router has no net for it
+    def net(self, literal):
+        builder = self.patcher.builder
+        bit = builder.constant(literal)
+        if bit is None:
+            return builder.positive(literal)
+        if bit not in self.ties:
+            master, pin = ("TIEHIx1_ASAP7_75t_L", "H") if bit else ("TIELOx1_ASAP7_75t_L", "L")
+            self.ties[bit] = builder.copy(master, {}, [pin])[pin]
+        return self.ties[bit]
+
+    def finish_registers(self):
+        while self.pending:
+            instance, data = self.pending.pop()
+            self.patcher.builder.added[instance][1]["D"] = self.net(self.literal(data))
+
+
 def write_netlist(netlist, path, source_path, added, new_nets):
     """The netlist as Verilog, with the patch's cells and nets, for the next patch step."""
     with open(source_path) as handle:
@@ -580,6 +752,14 @@ def main():
     parser.add_argument("--changed", default=r"u_step\.(right_before_left|left_before_carried|right_before_carried|"
                         r"carried_before_node)$|^u_select\.later|\.u_shard\.promotion_blocked$",
                         help="named wires that the change redefines")
+    parser.add_argument("--cones", choices=("source", "synthesis"), default="source",
+                        help="what an exact rebuild copies: the patched source's cells or the patched synthesis")
+    parser.add_argument("--whole", action="store_true",
+                        help="every input that the change reaches is copied from the patched synthesis, with no frontiers")
+    parser.add_argument("--changed-only", action="store_true",
+                        help="with --whole, copy only the inputs that differ from the patched source on a search seed")
+    parser.add_argument("--remove-dead", action="store_true",
+                        help="laid-out logic left without loads is removed")
     parser.add_argument("--verbose", action="store_true")
     parser.add_argument("--patch", required=True)
     parser.add_argument("--netlist", required=True)
@@ -628,10 +808,19 @@ def main():
             if "$" in name:
                 patcher.register_names[name.split("$")[0]] = name
 
+    cones = None
+    if arguments.cones == "synthesis" or arguments.whole:
+        if not arguments.synthesis:
+            raise RuntimeError("--cones synthesis and --whole need --synthesis")
+        cones = SynthesisCones(patcher, Netlist(arguments.synthesis, library), held)
+
     # endpoints: register inputs by register name, macro inputs by instance and pin
     def register_inputs(reference):
         inputs = {}
-        names = {bit: name for name, bit in reference.named_bit.items()}
+        # a register's own name comes first among the names of its output, as in the evaluation
+        names = {}
+        for name, bit in reference.named_bit.items():
+            names.setdefault(bit, name)
         for name, cell in reference.cells.items():
             if cell["type"] in SEQUENTIAL_TYPES:
                 for q, d in zip(cell["connections"]["Q"], cell["connections"]["D"]):
@@ -704,7 +893,7 @@ def main():
     named = sorted((rank.get(bit, 0), name) for name, bit in new_reference.named_bit.items()
                    if scope.search(name) and not isinstance(bit, str))
     frontiers = []
-    for _, name in named:
+    for _, name in (named if not arguments.whole else []):
         old_bit = old_reference.named_bit.get(name)
         if old_bit is None or isinstance(old_bit, str):
             continue
@@ -762,10 +951,41 @@ def main():
                  and locate(name) not in patcher.rewired]
     print(f"{len(endpoints)} register and macro inputs reached by the changed compares, {len(untouched)} with an untouched input",
           flush=True)
+    mismatched = []
+
+    def copied(name):
+        if "/" in name:
+            net = cones.macro_input(*name.split("/", 1))
+        else:
+            net = cones.register_data(name)
+        literal = cones.literal(net)
+        cones.finish_registers()
+        expected = new_values.bit(inputs_of[id(new_reference)][name])
+        if (patcher.builder.value(literal) != expected).any():
+            mismatched.append(name)
+        return literal
+
+    def as_net(literal):
+        return cones.net(literal) if cones is not None else patcher.builder.positive(literal)
+
+    def exact(name):
+        if cones is not None:
+            return copied(name)
+        return patcher.realize_exact(inputs_of[id(new_reference)][name])
+
     rebuilt = []
+    if arguments.whole:
+        untouched = [name for name in endpoints if locate(name) is not None]
+        if arguments.changed_only:
+            # only inputs whose function the change alters on some search seed; the others keep their logic
+            changed_inputs = set()
+            for seed, found in zip(search_seeds, differing_on(search_seeds, new_reference)):
+                changed_inputs |= {name for name in found if name not in baseline[seed]}
+            untouched = [name for name in untouched if name in changed_inputs]
+            print(f"{len(untouched)} reached inputs change on the search seeds", flush=True)
     for name in untouched:
         instance, pin = locate(name)
-        net = patcher.builder.positive(patcher.realize_exact(inputs_of[id(new_reference)][name]))
+        net = as_net(exact(name))
         if net != frozen.instances[instance][pin]:
             patcher.rewired[(instance, pin)] = net
             frozen.instances[instance][pin] = net
@@ -774,14 +994,17 @@ def main():
 
     # inputs named in the rebuild list are built again from the patched source alone, and so are inputs
     # that still differ on a search seed
-    def rebuild_exactly(names, exact=True):
+    def rebuild_exactly(names, exact_build=True):
         for name in sorted(names):
             place = locate(name)
             if place is None:
                 raise RuntimeError(f"no register or macro input {name} in the laid-out netlist")
             instance, pin = place
-            realize = patcher.realize_exact if exact else patcher.realize
-            net = patcher.builder.positive(realize(inputs_of[id(new_reference)][name]))
+            if exact_build:
+                literal = exact(name)
+            else:
+                literal = patcher.realize(inputs_of[id(new_reference)][name])
+            net = as_net(literal)
             patcher.rewired[(instance, pin)] = net
             frozen.instances[instance][pin] = net
             rebuilt.append(name)
@@ -814,11 +1037,39 @@ def main():
             break
         # a first rebuild may reuse laid-out nets; an input that differs again is built from the source alone
         again = residual & set(rebuilt)
-        rebuild_exactly(residual - again, exact=False)
+        rebuild_exactly(residual - again, exact_build=cones is not None)
         rebuild_exactly(again)
         print(f"{len(residual)} register and macro inputs rebuilt, {len(again)} of them exactly, "
               f"{len(patcher.builder.added)} new cells", flush=True)
-    print(f"{len(patcher.new_registers)} new registers", flush=True)
+    print(f"{len(patcher.new_registers) + (cones.registers_added if cones else 0)} new registers", flush=True)
+    if cones is not None:
+        print(f"{cones.copies} cells copied from the patched synthesis, {len(mismatched)} copied inputs "
+              f"apart from the patched source on the first seed", flush=True)
+
+    # laid-out logic that the patch leaves without loads goes, and so does the logic that only fed it
+    removed = []
+    if arguments.remove_dead:
+        merge()
+        outputs = set(frozen.outputs)
+        dead = set()
+        changed_any = True
+        while changed_any:
+            changed_any = False
+            for name, connections in frozen.instances.items():
+                if name in dead or name in patcher.builder.added or keep.search(name):
+                    continue
+                if not library.is_logic(frozen.masters[name]):
+                    continue
+                driven = [net for pin, net in connections.items() if frozen.is_output(name, pin)]
+                if not driven:
+                    continue
+                if any(net in outputs or any(load not in dead for load, _ in frozen.loads.get(net, []))
+                       for net in driven):
+                    continue
+                dead.add(name)
+                changed_any = True
+        removed = sorted(dead)
+        print(f"{len(removed)} laid-out cells left without loads are removed", flush=True)
     print(f"{len(frontiers)} frontiers, {len(patcher.builder.added)} new cells, {len(patcher.rewired)} pins moved",
           flush=True)
 
@@ -835,10 +1086,11 @@ def main():
             examples.setdefault(group, name)
     differing = differing_groups
     report = [f"frontiers {len(frontiers)}", f"cells added {len(patcher.builder.added)}",
+              f"cells removed {len(removed)}",
               f"pins moved {len(patcher.rewired)}",
               "added masters " + " ".join(f"{m}:{c}" for m, c in
                                           collections.Counter(m for m, _ in patcher.builder.added.values()).most_common()),
-              f"register and macro inputs rebuilt {len(rebuilt)}", f"new registers {len(patcher.new_registers)}",
+              f"register and macro inputs rebuilt {len(rebuilt)}", f"new registers {len(patcher.new_registers) + (cones.registers_added if cones else 0)}",
               f"register and macro inputs still differing {sum(differing.values())} (over {len(arguments.check_seeds)} seeds)"]
     report += [f"  {group} {count} e.g. {examples[group]}" for group, count in differing.most_common()]
     report.append("frontiers")
@@ -859,6 +1111,8 @@ def main():
                 handle.write(f"connect {name} {pin} {net}\n")
         for (instance, pin), net in patcher.rewired.items():
             handle.write(f"rewire {instance} {pin} {net}\n")
+        for name in removed:
+            handle.write(f"remove {name}\n")
     write_netlist(frozen, arguments.netlist, arguments.frozen, patcher.builder.added, patcher.builder.new_nets)
     if differing:
         print(f"eco_compares: {sum(differing.values())} register and macro inputs still differ from the patched source")
