@@ -114,17 +114,26 @@ define signoff_step
 	  esac
 endef
 
-# the source checks and the layout share nothing, so they run side by side; the source checks are mostly
-# the simulator's compiles, which use one core each
-CI_CHECK_JOBS ?= 4
+# the source checks and the layout share nothing, so they run side by side. The sign-off command builds the
+# bench once for each of its checks and runs its checks one after another, so the bench, the mutants and
+# the coverage go to three runs of their own, each in its own folder.
+CI_CHECK_JOBS ?= 2
 
-.PHONY: ci_source ci_layout
+.PHONY: ci_bench ci_mutants ci_coverage ci_reset_x ci_layout
 ci:
-	$(MAKE) -j 2 --output-sync=target ci_source ci_layout
+	$(MAKE) -j 5 --output-sync=target ci_bench ci_mutants ci_coverage ci_reset_x ci_layout
 
-ci_source: SIGNOFF_JOBS := $(CI_CHECK_JOBS)
-ci_source:
-	$(call signoff_step,--only lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage,signoff_ci,PARTIAL OPEN)
+ci_bench ci_mutants ci_coverage: SIGNOFF_JOBS := $(CI_CHECK_JOBS)
+ci_bench:
+	$(call signoff_step,--only lock$(comma)design$(comma)bench,signoff_ci,PARTIAL OPEN)
+
+ci_mutants:
+	$(call signoff_step,--only mutants,signoff_ci_mutants,PARTIAL OPEN)
+
+ci_coverage:
+	$(call signoff_step,--only coverage,signoff_ci_coverage,PARTIAL OPEN)
+
+ci_reset_x:
 	$(MAKE) check_reset_x test_check_reset_x
 
 ci_layout:
