@@ -22,19 +22,20 @@ $(EQUIV)/reference.v: $(EQUIV)/reference.sha
 	  --threads $(EQUIV_THREADS) --findings $(EQUIV)/reference.findings -o $@ $(SOURCES) \
 	  > $(EQUIV)/reference.log 2>&1 || { tail -20 $(EQUIV)/reference.log; exit 1; }
 
-# one checker run: job name, netlist. eqcheck refuses a path through a symbolic link and inputs in its
-# working folder, so it runs in the real build folder and every path of the job is relative to that, one
-# folder down. The exit code goes to JOB.status, and only 0 is a proof.
+# one checker run: job name, netlist, and optionally the job template and the golden design. eqcheck refuses
+# a path through a symbolic link and inputs in its working folder, so it runs in the real build folder and
+# every path of the job is relative to that, one folder down. The exit code goes to JOB.status, and only 0
+# is a proof.
 define equiv_run
 	@libraries=$$(printf "'%s', " $(EQUIV_LIBS)); \
-	sed -e 's|@REFERENCE@|$(patsubst $(BUILD)/%,%,$(EQUIV))/reference.v|g' \
+	sed -e 's|@REFERENCE@|$(patsubst $(BUILD)/%,%,$(or $(4),$(EQUIV)/reference.v))|g' \
 	    -e 's|@NETLIST@|$(patsubst $(BUILD)/%,%,$(2))|' \
 	    -e "s|@LIBRARIES@|$${libraries%, }|" \
 	    -e 's|@HINTS@|$(patsubst $(BUILD)/%,%,$(SYNTH))/stages|' \
 	    -e 's|@THREADS@|$(EQUIV_THREADS)|' -e 's|@WALL@|$(EQUIV_WALL_S)|' -e 's|@MEMORY@|$(EQUIV_MEMORY_GB)|' \
 	    -e 's|@REPORT@|$(patsubst $(BUILD)/%,%,$(EQUIV))/$(1).json|' \
 	    -e 's|@LOG@|$(patsubst $(BUILD)/%,%,$(EQUIV))/$(1).detail.log|' \
-	    tools/equiv.yaml > $(EQUIV)/$(1).yaml
+	    $(or $(3),tools/equiv.yaml) > $(EQUIV)/$(1).yaml
 	@rm -f $(EQUIV)/$(1).json $(EQUIV)/$(1).status
 	@echo "eqcheck --config $(EQUIV)/$(1).yaml   ($(2))"
 	@cd "$$(realpath $(BUILD))" && { eqcheck --config $(patsubst $(BUILD)/%,%,$(EQUIV))/$(1).yaml \
@@ -88,3 +89,13 @@ $(ECO_REFERENCE)/patched.json: $(BUILD)/eco/src/applied
 	gatesyn ref --top nosaxa_iba -G SHARDS=$(SHARDS) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
 	  --threads $(EQUIV_THREADS) --json $@ -o $(ECO_REFERENCE)/patched.v $(ECO_RTL) \
 	  > $(ECO_REFERENCE)/patched.log 2>&1 || { tail -20 $(ECO_REFERENCE)/patched.log; exit 1; }
+
+# the patched synthesis without its scan output port, as the golden of the ECO netlist's proof register by
+# register; the reference already leaves that port out
+ECO_EQUIV_SYNTH := $(ECO_EQUIV)/synthesis.v
+EQUIV_PAIRED_JOB := tools/equiv_paired.yaml
+
+$(ECO_EQUIV_SYNTH): $(BUILD)/eco/synth/nosaxa_iba.v
+	@mkdir -p $(ECO_EQUIV)
+	sed -e 's/, scan_in, scan_out);$$/, scan_in);/' -e 's/^  output \[15:0\] scan_out;$$/  wire [15:0] scan_out;/' $< > $@
+	@if grep -q 'output .*scan_out' $@ || grep -q 'scan_out);$$' $@; then echo "$@: scan_out is still a port"; exit 1; fi
