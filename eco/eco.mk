@@ -142,13 +142,28 @@ $(ECO)/patched_functional.v: $(ECO)/patched.odb flow/eco_netlist.tcl
 	BUILD_DIR=$(BUILD) DATABASE=$< NETLIST=$(ECO)/patched_netlist.v FUNCTIONAL=$@ $(LAYOUT) flow/eco_netlist.tcl \
 	  > $(ECO)/patched_netlist.log 2>&1 || { tail -20 $(ECO)/patched_netlist.log; exit 1; }
 
+# the patched source against its synthesis, proved as make equiv proves the frozen design
+$(ECO_EQUIV)/synthesis.status: EQUIV := $(ECO_EQUIV)
+$(ECO_EQUIV)/synthesis.status: SYNTH := $(ECO_SYNTH)
+$(ECO_EQUIV)/synthesis.status: $(ECO_EQUIV)/reference.v $(ECO_EQUIV_SYNTH)
+	$(call equiv_run,synthesis,$(ECO_EQUIV_SYNTH))
+
+define eco_synthesis_proved
+	@status=$$(cat $(ECO_EQUIV)/synthesis.status); if [ "$$status" != 0 ]; then \
+	  echo "the patched synthesis is not proved equal to the patched source (exit $$status)"; \
+	  tail -20 $(ECO_EQUIV)/synthesis.log; exit 1; fi
+endef
+
+# the patch copies the patched synthesis's cones, so the patched netlist is proved against that synthesis
+# register by register, and through it against the patched source
 .PHONY: eco_patch_equiv
 eco_patch_equiv: EQUIV := $(ECO_EQUIV)
 eco_patch_equiv: SYNTH := $(ECO_SYNTH)
-eco_patch_equiv: $(ECO_EQUIV)/reference.v $(ECO)/patched_functional.v $(ECO_SYNTH)/nosaxa_iba.v
-	$(call equiv_run,patched,$(ECO)/patched_functional.v)
+eco_patch_equiv: $(ECO_EQUIV)/synthesis.status $(ECO)/patched_functional.v
+	$(eco_synthesis_proved)
+	$(call equiv_run,patched,$(ECO)/patched_functional.v,$(EQUIV_PAIRED_JOB),$(ECO_EQUIV_SYNTH))
 	@status=$$(cat $(EQUIV)/patched.status); if [ "$$status" != 0 ]; then \
-	  echo "make eco_patch_equiv: the patched netlist is not proved equal to the patched source (exit $$status)"; \
+	  echo "make eco_patch_equiv: the patched netlist is not proved equal to the patched synthesis (exit $$status)"; \
 	  tail -20 $(EQUIV)/patched.log; exit 1; fi
 
 $(ECO)/eco_final.odb $(ECO)/eco_final.def $(ECO)/eco_final.v $(ECO)/eco_summary.txt &: $(ECO)/patch.txt \
@@ -164,9 +179,8 @@ $(ECO)/eco_final.gds: $(ECO)/eco_final.def scripts/write_gds.py
 
 eco_gds: $(ECO)/eco_final.gds
 
-# equivalence of the ECO netlist with the patched source, with the frozen build's job and the patched
-# synthesis as hints; the frozen netlist against the same reference must not be proved (the checker ends
-# it as inconclusive, since the changed registers leave it no relation between the two)
+# equivalence of the ECO netlist with the patched source, in two proofs as for the patch alone. The frozen
+# netlist against the patched synthesis must not be proved: it lacks the new registers and the new compare.
 ECO_FUNCTIONAL := $(ECO)/eco_final_functional.v
 
 $(ECO_FUNCTIONAL): $(ECO)/eco_final.odb flow/eco_netlist.tcl
@@ -177,17 +191,18 @@ $(ECO_FUNCTIONAL): $(ECO)/eco_final.odb flow/eco_netlist.tcl
 eco_equiv test_eco_equiv: EQUIV := $(ECO_EQUIV)
 eco_equiv test_eco_equiv: SYNTH := $(ECO_SYNTH)
 
-eco_equiv: $(ECO_EQUIV)/reference.v $(ECO_FUNCTIONAL) $(ECO_SYNTH)/nosaxa_iba.v
-	$(call equiv_run,eco,$(ECO_FUNCTIONAL))
+eco_equiv: $(ECO_EQUIV)/synthesis.status $(ECO_FUNCTIONAL)
+	$(eco_synthesis_proved)
+	$(call equiv_run,eco,$(ECO_FUNCTIONAL),$(EQUIV_PAIRED_JOB),$(ECO_EQUIV_SYNTH))
 	@status=$$(cat $(EQUIV)/eco.status); if [ "$$status" != 0 ]; then \
-	  echo "make eco_equiv: the ECO netlist is not proved equal to the patched source (exit $$status)"; \
+	  echo "make eco_equiv: the ECO netlist is not proved equal to the patched synthesis (exit $$status)"; \
 	  tail -20 $(EQUIV)/eco.log; exit 1; fi
 
-test_eco_equiv: $(ECO_EQUIV)/reference.v $(ECO)/frozen_functional.v $(ECO_SYNTH)/nosaxa_iba.v
-	$(call equiv_run,frozen,$(ECO)/frozen_functional.v)
+test_eco_equiv: $(ECO_EQUIV_SYNTH) $(ECO)/frozen_functional.v
+	$(call equiv_run,frozen,$(ECO)/frozen_functional.v,$(EQUIV_PAIRED_JOB),$(ECO_EQUIV_SYNTH))
 	@status=$$(cat $(EQUIV)/frozen.status); \
 	  if [ "$$status" = 1 -o "$$status" = 2 ] && grep -Eq '"verdict": *"(NOT-EQUIVALENT|INCONCLUSIVE)"' $(EQUIV)/frozen.json; then \
-	    echo "frozen netlist not proved against the patched source, as expected (exit $$status)"; \
+	    echo "frozen netlist refused against the patched synthesis, as expected (exit $$status)"; \
 	  else echo "make test_eco_equiv: the frozen netlist was not refused (exit $$status)"; exit 1; fi
 
 # the cells that the ECO removed or moved, written under [frozen] except of its configuration

@@ -750,12 +750,14 @@ def main():
     parser.add_argument("--check-seeds", type=int, nargs="+", default=[31, 37, 41, 109, 113, 127],
                         help="seeds of the last check alone, none of which chose what was rebuilt")
     parser.add_argument("--changed", default=r"u_step\.(right_before_left|left_before_carried|right_before_carried|"
-                        r"carried_before_node)$|^u_select\.later|\.u_shard\.promotion_blocked$",
+                        r"carried_before_node)$|^u_select\.(later|winner)|\.u_shard\.promotion_blocked$",
                         help="named wires that the change redefines")
     parser.add_argument("--cones", choices=("source", "synthesis"), default="source",
                         help="what an exact rebuild copies: the patched source's cells or the patched synthesis")
     parser.add_argument("--whole", action="store_true",
                         help="every input that the change reaches is copied from the patched synthesis, with no frontiers")
+    parser.add_argument("--seed-by-values", action="store_true",
+                        help="also take every named signal whose value differs between the sources as changed")
     parser.add_argument("--changed-only", action="store_true",
                         help="with --whole, copy only the inputs that differ from the patched source on a search seed")
     parser.add_argument("--remove-dead", action="store_true",
@@ -779,11 +781,31 @@ def main():
         if cell is not None and cell["sequential"] and "$" in name:
             registers[name.split("$")[0]] = name
 
+    # a register's output may carry several names in a reference (a port of its module, a wire of its
+    # parent); the one that names the laid-out or the synthesized register stands for all of them
+    synthesis_registers = set()
+    if arguments.synthesis:
+        with open(arguments.synthesis) as handle:
+            for match in re.finditer(r"\\(\S+?)\$_\w+_? ", handle.read()):
+                synthesis_registers.add(match.group(1))
+    preferred_name = {}
+    for reference in (old_reference, new_reference):
+        names_of_bit = collections.defaultdict(list)
+        for name, bit in reference.named_bit.items():
+            names_of_bit[bit].append(name)
+        for names in names_of_bit.values():
+            chosen = next((n for n in names if n in registers), None) or \
+                next((n for n in names if n in synthesis_registers), None) or names[0]
+            for name in names:
+                if name not in preferred_name or chosen in registers:
+                    preferred_name[name] = chosen
+
     def sources(simulation):
         def source(kind, key):
             if kind == "port":
                 return simulation.value.get(key, simulation.zero)
             if kind == "register":
+                key = preferred_name.get(key, key)
                 instance = registers.get(key)
                 if instance is None:
                     return simulation.source((key, "Q"))
@@ -803,6 +825,7 @@ def main():
     patcher = Patcher(frozen, new_reference, old_reference, library, simulation, old_values, new_values,
                       registers, keep)
     patcher.RARE = arguments.rare
+    patcher.bit_name = {bit: preferred_name.get(name, name) for bit, name in patcher.bit_name.items()}
     if arguments.synthesis:
         for name in Netlist(arguments.synthesis, library).instances:
             if "$" in name:
@@ -820,7 +843,7 @@ def main():
         # a register's own name comes first among the names of its output, as in the evaluation
         names = {}
         for name, bit in reference.named_bit.items():
-            names.setdefault(bit, name)
+            names.setdefault(bit, preferred_name.get(name, name))
         for name, cell in reference.cells.items():
             if cell["type"] in SEQUENTIAL_TYPES:
                 for q, d in zip(cell["connections"]["Q"], cell["connections"]["D"]):
@@ -929,6 +952,17 @@ def main():
     # the random words show
     compare = re.compile(arguments.changed)
     reached = set(new_reference.named_bit[name] for name in new_reference.named_bit if compare.search(name))
+    if arguments.seed_by_values:
+        # every named signal whose value the change alters on the words, or that only the patched source has
+        for name, bit in new_reference.named_bit.items():
+            if isinstance(bit, str):
+                continue
+            if bit not in new_values.value:
+                continue
+            old_bit = old_reference.named_bit.get(name)
+            if old_bit is None or isinstance(old_bit, str) or old_bit not in old_values.value or \
+                    (old_values.bit(old_bit) != new_values.bit(bit)).any():
+                reached.add(bit)
     loads = collections.defaultdict(list)
     for cell in new_reference.cells.values():
         if cell["type"] in SEQUENTIAL_TYPES:
