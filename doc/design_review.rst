@@ -311,7 +311,10 @@ accepted (last table). A test is named by its testbench run
      - serious
      - open: the head could offer an in-profile key that waits at the FIFO
        front, or the guarantee has to name how often the shard is picked
-     - none
+     - bench case ``rare_pick_rate`` (``make eco_probe``): 14% on the
+       patched source, with the shard picked once in about 1,137 cycles
+       and the VF's in-profile key waiting about 5,400 cycles for the heap,
+       against the 1,024 cycles of section Key admission. Listed miss.
    * - E2
      - Two shards picked in turn with about 100 keyed VFs each. Three
        doorbells of idle VFs of one shard leave three keys in its FIFO for
@@ -321,7 +324,9 @@ accepted (last table). A test is named by its testbench run
      - serious
      - open: bound the admission's whole count rather than the FIFO's keys,
        or give promotions their own entry ahead of waiting keys
-     - none
+     - bench case ``held_queue_rate`` (``make eco_probe``): 0% over the ten
+       refills after the doorbells on the patched source, 100% over the
+       three before them. Listed miss.
    * - E3
      - The count of section Insertion FIFO is not a worst case: two picks on
        an empty FIFO can add two keys, the carried-in promotion key adds
@@ -344,8 +349,12 @@ accepted (last table). A test is named by its testbench run
      - In the frozen design a promotion is refused only on a full heap, so in
        a shard picked every other cycle whose heap has room each paired VF
        keeps one more key in the FIFO, and about nine paired VFs could
-       overflow it. This was found by reasoning and has not been run.
-     - serious if confirmed
-     - open: the late ECO's bound of three keys prevents it; the frozen
-       database is not changed
-     - none
+       overflow it. This was found by reasoning.
+     - not confirmed
+     - none needed on this load: the frozen rule still lets only one
+       promotion key of a shard wait in the FIFO at a time
+     - bench case ``paired_queue_overflow`` (``make eco_probe``): nine
+       paired VFs in a shard picked every other cycle, on the patched and
+       the frozen source, leave the FIFO without overflow and its
+       assertions silent. ``make test_eco_probe`` loosens the doorbell
+       admission by six keys in a copy and sees the overflow.

@@ -209,26 +209,26 @@ is full, so the committed-rate guarantee covers two committed-rate VFs of a
 shard whose heap is full (specification, sections Promotion and
 Committed-rate guarantee).
 
-The patch step reads the frozen and the patched source as word-level
-references and simulates both with the routed netlist from shared random
-values of the registers, ports and macro outputs. Where a named signal of
-the heap, the selector or the promotion bound changes, the routed net of
-its old value takes the new value, built from the patched source's cells,
-and keeps its loads. Register and macro inputs that the change reaches
-outside those nets, the low bits of the heap's child counts, values that
-the random values hardly ever toggle, and inputs that still differ on any
-of 20 seeds are built from the patched source alone. The result is checked
-on six further seeds, and against the patched source by the equivalence
-check on the frozen database with the patch alone (``make
-eco_patch_equiv``) and on the ECO layout (``make eco_equiv``). The ECO is
-not closed: see the README for its state.
+The patch step finds the register and macro inputs that the change
+reaches: every named signal of the patched source whose value differs
+from the frozen source's on shared random values of the registers, ports
+and macro outputs, or that only the patched source has, and all that
+follows from it up to the next registers. Each such input takes the cone
+of the patched synthesis down to the routed registers (paired by name),
+ports and macro outputs, and the routed logic that is then left without
+loads is removed. The synthesis is proved equal to the patched source,
+and the patched netlist is proved equal to the synthesis register by
+register (``make eco_patch_equiv`` on the frozen database with the patch
+alone, ``make eco_equiv`` on the ECO layout). The patched netlist is also
+compared with the patched source on the random values of 26 seeds.
 
 Hand-off
 --------
 
-``make handoff`` writes every view into ``build/handoff``. It takes the ECO
-database once ``make eco_layout`` has built it, and the frozen final
-database (``make route``) before that. The LEF, the pin order and both
+``make handoff`` writes every view into ``build/handoff`` from the ECO
+database, which it builds first (``make eco_layout``).
+``HANDOFF_SOURCE=build/flow/final`` gives the frozen database's views
+instead. The LEF, the pin order and both
 Liberty views are also committed in ``handoff/``, and the sign-off run
 compares them with the ones just built. ``make update_handoff`` copies new
 views there.
