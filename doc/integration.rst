@@ -199,9 +199,11 @@ the interface document (section Ordering and collisions), under which the
 order within a shard was free. Every heap compare and the selector's
 compare take the VF index as the last key. The change goes into the frozen
 routed database as a functional ECO. The outline, pins, pin order, ports
-and the places of every frozen cell are kept, so the LEF and the pin order
-do not change, and the netlist, GDS, SPEF and Liberty views are rebuilt
-from the ECO database.
+and macros are kept, and so is every other frozen cell, except the old
+logic of the changed register inputs, which is removed, and seven cells
+that timing repair resized and the legalizer moved (run 022). The LEF and
+the pin order do not change, and the netlist, GDS, SPEF and Liberty views
+are rebuilt from the ECO database.
 
 The ECO also changes the promotion rule. A promotion is refused while the
 shard's insertion FIFO holds three keys or more, instead of while the heap
