@@ -143,7 +143,7 @@ ci_layout:
 	$(MAKE) stitch cts route
 	$(MAKE) check_route
 	$(MAKE) equiv test_equiv
-	$(MAKE) check_scan test_check_scan check_vt test_check_vt test_check_clock
+	$(MAKE) check_scan test_check_scan check_vt test_check_vt test_check_clock eco_equiv test_eco_equiv
 
 # scan chains stitched by location, then clock trees and timing repair at both corners
 $(FLOW)/stitch.sha: $(FLOW)/place.odb FORCE
