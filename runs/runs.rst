@@ -305,3 +305,12 @@ the stage did not produce the figure.
      - 0
      - 0
      - \-
+   * - 022 (late ECO, every reached input from the patched synthesis)
+     - 03496d2
+     - ECO stage to GDS, three rounds of repair and routing
+     - +9.8
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - \-
