@@ -97,7 +97,7 @@ through the command's frozen, placement, routing and slack checks: frozen 6 of 6
 func at the slow corner, hold +6.9 ps at the fast corner), failing only on its pending row, which nothing
 failed under any more. The whole run of the ECO configuration on the final layout, on commit 03496d2
 (``--record``, four jobs), had not ended when this record was written, after more than two hours. The
-checks that it had reported by then:
+checks that it had reported by then (``runs/signoff/022_eco_verdicts.txt``):
 
 .. list-table:: Sign-off checks of the whole run (commit 03496d2)
    :header-rows: 1
@@ -110,7 +110,12 @@ checks that it had reported by then:
      - pass
    * - slack, func mode, slow corner
      - setup +9.8 ps (``g_shard[1]`` heap level 1 ``hit_ahead[0]`` to ``node_q[0][21]``), hold +23.7 ps
-   * - bench, gate-level runs, mutants, coverage, DRC, power and drop, the other timing scenes, goals
+   * - slack, func mode, fast corner
+     - setup +241.3 ps, hold +3.8 ps (``g_shard[0]`` heap level 5 ``count_ahead[0][1]`` into the lower heap
+       memory)
+   * - slack, shift mode, typical corner
+     - setup +7,281.1 ps, hold +13.6 ps
+   * - bench, gate-level runs, mutants, coverage, DRC, power and drop, the three other timing scenes, goals
      - not reported by then
 
 Not run: the release bars (``signoff run --release``) of either configuration. A release run of the ECO

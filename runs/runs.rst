@@ -310,7 +310,7 @@ the stage did not produce the figure.
      - ECO stage to GDS, three rounds of repair and routing
      - +9.8
      - 0
-     - +4.5
+     - +3.8
      - 0
      - 0
      - \-
