@@ -336,15 +336,32 @@ accepted (last table). A test is named by its testbench run
        most (seven under looser readings of the timing), so no overflow was
        found.
      - gap in the text
-     - open: the derivation is to be written again from the admission rule
-     - none
+     - Text rewritten: section Insertion FIFO derives the bound on a key
+       count (the admission count without a scrub at the read stage and the
+       pick of the cycle). Only admissions and picks raise it, and it never
+       passes eight, or seven while a promotion key waits, so the FIFO holds
+       at most seven keys whatever the heap's room and never overflows. The
+       design is not changed.
+     - Derivation in the specification, section Insertion FIFO. A search of
+       a cycle model of the patched shard's admission, RMW stages and heap
+       steps, with every choice left free, found at most seven keys in the
+       FIFO, a key count of eight and an admission count of ten. Bench
+       coverage: none.
    * - E4
      - A refused promotion is not queued, so the margin of one grant length
        in ``B >= R * W + 2 * len`` covers a retry only within ``len / R``
        ticks, and one refusal at a scrub loses most of a walk's refill.
      - gap in the text
-     - open
-     - none
+     - Text rewritten: sections Promotion and Committed-rate guarantee state
+       that a refused promotion is not kept and that the VF's next attempt
+       is its next doorbell or scrub RMW or its excess key's grant. The
+       spare grant length covers a next attempt within ``len / R`` ticks,
+       and one ``d`` ticks later loses up to ``R * d - len`` bytes, up to
+       ``R * W - len`` at the next scrub. The guarantee asks that no
+       promotion of the VF be refused, or that its next attempt follow each
+       refusal within ``len / R`` ticks.
+     - Derivation in the specification, section Committed-rate guarantee.
+       Bench coverage: none.
    * - E5
      - In the frozen design a promotion is refused only on a full heap, so in
        a shard picked every other cycle whose heap has room each paired VF

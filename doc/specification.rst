@@ -255,6 +255,16 @@ hold after the meter refresh:
 The bound on the FIFO holds from the late ECO on. The frozen database
 refuses instead every promotion while the shard's heap is full.
 
+A promotion that the FIFO refuses is not kept, and the shard does not try
+it again. The RMW does the rest of its work, and the VF is left keyed as
+excess and unpaired with its tokens unspent. Its next attempt is the first
+of these: its next doorbell RMW or scrub RMW, either of which can promote
+it, or the grant of its excess key, whose re-key is in profile when the
+tokens cover its new grant length (section Keying). The next scrub comes
+within a walk of 2,048 cycles, while a doorbell or the excess key's turn
+can come later or not at all. Section Committed-rate guarantee states what
+a refusal costs.
+
 Each FIFO entry carries a promotion bit. The shard's flag rises at the edge
 that writes a promotion key into the FIFO and falls when that entry leaves
 it, so the RMW one stage behind already sees the flag, and at most one
@@ -299,23 +309,42 @@ however many other VFs of the block are backlogged as excess, when:
 - its grant length is ``len`` (4,096 bytes with a standing backlog) and
   ``B >= R * W + 2 * len``, where ``W = 2048 / p`` is the number of ticks in
   a scrub walk at one tick every ``p`` cycles (512 at the fastest tick,
-  section Meter time width). The scrubber refreshes every VF within 2,048
-  cycles, so the bucket never fills between two promotions, with one grant
-  length to spare for a promotion that waits for the FIFO. With 16-bit burst
-  and token fields this holds up to ``R = (65,535 - 2 * len) / W``, which is
-  112 bytes per tick at 4 KB grants and the fastest tick;
+  section Meter time width). A run of in-profile grants without a refusal
+  ends with fewer than ``len`` tokens, and the scrubber refreshes every VF
+  within 2,048 cycles, so the VF's next attempt (section Promotion) finds
+  fewer than ``len + R * W`` tokens, one grant length below ``B``. With
+  16-bit burst and token fields this holds up to
+  ``R = (65,535 - 2 * len) / W``, which is 112 bytes per tick at 4 KB
+  grants and the fastest tick;
 - the committed rates of the VFs of one shard, in bytes per cycle, add up to
   less than the shard's throughput of 2,048 bytes per cycle (one grant of
   4,096 bytes every two cycles), and those of the block to less than the
   DMA credits return;
-- its promotions find at most two keys in the shard's insertion FIFO
-  (section Promotion). While every heap step carries a removal, the FIFO
-  holds no more than the shard's keys beyond its heap's entries, which are
-  one for each keyed VF beyond the entries and one for each paired VF. In a
-  shard whose 256 VFs are all keyed and whose heap is full, the FIFO then
-  holds at most the 256th VF's key and one key for each other paired VF, so
-  the guarantee covers two committed-rate VFs of the shard at a time. The
-  run ``committed_rate`` has one.
+- none of its promotions is refused, or the VF's next attempt follows each
+  refusal within ``len / R`` ticks (below). A promotion is refused while
+  another promotion key of the shard waits in the insertion FIFO or the
+  FIFO holds three keys or more (section Promotion). While every heap step
+  carries a removal, the FIFO holds no more than the shard's keys beyond
+  its heap's entries, which are one for each keyed VF beyond the entries
+  and one for each paired VF. In a shard whose 256 VFs are all keyed and
+  whose heap is full, the FIFO then holds at most the 256th VF's key and
+  one key for each other paired VF, so the count refuses no promotion
+  while the shard has at most two committed-rate VFs. A promotion of one
+  of them is still refused while the other's promotion key waits, until a
+  removal carries that key in. The run ``committed_rate`` has one
+  committed-rate VF.
+
+A refused promotion is not kept (section Promotion), and the grant length
+that ``B`` holds beyond ``len + R * W`` is the only margin for it. It
+covers the refusal when the VF's next attempt comes within ``len / R``
+ticks (about 41 ticks at 100 bytes per tick and 4 KB grants). An attempt
+``d`` ticks after the refusal can find the bucket stopped at ``B``, and up
+to ``R * d - len`` bytes of the committed rate are then lost. When the next
+attempt is the VF's next scrub, ``d`` is up to ``W``, and one refusal loses
+up to ``R * W - len`` bytes, most of a walk's refill (47,104 of 51,200
+bytes at 100 bytes per tick, 4 KB grants and the fastest tick). A second
+refusal in a row can find the bucket full, and it then loses the whole
+refill up to the next attempt.
 
 A review of the late ECO's bound found loads that meet these conditions and
 still miss the rate: a full heap in a shard that is seldom picked, where a
@@ -483,46 +512,88 @@ Insertion FIFO
 ~~~~~~~~~~~~~~
 
 A key that cannot enter the heap at once waits in the shard's insertion
-FIFO of eight entries. The shard raises ``db_ready``, a register, only while
-the FIFO has room for every key that can still arrive. These are the keys in
-the FIFO, every RMW in the pipeline that can key (grants, doorbells and,
-since they can promote, scrubs), every doorbell waiting for its slot, one
-entry for a promotion key while none waits, and three more for the cycles
-before ``db_ready`` falls. No key is ever dropped.
+FIFO of eight entries. At most one key enters in a cycle, from the math
+stage: the key of a doorbell that makes its VF newly backlogged, the re-key
+of a grant, or the promotion key of a doorbell, scrub or grant RMW. A heap
+step takes the front key when the FIFO holds one in the step's cycle, so a
+key is taken in the cycle after the edge that writes it at the earliest.
+A step starts with every pick and, while the heap has room, as an insertion
+of its own, and two steps are at least two cycles apart (section Heap).
 
-A doorbell is admitted only while this count, without the three, is at most
-five, so admissions alone take it to six. A pick that finds the FIFO empty
-adds one, since its grant can key. A removal that carries a promotion key in
-adds one that stays while the VF is paired, because the grant's key takes
-the promotion key's place in the FIFO and the reserved entry is counted
-again. A promotion is therefore made only while the FIFO holds at most two
-keys (``PROMOTION_QUEUE_LIMIT = 3`` in ``iba_shard``). At its math stage the
-count is then at most seven, and the removal that later carries the
-promotion key in adds the eighth:
+The shard raises ``db_ready``, a register, for the next cycle only while
+the doorbell register will then hold at most one doorbell and the
+admission count is at most six. The admission count is the sum of these
+entries:
+
+- the keys in the FIFO,
+- one entry reserved for a promotion key while none waits,
+- the keys at the math and operand stages,
+- the grants, doorbells and scrubs at the read stage,
+- the doorbells in the doorbell register and one accepted in the cycle,
+- one for a pick in the cycle, whether or not one comes.
+
+The bound is derived on the key count, which is the admission count
+without the scrub at the read stage and the pick of the cycle. A scrub
+makes no key except a promotion key, which the reserved entry covers, and a
+pick's grant is counted at the read stage from the next cycle on. The key
+count rises by one for each accepted doorbell and for each pick. It falls
+by one for each key other than a promotion key that a heap step takes, and
+for each grant or doorbell at the read stage that makes no key. A key that
+moves from the pipeline into the FIFO leaves it as it is. A promotion key
+fills the reserved entry when it is written and frees it when a step takes
+it, so it leaves the count as it is too. A pick therefore raises the key
+count only when its step takes no key or takes the promotion key.
+
+Three facts hold the key count to eight:
+
+#. A doorbell is accepted only if the key count was at most five in the
+   cycle before, because ``db_ready`` is registered. The count is then at
+   most seven in the cycle of the admission, one more coming from a pick
+   in the cycle before.
+#. A pick that finds the FIFO empty finds a key count of at most six: the
+   reserved entry, one key at each of the math, operand and read stages
+   and two doorbells. It leaves at most seven, and this holds for each of
+   two picks that find the FIFO empty.
+#. A promotion is made only while the FIFO holds at most two keys
+   (``PROMOTION_QUEUE_LIMIT = 3`` in ``iba_shard``) and no promotion key,
+   and its own RMW holds the math stage without a key, so the key count is
+   at most seven when the promotion key is written (table below). While
+   that key waits, the FIFO is not empty and every pick before the one
+   that carries it in takes another key, so only admissions raise the
+   count, to seven at most. The pick that carries the key in takes the
+   count to eight at most, and the reserved entry is then free again.
 
 .. list-table::
    :header-rows: 1
    :widths: 70 30
 
-   * - Entries
+   * - Key count at a promotion
      - Keys
    * - Keys in the FIFO
      - 2
    * - The promotion key, in the reserved entry
      - 1
-   * - RMWs at the read and operand stages
+   * - Key at the operand stage, and a grant or doorbell at the read stage
      - 2
-   * - Doorbells in the doorbell queue, and one accepted in the cycle
+   * - Doorbells in the doorbell register, or one there and one accepted
      - 2
-   * - The key more that the promotion leaves once a removal carries it in
+   * - Count when the promotion key is written
+     - 7
+   * - Grant of the pick that carries the promotion key in
      - 1
-   * - Total
+   * - Count after that pick, with the reserved entry free
      - 8
 
-No other promotion is made before that removal, and admissions stop at a
-count of six, so the count never passes the depth of eight and the FIFO
-never overflows, whatever the heap's room. A limit of four keys would allow
-nine.
+Every rise of the key count is an admission or a pick, so the count never
+passes eight, and it passes seven only while no promotion key waits, when
+the reserved entry is one of the eight. The FIFO therefore holds at most
+seven keys, whatever the heap's room, and never overflows. The admission
+count can pass eight, since a scrub at the read stage and the pick of the
+cycle are added to the key count, but neither adds a key to the FIFO. A
+search of a cycle model of these rules, with the picks, the slots, the
+doorbells and the outcome of every RMW left free, found at most seven keys
+in the FIFO, a key count of at most eight and an admission count of at
+most ten.
 
 Scrubber
 ~~~~~~~~
@@ -566,10 +637,10 @@ wait in the intake for longer than 1,024 cycles (``axi_under_load``). Keys
 of shards that are picked less often enter at once. This is a property of
 the heap's one step every two cycles, not a fault, and it misses no stated
 requirement: the grants per cycle hold while it lasts, and so does the
-committed rate of a VF that is already keyed while its promotions find at
-most two keys in the FIFO (section Committed-rate guarantee), and a FIFO
-held at three keys or more refuses promotions. A newly
-backlogged VF of such a shard, committed rate or not, waits for admission.
+committed rate of a VF that is already keyed while none of its promotions
+is refused (section Committed-rate guarantee). A FIFO held at three keys or
+more refuses promotions. A newly backlogged VF of such a shard, committed
+rate or not, waits for admission.
 
 Throughput
 ----------
