@@ -15,7 +15,7 @@ SHIFT_SDC := constraints/shift.sdc
 SETTINGS := flow/settings.tcl
 STAGE_ENV := BUILD_DIR=$(BUILD) NETLIST=$(SYNTH)/nosaxa_iba.v SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC)
 
-.PHONY: all synth floorplan place picture check_floorplan test_check_floorplan ci stitch cts route check_route gds eco \
+.PHONY: all synth floorplan place picture check_floorplan test_check_floorplan check_fifo_bound test_check_fifo_bound ci stitch cts route check_route gds eco \
   check_scan test_check_scan check_reset_x test_check_reset_x check_vt test_check_vt check_clock test_check_clock signoff clean FORCE
 .DELETE_ON_ERROR:
 
@@ -97,6 +97,18 @@ test_check_floorplan:
 	  if [ $$status -eq 1 ] && grep -q 'FAIL' $(BUILD)/check_floorplan_bad.txt; then echo "bad case refused as expected"; \
 	  else echo "the check passed a bad floorplan"; exit 1; fi
 
+# worst-case keys in a shard's insertion FIFO under the admission rule (specification, section Insertion
+# FIFO); the failing case drops the two entries of margin that db_ready keeps
+check_fifo_bound:
+	python3 scripts/fifo_bound.py
+
+test_check_fifo_bound:
+	@mkdir -p $(BUILD)
+	python3 scripts/fifo_bound.py --margin 0 > $(BUILD)/check_fifo_bound_bad.txt 2>&1; \
+	  status=$$?; cat $(BUILD)/check_fifo_bound_bad.txt; \
+	  if [ $$status -eq 1 ] && grep -q 'FAIL' $(BUILD)/check_fifo_bound_bad.txt; then echo "bad case refused as expected"; \
+	  else echo "the check passed an admission without margin"; exit 1; fi
+
 # continuous integration
 # each sign-off run gets its own folder, and a verdict other than the accepted ones stops the target
 SIGNOFF_JOBS ?= $(NUM_THREADS)
@@ -135,6 +147,7 @@ ci_coverage:
 
 ci_reset_x:
 	$(MAKE) check_reset_x test_check_reset_x
+	$(MAKE) check_fifo_bound test_check_fifo_bound
 
 ci_layout:
 	$(MAKE) place
@@ -332,7 +345,7 @@ SIGNOFF_RECORD ?=
 # the frozen database and the ECO database, each with its own configuration, one whole run at a time
 signoff: gds eco_gds handoff
 	@mkdir -p $(BUILD)
-	-$(MAKE) -k check_route check_floorplan equiv check_scan check_reset_x check_vt check_clock eco_equiv; \
+	-$(MAKE) -k check_route check_floorplan equiv check_scan check_reset_x check_vt check_clock check_fifo_bound eco_equiv; \
 	  echo $$? > $(BUILD)/own_checks.status
 	@echo "signoff run signoff/nosaxa_iba.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff_full"
 	@signoff run signoff/nosaxa_iba.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff_full > $(BUILD)/signoff_full.log 2>&1; \

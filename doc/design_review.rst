@@ -342,11 +342,13 @@ accepted (last table). A test is named by its testbench run
        passes eight, or seven while a promotion key waits, so the FIFO holds
        at most seven keys whatever the heap's room and never overflows. The
        design is not changed.
-     - Derivation in the specification, section Insertion FIFO. A search of
-       a cycle model of the patched shard's admission, RMW stages and heap
-       steps, with every choice left free, found at most seven keys in the
-       FIFO, a key count of eight and an admission count of ten. Bench
-       coverage: none.
+     - Derivation in the specification, section Insertion FIFO, and
+       ``make check_fifo_bound`` (in CI), which searches every reachable
+       state of a cycle model of the patched shard's admission, RMW stages
+       and heap steps, with every choice left free, and finds at most seven
+       keys in the FIFO. Its failing case drops the margin of ``db_ready``
+       and finds eight. The model is written from the text and the source,
+       and is not proved equal to the RTL. Bench coverage: none.
    * - E4
      - A refused promotion is not queued, so the margin of one grant length
        in ``B >= R * W + 2 * len`` covers a retry only within ``len / R``

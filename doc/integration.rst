@@ -207,9 +207,12 @@ are rebuilt from the ECO database.
 
 The ECO also changes the promotion rule. A promotion is refused while the
 shard's insertion FIFO holds three keys or more, instead of while the heap
-is full, so the committed-rate guarantee covers two committed-rate VFs of a
-shard whose heap is full (specification, sections Promotion and
-Committed-rate guarantee).
+is full. With a full heap, the FIFO's count then refuses no promotion while
+the shard has at most two committed-rate VFs, though one VF's promotion is
+still refused while the other's promotion key waits, and a refused
+promotion is not kept (specification, sections Promotion and Committed-rate
+guarantee). The design review's items E1 and E2 remain open against this
+rule.
 
 The patch step finds the register and macro inputs that the change
 reaches: every named signal of the patched source whose value differs

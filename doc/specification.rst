@@ -590,10 +590,11 @@ the reserved entry is one of the eight. The FIFO therefore holds at most
 seven keys, whatever the heap's room, and never overflows. The admission
 count can pass eight, since a scrub at the read stage and the pick of the
 cycle are added to the key count, but neither adds a key to the FIFO. A
-search of a cycle model of these rules, with the picks, the slots, the
-doorbells and the outcome of every RMW left free, found at most seven keys
-in the FIFO, a key count of at most eight and an admission count of at
-most ten.
+search of every reachable state of a cycle model of these rules, with the
+picks, the slots, the doorbells, the heap's room and the outcome of every
+RMW left free, finds at most seven keys in the FIFO and an admission count
+of at most ten (``make check_fifo_bound``). Without the two entries of
+margin in ``db_ready`` it finds eight keys, and nine with one entry less.
 
 Scrubber
 ~~~~~~~~
