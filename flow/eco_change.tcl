@@ -273,6 +273,24 @@ foreach inst $fixed { $inst setPlacementStatus PLACED }
 # only the new cells move: every other cell is locked for the legalizer
 legalize_new $places
 
+# frozen cells keep their masters and their sites through every repair below: the resizer legalizes the
+# buffers that it inserts by shifting the cells beside them a site or two, and those beside them are mostly
+# frozen cells, so they are locked and marked dont-touch until the last round
+set kept_sizes {}
+set kept_places {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $places $name]} continue
+  if {![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend kept_sizes $inst
+  }
+  if {[$inst getPlacementStatus] eq "PLACED" && [lindex [dict get $places $name] 0] eq [$inst getLocation]} {
+    $inst setPlacementStatus LOCKED
+    lappend kept_places $inst
+  }
+}
+
 # timing repair only where a scene is negative. The old nets keep their extracted parasitics, and the nets
 # whose pins changed get estimates; estimates for every net read 250 ps worse than the extraction and made
 # the repair resize a third of the design.
@@ -339,6 +357,9 @@ foreach round {2 3 4} {
   puts [format "eco: setup %.1f ps, hold %.1f ps and %d router markers after round %d" \
     [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}] [llength $markers] $round]
 }
+
+foreach inst $kept_sizes { $inst setDoNotTouch 0 }
+foreach inst $kept_places { $inst setPlacementStatus PLACED }
 
 # placed cells that moved or changed size, against the start
 set moved 0
