@@ -314,3 +314,12 @@ the stage did not produce the figure.
      - 0
      - 0
      - \-
+   * - 023 (whole sign-off of the late ECO)
+     - 75923d5
+     - whole sign-off run on run 022's layout, built again; SIGNOFF OPEN on the two listed cell goals
+     - +9.8
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - \-
