@@ -199,9 +199,10 @@ the interface document (section Ordering and collisions), under which the
 order within a shard was free. Every heap compare and the selector's
 compare take the VF index as the last key. The change goes into the frozen
 routed database as a functional ECO. The outline, pins, pin order, ports
-and macros are kept, and so is every other frozen cell, except the old
-logic of the changed register inputs, which is removed, and seven cells
-that timing repair resized and the legalizer moved (run 022). The LEF and
+and macros are kept, and so is every other frozen cell at its site and
+size, except the old logic of the changed register inputs, which is
+removed (run 025). Frozen cells stay locked through the ECO's timing
+repair, which sizes and buffers only the new logic. The LEF and
 the pin order do not change, and the netlist, GDS, SPEF and Liberty views
 are rebuilt from the ECO database.
 

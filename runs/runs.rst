@@ -323,3 +323,21 @@ the stage did not produce the figure.
      - 0
      - 0
      - \-
+   * - 024 (release runs)
+     - 75923d5, 598d8ca
+     - release bars: frozen SIGNOFF PASS, ECO SIGNOFF FAIL on the listed cells-added goal
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - 025 (late ECO, frozen cells locked through repair)
+     - 598d8ca
+     - ECO stage to GDS and whole sign-off run; SIGNOFF OPEN on the cells-added goal
+     - +14.6
+     - 0
+     - +2.4
+     - 0
+     - 0
+     - \-

@@ -32,16 +32,16 @@ nosaxa_iba_eco,bench_newly_keyed_doorbells_per_kcycle_granting,288
 nosaxa_iba_eco,bench_newly_keyed_doorbells_per_kcycle_held,518
 nosaxa_iba_eco,bench_newly_keyed_doorbells_per_kcycle_rekeying,52
 nosaxa_iba_eco,bench_one_shard_grants_per_kcycle,500
-nosaxa_iba_eco,cell_area_um2,17884.4
+nosaxa_iba_eco,cell_area_um2,17875.3
 nosaxa_iba_eco,core_area_um2,59663.7
 nosaxa_iba_eco,die_area_um2,61837.9
 nosaxa_iba_eco,excepted_endpoints,40
 nosaxa_iba_eco,exceptions,10
-nosaxa_iba_eco,hold_slack_ns,0.003805
+nosaxa_iba_eco,hold_slack_ns,0.002446
 nosaxa_iba_eco,max_delays_ns,2.7027
 nosaxa_iba_eco,period_ns,0.9009
-nosaxa_iba_eco,power_mw,324.961
-nosaxa_iba_eco,setup_slack_ns,0.009799
+nosaxa_iba_eco,power_mw,324.93
+nosaxa_iba_eco,setup_slack_ns,0.014626
 nosaxa_iba_eco,synth_cells,97276
 nosaxa_iba_eco,timed_endpoints,92483
-nosaxa_iba_eco,wire_length_um,918008
+nosaxa_iba_eco,wire_length_um,917264
