@@ -118,8 +118,10 @@ $(ECO)/frozen_functional.v: $(ECO)/frozen.v
 	BUILD_DIR=$(BUILD) DATABASE=$(FLOW)/final.odb NETLIST=$(ECO)/frozen_copy.v FUNCTIONAL=$@ $(LAYOUT) flow/eco_netlist.tcl \
 	  > $(ECO)/frozen_functional.log 2>&1 || { tail -20 $(ECO)/frozen_functional.log; exit 1; }
 
-# the patch: the heap's and the selector's first signals that the change reaches are rebuilt from the
-# patched source and take the loads of their old nets; registers that still differ are rebuilt whole
+# the patch: every register and macro input that the change reaches takes its cone from the patched
+# synthesis, and the old logic left without loads is removed. With --rectify added, laid-out gates that
+# compute the asked function of their inputs stay and pass the asks on, nets proved equal are reused, and
+# only the rest is copied (Rectifier in scripts/eco_compares.py; tried in run 026, not the default)
 ECO_WORDS ?= 256
 ECO_PATCH_OPTIONS ?= --cones synthesis --whole --remove-dead
 

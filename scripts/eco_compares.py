@@ -8,15 +8,22 @@ value: the new value is built from the patched reference's cells, reusing every 
 value outside the fanout of the changed nets, and the loads of the old net move to the new one. A register
 that the changed compares reach but whose input lies outside that fanout, or that still differs on the
 words, has its whole input rebuilt, and registers that the frozen synthesis removed as unread come back as
-plain flops. The patched netlist is checked against the patched source on seeds of its own."""
+plain flops. The patched netlist is checked against the patched source on seeds of its own.
+
+With --whole, every reached input takes its cone from the patched synthesis instead; with --rectify as
+well, the laid-out gates that can serve stay in place (see Rectifier), and only what they cannot serve is
+copied."""
 
 import argparse
 import collections
+import itertools
 import multiprocessing
 import re
 import sys
 
 import numpy as np
+
+sys.setrecursionlimit(200000)
 
 from netlist_logic import Library, Netlist, Simulation, constant
 from word_logic import Reference, Evaluation, SEQUENTIAL_TYPES, as_int
@@ -556,6 +563,12 @@ class SynthesisCones:
         self.copies = 0
         self.registers_added = 0
         self.ties = {}
+        # with a rectifier, a synthesis net whose value a laid-out net of unchanged function already has
+        # takes that net instead of a copy; the exact memo copies everything, for inputs built again
+        self.rectifier = None
+        self.reuse = False
+        self.exact_memo = {}
+        self.reused = 0
 
     def register_data(self, name):
         instance = self.registers.get(name)
@@ -619,7 +632,7 @@ class SynthesisCones:
 
     def literal(self, net):
         synthesis = self.synthesis
-        memo = self.memo
+        memo = self.memo if self.reuse else self.exact_memo
         stack = [net]
         while stack:
             current = stack[-1]
@@ -662,6 +675,13 @@ class SynthesisCones:
                 stack.extend(needed)
                 continue
             builder = self.patcher.builder
+            if self.reuse and self.rectifier is not None and len(cell["outputs"]) == 1:
+                found = self.rectifier.reusable(current)
+                if found is not None:
+                    memo[current] = found
+                    self.reused += 1
+                    stack.pop()
+                    continue
             inputs = {p: self.net(memo[connections[p]]) for p in cell["inputs"] if p in connections}
             outputs = builder.copy(master, inputs, [p for p in cell["outputs"] if p in connections])
             for output_pin, new_net in outputs.items():
@@ -685,6 +705,558 @@ class SynthesisCones:
         while self.pending:
             instance, data = self.pending.pop()
             self.patcher.builder.added[instance][1]["D"] = self.net(self.literal(data))
+
+
+class Rectifier:
+    """A patch that keeps the laid-out logic wherever it can serve. Each reached register or macro input
+    asks for the function of its net in the patched synthesis. Going from the inputs back towards the
+    sources, a laid-out net all of whose loads ask for one function either has it already (on the words),
+    or its gate computes the same function of its inputs as the synthesis gate that drives the asked net
+    (buffers and inverters followed on both sides, inputs paired by the truth tables), and then the gate
+    stays and its inputs ask in turn; otherwise the asked value is brought in from the patched synthesis,
+    reusing laid-out nets of unchanged function, and the loads move to it. A gate that stays with new
+    inputs changes its function, and so does every net after it up to the inputs that asked: those nets
+    are never reused."""
+
+    def __init__(self, patcher, cones):
+        self.patcher = patcher
+        self.cones = cones
+        self.netlist = patcher.netlist
+        self.synthesis = cones.synthesis
+        self.library = patcher.library
+        self.builder = patcher.builder
+        self.zero = self.builder.zero
+        self.one = self.builder.one
+        self.new_values = {}
+        self.requirement = {}
+        self.state = {}
+        self.mapping_cache = {}
+        self.kind_cache = {}
+        self.proved = {}
+        self.stats = collections.Counter()
+        cones.rectifier = self
+
+    def rare(self, value):
+        return min(Patcher.ones(value), Patcher.ones(~value)) < self.patcher.RARE
+
+    def new_value(self, net):
+        """The value of a net of the patched synthesis on the words."""
+        memo = self.new_values
+        synthesis = self.synthesis
+        library = self.library
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in memo:
+                stack.pop()
+                continue
+            bit = constant(current)
+            if bit is not None:
+                memo[current] = self.one if bit else self.zero
+                stack.pop()
+                continue
+            alias = synthesis.aliases.get(current)
+            if alias is not None:
+                if alias not in memo:
+                    stack.append(alias)
+                    continue
+                memo[current] = memo[alias]
+                stack.pop()
+                continue
+            if current in synthesis.inputs:
+                memo[current] = self.builder.values[current]
+                stack.pop()
+                continue
+            driver = synthesis.driver.get(current)
+            if driver is None:
+                raise RuntimeError(f"synthesis net {current} has no driver")
+            instance, pin = driver
+            master = synthesis.masters[instance]
+            if not library.is_logic(master):
+                cell = library.cells.get(master)
+                base = instance.split("$")[0]
+                if cell is not None and cell["sequential"] and "$" in instance and \
+                        base not in self.patcher.registers and instance not in self.builder.added:
+                    value = self.patcher.new_values.bit(self.patcher.reference.named_bit[base])
+                    memo[current] = value if pin == "Q" else ~value
+                else:
+                    memo[current] = self.builder.value(self.cones.leaf(current, instance, pin))
+                stack.pop()
+                continue
+            cell = library.cells[master]
+            connections = synthesis.instances[instance]
+            needed = [connections[p] for p in cell["inputs"] if p in connections and connections[p] not in memo]
+            if needed:
+                stack.extend(needed)
+                continue
+            values = tuple(memo[connections[p]] if p in connections else self.zero for p in cell["inputs"])
+            for output in cell["outputs"]:
+                if output in connections:
+                    memo[connections[output]] = cell["code"][output](values, self.zero, self.one)
+            stack.pop()
+        return memo[net]
+
+    def target_value(self, literal):
+        value = self.new_value(literal[0])
+        return ~value if literal[1] else value
+
+    def old_value(self, net):
+        value = self.patcher.simulation.net_value(net)
+        if value is None:
+            raise RuntimeError(f"laid-out net {net} has no value")
+        return value
+
+    # truth tables over all input combinations of a one-output cell
+    @staticmethod
+    def patterns(count):
+        size = 1 << count
+        words = max(1, size // 64)
+        columns = []
+        for position in range(count):
+            bits = ((np.arange(words * 64) >> position) & 1).astype(np.uint64)
+            if size < 64:
+                bits[size:] = 0
+            column = np.zeros(words, dtype=np.uint64)
+            for word in range(words):
+                chunk = bits[word * 64:(word + 1) * 64]
+                column[word] = np.uint64(int(sum(int(b) << k for k, b in enumerate(chunk))))
+            columns.append(column)
+        mask = np.full(words, np.uint64(0xFFFFFFFFFFFFFFFF))
+        if size < 64:
+            mask[0] = np.uint64((1 << size) - 1)
+        return columns, mask
+
+    def kind(self, master):
+        """'buffer', 'inverter', 'gate' (one output) or None."""
+        if master in self.kind_cache:
+            return self.kind_cache[master]
+        cell = self.library.cells.get(master)
+        result = None
+        if cell is not None and "code" in cell and len(cell["outputs"]) == 1 and cell["inputs"]:
+            if len(cell["inputs"]) == 1:
+                columns, mask = self.patterns(1)
+                output = next(iter(cell["code"].values()))
+                table = output(tuple(columns), np.zeros(1, np.uint64), ~np.zeros(1, np.uint64)) & mask
+                result = "buffer" if (table == columns[0]).all() else \
+                    "inverter" if (table == (~columns[0] & mask)).all() else "gate"
+            else:
+                result = "gate"
+        self.kind_cache[master] = result
+        return result
+
+    def mappings(self, old_master, new_master, inverted):
+        """Pairings of the synthesis gate's inputs to the laid-out gate's under which the laid-out gate
+        computes the synthesis gate's function (its complement if inverted)."""
+        key = (old_master, new_master, inverted)
+        if key in self.mapping_cache:
+            return self.mapping_cache[key]
+        old = self.library.cells[old_master]
+        new = self.library.cells[new_master]
+        found = []
+        count = len(old["inputs"])
+        if count == len(new["inputs"]) and count <= 9:
+            columns, mask = self.patterns(count)
+            zero = np.zeros(len(mask), np.uint64)
+            old_table = next(iter(old["code"].values()))(tuple(columns), zero, ~zero) & mask
+            new_code = next(iter(new["code"].values()))
+            if count <= 4:
+                candidates = itertools.permutations(range(count))
+            elif sorted(old["inputs"]) == sorted(new["inputs"]):
+                groups = collections.defaultdict(list)
+                for position, pin in enumerate(new["inputs"]):
+                    groups[re.match(r"[A-Za-z]+", pin).group(0)].append(position)
+                group_lists = list(groups.values())
+
+                def grouped():
+                    for choice in itertools.product(*(itertools.permutations(g) for g in group_lists)):
+                        permutation = [0] * count
+                        for group, chosen in zip(group_lists, choice):
+                            for source, target in zip(group, chosen):
+                                permutation[source] = old["inputs"].index(new["inputs"][target])
+                        yield tuple(permutation)
+                candidates = grouped()
+            else:
+                candidates = []
+            for permutation in candidates:
+                table = new_code(tuple(columns[permutation[i]] for i in range(count)), zero, ~zero) & mask
+                if inverted:
+                    table = ~table & mask
+                if (table == old_table).all():
+                    found.append(permutation)
+        self.mapping_cache[key] = found
+        return found
+
+    def strip(self, literal):
+        """The synthesis literal with buffers and inverters in front of it followed."""
+        net, inverted = literal
+        while True:
+            alias = self.synthesis.aliases.get(net)
+            if alias is not None:
+                net = alias
+                continue
+            driver = self.synthesis.driver.get(net)
+            if driver is None:
+                return net, inverted
+            kind = self.kind(self.synthesis.masters[driver[0]])
+            if kind not in ("buffer", "inverter"):
+                return net, inverted
+            master = self.synthesis.masters[driver[0]]
+            net = self.synthesis.instances[driver[0]][self.library.cells[master]["inputs"][0]]
+            inverted = inverted if kind == "buffer" else not inverted
+
+    def old_through(self, net, inverted):
+        """The laid-out literal with buffers and inverters in front of it followed."""
+        netlist = self.netlist
+        while True:
+            alias = netlist.aliases.get(net)
+            if alias is not None:
+                net = alias
+                continue
+            driver = netlist.driver.get(net)
+            if driver is None:
+                return net, inverted
+            master = netlist.masters[driver[0]]
+            kind = self.kind(master)
+            if kind not in ("buffer", "inverter"):
+                return net, inverted
+            net = netlist.instances[driver[0]][self.library.cells[master]["inputs"][0]]
+            inverted = inverted if kind == "buffer" else not inverted
+
+    def same(self, old_net, old_inverted, new_net, new_inverted):
+        """Proved by structure: the laid-out literal equals the synthesis literal, gate for gate down to
+        the same registers, ports and macro outputs, with buffers and inverters followed and the inputs of
+        each pair of gates paired by their truth tables. The words only order the pairings tried."""
+        old_net, old_inverted = self.old_through(old_net, old_inverted)
+        new_net, new_inverted = self.strip((new_net, new_inverted))
+        key = (old_net, new_net, old_inverted != new_inverted)
+        if key in self.proved:
+            return self.proved[key]
+        self.proved[key] = False
+        result = False
+        flip = old_inverted != new_inverted
+        old_constant = constant(old_net)
+        new_constant = constant(new_net)
+        driver = self.synthesis.driver.get(new_net)
+        old_driver = self.netlist.driver.get(old_net)
+        if new_constant is not None or old_constant is not None:
+            result = new_constant is not None and old_constant is not None and (new_constant != old_constant) == flip
+        elif driver is None or not self.library.is_logic(self.synthesis.masters[driver[0]]):
+            if driver is None:
+                leaf = (new_net, False) if new_net in self.synthesis.inputs else None
+            elif "$" in driver[0] and driver[0].split("$")[0] not in self.patcher.registers and \
+                    self.library.cells.get(self.synthesis.masters[driver[0]], {}).get("sequential"):
+                leaf = None
+            else:
+                leaf = self.cones.leaf(new_net, driver[0], driver[1])
+            if leaf is not None:
+                leaf_net, leaf_inverted = self.old_through(leaf[0], leaf[1])
+                result = leaf_net == old_net and (leaf_inverted != old_inverted) == new_inverted
+        elif old_driver is not None and self.kind(self.netlist.masters[old_driver[0]]) == "gate" and \
+                self.kind(self.synthesis.masters[driver[0]]) == "gate":
+            old_master = self.netlist.masters[old_driver[0]]
+            new_master = self.synthesis.masters[driver[0]]
+            old_pins = self.library.cells[old_master]["inputs"]
+            new_pins = self.library.cells[new_master]["inputs"]
+            old_connections = self.netlist.instances[old_driver[0]]
+            new_connections = self.synthesis.instances[driver[0]]
+            for permutation in self.mappings(old_master, new_master, flip):
+                if all(self.same(old_connections.get(old_pins[permutation[i]], "1'b0"), False,
+                                 new_connections.get(pin, "1'b0"), False) for i, pin in enumerate(new_pins)):
+                    result = True
+                    break
+            if not result:
+                result = self.same_cut(old_net, new_net, flip)
+        self.proved[key] = result
+        return result
+
+    def cone(self, netlist, net, depth, through):
+        """The gates of a cone up to a depth, and its frontier nets, for an exhaustive comparison."""
+        gates = []
+        frontier = []
+        seen = set()
+        level = [net]
+        for step in range(depth + 1):
+            following = []
+            for current in level:
+                if current in seen:
+                    continue
+                seen.add(current)
+                while current in netlist.aliases:
+                    current = netlist.aliases[current]
+                driver = netlist.driver.get(current)
+                if step == depth or constant(current) is not None or driver is None or \
+                        self.kind(netlist.masters[driver[0]]) is None:
+                    frontier.append(current)
+                    continue
+                gates.append(driver[0])
+                cell = self.library.cells[netlist.masters[driver[0]]]
+                following.extend(netlist.instances[driver[0]].get(p, "1'b0") for p in cell["inputs"])
+            level = following
+        frontier = list(dict.fromkeys(frontier))
+        return gates, frontier
+
+    def evaluate(self, netlist, net, values, zero, one):
+        memo = dict(values)
+
+        def value(current):
+            while current not in memo and current in netlist.aliases:
+                current = netlist.aliases[current]
+            if current in memo:
+                return memo[current]
+            bit = constant(current)
+            if bit is not None:
+                return one if bit else zero
+            instance, _ = netlist.driver[current]
+            cell = self.library.cells[netlist.masters[instance]]
+            connections = netlist.instances[instance]
+            inputs = tuple(value(connections.get(p, "1'b0")) for p in cell["inputs"])
+            output = next(p for p in cell["outputs"] if connections.get(p) == current)
+            memo[current] = cell["code"][output](inputs, zero, one)
+            return memo[current]
+        return value(net)
+
+    def same_cut(self, old_net, new_net, flip, limit=10):
+        """Proved on every input combination: the cones of the two nets up to a depth, over frontiers
+        whose synthesis nets are each proved equal to a laid-out frontier net."""
+        for depth in (2, 3):
+            old_gates, old_frontier = self.cone(self.netlist, old_net, depth, True)
+            new_gates, new_frontier = self.cone(self.synthesis, new_net, depth, True)
+            if len(old_frontier) > limit or not old_gates or not new_gates:
+                continue
+            pairing = {}
+            for net in new_frontier:
+                found = None
+                bit = constant(net)
+                if bit is not None:
+                    found = (net, False)
+                else:
+                    value = self.new_value(net)
+                    for candidate in old_frontier:
+                        if constant(candidate) is not None:
+                            continue
+                        old = self.old_value(candidate)
+                        for inverted in (False, True):
+                            if ((~old if inverted else old) == value).all() and \
+                                    self.same(candidate, inverted, net, False):
+                                found = (candidate, inverted)
+                                break
+                        if found:
+                            break
+                if found is None:
+                    break
+                pairing[net] = found
+            else:
+                count = len(old_frontier)
+                columns, mask = self.patterns(count)
+                zero = np.zeros(len(mask), np.uint64)
+                one = ~zero
+                old_values = {net: columns[i] for i, net in enumerate(old_frontier)}
+                new_values = {}
+                for net, (candidate, inverted) in pairing.items():
+                    if constant(candidate) is not None:
+                        new_values[net] = one if constant(candidate) else zero
+                    else:
+                        new_values[net] = ~old_values[candidate] if inverted else old_values[candidate]
+                old_table = self.evaluate(self.netlist, old_net, old_values, zero, one) & mask
+                new_table = self.evaluate(self.synthesis, new_net, new_values, zero, one) & mask
+                if flip:
+                    new_table = ~new_table & mask
+                if (old_table == new_table).all():
+                    self.stats["nets proved on their cones' truth tables"] += 1
+                    return True
+        return False
+
+    def reusable(self, net):
+        """A laid-out net of unchanged function proved equal to a synthesis net, or None."""
+        value = self.new_value(net)
+        for inverted, key in ((False, value.tobytes()), (True, (~value).tobytes())):
+            for candidate in self.patcher.index.get(key, [])[:8]:
+                if candidate not in self.patcher.tainted and self.same(candidate, inverted, net, False):
+                    return (candidate, inverted)
+        return None
+
+    def run(self, targets):
+        netlist = self.netlist
+        library = self.library
+        requirement = self.requirement
+        requirement.update(targets)
+        special = set(netlist.outputs) | set(netlist.aliases.values())
+        rectified = self.patcher.tainted
+        for instance in reversed(self.patcher.simulation.order):
+            master = netlist.masters[instance]
+            cell = library.cells[master]
+            connections = netlist.instances[instance]
+            outputs = [net for pin, net in connections.items() if netlist.is_output(instance, pin)]
+            if len(outputs) != 1 or outputs[0] in special:
+                continue
+            net = outputs[0]
+            loads = netlist.loads.get(net, [])
+            if not loads:
+                continue
+            asked = [requirement.get(load) for load in loads]
+            if any(literal is None for literal in asked):
+                continue
+            first = asked[0]
+            value = self.target_value(first)
+            if any(literal != first and (self.target_value(literal) != value).any() for literal in asked[1:]):
+                self.stats["nets asked for different values"] += 1
+                continue
+            if self.same(net, False, first[0], first[1]):
+                self.state[net] = "kept"
+                self.stats["nets proved to have the asked function"] += 1
+                continue
+            kind = self.kind(master)
+            if kind in ("buffer", "inverter"):
+                source, inverted = first
+                requirement[(instance, cell["inputs"][0])] = (source, inverted if kind == "buffer" else not inverted)
+                self.state[net] = "through"
+                rectified.add(net)
+                self.stats["laid-out buffers and inverters kept"] += 1
+                continue
+            source, inverted = self.strip(first)
+            driver = self.synthesis.driver.get(source)
+            new_master = self.synthesis.masters[driver[0]] if driver else None
+            if kind == "gate" and new_master is not None and self.kind(new_master) == "gate":
+                permutations = self.mappings(master, new_master, inverted)
+                if permutations:
+                    new_cell = library.cells[new_master]
+                    new_connections = self.synthesis.instances[driver[0]]
+
+                    def score(permutation):
+                        total = 0
+                        for position, pin in enumerate(new_cell["inputs"]):
+                            old_net = connections.get(cell["inputs"][permutation[position]])
+                            new_net = new_connections.get(pin)
+                            if old_net is not None and new_net is not None and \
+                                    (self.old_value(old_net) == self.new_value(new_net)).all():
+                                total += 1
+                        return total
+                    best = max(permutations, key=score)
+                    for position, pin in enumerate(new_cell["inputs"]):
+                        requirement[(instance, cell["inputs"][best[position]])] = (new_connections[pin], False)
+                    self.state[net] = "matched"
+                    rectified.add(net)
+                    self.stats["laid-out gates kept with new inputs"] += 1
+                    continue
+            self.state[net] = "replaced"
+            self.stats["laid-out nets replaced"] += 1
+        # every asked input that its net does not serve takes a net of the asked value
+        self.cones.reuse = True
+        moved = {}
+        for (instance, pin), literal in sorted(requirement.items()):
+            net = netlist.instances[instance].get(pin)
+            if self.state.get(net) in ("kept", "through", "matched"):
+                continue
+            if net is not None and net not in rectified and self.same(net, False, literal[0], literal[1]):
+                self.stats["inputs proved to have the asked function"] += 1
+                continue
+            source, inverted = literal
+            built = self.cones.literal(source)
+            new_net = self.cones.net((built[0], built[1] != inverted))
+            if new_net != net:
+                moved[(instance, pin)] = new_net
+        self.cones.finish_registers()
+        self.cones.reuse = False
+        for (instance, pin), new_net in moved.items():
+            self.patcher.rewired[(instance, pin)] = new_net
+            netlist.instances[instance][pin] = new_net
+        self.stats["inputs moved to another net"] = len(moved)
+        self.stats["synthesis nets served by laid-out nets"] = self.cones.reused
+        return moved
+
+    def values_on(self, after):
+        """Values of the patched synthesis's nets on another simulation of the patched netlist, whose
+        registers, ports and macro outputs are the sources."""
+        synthesis = self.synthesis
+        library = self.library
+        memo = {}
+        zero, one = after.zero, after.one
+
+        def value(net):
+            stack = [net]
+            while stack:
+                current = stack[-1]
+                if current in memo:
+                    stack.pop()
+                    continue
+                bit = constant(current)
+                if bit is not None:
+                    memo[current] = one if bit else zero
+                    stack.pop()
+                    continue
+                alias = synthesis.aliases.get(current)
+                if alias is not None:
+                    if alias not in memo:
+                        stack.append(alias)
+                        continue
+                    memo[current] = memo[alias]
+                    stack.pop()
+                    continue
+                if current in synthesis.inputs:
+                    memo[current] = after.net_value(current)
+                    stack.pop()
+                    continue
+                instance, pin = synthesis.driver[current]
+                master = synthesis.masters[instance]
+                if not library.is_logic(master):
+                    leaf_net, inverted = self.cones.leaf(current, instance, pin)
+                    found = after.net_value(leaf_net)
+                    memo[current] = ~found if inverted else found
+                    stack.pop()
+                    continue
+                cell = library.cells[master]
+                connections = synthesis.instances[instance]
+                needed = [connections[p] for p in cell["inputs"] if p in connections and connections[p] not in memo]
+                if needed:
+                    stack.extend(needed)
+                    continue
+                values = tuple(memo[connections[p]] if p in connections else zero for p in cell["inputs"])
+                for output in cell["outputs"]:
+                    if output in connections:
+                        memo[connections[output]] = cell["code"][output](values, zero, one)
+                stack.pop()
+            return memo[net]
+        return value
+
+    def diagnose(self, after, limit=12, value_of=None):
+        """Asked inputs whose value after the patch differs from the asked one, and the first of them: those
+        whose gate's own asked inputs all agree."""
+        netlist = self.netlist
+        wrong = set()
+        for (instance, pin), literal in self.requirement.items():
+            net = netlist.instances[instance].get(pin)
+            value = after.net_value(net) if net is not None else None
+            if value_of is None:
+                target = self.target_value(literal)
+            else:
+                target = value_of(literal[0])
+                target = ~target if literal[1] else target
+            if value is None or (value != target).any():
+                wrong.add((instance, pin))
+        first = []
+        for instance, pin in sorted(wrong):
+            driver = netlist.driver.get(netlist.instances[instance].get(pin))
+            if driver is None:
+                first.append((instance, pin, None))
+                continue
+            inputs = [(driver[0], p) for p in netlist.instances[driver[0]] if not netlist.is_output(driver[0], p)]
+            if not any(key in wrong for key in inputs):
+                first.append((instance, pin, driver[0]))
+        kinds = collections.Counter()
+        for instance, pin, driver in first:
+            net = netlist.instances[instance][pin]
+            kinds[(self.state.get(net), netlist.masters.get(driver, "-") if driver else "-")] += 1
+        print(f"asked inputs apart after the patch: {len(wrong)}, first of them: {len(first)}", flush=True)
+        for (state, master), count in kinds.most_common(limit):
+            print(f"  {state} {master}: {count}", flush=True)
+        for instance, pin, driver in first[:limit]:
+            net = netlist.instances[instance][pin]
+            literal = self.requirement[(instance, pin)]
+            new_driver = self.synthesis.driver.get(self.strip(literal)[0])
+            print(f"  {instance}/{pin} net {net} state {self.state.get(net)} driver {driver} "
+                  f"{netlist.masters.get(driver)} asks {literal} strip {self.strip(literal)} "
+                  f"from {new_driver} {self.synthesis.masters.get(new_driver[0]) if new_driver else None}", flush=True)
+        return wrong
 
 
 def write_netlist(netlist, path, source_path, added, new_nets):
@@ -760,6 +1332,12 @@ def main():
                         help="also take every named signal whose value differs between the sources as changed")
     parser.add_argument("--changed-only", action="store_true",
                         help="with --whole, copy only the inputs that differ from the patched source on a search seed")
+    parser.add_argument("--decision-words", type=int, default=0,
+                        help="words of each decision seed (default: --words)")
+    parser.add_argument("--decision-seeds", type=int, nargs="*", default=[],
+                        help="seeds whose words together choose what is reused (default: the first seed alone)")
+    parser.add_argument("--rectify", action="store_true",
+                        help="with --whole, keep every laid-out gate that can compute the asked function (Rectifier)")
     parser.add_argument("--remove-dead", action="store_true",
                         help="laid-out logic left without loads is removed")
     parser.add_argument("--verbose", action="store_true")
@@ -819,9 +1397,10 @@ def main():
             return simulation.source(key)
         return source
 
-    simulation = Simulation(frozen, arguments.words, held=held, seed=arguments.seeds[0])
-    old_values = Evaluation(old_reference, arguments.words, sources(simulation))
-    new_values = Evaluation(new_reference, arguments.words, sources(simulation))
+    simulation = Simulation(frozen, arguments.decision_words or arguments.words, held=held,
+                            seed=arguments.decision_seeds or arguments.seeds[0])
+    old_values = Evaluation(old_reference, simulation.words, sources(simulation))
+    new_values = Evaluation(new_reference, simulation.words, sources(simulation))
     patcher = Patcher(frozen, new_reference, old_reference, library, simulation, old_values, new_values,
                       registers, keep)
     patcher.RARE = arguments.rare
@@ -1008,7 +1587,32 @@ def main():
         return patcher.realize_exact(inputs_of[id(new_reference)][name])
 
     rebuilt = []
-    if arguments.whole:
+    rectifier = None
+    if arguments.rectify:
+        if not arguments.whole:
+            raise RuntimeError("--rectify needs --whole")
+        rectifier = Rectifier(patcher, cones)
+        targets = {}
+        for name in endpoints:
+            place = locate(name)
+            if place is None:
+                continue
+            net = cones.macro_input(*name.split("/", 1)) if "/" in name else cones.register_data(name)
+            targets[place] = (net, False)
+        moved = rectifier.run(targets)
+        rebuilt = [name for name in endpoints if locate(name) in moved]
+        for key, count in rectifier.stats.items():
+            print(f"{key}: {count}", flush=True)
+        print(f"{len(patcher.builder.added)} new cells after the rectification", flush=True)
+        if arguments.verbose:
+            merge()
+            rectifier.diagnose(Simulation(frozen, arguments.decision_words or arguments.words, held=held,
+                                          seed=arguments.decision_seeds or arguments.seeds[0]))
+            for seed in arguments.check_seeds[:2]:
+                after = Simulation(frozen, arguments.words, held=held, seed=seed)
+                print(f"on check seed {seed}:", flush=True)
+                rectifier.diagnose(after, value_of=rectifier.values_on(after))
+    elif arguments.whole:
         untouched = [name for name in endpoints if locate(name) is not None]
         if arguments.changed_only:
             # only inputs whose function the change alters on some search seed; the others keep their logic
@@ -1017,7 +1621,7 @@ def main():
                 changed_inputs |= {name for name in found if name not in baseline[seed]}
             untouched = [name for name in untouched if name in changed_inputs]
             print(f"{len(untouched)} reached inputs change on the search seeds", flush=True)
-    for name in untouched:
+    for name in (untouched if rectifier is None else []):
         instance, pin = locate(name)
         net = as_net(exact(name))
         if net != frozen.instances[instance][pin]:
@@ -1057,7 +1661,8 @@ def main():
     # the child counts' write decode in the laid-out netlist leans on the old compare's relation to its
     # operands, so a count moved to the new compare can be wrong on a few rare words: they are built anew
     forced = re.compile(arguments.exact)
-    forced_names = [name for name in endpoints if forced.search(name) and locate(name) is not None]
+    forced_names = [name for name in endpoints if forced.search(name) and locate(name) is not None
+                    and rectifier is None]
     rebuild_exactly(forced_names)
     print(f"{len(forced_names)} reached inputs matching {arguments.exact} rebuilt exactly, "
           f"{len(patcher.builder.added)} new cells", flush=True)
@@ -1120,6 +1725,8 @@ def main():
             examples.setdefault(group, name)
     differing = differing_groups
     report = [f"frontiers {len(frontiers)}", f"cells added {len(patcher.builder.added)}",
+              f"laid-out gates kept with new inputs {rectifier.stats['laid-out gates kept with new inputs'] if rectifier else 0}",
+              f"laid-out buffers and inverters kept {rectifier.stats['laid-out buffers and inverters kept'] if rectifier else 0}",
               f"cells removed {len(removed)}",
               f"pins moved {len(patcher.rewired)}",
               "added masters " + " ".join(f"{m}:{c}" for m, c in

@@ -219,10 +219,13 @@ class Simulation:
 
     def __init__(self, netlist, words, seed=7, held=None):
         self.netlist = netlist
-        self.words = words
-        self.seed = seed
+        # several seeds give the words of each in turn, so that a value is judged on all of them
+        self.seeds = tuple(seed) if isinstance(seed, (list, tuple)) else (seed,)
+        self.seed = self.seeds[0]
+        self.seed_words = words
+        self.words = words * len(self.seeds)
         self.held = held or {}
-        self.zero = np.zeros(words, dtype=np.uint64)
+        self.zero = np.zeros(self.words, dtype=np.uint64)
         self.one = ~self.zero
         self.value = {}
         self.run()
@@ -243,8 +246,18 @@ class Simulation:
     def source(self, key):
         if key in self.held:
             return self.one if self.held[key] else self.zero
-        plain_words = self.words // 4
-        tied_words = self.words - plain_words
+        if len(self.seeds) == 1:
+            return self.seed_source(key)
+        blocks = []
+        for seed in self.seeds:
+            self.seed = seed
+            blocks.append(self.seed_source(key))
+        self.seed = self.seeds[0]
+        return np.concatenate(blocks)
+
+    def seed_source(self, key):
+        plain_words = self.seed_words // 4
+        tied_words = self.seed_words - plain_words
         generator, plain = self.random_words(key, plain_words)
         if bit_index(key) is None:
             _, first = self.random_words((key, 1), tied_words)
