@@ -341,3 +341,12 @@ the stage did not produce the figure.
      - 0
      - 0
      - \-
+   * - 026 (late ECO, laid-out gates kept: trial)
+     - 2ffb679, ECO_PATCH_OPTIONS with --rectify
+     - patch and ECO stage to its third round; stopped at extraction on three open nets, not taken
+     - -56.5
+     - \-
+     - +8.5
+     - \-
+     - 0
+     - \-
