@@ -350,3 +350,12 @@ the stage did not produce the figure.
      - \-
      - 0
      - \-
+   * - 027 (make signoff, clean checkout)
+     - b318fc1
+     - both databases rebuilt to GDS and hand-off; frozen SIGNOFF PASS, ECO SIGNOFF OPEN on the cells-added goal
+     - +41.4, +14.6
+     - 0
+     - +11.3, +2.4
+     - 0
+     - 0
+     - \-
