@@ -96,6 +96,17 @@ max = 12
 figure = "bench_committed_rate_pct"
 min = 95
 
+# the same guarantee whatever the other VFs of the VF's own shard do: a shard whose heap is full of
+# excess keys that keep losing at the selector, so that the shard is seldom picked
+[[goal]]
+figure = "bench_committed_rate_rare_pick_pct"
+min = 95
+
+# and a shard whose insertion FIFO is held at its admission bound by keys of newly backlogged VFs
+[[goal]]
+figure = "bench_committed_rate_held_queue_pct"
+min = 95
+
 # outline fixed at RTL freeze: the 1.5:1 bounding box of the L whose core holds the routed design at 62%
 [[goal]]
 figure = "die_area_um2"
