@@ -156,7 +156,7 @@ ci_layout:
 	$(MAKE) stitch cts route
 	$(MAKE) check_route
 	$(MAKE) equiv test_equiv
-	$(MAKE) check_scan test_check_scan check_vt test_check_vt test_check_clock eco_equiv test_eco_equiv
+	$(MAKE) check_scan test_check_scan check_vt test_check_vt test_check_clock
 
 # scan chains stitched by location, then clock trees and timing repair at both corners
 $(FLOW)/stitch.sha: $(FLOW)/place.odb FORCE
@@ -342,30 +342,22 @@ SIGNOFF_THREADS := 4
 # SIGNOFF_RECORD=--record adds the run's figures to runs/signoff.csv
 SIGNOFF_RECORD ?=
 
-# the frozen database and the ECO database, each with its own configuration, one whole run at a time
-signoff: gds eco_gds handoff
+signoff: gds handoff
 	@mkdir -p $(BUILD)
-	-$(MAKE) -k check_route check_floorplan equiv check_scan check_reset_x check_vt check_clock check_fifo_bound eco_equiv; \
+	-$(MAKE) -k check_route check_floorplan equiv check_scan check_reset_x check_vt check_clock check_fifo_bound; \
 	  echo $$? > $(BUILD)/own_checks.status
 	@echo "signoff run signoff/nosaxa_iba.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff_full"
 	@signoff run signoff/nosaxa_iba.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff_full > $(BUILD)/signoff_full.log 2>&1; \
 	  echo $$? > $(BUILD)/signoff_full.status; tail -n 60 $(BUILD)/signoff_full.log
-	@echo "signoff run signoff/nosaxa_iba_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff_eco"
-	@signoff run signoff/nosaxa_iba_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff_eco > $(BUILD)/signoff_eco.log 2>&1; \
-	  echo $$? > $(BUILD)/signoff_eco.status; tail -n 60 $(BUILD)/signoff_eco.log
 	@if [ "$$(cat $(BUILD)/own_checks.status)" != 0 ]; then echo "make signoff: an own check failed, see above"; exit 1; fi
-	@for run in full eco; do if [ "$$(cat $(BUILD)/signoff_$$run.status)" != 0 ]; then \
-	  echo "make signoff: the $$run run did not pass"; exit 1; fi; done
+	@if [ "$$(cat $(BUILD)/signoff_full.status)" != 0 ]; then echo "make signoff: the sign-off run did not pass"; exit 1; fi
 
 clean:
 	rm -rf $(SYNTH) $(FLOW) $(EQUIV)
 
-# the late ECO on the frozen database
-include eco/eco.mk
-
-# hand-off views, from the ECO database; HANDOFF_SOURCE=$(FLOW)/final gives the frozen database's
+# hand-off views, from the final database
 HANDOFF := $(BUILD)/handoff
-HANDOFF_SOURCE ?= $(ECO)/eco_final
+HANDOFF_SOURCE ?= $(FLOW)/final
 HANDOFF_CORNERS := slow fast
 HANDOFF_COMMITTED := nosaxa_iba.lef nosaxa_iba_pins.csv $(foreach corner,$(HANDOFF_CORNERS),nosaxa_iba_$(corner).lib)
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,$(HANDOFF_COMMITTED) nosaxa_iba.v nosaxa_iba.gds \
@@ -381,7 +373,7 @@ HANDOFF_UNSTAMP = sed -i '/generated-by: /d'
 # the source is stamped after make builds it with its own rule
 $(HANDOFF)/source.sha: $(HANDOFF_SOURCE).odb FORCE
 	@test -f $(HANDOFF_SOURCE).odb -a -f $(HANDOFF_SOURCE).def || \
-	  { echo "no database $(HANDOFF_SOURCE).odb and .def: make route, or make eco_layout, first"; exit 1; }
+	  { echo "no database $(HANDOFF_SOURCE).odb and .def: make route first"; exit 1; }
 	$(call stamp,$(HANDOFF_SOURCE).odb $(HANDOFF_SOURCE).def,)
 
 $(HANDOFF)/nosaxa_iba.lef $(HANDOFF)/nosaxa_iba.v $(HANDOFF)/nosaxa_iba_pins.csv &: $(HANDOFF)/source.sha \

@@ -31,7 +31,8 @@ module iba_heap_step
   localparam int ORDER_LSB = ENTRY_BITS - 16;
 
   function automatic logic entry_before(input logic [ENTRY_BITS-1:0] a, input logic [ENTRY_BITS-1:0] b);
-    return key_before(a[ENTRY_BITS-1], a[ENTRY_BITS-2:ORDER_LSB], b[ENTRY_BITS-1], b[ENTRY_BITS-2:ORDER_LSB]);
+    return key_index_before(a[ENTRY_BITS-1], a[ENTRY_BITS-2:ORDER_LSB], VF_BITS'(a[ORDER_LSB-1:0]),
+                            b[ENTRY_BITS-1], b[ENTRY_BITS-2:ORDER_LSB], VF_BITS'(b[ORDER_LSB-1:0]));
   endfunction
 
   // the three compares run side by side

@@ -84,6 +84,15 @@ package iba_pkg;
     return (a_inprof & ~b_inprof) | ((a_inprof == b_inprof) & tag_older(a_tag, b_tag));
   endfunction
 
+  // the same order with equal keys going to the lower index
+  function automatic logic key_index_before(input logic a_inprof, input logic [TAG_BITS-1:0] a_tag,
+                                            input logic [VF_BITS-1:0] a_index,
+                                            input logic b_inprof, input logic [TAG_BITS-1:0] b_tag,
+                                            input logic [VF_BITS-1:0] b_index);
+    return key_before(a_inprof, a_tag, b_inprof, b_tag) |
+           ((a_inprof == b_inprof) & (a_tag == b_tag) & (a_index < b_index));
+  endfunction
+
   /* verilator lint_on UNUSEDPARAM */
 
 endpackage

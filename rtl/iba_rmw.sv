@@ -42,7 +42,7 @@ module iba_rmw
   input  logic [3:0]            sw_wmask,
   input  logic [15:0]           eng_inverse,
 
-  // a promotion key of the shard waits in the insertion queue, or the heap is full
+  // a promotion key of the shard waits in the insertion queue, or the queue holds three keys or more
   input  logic                  promotion_blocked,
 
   // operations in flight, for the interlock and the insertion reservation

@@ -1,7 +1,8 @@
 module iba_select
   import iba_pkg::*;
 #(
-  parameter int SHARDS = 4
+  parameter int SHARDS = 4,
+  localparam int LOCAL_BITS = local_bits(SHARDS)
 ) (
   input  logic                               clk,
   input  logic                               rst,
@@ -11,6 +12,7 @@ module iba_select
   input  logic [SHARDS-1:0]                  head_valid,
   input  logic [SHARDS-1:0]                  head_inprof,
   input  logic [SHARDS-1:0][TAG_BITS-1:0]    head_tag,
+  input  logic [SHARDS-1:0][LOCAL_BITS-1:0]  head_vf,
   input  logic                               credit_available,
 
   output logic                               spend,
@@ -26,15 +28,16 @@ module iba_select
   assign eligible = head_valid & ~pick & {SHARDS{credit_available}};
   assign spend = |eligible;
 
-  // every pairwise compare in parallel: later[l][r] says head r goes before head l (l < r), so equal keys
-  // keep the lower shard
+  // every pairwise compare in parallel: later[l][r] says head r goes before head l (l < r). Equal keys go
+  // to the lower local index and then to the lower shard, which is the order of the global index.
   logic [SHARDS-1:0][SHARDS-1:0] later;
 
   always_comb begin
     later = '0;
     for (int l = 0; l < SHARDS; l++) begin
       for (int r = l + 1; r < SHARDS; r++) begin
-        later[l][r] = key_before(head_inprof[r], head_tag[r], head_inprof[l], head_tag[l]);
+        later[l][r] = key_index_before(head_inprof[r], head_tag[r], VF_BITS'(head_vf[r]),
+                                       head_inprof[l], head_tag[l], VF_BITS'(head_vf[l]));
       end
     end
   end

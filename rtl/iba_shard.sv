@@ -64,6 +64,7 @@ module iba_shard
   localparam int ENTRY_BITS = 16 + LOCAL_BITS;
   localparam int QUEUE_DEPTH = 8;
   localparam int QUEUE_COUNT_BITS = $clog2(QUEUE_DEPTH) + 1;
+  localparam int PROMOTION_QUEUE_LIMIT = 3;
   localparam logic [1:0] SIFT = 2'd1;
   localparam logic [1:0] HOLE = 2'd2;
 
@@ -197,8 +198,9 @@ module iba_shard
     end
   end
 
-  // a full heap takes no key of its own, and a promotion then would add one to the queue for good
-  assign promotion_blocked = promotion_waiting | heap_full;
+  // a promotion key that a removal carries in leaves the queue one key fuller while the VF stays paired, so
+  // promotions stop at three keys in the queue, which keeps the doorbell admission's count within the depth
+  assign promotion_blocked = promotion_waiting | (queue_count >= QUEUE_COUNT_BITS'(PROMOTION_QUEUE_LIMIT));
 
   // an insertion starts two cycles after the last step at the earliest, and the head is invalid while it runs
   logic                  insert_go_next;
@@ -420,7 +422,8 @@ module iba_shard
   assert property (@(posedge clk) disable iff (rst || !port_rst_n) pick |-> !$past(pick));
 
   // promotion keys
-  assert property (@(posedge clk) disable iff (rst || !port_rst_n) key_valid && key_promotion |-> !promotion_waiting && !heap_full);
+  assert property (@(posedge clk) disable iff (rst || !port_rst_n) key_valid && key_promotion |->
+                   !promotion_waiting && queue_count < QUEUE_COUNT_BITS'(PROMOTION_QUEUE_LIMIT));
   assert property (@(posedge clk) disable iff (rst || !port_rst_n) key_promotion |-> key_valid && key[ENTRY_BITS-1]);
 
 endmodule

@@ -101,6 +101,7 @@ module nosaxa_iba
   logic [SHARDS-1:0]                        head_valid;
   logic [SHARDS-1:0]                        head_inprof;
   logic [SHARDS-1:0][TAG_BITS-1:0]          head_tag;
+  logic [SHARDS-1:0][LOCAL_BITS-1:0]        head_vf;
   logic [SHARDS-1:0]                        pick;
   logic [SHARDS-1:0]                        gnt_valid;
   logic [SHARDS-1:0][LOCAL_BITS-1:0]        gnt_vf;
@@ -184,10 +185,7 @@ module nosaxa_iba
       .head_valid     (head_valid[s]),
       .head_inprof    (head_inprof[s]),
       .head_tag       (head_tag[s]),
-      // head index unused by the selector
-      /* verilator lint_off PINCONNECTEMPTY */
-      .head_vf        (),
-      /* verilator lint_on PINCONNECTEMPTY */
+      .head_vf        (head_vf[s]),
       .pick           (pick[s]),
       .gnt_valid      (gnt_valid[s]),
       .gnt_vf         (gnt_vf[s]),
@@ -228,6 +226,7 @@ module nosaxa_iba
     .head_valid       (head_valid),
     .head_inprof      (head_inprof),
     .head_tag         (head_tag),
+    .head_vf          (head_vf),
     .credit_available (credit_available),
     .spend            (spend),
     .pick             (pick),

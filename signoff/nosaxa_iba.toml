@@ -88,3 +88,7 @@ built = "build/handoff/nosaxa_iba.lef"
 [[rebuilt]]
 committed = "handoff/nosaxa_iba_pins.csv"
 built = "build/handoff/nosaxa_iba_pins.csv"
+
+[[rebuilt]]
+committed = "handoff/nosaxa_iba_*.lib"
+built = "build/handoff/nosaxa_iba_*.lib"

@@ -29,6 +29,11 @@ package iba_model_pkg;
     return (a_inprof && !b_inprof) || (a_inprof == b_inprof && tag_older(a_tag, b_tag));
   endfunction
 
+  // equal keys go to the lower global VF index
+  function automatic bit key_index_before(bit a_inprof, int a_tag, int a_vf, bit b_inprof, int b_tag, int b_vf);
+    return key_before(a_inprof, a_tag, b_inprof, b_tag) || (a_inprof == b_inprof && a_tag == b_tag && a_vf < b_vf);
+  endfunction
+
   function automatic int inverse_used(int field);
     return field < INVERSE_MIN ? INVERSE_MIN : field;
   endfunction
@@ -399,6 +404,7 @@ package iba_model_pkg;
     int doorbell_window;
     int order_slack;
     string order_error;
+    bit ties_by_index = 1;
     string drift_error;
     longint drift_lag_max;
     longint span_max;
@@ -1237,7 +1243,9 @@ package iba_model_pkg;
           if (other.cycle <= made_by + order_slack) break;
           if (other.vf != v && other.class_known &&
               ((record.inprof && !other.inprof) ||
-               (record.inprof == other.inprof && record.tag_bounded && other.tag_bounded && record.tag_high < other.tag_low))) begin
+               (record.inprof == other.inprof && record.tag_bounded && other.tag_bounded && record.tag_high < other.tag_low) ||
+               (ties_by_index && record.inprof == other.inprof && record.tag_known && other.tag_known &&
+                record.tag_low == other.tag_low && v < other.vf))) begin
             order_error = $sformatf("VF %0d (%s tag %0d) granted at cycle %0d before VF %0d (%s tag %0d), keyed by cycle %0d",
                                     other.vf, class_name(other.inprof), other.tag, other.cycle,
                                     v, class_name(record.inprof), record.tag, made_by);
