@@ -14,6 +14,10 @@ package iba_model_pkg;
   localparam int START_CLAMP = 4096;
   localparam int BIN_SIZE = 4096;
   localparam int TRACKS_MAX = 6;
+  localparam int OWED_QUEUE = 4;
+  localparam int INPROF_QUEUE = 4;
+  localparam int OWED_BURST = 8;
+  localparam int OWED_HISTORY = 64;
 
   // tag arithmetic
 
@@ -128,7 +132,17 @@ package iba_model_pkg;
   typedef struct {
     longint bytes;
     longint cycle;
+    int newcomer;
   } doorbell_t;
+
+  // a doorbell that made its VF newly backlogged; owe is -1 until decided
+  typedef struct {
+    longint cycle;
+    int vf;
+    bit inprof;
+    longint first_grant;
+    int owe;
+  } newcomer_t;
 
   typedef struct {
     longint cycle;
@@ -262,6 +276,7 @@ package iba_model_pkg;
     longint pending_since;
     key_track tracks[$];
     int generation;
+    int newcomer_entry;
 
     // summary of the tracks, as the state and usage words hold it
     longint token_low;
@@ -301,6 +316,7 @@ package iba_model_pkg;
       last_grant_cycle = -1;
       pending_since = -1;
       generation = 0;
+      newcomer_entry = -1;
       first = new();
       first.kind = 0;
       first.cut = 0;
@@ -413,6 +429,12 @@ package iba_model_pkg;
     grant_record_t grant_log[MAX_SHARDS][$];
     int shards;
 
+    // backlogged VFs of each shard, with the cycles at which the count changed, and the doorbells that made them so
+    int backlogged[MAX_SHARDS];
+    longint crowd_cycle[MAX_SHARDS][$];
+    int crowd_count[MAX_SHARDS][$];
+    newcomer_t newcomers[MAX_SHARDS][$];
+
     function new();
       foreach (vf[v]) vf[v] = new();
       key_window = 8;
@@ -456,6 +478,104 @@ package iba_model_pkg;
       pick_log[0].delete();
       pick_log[1].delete();
       foreach (grant_log[i]) grant_log[i].delete();
+      foreach (backlogged[i]) begin
+        backlogged[i] = 0;
+        crowd_cycle[i].delete();
+        crowd_count[i].delete();
+        crowd_cycle[i].push_back(-64'sd1000000);
+        crowd_count[i].push_back(0);
+        newcomers[i].delete();
+      end
+    endfunction
+
+    function void count_backlogged(int shard, int change, longint cycle);
+      backlogged[shard] += change;
+      crowd_cycle[shard].push_back(cycle);
+      crowd_count[shard].push_back(backlogged[shard]);
+    endfunction
+
+    // a key is owed only while the shard's excess queue holds four keys, each of another backlogged VF
+    function bit crowded(int shard, longint first, longint last, int count = OWED_QUEUE + 1);
+      int low;
+      int high;
+      int middle;
+      low = 0;
+      high = crowd_cycle[shard].size() - 1;
+      while (low < high) begin
+        middle = (low + high + 1) / 2;
+        if (crowd_cycle[shard][middle] <= first) low = middle;
+        else high = middle - 1;
+      end
+      for (int i = low; i < crowd_cycle[shard].size() && crowd_cycle[shard][i] <= last; i++)
+        if (crowd_count[shard][i] >= count) return 1;
+      return 0;
+    endfunction
+
+    // a pick of the shard registered in [first, last]
+    function bit picked(int shard, longint first, longint last);
+      int low;
+      int high;
+      int middle;
+      low = 0;
+      high = grant_log[shard].size();
+      while (low < high) begin
+        middle = (low + high) / 2;
+        if (grant_log[shard][middle].cycle - GRANT_LATENCY < first) low = middle + 1;
+        else high = middle;
+      end
+      return low < grant_log[shard].size() && grant_log[shard][low].cycle - GRANT_LATENCY <= last;
+    endfunction
+
+    function longint last_pick_before(int shard, longint cycle);
+      for (int i = grant_log[shard].size() - 1; i >= 0; i--)
+        if (grant_log[shard][i].cycle - GRANT_LATENCY < cycle) return grant_log[shard][i].cycle - GRANT_LATENCY;
+      return -64'sd1000000;
+    endfunction
+
+    // whether the newcomer of a doorbell at the given cycle can have found four keys in the shard's excess queue.
+    // That queue feeds the heap one key in two cycles, so without a pick of the shard nearby, a heap that can fill
+    // or a key owed before, it holds four keys only after a burst of eight newcomers, not counting the in-profile
+    // keys that the in-profile queue takes. Promotion keys in the in-profile queue are not counted.
+    function bit owe_possible(int shard, longint first, int v, bit inprof, int self);
+      longint last;
+      longint since;
+      int excess_keys;
+      int inprof_keys;
+      last = first + doorbell_window;
+      if (!crowded(shard, first, last)) return 0;
+      if (picked(shard, first - OWED_HISTORY, last) || crowded(shard, first, last, VFS / shards - 1)) return 1;
+
+      since = last_pick_before(shard, first - OWED_HISTORY);
+      excess_keys = 0;
+      inprof_keys = 0;
+      for (int i = newcomers[shard].size() - 1; i >= 0; i--) begin
+        newcomer_t other;
+        other = newcomers[shard][i];
+        if (other.cycle <= since) break;
+        if (i == self || other.cycle > last) continue;
+        if (other.inprof) inprof_keys++;
+        else if (other.cycle >= first - OWED_HISTORY) excess_keys++;
+      end
+      if (inprof && inprof_keys < INPROF_QUEUE) return 0;
+      if (excess_keys + (inprof_keys > INPROF_QUEUE ? inprof_keys - INPROF_QUEUE : 0) + 1 >= OWED_BURST) return 1;
+
+      // an owed key of another VF, made at a scrub, can fill the queue
+      for (int i = (self >= 0 ? self : newcomers[shard].size()) - 1; i >= 0; i--) begin
+        newcomer_t other;
+        other = newcomers[shard][i];
+        if (other.cycle > first || other.vf == v) continue;
+        if (other.first_grant >= 0 && other.first_grant <= first - OWED_HISTORY) continue;
+        if (vf[other.vf].newcomer_entry != i && other.first_grant < 0) continue;
+        if (newcomer_owe(shard, i)) return 1;
+      end
+      return 0;
+    endfunction
+
+    function bit newcomer_owe(int shard, int index);
+      if (newcomers[shard][index].owe < 0)
+        newcomers[shard][index].owe = owe_possible(shard, newcomers[shard][index].cycle, newcomers[shard][index].vf,
+                                                   newcomers[shard][index].inprof, index);
+      return newcomers[shard][index].owe == 1;
     endfunction
 
     function void summarize_vtime();
@@ -565,8 +685,27 @@ package iba_model_pkg;
       newly = vf[v].backlog() == 0 && bytes > 0;
       entry.bytes = bytes;
       entry.cycle = cycle;
+      entry.newcomer = -1;
+      if (newly) begin
+        newcomer_t arrival;
+        longint tokens;
+        arrival.cycle = cycle;
+        arrival.vf = v;
+        arrival.first_grant = -1;
+        arrival.owe = -1;
+        arrival.inprof = vf[v].burst >= GRANT_MAX;
+        foreach (vf[v].tracks[i]) begin
+          tokens = vf[v].tracks[i].token_low + (meter_at(cycle - 4) > vf[v].tracks[i].meter_high ?
+                   meter_at(cycle - 4) - vf[v].tracks[i].meter_high : 0) * vf[v].rate;
+          if (tokens < GRANT_MAX) arrival.inprof = 0;
+        end
+        entry.newcomer = newcomers[v % shards].size();
+        vf[v].newcomer_entry = entry.newcomer;
+        newcomers[v % shards].push_back(arrival);
+        vf[v].pending_since = cycle;
+        count_backlogged(v % shards, 1, cycle);
+      end
       vf[v].doorbells.push_back(entry);
-      if (newly) vf[v].pending_since = cycle;
       vf[v].accepted += bytes;
 
       // a newly backlogged VF starts from the virtual time of its class
@@ -673,6 +812,11 @@ package iba_model_pkg;
           bit newly;
           bit ambiguous;
           longint arrival;
+          int empty_at;
+          longint running;
+          longint found_empty;
+          bit later_bytes;
+          bit may_owe;
           int cases;
           bit case_newly[2];
           longint case_low[2];
@@ -698,18 +842,37 @@ package iba_model_pkg;
             index++;
           end
 
-          // newly backlogged when the last doorbell of the cut found an empty backlog; a doorbell accepted close to
-          // the grant that emptied the backlog may have found it empty or not, and both are followed
-          newly = !s.ever_keyed || (index > t.cut && prefix(v, index - 1) == s.granted);
+          // the last doorbell of the cut that can have found the backlog empty
+          empty_at = -1;
+          running = prefix(v, t.cut);
+          for (int i = t.cut; i < index; i++) begin
+            if (running == s.granted && s.doorbells[i].bytes > 0) empty_at = i;
+            running += s.doorbells[i].bytes;
+          end
           arrival = 0;
           if (index > 0) arrival = entered(s, index - 1, cycle);
-          ambiguous = newly && s.last_grant_cycle >= 0 && arrival <= s.last_grant_cycle + key_window;
+          found_empty = empty_at >= 0 ? entered(s, empty_at, cycle) : arrival;
+          later_bytes = empty_at >= 0 && empty_at < index - 1;
+
+          // a newly backlogged VF whose shard holds four excess-queue keys is owed its key, which a later scrub
+          // makes from the backlog and the virtual time of then, so the key can hold the later doorbells of the cut
+          may_owe = 0;
+          if (empty_at >= 0) begin
+            if (s.doorbells[empty_at].newcomer >= 0) may_owe = newcomer_owe(v % shards, s.doorbells[empty_at].newcomer);
+            else may_owe = owe_possible(v % shards, found_empty, v, 0, -1);
+          end
+
+          // newly backlogged when a doorbell of the cut found an empty backlog; a doorbell accepted close to the grant
+          // that emptied the backlog may have found it empty or not, and both are followed
+          newly = !s.ever_keyed || (empty_at >= 0 && (!later_bytes || may_owe));
+          ambiguous = newly && s.last_grant_cycle >= 0 && found_empty <= s.last_grant_cycle + key_window;
           cases = 0;
-          if (newly && index > 0 && !(s.ever_keyed && arrival < s.last_grant_cycle - GRANT_LATENCY - doorbell_window)) begin
+          if (newly && index > 0 &&
+              !(s.ever_keyed && found_empty < s.last_grant_cycle - GRANT_LATENCY - doorbell_window)) begin
             // a doorbell keys in its own RMW, which may wait behind higher slots
             case_newly[cases] = 1;
             case_low[cases] = arrival;
-            case_high[cases] = arrival + doorbell_window;
+            case_high[cases] = may_owe ? pick : arrival + doorbell_window;
             if (ambiguous) case_low[cases] = s.last_grant_cycle - GRANT_LATENCY - 1;
             cases++;
           end
@@ -1188,6 +1351,9 @@ package iba_model_pkg;
       s.ever_keyed = 1;
       s.granted += bytes;
       s.generation++;
+      if (s.backlog() == 0) count_backlogged(v % shards, -1, cycle);
+      if (s.newcomer_entry >= 0 && newcomers[v % shards][s.newcomer_entry].first_grant < 0)
+        newcomers[v % shards][s.newcomer_entry].first_grant = cycle;
 
       // live bounds, then the virtual time, then what the re-keys read from it
       settle_pending(pick);
@@ -1225,7 +1391,8 @@ package iba_model_pkg;
         pick_log[inprof].push_back('{pick, v, tag_low[inprof], tag_high[inprof]});
       end
 
-      // a key older than this one, in its heap past the bound, must have gone first
+      // a key older than this one, in its heap past the bound, must have gone first. In-profile keys of a shard
+      // wait in its in-profile queue in arrival order ahead of the heap, so only the class orders them
       record.vf = v;
       record.cycle = cycle;
       record.class_known = known;
@@ -1243,8 +1410,9 @@ package iba_model_pkg;
           if (other.cycle <= made_by + order_slack) break;
           if (other.vf != v && other.class_known &&
               ((record.inprof && !other.inprof) ||
-               (record.inprof == other.inprof && record.tag_bounded && other.tag_bounded && record.tag_high < other.tag_low) ||
-               (ties_by_index && record.inprof == other.inprof && record.tag_known && other.tag_known &&
+               (!record.inprof && !other.inprof && record.tag_bounded && other.tag_bounded &&
+                record.tag_high < other.tag_low) ||
+               (ties_by_index && !record.inprof && !other.inprof && record.tag_known && other.tag_known &&
                 record.tag_low == other.tag_low && v < other.vf))) begin
             order_error = $sformatf("VF %0d (%s tag %0d) granted at cycle %0d before VF %0d (%s tag %0d), keyed by cycle %0d",
                                     other.vf, class_name(other.inprof), other.tag, other.cycle,
@@ -1291,6 +1459,15 @@ package iba_model_pkg;
         end
       end
       return message;
+    endfunction
+
+    // software writes the tokens of a VF that is not keyed; the meter's last time stays
+    function void write_tokens(int v, int tokens);
+      foreach (vf[v].tracks[i]) begin
+        vf[v].tracks[i].token_low = tokens;
+        vf[v].tracks[i].token_high = tokens;
+      end
+      vf[v].summarize();
     endfunction
 
     function bit last_class_inprof(int v);
