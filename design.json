@@ -66,10 +66,10 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=one_shard,idle_latency",
+      "+test=one_shard,idle_latency,busy_shard_intake,inprof_newcomer",
       "+test=insert_burst,back_to_back,credit_starve,promote_full_heap,promote_queue_bound",
       "+test=vtime_classes,stale_tag,shard_drift,drift_wrap,floor_hold,bin_walk",
-      "+test=long_wait,promote_excess,committed_rate,paired_inprof_first,paired_excess_first,paired_refill",
+      "+test=long_wait,promote_excess,committed_rate,paired_inprof_first,paired_excess_first,paired_refill,rare_pick_rate,held_queue_rate",
       "+test=credit_reset,len_fixed,backlog_overflow,promote_refused,grant_beyond_backlog,usage_bits",
       "+test=inverse_range",
       "+test=axi_resets,axi_under_load",

@@ -7,6 +7,11 @@ module iba_tb;
   localparam int AXI_RESPONSE_LIMIT = 32;
   localparam int IDLE_LATENCY_LIMIT = 12;
   localparam int KEY_TO_HEAP_LIMIT = 1024;
+  localparam int INTAKE_LIMIT = 1024;
+  localparam int WALK_CYCLES = 2048;
+  localparam int DOORBELL_MAX = 1048575;
+  localparam int COMMITTED_RATE = 100;
+  localparam int COMMITTED_BURST = 65535;
   localparam int CORE_RESET_MIN = 8;
   localparam int AXI_RESET_MIN = 4;
   localparam int ADDR_ID = 'h0000;
@@ -193,6 +198,7 @@ module iba_tb;
 
   // meter ticks, toggled between clock edges
   bit tick_enable = 0;
+  bit tick_exact = 0;
   int tick_interval = 4;
   longint ticks = 0;
   longint last_tick_cycle = -100000;
@@ -219,7 +225,7 @@ module iba_tb;
     forever begin
       @(posedge clk);
       if (tick_enable) begin
-        repeat ((shards == 4 && tick_interval < 5 ? 5 : tick_interval) - 1) @(posedge clk);
+        repeat ((shards == 4 && tick_interval < 5 && !tick_exact ? 5 : tick_interval) - 1) @(posedge clk);
         #(period_ns * (0.2 + 0.6 * real'($urandom_range(100)) / 100.0));
         time_tick = ~time_tick;
         ticks++;
@@ -689,6 +695,7 @@ module iba_tb;
   task automatic full_reset();
     for (int h = 0; h < 4; h++) host_queue[h].delete();
     tick_enable = 0;
+    tick_exact = 0;
     dma_reset_state();
     @(negedge clk);
     rst_n = 1'b0;
@@ -3031,111 +3038,282 @@ module iba_tb;
              window_ticks, rate, figure);
   endtask
 
-  // review item E1: shard 1 holds a key of each of its VFs at the largest excess inverse, and every other VF of the
-  // block an excess key at the smallest, so the shard's heap stays full and its excess root wins about one pick in
-  // 770 by the weights. VF 21 meets every condition of the committed-rate guarantee; its keys wait in the FIFO for
-  // those picks
-  task automatic case_rare_pick_rate();
-    int committed;
-    int rate;
-    int burst;
-    longint refill_ticks;
-    longint start_cycle;
-    longint start_grants;
-    longint start_own;
-    longint start_block;
-    longint shard_picks;
-    int figure;
+  // a backlog larger than one doorbell carries
+  function automatic void post_backlog(int host, int vf, longint bytes);
+    while (bytes > 0) begin
+      post(host, vf, bytes > DOORBELL_MAX ? DOORBELL_MAX : int'(bytes));
+      bytes -= DOORBELL_MAX;
+    end
+  endfunction
 
-    committed = vf_of(1, 5);
-    rate = 120;
-    burst = 65535;
-    refill_ticks = burst / rate;
-    check(longint'(burst) * 5 >= longint'(rate) * 2048 + 2 * GRANT_MAX * 5,
-          "bench: burst below the committed-rate condition at one tick in five cycles");
-    set_config(committed, 1, rate);
-    set_config(committed, 2, burst);
-    for (int k = 0; k < vfs_per_shard; k++) set_config(vf_of(1, k), 3, 65535);
-    tick_interval = 5;
-    tick_enable = 1;
-
-    // the shard's first keys are short and of staggered lengths, so that its tags spread over one increment of
-    // 8,191 and its picks come one per round of the other VFs, whose 4 KB keys move by 32
-    dma_hold = 1;
-    for (int k = 0; k < vfs_per_shard; k++) if (vf_of(1, k) != committed) post(k % 4, vf_of(1, k), 16 * (k + 1));
-    for (int v = 0; v < VFS; v++) if (v % shards != 1) post(v % 4, v, 1048575);
-    wait_accepted(8000);
-    for (int k = 0; k < vfs_per_shard; k++) if (vf_of(1, k) != committed) post(k % 4, vf_of(1, k), 1048575);
-    wait_accepted(8000);
-    while (ticks_now() < refill_ticks + 16) @(posedge clk);
-
-    // a full bucket and a standing backlog; one refill passes before the measured run
-    post(0, committed, 1048575);
-    post(1, committed, 1048575);
-    wait_accepted();
-    dma_hold = 0;
-    while (ticks_now() < 2 * refill_ticks + 16) @(posedge clk);
-    start_cycle = cycle;
-    start_grants = grants_per_shard[1];
-    start_own = model.vf[committed].grants;
-    start_block = grants_seen;
-    committed_share(committed, rate, burst, 10, "rare picks", figure);
-    shard_picks = grants_per_shard[1] - start_grants - (model.vf[committed].grants - start_own);
-    $display("rare picks: %0d grants of the block and %0d of shard 1's other VFs in %0d cycles, one in %0d",
-             grants_seen - start_block, shard_picks, cycle - start_cycle, (cycle - start_cycle) / (shard_picks + 1));
-    $display("FIGURE e1_committed_rate_pct %0d", figure);
-    check(figure >= 95, $sformatf("VF %0d received %0d%% of its committed rate in a rarely picked shard", committed, figure));
-    tick_enable = 0;
+  // share of a VF's committed rate over a number of scrub walks from now, in percent
+  task automatic walk_share(input int vf, input int rate, input int walks, input string what, output int figure);
+    longint start_ticks;
+    longint start_bytes;
+    longint window_ticks;
+    longint window_bytes;
+    start_ticks = ticks_now();
+    start_bytes = model.vf[vf].granted;
+    wait_cycles(walks * WALK_CYCLES);
+    window_ticks = ticks_now() - start_ticks;
+    window_bytes = model.vf[vf].granted - start_bytes;
+    check(window_ticks > 0, $sformatf("%s: no meter tick in %0d scrub walks", what, walks));
+    figure = window_ticks > 0 ? int'(window_bytes * 100 / (longint'(rate) * window_ticks)) : 0;
+    $display("%s: VF %0d received %0d bytes in %0d ticks at %0d bytes per tick, %0d%%", what, vf, window_bytes,
+             window_ticks, rate, figure);
   endtask
 
-  // review item E2: shards 2 and 3 hold 100 excess keys each and are picked in turn, and VF 22 of shard 2 meets every
-  // condition of the committed-rate guarantee. Its share is taken over three refills, then over ten after doorbells
-  // of three idle VFs of shard 2, whose keys stay in the FIFO while every removal carries one in and its grant re-keys
-  task automatic case_held_queue_rate();
+  // committed-rate VF of the loads below: rate 100 at one tick in four cycles, burst 65,535 and the largest excess
+  // inverse, which meets B >= R * W + 2 * len with W = 512 ticks in a walk
+  function automatic int committed_vf(int shard);
+    return vf_of(shard, vfs_per_shard / 2 + 1);
+  endfunction
+
+  task automatic committed_setup(input int vf);
+    check(COMMITTED_BURST >= COMMITTED_RATE * (WALK_CYCLES / 4) + 2 * GRANT_MAX,
+          "bench: burst below the committed-rate condition at one tick in four cycles");
+    set_config(vf, 1, COMMITTED_RATE);
+    set_config(vf, 2, COMMITTED_BURST);
+    set_config(vf, 3, 65535);
+    tick_exact = 1;
+    tick_interval = 4;
+    tick_enable = 1;
+  endtask
+
+  // the committed-rate VF of a shard whose heap is full of excess keys at the largest inverse, while each other shard
+  // holds eight VFs at the smallest inverse and ten with committed rates of their own, so that the VF's shard is
+  // seldom picked (design review, item E1)
+  task automatic case_rare_pick_rate();
+    int shard;
     int committed;
-    int rate;
-    int burst;
-    longint refill_ticks;
     longint start_cycle;
-    longint start_grants [2];
-    int share_before;
+    longint start_picks;
+    longint start_own;
     int figure;
 
-    committed = vf_of(2, 5);
-    rate = 120;
-    burst = 65535;
-    refill_ticks = burst / rate;
-    check(longint'(burst) * 5 >= longint'(rate) * 2048 + 2 * GRANT_MAX * 5,
-          "bench: burst below the committed-rate condition at one tick in five cycles");
-    set_config(committed, 1, rate);
-    set_config(committed, 2, burst);
-    set_config(committed, 3, 65535);
-    tick_interval = 5;
+    shard = 1;
+    committed = committed_vf(shard);
+    for (int k = 0; k < vfs_per_shard; k++) if (vf_of(shard, k) != committed) set_config(vf_of(shard, k), 3, 65535);
+    for (int s = 0; s < shards; s++) begin
+      if (s == shard) continue;
+      for (int k = 8; k < 18; k++) begin
+        set_config(vf_of(s, k), 1, 90);
+        set_config(vf_of(s, k), 2, 65535);
+        set_config(vf_of(s, k), 3, 4096);
+      end
+    end
+    committed_setup(committed);
+
+    dma_hold = 1;
+    post_backlog(0, committed, 4096 * 1900);
+    for (int k = 0; k < vfs_per_shard; k++) if (vf_of(shard, k) != committed) post(k % 4, vf_of(shard, k), 4096 * 60);
+    for (int s = 0; s < shards; s++) if (s != shard) for (int k = 0; k < 18; k++) post_backlog((s + k) % 4, vf_of(s, k), 4096 * 1900);
+    wait_accepted(20000);
+    dma_hold = 0;
+
+    // two walks of warm-up, then ten measured
+    wait_cycles(2 * WALK_CYCLES);
+    start_cycle = cycle;
+    start_picks = grants_per_shard[shard];
+    start_own = model.vf[committed].grants;
+    walk_share(committed, COMMITTED_RATE, 10, "rare picks", figure);
+    $display("rare picks: shard %0d granted its other VFs %0d times in %0d cycles", shard,
+             grants_per_shard[shard] - start_picks - (model.vf[committed].grants - start_own), cycle - start_cycle);
+    $display("FIGURE committed_rate_rare_pick_pct %0d", figure);
+    check(figure >= 95, $sformatf("VF %0d received %0d%% of its committed rate in a seldom picked shard", committed, figure));
+    tick_enable = 0;
+    tick_exact = 0;
+  endtask
+
+  // one host keeps two doorbells of idle VFs of a shard waiting at its port, each VF newly backlogged
+  bit newcomers_on = 0;
+
+  task automatic newcomer_stream(input int host, input int shard, input int bytes, input int first_local, input int skip);
+    newcomers_on = 1;
+    background_running++;
+    fork
+      begin
+        int next_local;
+        next_local = first_local;
+        while (newcomers_on) begin
+          @(posedge clk);
+          if (host_queue[host].size() < 2) begin
+            for (int tries = 0; tries < vfs_per_shard; tries++) begin
+              int vf;
+              bit waiting;
+              vf = vf_of(shard, next_local);
+              next_local = next_local + 1 < vfs_per_shard ? next_local + 1 : first_local;
+              waiting = 0;
+              foreach (host_queue[host][i]) if (host_queue[host][i].vf == vf) waiting = 1;
+              if (vf != skip && !waiting && model.vf[vf].backlog() == 0) begin
+                post(host, vf, bytes);
+                break;
+              end
+            end
+          end
+        end
+        background_running--;
+      end
+    join_none
+  endtask
+
+  // the committed-rate VF and eight excess VFs are the only backlogged VFs, so their shard is picked every other
+  // cycle, while host 3 backlogs idle VFs of the shard one after another (design review, item E2)
+  task automatic case_held_queue_rate();
+    int shard;
+    int committed;
+    longint start_cycle;
+    longint start_picks;
+    longint start_accepted;
+    int figure;
+
+    shard = 2;
+    committed = committed_vf(shard);
+    committed_setup(committed);
+
+    dma_hold = 1;
+    post_backlog(0, committed, 4096 * 1900);
+    for (int k = 0; k < 8; k++) post_backlog(k % 3, vf_of(shard, k), 4096 * 1900);
+    wait_accepted(8000);
+    dma_hold = 0;
+    newcomer_stream(3, shard, 4096, 8, committed);
+
+    wait_cycles(2 * WALK_CYCLES);
+    start_cycle = cycle;
+    start_picks = grants_per_shard[shard];
+    start_accepted = doorbells_accepted;
+    walk_share(committed, COMMITTED_RATE, 10, "held queue", figure);
+    $display("held queue: shard %0d granted %0d times and took %0d doorbells of idle VFs in %0d cycles", shard,
+             grants_per_shard[shard] - start_picks, doorbells_accepted - start_accepted, cycle - start_cycle);
+    $display("FIGURE committed_rate_held_queue_pct %0d", figure);
+    check(figure >= 95, $sformatf("VF %0d received %0d%% of its committed rate beside newly backlogged VFs", committed,
+                                  figure));
+    newcomers_on = 0;
+    while (background_running > 0) @(posedge clk);
+    tick_enable = 0;
+    tick_exact = 0;
+  endtask
+
+  // tokens of a VF that is not keyed; the upper half goes first, so that a scrub between the two writes cannot
+  // leave the bucket short of all ones
+  task automatic write_tokens(input int vf, input int tokens);
+    logic [63:0] word;
+    read_word(MEM_STATE, vf, word);
+    word[38:23] = 16'(tokens);
+    write_register(memory_address(MEM_STATE, vf, 1), int'(word[63:32]), 'h3);
+    write_register(memory_address(MEM_STATE, vf, 0), int'(word[31:0]), 'hC);
+    model.write_tokens(vf, tokens);
+  endtask
+
+  // a VF whose first key is in profile is backlogged in a shard picked every other cycle, right after forty
+  // newcomers of that shard, and must be served ahead of the shard's excess keys
+  task automatic case_inprof_newcomer();
+    int shard;
+    int newcomer;
+    int waited;
+    longint accepted_at;
+    longint first_grant;
+    longint rivals_before;
+    int figure;
+
+    shard = 3;
+    newcomer = vf_of(shard, vfs_per_shard - 1);
+    for (int s = 0; s < shards; s++) if (s != shard) for (int k = 0; k < 4; k++) set_config(vf_of(s, k), 3, 65535);
+    tick_exact = 1;
+    tick_interval = 4;
     tick_enable = 1;
 
     dma_hold = 1;
-    for (int s = 2; s < 4; s++) for (int k = 8; k < 108; k++) post(k % 4, vf_of(s, k), 1048575);
-    wait_accepted(4000);
-    while (ticks_now() < refill_ticks + 16) @(posedge clk);
-    post(0, committed, 1048575);
-    post(1, committed, 1048575);
-    wait_accepted();
+    for (int k = 0; k < 16; k++) post_backlog(k % 4, vf_of(shard, k), 4096 * 600);
+    for (int s = 0; s < shards; s++) if (s != shard) for (int k = 0; k < 4; k++) post_backlog((s + k) % 4, vf_of(s, k), 4096 * 600);
+    wait_accepted(8000);
     dma_hold = 0;
-    while (ticks_now() < 2 * refill_ticks + 16) @(posedge clk);
-    committed_share(committed, rate, burst, 3, "before the idle VFs", share_before);
+    wait_cycles(2000);
 
-    // three idle VFs of shard 2 backlogged in one cycle
-    for (int h = 0; h < 3; h++) post(h, vf_of(2, 200 + h), 1048575);
-    wait_accepted();
-    start_cycle = cycle;
-    start_grants = '{grants_per_shard[2], grants_per_shard[3]};
-    committed_share(committed, rate, burst, 10, "after the idle VFs", figure);
-    $display("held queue: shards 2 and 3 granted %0d and %0d times in %0d cycles", grants_per_shard[2] - start_grants[0],
-             grants_per_shard[3] - start_grants[1], cycle - start_cycle);
-    $display("FIGURE e2_committed_rate_pct %0d", figure);
-    check(figure >= 95, $sformatf("VF %0d received %0d%% of its committed rate after three idle VFs of its shard",
-                                  committed, figure));
+    set_config(newcomer, 1, COMMITTED_RATE);
+    set_config(newcomer, 2, COMMITTED_BURST);
+    set_config(newcomer, 3, 65535);
+    write_tokens(newcomer, 65535);
+    for (int k = 16; k < 56; k++) post(1, vf_of(shard, k), DOORBELL_MAX);
+    wait_cycles(400);
+
+    rivals_before = grants_per_shard[shard];
+    post(0, newcomer, 4 * GRANT_MAX);
+    waited = 0;
+    while (host_queue[0].size() > 0 && waited < 100) begin
+      @(posedge clk);
+      waited++;
+    end
+    check(host_queue[0].size() == 0, "port 0 did not take the doorbell of the in-profile newcomer");
+    accepted_at = host_accept_cycle[0];
+    first_grant = -1;
+    while (model.vf[newcomer].backlog() > 0 && cycle - accepted_at < 6000) begin
+      @(posedge clk);
+      if (first_grant < 0 && model.vf[newcomer].grants > 0) first_grant = last_grant_of_vf[newcomer];
+    end
+    figure = first_grant < 0 ? int'(cycle - accepted_at) : int'(first_grant - accepted_at);
+    $display("in-profile newcomer: VF %0d accepted at cycle %0d, first grant after %0d cycles, %0d of %0d bytes granted, shard %0d granted %0d times meanwhile",
+             newcomer, accepted_at, figure, model.vf[newcomer].granted, 4 * GRANT_MAX, shard,
+             grants_per_shard[shard] - rivals_before);
+    $display("FIGURE inprof_newcomer_wait_cycles %0d", figure);
+    check(first_grant >= 0 && figure <= KEY_TO_HEAP_LIMIT,
+          $sformatf("in-profile VF %0d first granted %0d cycles after its doorbell", newcomer, figure));
+    check(model.vf[newcomer].backlog() == 0 && last_grant_of_vf[newcomer] - accepted_at <= KEY_TO_HEAP_LIMIT,
+          $sformatf("in-profile VF %0d keeps %0d of %0d bytes %0d cycles after its doorbell", newcomer,
+                    model.vf[newcomer].backlog(), 4 * GRANT_MAX, cycle - accepted_at));
     tick_enable = 0;
+    tick_exact = 0;
+  endtask
+
+  // nine VFs of one shard take the doorbells at the head of every port, then every other shard gets doorbells on the
+  // same ports. The busy shard takes a doorbell in every cycle whose RMW slot no grant or owed scrub takes, at least
+  // three cycles in eight, so its 72 doorbells pass in about 200 cycles, and each other shard's doorbells at the same
+  // rate after them; 1,024 cycles leave a margin of more than two
+  task automatic case_busy_shard_intake();
+    int shard;
+    int port;
+    int taken;
+    longint posted_at;
+    longint start_grants;
+    int figure;
+
+    shard = 1;
+    port = 0;
+    for (int round = 0; round < 8; round++) begin
+      for (int k = 0; k < 9; k++) begin
+        post(port % 4, vf_of(shard, k), DOORBELL_MAX);
+        port++;
+      end
+    end
+    for (int round = 0; round < 2; round++) begin
+      for (int s = 0; s < shards; s++) begin
+        if (s == shard) continue;
+        for (int k = 0; k < 8; k++) begin
+          post(port % 4, vf_of(s, k), DOORBELL_MAX);
+          port++;
+        end
+      end
+    end
+    posted_at = cycle;
+
+    taken = 0;
+    while (taken < 16 * (shards - 1) && cycle - posted_at < INTAKE_LIMIT) begin
+      @(posedge clk);
+      taken = 0;
+      for (int s = 0; s < shards; s++) if (s != shard) for (int k = 0; k < 8; k++) taken += model.vf[vf_of(s, k)].doorbells.size();
+    end
+    $display("busy shard: %0d of %0d doorbells of the other shards taken in %0d cycles", taken, 16 * (shards - 1),
+             cycle - posted_at);
+    $display("FIGURE busy_shard_intake_cycles %0d", cycle - posted_at);
+    check(taken == 16 * (shards - 1), $sformatf("%0d of %0d doorbells of the other shards taken in %0d cycles behind a busy shard",
+                                                taken, 16 * (shards - 1), INTAKE_LIMIT));
+
+    wait_cycles(100);
+    start_grants = grants_seen;
+    wait_cycles(2000);
+    figure = int'((grants_seen - start_grants) * 1000 / 2000);
+    $display("FIGURE busy_shard_grants_per_kcycle %0d", figure);
+    check(figure >= 1000, $sformatf("%0d grants per 1000 cycles with backlog in every shard beside a busy one", figure));
   endtask
 
   // review item E5: nine VFs of shard 2 with committed rates are promoted while credits are held, so that each is
@@ -3237,6 +3415,8 @@ module iba_tb;
       "rare_pick_rate": case_rare_pick_rate();
       "held_queue_rate": case_held_queue_rate();
       "paired_queue_overflow": case_paired_queue_overflow();
+      "inprof_newcomer": case_inprof_newcomer();
+      "busy_shard_intake": case_busy_shard_intake();
       default: fail($sformatf("unknown case %s", name));
     endcase
   endtask
