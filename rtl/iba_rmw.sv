@@ -42,24 +42,27 @@ module iba_rmw
   input  logic [3:0]            sw_wmask,
   input  logic [15:0]           eng_inverse,
 
-  // a promotion key of the shard waits in the insertion queue, or the queue holds three keys or more
-  input  logic                  promotion_blocked,
+  // room in the in-profile queue, in the excess queue, and in the excess queue for a first key
+  input  logic                  inprof_room,
+  input  logic                  queue_room,
+  input  logic                  first_key_room,
 
-  // operations in flight, for the interlock and the insertion reservation
+  // operations in flight, for the interlock
   output logic                  read_valid,
   output logic [LOCAL_BITS-1:0] read_vf,
-  output logic                  read_may_key,
   output logic                  operand_valid,
   output logic [LOCAL_BITS-1:0] operand_vf,
-  output logic                  operand_keys,
   output logic                  config_write_valid,
   output logic [LOCAL_BITS-1:0] config_write_vf,
-  output logic                  math_keys,
 
-  // new key, written into the insertion queue at the next edge
+  // new key, written into one of the queues at the next edge
   output logic                  key_valid,
   output logic [ENTRY_BITS-1:0] key,
+  output logic                  key_inprof_queue,
   output logic                  key_promotion,
+  // first key owed, for the shard's retry
+  output logic                  owe_valid,
+  output logic [LOCAL_BITS-1:0] owe_vf,
 
   output logic                  gnt_valid,
   output logic [LOCAL_BITS-1:0] gnt_vf,
@@ -266,8 +269,6 @@ module iba_rmw
     end
   end
 
-  assign read_may_key = read_valid & (read_kind.grant | read_kind.doorbell | read_kind.scrub);
-
   // forwarding
   logic [63:0] state_now;
   logic [63:0] usage_now;
@@ -297,7 +298,9 @@ module iba_rmw
   logic [14:0] low_difference;
   logic [12:0] grant_length;
   logic [12:0] doorbell_length;
+  logic [12:0] scrub_length;
   logic        newly_backlogged;
+  logic        owed_now;
   logic        read_keys;
   logic        keyed_now;
   logic        paired_now;
@@ -325,11 +328,16 @@ module iba_rmw
   end
 
   assign doorbell_length = (|read_bytes[19:12]) ? MAX_LENGTH : {1'b0, read_bytes[11:0]};
+  assign scrub_length = (|backlog_now[22:12]) ? MAX_LENGTH : {1'b0, backlog_now[11:0]};
   assign keyed_now = usage_now[USAGE_KEYED_BIT];
   assign paired_now = usage_now[USAGE_PAIRED_BIT];
   assign class_now = usage_now[USAGE_CLASS_BIT];
+  assign owed_now = usage_now[USAGE_OWED_BIT];
   assign newly_backlogged = read_kind.doorbell & (backlog_now == '0) & (read_bytes != '0);
-  assign read_keys = newly_backlogged | (read_kind.grant & ~paired_now & (grant_length != '0));
+
+  // an owed key is made by the VF's scrub, from the backlog that it then finds
+  assign read_keys = newly_backlogged | (read_kind.scrub & owed_now & (backlog_now != '0)) |
+                     (read_kind.grant & ~paired_now & (grant_length != '0));
 
   // promotion candidates: a doorbell or scrub of a VF keyed as excess and not paired, or the grant of a
   // paired VF whose in-profile key was picked; their operand is the stored grant length
@@ -342,6 +350,7 @@ module iba_rmw
 
   // operand stage
   kind_t                 operand_kind;
+  logic                  operand_keys;
   logic                  operand_promotes;
   logic                  operand_inprof;
   logic [19:0]           operand_bytes;
@@ -381,6 +390,8 @@ module iba_rmw
       operand_length <= next_length_now;
     end else if (read_kind.grant) begin
       operand_length <= grant_length;
+    end else if (read_kind.scrub) begin
+      operand_length <= scrub_length;
     end else begin
       operand_length <= doorbell_length;
     end
@@ -492,8 +503,11 @@ module iba_rmw
     end
   endfunction
 
-  assign inprof_start = start_tag(operand_finish, vtime_inprof, operand_kind.doorbell | ~operand_usage[USAGE_CLASS_BIT]);
-  assign excess_start = start_tag(operand_finish, vtime_excess, operand_kind.doorbell | operand_usage[USAGE_CLASS_BIT]);
+  // keys of doorbells and scrubs are first keys, owed ones included, and start from the virtual time
+  assign inprof_start = start_tag(operand_finish, vtime_inprof,
+                                  operand_kind.doorbell | operand_kind.scrub | ~operand_usage[USAGE_CLASS_BIT]);
+  assign excess_start = start_tag(operand_finish, vtime_excess,
+                                  operand_kind.doorbell | operand_kind.scrub | operand_usage[USAGE_CLASS_BIT]);
 
   assign tokens_over_burst = {1'b0, operand_tokens} - {1'b0, operand_burst};
   assign tokens_over_length = {1'b0, operand_tokens} - {4'd0, operand_length};
@@ -576,6 +590,7 @@ module iba_rmw
   logic [15:0] math_burst_over_length;
   logic        math_burst_covers;
   logic        math_backlog_covers;
+  logic        math_keys;
   logic        math_promotes;
   logic [12:0] math_length;
   logic        math_overflow;
@@ -630,7 +645,8 @@ module iba_rmw
 
   assign eng_gather_ack = math_valid & math_kind.gather;
   assign eng_demand = eng_gather_ack ? math_demand : '0;
-  assign eng_keyed = eng_gather_ack & math_usage[USAGE_KEYED_BIT];
+  // an owed VF is backlogged and counts as keyed
+  assign eng_keyed = eng_gather_ack & (math_usage[USAGE_KEYED_BIT] | math_usage[USAGE_OWED_BIT]);
 
   // second arithmetic stage: refill, profile and finish tag
   // the refill compares read only the sign, and the sums only their low 16 bits
@@ -642,6 +658,8 @@ module iba_rmw
   logic [15:0] refilled;
   logic        covers;
   logic        inprof;
+  logic        first_key;
+  logic        owe;
   logic        promote;
   logic        take_tokens;
   logic [15:0] new_tokens;
@@ -666,9 +684,13 @@ module iba_rmw
   assign refill_over_length = {2'b00, math_meter_product} + {{11{math_tokens_over_length[16]}}, math_tokens_over_length};
   assign refilled = refill_over_burst[27] ? refill_sum[15:0] : math_burst;
   assign covers = math_burst_covers & ~refill_over_length[27];
+  // a key that finds no room is owed to a later scrub of its VF, and its tokens stay unspent. First keys
+  // leave part of the excess queue to the re-keys of grants.
   assign inprof = math_keys & covers;
-  assign promote = math_promotes & covers & math_backlog_covers & ~promotion_blocked;
-  assign take_tokens = inprof | promote;
+  assign first_key = math_keys & ~math_kind.grant;
+  assign owe = math_keys & ~(inprof & inprof_room) & ~(first_key ? first_key_room : queue_room);
+  assign promote = math_promotes & covers & math_backlog_covers & inprof_room;
+  assign take_tokens = (inprof & ~owe) | promote;
 
   always_comb begin
     if (!take_tokens) begin
@@ -697,20 +719,27 @@ module iba_rmw
     if (math_kind.gather) begin
       final_usage[USAGE_DEMAND_LSB +: USAGE_DEMAND_BITS] = math_demand;
     end
-    if (math_keys) begin
+    if (math_keys && !owe) begin
       final_state[STATE_FINISH_LSB +: STATE_FINISH_BITS] = finish_tag;
       final_usage[USAGE_NEXT_LEN_LSB +: USAGE_NEXT_LEN_BITS] = math_length;
       final_usage[USAGE_CLASS_BIT] = inprof;
       final_usage[USAGE_KEYED_BIT] = 1'b1;
+      final_usage[USAGE_OWED_BIT] = 1'b0;
+    end
+    if (owe) begin
+      final_usage[USAGE_OWED_BIT] = 1'b1;
     end
     if (promote) begin
       final_usage[USAGE_PAIRED_BIT] = 1'b1;
     end
   end
 
-  assign key_valid = math_valid & (math_keys | promote);
+  assign key_valid = math_valid & ((math_keys & ~owe) | promote);
   assign key = {take_tokens, finish_tag, math_vf};
+  assign key_inprof_queue = math_valid & take_tokens & inprof_room;
   assign key_promotion = math_valid & promote;
+  assign owe_valid = math_valid & owe;
+  assign owe_vf = math_vf;
 
   // write stage
   always_ff @(posedge clk) begin
@@ -748,6 +777,7 @@ module iba_rmw
   assert property (@(posedge clk) disable iff (rst || !port_rst_n) issue_valid |=> state_from_write == $past(math_valid && math_vf == issue_vf) && usage_from_write == state_from_write);
   assert property (@(posedge clk) disable iff (rst || !port_rst_n) math_valid |-> !(math_keys && math_promotes));
   assert property (@(posedge clk) disable iff (rst || !port_rst_n) issue_inprof |-> issue_grant);
+  assert property (@(posedge clk) disable iff (rst || !port_rst_n) math_valid && owe |-> !key_valid);
   assert property (@(posedge clk) disable iff (rst || !port_rst_n) issue_valid |=> state_from_old == $past(write_valid && write_vf == issue_vf) && usage_from_old == state_from_old);
 
 endmodule

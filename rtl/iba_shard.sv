@@ -64,7 +64,11 @@ module iba_shard
   localparam int ENTRY_BITS = 16 + LOCAL_BITS;
   localparam int QUEUE_DEPTH = 8;
   localparam int QUEUE_COUNT_BITS = $clog2(QUEUE_DEPTH) + 1;
-  localparam int PROMOTION_QUEUE_LIMIT = 3;
+  // first keys enter the excess queue only below this count, which leaves room for the re-keys of the
+  // grants in flight
+  localparam int FIRST_KEY_LIMIT = 4;
+  localparam int INPROF_DEPTH = 4;
+  localparam int INPROF_COUNT_BITS = $clog2(INPROF_DEPTH) + 1;
   localparam logic [1:0] SIFT = 2'd1;
   localparam logic [1:0] HOLE = 2'd2;
 
@@ -121,30 +125,49 @@ module iba_shard
     .count      (doorbell_count)
   );
 
-  // heap and insertion queue
-  logic                        heap_start;
-  logic [1:0]                  heap_mode;
-  logic                        root_valid;
-  logic [ENTRY_BITS-1:0]       root;
-  logic [ENTRY_BITS-1:0]       root_next;
-  logic                        root_valid_next;
-  logic [1:0]                  top_valid;
-  logic [LOCAL_BITS-1:0]       top_left_vf;
-  logic [LOCAL_BITS-1:0]       top_right_vf;
-  logic                        heap_full;
-  logic                        insert_go;
-  logic                        queue_nonempty;
-  logic [ENTRY_BITS-1:0]       queue_head;
-  logic                        queue_head_promotion;
-  logic [QUEUE_COUNT_BITS-1:0] queue_count;
-  logic                        queue_pop;
-  logic                        key_valid;
-  logic [ENTRY_BITS-1:0]       key;
-  logic                        key_promotion;
+  // heap, in-profile queue and excess queue
+  logic                         heap_start;
+  logic                         heap_remove;
+  logic [1:0]                   heap_mode;
+  logic                         root_valid;
+  logic [ENTRY_BITS-1:0]        root;
+  logic [ENTRY_BITS-1:0]        root_next;
+  logic                         root_valid_next;
+  logic [1:0]                   top_valid;
+  logic [LOCAL_BITS-1:0]        top_left_vf;
+  logic [LOCAL_BITS-1:0]        top_right_vf;
+  logic                         heap_full;
+  logic                         insert_go;
+  logic                         swap_go;
+  logic                         swap;
+  logic                         queue_nonempty;
+  logic [ENTRY_BITS-1:0]        queue_head;
+  logic [QUEUE_COUNT_BITS-1:0]  queue_count;
+  logic                         queue_push;
+  logic                         queue_pop;
+  logic                         inprof_nonempty;
+  logic [ENTRY_BITS-1:0]        inprof_head;
+  logic [INPROF_COUNT_BITS-1:0] inprof_count;
+  logic                         inprof_push;
+  logic                         inprof_pop;
+  logic                         carried_valid;
+  logic [ENTRY_BITS-1:0]        carried;
+  logic                         key_valid;
+  logic [ENTRY_BITS-1:0]        key;
+  logic                         key_inprof_queue;
+  logic                         key_promotion;
 
-  // a pick always starts a step; a waiting key rides on it, else it starts its own step
-  assign heap_start = pick | insert_go;
-  assign heap_mode = queue_nonempty ? SIFT : HOLE;
+  // a step takes an in-profile key before an excess one
+  assign carried_valid = inprof_nonempty | queue_nonempty;
+  assign carried = inprof_nonempty ? inprof_head : queue_head;
+
+  // a pick starts a step; a waiting key rides on it, else it starts its own step. A swap removes the root of
+  // a full heap without a grant and puts it back at the front of the excess queue, so that a waiting
+  // in-profile key enters in its place; a pick in the same cycle takes the root and the swap is dropped.
+  assign swap = swap_go & ~pick;
+  assign heap_remove = pick | swap;
+  assign heap_start = heap_remove | insert_go;
+  assign heap_mode = carried_valid ? SIFT : HOLE;
 
   iba_heap #(.LOCAL_BITS(LOCAL_BITS)) u_heap (
     .clk             (clk),
@@ -152,9 +175,9 @@ module iba_shard
     .port_rst_n      (port_rst_n),
     .scan_en         (scan_en),
     .insert          (insert_go),
-    .remove          (pick),
+    .remove          (heap_remove),
     .remove_mode     (heap_mode),
-    .carried         (queue_head),
+    .carried         (carried),
     .root_valid      (root_valid),
     .root            (root),
     .root_next       (root_next),
@@ -165,73 +188,95 @@ module iba_shard
     .full            (heap_full)
   );
 
-  // each queue entry carries its promotion bit
-  assign queue_pop = heap_start & queue_nonempty;
+  assign inprof_push = key_valid & key_inprof_queue;
+  assign inprof_pop = heap_start & inprof_nonempty;
+  assign queue_push = key_valid & ~key_inprof_queue;
+  assign queue_pop = heap_start & ~inprof_nonempty & queue_nonempty;
 
+  // in-profile queue; nothing is put back into it
   iba_key_fifo #(
-    .WIDTH (ENTRY_BITS + 1),
-    .DEPTH (QUEUE_DEPTH)
-  ) u_keys (
-    .clk        (clk),
-    .rst        (rst),
-    .port_rst_n (port_rst_n),
-    .push       (key_valid),
-    .push_entry ({key_promotion, key}),
-    .pop        (queue_pop),
-    .nonempty   (queue_nonempty),
-    .head       ({queue_head_promotion, queue_head}),
-    .count      (queue_count)
+    .WIDTH (ENTRY_BITS),
+    .DEPTH (INPROF_DEPTH)
+  ) u_inprof_keys (
+    .clk         (clk),
+    .rst         (rst),
+    .port_rst_n  (port_rst_n),
+    .push        (inprof_push),
+    .push_entry  (key),
+    .push_front  (1'b0),
+    .front_entry ('0),
+    .pop         (inprof_pop),
+    .nonempty    (inprof_nonempty),
+    .head        (inprof_head),
+    .count       (inprof_count)
   );
 
-  // one promotion key of the shard in the queue at a time; the flag rises at the edge that writes the key,
-  // so the RMW one stage behind it already sees it
-  logic promotion_waiting;
-  logic promotion_blocked;
+  iba_key_fifo #(
+    .WIDTH (ENTRY_BITS),
+    .DEPTH (QUEUE_DEPTH)
+  ) u_keys (
+    .clk         (clk),
+    .rst         (rst),
+    .port_rst_n  (port_rst_n),
+    .push        (queue_push),
+    .push_entry  (key),
+    .push_front  (swap),
+    .front_entry (root),
+    .pop         (queue_pop),
+    .nonempty    (queue_nonempty),
+    .head        (queue_head),
+    .count       (queue_count)
+  );
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      promotion_waiting <= 1'b0;
-    end else if (key_valid && key_promotion) begin
-      promotion_waiting <= 1'b1;
-    end else if (queue_pop && queue_head_promotion) begin
-      promotion_waiting <= 1'b0;
-    end
-  end
+  // room, from registers only; a key that finds none is owed to a later scrub of its VF
+  logic inprof_room;
+  logic queue_room;
+  logic first_key_room;
 
-  // a promotion key that a removal carries in leaves the queue one key fuller while the VF stays paired, so
-  // promotions stop at three keys in the queue, which keeps the doorbell admission's count within the depth
-  assign promotion_blocked = promotion_waiting | (queue_count >= QUEUE_COUNT_BITS'(PROMOTION_QUEUE_LIMIT));
+  assign inprof_room = inprof_count != INPROF_COUNT_BITS'(INPROF_DEPTH);
+  assign queue_room = queue_count != QUEUE_COUNT_BITS'(QUEUE_DEPTH);
+  assign first_key_room = queue_count < QUEUE_COUNT_BITS'(FIRST_KEY_LIMIT);
 
-  // an insertion starts two cycles after the last step at the earliest, and the head is invalid while it runs
+  // an insertion or a swap starts two cycles after the last step at the earliest, and the head is invalid
+  // while it runs. A swap needs the waiting in-profile key to go before the root, and room for the root.
   logic                  insert_go_next;
+  logic                  swap_go_next;
+  logic                  step_free;
+  logic                  inprof_before_root;
   logic                  hold_head;
   logic                  pair_hold;
   logic                  head_next;
   logic                  head_live;
   logic [ENTRY_BITS-1:0] head_entry;
 
-  assign insert_go_next = sweep_done & (queue_nonempty | key_valid) & ~pick & ~insert_go & ~heap_full;
-  assign head_next = sweep_done & root_valid_next & ~insert_go_next & ~hold_head & ~pair_hold;
+  assign step_free = sweep_done & ~pick & ~insert_go & ~swap_go;
+  assign inprof_before_root = key_index_before(1'b1, inprof_head[ENTRY_BITS-2:LOCAL_BITS], VF_BITS'(inprof_head[LOCAL_BITS-1:0]),
+                                               root[ENTRY_BITS-1], root[ENTRY_BITS-2:LOCAL_BITS], VF_BITS'(root[LOCAL_BITS-1:0]));
+  assign insert_go_next = step_free & (carried_valid | key_valid) & ~heap_full;
+  assign swap_go_next = step_free & heap_full & inprof_nonempty & inprof_before_root & queue_room;
+  assign head_next = sweep_done & root_valid_next & ~insert_go_next & ~swap_go_next & ~hold_head & ~pair_hold;
 
-  // the other key of a paired VF can be the next root: the head then waits a cycle, so that the VF's
-  // second grant starts three cycles after its first at the earliest, where it takes the first one's words
-  // by forwarding
+  // the other key of a paired VF can be the next root: the head then waits a cycle, so that the VF's second
+  // grant starts three cycles after its first at the earliest, where it takes the first one's words by
+  // forwarding
   logic [LOCAL_BITS-1:0] picked_vf;
 
   assign picked_vf = root[LOCAL_BITS-1:0];
   assign pair_hold = pick & ((top_valid[0] && top_left_vf == picked_vf) || (top_valid[1] && top_right_vf == picked_vf) ||
-                             (queue_nonempty && queue_head[LOCAL_BITS-1:0] == picked_vf));
+                             (carried_valid && carried[LOCAL_BITS-1:0] == picked_vf));
 
   // the head leaves from registers of its own, because the selector compares it far away in the same cycle;
   // head_live is the copy for the shard's own logic
   always_ff @(posedge clk) begin
     if (rst) begin
       insert_go <= 1'b0;
+      swap_go <= 1'b0;
       head_valid <= 1'b0;
       head_live <= 1'b0;
       head_entry <= '0;
     end else begin
       insert_go <= insert_go_next;
+      swap_go <= swap_go_next;
       head_valid <= head_next;
       head_live <= head_next;
       head_entry <= root_next;
@@ -245,17 +290,73 @@ module iba_shard
   // slot arbiter
   logic                  scrub_owed;
   logic [LOCAL_BITS-1:0] scrub_vf;
+  logic [LOCAL_BITS-1:0] walk_vf;
+  logic                  owe_valid;
+  logic [LOCAL_BITS-1:0] owe_vf;
+
+  // first keys owed to their VFs, one bit per VF; while the excess queue has room, spare slots go to scrubs
+  // of the lowest owed VF, which make its key, and the scrubber's walk waits for its owed slots
+  logic [WORDS-1:0]      owed_keys;
+  logic [LOCAL_BITS-1:0] owed_lowest;
+  logic                  owed_any;
+  logic [LOCAL_BITS-1:0] owed_first;
+  logic                  retry_request;
+  logic                  retry_select;
+  logic                  retry_taken;
+
+  assign retry_request = owed_any & first_key_room;
+  assign retry_select = retry_request & ~scrub_owed;
+  assign scrub_vf = retry_select ? owed_first : walk_vf;
+  assign retry_taken = take_scrub & retry_select;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      owed_keys <= '0;
+    end else begin
+      for (int v = 0; v < WORDS; v++) begin
+        if (owe_valid && owe_vf == LOCAL_BITS'(v)) begin
+          owed_keys[v] <= 1'b1;
+        end else if (retry_taken && owed_first == LOCAL_BITS'(v)) begin
+          owed_keys[v] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // the next owed VF after the last one tried, in turn
+  always_comb begin
+    owed_lowest = '0;
+    for (int v = WORDS - 1; v >= 0; v--) begin
+      if (owed_keys[v]) begin
+        owed_lowest = LOCAL_BITS'(v);
+      end
+    end
+    for (int v = WORDS - 1; v >= 0; v--) begin
+      if (owed_keys[v] && LOCAL_BITS'(v) > owed_first) begin
+        owed_lowest = LOCAL_BITS'(v);
+      end
+    end
+  end
+
+  // the search is registered, so a retry can name a VF whose bit cleared a cycle ago; that scrub makes no
+  // key, and the interlock holds back a second one while the first is in flight
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      owed_any <= 1'b0;
+      owed_first <= '0;
+    end else begin
+      owed_any <= |owed_keys;
+      owed_first <= owed_lowest;
+    end
+  end
   logic                  engine_request;
   logic [LOCAL_BITS-1:0] engine_vf;
   logic                  read_valid;
   logic [LOCAL_BITS-1:0] read_vf;
-  logic                  read_may_key;
   logic                  operand_valid;
   logic [LOCAL_BITS-1:0] operand_vf;
-  logic                  operand_keys;
   logic                  config_write_valid;
   logic [LOCAL_BITS-1:0] config_write_vf;
-  logic                  math_keys;
 
   assign engine_request = eng_gather_req | eng_write_req;
   assign engine_vf = eng_gather_req ? eng_gather_vf : eng_write_vf;
@@ -267,6 +368,7 @@ module iba_shard
     .pick             (pick),
     .scrub_owed       (scrub_owed),
     .scrub_vf         (scrub_vf),
+    .retry_request    (retry_request),
     .engine_request   (engine_request),
     .engine_vf        (engine_vf),
     .engine_done      (eng_gather_ack | eng_write_ack),
@@ -282,13 +384,14 @@ module iba_shard
     .config_write_valid (config_write_valid),
     .config_write_vf  (config_write_vf),
     .head_valid       (head_live),
+    .head_vf          (head_entry[LOCAL_BITS-1:0]),
     .root_valid       (root_valid),
     .root_vf          (root[LOCAL_BITS-1:0]),
     .top_valid        (top_valid),
     .top_left_vf      (top_left_vf),
     .top_right_vf     (top_right_vf),
-    .queue_valid      (queue_nonempty),
-    .queue_vf         (queue_head[LOCAL_BITS-1:0]),
+    .queue_valid      (carried_valid),
+    .queue_vf         (carried[LOCAL_BITS-1:0]),
     .take_scrub       (take_scrub),
     .take_engine      (take_engine),
     .take_software    (take_software),
@@ -300,29 +403,21 @@ module iba_shard
     .clk     (clk),
     .rst     (rst),
     .scan_en (scan_en),
-    .taken   (take_scrub),
-    .vf      (scrub_vf),
+    .taken   (take_scrub & ~retry_select),
+    .vf      (walk_vf),
     .owed    (scrub_owed)
   );
 
-  // doorbell admission: room in the insertion queue for every key that can still arrive, counting a
-  // doorbell taken now, a pick in every cycle and the doorbell the next cycle may bring
-  logic [1:0]                  doorbell_count_next;
-  logic [QUEUE_COUNT_BITS+1:0] reserved_next;
+  // doorbell admission: room in the doorbell register alone, since a first key that finds no room is owed
+  logic [1:0] doorbell_count_next;
 
   assign doorbell_count_next = doorbell_count + 2'(doorbell_accept) - 2'(take_doorbell);
-  // one entry stays reserved for a promotion key while none waits
-  assign reserved_next = (QUEUE_COUNT_BITS + 2)'(queue_count) + (QUEUE_COUNT_BITS + 2)'(~promotion_waiting) +
-                         (QUEUE_COUNT_BITS + 2)'(math_keys) +
-                         (QUEUE_COUNT_BITS + 2)'(doorbell_count) + (QUEUE_COUNT_BITS + 2)'(doorbell_accept) +
-                         (QUEUE_COUNT_BITS + 2)'(read_may_key) + (QUEUE_COUNT_BITS + 2)'(operand_keys) +
-                         (QUEUE_COUNT_BITS + 2)'(1);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       db_ready <= 1'b0;
     end else begin
-      db_ready <= sweep_done & (doorbell_count_next <= 2'd1) & (reserved_next + (QUEUE_COUNT_BITS + 2)'(2) <= (QUEUE_COUNT_BITS + 2)'(QUEUE_DEPTH));
+      db_ready <= sweep_done & (doorbell_count_next <= 2'd1);
     end
   end
 
@@ -358,7 +453,7 @@ module iba_shard
     .issue_gather   (take_engine & eng_gather_req),
     .issue_write    (take_engine & ~eng_gather_req),
     .issue_inprof   (pick & root[ENTRY_BITS-1]),
-    .grant_vf       (root[LOCAL_BITS-1:0]),
+    .grant_vf       (picked_vf),
     .scrub_vf       (scrub_vf),
     .engine_vf      (engine_vf),
     .software_vf    (sw_vf),
@@ -372,19 +467,21 @@ module iba_shard
     .sw_wdata       (sw_wdata),
     .sw_wmask       (sw_wmask),
     .eng_inverse    (eng_inverse),
-    .promotion_blocked (promotion_blocked),
+    .inprof_room    (inprof_room),
+    .queue_room     (queue_room),
+    .first_key_room (first_key_room),
     .read_valid     (read_valid),
     .read_vf        (read_vf),
-    .read_may_key   (read_may_key),
     .operand_valid  (operand_valid),
     .operand_vf     (operand_vf),
     .config_write_valid (config_write_valid),
     .config_write_vf (config_write_vf),
-    .operand_keys   (operand_keys),
-    .math_keys      (math_keys),
     .key_valid      (key_valid),
     .key            (key),
+    .key_inprof_queue (key_inprof_queue),
     .key_promotion  (key_promotion),
+    .owe_valid      (owe_valid),
+    .owe_vf         (owe_vf),
     .gnt_valid      (gnt_valid),
     .gnt_vf         (gnt_vf),
     .gnt_bytes      (gnt_bytes),
@@ -421,9 +518,9 @@ module iba_shard
   assert property (@(posedge clk) disable iff (rst || !port_rst_n) pick |-> $past(head_valid));
   assert property (@(posedge clk) disable iff (rst || !port_rst_n) pick |-> !$past(pick));
 
-  // promotion keys
-  assert property (@(posedge clk) disable iff (rst || !port_rst_n) key_valid && key_promotion |->
-                   !promotion_waiting && queue_count < QUEUE_COUNT_BITS'(PROMOTION_QUEUE_LIMIT));
-  assert property (@(posedge clk) disable iff (rst || !port_rst_n) key_promotion |-> key_valid && key[ENTRY_BITS-1]);
+  // queues: in-profile keys and every promotion key in their own queue, and a swap only on a full heap
+  assert property (@(posedge clk) disable iff (rst || !port_rst_n) inprof_push |-> key[ENTRY_BITS-1]);
+  assert property (@(posedge clk) disable iff (rst || !port_rst_n) key_promotion |-> inprof_push);
+  assert property (@(posedge clk) disable iff (rst || !port_rst_n) swap |-> heap_full && inprof_nonempty);
 
 endmodule

@@ -9,6 +9,8 @@ module iba_slot_arbiter #(
   input  logic                  pick,
   input  logic                  scrub_owed,
   input  logic [LOCAL_BITS-1:0] scrub_vf,
+  // the scrub request names an owed key's VF
+  input  logic                  retry_request,
   input  logic                  engine_request,
   input  logic [LOCAL_BITS-1:0] engine_vf,
   input  logic                  engine_done,
@@ -28,6 +30,7 @@ module iba_slot_arbiter #(
 
   // entries that can be the head in this cycle or the next
   input  logic                  head_valid,
+  input  logic [LOCAL_BITS-1:0] head_vf,
   input  logic                  root_valid,
   input  logic [LOCAL_BITS-1:0] root_vf,
   input  logic [1:0]            top_valid,
@@ -99,7 +102,7 @@ module iba_slot_arbiter #(
     for (int r = 0; r < 4; r++) begin
       interlocked[r] = (read_valid && read_vf == request_vf[r]) || (operand_valid && operand_vf == request_vf[r]) ||
                        (config_write_valid && config_write_vf == request_vf[r]);
-      picked_next[r] = head_valid && root_valid && root_vf == request_vf[r];
+      picked_next[r] = head_valid && head_vf == request_vf[r];
       near_head[r] = (root_valid && root_vf == request_vf[r]) || (top_valid[0] && top_left_vf == request_vf[r]) ||
                      (top_valid[1] && top_right_vf == request_vf[r]) || (queue_valid && queue_vf == request_vf[r]);
     end
@@ -138,6 +141,8 @@ module iba_slot_arbiter #(
       end else if (doorbell_free) begin
         take_doorbell = 1'b1;
         hold_head = near_head[3];
+      end else if (retry_request && scrub_free && !near_head[0]) begin
+        take_scrub = 1'b1;
       end else if (engine_free && !near_head[1]) begin
         take_engine = 1'b1;
       end else if (scrub_free && !near_head[0]) begin
