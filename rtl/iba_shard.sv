@@ -234,7 +234,8 @@ module iba_shard
   logic first_key_room;
 
   assign inprof_room = inprof_count != INPROF_COUNT_BITS'(INPROF_DEPTH);
-  assign queue_room = queue_count != QUEUE_COUNT_BITS'(QUEUE_DEPTH);
+  // a swap puts the root back in the cycle after it is decided, beside a key written in that cycle
+  assign queue_room = (queue_count + QUEUE_COUNT_BITS'(swap_go)) < QUEUE_COUNT_BITS'(QUEUE_DEPTH);
   assign first_key_room = queue_count < QUEUE_COUNT_BITS'(FIRST_KEY_LIMIT);
 
   // an insertion or a swap starts two cycles after the last step at the earliest, and the head is invalid
@@ -253,7 +254,8 @@ module iba_shard
   assign inprof_before_root = key_index_before(1'b1, inprof_head[ENTRY_BITS-2:LOCAL_BITS], VF_BITS'(inprof_head[LOCAL_BITS-1:0]),
                                                root[ENTRY_BITS-1], root[ENTRY_BITS-2:LOCAL_BITS], VF_BITS'(root[LOCAL_BITS-1:0]));
   assign insert_go_next = step_free & (carried_valid | key_valid) & ~heap_full;
-  assign swap_go_next = step_free & heap_full & inprof_nonempty & inprof_before_root & queue_room;
+  assign swap_go_next = step_free & heap_full & inprof_nonempty & inprof_before_root &
+                        (queue_count < QUEUE_COUNT_BITS'(QUEUE_DEPTH - 1));
   assign head_next = sweep_done & root_valid_next & ~insert_go_next & ~swap_go_next & ~hold_head & ~pair_hold;
 
   // the other key of a paired VF can be the next root: the head then waits a cycle, so that the VF's second
