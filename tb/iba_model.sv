@@ -16,6 +16,7 @@ package iba_model_pkg;
   localparam int TRACKS_MAX = 6;
   localparam int OWED_QUEUE = 4;
   localparam int INPROF_QUEUE = 4;
+  localparam int OWED_REKEY = 8;
   localparam int OWED_BURST = 8;
   localparam int OWED_HISTORY = 64;
 
@@ -817,6 +818,8 @@ package iba_model_pkg;
           longint found_empty;
           bit later_bytes;
           bit may_owe;
+          bit owed_rekey;
+          int explained;
           int cases;
           bit case_newly[2];
           longint case_low[2];
@@ -876,18 +879,29 @@ package iba_model_pkg;
             if (ambiguous) case_low[cases] = s.last_grant_cycle - GRANT_LATENCY - 1;
             cases++;
           end
+          owed_rekey = 0;
           if (!newly || (s.ever_keyed && arrival <= s.last_grant_cycle)) begin
             // a re-key is in the grant's RMW
+            owed_rekey = crowded(v % shards, s.last_grant_cycle - GRANT_LATENCY - 1, s.last_grant_cycle + 1, OWED_REKEY + 1);
             case_newly[cases] = 0;
             case_low[cases] = s.last_grant_cycle - GRANT_LATENCY - 1;
             case_high[cases] = s.last_grant_cycle + 1;
             cases++;
           end
 
-          for (int k = 0; k < cases; k++) begin
-            newly = case_newly[k];
-            key_low = case_low[k];
-            key_high = case_high[k];
+          // a re-key that found the excess queue full, eight keys of other VFs, is owed like a first key; it is
+          // followed only where no other account explains the grant
+          explained = next.size();
+          for (int k = 0; k <= cases; k++) begin
+            if (k == cases) begin
+              if (!owed_rekey || next.size() != explained) break;
+              case_newly[k % 2] = 1;
+              case_low[k % 2] = s.last_grant_cycle - GRANT_LATENCY - 1;
+              case_high[k % 2] = pick;
+            end
+            newly = case_newly[k % 2];
+            key_low = case_low[k % 2];
+            key_high = case_high[k % 2];
             if (key_high > cycle - GRANT_LATENCY) key_high = cycle - GRANT_LATENCY;
             if (key_low < 0) key_low = 0;
             if (key_low > key_high) key_low = key_high;
@@ -1391,8 +1405,7 @@ package iba_model_pkg;
         pick_log[inprof].push_back('{pick, v, tag_low[inprof], tag_high[inprof]});
       end
 
-      // a key older than this one, in its heap past the bound, must have gone first. In-profile keys of a shard
-      // wait in its in-profile queue in arrival order ahead of the heap, so only the class orders them
+      // a key older than this one, in its heap past the bound, must have gone first
       record.vf = v;
       record.cycle = cycle;
       record.class_known = known;
@@ -1410,9 +1423,8 @@ package iba_model_pkg;
           if (other.cycle <= made_by + order_slack) break;
           if (other.vf != v && other.class_known &&
               ((record.inprof && !other.inprof) ||
-               (!record.inprof && !other.inprof && record.tag_bounded && other.tag_bounded &&
-                record.tag_high < other.tag_low) ||
-               (ties_by_index && !record.inprof && !other.inprof && record.tag_known && other.tag_known &&
+               (record.inprof == other.inprof && record.tag_bounded && other.tag_bounded && record.tag_high < other.tag_low) ||
+               (ties_by_index && record.inprof == other.inprof && record.tag_known && other.tag_known &&
                 record.tag_low == other.tag_low && v < other.vf))) begin
             order_error = $sformatf("VF %0d (%s tag %0d) granted at cycle %0d before VF %0d (%s tag %0d), keyed by cycle %0d",
                                     other.vf, class_name(other.inprof), other.tag, other.cycle,
