@@ -8,6 +8,16 @@ module iba_tb;
   localparam int IDLE_LATENCY_LIMIT = 12;
   localparam int KEY_TO_HEAP_LIMIT = 1024;
   localparam int INTAKE_LIMIT = 1024;
+  // a shard takes a doorbell in every cycle that no grant (every other cycle at most) or owed scrub (one in eight
+  // at most) takes
+  localparam int DOORBELL_RATE_MIN = 375;
+  // four ports share a busy shard's doorbell slots, at least one in five cycles beside grants, owed scrubs and
+  // software accesses, so a doorbell behind the two in its port's skid buffer waits about 40 cycles at most
+  localparam int PORT_WAIT_LIMIT = 64;
+  // promotion keys that a full heap takes with no credit: the in-profile queue's four, after at least one swap and
+  // at most the seven that fill the excess queue behind its one waiting key
+  localparam int INPROF_QUEUE_DEPTH = 4;
+  localparam int PROMOTION_BOUND = 11;
   localparam int WALK_CYCLES = 2048;
   localparam int DOORBELL_MAX = 1048575;
   localparam int COMMITTED_RATE = 100;
@@ -260,6 +270,20 @@ module iba_tb;
         doorbells_accepted++;
       end
       if (host_valid[h] && host_ready[h] && host_queue[h].size() > 0) void'(host_queue[h].pop_front());
+    end
+  end
+
+  // longest wait of a doorbell at a host port, from valid to the handshake
+  longint port_wait [4] = '{default: 0};
+  longint port_wait_max = 0;
+
+  always @(posedge clk) begin
+    for (int h = 0; h < 4; h++) begin
+      if (host_valid[h]) port_wait[h]++;
+      if (host_valid[h] && host_ready[h]) begin
+        if (port_wait[h] > port_wait_max) port_wait_max = port_wait[h];
+        port_wait[h] = 0;
+      end
     end
   end
 
@@ -1010,6 +1034,7 @@ module iba_tb;
     for (int k = 0; k < vfs_per_shard; k++) post(k % 4, vf_of(5, k), 64 + ((k * 53) % 4000));
     accept_rate(vfs_per_shard, rate);
     $display("FIGURE newly_keyed_doorbells_per_kcycle_held %0d", rate);
+    check(rate >= DOORBELL_RATE_MIN, $sformatf("%0d doorbells per 1000 cycles into a filling shard", rate));
     wait_accepted(4000);
     wait_cycles(200);
     dma_hold = 0;
@@ -1023,12 +1048,17 @@ module iba_tb;
     for (int k = 0; k < vfs_per_shard; k++) if (k % 4 != 1 || k >= 16) post(k % 4, vf_of(6, k), 64 + ((k * 29) % 4000));
     accept_rate(vfs_per_shard - 4, rate);
     $display("FIGURE newly_keyed_doorbells_per_kcycle_granting %0d", rate);
+    check(rate >= DOORBELL_RATE_MIN, $sformatf("%0d doorbells per 1000 cycles into a shard picked every other cycle", rate));
     drain(8000, "a full shard with grants flowing");
 
-    // every VF of shard 7 with ten grants of backlog each, re-keyed as they are granted
+    // every VF of shard 7 with ten grants of backlog each, re-keyed as they are granted. Newcomers that find four
+    // keys in the excess queue are owed until VFs of the shard leave, so a VF can wait for most of the shard's
+    // grants plus a scrub walk
+    liveness_bound = 2 * 10 * vfs_per_shard + WALK_CYCLES;
     for (int k = 0; k < vfs_per_shard; k++) post(k % 4, vf_of(7, k), 40000);
     accept_rate(vfs_per_shard, rate);
     $display("FIGURE newly_keyed_doorbells_per_kcycle_rekeying %0d", rate);
+    check(rate >= DOORBELL_RATE_MIN, $sformatf("%0d doorbells per 1000 cycles into a shard re-keyed while granted", rate));
     drain(12000, "a full shard re-keyed while granted");
     check_counters("after the bursts");
     liveness_bound = 0;
@@ -1730,6 +1760,7 @@ module iba_tb;
 
     for (int k = 0; k < 16; k++) set_config(vf_of(1, k), 0, 1000 + k);
     axi_latency_max = 0;
+    port_wait_max = 0;
     for (int k = 0; k < 32; k++) post(k % 4, vf_of(1, k), 400000);
     background_running++;
     fork
@@ -1755,6 +1786,9 @@ module iba_tb;
       model.configure(vf_of(1, 40 + i % 8), 2, i);
     end
     $display("FIGURE axi_latency_under_load_cycles %0d", axi_latency_max);
+    $display("FIGURE doorbell_port_wait_under_load_cycles %0d", port_wait_max);
+    check(port_wait_max <= PORT_WAIT_LIMIT, $sformatf("a doorbell waited %0d cycles at its port for a busy shard",
+                                                      port_wait_max));
     while (background_running > 0) @(posedge clk);
     drain(40000, "AXI under load");
     check_counters("after AXI under load");
@@ -1993,8 +2027,8 @@ module iba_tb;
     check_counters("after paired refill");
   endtask
 
-  // every VF of shard 3 keyed with no credit: the heap is full and one key waits in the insertion FIFO, which leaves
-  // room for a promotion, so a VF whose bucket fills is promoted and its in-profile key goes ahead of the excess keys
+  // every VF of shard 3 keyed with no credit: the heap is full and one key waits in the excess queue. A VF whose
+  // bucket fills is promoted all the same, and its in-profile key takes the root's place, so it is the first grant
   task automatic case_promote_full_heap();
     int promoted;
     int start;
@@ -2005,9 +2039,12 @@ module iba_tb;
     promoted = vf_of(3, vfs_per_shard - 40);
     set_config(promoted, 1, 1024);
     set_config(promoted, 2, 8192);
-    for (int k = 0; k < vfs_per_shard; k++) post(k % 4, vf_of(3, k), vf_of(3, k) == promoted ? 3 * 4096 : 64 + k);
-    wait_accepted(4000);
+    post(0, promoted, 3 * 4096);
+    wait_accepted();
     wait_cycles(40);
+    for (int k = 0; k < vfs_per_shard; k++) if (vf_of(3, k) != promoted) post(k % 4, vf_of(3, k), 64 + k);
+    wait_accepted(4000);
+    wait_cycles(WALK_CYCLES + 100);
     tick_interval = 8;
     tick_enable = 1;
     while (ticks_now() < 6) @(posedge clk);
@@ -2027,89 +2064,76 @@ module iba_tb;
     dma_hold = 0;
     drain(4000, "promotion with the heap full");
     position = position_in_order(promoted, start);
-    check(position >= start && position < start + 4,
-          $sformatf("promoted VF granted at %0d of the shard's grants", position - start));
+    check(position == start, $sformatf("promoted VF granted at %0d of the shard's grants", position - start));
     check(model.vf[promoted].grants == 3, $sformatf("%0d grants of the VF", model.vf[promoted].grants));
     check_counters("after a full heap");
   endtask
 
-  // every VF of shard 2 keyed with no credit, five of them in profile. Two VFs are promoted into the full heap in
-  // turn, and single credits on the in-profile keys carry both promotion keys in, so that each leaves one key more
-  // in the insertion FIFO; with three keys waiting, a third VF whose bucket covers its grant is refused
+  // every VF of shard 2 keyed with no credit, so that its heap is full, and twelve of them promoted one at a time,
+  // each in-profile key going before the last. Each promotion key swaps the root out into the excess queue while
+  // that queue has room, the next four wait in the in-profile queue, and only the later ones are refused, their
+  // tokens kept
   task automatic case_promote_queue_bound();
-    int first;
-    int second;
+    int promoted [$];
+    int paired;
     int refused;
+    int start;
     logic [63:0] word;
 
     reset_with_credits_held();
-    first = vf_of(2, 200);
-    second = vf_of(2, 201);
-    refused = vf_of(2, 202);
-    for (int k = 0; k < 5; k++) begin
-      set_config(vf_of(2, k), 1, 65535);
-      set_config(vf_of(2, k), 2, 65535);
+    for (int k = 0; k < PROMOTION_BOUND + 1; k++) promoted.push_back(vf_of(2, vfs_per_shard - 20 + k));
+    foreach (promoted[i]) begin
+      set_config(promoted[i], 0, 2048 - 128 * i);
+      set_config(promoted[i], 2, 8192);
+      set_config(promoted[i], 3, 65535);
     end
 
-    // one grant length each, so that their buckets fill while they stay excess; far tags of both classes
-    for (int k = 200; k < 203; k++) begin
-      set_config(vf_of(2, k), 0, 65535);
-      set_config(vf_of(2, k), 1, 1024);
-      set_config(vf_of(2, k), 2, 8192);
-      set_config(vf_of(2, k), 3, 65535);
-    end
-    for (int k = vfs_per_shard - 1; k >= 5; k--) post(k % 4, vf_of(2, k), k >= 200 && k < 203 ? 4096 : 64 + k);
+    // their excess keys first, then the rest of the shard, some of whose keys are owed until a scrub makes them
+    foreach (promoted[i]) post(i % 4, promoted[i], 2 * 4096);
+    wait_accepted();
+    wait_cycles(40);
+    for (int k = 0; k < vfs_per_shard; k++) if (!(vf_of(2, k) inside {promoted})) post(k % 4, vf_of(2, k), 64 + k);
     wait_accepted(4000);
+    wait_cycles(WALK_CYCLES + 100);
+
+    // a bucket filled at a time, each VF promoted by its next scrub
     tick_interval = 8;
     tick_enable = 1;
-    while (ticks_now() < 10) @(posedge clk);
+    foreach (promoted[i]) begin
+      set_config(promoted[i], 1, 65535);
+      wait_cycles(WALK_CYCLES);
+    end
     tick_enable = 0;
-    wait_cycles(20);
-    for (int k = 0; k < 5; k++) post(k % 4, vf_of(2, k), 3 * 4096);
-    wait_accepted(400);
-    wait_cycles(40);
 
-    // the first promotion, with the 256th key in the FIFO; two credits carry both keys in
-    post(0, first, 4096);
-    wait_accepted();
-    wait_cycles(20);
-    for (int i = 0; i < 2; i++) begin
-      dma_budget = 1;
-      wait_cycles(30);
+    paired = 0;
+    refused = -1;
+    foreach (promoted[i]) begin
+      read_word(MEM_USAGE, promoted[i], word);
+      check(word[54] == 1 && word[53] == 0, $sformatf("usage word 0x%016x of VF %0d", word, promoted[i]));
+      if (word[55]) begin
+        paired++;
+        check(refused < 0, $sformatf("VF %0d promoted after VF %0d was refused", promoted[i], refused));
+      end else begin
+        if (refused < 0) refused = promoted[i];
+        read_word(MEM_STATE, promoted[i], word);
+        check(word[38:23] == 8192, $sformatf("tokens %0d of VF %0d, refused with the in-profile queue full", word[38:23],
+                                             promoted[i]));
+      end
     end
+    $display("promotions into a full heap: %0d of %0d VFs paired", paired, promoted.size());
+    check(paired > INPROF_QUEUE_DEPTH && paired <= PROMOTION_BOUND,
+          $sformatf("%0d promotions into a full heap, expected %0d to %0d", paired, INPROF_QUEUE_DEPTH + 1, PROMOTION_BOUND));
 
-    // the second, with two keys in the FIFO; three credits carry it in and leave three keys waiting
-    post(1, second, 4096);
-    wait_accepted();
-    wait_cycles(20);
-    for (int i = 0; i < 3; i++) begin
-      dma_budget = 1;
-      wait_cycles(30);
-    end
-    for (int k = 0; k < 5; k++)
-      check(model.vf[vf_of(2, k)].grants == 1,
-            $sformatf("%0d grants of in-profile VF %0d before the third promotion", model.vf[vf_of(2, k)].grants, vf_of(2, k)));
-
-    post(2, refused, 4096);
-    wait_accepted();
-    wait_cycles(40);
-    for (int i = 0; i < 2; i++) begin
-      read_word(MEM_USAGE, i == 0 ? first : second, word);
-      check(word[55] == 1 && word[54] == 1 && word[53] == 0,
-            $sformatf("usage word 0x%016x of VF %0d: not promoted into the full heap", word, i == 0 ? first : second));
-    end
-    read_word(MEM_USAGE, refused, word);
-    check(word[55] == 0 && word[54] == 1,
-          $sformatf("usage word 0x%016x of VF %0d: promoted with three keys in the FIFO", word, refused));
-    read_word(MEM_STATE, refused, word);
-    check(word[38:23] == 8192, $sformatf("tokens %0d of VF %0d with three keys in the FIFO", word[38:23], refused));
-
+    // the in-profile keys go first
+    start = grant_order.size();
     dma_hold = 0;
-    drain(4000, "promotion at the FIFO bound");
-    check(model.vf[first].grants == 2 && model.vf[second].grants == 2,
-          $sformatf("%0d and %0d grants of the paired VFs", model.vf[first].grants, model.vf[second].grants));
-    check(model.vf[refused].grants == 2, $sformatf("%0d grants of VF %0d", model.vf[refused].grants, refused));
-    check_counters("after the FIFO bound");
+    drain(4000, "promotions at the queue bound");
+    for (int i = start; i < start + paired && i < grant_order.size(); i++)
+      check(grant_order[i] inside {promoted},
+            $sformatf("grant %0d of the shard went to VF %0d before the in-profile keys", i - start, grant_order[i]));
+    foreach (promoted[i])
+      check(model.vf[promoted[i]].grants == 2, $sformatf("%0d grants of VF %0d", model.vf[promoted[i]].grants, promoted[i]));
+    check_counters("after the promotion bound");
   endtask
 
   // every VF of shard 3 keyed as excess with no credit: local indices 0 to 127 hold one late key each, their tags
@@ -2814,6 +2838,7 @@ module iba_tb;
     wait_cycles(200);
     doorbell_rate(1000, alone);
     $display("doorbells per 1000 cycles into one shard: %0d alone", alone);
+    check(alone >= 1000 - 1000 / 8 - 8, $sformatf("%0d doorbells per 1000 cycles into a shard with no grant", alone));
     wait_cycles(3800);
     read_last_meter(probe, last);
     read_register(ADDR_METER_TIME, meter);
@@ -3340,6 +3365,11 @@ module iba_tb;
     tick_enable = 1;
     dma_hold = 1;
     for (int k = 1; k <= 9; k++) post(k % 4, vf_of(2, k), 128 * GRANT_MAX);
+    wait_accepted();
+    wait_cycles(40);
+
+    // the other keys after theirs, since a burst of newcomers leaves some owed until a scrub, which could key these
+    // nine in profile once their buckets fill
     for (int s = 2; s < 4; s++) for (int k = 20; k < 120; k++) post(k % 4, vf_of(s, k), 64 * GRANT_MAX);
     wait_accepted(4000);
 
