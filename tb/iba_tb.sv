@@ -3169,7 +3169,7 @@ module iba_tb;
               vf = vf_of(shard, next_local);
               next_local = next_local + 1 < vfs_per_shard ? next_local + 1 : first_local;
               waiting = 0;
-              foreach (host_queue[host][i]) if (host_queue[host][i].vf == vf) waiting = 1;
+              for (int i = 0; i < host_queue[host].size(); i++) if (host_queue[host][i].vf == vf) waiting = 1;
               if (vf != skip && !waiting && model.vf[vf].backlog() == 0) begin
                 post(host, vf, bytes);
                 break;
