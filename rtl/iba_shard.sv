@@ -66,7 +66,7 @@ module iba_shard
   localparam int QUEUE_COUNT_BITS = $clog2(QUEUE_DEPTH) + 1;
   // first keys enter the excess queue only below this count, which leaves room for the re-keys of the
   // grants in flight
-  localparam int FIRST_KEY_LIMIT = 4;
+  localparam int FIRST_KEY_LIMIT = 5;
   localparam int INPROF_DEPTH = 4;
   localparam int INPROF_COUNT_BITS = $clog2(INPROF_DEPTH) + 1;
   localparam logic [1:0] SIFT = 2'd1;
@@ -236,7 +236,10 @@ module iba_shard
   assign inprof_room = inprof_count != INPROF_COUNT_BITS'(INPROF_DEPTH);
   // a swap puts the root back in the cycle after it is decided, beside a key written in that cycle
   assign queue_room = (queue_count + QUEUE_COUNT_BITS'(swap_go)) < QUEUE_COUNT_BITS'(QUEUE_DEPTH);
-  assign first_key_room = queue_count < QUEUE_COUNT_BITS'(FIRST_KEY_LIMIT);
+  // a first key may take the entry that a step frees in the same cycle; without it, keys written in the
+  // cycles between two picks would always find the count one higher
+  assign first_key_room = (queue_count < QUEUE_COUNT_BITS'(FIRST_KEY_LIMIT)) |
+                          ((queue_count == QUEUE_COUNT_BITS'(FIRST_KEY_LIMIT)) & queue_pop);
 
   // an insertion or a swap starts two cycles after the last step at the earliest, and the head is invalid
   // while it runs. A swap needs the waiting in-profile key to go before the root, and room for the root.
@@ -294,63 +297,89 @@ module iba_shard
   logic [LOCAL_BITS-1:0] scrub_vf;
   logic [LOCAL_BITS-1:0] walk_vf;
   logic                  owe_valid;
+  // only the group of an owed VF is kept
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [LOCAL_BITS-1:0] owe_vf;
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  // first keys owed to their VFs, one bit per VF; while the excess queue has room, spare slots go to scrubs
-  // of the lowest owed VF, which make its key, and the scrubber's walk waits for its owed slots
-  logic [WORDS-1:0]      owed_keys;
-  logic [LOCAL_BITS-1:0] owed_lowest;
-  logic                  owed_any;
-  logic [LOCAL_BITS-1:0] owed_first;
-  logic                  retry_request;
-  logic                  retry_select;
-  logic                  retry_taken;
+  // owed keys are tried again by scrubs in spare slots while the excess queue has room. A bit per group of
+  // four VFs marks a group that may hold an owed VF, and the scan steps through such a group member by
+  // member, skipping a VF at the head, which holds a key. A refusal in the group during its pass keeps the
+  // mark for another pass. The scrubber's walk makes owed keys too.
+  localparam int MEMBER_BITS = 2;
+  localparam int GROUPS = 2**GROUP_BITS;
+  localparam int GROUP_BITS = LOCAL_BITS - MEMBER_BITS;
 
-  assign retry_request = owed_any & first_key_room;
+  logic [GROUPS-1:0]      owed_groups;
+  logic [GROUP_BITS-1:0]  scan_group;
+  logic [MEMBER_BITS-1:0] scan_member;
+  logic                   retry_request;
+  logic                   retry_select;
+  logic                   retry_skip;
+  logic                   retry_taken;
+  logic                   retry_step;
+  logic                   pass_end;
+  // a VF of the scanned group was refused during the pass, perhaps behind the scan
+  logic                   rescan;
+
+  // the next marked group after the scanned one, in turn
+  logic [GROUP_BITS-1:0] next_group;
+
+  always_comb begin
+    next_group = scan_group;
+    for (int g = GROUPS - 1; g >= 0; g--) begin
+      if (owed_groups[g]) begin
+        next_group = GROUP_BITS'(g);
+      end
+    end
+    for (int g = GROUPS - 1; g >= 0; g--) begin
+      if (owed_groups[g] && GROUP_BITS'(g) > scan_group) begin
+        next_group = GROUP_BITS'(g);
+      end
+    end
+  end
+
+  // the request comes from registers: the mark of the scanned group a cycle old, and the count alone. A
+  // stale mark costs at most one scrub of a VF that owes nothing.
+  logic scan_marked;
+
+  assign retry_request = scan_marked & (queue_count < QUEUE_COUNT_BITS'(FIRST_KEY_LIMIT));
   assign retry_select = retry_request & ~scrub_owed;
-  assign scrub_vf = retry_select ? owed_first : walk_vf;
+  assign scrub_vf = retry_select ? {scan_group, scan_member} : walk_vf;
   assign retry_taken = take_scrub & retry_select;
+  assign retry_step = retry_taken | (retry_select & retry_skip);
+  assign pass_end = retry_step & (scan_member == '1);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      owed_keys <= '0;
+      owed_groups <= '0;
+      scan_marked <= 1'b0;
+      rescan <= 1'b0;
+      scan_group <= '0;
+      scan_member <= '0;
     end else begin
-      for (int v = 0; v < WORDS; v++) begin
-        if (owe_valid && owe_vf == LOCAL_BITS'(v)) begin
-          owed_keys[v] <= 1'b1;
-        end else if (retry_taken && owed_first == LOCAL_BITS'(v)) begin
-          owed_keys[v] <= 1'b0;
+      for (int g = 0; g < GROUPS; g++) begin
+        if (owe_valid && owe_vf[LOCAL_BITS-1 -: GROUP_BITS] == GROUP_BITS'(g)) begin
+          owed_groups[g] <= 1'b1;
+        end else if (pass_end && scan_group == GROUP_BITS'(g) && !rescan) begin
+          owed_groups[g] <= 1'b0;
         end
       end
-    end
-  end
-
-  // the next owed VF after the last one tried, in turn
-  always_comb begin
-    owed_lowest = '0;
-    for (int v = WORDS - 1; v >= 0; v--) begin
-      if (owed_keys[v]) begin
-        owed_lowest = LOCAL_BITS'(v);
+      if (pass_end || !owed_groups[scan_group]) begin
+        rescan <= 1'b0;
+      end else if (owe_valid && owe_vf[LOCAL_BITS-1 -: GROUP_BITS] == scan_group) begin
+        rescan <= 1'b1;
       end
-    end
-    for (int v = WORDS - 1; v >= 0; v--) begin
-      if (owed_keys[v] && LOCAL_BITS'(v) > owed_first) begin
-        owed_lowest = LOCAL_BITS'(v);
+      scan_marked <= owed_groups[scan_group];
+      if (retry_step) begin
+        scan_member <= scan_member + 1'b1;
+      end
+      if (pass_end || !owed_groups[scan_group]) begin
+        scan_group <= next_group;
       end
     end
   end
 
-  // the search is registered, so a retry can name a VF whose bit cleared a cycle ago; that scrub makes no
-  // key, and the interlock holds back a second one while the first is in flight
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      owed_any <= 1'b0;
-      owed_first <= '0;
-    end else begin
-      owed_any <= |owed_keys;
-      owed_first <= owed_lowest;
-    end
-  end
   logic                  engine_request;
   logic [LOCAL_BITS-1:0] engine_vf;
   logic                  read_valid;
@@ -371,6 +400,7 @@ module iba_shard
     .scrub_owed       (scrub_owed),
     .scrub_vf         (scrub_vf),
     .retry_request    (retry_request),
+    .retry_skip       (retry_skip),
     .engine_request   (engine_request),
     .engine_vf        (engine_vf),
     .engine_done      (eng_gather_ack | eng_write_ack),

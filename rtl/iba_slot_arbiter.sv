@@ -9,8 +9,9 @@ module iba_slot_arbiter #(
   input  logic                  pick,
   input  logic                  scrub_owed,
   input  logic [LOCAL_BITS-1:0] scrub_vf,
-  // the scrub request names an owed key's VF
+  // the scrub request names a VF that may owe a key; one at or near the head is skipped
   input  logic                  retry_request,
+  output logic                  retry_skip,
   input  logic                  engine_request,
   input  logic [LOCAL_BITS-1:0] engine_vf,
   input  logic                  engine_done,
@@ -120,6 +121,8 @@ module iba_slot_arbiter #(
   assign doorbell_free = doorbell_request & ~interlocked[3] & ~picked_next[3];
   assign waits = (scrub_owed & picked_next[0]) | (engine_ready & engine_owed & picked_next[1]) |
                  (software_ready & picked_next[2]) | (doorbell_request & picked_next[3]);
+
+  assign retry_skip = enable & retry_request & near_head[0];
 
   // priority: grant, owed scrub, owed engine, software, doorbell, engine, scrub
   always_comb begin
