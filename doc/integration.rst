@@ -41,9 +41,10 @@ asserted and released in any order.
      - Ready again after release
    * - ``rst_n``
      - 8 ``clk`` cycles
-     - ``hostN_ready``, ``grant_active`` and AXI address acceptance rise
-       259 ``clk`` cycles after ``rst_n`` rises, once the sweep of the
-       memories ends
+     - Once the sweep of the memories ends, ``grant_active`` rises at the
+       260th rising ``clk`` edge after ``rst_n`` rises, ``hostN_ready`` at
+       the 261st, and AXI address acceptance at the first ``axi_clk`` edge
+       after ``grant_active`` rises
    * - ``axi_rst_n``
      - 4 ``axi_clk`` cycles
      - the AXI slave accepts an address within 8 ``axi_clk`` cycles, once

@@ -237,8 +237,11 @@ Meter tick
 
 ``time_tick`` toggles once per meter tick, with at least four ``clk`` cycles
 between toggles. Each toggle advances the meter time
-(METER_TIME) by one. The meter time is 0 after a core reset, and toggles
-made while the core is in reset are not counted.
+(METER_TIME) by one. The meter time is 0 after a core reset. Toggles are
+counted from the end of the synchronized core reset, three ``clk`` cycles
+after ``rst_n`` rises, those during the sweep included. Because the tick
+synchronizer takes two cycles, a toggle made after the first rising ``clk``
+edge that follows the rise of ``rst_n`` is counted.
 
 AXI4-Lite slave
 ---------------
@@ -251,7 +254,7 @@ the write is performed when both are held. If a write and a read are both
 held, the write is performed first. Address bits 1 and 0 are ignored. While
 the core is ready, a response is driven within 32 ``axi_clk`` cycles after
 the access is held. A held access whose core is not ready ends with
-SLVERR.
+SLVERR within five ``axi_clk`` cycles after ``rst_n`` falls.
 
 Transfer between the clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -320,8 +323,8 @@ and unmapped reads return 0.
      - WINDOW
      - RW
      - 65536
-     - [31:0] engine window in ``clk`` cycles, values below 16,384 act as
-       16,384
+     - [31:0] engine window in ``clk`` cycles, values below 16,384 read
+       back as written and act as 16,384
    * - 0x001C
      - CAPACITY
      - RW

@@ -216,7 +216,8 @@ backlogged or its class differs from the class of its last key (usage bit
 ``V_c + 1`` and ``V_c + 12,287``. The RMW stores ``tag`` as the finish tag and
 ``len``, ``c`` and the keyed flag in the usage word. The grant moves exactly
 ``len`` bytes, and doorbells that arrive later are served by later grants.
-A doorbell of 0 bytes refreshes the meter and changes nothing else.
+A doorbell of 0 bytes refreshes the meter and can promote the VF (section
+Promotion). It changes nothing else.
 
 Doorbell and grant RMWs
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -362,7 +363,8 @@ Virtual time
 Each class (in profile and excess) has its own 15-bit virtual time, 0 after
 reset. When the selector registers a pick of class ``c`` with tag ``t``, the
 virtual time moves forward to ``t`` if ``(t - V_c) mod 2^15`` lies in
-``[1, 2^14)``, but never past the class's floor (below). The registered
+``[1, 2^14)``, but never past the class's floor (below). The virtual time
+moves at the edge after the one that registers the pick. The registered
 values are sent to every shard. Tags of idle VFs are never compared,
 because a newly backlogged VF starts from ``V_c``.
 
@@ -652,7 +654,7 @@ Throughput
 
    * - Traffic
      - Grants
-   * - Backlog in two or more shards, each with several backlogged VFs
+   * - Backlog in two or more shards, each with three or more backlogged VFs
      - One per cycle
    * - Backlog in one shard only
      - One every two cycles
@@ -672,7 +674,9 @@ A doorbell to an idle block (every credit available, the VF not keyed) is
 granted within the specification's limit of 12 cycles. The budget counts
 rising edges of ``clk`` after the edge of the host handshake, up to the edge
 that sets ``grant_valid``. A doorbell presented to an idle shard makes its
-head six cycles later, and the grant reaches the port at the eleventh edge.
+head six cycles later, and the grant reaches the port at the tenth edge, or
+up to two edges later when the scrubber's RMW of the same VF holds the
+doorbell back.
 
 .. list-table::
    :header-rows: 1
@@ -680,28 +684,32 @@ head six cycles later, and the grant reaches the port at the eleventh edge.
 
    * - Edge
      - Step
+   * - 0
+     - Host handshake, intake skid buffer loaded
    * - 1
-     - Intake skid buffer
-   * - 2
      - Shard doorbell register, after the crossbar
-   * - 3
+   * - 2
      - RMW issue, read address captured by the macros
-   * - 4
+   * - 3
      - Operand registers, with the words read
-   * - 5
+   * - 4
      - Math registers
-   * - 6
+   * - 5
      - Key in the insertion FIFO, insertion step started
-   * - 7
+   * - 6
      - Heap root written and head register loaded
-   * - 8
+   * - 7
      - Selector pick registered
-   * - 9
+   * - 8
      - Grant RMW read address captured
-   * - 10
+   * - 9
      - Grant length in the operand registers
-   * - 11
+   * - 10
      - Grant register at the port
+
+The testbench run ``idle_latency`` counts up to the edge at which it samples
+``grant_valid`` high, one edge after the one that sets it, so it prints
+``FIGURE idle_latency_cycles 11`` for a grant at the tenth edge.
 
 Memories
 --------
@@ -889,14 +897,30 @@ A run has three phases, all in exact integer arithmetic.
    field 3, through the configuration write port. Allocations below 256
    give 65,535 and allocations above 65,535 give 256, without a division.
 
-The engine uses owed and spare slots only, never a grant's. A run takes
-about 3,500 to 6,800 cycles, well inside the minimum window.
+The engine uses owed and spare slots only, never a grant's. Without traffic
+every demand is zero, so one pass satisfies every VF and no inverse needs a
+division. The gather then takes 1,297 cycles (5 per VF in each shard), the
+pass 288 and the write-back 1,301 (5 per VF of each working memory), so a
+run takes 2,886 cycles, as measured on the first run of the testbench run
+``engine_rerun``.
+
+When the engine gets only its owed slots, each comes after 15 cycles of
+waiting (section RMW slots). A gather then takes 20 cycles per VF in each
+shard, about 5,200 cycles with four shards, and a pass still takes 288
+cycles. A write holds its shard for 19 cycles, but a VF whose inverse
+needs a division occupies its working memory's write-back for 23 cycles, so
+the write-back takes about 5,970 cycles. A run of four passes therefore
+takes at most about 12,300 cycles, inside the minimum window. A grant, an
+owed scrub or an access to the same VF can hold an owed slot back by a few
+cycles. Each cycle of such delay at every VF adds about 256 cycles to the
+gather, and beyond four cycles as much to the write-back, so a run stays
+inside the minimum window while owed slots come at most nine cycles late.
 
 Fairness error
 --------------
 
 Two continuously backlogged VFs of one class receive bytes in the inverse
-ratio of their inverses, apart from two errors.
+ratio of their inverses, apart from three errors.
 
 Inverse clamp
    Every inverse lies between 256 and 65,535, a ratio just under 256:1. A
@@ -915,6 +939,23 @@ Tag quantization
    charged as if it had moved ``2^15 / inv`` bytes, so VFs with such short
    grants receive less than their share. The upper saturation at 8,192 is
    never reached with legal operands and only guards the tag range.
+
+Loop loss
+   After its pick a VF's next key is out of its heap for the six cycles of
+   its own loop (section Throughput). When keys of other VFs picked
+   meanwhile move the virtual time past the VF's finish tag, its next key
+   starts from the virtual time (section Keying), and the difference is
+   lost. Every start tag lies at or before the largest tag already picked in
+   its class. A VF is therefore granted at least once between two grants of
+   a VF of its class with a larger increment, unless its next key reaches
+   the selector later than its loop allows or the floor holds the virtual
+   time back. With equal grant lengths a VF receives at least an equal share
+   against every VF of its class with a larger increment, and this bound is
+   reached when the loops and not the credits limit the grants. Two VFs
+   backlogged alone in their class then receive one grant each per loop,
+   whatever their inverses. The loss is small while credits arrive evenly
+   and each VF's exact share stays well below one grant per loop, and
+   credits in bursts raise it.
 
 Meter time width
 ----------------
@@ -943,9 +984,11 @@ and a third stage of branch registers, one for each shard and unit group,
 each placed beside its loads. The reset is synchronized on assertion and on
 release, and every functional flip-flop of the domain sees it at the same
 edge. The synchronized core reset lasts while ``rst_n`` is low and three
-``clk`` cycles more. The sweep then takes 256 cycles, and ``hostN_ready``,
-address acceptance on the AXI slave and ``grant_active`` come 259 cycles
-after ``rst_n`` rises.
+``clk`` cycles more. The sweep then takes ``VFS_PER_SHARD`` cycles.
+Counted in rising ``clk`` edges after ``rst_n`` rises, ``grant_active``
+rises at edge ``VFS_PER_SHARD + 4`` (260 with four shards) and
+``hostN_ready`` one edge later. ``awready``, ``wready`` and ``arready`` rise
+at the first ``axi_clk`` edge after ``grant_active``.
 
 Functional flip-flops reset synchronously, because no ASAP7 scan flip-flop
 has an asynchronous reset. Only the port handshake registers use the raw
