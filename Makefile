@@ -97,17 +97,17 @@ test_check_floorplan:
 	  if [ $$status -eq 1 ] && grep -q 'FAIL' $(BUILD)/check_floorplan_bad.txt; then echo "bad case refused as expected"; \
 	  else echo "the check passed a bad floorplan"; exit 1; fi
 
-# worst-case keys in a shard's insertion FIFO under the admission rule (specification, section Insertion
-# FIFO); the failing case drops the two entries of margin that db_ready keeps
+# largest occupancy of a shard's in-profile and excess queues under the admission rules of rtl/iba_shard.sv
+# and rtl/iba_rmw.sv; the failing case keeps no room for a swap's root, which then overflows the excess queue
 check_fifo_bound:
 	python3 scripts/fifo_bound.py
 
 test_check_fifo_bound:
 	@mkdir -p $(BUILD)
-	python3 scripts/fifo_bound.py --margin 0 > $(BUILD)/check_fifo_bound_bad.txt 2>&1; \
+	python3 scripts/fifo_bound.py --no-swap-room > $(BUILD)/check_fifo_bound_bad.txt 2>&1; \
 	  status=$$?; cat $(BUILD)/check_fifo_bound_bad.txt; \
 	  if [ $$status -eq 1 ] && grep -q 'FAIL' $(BUILD)/check_fifo_bound_bad.txt; then echo "bad case refused as expected"; \
-	  else echo "the check passed an admission without margin"; exit 1; fi
+	  else echo "the check passed a swap without room"; exit 1; fi
 
 # continuous integration
 # each sign-off run gets its own folder, and a verdict other than the accepted ones stops the target

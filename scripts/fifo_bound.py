@@ -1,150 +1,260 @@
 #!/usr/bin/env python3
-"""Worst-case occupancy of a shard's insertion FIFO under the admission rule of the late ECO.
+"""Largest occupancy of a shard's in-profile queue and excess queue under the admission rules of the RTL.
 
-Every reachable state of a cycle model of one shard is searched: the doorbell register and its
-registered db_ready, the read, operand and math stages of the RMW pipeline, the FIFO with its one
-promotion key, and the heap's steps. The picks, the slot order, the doorbells, the heap's room and
-the outcome of every RMW are left free, so the model holds more behaviour than the design.
+Every reachable state of a cycle model of one shard is searched: the two queue counts, the heap's size,
+the registered insert_go and swap_go, the head's valid bit, the pick of the cycle, and the read, operand
+and math stages of the RMW pipeline. The model follows rtl/iba_shard.sv and rtl/iba_rmw.sv as they are
+written; it was made by reading them and is not proved equal to them.
+
+An RMW issues in its slot, reads in the next cycle, holds the operand stage in the one after and the math
+stage in the third, and its key enters a queue at the edge that ends the math stage, if the room of that
+cycle, taken from the registered counts, lets it; otherwise the key is owed or the promotion refused.
+insert_go and swap_go are registered a cycle ahead of their step, two steps are two cycles apart at
+least, a pick in the swap's cycle drops the swap, and a swap puts the root back at the front of the
+excess queue at the edge that ends its cycle. A step takes the in-profile front first.
+
+Per cycle the environment chooses freely:
+
+- the pick of the next cycle, at most every other cycle and only with a valid head;
+- the slot of a cycle without a pick: doorbell, scrub, owed retry (only while a first key has room) or
+  none, the last standing for the software and engine slots too;
+- the outcome of the RMW at the math stage: no key, a key in profile or excess (a first key after a
+  doorbell or scrub, a re-key after a grant), or a promotion;
+- whether the in-profile front goes before the root, which a swap needs;
+- whether a slot request or a paired VF withdraws the head for a cycle.
+
+The heap's size is kept small and stands for the real capacity, so that the heap fills and empties
+within the search and both insertions and swaps happen. The VFs, tags and owed bits are not modelled,
+so the model holds more behaviour than the design: a pass covers the design only as far as the model
+follows the RTL.
 """
 import argparse
 import sys
 from collections import deque
-from itertools import product
 
-# read-stage contents
-EMPTY, GRANT, DOORBELL, SCRUB, OWED = range(5)
-# operand and math contents
-NO_KEY, KEY, PROMOTION = range(3)
+INPROF_DEPTH = 4
+QUEUE_DEPTH = 8
+FIRST_KEY_LIMIT = 4
 
-DEPTH = 8
-RESERVED_DEPTH = 12
+# pipeline stage contents; doorbells, scrubs and owed retries make the same first keys and promotions
+EMPTY, GRANT, FIRST = range(3)
+STAGE_NAMES = ("-", "grant", "first")
+
+# outcomes at the math stage, named by the stage's contents
+NOTHING, INPROF_KEY, EXCESS_KEY, PROMOTION = range(4)
+OUTCOME_NAMES = {
+    GRANT: (None, "re-key in profile", "re-key in excess", "promotion"),
+    FIRST: (None, "first key in profile", "first key in excess", "promotion"),
+}
+
+FIELDS = ("inprof", "excess", "heap", "insert_go", "swap_go", "head", "pick", "read", "operand", "math")
 
 
-def step(state, choice, heap_entries, promotion_limit, margin):
-    (queue, promotion_at, read, operand, math, doorbells, ready, heap_size, inserting, head_valid,
-     picked) = state
-    (doorbell_valid, slot, read_result, promotes, pick_next, head_held) = choice
+def successors(state, rules):
+    inprof, excess, size, insert_go, swap_go, head_valid, pick, read, operand, math = state
+    full = size == rules.heap_entries
 
-    promotion_waiting = promotion_at is not None
-    promotion = math == PROMOTION and promotes and not (promotion_waiting or queue >= promotion_limit)
-    key_written = math == KEY or promotion
-    stepping = picked or inserting
-    taken = stepping and queue > 0
-
-    # slot of the next RMW: a pick's grant goes first
-    taken_doorbell = False
-    if picked:
-        issued = GRANT
-    elif slot == "doorbell":
-        if doorbells == 0:
-            return None
-        taken_doorbell = True
-        issued = DOORBELL
-    elif slot == "scrub":
-        issued = SCRUB
-    elif slot == "owed":
-        issued = OWED
+    # room, from registers only
+    inprof_room = inprof != INPROF_DEPTH
+    if rules.no_swap_room:
+        queue_room = excess < QUEUE_DEPTH
     else:
-        issued = EMPTY
+        queue_room = excess + swap_go < QUEUE_DEPTH
+    first_key_room = excess < FIRST_KEY_LIMIT
 
-    # admission count and the registered db_ready
-    accepted = doorbell_valid and ready
-    count = (queue + (0 if promotion_waiting else 1) + (math == KEY) + (operand == KEY)
-             + (read in (GRANT, DOORBELL, SCRUB)) + doorbells + accepted + 1)
-    doorbells_next = doorbells + accepted - taken_doorbell
-    if doorbells_next > 2:
-        return None
-    ready_next = doorbells_next <= 1 and count + margin <= DEPTH
+    # heap step of the cycle
+    swap = swap_go and not pick
+    remove = pick or swap
+    start = remove or insert_go
+    carried_valid = inprof > 0 or excess > 0
+    inprof_pop = start and inprof > 0
+    queue_pop = start and inprof == 0 and excess > 0
 
-    # heap steps, at least two cycles apart
-    if picked:
-        size_next = heap_size if queue > 0 else heap_size - 1
-    elif inserting:
-        size_next = heap_size + 1
+    faults = []
+    if insert_go and not remove and full:
+        faults.append("insertion into a full heap")
+    if insert_go and not carried_valid:
+        faults.append("insertion without a key")
+    if remove and size == 0:
+        faults.append("removal from an empty heap")
+    if swap and not (full and inprof > 0):
+        faults.append("swap without a full heap and an in-profile key")
+    if swap and queue_pop:
+        faults.append("excess queue popped and put back in one cycle")
+
+    if remove:
+        size_next = size if carried_valid else size - 1
+    elif insert_go:
+        size_next = size + 1
     else:
-        size_next = heap_size
-    if not 0 <= size_next <= heap_entries:
-        return None
-    inserting_next = (queue > 0 or key_written) and not stepping and heap_size < heap_entries
-    head_valid_next = size_next > 0 and not inserting_next and not head_held
-    if pick_next and not (head_valid and not picked):
-        return None
+        size_next = size
 
-    # pipeline: only a grant or a doorbell can key, and a scrub can only promote
-    if read in (EMPTY, OWED):
-        if read_result != NO_KEY:
-            return None
-        operand_next = NO_KEY
-    elif read == SCRUB and read_result == KEY:
-        return None
+    step_free = not pick and not insert_go and not swap_go
+
+    if pick:
+        slots = [("grant", GRANT)]
     else:
-        operand_next = read_result
+        slots = [("none", EMPTY), ("doorbell", FIRST), ("scrub", FIRST)]
+        if first_key_room:
+            slots.append(("retry", FIRST))
 
-    # the FIFO
-    queue_next = queue - taken
-    promotion_next = promotion_at
-    if taken and promotion_next is not None:
-        promotion_next = None if promotion_next == 0 else promotion_next - 1
-    if key_written:
-        if promotion:
-            promotion_next = queue_next
-        queue_next += 1
-    queue_next = min(queue_next, RESERVED_DEPTH)
+    outcomes = [NOTHING] if math == EMPTY else [NOTHING, INPROF_KEY, EXCESS_KEY, PROMOTION]
+    for outcome in outcomes:
+        inprof_push = queue_push = False
+        if outcome in (INPROF_KEY, EXCESS_KEY):
+            if outcome == INPROF_KEY and inprof_room:
+                inprof_push, place = True, "in-profile queue"
+            elif first_key_room if math == FIRST else queue_room:
+                queue_push, place = True, "excess queue"
+            else:
+                place = "owed"
+        elif outcome == PROMOTION:
+            if inprof_room:
+                inprof_push, place = True, "in-profile queue"
+            else:
+                place = "refused"
+        else:
+            place = None
+        key_valid = inprof_push or queue_push
 
-    state_next = (queue_next, promotion_next, issued, operand_next, operand, doorbells_next,
-                  ready_next, size_next, inserting_next, head_valid_next, pick_next)
-    return state_next, count
+        inprof_next = inprof + inprof_push - inprof_pop
+        excess_next = excess + queue_push + swap - queue_pop
+
+        insert_next = step_free and (carried_valid or key_valid) and not full
+        swap_open = step_free and full and inprof > 0 and excess < rules.swap_below
+        for swap_next in ((False, True) if swap_open else (False,)):
+            head_open = size_next > 0 and not insert_next and not swap_next
+            for head_next in ((True, False) if head_open else (False,)):
+                for pick_next in ((False, True) if head_valid and not pick else (False,)):
+                    for slot, issued in slots:
+                        state_next = (inprof_next, excess_next, size_next, insert_next, swap_next, head_next,
+                                      pick_next, issued, read, operand)
+                        events = {
+                            "slot": slot,
+                            "key": OUTCOME_NAMES[math][outcome] if outcome != NOTHING else None,
+                            "place": place,
+                            "swap": swap,
+                            "insertion": insert_go and not remove,
+                            "pick with insertion": pick and insert_go,
+                            "swap dropped": swap_go and pick,
+                            "swap decided": swap_next,
+                            "head held": head_open and not head_next,
+                            "faults": faults,
+                        }
+                        yield state_next, events
 
 
-def search(heap_entries, promotion_limit, margin):
-    choices = list(product([False, True], ["doorbell", "scrub", "owed", "none"], [NO_KEY, KEY, PROMOTION],
-                           [False, True], [False, True], [False, True]))
-    start = (0, None, EMPTY, NO_KEY, NO_KEY, 0, False, 0, False, False, False)
+def count_events(seen, events):
+    for name in ("swap", "insertion", "pick with insertion", "swap dropped"):
+        seen[name] += events[name]
+    key, place = events["key"], events["place"]
+    seen["owed first key"] += place == "owed" and key.startswith("first")
+    seen["owed re-key"] += place == "owed" and key.startswith("re-key")
+    seen["refused promotion"] += place == "refused"
+    seen["in-profile key in the excess queue"] += place == "excess queue" and key.endswith("in profile")
+
+
+def search(rules):
+    start = (0, 0, 0, False, False, False, False, EMPTY, EMPTY, EMPTY)
     parent = {start: None}
     pending = deque([start])
-    most_keys, most_count, worst = 0, 0, start
+    most = {"inprof": (0, start), "excess": (0, start)}
+    seen = dict.fromkeys(("swap", "insertion", "pick with insertion", "swap dropped", "owed first key", "owed re-key",
+                          "refused promotion", "in-profile key in the excess queue"), 0)
+    fault = None
     while pending:
         state = pending.popleft()
-        for choice in choices:
-            result = step(state, choice, heap_entries, promotion_limit, margin)
-            if result is None:
+        for state_next, events in successors(state, rules):
+            count_events(seen, events)
+            if events["faults"] and fault is None:
+                fault = (events["faults"], state)
+            if state_next in parent:
                 continue
-            state_next, count = result
-            most_count = max(most_count, count)
-            if state_next[0] > most_keys:
-                most_keys, worst = state_next[0], state_next
-            if state_next not in parent:
-                parent[state_next] = state
+            parent[state_next] = (state, events)
+            if state_next[0] > most["inprof"][0]:
+                most["inprof"] = (state_next[0], state_next)
+            if state_next[1] > most["excess"][0]:
+                most["excess"] = (state_next[1], state_next)
+            # an overflowed queue ends its trace
+            if state_next[0] <= INPROF_DEPTH and state_next[1] <= QUEUE_DEPTH:
                 pending.append(state_next)
-    trace = []
-    while worst is not None:
-        trace.append(worst)
-        worst = parent[worst]
-    return len(parent), most_keys, most_count, trace[::-1]
+    return parent, most, seen, fault
+
+
+def trace(parent, state):
+    cycles = [(state, None)]
+    while parent[state] is not None:
+        state, events = parent[state]
+        cycles.append((state, events))
+    return cycles[::-1]
+
+
+def describe(state):
+    values = dict(zip(FIELDS, state))
+    for name in ("read", "operand", "math"):
+        values[name] = STAGE_NAMES[values[name]]
+    for name in ("insert_go", "swap_go", "head", "pick"):
+        values[name] = int(values[name])
+    return " ".join(f"{name} {values[name]}" for name in FIELDS)
+
+
+def print_trace(parent, state):
+    for cycle, (reached, events) in enumerate(trace(parent, state)):
+        line = f"  {cycle:3d}  {describe(reached)}"
+        if events is not None:
+            notes = [f"slot {events['slot']}"]
+            if events["key"]:
+                notes.append(f"{events['key']} {'into the ' if events['place'].endswith('queue') else ''}"
+                             f"{events['place']}")
+            notes += [name for name in ("swap", "insertion", "pick with insertion", "swap dropped", "swap decided",
+                                        "head held") if events[name]]
+            line += "  | " + ", ".join(notes)
+        print(line)
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--heap-entries", type=int, default=4, help="heap room of the model")
-    parser.add_argument("--promotion-limit", type=int, default=3, help="PROMOTION_QUEUE_LIMIT")
-    parser.add_argument("--margin", type=int, default=2, help="entries db_ready keeps beyond the count")
-    parser.add_argument("--bound", type=int, default=7, help="most keys the FIFO may hold")
-    args = parser.parse_args()
+    parser.add_argument("--heap-entries", type=int, default=3, help="heap capacity of the model")
+    parser.add_argument("--no-swap-room", action="store_true",
+                        help="keep no room for a swap's root: a key written beside it finds room below the "
+                             "depth, and the swap is decided below the depth too")
+    parser.add_argument("--swap-below", type=int,
+                        help="excess queue count below which a swap is decided (depth less one, or the depth "
+                             "with --no-swap-room)")
+    parser.add_argument("--trace", action="store_true", help="print the trace to the fullest excess queue")
+    rules = parser.parse_args()
+    if rules.heap_entries < 1:
+        parser.error("the heap needs at least one entry")
+    if rules.swap_below is None:
+        rules.swap_below = QUEUE_DEPTH if rules.no_swap_room else QUEUE_DEPTH - 1
 
-    states, most_keys, most_count, trace = search(args.heap_entries, args.promotion_limit, args.margin)
-    print(f"fifo_bound: {states} states, at most {most_keys} keys in the FIFO, admission count at most "
-          f"{most_count} (heap room {args.heap_entries}, promotion limit {args.promotion_limit}, "
-          f"margin {args.margin})")
-    if states < 1000:
-        print("fifo_bound: FAIL, the search reached too few states to stand for the shard")
+    parent, most, seen, fault = search(rules)
+    inprof_most, inprof_state = most["inprof"]
+    excess_most, excess_state = most["excess"]
+    print(f"fifo_bound: {len(parent)} states, in-profile queue at most {inprof_most} of {INPROF_DEPTH}, "
+          f"excess queue at most {excess_most} of {QUEUE_DEPTH} (heap entries {rules.heap_entries}, "
+          f"swap below {rules.swap_below}, swap room {'off' if rules.no_swap_room else 'on'})")
+    print("fifo_bound: transitions with " + ", ".join(f"{name} {count}" for name, count in seen.items()))
+
+    if fault is not None:
+        faults, state = fault
+        print(f"fifo_bound: FAIL, {'; '.join(faults)}; states to the first case:")
+        print_trace(parent, state)
         return 1
-    if most_keys > args.bound:
-        print(f"fifo_bound: FAIL, {most_keys} keys exceed the bound of {args.bound}; states to the worst case:")
-        for state in trace:
-            print(f"  fifo {state[0]} promotion at {state[1]} read {state[2]} operand {state[3]} "
-                  f"math {state[4]} doorbells {state[5]} ready {int(state[6])}")
+    if inprof_most > INPROF_DEPTH or excess_most > QUEUE_DEPTH:
+        name, worst = ("in-profile", inprof_state) if inprof_most > INPROF_DEPTH else ("excess", excess_state)
+        print(f"fifo_bound: FAIL, the {name} queue overflows; states to the worst case:")
+        print_trace(parent, worst)
         return 1
-    print(f"fifo_bound: PASS, within the bound of {args.bound} keys")
+    # a search that never reaches the cases the rules are for stands for nothing
+    missing = [name for name, count in seen.items() if count == 0]
+    if len(parent) < 1000 or missing:
+        print(f"fifo_bound: FAIL, the search is too small to stand for the shard"
+              f"{': never ' + ', '.join(missing) if missing else ''}")
+        return 1
+    if rules.trace:
+        print_trace(parent, excess_state)
+    print("fifo_bound: PASS, neither queue passes its depth")
     return 0
 
 
