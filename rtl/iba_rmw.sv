@@ -60,9 +60,9 @@ module iba_rmw
   output logic [ENTRY_BITS-1:0] key,
   output logic                  key_inprof_queue,
   output logic                  key_promotion,
-  // first key owed, for the shard's retry
-  output logic                  owe_valid,
-  output logic [LOCAL_BITS-1:0] owe_vf,
+  // a key owed or a promotion refused, which the shard's scan tries again
+  output logic                  retry_mark,
+  output logic [LOCAL_BITS-1:0] retry_vf,
 
   output logic                  gnt_valid,
   output logic [LOCAL_BITS-1:0] gnt_vf,
@@ -738,8 +738,8 @@ module iba_rmw
   assign key = {take_tokens, finish_tag, math_vf};
   assign key_inprof_queue = math_valid & take_tokens & inprof_room;
   assign key_promotion = math_valid & promote;
-  assign owe_valid = math_valid & owe;
-  assign owe_vf = math_vf;
+  assign retry_mark = math_valid & (owe | (math_promotes & covers & math_backlog_covers & ~inprof_room));
+  assign retry_vf = math_vf;
 
   // write stage
   always_ff @(posedge clk) begin

@@ -296,13 +296,14 @@ module iba_shard
   logic                  scrub_owed;
   logic [LOCAL_BITS-1:0] scrub_vf;
   logic [LOCAL_BITS-1:0] walk_vf;
-  logic                  owe_valid;
-  // only the group of an owed VF is kept
+  logic                  retry_mark;
+  // only the group of a VF to try again is kept
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [LOCAL_BITS-1:0] owe_vf;
+  logic [LOCAL_BITS-1:0] retry_vf;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // owed keys are tried again by scrubs in spare slots while the excess queue has room. A bit per group of
+  // owed keys and refused promotions are tried again by scrubs in spare slots while the excess queue has
+  // room. A bit per group of
   // four VFs marks a group that may hold an owed VF, and the scan steps through such a group member by
   // member, skipping a VF at the head, which holds a key. A refusal in the group during its pass keeps the
   // mark for another pass. The scrubber's walk makes owed keys too.
@@ -359,7 +360,7 @@ module iba_shard
       scan_member <= '0;
     end else begin
       for (int g = 0; g < GROUPS; g++) begin
-        if (owe_valid && owe_vf[LOCAL_BITS-1 -: GROUP_BITS] == GROUP_BITS'(g)) begin
+        if (retry_mark && retry_vf[LOCAL_BITS-1 -: GROUP_BITS] == GROUP_BITS'(g)) begin
           owed_groups[g] <= 1'b1;
         end else if (pass_end && scan_group == GROUP_BITS'(g) && !rescan) begin
           owed_groups[g] <= 1'b0;
@@ -367,7 +368,7 @@ module iba_shard
       end
       if (pass_end || !owed_groups[scan_group]) begin
         rescan <= 1'b0;
-      end else if (owe_valid && owe_vf[LOCAL_BITS-1 -: GROUP_BITS] == scan_group) begin
+      end else if (retry_mark && retry_vf[LOCAL_BITS-1 -: GROUP_BITS] == scan_group) begin
         rescan <= 1'b1;
       end
       scan_marked <= owed_groups[scan_group];
@@ -512,8 +513,8 @@ module iba_shard
     .key            (key),
     .key_inprof_queue (key_inprof_queue),
     .key_promotion  (key_promotion),
-    .owe_valid      (owe_valid),
-    .owe_vf         (owe_vf),
+    .retry_mark     (retry_mark),
+    .retry_vf       (retry_vf),
     .gnt_valid      (gnt_valid),
     .gnt_vf         (gnt_vf),
     .gnt_bytes      (gnt_bytes),

@@ -34,7 +34,7 @@ from collections import deque
 
 INPROF_DEPTH = 4
 QUEUE_DEPTH = 8
-FIRST_KEY_LIMIT = 4
+FIRST_KEY_LIMIT = 5
 
 # pipeline stage contents; doorbells, scrubs and owed retries make the same first keys and promotions
 EMPTY, GRANT, FIRST = range(3)
@@ -60,7 +60,7 @@ def successors(state, rules):
         queue_room = excess < QUEUE_DEPTH
     else:
         queue_room = excess + swap_go < QUEUE_DEPTH
-    first_key_room = excess < FIRST_KEY_LIMIT
+    retry_room = excess < FIRST_KEY_LIMIT
 
     # heap step of the cycle
     swap = swap_go and not pick
@@ -69,6 +69,9 @@ def successors(state, rules):
     carried_valid = inprof > 0 or excess > 0
     inprof_pop = start and inprof > 0
     queue_pop = start and inprof == 0 and excess > 0
+
+    # a first key may take the entry that a step frees in its cycle
+    first_key_room = excess < FIRST_KEY_LIMIT or (excess == FIRST_KEY_LIMIT and queue_pop)
 
     faults = []
     if insert_go and not remove and full:
@@ -95,7 +98,7 @@ def successors(state, rules):
         slots = [("grant", GRANT)]
     else:
         slots = [("none", EMPTY), ("doorbell", FIRST), ("scrub", FIRST)]
-        if first_key_room:
+        if retry_room:
             slots.append(("retry", FIRST))
 
     outcomes = [NOTHING] if math == EMPTY else [NOTHING, INPROF_KEY, EXCESS_KEY, PROMOTION]
