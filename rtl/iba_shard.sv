@@ -323,19 +323,21 @@ module iba_shard
   // a VF of the scanned group was refused during the pass, perhaps behind the scan
   logic                   rescan;
 
-  // the next marked group after the scanned one, in turn
+  // the next marked group after the scanned one, in turn; the search is registered, and a group that it
+  // names after its mark cleared is left again in the next cycle
   logic [GROUP_BITS-1:0] next_group;
+  logic [GROUP_BITS-1:0] found_group;
 
   always_comb begin
-    next_group = scan_group;
+    found_group = scan_group;
     for (int g = GROUPS - 1; g >= 0; g--) begin
       if (owed_groups[g]) begin
-        next_group = GROUP_BITS'(g);
+        found_group = GROUP_BITS'(g);
       end
     end
     for (int g = GROUPS - 1; g >= 0; g--) begin
       if (owed_groups[g] && GROUP_BITS'(g) > scan_group) begin
-        next_group = GROUP_BITS'(g);
+        found_group = GROUP_BITS'(g);
       end
     end
   end
@@ -354,6 +356,7 @@ module iba_shard
   always_ff @(posedge clk) begin
     if (rst) begin
       owed_groups <= '0;
+      next_group <= '0;
       scan_marked <= 1'b0;
       rescan <= 1'b0;
       scan_group <= '0;
@@ -371,6 +374,7 @@ module iba_shard
       end else if (retry_mark && retry_vf[LOCAL_BITS-1 -: GROUP_BITS] == scan_group) begin
         rescan <= 1'b1;
       end
+      next_group <= found_group;
       scan_marked <= owed_groups[scan_group];
       if (retry_step) begin
         scan_member <= scan_member + 1'b1;
