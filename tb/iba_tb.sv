@@ -1283,7 +1283,9 @@ module iba_tb;
     wait_cycles(20);
     foreach (vfs[i]) post(i % 4, vfs[i], 4096);
     wait_accepted();
-    wait_cycles(KEY_TO_HEAP_LIMIT + 40);
+
+    // owed keys of the burst included, which a scrub makes within a walk
+    wait_cycles(WALK_CYCLES + KEY_TO_HEAP_LIMIT + 40);
   endtask
 
   task automatic case_select_order();
@@ -2156,7 +2158,9 @@ module iba_tb;
     wait_accepted(2000);
     for (int k = late; k < vfs_per_shard; k++) post(k % 4, vf_of(3, k), rounds * GRANT_MAX);
     wait_accepted(2000);
-    wait_cycles(40);
+
+    // newcomers of a burst that find the excess queue full are owed, and a scrub makes their keys within a walk
+    wait_cycles(WALK_CYCLES + 40);
 
     start = grant_order.size();
     dma_hold = 0;
@@ -2767,7 +2771,7 @@ module iba_tb;
     reset_with_credits_held();
     for (int k = 0; k < 120; k++) post(k % 4, vf_of(2, k), 64 + ((k * 37) % 32) * 128);
     wait_accepted(4000);
-    wait_cycles(KEY_TO_HEAP_LIMIT + 40);
+    wait_cycles(WALK_CYCLES + KEY_TO_HEAP_LIMIT + 40);
     start = grant_order.size();
     dma_hold = 0;
     drain(2000, "deep shard");
