@@ -309,12 +309,12 @@ accepted (last table). A test is named by its testbench run
        re-promotion waits again, so a VF that meets every stated condition
        receives about 11 to 21% of its committed rate.
      - serious
-     - open: the head could offer an in-profile key that waits at the FIFO
-       front, or the guarantee has to name how often the shard is picked
-     - bench case ``rare_pick_rate`` (``make eco_probe``): 14% on the
-       patched source, with the shard picked once in about 1,137 cycles
-       and the VF's in-profile key waiting about 5,400 cycles for the heap,
-       against the 1,024 cycles of section Key admission. Listed miss.
+     - Fixed: in-profile keys wait in a queue of their own that every heap
+       step takes first, and a full heap swaps its root out for a waiting
+       in-profile key that goes before it (specification, sections Heap and
+       Insertion queues)
+     - bench run ``rare_pick_rate`` (prints
+       ``committed_rate_rare_pick_pct``)
    * - E2
      - Two shards picked in turn with about 100 keyed VFs each. Three
        doorbells of idle VFs of one shard leave three keys in its FIFO for
@@ -322,11 +322,12 @@ accepted (last table). A test is named by its testbench run
        every later promotion of that shard is refused although its heap has
        room. The frozen rule would have promoted there.
      - serious
-     - open: bound the admission's whole count rather than the FIFO's keys,
-       or give promotions their own entry ahead of waiting keys
-     - bench case ``held_queue_rate`` (``make eco_probe``): 0% over the ten
-       refills after the doorbells on the patched source, 100% over the
-       three before them. Listed miss.
+     - Fixed: promotions enter the in-profile queue and are refused only
+       while it holds four keys, whatever the excess queue holds; first keys
+       that find the excess queue at its limit are owed instead of holding
+       the doorbell path
+     - bench run ``held_queue_rate`` (prints
+       ``committed_rate_held_queue_pct``)
    * - E3
      - The count of section Insertion FIFO is not a worst case: two picks on
        an empty FIFO can add two keys, the carried-in promotion key adds
@@ -377,3 +378,11 @@ accepted (last table). A test is named by its testbench run
        the frozen source, leave the FIFO without overflow and its
        assertions silent. ``make test_eco_probe`` loosens the doorbell
        admission by six keys in a copy and sees the overflow.
+
+Items E3 to E5 concern the admission rule of release 1.0, with one insertion
+FIFO and the doorbell admission count, which the insertion queues replace.
+Neither queue can overflow, since a key that finds no room is owed, and
+``make check_fifo_bound`` now searches a cycle model of the queues. A
+promotion is refused only while the in-profile queue holds four keys, and
+the retry scan tries it again (specification, sections Insertion queues and
+Committed-rate guarantee).

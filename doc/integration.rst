@@ -190,52 +190,36 @@ their own layers from outside the edge. The package bumps land directly on
 the block's M9 straps in the array given above, so the chip must keep the
 bump array over the block as it is assumed there.
 
-Late ECO
---------
+Service order and the floorplan
+-------------------------------
 
-After sign-off, equal keys of one class (in profile or excess, with equal
-finish tags) are granted in the order of the global VF index, lower first,
-within a shard and across shards. This replaces the row for equal keys in
-the interface document (section Ordering and collisions), under which the
-order within a shard was free. Every heap compare and the selector's
-compare take the VF index as the last key. The change goes into the frozen
-routed database as a functional ECO. The outline, pins, pin order, ports
-and macros are kept, and so is every other frozen cell at its site and
-size, except the old logic of the changed register inputs, which is
-removed (run 025). Frozen cells stay locked through the ECO's timing
-repair, which sizes and buffers only the new logic. The LEF and
-the pin order do not change, and the netlist, GDS, SPEF and Liberty views
-are rebuilt from the ECO database.
+Equal keys of one class (in profile or excess, with equal finish tags) are
+granted in the order of the global VF index, lower first, within a shard
+and across shards (interface, section Equal keys). Every heap compare and
+the selector's compare take the VF index as the last key.
 
-The ECO also changes the promotion rule. A promotion is refused while the
-shard's insertion FIFO holds three keys or more, instead of while the heap
-is full. With a full heap, the FIFO's count then refuses no promotion while
-the shard has at most two committed-rate VFs, though one VF's promotion is
-still refused while the other's promotion key waits, and a refused
-promotion is not kept (specification, sections Promotion and Committed-rate
-guarantee). The design review's items E1 and E2 remain open against this
-rule.
+A VF under its committed rate is served ahead of excess traffic whatever
+the other VFs send and however often its shard is picked (specification,
+section Committed-rate guarantee). In-profile keys wait in a queue of
+their own that every heap step takes first, and a full heap swaps its root
+out for them. A promotion is refused only while that queue holds four keys.
+A shard takes doorbells whenever its doorbell register has room, so a busy
+shard does not hold back the host ports. A first key that finds no room in
+the excess queue is owed and made later by a scrub of its VF, so in a shard
+that is picked every other cycle a newly backlogged VF waits inside the
+block rather than at its port (specification, sections Insertion queues and
+Key admission).
 
-The patch step finds the register and macro inputs that the change
-reaches: every named signal of the patched source whose value differs
-from the frozen source's on shared random values of the registers, ports
-and macro outputs, or that only the patched source has, and all that
-follows from it up to the next registers. Each such input takes the cone
-of the patched synthesis down to the routed registers (paired by name),
-ports and macro outputs, and the routed logic that is then left without
-loads is removed. The synthesis is proved equal to the patched source,
-and the patched netlist is proved equal to the synthesis register by
-register (``make eco_patch_equiv`` on the frozen database with the patch
-alone, ``make eco_equiv`` on the ECO layout). The patched netlist is also
-compared with the patched source on the random values of 26 seeds.
+The layout keeps the outline, pins, pin order, ports and macro placement of
+release 1.0, and the standard cells are placed and routed anew from the
+synthesis of the source. The committed LEF abstract and pin order are
+compared with the ones built from each layout.
 
 Hand-off
 --------
 
-``make handoff`` writes every view into ``build/handoff`` from the ECO
-database, which it builds first (``make eco_layout``).
-``HANDOFF_SOURCE=build/flow/final`` gives the frozen database's views
-instead. The LEF, the pin order and both
+``make handoff`` writes every view into ``build/handoff`` from the final
+routed database (``make route`` builds it). The LEF, the pin order and both
 Liberty views are also committed in ``handoff/``, and the sign-off run
 compares them with the ones just built. ``make update_handoff`` copies new
 views there.

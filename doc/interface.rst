@@ -186,7 +186,11 @@ A doorbell is transferred at every rising edge of ``clk`` at which
 register and does not depend on ``hostN_valid`` in the same cycle. The
 block samples ``hostN_vf`` and ``hostN_bytes`` only at a transfer, so a host
 may change or withdraw a doorbell that has not been transferred. A port can
-transfer one doorbell in every cycle while the VFs' shards take them.
+transfer one doorbell in every cycle while the VFs' shards take them. A
+shard takes a doorbell whenever its two-entry doorbell register has room,
+whatever its heap and queues hold, so a doorbell waits in its port for at
+most a few cycles behind other doorbells of its shard, and a busy shard does
+not hold back the doorbells of other shards.
 
 A host must keep at most 8,388,607 bytes outstanding (posted and not yet
 granted) for each VF. A doorbell that would take a backlog beyond that
@@ -392,12 +396,12 @@ word are read by separate accesses and can come from different updates. A
 read returns the word as it stands after every earlier RMW of the VF. A
 configuration write takes effect for every key made after its B handshake.
 A write to a state or usage word does not key, re-key or remove the VF, so
-software writes these words only while the VF is not keyed (usage bit 54 is
-0) and no doorbell for it is outstanding. Otherwise the VF's later service
+software writes these words only while the VF is neither keyed nor owed
+(usage bits 54 and 56 are 0) and no doorbell for it is outstanding. Otherwise the VF's later service
 is not specified until its backlog next reaches zero.
 
-Bits 55:40 of a usage word (the grant length, the key class, the keyed flag
-and the paired flag) are kept by the hardware: a write of field 2 or 3
+Bits 56:40 of a usage word (the grant length, the key class and the keyed,
+paired and owed flags) are kept by the hardware: a write of field 2 or 3
 changes only bits 39:32 and leaves them as they are.
 
 Scan ports
@@ -468,9 +472,7 @@ Where requests meet on one VF, word or counter, the outcome is as follows.
      - The write is performed first.
    * - Equal keys (two keys of one class with equal tags)
      - The lower global VF index wins, in the heap and in the selector
-       (section Equal keys below). The frozen database, before the late
-       ECO, gives them to the lower shard index across shards and leaves
-       their order within a shard free.
+       (section Equal keys below).
    * - A credit return in the cycle of a spend
      - The count becomes ``count - spend + return``.
    * - A backlog that would pass 8,388,607 bytes
@@ -483,16 +485,14 @@ Wherever two keys of one class with equal finish tags meet, the key of the
 lower VF index is served first. In a shard's heap the compare takes the
 local index. In the selector the shard heads are ordered by the global
 index, which is the local index and then the shard, since VF ``v`` lies in
-shard ``v mod SHARDS`` at local index ``v / SHARDS``. The rule holds from
-the late ECO on.
+shard ``v mod SHARDS`` at local index ``v / SHARDS``.
 
 For example, with four shards and every credit free, VFs 9, 6 and 13 are
 keyed as excess with tag 500, each with a backlog of one grant, while
 nothing else is backlogged. VF 9 is local
 index 2 of shard 1, VF 6 local index 1 of shard 2, and VF 13 local index 3
 of shard 1. VF 6 is granted first, because its global index is the lowest,
-then VF 9, then VF 13. The frozen database granted VF 9 first, since it took
-the lower shard index, and could take VF 13 before VF 9 in shard 1.
+then VF 9, then VF 13.
 
 Resets in the middle of a transfer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

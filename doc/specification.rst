@@ -38,7 +38,7 @@ so the global index of a shard's local VF ``l`` is ``l * SHARDS + shard``.
    * - Shard (one per ``SHARDS``)
      - ``iba_shard``
      - Slot arbiter, read-modify-write (RMW) pipeline of VF state,
-       committed-rate meter, finish tag, insertion FIFO, pipelined heap,
+       committed-rate meter, finish tag, insertion queues, pipelined heap,
        head register, scrubber
      - 17,600 each
    * - Selector and grant
@@ -94,22 +94,23 @@ first of these that has a request:
 #. an owed engine slot,
 #. a software access,
 #. a doorbell,
+#. a retry of an owed key (section Insertion queues),
 #. an engine access,
 #. a scrub.
 
 A scrub slot is owed after ``2^(11 - LOCAL_BITS) - 1`` cycles without one,
 where ``LOCAL_BITS`` is the width of the local VF index (7 cycles with four
 shards, 15 with eight). An engine slot is owed when the engine has waited
-15 cycles with a request pending, so it gets one slot in 16 cycles at the
-least. A shard is picked at most every other cycle, so a software access
+15 cycles with a request pending, and an owed engine slot then goes ahead of
+everything but a grant and an owed scrub slot. A shard is picked at most every other cycle, so a software access
 reaches an RMW slot within six cycles of its request.
 
 Doorbells wait for their slot in a two-entry doorbell register inside the
 shard. A grant never waits, so a request for a VF that the next cycle can
 grant (the VF is the valid head) waits instead and withdraws the head for
 one cycle. A request that takes a slot for a VF at or near the head (the
-root, the two nodes below it or the front of the insertion FIFO) also
-withdraws the head for one cycle. Spare engine and scrub slots are not
+root, the two nodes below it or the key that the next heap step carries)
+also withdraws the head for one cycle. Spare engine and scrub slots are not
 taken for such a VF.
 
 RMW stages
@@ -140,7 +141,7 @@ RMW stages
    * - Math
      - 3
      - Refill, profile decision and finish tag. The new key goes to the
-       insertion FIFO and the gather result to the engine.
+       insertion queues and the gather result to the engine.
    * - Write
      - 4
      - The state and usage words are written at the end of the cycle.
@@ -191,14 +192,15 @@ token bucket from the 10-bit meter time ``T``::
 
 Software and engine RMWs leave the meter as it is. A software write
 replaces the fields that its field mask selects and nothing else, except
-that bits 63:40 of a usage word (the grant length, the key class, the keyed
-and paired flags and the zero bits above them) are kept.
+that bits 63:40 of a usage word (the grant length, the key class, the keyed,
+paired and owed flags and the zero bits above them) are kept.
 
 Keying
 ~~~~~~
 
 A VF is keyed when a doorbell makes its forwarded backlog go from zero to
-non-zero, and when a grant leaves its backlog non-zero. The key is computed
+non-zero, when a grant leaves its backlog non-zero, and when a scrub finds
+it owed (below). The key is computed
 from the refreshed word::
 
     len    = min(backlog, 4096)
@@ -218,6 +220,14 @@ backlogged or its class differs from the class of its last key (usage bit
 ``len`` bytes, and doorbells that arrive later are served by later grants.
 A doorbell of 0 bytes refreshes the meter and can promote the VF (section
 Promotion). It changes nothing else.
+
+A key that finds no room in the shard's queues is owed instead (section
+Insertion queues). The RMW does the rest of its work and leaves the VF
+unkeyed, with its tokens unspent and usage bit 56 (owed) set. A later scrub
+RMW of the VF makes the owed key from the backlog that it then finds, as
+for a newly backlogged VF, so ``len`` is that backlog up to 4 KB and the
+start tag is ``V_c``. Doorbells of an owed VF add bytes and make no key.
+The engine counts an owed VF as keyed.
 
 Doorbell and grant RMWs
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -250,27 +260,17 @@ hold after the meter refresh:
 - its backlog after the RMW's own change (a doorbell's bytes added, a
   grant's ``len`` subtracted) is at least ``2 * len``, so that both keys can
   be granted ``len`` bytes;
-- no promotion key of the shard waits in the insertion FIFO, and the FIFO
-  holds at most two keys (section Insertion FIFO).
+- the shard's in-profile queue holds fewer than four keys (section
+  Insertion queues).
 
-The bound on the FIFO holds from the late ECO on. The frozen database
-refuses instead every promotion while the shard's heap is full.
-
-A promotion that the FIFO refuses is not kept, and the shard does not try
-it again. The RMW does the rest of its work, and the VF is left keyed as
-excess and unpaired with its tokens unspent. Its next attempt is the first
-of these: its next doorbell RMW or scrub RMW, either of which can promote
-it, or the grant of its excess key, whose re-key is in profile when the
-tokens cover its new grant length (section Keying). The next scrub comes
-within a walk of 2,048 cycles, while a doorbell or the excess key's turn
-can come later or not at all. Section Committed-rate guarantee states what
-a refusal costs.
-
-Each FIFO entry carries a promotion bit. The shard's flag rises at the edge
-that writes a promotion key into the FIFO and falls when that entry leaves
-it, so the RMW one stage behind already sees the flag, and at most one
-promotion key of a shard is in the FIFO at a time. The doorbell admission
-reserves one entry for it.
+The promotion key enters the in-profile queue, which every heap step takes
+first, so it waits neither behind excess keys nor for the heap's room. A
+promotion that the full in-profile queue refuses is not made. The RMW does
+the rest of its work, and the VF is left keyed as excess and unpaired with
+its tokens unspent. The refusal marks the VF for the retry scan, whose
+scrub RMW tries the promotion again (section Insertion queues), and the
+VF's next doorbell or scrub RMW or the grant of its excess key can promote
+it too.
 
 The promotion key is ``{1, tag, vf}`` with ``tag = V_1 + inc``, where ``inc``
 is computed as in section Keying from ``len`` and the in-profile inverse
@@ -281,7 +281,7 @@ are, so that they go on describing the excess key.
 
 The two keys of a paired VF can meet near the root, so after a pick the
 shard's head is withdrawn for the next cycle when the picked VF is also at
-one of the root's two children or at the front of the insertion FIFO. The
+one of the root's two children or is the key that the next step carries. The
 removal of the pick makes one of these the new root, whose pick is then
 registered three edges after the first pick at the earliest. The VF's
 second grant RMW starts three cycles or more after its first, and takes the
@@ -296,7 +296,7 @@ which the backlog still holds. When the in-profile key was granted, the
 same RMW promotes the VF again if the conditions above hold (its backlog
 then counts after this grant's ``len``), and the VF stays paired. When the
 excess key was granted first (its in-profile key was still in the pipeline
-or the FIFO), the RMW sets usage bit 53 and stores the
+or the in-profile queue), the RMW sets usage bit 53 and stores the
 in-profile virtual time as the finish tag, so that the VF's next key after
 its in-profile grant starts from a virtual time again.
 
@@ -305,57 +305,50 @@ Committed-rate guarantee
 
 A VF with committed rate ``R`` bytes per tick, burst ``B`` and a standing
 backlog of at least two grant lengths receives at least its committed rate,
-however many other VFs of the block are backlogged as excess, when:
+whatever the other VFs of the block send and however often its shard is
+picked, when:
 
 - its grant length is ``len`` (4,096 bytes with a standing backlog) and
   ``B >= R * W + 2 * len``, where ``W = 2048 / p`` is the number of ticks in
   a scrub walk at one tick every ``p`` cycles (512 at the fastest tick,
-  section Meter time width). A run of in-profile grants without a refusal
-  ends with fewer than ``len`` tokens, and the scrubber refreshes every VF
-  within 2,048 cycles, so the VF's next attempt (section Promotion) finds
-  fewer than ``len + R * W`` tokens, one grant length below ``B``. With
-  16-bit burst and token fields this holds up to
-  ``R = (65,535 - 2 * len) / W``, which is 112 bytes per tick at 4 KB
-  grants and the fastest tick;
+  section Meter time width). A run of in-profile grants ends with fewer
+  than ``len`` tokens, and the scrubber refreshes every VF within 2,048
+  cycles, so the VF's next promotion finds fewer than ``len + R * W``
+  tokens, one grant length below ``B``. With 16-bit burst and token fields
+  this holds up to ``R = (65,535 - 2 * len) / W``, which is 112 bytes per
+  tick at 4 KB grants and the fastest tick;
 - the committed rates of the VFs of one shard, in bytes per cycle, add up to
   less than the shard's throughput of 2,048 bytes per cycle (one grant of
   4,096 bytes every two cycles), and those of the block to less than the
-  DMA credits return;
-- none of its promotions is refused, or the VF's next attempt follows each
-  refusal within ``len / R`` ticks (below). A promotion is refused while
-  another promotion key of the shard waits in the insertion FIFO or the
-  FIFO holds three keys or more (section Promotion). While every heap step
-  carries a removal, the FIFO holds no more than the shard's keys beyond
-  its heap's entries, which are one for each keyed VF beyond the entries
-  and one for each paired VF. In a shard whose 256 VFs are all keyed and
-  whose heap is full, the FIFO then holds at most the 256th VF's key and
-  one key for each other paired VF, so the count refuses no promotion
-  while the shard has at most two committed-rate VFs. A promotion of one
-  of them is still refused while the other's promotion key waits, until a
-  removal carries that key in. The run ``committed_rate`` has one
-  committed-rate VF.
+  DMA credits return.
 
-A refused promotion is not kept (section Promotion), and the grant length
-that ``B`` holds beyond ``len + R * W`` is the only margin for it. It
-covers the refusal when the VF's next attempt comes within ``len / R``
-ticks (about 41 ticks at 100 bytes per tick and 4 KB grants). An attempt
+No in-profile key waits for an excess key or for the heap's room. Every
+heap step takes the in-profile queue's front first, a full heap swaps its
+root out for a waiting in-profile key that goes before it (section Heap),
+and an in-profile head goes before every excess head at the selector. A
+promotion goes into the in-profile queue while it holds fewer than four
+keys, so neither the excess queue's keys nor the shard's picks can refuse
+it.
+
+A refusal needs four in-profile keys of the shard waiting for heap steps
+at once, which only in-profile keys of other VFs of the shard can cause.
+It is tried again by the retry scan while the excess queue holds fewer
+than five keys, and otherwise at the VF's next scrub. The grant length
+that ``B`` holds beyond ``len + R * W`` covers a retry within ``len / R``
+ticks (about 41 ticks at 100 bytes per tick and 4 KB grants). A retry
 ``d`` ticks after the refusal can find the bucket stopped at ``B``, and up
-to ``R * d - len`` bytes of the committed rate are then lost. When the next
-attempt is the VF's next scrub, ``d`` is up to ``W``, and one refusal loses
-up to ``R * W - len`` bytes, most of a walk's refill (47,104 of 51,200
-bytes at 100 bytes per tick, 4 KB grants and the fastest tick). A second
-refusal in a row can find the bucket full, and it then loses the whole
-refill up to the next attempt.
+to ``R * d - len`` bytes of the committed rate are then lost, up to
+``R * W - len`` when the retry is the next scrub. No testbench load has
+produced a refusal.
 
-A review of the late ECO's bound found loads that meet these conditions and
-still miss the rate: a full heap in a shard that is seldom picked, where a
-promotion key waits for that shard's removals, and a shard picked every
-other cycle whose FIFO three waiting keys hold at the bound. Both are open
-(design review, items E1 and E2).
-
-The VF then spends each refill as a run of in-profile grants, one every six
-cycles, from its next promotion on. The testbench run ``committed_rate``
-measures the share over ten refills and prints ``FIGURE committed_rate_pct``.
+The VF spends each refill as a run of in-profile grants, one every six
+cycles, from its next promotion on. The testbench runs ``committed_rate``
+(one committed-rate VF against excess traffic), ``rare_pick_rate`` (a full
+heap in a shard that the weights pick seldom) and ``held_queue_rate`` (a
+shard picked every other cycle whose excess queue newly backlogged VFs
+hold at its first-key limit) measure the share over ten refills or walks,
+and ``inprof_newcomer`` the wait of a VF newly backlogged in profile in a
+busy shard.
 
 Virtual time
 ~~~~~~~~~~~~
@@ -386,9 +379,9 @@ two live keys of one class is correct.
 The tag space is cut into eight bins of 4,096 tags, bin ``b`` holding the
 tags ``4096 b`` to ``4096 b + 4095`` (tag bits 14:12). Each shard counts
 its live keys of each class in each bin, in 9-bit counts, which hold the 255
-heap entries and every key in the FIFO and the pipeline with either shard
+heap entries and every key in the queues and the pipeline with either shard
 count. A count rises at the edge after the one that writes a new key into
-the FIFO, from a register of the key's class and bin, and falls at the edge
+a queue, from a register of the key's class and bin, and falls at the edge
 after a pick, by the class and bin of the shard's root. The shard registers
 the occupied bins of each class (8 bits) at the same edge as the counts, and
 the selector registers the OR of the shards' bins on arrival. It adds the
@@ -413,7 +406,7 @@ time that its start tag was taken from:
    * - 2
      - Start tag in the math-stage registers
    * - 3
-     - Key in the FIFO and in the bin counts' key register
+     - Key in a queue and in the bin counts' key register
    * - 4
      - Count and the shard's occupied bins
    * - 5
@@ -439,9 +432,8 @@ The heap holds one entry per keyed VF and orders entries by the in-profile
 bit and then by tag. Entry ``a`` is served before ``b`` if ``a`` is in
 profile and ``b`` is not, or both are of one class and
 ``(a.tag - b.tag) mod 2^15 >= 2^14``. Of two equal keys the one of the lower
-local VF index is served first, from the late ECO on (section Reserved room
-for the late ECO, and the interface document's section Equal keys). The
-frozen database leaves their order free.
+local VF index is served first (the interface document's section Equal
+keys).
 
 An entry is ``{inprof, tag[14:0], vf}`` with the local VF index, 24 bits
 with four shards. The heap has ``LOCAL_BITS`` levels. The last two levels
@@ -466,18 +458,10 @@ macro entry is a flip-flop too.
      - 255 entries
      - 127 entries
 
-A shard has one VF more than its heap has entries. That VF is covered by
-the one in flight between its grant and its reinsertion, or by a key that
-waits in the insertion FIFO until the next removal. A paired VF holds two
-entries. While the heap is full, and in a shard picked every other cycle
-whatever the heap's room, every heap step carries a removal, every removal
-carries a FIFO key in and every grant makes at most one key, so the FIFO
-does not drain. A promotion key that a removal carries in is then replaced
-in the FIFO by the key of that removal's grant, and the FIFO holds one key
-more for as long as the VF stays paired. Promotions are therefore bounded by
-the FIFO's count, not by the heap's room (section Insertion FIFO). At most
-one promotion key waits in the FIFO at any time, in the entry that the
-doorbell admission reserves for it.
+A shard has one VF more than its heap has entries, and a paired VF holds
+two entries, so keys can find the heap full. In a shard picked every other
+cycle, whatever the heap's room, every heap step carries a removal. Keys
+that wait for a step are held in the shard's insertion queues.
 
 The heap takes at most one operation every two cycles. An operation removes
 the root, inserts an entry, or both at once, and moves down one level per
@@ -495,10 +479,16 @@ is registered for the step at the macro level itself. A macro level's step
 result is written one cycle after its step, and the two latest writes are
 taken from registers in place of the read data.
 
-A grant removes the root. A key that waits in the insertion FIFO rides on
-the next removal, which then removes the root and inserts the key in one
-operation. Without a removal the key starts an insertion of its own, and
-the head is withdrawn for the cycle of that step.
+A grant removes the root. A key that waits in a queue rides on the next
+removal, which then removes the root and inserts the key in one operation.
+Without a removal the key starts an insertion of its own while the heap has
+room. A full heap whose root goes after a waiting in-profile key starts a
+swap instead: the step removes the root without a grant and inserts the
+in-profile key, and the removed root goes back to the front of the excess
+queue, so that the next removal carries it in again. The head is withdrawn
+for the cycle of an insertion or a swap. A pick in the swap's cycle takes
+the root as a grant, the in-profile key rides on it, and the swap is
+dropped.
 
 Head register
 ~~~~~~~~~~~~~
@@ -507,96 +497,60 @@ The head outputs leave the shard straight from flip-flops of their own,
 loaded with the root that the heap's step writes at the same edge, because
 the selector compares them far away in the same cycle. A second copy of the
 valid bit serves the shard's own logic. The head is valid when the root is
-valid, the sweep has ended, no insertion step starts and no slot request
-withdraws it.
+valid, the sweep has ended, no insertion or swap starts and no slot
+request withdraws it.
 
-Insertion FIFO
-~~~~~~~~~~~~~~
+Insertion queues
+~~~~~~~~~~~~~~~~
 
-A key that cannot enter the heap at once waits in the shard's insertion
-FIFO of eight entries. At most one key enters in a cycle, from the math
-stage: the key of a doorbell that makes its VF newly backlogged, the re-key
-of a grant, or the promotion key of a doorbell, scrub or grant RMW. A heap
-step takes the front key when the FIFO holds one in the step's cycle, so a
-key is taken in the cycle after the edge that writes it at the earliest.
-A step starts with every pick and, while the heap has room, as an insertion
-of its own, and two steps are at least two cycles apart (section Heap).
-
-The shard raises ``db_ready``, a register, for the next cycle only while
-the doorbell register will then hold at most one doorbell and the
-admission count is at most six. The admission count is the sum of these
-entries:
-
-- the keys in the FIFO,
-- one entry reserved for a promotion key while none waits,
-- the keys at the math and operand stages,
-- the grants, doorbells and scrubs at the read stage,
-- the doorbells in the doorbell register and one accepted in the cycle,
-- one for a pick in the cycle, whether or not one comes.
-
-The bound is derived on the key count, which is the admission count
-without the scrub at the read stage and the pick of the cycle. A scrub
-makes no key except a promotion key, which the reserved entry covers, and a
-pick's grant is counted at the read stage from the next cycle on. The key
-count rises by one for each accepted doorbell and for each pick. It falls
-by one for each key other than a promotion key that a heap step takes, and
-for each grant or doorbell at the read stage that makes no key. A key that
-moves from the pipeline into the FIFO leaves it as it is. A promotion key
-fills the reserved entry when it is written and frees it when a step takes
-it, so it leaves the count as it is too. A pick therefore raises the key
-count only when its step takes no key or takes the promotion key.
-
-Three facts hold the key count to eight:
-
-#. A doorbell is accepted only if the key count was at most five in the
-   cycle before, because ``db_ready`` is registered. The count is then at
-   most seven in the cycle of the admission, one more coming from a pick
-   in the cycle before.
-#. A pick that finds the FIFO empty finds a key count of at most six: the
-   reserved entry, one key at each of the math, operand and read stages
-   and two doorbells. It leaves at most seven, and this holds for each of
-   two picks that find the FIFO empty.
-#. A promotion is made only while the FIFO holds at most two keys
-   (``PROMOTION_QUEUE_LIMIT = 3`` in ``iba_shard``) and no promotion key,
-   and its own RMW holds the math stage without a key, so the key count is
-   at most seven when the promotion key is written (table below). While
-   that key waits, the FIFO is not empty and every pick before the one
-   that carries it in takes another key, so only admissions raise the
-   count, to seven at most. The pick that carries the key in takes the
-   count to eight at most, and the reserved entry is then free again.
+Keys that cannot enter the heap at once wait in two queues of the shard:
+the in-profile queue of four entries and the excess queue of eight. At most
+one key is written in a cycle, from the math stage, and a heap step takes
+the front of the in-profile queue when it holds a key, else the front of
+the excess queue.
 
 .. list-table::
    :header-rows: 1
-   :widths: 70 30
+   :widths: 40 60
 
-   * - Key count at a promotion
-     - Keys
-   * - Keys in the FIFO
-     - 2
-   * - The promotion key, in the reserved entry
-     - 1
-   * - Key at the operand stage, and a grant or doorbell at the read stage
-     - 2
-   * - Doorbells in the doorbell register, or one there and one accepted
-     - 2
-   * - Count when the promotion key is written
-     - 7
-   * - Grant of the pick that carries the promotion key in
-     - 1
-   * - Count after that pick, with the reserved entry free
-     - 8
+   * - Key
+     - Queue
+   * - Promotion key
+     - In-profile queue while it holds fewer than four keys, else the
+       promotion is refused (section Promotion)
+   * - Other key in profile
+     - In-profile queue while it holds fewer than four keys, else as an
+       excess key
+   * - Re-key of a grant
+     - Excess queue while it has room, counting a root that a swap puts back
+       in the same cycle
+   * - First key (a newly backlogged VF, or an owed key)
+     - Excess queue while it holds fewer than five keys, or five with a key
+       leaving in the same cycle
 
-Every rise of the key count is an admission or a pick, so the count never
-passes eight, and it passes seven only while no promotion key waits, when
-the reserved entry is one of the eight. The FIFO therefore holds at most
-seven keys, whatever the heap's room, and never overflows. The admission
-count can pass eight, since a scrub at the read stage and the pick of the
-cycle are added to the key count, but neither adds a key to the FIFO. A
-search of every reachable state of a cycle model of these rules, with the
-picks, the slots, the doorbells, the heap's room and the outcome of every
-RMW left free, finds at most seven keys in the FIFO and an admission count
-of at most ten (``make check_fifo_bound``). Without the two entries of
-margin in ``db_ready`` it finds eight keys, and nine with one entry less.
+A key that finds no room is owed (section Keying). The first-key limit
+leaves three entries for the re-keys of grants in flight, which come at
+most every other cycle, and for a swapped root, and a swap is started only
+while the excess queue holds at most six keys. Neither queue can overflow,
+and each has an assertion. A search of every reachable state of a cycle
+model of these rules, with the picks, the slots, the outcome of every RMW
+and the heap's fullness left free, finds at most four keys in the
+in-profile queue and eight in the excess queue (``make check_fifo_bound``).
+Without the swap's margin it finds nine. The model is written from the RTL
+and is not proved equal to it.
+
+Doorbells do not wait for room in the queues. The shard raises
+``db_ready``, a register, for the next cycle while its doorbell register
+will then hold at most one doorbell.
+
+Owed keys and refused promotions are tried again by a scan. A bit for each
+group of four local VFs marks a group that may hold one. While the excess
+queue holds fewer than five keys, spare RMW slots go to scrub RMWs of the
+marked groups' VFs, member by member and group by group in turn, skipping
+a VF at or near the head, which holds a key. A scrub RMW makes an owed key
+or a refused promotion under the rules above, and a refusal during a
+group's pass marks the group for another pass. The scrubber's walk makes
+owed keys too, within 2,048 cycles.
 
 Scrubber
 ~~~~~~~~
@@ -614,8 +568,7 @@ In each cycle the selector considers the heads of the shards that hold a
 valid root and were not picked in the previous cycle, but only while the
 credit count is non-zero. All pairwise compares run in parallel, and the
 smallest head by the heap order wins. Equal keys go to the lower global VF
-index (the local index, then the shard) from the late ECO on, and to the
-lowest shard index in the frozen database. The selector registers the one-hot pick, spends one credit and
+index (the local index, then the shard). The selector registers the one-hot pick, spends one credit and
 moves the virtual time of the pick's class. The picked shard's grant RMW
 takes the class of the pick and reads the stored grant length, and its result reaches the grant register at
 the port exactly three cycles after the pick register (``GRANT_LATENCY``)
@@ -623,27 +576,26 @@ in every shard, so grants leave in the order of their picks. ``grant_vf``
 is the global index of the granted VF.
 
 Each head is the smallest key in its shard's heap. A key that is still in
-the RMW pipeline or the insertion FIFO is not yet a candidate, and every key
-is in its heap 1,024 cycles after it was made.
+the RMW pipeline or a queue is not yet a candidate. An in-profile key waits
+only for the in-profile keys ahead of it in its queue and for a heap step,
+which comes at least every other cycle while the heap has room, and as a
+swap when it is full and the root goes after the key. An excess key waits
+in its queue for the keys ahead of it and, in a full heap, for a removal.
 
 Key admission
 ~~~~~~~~~~~~~
 
-A doorbell that a host port has accepted waits in the intake while its
-shard's ``db_ready`` is low, and its key is made only when it reaches its
-RMW slot. In a shard that is picked every other cycle, every heap step
-carries a removal and the granted VF's re-key, so the insertion FIFO does
-not drain, and ``db_ready`` rises only when a VF of the shard leaves the
-heap with an empty backlog. Newly backlogged VFs of such a shard then enter
-at about 52 in 1,000 cycles (``insert_burst``, run 006), and a doorbell can
-wait in the intake for longer than 1,024 cycles (``axi_under_load``). Keys
-of shards that are picked less often enter at once. This is a property of
-the heap's one step every two cycles, not a fault, and it misses no stated
-requirement: the grants per cycle hold while it lasts, and so does the
-committed rate of a VF that is already keyed while none of its promotions
-is refused (section Committed-rate guarantee). A FIFO held at three keys or
-more refuses promotions. A newly backlogged VF of such a shard, committed
-rate or not, waits for admission.
+A doorbell is taken by its shard whenever the shard's doorbell register has
+room, so a busy shard holds back neither its own doorbells nor, through a
+host port's skid buffer, the doorbells of other shards behind them. A
+newly backlogged VF's key enters the excess queue below the first-key
+limit. In a shard that is picked every other cycle, every heap step carries
+a removal and the granted VF's re-key, so the excess queue does not drain,
+and further first keys are owed. The retry scan makes them when a VF of the
+shard leaves the heap with an empty backlog, or when the shard is picked
+less often and insertions drain the queue. A newly backlogged VF whose
+tokens cover its grant length has an in-profile key, which enters the
+in-profile queue and waits for no excess key.
 
 Throughput
 ----------
@@ -662,7 +614,7 @@ Throughput
      - One every six cycles, the VF's own loop through the shard
 
 A lone VF's loop runs from its pick register through the grant RMW, the key
-in the insertion FIFO four cycles later, the insertion step and the head
+in a queue four cycles later, the insertion step and the head
 register to the next pick register, six edges after the first.
 
 64-byte grants at one per cycle carry 568 Gb/s against the pipe's 400 Gb/s.
@@ -695,7 +647,7 @@ doorbell back.
    * - 4
      - Math registers
    * - 5
-     - Key in the insertion FIFO, insertion step started
+     - Key in a queue, insertion step started
    * - 6
      - Heap root written and head register loaded
    * - 7
@@ -819,11 +771,14 @@ Every 64-bit word is written by 16-bit fields, field ``k`` being bits
      - 1 when the last key was in profile
    * - 54
      - Keyed
-     - 1 while the backlog is non-zero
+     - 1 while the VF holds a key
    * - 55
      - Paired
      - 1 while the VF holds an in-profile promotion key beside its excess key
-   * - 63:56
+   * - 56
+     - Owed
+     - 1 while the VF is backlogged and its key is owed (section Keying)
+   * - 63:57
      - Zero
      -
 
@@ -1292,10 +1247,7 @@ Reserved room for the late ECO
 
 After sign-off, equal finish tags must break ties toward the lower VF index,
 which adds the VF index to every heap compare and to the selector's compare
-(global VF order across shards). The tie rule takes the shards in strict
-turn when many keys share a tag, which keeps a heap full, so the ECO also
-replaces the refusal of a promotion into a full heap by the bound on the
-insertion FIFO (section Promotion). The ECO keeps the outline, pins and
+(global VF order across shards). The ECO keeps the outline, pins and
 macro placement. To leave room for it:
 
 * every heap compare and the selector keep at least 50 ps of setup slack at
