@@ -14,10 +14,9 @@ module iba_tb;
   // four ports share a busy shard's doorbell slots, at least one in five cycles beside grants, owed scrubs and
   // software accesses, so a doorbell behind the two in its port's skid buffer waits about 40 cycles at most
   localparam int PORT_WAIT_LIMIT = 64;
-  // promotion keys that a full heap takes with no credit: the in-profile queue's four, after at least one swap and
-  // at most the seven that fill the excess queue behind its one waiting key
-  localparam int INPROF_QUEUE_DEPTH = 4;
-  localparam int PROMOTION_BOUND = 11;
+  // promotion keys that a full heap takes with no credit: swaps while the excess queue holds at most six keys take
+  // it from its one waiting key to seven, and the in-profile queue's four follow
+  localparam int PROMOTION_BOUND = 6 + 4;
   localparam int WALK_CYCLES = 2048;
   localparam int DOORBELL_MAX = 1048575;
   localparam int COMMITTED_RATE = 100;
@@ -2071,10 +2070,9 @@ module iba_tb;
     check_counters("after a full heap");
   endtask
 
-  // every VF of shard 2 keyed with no credit, so that its heap is full, and twelve of them promoted one at a time,
+  // every VF of shard 2 keyed with no credit, so that its heap is full, and eleven of them promoted one at a time,
   // each in-profile key going before the last. Each promotion key swaps the root out into the excess queue while
-  // that queue has room, the next four wait in the in-profile queue, and only the later ones are refused, their
-  // tokens kept
+  // that queue has room, the next four wait in the in-profile queue, and only the last is refused, its tokens kept
   task automatic case_promote_queue_bound();
     int promoted [$];
     int paired;
@@ -2123,8 +2121,7 @@ module iba_tb;
       end
     end
     $display("promotions into a full heap: %0d of %0d VFs paired", paired, promoted.size());
-    check(paired > INPROF_QUEUE_DEPTH && paired <= PROMOTION_BOUND,
-          $sformatf("%0d promotions into a full heap, expected %0d to %0d", paired, INPROF_QUEUE_DEPTH + 1, PROMOTION_BOUND));
+    check(paired == PROMOTION_BOUND, $sformatf("%0d promotions into a full heap, expected %0d", paired, PROMOTION_BOUND));
 
     // the in-profile keys go first
     start = grant_order.size();
