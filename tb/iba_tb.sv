@@ -207,6 +207,7 @@ module iba_tb;
 
   // meter ticks, toggled between clock edges
   bit tick_enable = 0;
+  // set by the loads that give one tick in four cycles, which the four-shard bench otherwise slows to five
   bit tick_exact = 0;
   int tick_interval = 4;
   longint ticks = 0;
@@ -1050,9 +1051,9 @@ module iba_tb;
     check(rate >= DOORBELL_RATE_MIN, $sformatf("%0d doorbells per 1000 cycles into a shard picked every other cycle", rate));
     drain(8000, "a full shard with grants flowing");
 
-    // every VF of shard 7 with ten grants of backlog each, re-keyed as they are granted. Newcomers that find four
-    // keys in the excess queue are owed until VFs of the shard leave, so a VF can wait for most of the shard's
-    // grants plus a scrub walk
+    // every VF of shard 7 with ten grants of backlog each, re-keyed as they are granted. Newcomers that find the
+    // excess queue at its first-key limit are owed until VFs of the shard leave, so a VF can wait for most of the
+    // shard's grants plus a scrub walk
     liveness_bound = 2 * 10 * vfs_per_shard + WALK_CYCLES;
     for (int k = 0; k < vfs_per_shard; k++) post(k % 4, vf_of(7, k), 40000);
     accept_rate(vfs_per_shard, rate);
