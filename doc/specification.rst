@@ -338,8 +338,10 @@ that ``B`` holds beyond ``len + R * W`` covers a retry within ``len / R``
 ticks (about 41 ticks at 100 bytes per tick and 4 KB grants). A retry
 ``d`` ticks after the refusal can find the bucket stopped at ``B``, and up
 to ``R * d - len`` bytes of the committed rate are then lost, up to
-``R * W - len`` when the retry is the next scrub. No testbench load has
-produced a refusal.
+``R * W - len`` when the retry is the next scrub. The run
+``promote_queue_bound`` makes a refusal on purpose: eleven VFs of a full
+heap are promoted with no credit, ten pair and the eleventh is refused with
+its tokens kept. No committed-rate load has produced one.
 
 The VF spends each refill as a run of in-profile grants, one every six
 cycles, from its next promotion on. The testbench runs ``committed_rate``
