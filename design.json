@@ -67,7 +67,7 @@
     "plusargs": [
       "+test=workload",
       "+test=one_shard,idle_latency,busy_shard_intake,inprof_newcomer",
-      "+test=insert_burst,back_to_back,credit_starve,promote_full_heap,promote_queue_bound",
+      "+test=insert_burst,back_to_back,credit_starve,promote_full_heap,promote_queue_bound,owed_scan",
       "+test=vtime_classes,stale_tag,shard_drift,drift_wrap,floor_hold,bin_walk",
       "+test=long_wait,promote_excess,committed_rate,paired_inprof_first,paired_excess_first,paired_refill,rare_pick_rate,held_queue_rate",
       "+test=credit_reset,len_fixed,backlog_overflow,promote_refused,grant_beyond_backlog,usage_bits",
@@ -76,7 +76,7 @@
       "+test=reset_in_transfer",
       "+test=reset_random +verilator+rand+reset+2 +verilator+seed+7",
       "+test=engine_starve",
-      "+test=deep_order,software_near_head,shard_pressure,engine_rerun,engine_first_run,engine_last_word,heap_tag_order,tied_tags"
+      "+test=deep_order,software_near_head,shard_pressure,engine_rerun,engine_first_run,engine_last_word,heap_tag_order,tied_tags,sift_order"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2784,6 +2784,112 @@ module iba_tb;
     check_counters("after the deep shard");
   endtask
 
+  // newcomers of shard 3 in sixteen groups of four, spread over the local indices, arrive while the shard is picked
+  // every other cycle. Each grant re-keys its VF, so the excess queue stays at its first-key limit and nearly all
+  // newcomers are owed. Once the credits stop, the retry scan makes every owed key from the group marks, long
+  // before the scrubber could walk past them all
+  task automatic case_owed_scan();
+    localparam int GROUPS = 16;
+    localparam int BUSY = 4;
+    int newcomers [$];
+    int busy [$];
+    int left;
+    int late;
+    longint held_at;
+    longint served_at;
+    int key_bound;
+    int grant_bound;
+
+    for (int k = 0; k < BUSY; k++) busy.push_back(vf_of(3, k));
+    for (int g = 0; g < GROUPS; g++) for (int m = 0; m < 4; m++) newcomers.push_back(vf_of(3, 4 * (2 + 4 * g) + m));
+
+    // busy VFs first
+    foreach (busy[i]) post(i % 4, busy[i], 48 * GRANT_MAX);
+    wait_accepted();
+    wait_cycles(60);
+    // the burst
+    foreach (newcomers[i]) post(i % 4, newcomers[i], 3 * GRANT_MAX);
+    wait_accepted();
+    wait_cycles(8);
+
+    // the block spends the credits it holds, sixteen picks at most, one every other cycle. With no pick the heap
+    // takes a key every other cycle, so the excess queue falls below its first-key limit within ten cycles more.
+    // The scan then gives each member of a marked group a spare slot, faster than the heap takes the owed keys at
+    // one in two cycles, and the scrubber's owed slot takes one cycle in eight beside
+    key_bound = 2 * 16 + 10 + 2 * newcomers.size() * 9 / 8 + 16;
+    // the owed keys start from the virtual time of the last pick, so after the credits return only the keys that
+    // tie with them or lie before them go first: each VF's waiting key, and a busy VF's re-key that ties and wins by
+    // its lower index. Shard 3 alone is picked every other cycle
+    grant_bound = 2 * (newcomers.size() + 2 * BUSY) + GRANT_LATENCY + 16;
+    dma_hold = 1;
+    held_at = cycle;
+    wait_cycles(key_bound);
+    dma_hold = 0;
+
+    served_at = -1;
+    while (cycle - held_at <= key_bound + grant_bound) begin
+      @(posedge clk);
+      left = 0;
+      foreach (newcomers[i]) if (model.vf[newcomers[i]].grants == 0) left++;
+      if (left == 0) begin
+        served_at = cycle;
+        break;
+      end
+    end
+    $display("FIGURE owed_scan_cycles %0d", served_at < 0 ? -1 : served_at - held_at);
+    if (served_at < 0) begin
+      late = -1;
+      foreach (newcomers[i]) if (late < 0 && model.vf[newcomers[i]].grants == 0) late = newcomers[i];
+      fail($sformatf("%0d of %0d newcomers of shard 3 not granted %0d cycles after the credits stopped, first VF %0d",
+                     left, newcomers.size(), key_bound + grant_bound, late));
+    end
+    drain(2 * (48 * BUSY + 3 * newcomers.size()) + 400, "owed scan");
+    check_counters("after the owed scan");
+  endtask
+
+  // every VF of shard 3 keyed as excess with no credit, one grant each, the older tag at the higher local index. The
+  // keys enter one by one from the oldest, slow enough that none is owed, until 255 fill the heap; the key of local
+  // index 248 (with four shards), its tag between those of 249 and 247, comes last and waits. The first removal carries
+  // it down to the macro levels, where the keys below it have younger tags and lower indices, and the grants must go
+  // from the highest local index down in exact heap order
+  task automatic case_sift_order();
+    int locals [$];
+    int start;
+    int granted;
+    int last;
+
+    reset_with_credits_held();
+    last = vfs_per_shard - 8;
+    // a 4 KB key's increment is an eighth of its inverse weight
+    for (int k = 0; k < vfs_per_shard; k++) set_config(vf_of(3, k), 3, 8 * (256 + 16 * (vfs_per_shard - 1 - k)));
+    for (int k = vfs_per_shard - 1; k >= 0; k--) if (k != last) locals.push_back(k);
+    locals.push_back(last);
+
+    // a key every four cycles, while the heap takes one every other cycle
+    foreach (locals[i]) begin
+      post(i % 4, vf_of(3, locals[i]), GRANT_MAX);
+      wait_cycles(4);
+    end
+    wait_accepted();
+    wait_cycles(KEY_TO_HEAP_LIMIT);
+
+    start = grant_order.size();
+    dma_hold = 0;
+    drain(4 * vfs_per_shard, "sift order");
+    check(grant_order.size() - start == vfs_per_shard,
+          $sformatf("%0d grants for %0d keys", grant_order.size() - start, vfs_per_shard));
+    // exact heap order
+    for (int i = 0; i < vfs_per_shard && start + i < grant_order.size(); i++) begin
+      granted = grant_order[start + i];
+      if (granted != vf_of(3, vfs_per_shard - 1 - i)) begin
+        fail($sformatf("grant %0d of shard 3 went to VF %0d (local %0d), expected local %0d", i, granted, granted / shards,
+                       vfs_per_shard - 1 - i));
+        break;
+      end
+    end
+    check_counters("after the sift order");
+  endtask
+
   // last meter time of a VF, from the upper half of its state word
   task automatic read_last_meter(input int vf, output int last);
     int data;
@@ -3409,6 +3515,7 @@ module iba_tb;
       "one_shard": case_one_shard();
       "idle_latency": case_idle_latency();
       "insert_burst": case_insert_burst();
+      "owed_scan": case_owed_scan();
       "vtime_classes": case_vtime_classes();
       "long_wait": case_long_wait();
       "credit_reset": case_credit_reset();
@@ -3427,6 +3534,7 @@ module iba_tb;
       "promote_full_heap": case_promote_full_heap();
       "promote_queue_bound": case_promote_queue_bound();
       "heap_tag_order": case_heap_tag_order();
+      "sift_order": case_sift_order();
       "promote_refused": case_promote_refused();
       "grant_beyond_backlog": case_grant_beyond_backlog();
       "usage_bits": case_usage_bits();
