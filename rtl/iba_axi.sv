@@ -118,8 +118,11 @@ module iba_axi (
         s_axi_rvalid <= 1'b0;
       end
       if (req && (ack || !core_ready)) begin
-        s_axi_bvalid <= s_axi_bvalid | req_write;
-        s_axi_rvalid <= s_axi_rvalid | ~req_write;
+        if (req_write) begin
+          s_axi_bvalid <= 1'b1;
+        end else begin
+          s_axi_rvalid <= 1'b1;
+        end
       end else if (!req && !core_ready && write_pending) begin
         s_axi_bvalid <= 1'b1;
       end else if (!req && !core_ready && read_pending) begin

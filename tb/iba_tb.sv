@@ -1753,6 +1753,82 @@ module iba_tb;
     check_counters("after AXI under load");
   endtask
 
+  // a write and a read held together, or the read a cycle ahead of the write, with the first response held by its
+  // ready for a number of cycles; the handshake of the held response can meet the completion of the other access
+  task automatic response_race(input bit read_first, input int hold, input int value);
+    bit address_done;
+    bit data_done;
+    bit read_done;
+    int writes_answered;
+    int reads_answered;
+    int held_rise;
+    string what;
+
+    what = $sformatf("%s, response held %0d cycles", read_first ? "read a cycle ahead of a write" :
+                     "write and read together", hold);
+    address_done = 0;
+    data_done = 0;
+    read_done = 0;
+    writes_answered = 0;
+    reads_answered = 0;
+    held_rise = -1;
+    axi_transfers_open++;
+    axi_low_phase();
+    s_axi_awaddr = 16'(ADDR_WINDOW);
+    s_axi_wdata = value;
+    s_axi_wstrb = 4'hF;
+    s_axi_araddr = 16'(ADDR_ID);
+    s_axi_arvalid = 1'b1;
+    s_axi_awvalid = !read_first;
+    s_axi_wvalid = !read_first;
+    s_axi_bready = read_first;
+    s_axi_rready = !read_first;
+
+    for (int k = 0; k < 80; k++) begin
+      @(posedge axi_clk);
+      if (s_axi_awvalid && s_axi_awready) address_done = 1;
+      if (s_axi_wvalid && s_axi_wready) data_done = 1;
+      if (s_axi_arvalid && s_axi_arready) read_done = 1;
+      if (s_axi_bvalid && s_axi_bready) begin
+        writes_answered++;
+        check(s_axi_bresp == OKAY, $sformatf("%s: write response %0d", what, s_axi_bresp));
+      end
+      if (s_axi_rvalid && s_axi_rready) begin
+        reads_answered++;
+        check(s_axi_rresp == OKAY && s_axi_rdata == ID_VALUE,
+              $sformatf("%s: read gave 0x%08x response %0d", what, s_axi_rdata, s_axi_rresp));
+      end
+      if (held_rise < 0 && (read_first ? s_axi_rvalid : s_axi_bvalid)) held_rise = k;
+      @(negedge axi_clk);
+      s_axi_awvalid = !address_done;
+      s_axi_wvalid = !data_done;
+      s_axi_arvalid = !read_done;
+      if (held_rise >= 0 && k - held_rise + 1 >= hold) begin
+        s_axi_bready = 1'b1;
+        s_axi_rready = 1'b1;
+      end
+    end
+
+    check(writes_answered == 1, $sformatf("%s: %0d write responses for one write", what, writes_answered));
+    check(reads_answered == 1, $sformatf("%s: %0d read responses for one read", what, reads_answered));
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+    axi_transfers_open--;
+    axi_last_close = axi_cycle;
+  endtask
+
+  task automatic case_axi_one_response();
+    int data;
+
+    for (int hold = 1; hold <= 16; hold++) begin
+      response_race(0, hold, 'h30000 + hold);
+      response_race(1, hold, 'h30100 + hold);
+    end
+    read_register(ADDR_WINDOW, data);
+    check(data == 'h30110, $sformatf("WINDOW 0x%08x after the response races", data));
+    check_counters("after the response races");
+  endtask
+
   task automatic case_reset_in_transfer();
     longint previous;
     longint accepted_at;
@@ -3209,6 +3285,7 @@ module iba_tb;
       "inverse_range": case_inverse_range();
       "stale_tag": case_stale_tag();
       "axi_under_load": case_axi_under_load();
+      "axi_one_response": case_axi_one_response();
       "reset_in_transfer": case_reset_in_transfer();
       "promote_excess": case_promote_excess();
       "paired_inprof_first": case_paired_inprof_first();
