@@ -76,6 +76,24 @@ module iba_axi (
   // the core takes a new request once its previous one is fully closed
   assign core_free = core_ready & core_idle & ~ack;
 
+  // held flags, cleared at the pin reset together with the responses, so that nothing held is sent to the core
+  // again in the three edges before the synchronized reset arrives
+  always_ff @(posedge axi_clk or negedge axi_rst_n) begin
+    if (!axi_rst_n) begin
+      aw_taken <= 1'b0;
+      w_taken <= 1'b0;
+      ar_taken <= 1'b0;
+    end else if (rst) begin
+      aw_taken <= 1'b0;
+      w_taken <= 1'b0;
+      ar_taken <= 1'b0;
+    end else begin
+      aw_taken <= aw_taken_next;
+      w_taken <= w_taken_next;
+      ar_taken <= ar_taken_next;
+    end
+  end
+
   // address and data readies, cleared by either port reset so that nothing is taken while the core is in reset.
   // the clear is a kit cell so that synthesis keeps it a single gate.
   logic ready_clear_n;
@@ -133,9 +151,6 @@ module iba_axi (
 
   always_ff @(posedge axi_clk) begin
     if (rst) begin
-      aw_taken <= 1'b0;
-      w_taken <= 1'b0;
-      ar_taken <= 1'b0;
       write_address <= '0;
       read_address <= '0;
       req <= 1'b0;
@@ -147,9 +162,6 @@ module iba_axi (
       s_axi_rresp <= RESPONSE_OKAY;
       s_axi_rdata <= '0;
     end else begin
-      aw_taken <= aw_taken_next;
-      w_taken <= w_taken_next;
-      ar_taken <= ar_taken_next;
       if (aw_fire) begin
         write_address <= s_axi_awaddr[15:2];
       end

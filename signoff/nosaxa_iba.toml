@@ -48,12 +48,13 @@ sources.VSS = [["M9", 46.160, 20.520], ["M9", 46.160, 26.520], ["M9", 46.160, 32
 fakeregfile_64x64 = 2.0
 
 # the port handshake registers are cleared by the raw port resets, so that no port completes a transfer
-# in the cycle in which its reset is asserted; they have no synchronizer by design, and their release is
-# harmless because each is set again only by logic that the synchronized reset holds
+# in the cycle in which its reset is asserted, and the AXI slave's hold flags with its responses; they have no
+# synchronizer by design, and their release is harmless because each is set again only by logic that the
+# synchronized reset holds
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "axi_rst_n"]
-to = ["u_intake.host_ready", "u_grant.grant_valid", "u_grant.grant_active", "u_axi.s_axi_awready", "u_axi.s_axi_wready", "u_axi.s_axi_arready", "u_axi.s_axi_bvalid", "u_axi.s_axi_rvalid"]
+to = ["u_intake.host_ready", "u_grant.grant_valid", "u_grant.grant_active", "u_axi.s_axi_awready", "u_axi.s_axi_wready", "u_axi.s_axi_arready", "u_axi.s_axi_bvalid", "u_axi.s_axi_rvalid", "u_axi.aw_taken", "u_axi.w_taken", "u_axi.ar_taken"]
 modes = ["func"]
 reason = "asynchronous clear of the port handshake registers, required so that no port completes a transfer into reset"
 

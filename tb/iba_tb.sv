@@ -1829,6 +1829,78 @@ module iba_tb;
     check_counters("after the response races");
   endtask
 
+  // ERROR bit 0 is cleared by a write whose response the master holds, set again by a later over-return, and then
+  // an AXI reset drops the response
+  task automatic held_clear_then_reset(input int settle, input int length);
+    bit address_done;
+    bit data_done;
+    int waited;
+    string what;
+
+    what = $sformatf("AXI reset %0d cycles after an over-return, %0d cycles long", settle, length);
+    expect_register(ADDR_ERROR, 1, 1, {what, ": ERROR before the clear"});
+
+    // the clear, its response held
+    address_done = 0;
+    data_done = 0;
+    waited = 0;
+    axi_transfers_open++;
+    axi_low_phase();
+    s_axi_awaddr = 16'(ADDR_ERROR);
+    s_axi_wdata = 1;
+    s_axi_wstrb = 4'hF;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    s_axi_bready = 1'b0;
+    while (s_axi_bvalid !== 1'b1 && waited < 100) begin
+      @(posedge axi_clk);
+      waited++;
+      if (s_axi_awvalid && s_axi_awready) address_done = 1;
+      if (s_axi_wvalid && s_axi_wready) data_done = 1;
+      @(negedge axi_clk);
+      s_axi_awvalid = !address_done;
+      s_axi_wvalid = !data_done;
+    end
+    check(s_axi_bvalid === 1'b1, {what, ": no response to the clear"});
+
+    // one more return at a full count
+    wait_cycles(3);
+    @(negedge clk);
+    dma_force_return = 1;
+    @(negedge clk);
+    dma_force_return = 0;
+    wait_cycles(settle);
+
+    // the reset in the first half of an axi_clk cycle, the master's write dropped with it
+    @(posedge axi_clk);
+    @(negedge clk);
+    axi_rst_n = 1'b0;
+    repeat (length) @(posedge axi_clk);
+    @(negedge clk);
+    axi_rst_n = 1'b1;
+    axi_transfers_open--;
+    axi_last_close = axi_cycle;
+
+    expect_register(ADDR_ERROR, 1, 1, {what, ": ERROR bit 0"});
+  endtask
+
+  task automatic case_axi_reset_held_write();
+    int settles [5] = '{8, 12, 17, 22, 27};
+
+    // a full count, whose over-return sets ERROR bit 0
+    dma_force_return = 1;
+    wait_cycles(300);
+    dma_force_return = 0;
+    wait_cycles(4);
+    expect_register(ADDR_CREDITS, 255, 'hFF, "credits before the held clears");
+    for (int i = 0; i < 5; i++) held_clear_then_reset(settles[i], 4 + i % 3);
+    check(over_return_expected, "bench saw no over-return");
+    over_return_expected = 0;
+    write_register(ADDR_ERROR, 1);
+    expect_register(ADDR_ERROR, 0, 3, "ERROR after the last clear");
+    check_counters("after the held clears");
+  endtask
+
   task automatic case_reset_in_transfer();
     longint previous;
     longint accepted_at;
@@ -3286,6 +3358,7 @@ module iba_tb;
       "stale_tag": case_stale_tag();
       "axi_under_load": case_axi_under_load();
       "axi_one_response": case_axi_one_response();
+      "axi_reset_held_write": case_axi_reset_held_write();
       "reset_in_transfer": case_reset_in_transfer();
       "promote_excess": case_promote_excess();
       "paired_inprof_first": case_paired_inprof_first();
