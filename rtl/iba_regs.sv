@@ -251,7 +251,8 @@ module iba_regs
   end
 
   // four-phase order
-  assert property (@(posedge clk) disable iff (rst || !port_rst_n) !ack && !req |=> !ack);
+  // an AXI reset can drop a request that the core has taken, so its acknowledge may rise after the request fell
+  assert property (@(posedge clk) disable iff (rst || !port_rst_n) !ack && !req && idle |=> !ack);
   assert property (@(posedge clk) disable iff (rst || !port_rst_n) ack && req |=> ack);
   assert property (@(posedge clk) disable iff (rst || !port_rst_n) (sw_req & (sw_req - 1'b1)) == '0);
 

@@ -1901,6 +1901,118 @@ module iba_tb;
     check_counters("after the held clears");
   endtask
 
+  // an AXI reset in the first half of an axi_clk cycle, some cycles after the address handshake of a read
+  task automatic read_then_reset(input int address, input int delay);
+    int waited;
+
+    waited = 0;
+    axi_transfers_open++;
+    axi_low_phase();
+    s_axi_araddr = 16'(address);
+    s_axi_arvalid = 1'b1;
+    s_axi_rready = 1'b1;
+    do begin
+      @(posedge axi_clk);
+      waited++;
+    end while (s_axi_arready !== 1'b1 && waited < 100);
+    check(s_axi_arready === 1'b1, $sformatf("read of 0x%04x not taken", address));
+    s_axi_arvalid <= 1'b0;
+    repeat (delay) @(posedge axi_clk);
+    #(period_ns * 0.3);
+    axi_rst_n = 1'b0;
+    s_axi_rready = 1'b0;
+    repeat (AXI_RESET_MIN) @(posedge axi_clk);
+    #(period_ns * 0.3);
+    axi_rst_n = 1'b1;
+    axi_transfers_open--;
+    axi_last_close = axi_cycle;
+  endtask
+
+  // the same after a write whose response the master holds
+  task automatic write_then_reset(input int address, input int value, input int delay);
+    bit address_done;
+    bit data_done;
+    int waited;
+
+    address_done = 0;
+    data_done = 0;
+    waited = 0;
+    axi_transfers_open++;
+    axi_low_phase();
+    s_axi_awaddr = 16'(address);
+    s_axi_wdata = value;
+    s_axi_wstrb = 4'h3;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    s_axi_bready = 1'b0;
+    while (s_axi_bvalid !== 1'b1 && waited < 100) begin
+      @(posedge axi_clk);
+      waited++;
+      if (s_axi_awvalid && s_axi_awready) address_done = 1;
+      if (s_axi_wvalid && s_axi_wready) data_done = 1;
+      @(negedge axi_clk);
+      s_axi_awvalid = !address_done;
+      s_axi_wvalid = !data_done;
+    end
+    check(s_axi_bvalid === 1'b1, $sformatf("no response to the write of 0x%04x", address));
+    repeat (delay) @(posedge axi_clk);
+    #(period_ns * 0.3);
+    axi_rst_n = 1'b0;
+    repeat (AXI_RESET_MIN) @(posedge axi_clk);
+    #(period_ns * 0.3);
+    axi_rst_n = 1'b1;
+    axi_transfers_open--;
+    axi_last_close = axi_cycle;
+  endtask
+
+  // memory-window accesses of a shard granted every other cycle take the core several cycles, and an AXI reset
+  // drops the request while the core performs it
+  task automatic case_axi_reset_in_core();
+    int data;
+    int vf;
+    int value;
+
+    for (int k = 0; k < 16; k++) set_config(vf_of(1, k), 0, 1000 + k);
+    for (int k = 0; k < 32; k++) post(k % 4, vf_of(1, k % 4), 400000);
+    background_running++;
+    fork
+      begin
+        repeat (5000) begin
+          @(posedge clk);
+          for (int h = 0; h < 4; h++) if (host_queue[h].size() < 2) post(h, vf_of(1, $urandom_range(3)), 64);
+        end
+        background_running--;
+      end
+    join_none
+    wait_cycles(100);
+
+    // reads of the busy VFs' words
+    for (int round = 0; round < 8; round++) begin
+      for (int delay = 0; delay < 6; delay++) begin
+        vf = vf_of(1, (round + delay) % 4);
+        read_then_reset(memory_address(round % 3 == 1 ? MEM_USAGE : MEM_STATE, vf, round % 2), delay);
+        read_register(memory_address(MEM_CONFIG, vf_of(1, delay), 0), data);
+        check((data & 'hFFFF) == 1000 + delay,
+              $sformatf("configuration of VF %0d reads 0x%08x after an AXI reset in a read", vf_of(1, delay), data));
+      end
+    end
+
+    // configuration writes, each performed once
+    for (int delay = 0; delay < 6; delay++) begin
+      vf = vf_of(1, 40 + delay);
+      value = 'h500 + delay;
+      write_then_reset(memory_address(MEM_CONFIG, vf, 1), value, delay);
+      model.configure(vf, 2, value);
+      read_register(memory_address(MEM_CONFIG, vf, 1), data);
+      check((data & 'hFFFF) == value,
+            $sformatf("configuration of VF %0d reads 0x%08x after an AXI reset in a write", vf, data));
+    end
+
+    while (background_running > 0) @(posedge clk);
+    drain(40000, "AXI resets in core transfers");
+    check_counters("after AXI resets in core transfers");
+  endtask
+
   task automatic case_reset_in_transfer();
     longint previous;
     longint accepted_at;
@@ -3359,6 +3471,7 @@ module iba_tb;
       "axi_under_load": case_axi_under_load();
       "axi_one_response": case_axi_one_response();
       "axi_reset_held_write": case_axi_reset_held_write();
+      "axi_reset_in_core": case_axi_reset_in_core();
       "reset_in_transfer": case_reset_in_transfer();
       "promote_excess": case_promote_excess();
       "paired_inprof_first": case_paired_inprof_first();
