@@ -72,7 +72,7 @@
       "+test=long_wait,promote_excess,committed_rate,paired_inprof_first,paired_excess_first,paired_refill",
       "+test=credit_reset,len_fixed,backlog_overflow,promote_refused,grant_beyond_backlog,usage_bits",
       "+test=inverse_range",
-      "+test=axi_resets,axi_under_load,axi_one_response,axi_reset_held_write,axi_reset_in_core",
+      "+test=axi_resets,axi_under_load,axi_one_response,axi_reset_held_write,axi_reset_in_core,axi_core_reset_handshake",
       "+test=reset_in_transfer",
       "+test=reset_random +verilator+rand+reset+2 +verilator+seed+7",
       "+test=engine_starve",

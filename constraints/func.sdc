@@ -73,13 +73,18 @@ set_output_delay {*}[at_mean_arrival clk] -max 450 $scan_outputs
 set_output_delay {*}[at_mean_arrival clk] -min 0 $scan_outputs
 
 # asynchronous inputs
-# rst_n reaches the core synchronizer and the asynchronous clears of the port handshake registers, and axi_rst_n
-# those of the axi domain. Both are asserted at any time, so they get no hold check. The bound of one period of
-# their own clock keeps every clear of a domain within the same cycle.
+# rst_n reaches the core synchronizer and the asynchronous clears of the host and grant handshake registers, and
+# axi_rst_n its own synchronizer and the asynchronous clears of the axi slave. Both are released at any time, so
+# they get no hold check. The bound of one period of their own clock keeps every clear of a domain within the
+# same cycle.
 set_max_delay 900.9 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 1801.8 -ignore_clock_latency -from [get_ports axi_rst_n]
 set_false_path -hold -from [get_ports axi_rst_n]
+
+# the axi readies take rst_n at the next axi_clk edge instead, so that the master and the slave see the same
+# handshake. An assertion in the first half of a clk cycle comes at least half a clk period before that edge.
+set_max_delay 450.45 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks axi_clk]
 
 # time_tick toggles at any time and enters a two-stage synchronizer, so it has no hold check. One core period
 # bounds its wire, well inside the four cycles between toggles.

@@ -94,18 +94,18 @@ module iba_axi (
     end
   end
 
-  // address and data readies, cleared by either port reset so that nothing is taken while the core is in reset.
-  // the clear is a kit cell so that synthesis keeps it a single gate.
-  logic ready_clear_n;
+  // address and data readies. rst_n reaches them only at an axi_clk edge, so that the master and the slave see the
+  // same handshake. its release comes while core_ready is low, and the kit cell keeps it behind that one gate.
+  logic ready_enable;
 
-  AND2x2_ASAP7_75t_L u_ready_clear (
-    .A (axi_rst_n),
-    .B (rst_n),
-    .Y (ready_clear_n)
+  AND2x2_ASAP7_75t_L u_ready_enable (
+    .A (rst_n),
+    .B (core_ready),
+    .Y (ready_enable)
   );
 
-  always_ff @(posedge axi_clk or negedge ready_clear_n) begin
-    if (!ready_clear_n) begin
+  always_ff @(posedge axi_clk or negedge axi_rst_n) begin
+    if (!axi_rst_n) begin
       s_axi_awready <= 1'b0;
       s_axi_wready <= 1'b0;
       s_axi_arready <= 1'b0;
@@ -114,9 +114,9 @@ module iba_axi (
       s_axi_wready <= 1'b0;
       s_axi_arready <= 1'b0;
     end else begin
-      s_axi_awready <= core_ready & ~aw_taken_next;
-      s_axi_wready <= core_ready & ~w_taken_next;
-      s_axi_arready <= core_ready & ~ar_taken_next;
+      s_axi_awready <= ready_enable & ~aw_taken_next;
+      s_axi_wready <= ready_enable & ~w_taken_next;
+      s_axi_arready <= ready_enable & ~ar_taken_next;
     end
   end
 
@@ -205,5 +205,6 @@ module iba_axi (
   assert property (@(posedge axi_clk) disable iff (rst || !axi_rst_n || !rst_n) req && !ack && core_ready |=> req);
   assert property (@(posedge axi_clk) disable iff (rst || !axi_rst_n || !rst_n) !req && ack |=> !req);
   assert property (@(posedge axi_clk) disable iff (rst || !axi_rst_n || !rst_n) !core_ready |-> !(aw_fire || w_fire || ar_fire));
+  assert property (@(posedge axi_clk) disable iff (rst || !axi_rst_n) !rst_n |=> !(s_axi_awready || s_axi_wready || s_axi_arready));
 
 endmodule

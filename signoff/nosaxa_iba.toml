@@ -47,16 +47,22 @@ sources.VSS = [["M9", 46.160, 20.520], ["M9", 46.160, 26.520], ["M9", 46.160, 32
 [power.macro_mw]
 fakeregfile_64x64 = 2.0
 
-# the port handshake registers are cleared by the raw port resets, so that no port completes a transfer
-# in the cycle in which its reset is asserted, and the AXI slave's hold flags with its responses; they have no
-# synchronizer by design, and their release is harmless because each is set again only by logic that the
-# synchronized reset holds
+# the raw core reset clears the host and grant handshake registers at once, and the AXI readies take it at the
+# next axi_clk edge through one kit gate
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "axi_rst_n"]
-to = ["u_intake.host_ready", "u_grant.grant_valid", "u_grant.grant_active", "u_axi.s_axi_awready", "u_axi.s_axi_wready", "u_axi.s_axi_arready", "u_axi.s_axi_bvalid", "u_axi.s_axi_rvalid", "u_axi.aw_taken", "u_axi.w_taken", "u_axi.ar_taken"]
+from = ["rst_n"]
+to = ["u_intake.host_ready", "u_grant.grant_valid", "u_grant.grant_active", "u_axi.s_axi_awready", "u_axi.s_axi_wready", "u_axi.s_axi_arready"]
 modes = ["func"]
-reason = "asynchronous clear of the port handshake registers, required so that no port completes a transfer into reset"
+reason = "the host and grant handshake registers are cleared asynchronously, and the synchronized reset holds them at the release. The AXI readies sample the assertion at the next axi_clk edge, at least half a clk period after it, as the SDC bounds it. The release reaches them only through a kit AND gate that core_ready holds low"
+
+# the raw AXI reset clears the slave's handshake outputs and hold flags together
+[[crossing]]
+scheme = "other"
+from = ["axi_rst_n"]
+to = ["u_axi.s_axi_awready", "u_axi.s_axi_wready", "u_axi.s_axi_arready", "u_axi.s_axi_bvalid", "u_axi.s_axi_rvalid", "u_axi.aw_taken", "u_axi.w_taken", "u_axi.ar_taken"]
+modes = ["func"]
+reason = "asynchronous clear of the AXI slave's handshake outputs and hold flags at once, so that nothing held is answered or sent to the core again. The master's interface is reset by the same pin, and the synchronized reset holds these registers for three edges after the release"
 
 [[crossing]]
 scheme = "reset"

@@ -2013,6 +2013,114 @@ module iba_tb;
     check_counters("after AXI resets in core transfers");
   endtask
 
+  // rst_n falls at a point of an axi_clk cycle while the master presents an access to ready channels. The readies
+  // change only at axi_clk edges, so an access is taken at the next edge on both sides or on neither, and one taken
+  // there ends with a response.
+  task automatic core_reset_under_handshake(input real offset, input bit write);
+    logic [2:0] readies;
+    bit address_done;
+    bit data_done;
+    bit taken_at_reset;
+    int responses;
+    int response;
+    int data;
+    longint taken_cycle;
+    string what;
+
+    what = $sformatf("%s with rst_n %0.2f clk cycles into the axi_clk cycle", write ? "write" : "read",
+                     offset / period_ns);
+    wait_core_ready();
+    wait_cycles(4);
+    responses = 0;
+    response = -1;
+    data = 0;
+    axi_transfers_open++;
+
+    // the master launches its valids at one edge, and rst_n falls before the next
+    @(posedge axi_clk);
+    s_axi_awaddr <= 16'(ADDR_WINDOW);
+    s_axi_wdata <= 'h41000;
+    s_axi_wstrb <= 4'hF;
+    s_axi_araddr <= 16'(ADDR_ID);
+    s_axi_awvalid <= write;
+    s_axi_wvalid <= write;
+    s_axi_arvalid <= !write;
+    s_axi_bready <= 1'b1;
+    s_axi_rready <= 1'b1;
+    #(offset);
+    readies = {s_axi_awready, s_axi_wready, s_axi_arready};
+    check(readies == 3'b111, $sformatf("%s: readies %b before the reset", what, readies));
+    rst_n = 1'b0;
+    fork
+      begin
+        repeat (CORE_RESET_MIN) @(negedge clk);
+        rst_n = 1'b1;
+      end
+    join_none
+
+    @(posedge axi_clk);
+    check({s_axi_awready, s_axi_wready, s_axi_arready} == readies,
+          $sformatf("%s: readies went from %b to %b between axi_clk edges", what, readies,
+                    {s_axi_awready, s_axi_wready, s_axi_arready}));
+    address_done = write ? s_axi_awready : s_axi_arready;
+    data_done = !write || s_axi_wready;
+    taken_at_reset = address_done && data_done;
+    taken_cycle = taken_at_reset ? axi_cycle : -1;
+
+    // the master completes the access, on whichever side of the sweep it is taken
+    for (int waited = 0; waited < 400 && responses == 0; waited++) begin
+      if (waited > 0) @(posedge axi_clk);
+      if (waited > 0 && s_axi_awvalid && s_axi_awready) address_done = 1;
+      if (waited > 0 && s_axi_wvalid && s_axi_wready) data_done = 1;
+      if (waited > 0 && s_axi_arvalid && s_axi_arready) address_done = 1;
+      if (s_axi_bvalid && s_axi_bready) begin
+        responses++;
+        response = s_axi_bresp;
+      end
+      if (s_axi_rvalid && s_axi_rready) begin
+        responses++;
+        response = s_axi_rresp;
+        data = s_axi_rdata;
+      end
+      if (address_done) begin
+        s_axi_awvalid <= 1'b0;
+        s_axi_arvalid <= 1'b0;
+      end
+      if (data_done) s_axi_wvalid <= 1'b0;
+    end
+    check(responses == 1, $sformatf("%s: no response", what));
+    if (taken_at_reset) begin
+      check(axi_cycle - taken_cycle <= AXI_RESPONSE_LIMIT,
+            $sformatf("%s: response %0d axi cycles after the access was taken", what, axi_cycle - taken_cycle));
+    end
+    check(response == OKAY || response == SLVERR, $sformatf("%s: response %0d", what, response));
+    if (!write) check(response == SLVERR ? data == 0 : data == ID_VALUE,
+                      $sformatf("%s: read gave 0x%08x response %0d", what, data, response));
+
+    // a further response would be a second one
+    @(negedge axi_clk);
+    repeat (4) begin
+      @(posedge axi_clk);
+      check(!s_axi_bvalid && !s_axi_rvalid, $sformatf("%s: a second response", what));
+    end
+    @(negedge axi_clk);
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+    axi_transfers_open--;
+    axi_last_close = axi_cycle;
+    wait_core_ready();
+    expect_register(ADDR_WINDOW, write && !taken_at_reset ? 'h41000 : 65536, 'hFFFFFFFF, {what, ": WINDOW after the sweep"});
+  endtask
+
+  task automatic case_axi_core_reset_handshake();
+    real offsets [6] = '{0.1, 0.3, 0.45, 1.05, 1.22, 1.45};
+
+    foreach (offsets[i]) begin
+      core_reset_under_handshake(offsets[i] * period_ns, 1);
+      core_reset_under_handshake(offsets[i] * period_ns, 0);
+    end
+  endtask
+
   task automatic case_reset_in_transfer();
     longint previous;
     longint accepted_at;
@@ -3472,6 +3580,7 @@ module iba_tb;
       "axi_one_response": case_axi_one_response();
       "axi_reset_held_write": case_axi_reset_held_write();
       "axi_reset_in_core": case_axi_reset_in_core();
+      "axi_core_reset_handshake": case_axi_core_reset_handshake();
       "reset_in_transfer": case_reset_in_transfer();
       "promote_excess": case_promote_excess();
       "paired_inprof_first": case_paired_inprof_first();
