@@ -168,7 +168,7 @@ module iba_tb;
   bit core_reset_touched = 1;
   bit axi_reset_touched_clk = 1;
   bit axi_reset_touched = 1;
-  bit core_reset_touched_axi = 1;
+  bit core_reset_sampled_axi = 1;
   longint core_release_cycle = -1;
   longint core_ready_cycle = -1;
   longint core_ready_axi_cycle = -1;
@@ -178,7 +178,6 @@ module iba_tb;
 
   always @(negedge rst_n) begin
     core_reset_touched = 1;
-    core_reset_touched_axi = 1;
     model.reset(ticks);
     grants_since_reset = 0;
   end
@@ -434,7 +433,7 @@ module iba_tb;
       check(!$isunknown({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid}),
             "AXI control output unknown");
       if (!axi_rst_n || axi_reset_touched) check(!handshake_outputs, "AXI handshake output during AXI reset");
-      if (!rst_n || core_reset_touched_axi)
+      if (core_reset_sampled_axi)
         check(!(s_axi_awready | s_axi_wready | s_axi_arready),
               $sformatf("AXI ready during core reset: awready %0b wready %0b arready %0b", s_axi_awready, s_axi_wready,
                         s_axi_arready));
@@ -452,7 +451,7 @@ module iba_tb;
       end
     end
     if (axi_rst_n) axi_reset_touched = 0;
-    if (rst_n) core_reset_touched_axi = 0;
+    core_reset_sampled_axi = !rst_n;
     if (!axi_rst_n) axi_release_cycle = -1;
     else if (axi_release_cycle < 0) axi_release_cycle = axi_cycle;
   end
