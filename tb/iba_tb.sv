@@ -182,7 +182,7 @@ module iba_tb;
   bit core_reset_touched = 1;
   bit axi_reset_touched_clk = 1;
   bit axi_reset_touched = 1;
-  bit core_reset_touched_axi = 1;
+  bit core_reset_sampled_axi = 1;
   longint core_release_cycle = -1;
   longint core_ready_cycle = -1;
   longint core_ready_axi_cycle = -1;
@@ -192,7 +192,6 @@ module iba_tb;
 
   always @(negedge rst_n) begin
     core_reset_touched = 1;
-    core_reset_touched_axi = 1;
     model.reset(ticks);
     grants_since_reset = 0;
   end
@@ -464,7 +463,7 @@ module iba_tb;
       check(!$isunknown({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid}),
             "AXI control output unknown");
       if (!axi_rst_n || axi_reset_touched) check(!handshake_outputs, "AXI handshake output during AXI reset");
-      if (!rst_n || core_reset_touched_axi)
+      if (core_reset_sampled_axi)
         check(!(s_axi_awready | s_axi_wready | s_axi_arready),
               $sformatf("AXI ready during core reset: awready %0b wready %0b arready %0b", s_axi_awready, s_axi_wready,
                         s_axi_arready));
@@ -482,7 +481,7 @@ module iba_tb;
       end
     end
     if (axi_rst_n) axi_reset_touched = 0;
-    if (rst_n) core_reset_touched_axi = 0;
+    core_reset_sampled_axi = !rst_n;
     if (!axi_rst_n) axi_release_cycle = -1;
     else if (axi_release_cycle < 0) axi_release_cycle = axi_cycle;
   end
@@ -1794,6 +1793,374 @@ module iba_tb;
     while (background_running > 0) @(posedge clk);
     drain(40000, "AXI under load");
     check_counters("after AXI under load");
+  endtask
+
+  // a write and a read held together, or the read a cycle ahead of the write, with the first response held by its
+  // ready for a number of cycles; the handshake of the held response can meet the completion of the other access
+  task automatic response_race(input bit read_first, input int hold, input int value);
+    bit address_done;
+    bit data_done;
+    bit read_done;
+    int writes_answered;
+    int reads_answered;
+    int held_rise;
+    string what;
+
+    what = $sformatf("%s, response held %0d cycles", read_first ? "read a cycle ahead of a write" :
+                     "write and read together", hold);
+    address_done = 0;
+    data_done = 0;
+    read_done = 0;
+    writes_answered = 0;
+    reads_answered = 0;
+    held_rise = -1;
+    axi_transfers_open++;
+    axi_low_phase();
+    s_axi_awaddr = 16'(ADDR_WINDOW);
+    s_axi_wdata = value;
+    s_axi_wstrb = 4'hF;
+    s_axi_araddr = 16'(ADDR_ID);
+    s_axi_arvalid = 1'b1;
+    s_axi_awvalid = !read_first;
+    s_axi_wvalid = !read_first;
+    s_axi_bready = read_first;
+    s_axi_rready = !read_first;
+
+    for (int k = 0; k < 80; k++) begin
+      @(posedge axi_clk);
+      if (s_axi_awvalid && s_axi_awready) address_done = 1;
+      if (s_axi_wvalid && s_axi_wready) data_done = 1;
+      if (s_axi_arvalid && s_axi_arready) read_done = 1;
+      if (s_axi_bvalid && s_axi_bready) begin
+        writes_answered++;
+        check(s_axi_bresp == OKAY, $sformatf("%s: write response %0d", what, s_axi_bresp));
+      end
+      if (s_axi_rvalid && s_axi_rready) begin
+        reads_answered++;
+        check(s_axi_rresp == OKAY && s_axi_rdata == ID_VALUE,
+              $sformatf("%s: read gave 0x%08x response %0d", what, s_axi_rdata, s_axi_rresp));
+      end
+      if (held_rise < 0 && (read_first ? s_axi_rvalid : s_axi_bvalid)) held_rise = k;
+      @(negedge axi_clk);
+      s_axi_awvalid = !address_done;
+      s_axi_wvalid = !data_done;
+      s_axi_arvalid = !read_done;
+      if (held_rise >= 0 && k - held_rise + 1 >= hold) begin
+        s_axi_bready = 1'b1;
+        s_axi_rready = 1'b1;
+      end
+    end
+
+    check(writes_answered == 1, $sformatf("%s: %0d write responses for one write", what, writes_answered));
+    check(reads_answered == 1, $sformatf("%s: %0d read responses for one read", what, reads_answered));
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+    axi_transfers_open--;
+    axi_last_close = axi_cycle;
+  endtask
+
+  task automatic case_axi_one_response();
+    int data;
+
+    for (int hold = 1; hold <= 16; hold++) begin
+      response_race(0, hold, 'h30000 + hold);
+      response_race(1, hold, 'h30100 + hold);
+    end
+    read_register(ADDR_WINDOW, data);
+    check(data == 'h30110, $sformatf("WINDOW 0x%08x after the response races", data));
+    check_counters("after the response races");
+  endtask
+
+  // ERROR bit 0 is cleared by a write whose response the master holds, set again by a later over-return, and then
+  // an AXI reset drops the response
+  task automatic held_clear_then_reset(input int settle, input int length);
+    bit address_done;
+    bit data_done;
+    int waited;
+    string what;
+
+    what = $sformatf("AXI reset %0d cycles after an over-return, %0d cycles long", settle, length);
+    expect_register(ADDR_ERROR, 1, 1, {what, ": ERROR before the clear"});
+
+    // the clear, its response held
+    address_done = 0;
+    data_done = 0;
+    waited = 0;
+    axi_transfers_open++;
+    axi_low_phase();
+    s_axi_awaddr = 16'(ADDR_ERROR);
+    s_axi_wdata = 1;
+    s_axi_wstrb = 4'hF;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    s_axi_bready = 1'b0;
+    while (s_axi_bvalid !== 1'b1 && waited < 100) begin
+      @(posedge axi_clk);
+      waited++;
+      if (s_axi_awvalid && s_axi_awready) address_done = 1;
+      if (s_axi_wvalid && s_axi_wready) data_done = 1;
+      @(negedge axi_clk);
+      s_axi_awvalid = !address_done;
+      s_axi_wvalid = !data_done;
+    end
+    check(s_axi_bvalid === 1'b1, {what, ": no response to the clear"});
+
+    // one more return at a full count
+    wait_cycles(3);
+    @(negedge clk);
+    dma_force_return = 1;
+    @(negedge clk);
+    dma_force_return = 0;
+    wait_cycles(settle);
+
+    // the reset in the first half of an axi_clk cycle, the master's write dropped with it
+    @(posedge axi_clk);
+    @(negedge clk);
+    axi_rst_n = 1'b0;
+    repeat (length) @(posedge axi_clk);
+    @(negedge clk);
+    axi_rst_n = 1'b1;
+    axi_transfers_open--;
+    axi_last_close = axi_cycle;
+
+    expect_register(ADDR_ERROR, 1, 1, {what, ": ERROR bit 0"});
+  endtask
+
+  task automatic case_axi_reset_held_write();
+    int settles [5] = '{8, 12, 17, 22, 27};
+
+    // a full count, whose over-return sets ERROR bit 0
+    dma_force_return = 1;
+    wait_cycles(300);
+    dma_force_return = 0;
+    wait_cycles(4);
+    expect_register(ADDR_CREDITS, 255, 'hFF, "credits before the held clears");
+    for (int i = 0; i < 5; i++) held_clear_then_reset(settles[i], 4 + i % 3);
+    check(over_return_expected, "bench saw no over-return");
+    over_return_expected = 0;
+    write_register(ADDR_ERROR, 1);
+    expect_register(ADDR_ERROR, 0, 3, "ERROR after the last clear");
+    check_counters("after the held clears");
+  endtask
+
+  // an AXI reset in the first half of an axi_clk cycle, some cycles after the address handshake of a read
+  task automatic read_then_reset(input int address, input int delay);
+    int waited;
+
+    waited = 0;
+    axi_transfers_open++;
+    axi_low_phase();
+    s_axi_araddr = 16'(address);
+    s_axi_arvalid = 1'b1;
+    s_axi_rready = 1'b1;
+    do begin
+      @(posedge axi_clk);
+      waited++;
+    end while (s_axi_arready !== 1'b1 && waited < 100);
+    check(s_axi_arready === 1'b1, $sformatf("read of 0x%04x not taken", address));
+    s_axi_arvalid <= 1'b0;
+    repeat (delay) @(posedge axi_clk);
+    #(period_ns * 0.3);
+    axi_rst_n = 1'b0;
+    s_axi_rready = 1'b0;
+    repeat (AXI_RESET_MIN) @(posedge axi_clk);
+    #(period_ns * 0.3);
+    axi_rst_n = 1'b1;
+    axi_transfers_open--;
+    axi_last_close = axi_cycle;
+  endtask
+
+  // the same after a write whose response the master holds
+  task automatic write_then_reset(input int address, input int value, input int delay);
+    bit address_done;
+    bit data_done;
+    int waited;
+
+    address_done = 0;
+    data_done = 0;
+    waited = 0;
+    axi_transfers_open++;
+    axi_low_phase();
+    s_axi_awaddr = 16'(address);
+    s_axi_wdata = value;
+    s_axi_wstrb = 4'h3;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    s_axi_bready = 1'b0;
+    while (s_axi_bvalid !== 1'b1 && waited < 100) begin
+      @(posedge axi_clk);
+      waited++;
+      if (s_axi_awvalid && s_axi_awready) address_done = 1;
+      if (s_axi_wvalid && s_axi_wready) data_done = 1;
+      @(negedge axi_clk);
+      s_axi_awvalid = !address_done;
+      s_axi_wvalid = !data_done;
+    end
+    check(s_axi_bvalid === 1'b1, $sformatf("no response to the write of 0x%04x", address));
+    repeat (delay) @(posedge axi_clk);
+    #(period_ns * 0.3);
+    axi_rst_n = 1'b0;
+    repeat (AXI_RESET_MIN) @(posedge axi_clk);
+    #(period_ns * 0.3);
+    axi_rst_n = 1'b1;
+    axi_transfers_open--;
+    axi_last_close = axi_cycle;
+  endtask
+
+  // memory-window accesses of a shard granted every other cycle take the core several cycles, and an AXI reset
+  // drops the request while the core performs it
+  task automatic case_axi_reset_in_core();
+    int data;
+    int vf;
+    int value;
+
+    for (int k = 0; k < 16; k++) set_config(vf_of(1, k), 0, 1000 + k);
+    for (int k = 0; k < 32; k++) post(k % 4, vf_of(1, k % 4), 400000);
+    background_running++;
+    fork
+      begin
+        repeat (5000) begin
+          @(posedge clk);
+          for (int h = 0; h < 4; h++) if (host_queue[h].size() < 2) post(h, vf_of(1, $urandom_range(3)), 64);
+        end
+        background_running--;
+      end
+    join_none
+    wait_cycles(100);
+
+    // reads of the busy VFs' words
+    for (int round = 0; round < 8; round++) begin
+      for (int delay = 0; delay < 6; delay++) begin
+        vf = vf_of(1, (round + delay) % 4);
+        read_then_reset(memory_address(round % 3 == 1 ? MEM_USAGE : MEM_STATE, vf, round % 2), delay);
+        read_register(memory_address(MEM_CONFIG, vf_of(1, delay), 0), data);
+        check((data & 'hFFFF) == 1000 + delay,
+              $sformatf("configuration of VF %0d reads 0x%08x after an AXI reset in a read", vf_of(1, delay), data));
+      end
+    end
+
+    // configuration writes, each performed once
+    for (int delay = 0; delay < 6; delay++) begin
+      vf = vf_of(1, 40 + delay);
+      value = 'h500 + delay;
+      write_then_reset(memory_address(MEM_CONFIG, vf, 1), value, delay);
+      model.configure(vf, 2, value);
+      read_register(memory_address(MEM_CONFIG, vf, 1), data);
+      check((data & 'hFFFF) == value,
+            $sformatf("configuration of VF %0d reads 0x%08x after an AXI reset in a write", vf, data));
+    end
+
+    while (background_running > 0) @(posedge clk);
+    drain(40000, "AXI resets in core transfers");
+    check_counters("after AXI resets in core transfers");
+  endtask
+
+  // rst_n falls at a point of an axi_clk cycle while the master presents an access to ready channels. The readies
+  // change only at axi_clk edges, so an access is taken at the next edge on both sides or on neither, and one taken
+  // there ends with a response.
+  task automatic core_reset_under_handshake(input real offset, input bit write);
+    logic [2:0] readies;
+    bit address_done;
+    bit data_done;
+    bit taken_at_reset;
+    int responses;
+    int response;
+    int data;
+    longint taken_cycle;
+    string what;
+
+    what = $sformatf("%s with rst_n %0.2f clk cycles into the axi_clk cycle", write ? "write" : "read",
+                     offset / period_ns);
+    wait_core_ready();
+    wait_cycles(4);
+    responses = 0;
+    response = -1;
+    data = 0;
+    axi_transfers_open++;
+
+    // the master launches its valids at one edge, and rst_n falls before the next
+    @(posedge axi_clk);
+    s_axi_awaddr <= 16'(ADDR_WINDOW);
+    s_axi_wdata <= 'h41000;
+    s_axi_wstrb <= 4'hF;
+    s_axi_araddr <= 16'(ADDR_ID);
+    s_axi_awvalid <= write;
+    s_axi_wvalid <= write;
+    s_axi_arvalid <= !write;
+    s_axi_bready <= 1'b1;
+    s_axi_rready <= 1'b1;
+    #(offset);
+    readies = {s_axi_awready, s_axi_wready, s_axi_arready};
+    check(readies == 3'b111, $sformatf("%s: readies %b before the reset", what, readies));
+    rst_n = 1'b0;
+    fork
+      begin
+        repeat (CORE_RESET_MIN) @(negedge clk);
+        rst_n = 1'b1;
+      end
+    join_none
+
+    @(posedge axi_clk);
+    check({s_axi_awready, s_axi_wready, s_axi_arready} == readies,
+          $sformatf("%s: readies went from %b to %b between axi_clk edges", what, readies,
+                    {s_axi_awready, s_axi_wready, s_axi_arready}));
+    address_done = write ? s_axi_awready : s_axi_arready;
+    data_done = !write || s_axi_wready;
+    taken_at_reset = address_done && data_done;
+    taken_cycle = taken_at_reset ? axi_cycle : -1;
+
+    // the master completes the access, on whichever side of the sweep it is taken
+    for (int waited = 0; waited < 400 && responses == 0; waited++) begin
+      if (waited > 0) @(posedge axi_clk);
+      if (waited > 0 && s_axi_awvalid && s_axi_awready) address_done = 1;
+      if (waited > 0 && s_axi_wvalid && s_axi_wready) data_done = 1;
+      if (waited > 0 && s_axi_arvalid && s_axi_arready) address_done = 1;
+      if (s_axi_bvalid && s_axi_bready) begin
+        responses++;
+        response = s_axi_bresp;
+      end
+      if (s_axi_rvalid && s_axi_rready) begin
+        responses++;
+        response = s_axi_rresp;
+        data = s_axi_rdata;
+      end
+      if (address_done) begin
+        s_axi_awvalid <= 1'b0;
+        s_axi_arvalid <= 1'b0;
+      end
+      if (data_done) s_axi_wvalid <= 1'b0;
+    end
+    check(responses == 1, $sformatf("%s: no response", what));
+    if (taken_at_reset) begin
+      check(axi_cycle - taken_cycle <= AXI_RESPONSE_LIMIT,
+            $sformatf("%s: response %0d axi cycles after the access was taken", what, axi_cycle - taken_cycle));
+    end
+    check(response == OKAY || response == SLVERR, $sformatf("%s: response %0d", what, response));
+    if (!write) check(response == SLVERR ? data == 0 : data == ID_VALUE,
+                      $sformatf("%s: read gave 0x%08x response %0d", what, data, response));
+
+    // a further response would be a second one
+    @(negedge axi_clk);
+    repeat (4) begin
+      @(posedge axi_clk);
+      check(!s_axi_bvalid && !s_axi_rvalid, $sformatf("%s: a second response", what));
+    end
+    @(negedge axi_clk);
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+    axi_transfers_open--;
+    axi_last_close = axi_cycle;
+    wait_core_ready();
+    expect_register(ADDR_WINDOW, write && !taken_at_reset ? 'h41000 : 65536, 'hFFFFFFFF, {what, ": WINDOW after the sweep"});
+  endtask
+
+  task automatic case_axi_core_reset_handshake();
+    real offsets [6] = '{0.1, 0.3, 0.45, 1.05, 1.22, 1.45};
+
+    foreach (offsets[i]) begin
+      core_reset_under_handshake(offsets[i] * period_ns, 1);
+      core_reset_under_handshake(offsets[i] * period_ns, 0);
+    end
   endtask
 
   task automatic case_reset_in_transfer();
@@ -3526,6 +3893,10 @@ module iba_tb;
       "inverse_range": case_inverse_range();
       "stale_tag": case_stale_tag();
       "axi_under_load": case_axi_under_load();
+      "axi_one_response": case_axi_one_response();
+      "axi_reset_held_write": case_axi_reset_held_write();
+      "axi_reset_in_core": case_axi_reset_in_core();
+      "axi_core_reset_handshake": case_axi_core_reset_handshake();
       "reset_in_transfer": case_reset_in_transfer();
       "promote_excess": case_promote_excess();
       "paired_inprof_first": case_paired_inprof_first();
