@@ -26,9 +26,15 @@ Resets
 
 ``rst_n`` and ``axi_rst_n`` are asserted asynchronously and released
 through the block's own synchronizers. The chip's reset controller must
-assert each reset in the first half of a cycle of its domain clock, so that
-the cleared handshake outputs reach the partner before its next sampling
-edge. At power-up both resets are held until the clocks are stable and then
+drive each reset from a flip-flop on the rising edge of its domain clock,
+and ``rst_n`` must reach its pin within 100 ps of that edge. The clears of
+``hostN_ready``, ``grant_valid`` and ``grant_active`` then reach their pins
+before the partners' budgets begin (the SDC bounds them), so both sides see
+the same last transfer. The AXI readies take ``rst_n`` at the next rising
+edge of ``axi_clk``, at least half a ``clk`` period after the assertion,
+so the master and the slave see the same handshake. ``axi_rst_n`` must also
+reset the AXI master's interface, because the outputs that it clears can
+change inside the master's 990 ps budget. At power-up both resets are held until the clocks are stable and then
 for at least their minimum length. After that the two resets may be
 asserted and released in any order.
 

@@ -250,7 +250,8 @@ edge that follows the rise of ``rst_n`` is counted.
 AXI4-Lite slave
 ---------------
 
-The slave holds one write and one read at once. ``awready``, ``wready``
+The slave holds one write and one read at once, and answers each with
+exactly one response. ``awready``, ``wready``
 and ``arready`` are high while the core is ready and their channel holds
 nothing, so ``awready`` and ``wready`` rise again after the B handshake and
 ``arready`` after the R handshake. AW and W can arrive in either order, and
@@ -273,8 +274,10 @@ held levels, each launched from a flip-flop.
 #. The AXI side drops the request and drives its response.
 #. The core drops the acknowledge.
 
-The AXI side raises no request while the acknowledge of an earlier one is
-high.
+The AXI side raises no request while the core still holds an earlier one
+or its acknowledge is high. An AXI reset can drop the request before the
+acknowledge. The core then completes the access, raises the acknowledge and
+drops it once it sees the request low.
 
 Registers
 ~~~~~~~~~
@@ -416,10 +419,15 @@ Resets
 ------
 
 Both clocks must run while a reset is asserted, because the functional
-flip-flops reset synchronously. A reset is asserted asynchronously, and the
-handshake outputs of its domain fall within the same cycle. A transfer
-completes only at an edge before which its domain's reset was high for the
-whole cycle. Resets may be asserted and released in any order.
+flip-flops reset synchronously. ``rst_n`` clears ``hostN_ready``,
+``grant_valid`` and ``grant_active`` asynchronously within the cycle in
+which it is asserted, and ``axi_rst_n`` clears every AXI ready and valid
+output within its cycle, so these transfers complete only at an edge
+before which their reset was high for the whole cycle. ``awready``,
+``wready`` and ``arready`` take ``rst_n`` at the first rising edge of
+``axi_clk`` after it is asserted. An address or data transfer at that edge
+completes, and the slave takes none after it until the core is ready
+again. Resets may be asserted and released in any order.
 
 .. list-table::
    :header-rows: 1
@@ -432,14 +440,17 @@ whole cycle. Resets may be asserted and released in any order.
      - 8 ``clk`` cycles
      - Clears the intake, shards, selector, credit count, engine, global
        registers and time base. Then the sweep clears every configuration,
-       state and usage word. ``hostN_ready``, ``awready``, ``wready``,
-       ``arready`` and ``grant_active`` stay low and no grant is sent until
-       the sweep ends, at most ``VFS_PER_SHARD + 8`` ``clk`` cycles after
-       ``rst_n`` rises. The AXI slave keeps running.
+       state and usage word. ``hostN_ready`` and ``grant_active`` fall in
+       the cycle of the reset, and ``awready``, ``wready`` and ``arready`` at
+       the next rising edge of ``axi_clk``. They stay low and no grant is
+       sent until the sweep ends, at most ``VFS_PER_SHARD + 8`` ``clk``
+       cycles after ``rst_n`` rises. The AXI slave keeps running.
    * - ``axi_rst_n``
      - 4 ``axi_clk`` cycles
-     - Returns the AXI slave to idle and drops every response still owed.
-       A request that has reached the core completes there (a write takes
+     - Returns the AXI slave to idle and drops every response still owed,
+       together with every address and data that it holds, so no held
+       access is performed after the reset. A request that has reached the
+       core completes there (a write takes
        effect), and the core waits for the request to fall. Registers,
        memories and the core's traffic are not affected. The synchronizer
        holds the reset for three ``axi_clk`` edges after ``axi_rst_n``
@@ -515,15 +526,21 @@ Resets in the middle of a transfer
      - ``grant_active`` falls in the cycle of the reset, and returns driven
        from then on are ignored until it rises again.
    * - AXI access not yet held, ``rst_n``
-     - The slave takes no address or data until the core is ready.
+     - An address or data offered to a ready channel is taken at the first
+       rising edge of ``axi_clk`` after the reset is asserted, and the
+       access then ends as a held one. After that edge the slave takes no
+       address or data until the core is ready.
    * - AXI access held, before the core's acknowledge is seen, ``rst_n``
      - The access ends with OKAY if the core finished it before its reset
        took hold, otherwise with SLVERR. Either way the reset then clears
-       what a write changed.
+       what a write changed. A write of which only the address or only the
+       data was taken is completed by the other half after the sweep and
+       performed then.
    * - AXI access after the acknowledge is seen, ``rst_n``
      - The response is delivered as computed.
    * - AXI access at any phase, ``axi_rst_n``
-     - The response is dropped. A request that has reached the core
+     - The response is dropped, and an access that the slave holds is not
+       performed after the reset. A request that has reached the core
        completes there.
    * - Any transfer, both resets
      - Each domain behaves as under its own reset.
