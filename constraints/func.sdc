@@ -86,14 +86,12 @@ set_false_path -hold -from [get_ports axi_rst_n]
 # handshake. An assertion in the first half of a clk cycle comes at least half a clk period before that edge.
 set_max_delay 450.45 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks axi_clk]
 
-# rst_n comes from a flip-flop on the rising edge of clk and reaches its pin within 100 ps of that edge. Its
-# clears of the host and grant handshake registers are bounded so that the cleared outputs reach their pins
-# before the partners' budgets begin, keeping 100 ps for the clear to the output pin, which the timing
-# analysis does not trace through the flip-flop; both sides then see the same last transfer
-set_max_delay [expr {900.9 - 100 - 315 - 100}] -ignore_clock_latency -from [get_ports rst_n] \
-  -to [get_pins {u_intake.host_ready*/RESETN}]
-set_max_delay [expr {900.9 - 100 - 450 - 100}] -ignore_clock_latency -from [get_ports rst_n] \
-  -to [get_pins {u_grant.grant_valid*/RESETN u_grant.grant_active*/RESETN}]
+# rst_n's clears of the host and grant handshake registers are bounded at their clear pins, where the timing
+# analysis traces them, so that an assertion in the first half of a clk cycle clears these outputs within that
+# cycle; from the clear pin to the output pin the layout of run 028 takes 243 ps at most, traced with the clear
+# arcs enabled
+set_max_delay 207 -ignore_clock_latency -from [get_ports rst_n] \
+  -to [get_pins {u_intake.host_ready*/RESETN u_grant.grant_valid*/RESETN u_grant.grant_active*/RESETN}]
 
 # time_tick toggles at any time and enters a two-stage synchronizer, so it has no hold check. One core period
 # bounds its wire, well inside the four cycles between toggles.

@@ -26,16 +26,18 @@ Resets
 
 ``rst_n`` and ``axi_rst_n`` are asserted asynchronously and released
 through the block's own synchronizers. The chip's reset controller must
-drive each reset from a flip-flop on the rising edge of its domain clock,
-and ``rst_n`` must reach its pin within 100 ps of that edge. The clears of
-``hostN_ready``, ``grant_valid`` and ``grant_active`` then reach their pins
-before the partners' budgets begin (the SDC bounds them), so both sides see
-the same last transfer. The AXI readies take ``rst_n`` at the next rising
-edge of ``axi_clk``, at least half a ``clk`` period after the assertion,
-so the master and the slave see the same handshake. ``axi_rst_n`` must also
-reset the AXI master's interface, because the outputs that it clears can
-change inside the master's 990 ps budget. At power-up both resets are held until the clocks are stable and then
-for at least their minimum length. After that the two resets may be
+assert each reset in the first half of a cycle of its domain clock.
+``rst_n`` then clears ``hostN_ready``, ``grant_valid`` and ``grant_active``
+within that cycle (the SDC bounds the clears), but a host or the DMA engine
+whose input budget ends after the fall can still see the handshake of the
+next edge. The reset then clears what that transfer carried, as it clears
+every earlier doorbell and credit. The AXI readies take ``rst_n`` at the
+next rising edge of ``axi_clk``, at least half a ``clk`` period after the
+assertion, so the master and the slave see the same handshake.
+``axi_rst_n`` must also reset the AXI master's interface, because the
+outputs that it clears can change inside the master's 990 ps budget. At
+power-up both resets are held until the clocks are stable and then for at
+least their minimum length. After that the two resets may be
 asserted and released in any order.
 
 .. list-table::

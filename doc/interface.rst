@@ -423,7 +423,10 @@ flip-flops reset synchronously. ``rst_n`` clears ``hostN_ready``,
 ``grant_valid`` and ``grant_active`` asynchronously within the cycle in
 which it is asserted, and ``axi_rst_n`` clears every AXI ready and valid
 output within its cycle, so these transfers complete only at an edge
-before which their reset was high for the whole cycle. ``awready``,
+before which their reset was high for the whole cycle. A host or the DMA
+engine whose input budget ends after the fall of ``hostN_ready`` or
+``grant_valid`` can still see the handshake of the next edge, and the reset
+then clears what it carried. ``awready``,
 ``wready`` and ``arready`` take ``rst_n`` at the first rising edge of
 ``axi_clk`` after it is asserted. An address or data transfer at that edge
 completes, and the slave takes none after it until the core is ready

@@ -54,7 +54,7 @@ scheme = "other"
 from = ["rst_n"]
 to = ["u_intake.host_ready", "u_grant.grant_valid", "u_grant.grant_active", "u_axi.s_axi_awready", "u_axi.s_axi_wready", "u_axi.s_axi_arready"]
 modes = ["func"]
-reason = "the host and grant handshake registers are cleared asynchronously; rst_n is launched from a clk register, and the SDC bounds the clear to their pins within what the partners' budgets leave of the cycle, so both sides see the same last transfer. The synchronized reset holds them at the release. The AXI readies sample the assertion at the next axi_clk edge, at least half a clk period after it, as the SDC bounds it. The release reaches them only through a kit AND gate that core_ready holds low"
+reason = "the host and grant handshake registers are cleared asynchronously, within the cycle of an assertion in its first half as the SDC bounds it, and the synchronized reset holds them at the release. The AXI readies sample the assertion at the next axi_clk edge, at least half a clk period after it, as the SDC bounds it. The release reaches them only through a kit AND gate that core_ready holds low"
 
 # the raw AXI reset clears the slave's handshake outputs and hold flags together
 [[crossing]]
