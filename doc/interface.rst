@@ -518,13 +518,16 @@ Resets in the middle of a transfer
    * - Transfer and reset
      - Outcome
    * - Host doorbell, ``rst_n``
-     - ``hostN_ready`` falls in the cycle of the reset, so no doorbell is
-       transferred at the next edge. Doorbells transferred earlier are
-       cleared with the backlogs. The host keeps its doorbell, which is
-       transferred after the sweep.
+     - ``hostN_ready`` falls in the cycle of the reset, so the block takes
+       no doorbell at the next edge. Doorbells transferred earlier are
+       cleared with the backlogs, and so is a doorbell that a host still
+       sees transferred at that edge. A host that sees no transfer keeps its
+       doorbell, which is transferred after the sweep.
    * - Grant, ``rst_n``
      - ``grant_valid`` falls in the cycle of the reset, so the grant of that
-       cycle is not delivered. Grants delivered earlier stand.
+       cycle is not delivered, unless the DMA engine's input budget ends
+       after the fall and it still sees the grant. Grants delivered earlier
+       stand.
    * - Credit return, ``rst_n``
      - ``grant_active`` falls in the cycle of the reset, and returns driven
        from then on are ignored until it rises again.
