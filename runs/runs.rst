@@ -359,3 +359,30 @@ the stage did not produce the figure.
      - 0
      - 0
      - \-
+   * - 028 (defect mends, first layout with the group scan)
+     - e60a039
+     - global route; stopped by its own check on the retry scan's search path
+     - -145.9
+     - \-
+     - +10.5
+     - 1
+     - \-
+     - 28,127
+   * - 028 (defect mends, reset bound at the output ports)
+     - 9af2e2c
+     - detailed route and own checks; the command's early run refused the bound, which matched no path
+     - +32.7
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 28,176
+   * - 028 (defect mends, final layout)
+     - f557d7e, views 9930f7b
+     - GDS, hand-off views and own checks, all passed
+     - +15.6
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 28,178
