@@ -25,6 +25,12 @@ Checks reported when this record was written::
    PASS  slack        45 of 45 items passed, 7174 s
    PASS  corners      11 of 11 items passed, 7174 s
    PASS  power        4 of 4 items passed, 7340 s
+   PASS  coverage     3 of 3 items passed, 9025 s
+   PASS  grid         7 of 7 items passed, 9132 s
+   PASS  ir           2 of 2 items passed, 9598 s
+
+The ir check read a static drop of 2.83% on VDD and 2.34% on VSS (estimates, since the macros have typical
+views only).
 
 The rebuilt check found the LEF abstract, the pin order and both Liberty views equal to the committed ones.
 Worst slack in the command's own analysis (first path of each report)::
@@ -34,10 +40,9 @@ Worst slack in the command's own analysis (first path of each report)::
    func   fast  setup +121.3 ps hold +12.9 ps
    shift  slow  hold +36.5 ps, typ hold +22.5 ps, fast hold +16.0 ps
 
-The mutants and coverage checks of the CI run of the same commit passed (2 of 2 and 3 of 3 items). The
+The mutants check of the CI run of the same commit passed (2 of 2 items). The
 mutants check left two survivors, all-module 8 and control 103, the mutations that runs 019 and 021 left as
 7 and 104 (``signoff/pending``).
 
-Not reported when this record was written: rtl, coverage, mutants, gatesim, grid, routing, macros, ir,
-drc, clocks, sdc, constrained, exceptions, levels, goals, faults and record, and so the verdict. The
+Not reported when this record was written: rtl, mutants, gatesim, routing, macros, drc, clocks, sdc, constrained, exceptions, levels, goals, faults and record, and so the verdict. The
 gate-level runs of the netlists were still compiling. ``runs/signoff.csv`` is not renewed.

@@ -388,7 +388,7 @@ the stage did not produce the figure.
      - 28,178
    * - 029 (whole sign-off run of run 028's layout)
      - 9930f7b
-     - 15 checks passed and none failed when recorded; the run was still going, verdict not recorded
+     - 18 checks passed and none failed when recorded; the run was still going, verdict not recorded
      - +56.5
      - \-
      - +12.9
