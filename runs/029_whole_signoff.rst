@@ -33,16 +33,17 @@ The ir check read a static drop of 2.83% on VDD and 2.34% on VSS (estimates, sin
 views only).
 
 The rebuilt check found the LEF abstract, the pin order and both Liberty views equal to the committed ones.
-Worst slack in the command's own analysis (first path of each report)::
-
-   func   slow  setup +56.5 ps  hold +32.7 ps
-   func   typ   setup +98.7 ps  hold +20.9 ps
-   func   fast  setup +121.3 ps hold +12.9 ps
-   shift  slow  hold +36.5 ps, typ hold +22.5 ps, fast hold +16.0 ps
+The figures that this record first gave as the worst setup and hold slack (+56.5 ps setup in func at the
+slow corner, +12.9 ps hold at the fast corner) were read from the first path of the command's timing
+reports. The first path of the setup report is the bound of ``rst_n`` to the clear pins (a recovery check),
+not the worst register-to-register path. The slack check's own items, read in run 030 on the same layout,
+give +26.9 ps of setup and +8.5 ps of hold.
 
 The mutants check of the CI run of the same commit passed (2 of 2 items). The
 mutants check left two survivors, all-module 8 and control 103, the mutations that runs 019 and 021 left as
 7 and 104 (``signoff/pending``).
 
-Not reported when this record was written: rtl, mutants, gatesim, routing, macros, drc, clocks, sdc, constrained, exceptions, levels, goals, faults and record, and so the verdict. The
-gate-level runs of the netlists were still compiling. ``runs/signoff.csv`` is not renewed.
+The run then passed rtl (7 of 7 items, 9,761 s) and was ended with the machine's session before it
+reported mutants, gatesim, routing, macros, drc, clocks, sdc, constrained, exceptions, levels, goals,
+faults and record, so it gave no verdict and did not renew ``runs/signoff.csv``. Run 030 is the whole run
+of the same layout, with its verdict.

@@ -388,10 +388,19 @@ the stage did not produce the figure.
      - 28,178
    * - 029 (whole sign-off run of run 028's layout)
      - 9930f7b
-     - 18 checks passed and none failed when recorded; the run was still going, verdict not recorded
-     - +56.5
-     - \-
-     - +12.9
+     - 19 checks passed and none failed; ended with the machine's session before its verdict
      - \-
      - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - 030 (whole sign-off run of run 028's layout)
+     - d613910
+     - SIGNOFF PASS, 29 checks passed (the command's slack and drc checks)
+     - +26.9
+     - 0
+     - +8.5
+     - \-
+     - 0
      - \-
