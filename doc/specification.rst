@@ -1134,8 +1134,9 @@ and the macro grid's M5 straps to their M4 stripes. With M6 and M7 at 12 um
 the drop reached 6.5% on VDD and 7.1% on VSS at memory pins (run 013).
 Halving the M6 pitch removed about half of it, and the M7 pitch and the
 denser M5 over the memories most of the rest. M5 in the core and the mesh
-were already dense enough. On the final layout of run 017 the drop is 2.84%
-on VDD and 2.34% on VSS at 322.75 mW (estimate on typical-only memory views).
+were already dense enough. On the final layout (run 028, measured in the
+sign-off run 030) the drop is 2.83% on VDD and 2.34% on VSS at 322.4 mW
+(estimate on typical-only memory views).
 
 For the static drop analysis the package's bumps land on M9. Each rail's
 bumps stand on a 50 um grid, the VSS bumps 25 um east of the VDD bumps, and
@@ -1159,7 +1160,9 @@ tree, which takes nine buffer levels. A tree without the centre root
 buffer, larger clusters at the leaves and larger buffers were all later at
 the clock tree stage (run 014), and so were a tree from the root buffer's
 net alone, trunk wires at twice the width and a tighter bound (run 016).
-On the promotion RTL the far branch misses the insertion bound.
+On the final layout (run 028) the tree meets the insertion bound with
+0.3 ps to spare; the same scripts missed it on earlier placements, so the
+margin depends on the placement.
 
 The trees are held to the targets below at the slow corner, on extracted
 wires and without derates. The insertion bound keeps the 5% early and late
@@ -1171,16 +1174,16 @@ derates on the clock paths, about a tenth of the insertion delay, near the
 
    * - target
      - bound
-     - final layout (run 017)
+     - final layout (run 028; make check_clock in run 030)
    * - skew among the flip-flops of one clock
      - 30 ps
-     - 17.5 ps (``clk``), 1.1 ps (``axi_clk``)
+     - 13.9 ps (``clk``), 1.2 ps (``axi_clk``)
    * - insertion delay to any flip-flop
      - 300 ps
-     - 315.2 ps (``clk``, missed), 97.2 ps (``axi_clk``)
+     - 299.7 ps (``clk``), 114.2 ps (``axi_clk``)
    * - macro clock pins against the flip-flops
      - within 30 ps of their range
-     - 308.7 to 319.3 ps, against 297.7 to 315.2 ps
+     - 287.7 to 298.4 ps, against 285.8 to 299.7 ps
 
 Timing budgets
 --------------

@@ -5,7 +5,9 @@ Run 030: whole sign-off run of the defect mends
 layout, hand-off views and source are those of run 028 (the commits after 9930f7b change only the README,
 run records and ``signoff/pending``). Make rebuilt no stage, since every stage's inputs had the content of
 run 028's build. The own checks passed again (route, floorplan, equivalence of the routed netlist with the
-source, scan shift, reset_x, SLVT share, clock skew and insertion delay, check_fifo_bound). The sign-off
+source, scan shift, reset_x, SLVT share, clock skew and insertion delay, check_fifo_bound); the clock
+check read ``clk`` at 285.8 to 299.7 ps over 21,471 flip-flops and 287.7 to 298.4 ps at the 36 memory clock
+pins, and ``axi_clk`` at 113.0 to 114.2 ps over 127 flip-flops. The sign-off
 command's whole run then took 4,819 s with 14 jobs and no other run on the machine, and ended in::
 
    SIGNOFF PASS nosaxa_iba: 29 passed; not applicable: frozen, antenna, levels, faults, record
