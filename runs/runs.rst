@@ -404,3 +404,12 @@ the stage did not produce the figure.
      - \-
      - 0
      - \-
+   * - 031 (release run of run 028's layout)
+     - 1e40491
+     - SIGNOFF PASS with the release bars, 30 checks passed, the 30 recorded figures matched
+     - +26.9
+     - 0
+     - +8.5
+     - \-
+     - 0
+     - \-
