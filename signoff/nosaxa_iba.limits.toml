@@ -107,6 +107,12 @@ min = 95
 figure = "bench_committed_rate_held_queue_pct"
 min = 95
 
+# and a shard whose other VFs, their buckets full, come in profile several grant lengths at a time, with the
+# committed rates of the shard's VFs summing to less than its throughput
+[[goal]]
+figure = "bench_committed_rate_inprof_burst_pct"
+min = 95
+
 # outline fixed at RTL freeze: the 1.5:1 bounding box of the L whose core holds the routed design at 62%
 [[goal]]
 figure = "die_area_um2"
