@@ -609,7 +609,7 @@ Throughput
    * - Traffic
      - Grants
    * - Backlog in two or more shards, each with three or more backlogged VFs
-     - One per cycle
+     - One per cycle, less a rare cycle in which every shard that may be picked has its head withdrawn at once
    * - Backlog in one shard only
      - One every two cycles
    * - One backlogged VF
