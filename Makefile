@@ -98,7 +98,8 @@ test_check_floorplan:
 	  else echo "the check passed a bad floorplan"; exit 1; fi
 
 # largest occupancy of a shard's in-profile and excess queues under the admission rules of rtl/iba_shard.sv
-# and rtl/iba_rmw.sv; the failing case keeps no room for a swap's root, which then overflows the excess queue
+# and rtl/iba_rmw.sv; the failing cases keep no room for a swap's root, which then overflows the excess queue,
+# and let in-profile first keys and promotions take the room of the re-keys of grants
 check_fifo_bound:
 	python3 scripts/fifo_bound.py
 
@@ -108,6 +109,10 @@ test_check_fifo_bound:
 	  status=$$?; cat $(BUILD)/check_fifo_bound_bad.txt; \
 	  if [ $$status -eq 1 ] && grep -q 'FAIL' $(BUILD)/check_fifo_bound_bad.txt; then echo "bad case refused as expected"; \
 	  else echo "the check passed a swap without room"; exit 1; fi
+	python3 scripts/fifo_bound.py --inprof-limits 3 4 > $(BUILD)/check_fifo_bound_inprof_bad.txt 2>&1; \
+	  status=$$?; cat $(BUILD)/check_fifo_bound_inprof_bad.txt; \
+	  if [ $$status -eq 1 ] && grep -q 'FAIL, re-key in profile without room' $(BUILD)/check_fifo_bound_inprof_bad.txt; \
+	  then echo "bad case refused as expected"; else echo "the check passed in-profile limits without room for re-keys"; exit 1; fi
 
 # continuous integration
 # each sign-off run gets its own folder, and a verdict other than the accepted ones stops the target

@@ -42,8 +42,11 @@ module iba_rmw
   input  logic [3:0]            sw_wmask,
   input  logic [15:0]           eng_inverse,
 
-  // room in the in-profile queue, in the excess queue, and in the excess queue for a first key
+  // room in the in-profile queue for a re-key, a first key and a promotion, in the excess queue, and in the
+  // excess queue for a first key
   input  logic                  inprof_room,
+  input  logic                  first_inprof_room,
+  input  logic                  promote_room,
   input  logic                  queue_room,
   input  logic                  first_key_room,
 
@@ -60,8 +63,9 @@ module iba_rmw
   output logic [ENTRY_BITS-1:0] key,
   output logic                  key_inprof_queue,
   output logic                  key_promotion,
-  // a key owed or a promotion refused, which the shard's scan tries again
+  // an owed key, which the shard's scan tries again, and a refused promotion, which the shard keeps
   output logic                  retry_mark,
+  output logic                  promote_retry,
   output logic [LOCAL_BITS-1:0] retry_vf,
 
   output logic                  gnt_valid,
@@ -684,12 +688,13 @@ module iba_rmw
   assign refill_over_length = {2'b00, math_meter_product} + {{11{math_tokens_over_length[16]}}, math_tokens_over_length};
   assign refilled = refill_over_burst[27] ? refill_sum[15:0] : math_burst;
   assign covers = math_burst_covers & ~refill_over_length[27];
-  // a key that finds no room is owed to a later scrub of its VF, and its tokens stay unspent. First keys
-  // leave part of the excess queue to the re-keys of grants.
+  // a key that finds no room is owed to a later scrub of its VF, and its tokens stay unspent. An in-profile
+  // key never enters the excess queue. First keys leave part of each queue to the re-keys of grants, and
+  // first keys and re-keys leave part of the in-profile queue to promotions.
   assign inprof = math_keys & covers;
   assign first_key = math_keys & ~math_kind.grant;
-  assign owe = math_keys & ~(inprof & inprof_room) & ~(first_key ? first_key_room : queue_room);
-  assign promote = math_promotes & covers & math_backlog_covers & inprof_room;
+  assign owe = inprof ? ~(first_key ? first_inprof_room : inprof_room) : math_keys & ~(first_key ? first_key_room : queue_room);
+  assign promote = math_promotes & covers & math_backlog_covers & promote_room;
   assign take_tokens = (inprof & ~owe) | promote;
 
   always_comb begin
@@ -736,9 +741,10 @@ module iba_rmw
 
   assign key_valid = math_valid & ((math_keys & ~owe) | promote);
   assign key = {take_tokens, finish_tag, math_vf};
-  assign key_inprof_queue = math_valid & take_tokens & inprof_room;
+  assign key_inprof_queue = math_valid & take_tokens;
   assign key_promotion = math_valid & promote;
-  assign retry_mark = math_valid & (owe | (math_promotes & covers & math_backlog_covers & ~inprof_room));
+  assign retry_mark = math_valid & owe;
+  assign promote_retry = math_valid & math_promotes & covers & math_backlog_covers & ~promote_room;
   assign retry_vf = math_vf;
 
   // write stage
@@ -778,6 +784,7 @@ module iba_rmw
   assert property (@(posedge clk) disable iff (rst || !port_rst_n) math_valid |-> !(math_keys && math_promotes));
   assert property (@(posedge clk) disable iff (rst || !port_rst_n) issue_inprof |-> issue_grant);
   assert property (@(posedge clk) disable iff (rst || !port_rst_n) math_valid && owe |-> !key_valid);
+  assert property (@(posedge clk) disable iff (rst || !port_rst_n) math_valid && math_kind.grant && inprof |-> inprof_room);
   assert property (@(posedge clk) disable iff (rst || !port_rst_n) issue_valid |=> state_from_old == $past(write_valid && write_vf == issue_vf) && usage_from_old == state_from_old);
 
 endmodule

@@ -69,6 +69,10 @@ module iba_shard
   localparam int FIRST_KEY_LIMIT = 5;
   localparam int INPROF_DEPTH = 4;
   localparam int INPROF_COUNT_BITS = $clog2(INPROF_DEPTH) + 1;
+  // in-profile first keys and promotions enter that queue only below these counts, which leave room for the
+  // re-keys of the grants in flight, and for promotions beside first keys
+  localparam int FIRST_INPROF_LIMIT = 2;
+  localparam int PROMOTE_LIMIT = 3;
   localparam logic [1:0] SIFT = 2'd1;
   localparam logic [1:0] HOLE = 2'd2;
 
@@ -230,10 +234,14 @@ module iba_shard
 
   // room, from registers only; a key that finds none is owed to a later scrub of its VF
   logic inprof_room;
+  logic first_inprof_room;
+  logic promote_room;
   logic queue_room;
   logic first_key_room;
 
   assign inprof_room = inprof_count != INPROF_COUNT_BITS'(INPROF_DEPTH);
+  assign first_inprof_room = inprof_count < INPROF_COUNT_BITS'(FIRST_INPROF_LIMIT);
+  assign promote_room = inprof_count < INPROF_COUNT_BITS'(PROMOTE_LIMIT);
   // a swap puts the root back in the cycle after it is decided, beside a key written in that cycle
   assign queue_room = (queue_count + QUEUE_COUNT_BITS'(swap_go)) < QUEUE_COUNT_BITS'(QUEUE_DEPTH);
   // a first key may take the entry that a step frees in the same cycle; without it, keys written in the
@@ -297,14 +305,41 @@ module iba_shard
   logic [LOCAL_BITS-1:0] scrub_vf;
   logic [LOCAL_BITS-1:0] walk_vf;
   logic                  retry_mark;
-  // only the group of a VF to try again is kept
-  /* verilator lint_off UNUSEDSIGNAL */
+  logic                  promote_retry;
   logic [LOCAL_BITS-1:0] retry_vf;
-  /* verilator lint_on UNUSEDSIGNAL */
 
-  // owed keys and refused promotions are tried again by scrubs in spare slots while the excess queue has
-  // room. A bit per group of
-  // four VFs marks a group that may hold an owed VF, and the scan steps through such a group member by
+  // a refused promotion is kept in a register and tried again by a scrub as soon as the in-profile queue has
+  // room for it, ahead of the owed keys; a VF at or near the head is not skipped but withdraws the head, as a
+  // doorbell does. A refusal that finds the register taken goes to the scan below.
+  logic                  promote_waiting;
+  logic [LOCAL_BITS-1:0] promote_vf;
+  logic                  promote_request;
+  logic                  promote_select;
+  logic                  promote_taken;
+  logic                  promote_kept;
+  logic                  group_mark;
+
+  assign promote_request = promote_waiting & promote_room;
+  assign promote_select = promote_request & ~scrub_owed;
+  assign promote_taken = take_scrub & promote_select;
+  assign promote_kept = promote_retry & (~promote_waiting | promote_taken);
+  assign group_mark = retry_mark | (promote_retry & ~promote_kept);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      promote_waiting <= 1'b0;
+      promote_vf <= '0;
+    end else if (promote_kept) begin
+      promote_waiting <= 1'b1;
+      promote_vf <= retry_vf;
+    end else if (promote_taken) begin
+      promote_waiting <= 1'b0;
+    end
+  end
+
+  // owed keys and the refused promotions that the register could not keep are tried again by scrubs in spare
+  // slots while the excess queue has room for a first key or the in-profile queue for a promotion. A bit per
+  // group of four VFs marks a group that may hold one, and the scan steps through such a group member by
   // member, skipping a VF at the head, which holds a key. A refusal in the group during its pass keeps the
   // mark for another pass. The scrubber's walk makes owed keys too.
   localparam int MEMBER_BITS = 2;
@@ -346,9 +381,9 @@ module iba_shard
   // stale mark costs at most one scrub of a VF that owes nothing.
   logic scan_marked;
 
-  assign retry_request = scan_marked & (queue_count < QUEUE_COUNT_BITS'(FIRST_KEY_LIMIT));
+  assign retry_request = scan_marked & ((queue_count < QUEUE_COUNT_BITS'(FIRST_KEY_LIMIT)) | promote_room) & ~promote_select;
   assign retry_select = retry_request & ~scrub_owed;
-  assign scrub_vf = retry_select ? {scan_group, scan_member} : walk_vf;
+  assign scrub_vf = promote_select ? promote_vf : retry_select ? {scan_group, scan_member} : walk_vf;
   assign retry_taken = take_scrub & retry_select;
   assign retry_step = retry_taken | (retry_select & retry_skip);
   assign pass_end = retry_step & (scan_member == '1);
@@ -363,7 +398,7 @@ module iba_shard
       scan_member <= '0;
     end else begin
       for (int g = 0; g < GROUPS; g++) begin
-        if (retry_mark && retry_vf[LOCAL_BITS-1 -: GROUP_BITS] == GROUP_BITS'(g)) begin
+        if (group_mark && retry_vf[LOCAL_BITS-1 -: GROUP_BITS] == GROUP_BITS'(g)) begin
           owed_groups[g] <= 1'b1;
         end else if (pass_end && scan_group == GROUP_BITS'(g) && !rescan) begin
           owed_groups[g] <= 1'b0;
@@ -371,7 +406,7 @@ module iba_shard
       end
       if (pass_end || !owed_groups[scan_group]) begin
         rescan <= 1'b0;
-      end else if (retry_mark && retry_vf[LOCAL_BITS-1 -: GROUP_BITS] == scan_group) begin
+      end else if (group_mark && retry_vf[LOCAL_BITS-1 -: GROUP_BITS] == scan_group) begin
         rescan <= 1'b1;
       end
       next_group <= found_group;
@@ -404,6 +439,7 @@ module iba_shard
     .pick             (pick),
     .scrub_owed       (scrub_owed),
     .scrub_vf         (scrub_vf),
+    .promote_request  (promote_select),
     .retry_request    (retry_request),
     .retry_skip       (retry_skip),
     .engine_request   (engine_request),
@@ -440,7 +476,7 @@ module iba_shard
     .clk     (clk),
     .rst     (rst),
     .scan_en (scan_en),
-    .taken   (take_scrub & ~retry_select),
+    .taken   (take_scrub & ~retry_select & ~promote_select),
     .vf      (walk_vf),
     .owed    (scrub_owed)
   );
@@ -505,6 +541,8 @@ module iba_shard
     .sw_wmask       (sw_wmask),
     .eng_inverse    (eng_inverse),
     .inprof_room    (inprof_room),
+    .first_inprof_room (first_inprof_room),
+    .promote_room   (promote_room),
     .queue_room     (queue_room),
     .first_key_room (first_key_room),
     .read_valid     (read_valid),
@@ -518,6 +556,7 @@ module iba_shard
     .key_inprof_queue (key_inprof_queue),
     .key_promotion  (key_promotion),
     .retry_mark     (retry_mark),
+    .promote_retry (promote_retry),
     .retry_vf       (retry_vf),
     .gnt_valid      (gnt_valid),
     .gnt_vf         (gnt_vf),
@@ -555,9 +594,12 @@ module iba_shard
   assert property (@(posedge clk) disable iff (rst || !port_rst_n) pick |-> $past(head_valid));
   assert property (@(posedge clk) disable iff (rst || !port_rst_n) pick |-> !$past(pick));
 
-  // queues: in-profile keys and every promotion key in their own queue, and a swap only on a full heap
+  // queues: every in-profile key in its own queue, a re-key never short of room there, and a swap only on a
+  // full heap
   assert property (@(posedge clk) disable iff (rst || !port_rst_n) inprof_push |-> key[ENTRY_BITS-1]);
+  assert property (@(posedge clk) disable iff (rst || !port_rst_n) queue_push |-> !key[ENTRY_BITS-1]);
   assert property (@(posedge clk) disable iff (rst || !port_rst_n) key_promotion |-> inprof_push);
+  assert property (@(posedge clk) disable iff (rst || !port_rst_n) promote_retry |-> !promote_room);
   assert property (@(posedge clk) disable iff (rst || !port_rst_n) swap |-> heap_full && inprof_nonempty);
 
 endmodule

@@ -9,7 +9,9 @@ module iba_slot_arbiter #(
   input  logic                  pick,
   input  logic                  scrub_owed,
   input  logic [LOCAL_BITS-1:0] scrub_vf,
-  // the scrub request names a VF that may owe a key; one at or near the head is skipped
+  // the scrub request names a VF whose promotion was refused, which is never skipped, or one that may owe a
+  // key, which is skipped at or near the head
+  input  logic                  promote_request,
   input  logic                  retry_request,
   output logic                  retry_skip,
   input  logic                  engine_request,
@@ -119,12 +121,12 @@ module iba_slot_arbiter #(
   assign engine_free = engine_ready & ~interlocked[1] & ~picked_next[1];
   assign software_free = software_ready & ~interlocked[2] & ~picked_next[2];
   assign doorbell_free = doorbell_request & ~interlocked[3] & ~picked_next[3];
-  assign waits = (scrub_owed & picked_next[0]) | (engine_ready & engine_owed & picked_next[1]) |
+  assign waits = ((scrub_owed | promote_request) & picked_next[0]) | (engine_ready & engine_owed & picked_next[1]) |
                  (software_ready & picked_next[2]) | (doorbell_request & picked_next[3]);
 
   assign retry_skip = enable & retry_request & near_head[0];
 
-  // priority: grant, owed scrub, owed engine, software, doorbell, engine, scrub
+  // priority: grant, owed scrub, owed engine, software, doorbell, promotion retry, owed key retry, engine, scrub
   always_comb begin
     take_scrub = 1'b0;
     take_engine = 1'b0;
@@ -144,6 +146,9 @@ module iba_slot_arbiter #(
       end else if (doorbell_free) begin
         take_doorbell = 1'b1;
         hold_head = near_head[3];
+      end else if (promote_request && scrub_free) begin
+        take_scrub = 1'b1;
+        hold_head = near_head[0];
       end else if (retry_request && scrub_free && !near_head[0]) begin
         take_scrub = 1'b1;
       end else if (engine_free && !near_head[1]) begin

@@ -16,8 +16,9 @@ excess queue at the edge that ends its cycle. A step takes the in-profile front 
 Per cycle the environment chooses freely:
 
 - the pick of the next cycle, at most every other cycle and only with a valid head;
-- the slot of a cycle without a pick: doorbell, scrub, owed retry (only while a first key has room) or
-  none, the last standing for the software and engine slots too;
+- the slot of a cycle without a pick: doorbell, scrub, promotion retry (only while a promotion has room),
+  owed retry (only while a first key or a promotion has room) or none, the last standing for the software
+  and engine slots too;
 - the outcome of the RMW at the math stage: no key, a key in profile or excess (a first key after a
   doorbell or scrub, a re-key after a grant), or a promotion;
 - whether the in-profile front goes before the root, which a swap needs;
@@ -33,6 +34,8 @@ import sys
 from collections import deque
 
 INPROF_DEPTH = 4
+FIRST_INPROF_LIMIT = 2
+PROMOTE_LIMIT = 3
 QUEUE_DEPTH = 8
 FIRST_KEY_LIMIT = 5
 
@@ -54,13 +57,15 @@ def successors(state, rules):
     inprof, excess, size, insert_go, swap_go, head_valid, pick, read, operand, math = state
     full = size == rules.heap_entries
 
-    # room, from registers only
-    inprof_room = inprof != INPROF_DEPTH
+    # room, from registers only; in-profile first keys and promotions leave room for the re-keys of grants
+    first_inprof_room = inprof < rules.first_inprof_limit
+    rekey_inprof_room = inprof < INPROF_DEPTH
+    promote_room = inprof < rules.promote_limit
     if rules.no_swap_room:
         queue_room = excess < QUEUE_DEPTH
     else:
         queue_room = excess + swap_go < QUEUE_DEPTH
-    retry_room = excess < FIRST_KEY_LIMIT
+    retry_room = excess < FIRST_KEY_LIMIT or promote_room
 
     # heap step of the cycle
     swap = swap_go and not pick
@@ -98,6 +103,8 @@ def successors(state, rules):
         slots = [("grant", GRANT)]
     else:
         slots = [("none", EMPTY), ("doorbell", FIRST), ("scrub", FIRST)]
+        if promote_room:
+            slots.append(("promotion retry", FIRST))
         if retry_room:
             slots.append(("retry", FIRST))
 
@@ -105,14 +112,19 @@ def successors(state, rules):
     for outcome in outcomes:
         inprof_push = queue_push = False
         if outcome in (INPROF_KEY, EXCESS_KEY):
-            if outcome == INPROF_KEY and inprof_room:
+            if outcome == INPROF_KEY and (first_inprof_room if math == FIRST else rekey_inprof_room):
                 inprof_push, place = True, "in-profile queue"
+            elif outcome == INPROF_KEY and math == GRANT:
+                place = "owed"
+                faults.append("re-key in profile without room")
+            elif outcome == INPROF_KEY:
+                place = "owed"
             elif first_key_room if math == FIRST else queue_room:
                 queue_push, place = True, "excess queue"
             else:
                 place = "owed"
         elif outcome == PROMOTION:
-            if inprof_room:
+            if promote_room:
                 inprof_push, place = True, "in-profile queue"
             else:
                 place = "refused"
@@ -154,6 +166,7 @@ def count_events(seen, events):
     seen["owed first key"] += place == "owed" and key.startswith("first")
     seen["owed re-key"] += place == "owed" and key.startswith("re-key")
     seen["refused promotion"] += place == "refused"
+    seen["owed in-profile first key"] += place == "owed" and key == "first key in profile"
     seen["in-profile key in the excess queue"] += place == "excess queue" and key.endswith("in profile")
 
 
@@ -163,7 +176,8 @@ def search(rules):
     pending = deque([start])
     most = {"inprof": (0, start), "excess": (0, start)}
     seen = dict.fromkeys(("swap", "insertion", "pick with insertion", "swap dropped", "owed first key", "owed re-key",
-                          "refused promotion", "in-profile key in the excess queue"), 0)
+                          "owed in-profile first key", "refused promotion"), 0)
+    seen["in-profile key in the excess queue"] = 0
     fault = None
     while pending:
         state = pending.popleft()
@@ -224,8 +238,12 @@ def main():
     parser.add_argument("--swap-below", type=int,
                         help="excess queue count below which a swap is decided (depth less one, or the depth "
                              "with --no-swap-room)")
+    parser.add_argument("--inprof-limits", type=int, nargs=2, metavar=("FIRST", "PROMOTION"),
+                        default=(FIRST_INPROF_LIMIT, PROMOTE_LIMIT),
+                        help="in-profile queue counts below which in-profile first keys and promotions enter it")
     parser.add_argument("--trace", action="store_true", help="print the trace to the fullest excess queue")
     rules = parser.parse_args()
+    rules.first_inprof_limit, rules.promote_limit = rules.inprof_limits
     if rules.heap_entries < 1:
         parser.error("the heap needs at least one entry")
     if rules.swap_below is None:
@@ -244,13 +262,16 @@ def main():
         print(f"fifo_bound: FAIL, {'; '.join(faults)}; states to the first case:")
         print_trace(parent, state)
         return 1
+    if seen["in-profile key in the excess queue"]:
+        print("fifo_bound: FAIL, an in-profile key entered the excess queue")
+        return 1
     if inprof_most > INPROF_DEPTH or excess_most > QUEUE_DEPTH:
         name, worst = ("in-profile", inprof_state) if inprof_most > INPROF_DEPTH else ("excess", excess_state)
         print(f"fifo_bound: FAIL, the {name} queue overflows; states to the worst case:")
         print_trace(parent, worst)
         return 1
     # a search that never reaches the cases the rules are for stands for nothing
-    missing = [name for name, count in seen.items() if count == 0]
+    missing = [name for name, count in seen.items() if count == 0 and name != "in-profile key in the excess queue"]
     if len(parent) < 1000 or missing:
         print(f"fifo_bound: FAIL, the search is too small to stand for the shard"
               f"{': never ' + ', '.join(missing) if missing else ''}")

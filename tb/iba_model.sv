@@ -15,7 +15,8 @@ package iba_model_pkg;
   localparam int BIN_SIZE = 4096;
   localparam int TRACKS_MAX = 6;
   localparam int OWED_QUEUE = 4;
-  localparam int INPROF_QUEUE = 4;
+  // in-profile first keys take two of the in-profile queue's four entries
+  localparam int INPROF_QUEUE = 2;
   localparam int OWED_REKEY = 8;
   localparam int OWED_BURST = 8;
   localparam int OWED_HISTORY = 64;
@@ -557,8 +558,8 @@ package iba_model_pkg;
         if (other.inprof) inprof_keys++;
         else if (other.cycle >= first - OWED_HISTORY) excess_keys++;
       end
-      if (inprof && inprof_keys < INPROF_QUEUE) return 0;
-      if (excess_keys + (inprof_keys > INPROF_QUEUE ? inprof_keys - INPROF_QUEUE : 0) + 1 >= OWED_BURST) return 1;
+      if (inprof) return inprof_burst(shard, first, last, self);
+      if (excess_keys + 1 >= OWED_BURST) return 1;
 
       // an owed key of another VF, made at a scrub, can fill the queue
       for (int i = (self >= 0 ? self : newcomers[shard].size()) - 1; i >= 0; i--) begin
@@ -568,6 +569,22 @@ package iba_model_pkg;
         if (other.first_grant >= 0 && other.first_grant <= first - OWED_HISTORY) continue;
         if (vf[other.vf].newcomer_entry != i && other.first_grant < 0) continue;
         if (newcomer_owe(shard, i)) return 1;
+      end
+      return 0;
+    endfunction
+
+    // whether in-profile newcomers came fast enough to leave three keys in the in-profile queue, which a heap step
+    // drains by one every other cycle while the heap has room
+    function bit inprof_burst(int shard, longint first, longint last, int self);
+      int burst;
+      burst = 1;
+      for (int i = newcomers[shard].size() - 1; i >= 0; i--) begin
+        newcomer_t other;
+        other = newcomers[shard][i];
+        if (i == self || other.cycle > last || !other.inprof) continue;
+        if (other.cycle < first - OWED_HISTORY) break;
+        burst++;
+        if (burst - (last - other.cycle) / 2 >= INPROF_QUEUE) return 1;
       end
       return 0;
     endfunction

@@ -15,8 +15,8 @@ module iba_tb;
   // software accesses, so a doorbell behind the two in its port's skid buffer waits about 40 cycles at most
   localparam int PORT_WAIT_LIMIT = 64;
   // promotion keys that a full heap takes with no credit: swaps while the excess queue holds at most six keys take
-  // it from its one waiting key to seven, and the in-profile queue's four follow
-  localparam int PROMOTION_BOUND = 6 + 4;
+  // it from its one waiting key to seven, and the three that promotions may fill in the in-profile queue follow
+  localparam int PROMOTION_BOUND = 6 + 3;
   localparam int WALK_CYCLES = 2048;
   localparam int DOORBELL_MAX = 1048575;
   localparam int COMMITTED_RATE = 100;
@@ -3765,6 +3765,130 @@ module iba_tb;
     tick_exact = 0;
   endtask
 
+  // four hosts keep backlogging idle VFs of a shard with one burst each, while software fills the bucket of one
+  // idle VF with a committed rate after another; a VF whose token write is under way gets no doorbell
+  bit bursts_on = 0;
+  bit token_write_vf [VFS];
+
+  function automatic bit doorbell_waiting(int vf);
+    for (int h = 0; h < 4; h++) foreach (host_queue[h][i]) if (host_queue[h][i].vf == vf) return 1;
+    return 0;
+  endfunction
+
+  task automatic burst_stream(input int shard, input int bytes, input int skip);
+    bursts_on = 1;
+    background_running += 2;
+    fork
+      begin
+        int next_local;
+        next_local = 0;
+        while (bursts_on) begin
+          @(posedge clk);
+          for (int host = 0; host < 4; host++) begin
+            if (!bursts_on || host_queue[host].size() >= 2) continue;
+            for (int tries = 0; tries < vfs_per_shard; tries++) begin
+              int vf;
+              vf = vf_of(shard, next_local);
+              next_local = (next_local + 1) % vfs_per_shard;
+              if (vf != skip && model.vf[vf].backlog() == 0 && !doorbell_waiting(vf) && !token_write_vf[vf]) begin
+                post(host, vf, bytes);
+                break;
+              end
+            end
+          end
+        end
+        background_running--;
+      end
+      begin
+        int next_local;
+        next_local = 0;
+        while (bursts_on) begin
+          int vf;
+          @(posedge clk);
+          vf = vf_of(shard, next_local);
+          next_local = (next_local + 1) % vfs_per_shard;
+          if (vf != skip && model.vf[vf].burst > 0 && model.vf[vf].backlog() == 0 && !doorbell_waiting(vf)) begin
+            token_write_vf[vf] = 1;
+            write_tokens(vf, 65535);
+            token_write_vf[vf] = 0;
+          end
+        end
+        background_running--;
+      end
+    join_none
+  endtask
+
+  // the committed-rate VF of a shard whose other VFs but seven have committed rates of their own, summing with its
+  // rate to about 7,050 bytes per tick against the shard's 8,192, and come in profile in bursts of eight grants,
+  // while each other shard holds eight excess VFs at the smallest inverse
+  task automatic case_inprof_burst_rate();
+    int shard;
+    int committed;
+    int burst_rate;
+    longint start_cycle;
+    longint start_picks;
+    longint start_own;
+    longint last_own;
+    longint longest_gap;
+    bit measuring;
+    int figure;
+
+    shard = 3;
+    committed = committed_vf(shard);
+    burst_rate = shards == 4 ? 28 : 58;
+
+    // local VFs 0 to 6 keep the cleared configuration
+    for (int k = 7; k < vfs_per_shard; k++) begin
+      if (vf_of(shard, k) == committed) continue;
+      set_config(vf_of(shard, k), 0, 4096);
+      set_config(vf_of(shard, k), 1, burst_rate);
+      set_config(vf_of(shard, k), 2, 65535);
+      set_config(vf_of(shard, k), 3, 65535);
+      write_tokens(vf_of(shard, k), 65535);
+    end
+    for (int s = 0; s < shards; s++) if (s != shard) for (int k = 0; k < 8; k++) set_config(vf_of(s, k), 3, 256);
+    committed_setup(committed);
+
+    dma_hold = 1;
+    post_backlog(0, committed, 4096 * 1900);
+    for (int s = 0; s < shards; s++) if (s != shard) for (int k = 0; k < 8; k++) post_backlog((s + k) % 4, vf_of(s, k), 4096 * 1900);
+    wait_accepted(20000);
+    dma_hold = 0;
+    burst_stream(shard, 8 * GRANT_MAX, committed);
+
+    // two walks of warm-up, then ten measured
+    wait_cycles(2 * WALK_CYCLES);
+    start_cycle = cycle;
+    start_picks = grants_per_shard[shard];
+    start_own = model.vf[committed].grants;
+    longest_gap = 0;
+    measuring = 1;
+    fork
+      begin
+        walk_share(committed, COMMITTED_RATE, 10, "in-profile bursts", figure);
+        measuring = 0;
+      end
+      begin
+        last_own = start_cycle;
+        while (measuring) begin
+          @(posedge clk);
+          if (grant_valid && int'(grant_vf) == committed) last_own = cycle;
+          if (cycle - last_own > longest_gap) longest_gap = cycle - last_own;
+        end
+      end
+    join
+    $display("in-profile bursts: VF %0d went %0d cycles without a grant at most, shard %0d granted its other VFs %0d times in %0d cycles",
+             committed, longest_gap, shard,
+             grants_per_shard[shard] - start_picks - (model.vf[committed].grants - start_own), cycle - start_cycle);
+    $display("FIGURE committed_rate_inprof_burst_pct %0d", figure);
+    check(figure >= 95, $sformatf("VF %0d received %0d%% of its committed rate beside VFs in profile in bursts",
+                                  committed, figure));
+    bursts_on = 0;
+    while (background_running > 0) @(posedge clk);
+    tick_enable = 0;
+    tick_exact = 0;
+  endtask
+
   // nine VFs of one shard take the doorbells at the head of every port, then every other shard gets doorbells on the
   // same ports. The busy shard takes a doorbell in every cycle whose RMW slot no grant or owed scrub takes, at least
   // three cycles in eight, so its 72 doorbells pass in about 200 cycles, and each other shard's doorbells at the same
@@ -3925,6 +4049,7 @@ module iba_tb;
       "software_near_head": case_software_near_head();
       "rare_pick_rate": case_rare_pick_rate();
       "held_queue_rate": case_held_queue_rate();
+      "inprof_burst_rate": case_inprof_burst_rate();
       "paired_queue_overflow": case_paired_queue_overflow();
       "inprof_newcomer": case_inprof_newcomer();
       "busy_shard_intake": case_busy_shard_intake();
