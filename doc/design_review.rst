@@ -382,7 +382,9 @@ accepted (last table). A test is named by its testbench run
 Items E3 to E5 concern the admission rule of release 1.0, with one insertion
 FIFO and the doorbell admission count, which the insertion queues replace.
 Neither queue can overflow, since a key that finds no room is owed, and
-``make check_fifo_bound`` now searches a cycle model of the queues. A
-promotion is refused only while the in-profile queue holds four keys, and
-the retry scan tries it again (specification, sections Insertion queues and
-Committed-rate guarantee).
+``make check_fifo_bound`` now searches a cycle model of the queues. An
+in-profile key never enters the excess queue, a promotion is refused only
+while the in-profile queue holds three keys, of which in-profile first keys
+take at most two, and the shard tries a refused promotion again as soon
+as the queue has room (specification, sections Promotion, Insertion queues
+and Committed-rate guarantee).

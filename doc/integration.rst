@@ -210,7 +210,8 @@ A VF under its committed rate is served ahead of excess traffic whatever
 the other VFs send and however often its shard is picked (specification,
 section Committed-rate guarantee). In-profile keys wait in a queue of
 their own that every heap step takes first, and a full heap swaps its root
-out for them. A promotion is refused only while that queue holds four keys.
+out for them. A promotion is refused only while that queue holds three keys,
+and it is tried again as soon as the queue has room.
 A shard takes doorbells whenever its doorbell register has room, so a busy
 shard does not hold back the host ports. A first key that finds no room in
 the excess queue is owed and made later by a scrub of its VF, so in a shard

@@ -94,6 +94,7 @@ first of these that has a request:
 #. an owed engine slot,
 #. a software access,
 #. a doorbell,
+#. a retry of a refused promotion (section Promotion),
 #. a retry of an owed key (section Insertion queues),
 #. an engine access,
 #. a scrub.
@@ -260,17 +261,21 @@ hold after the meter refresh:
 - its backlog after the RMW's own change (a doorbell's bytes added, a
   grant's ``len`` subtracted) is at least ``2 * len``, so that both keys can
   be granted ``len`` bytes;
-- the shard's in-profile queue holds fewer than four keys (section
+- the shard's in-profile queue holds fewer than three keys (section
   Insertion queues).
 
 The promotion key enters the in-profile queue, which every heap step takes
 first, so it waits neither behind excess keys nor for the heap's room. A
-promotion that the full in-profile queue refuses is not made. The RMW does
-the rest of its work, and the VF is left keyed as excess and unpaired with
-its tokens unspent. The refusal marks the VF for the retry scan, whose
-scrub RMW tries the promotion again (section Insertion queues), and the
-VF's next doorbell or scrub RMW or the grant of its excess key can promote
-it too.
+promotion that finds three keys in the in-profile queue is refused and not
+made. The RMW does the rest of its work, and the VF is left keyed as excess
+and unpaired with its tokens unspent. The shard keeps the refused VF in its
+promotion register and tries the promotion again with a scrub RMW of the VF
+as soon as the queue holds fewer than three keys. This retry takes its slot
+after doorbells and ahead of owed keys, and a VF at or near the head then
+withdraws the head for one cycle, as a doorbell does. A refusal that finds
+the register holding another VF marks the VF for the retry scan (section
+Insertion queues). The VF's next doorbell or scrub RMW or the grant of its
+excess key can promote it too.
 
 The promotion key is ``{1, tag, vf}`` with ``tag = V_1 + inc``, where ``inc``
 is computed as in section Keying from ``len`` and the in-profile inverse
@@ -322,35 +327,39 @@ picked, when:
   4,096 bytes every two cycles), and those of the block to less than the
   DMA credits return.
 
-No in-profile key waits for an excess key or for the heap's room. Every
-heap step takes the in-profile queue's front first, a full heap swaps its
-root out for a waiting in-profile key that goes before it (section Heap),
-and an in-profile head goes before every excess head at the selector. A
-promotion goes into the in-profile queue while it holds fewer than four
-keys, so neither the excess queue's keys nor the shard's picks can refuse
-it.
+No in-profile key waits for an excess key or for the heap's room. An
+in-profile key never enters the excess queue, every heap step takes the
+in-profile queue's front first, a full heap swaps its root out for a
+waiting in-profile key that goes before it (section Heap), and an
+in-profile head goes before every excess head at the selector. A promotion
+goes into the in-profile queue while it holds fewer than three keys, and
+in-profile first keys stop at two, so neither the excess queue's keys,
+the shard's picks nor the newly backlogged VFs of the shard can refuse it.
 
-A refusal needs four in-profile keys of the shard waiting for heap steps
-at once, which only in-profile keys of other VFs of the shard can cause.
-It is tried again by the retry scan while the excess queue holds fewer
-than five keys, and otherwise at the VF's next scrub. The grant length
-that ``B`` holds beyond ``len + R * W`` covers a retry within ``len / R``
-ticks (about 41 ticks at 100 bytes per tick and 4 KB grants). A retry
-``d`` ticks after the refusal can find the bucket stopped at ``B``, and up
-to ``R * d - len`` bytes of the committed rate are then lost, up to
-``R * W - len`` when the retry is the next scrub. The run
-``promote_queue_bound`` makes a refusal on purpose: eleven VFs of a full
-heap are promoted with no credit, ten pair and the eleventh is refused with
-its tokens kept. No committed-rate load has produced one.
+A refusal needs three in-profile keys of the shard waiting for heap steps
+at once, one of them at least a re-key of a grant or a promotion of
+another VF, which the committed rates of the shard's VFs bound. The VF is
+scrubbed again as soon as the queue holds fewer than three keys. The grant length that ``B`` holds beyond
+``len + R * W`` covers a retry within ``len / R`` ticks (about 41 ticks at
+100 bytes per tick and 4 KB grants), and no committed rate is lost within
+it. A refusal that finds the promotion register taken waits for the retry
+scan, one pass over the marked groups in spare slots, or for the VF's next
+scrub; a retry ``d`` ticks after the refusal can find the bucket stopped at
+``B``, and up to ``R * d - len`` bytes are then lost. The run
+``promote_queue_bound`` makes a refusal on purpose: ten VFs of a full heap
+are promoted with no credit, nine pair and the tenth is refused with its
+tokens kept.
 
 The VF spends each refill as a run of in-profile grants, one every six
 cycles, from its next promotion on. The testbench runs ``committed_rate``
 (one committed-rate VF against excess traffic), ``rare_pick_rate`` (a full
-heap in a shard that the weights pick seldom) and ``held_queue_rate`` (a
+heap in a shard that the weights pick seldom), ``held_queue_rate`` (a
 shard picked every other cycle whose excess queue newly backlogged VFs
-hold at its first-key limit) measure the share over ten refills or walks,
-and ``inprof_newcomer`` the wait of a VF newly backlogged in profile in a
-busy shard.
+hold at its first-key limit) and ``inprof_burst_rate`` (a shard whose
+other VFs, their buckets filled, come in profile in bursts of eight grants
+while the committed rates of the shard add up to 86% of its throughput)
+measure the share over ten refills or walks, and ``inprof_newcomer`` the
+wait of a VF newly backlogged in profile in a busy shard.
 
 Virtual time
 ~~~~~~~~~~~~
@@ -509,7 +518,8 @@ Keys that cannot enter the heap at once wait in two queues of the shard:
 the in-profile queue of four entries and the excess queue of eight. At most
 one key is written in a cycle, from the math stage, and a heap step takes
 the front of the in-profile queue when it holds a key, else the front of
-the excess queue.
+the excess queue. An in-profile key never enters the excess queue, which
+holds excess keys and the roots that swaps put back.
 
 .. list-table::
    :header-rows: 1
@@ -517,42 +527,48 @@ the excess queue.
 
    * - Key
      - Queue
+   * - Re-key of a grant, in profile
+     - In-profile queue
    * - Promotion key
-     - In-profile queue while it holds fewer than four keys, else the
+     - In-profile queue while it holds fewer than three keys, else the
        promotion is refused (section Promotion)
-   * - Other key in profile
-     - In-profile queue while it holds fewer than four keys, else as an
-       excess key
-   * - Re-key of a grant
+   * - First key in profile (a newly backlogged VF, or an owed key)
+     - In-profile queue while it holds fewer than two keys
+   * - Re-key of a grant, excess
      - Excess queue while it has room, counting a root that a swap puts back
        in the same cycle
-   * - First key (a newly backlogged VF, or an owed key)
+   * - First key, excess
      - Excess queue while it holds fewer than five keys, or five with a key
        leaving in the same cycle
 
-A key that finds no room is owed (section Keying). The first-key limit
-leaves three entries for the re-keys of grants in flight, which come at
-most every other cycle, and for a swapped root, and a swap is started only
-while the excess queue holds at most six keys. Neither queue can overflow,
-and each has an assertion. A search of every reachable state of a cycle
-model of these rules, with the picks, the slots, the outcome of every RMW
-and the heap's fullness left free, finds at most four keys in the
-in-profile queue and eight in the excess queue (``make check_fifo_bound``).
-Without the swap's margin it finds nine. The model is written from the RTL
-and is not proved equal to it.
+A key that finds no room is owed (section Keying). The in-profile limits
+leave the third entry of that queue to promotions beside in-profile first
+keys, and the fourth to the re-keys of grants in flight. The
+first-key limit of the excess queue leaves three entries for the re-keys of
+grants in flight, which come at most every other cycle, and for a swapped
+root, and a swap is started only while the excess queue holds at most six
+keys. Neither queue can overflow, and each has an assertion, as has the
+room of every in-profile re-key. A search of every reachable state of a
+cycle model of these rules, with the picks, the slots, the outcome of every
+RMW and the heap's fullness left free, finds at most four keys in the
+in-profile queue and eight in the excess queue, and every in-profile re-key
+with room (``make check_fifo_bound``). Without the swap's margin it finds
+nine in the excess queue. The model is written from the RTL and is not
+proved equal to it.
 
 Doorbells do not wait for room in the queues. The shard raises
 ``db_ready``, a register, for the next cycle while its doorbell register
 will then hold at most one doorbell.
 
-Owed keys and refused promotions are tried again by a scan. A bit for each
-group of four local VFs marks a group that may hold one. While the excess
-queue holds fewer than five keys, spare RMW slots go to scrub RMWs of the
-marked groups' VFs, member by member and group by group in turn, skipping
-a VF at or near the head, which holds a key. A scrub RMW makes an owed key
-or a refused promotion under the rules above, and a refusal during a
-group's pass marks the group for another pass. The scrubber's walk makes
-owed keys too, within 2,048 cycles.
+Owed keys, and refused promotions that the promotion register cannot keep
+(section Promotion), are tried again by a scan. A bit for each group of
+four local VFs marks a group that may hold one. While the excess queue
+holds fewer than five keys or the in-profile queue fewer than three, spare
+RMW slots go to scrub RMWs of the marked groups' VFs, member by member and
+group by group in turn, skipping a VF at or near the head, which holds a
+key. A scrub RMW makes an owed key or a refused promotion under the rules
+above, and a refusal during a group's pass marks the group for another
+pass. The scrubber's walk makes owed keys too, within 2,048 cycles.
 
 Scrubber
 ~~~~~~~~
@@ -597,7 +613,8 @@ and further first keys are owed. The retry scan makes them when a VF of the
 shard leaves the heap with an empty backlog, or when the shard is picked
 less often and insertions drain the queue. A newly backlogged VF whose
 tokens cover its grant length has an in-profile key, which enters the
-in-profile queue and waits for no excess key.
+in-profile queue, or with two keys there is owed, and waits for no
+excess key.
 
 Throughput
 ----------
