@@ -178,8 +178,10 @@ module iba_tb;
   always @(posedge clk) cycle <= cycle + 1;
   always @(posedge axi_clk) axi_cycle <= axi_cycle + 1;
 
-  // reset observation: a transfer may complete only after a whole cycle of its reset high
+  // reset observation. Host and grant transfers may complete at the first clk edge that samples rst_n low but at no
+  // later one, and an AXI transfer only after a whole cycle of axi_rst_n high.
   bit core_reset_touched = 1;
+  bit core_reset_sampled = 0;
   bit axi_reset_touched_clk = 1;
   bit axi_reset_touched = 1;
   bit core_reset_sampled_axi = 1;
@@ -190,10 +192,22 @@ module iba_tb;
   int sweep_cycles_seen = -1;
   longint axi_release_cycle = -1;
 
+  longint core_reset_ticks = 0;
+  bit model_reset_due = 0;
+
   always @(negedge rst_n) begin
     core_reset_touched = 1;
-    model.reset(ticks);
-    grants_since_reset = 0;
+    core_reset_ticks = ticks;
+    model_reset_due = 1;
+  end
+
+  // the model forgets the core's state only after the first edge that samples rst_n low, whose handshakes complete
+  always @(negedge clk) begin
+    if (model_reset_due && core_reset_sampled) begin
+      model.reset(core_reset_ticks);
+      grants_since_reset = 0;
+      model_reset_due = 0;
+    end
   end
 
   int axi_reset_count = 0;
@@ -263,7 +277,7 @@ module iba_tb;
   always @(posedge clk) begin
     for (int h = 0; h < 4; h++) begin
       if (judging && host_valid[h] && host_ready[h]) begin
-        check(!core_reset_touched, $sformatf("host %0d transfer completed at an edge after reset", h));
+        check(!core_reset_sampled, $sformatf("host %0d transfer after an edge that sampled the core reset", h));
         model.doorbell(host_vf[h], host_bytes[h], cycle);
         host_accept_cycle[h] = cycle;
         doorbells_accepted++;
@@ -383,7 +397,7 @@ module iba_tb;
     int shard;
 
     if (judging && grant_valid) begin
-      check(!core_reset_touched, "grant delivered at an edge after reset");
+      check(!core_reset_sampled, "grant delivered after an edge that sampled the core reset");
       check(grant_active, "grant while grant_active is low");
       check(!$isunknown(grant_vf) && !$isunknown(grant_bytes), "grant fields unknown");
       shard = grant_vf % shards;
@@ -410,11 +424,12 @@ module iba_tb;
   // port checks in every cycle
   always @(posedge clk) begin
     if (judging) begin
-      check(!$isunknown({host_ready, grant_valid, grant_active}), "control output unknown");
-      if (!rst_n || core_reset_touched) begin
-        check(host_ready == 0, "host ready while core reset is or was asserted in this cycle");
-        check(!grant_valid, "grant_valid while core reset is or was asserted in this cycle");
-        check(!grant_active, "grant_active while core reset is or was asserted in this cycle");
+      // the first edge resets these outputs, so they are known from the second
+      check(cycle == 0 || !$isunknown({host_ready, grant_valid, grant_active}), "control output unknown");
+      if (core_reset_sampled) begin
+        check(host_ready == 0, "host ready after an edge that sampled the core reset");
+        check(!grant_valid, "grant_valid after an edge that sampled the core reset");
+        check(!grant_active, "grant_active after an edge that sampled the core reset");
       end
       if (rst_n && !core_ready_seen && core_release_cycle >= 0) begin
         check(!grant_valid, "grant before grant_active");
@@ -453,6 +468,7 @@ module iba_tb;
     end
 
     if (rst_n) core_reset_touched = 0;
+    core_reset_sampled <= !rst_n;
     if (axi_rst_n) axi_reset_touched_clk = 0;
   end
 
