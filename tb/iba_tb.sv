@@ -2179,6 +2179,98 @@ module iba_tb;
     end
   endtask
 
+  // rst_n falls at a point of the first half of a clk cycle while every host offers a doorbell to a high ready and a
+  // grant is on the port. The outputs change only at clk edges, so the doorbells and the grant are taken at the next
+  // edge on both sides, the reset then clears them, and no handshake completes at a later edge while rst_n is low.
+  task automatic core_reset_at_handshake(input real offset);
+    logic [5:0] offered;
+    logic [5:0] seen;
+    longint edge_cycle;
+    longint accepted;
+    longint granted;
+    bit found;
+    string what;
+
+    what = $sformatf("core reset %0.2f clk cycles into the cycle", offset / period_ns);
+    wait_core_ready();
+    wait_cycles(4);
+
+    // eight VFs of each host's own shard backlogged for many grants
+    for (int i = 0; i < 8; i++) for (int h = 0; h < 4; h++) post(h, vf_of(h, 8 + i), 100000);
+
+    // with the grants flowing and the hosts idle, two more doorbells at every host, until a cycle opens with a grant
+    // and four high readies while every host still has a doorbell for the next edge
+    found = 0;
+    for (int attempt = 0; attempt < 40 && !found; attempt++) begin
+      for (int waited = 0; waited < 200 && !(hosts_idle() && host_ready == 4'b1111 && grant_valid); waited++)
+        @(posedge clk);
+      for (int h = 0; h < 4; h++) repeat (2) post(h, vf_of(h, 8 + attempt % 8), 64);
+      while (!found && !hosts_idle()) begin
+        @(posedge clk);
+        #(offset);
+        offered = {grant_active, grant_valid, host_ready};
+        found = offered == 6'b111111 && host_valid == 4'b1111;
+        for (int h = 0; h < 4; h++) found = found && host_queue[h].size() > 0;
+      end
+    end
+    check(found, {what, ": no cycle with a grant and four high readies"});
+    if (!found) begin
+      for (int h = 0; h < 4; h++) host_queue[h].delete();
+      drain(4000, what);
+      return;
+    end
+    edge_cycle = cycle;
+    granted = grants_seen;
+    rst_n = 1'b0;
+
+    // the outputs hold through the partners' sampling windows up to the edge
+    #0.001;
+    seen = {grant_active, grant_valid, host_ready};
+    check(seen == offered, $sformatf("%s: outputs went from %b to %b as rst_n fell", what, offered, seen));
+    @(negedge clk);
+    seen = {grant_active, grant_valid, host_ready};
+    check(seen == offered, $sformatf("%s: outputs went from %b to %b by the falling edge", what, offered, seen));
+    #(period_ns / 2.0 - 0.001);
+    seen = {grant_active, grant_valid, host_ready};
+    check(seen == offered, $sformatf("%s: outputs went from %b to %b by the next edge", what, offered, seen));
+    check(host_valid == 4'b1111, $sformatf("%s: host valids %b at the edge", what, host_valid));
+
+    // at the edge the hosts hand over their doorbells and the DMA engine takes the grant
+    @(negedge clk);
+    for (int h = 0; h < 4; h++)
+      check(host_accept_cycle[h] == edge_cycle, $sformatf("%s: host %0d doorbell not taken at the edge", what, h));
+    check(grants_seen - granted == 1 && last_grant_cycle == edge_cycle,
+          $sformatf("%s: %0d grants taken at the edge", what, grants_seen - granted));
+    seen = {grant_active, grant_valid, host_ready};
+    check(seen == 6'b000000, $sformatf("%s: outputs %b after the edge", what, seen));
+
+    // none at the later edges of the reset
+    accepted = doorbells_accepted;
+    granted = grants_seen;
+    repeat (CORE_RESET_MIN - 1) begin
+      @(posedge clk);
+      check(!grant_valid && !grant_active && (host_valid & host_ready) == 0,
+            $sformatf("%s: handshake at an edge while rst_n is low: grant_valid %b host_ready %b", what, grant_valid,
+                      host_ready));
+    end
+    #(offset);
+    rst_n = 1'b1;
+    check(doorbells_accepted == accepted && grants_seen == granted,
+          $sformatf("%s: %0d doorbells and %0d grants taken while rst_n was low", what, doorbells_accepted - accepted,
+                    grants_seen - granted));
+
+    // the doorbells that the hosts kept are granted after the sweep, and none that the reset cleared
+    wait_core_ready();
+    drain(4000, what);
+    check_counters({"after the ", what});
+  endtask
+
+  task automatic case_core_reset_handshake();
+    real offsets [3] = '{0.11, 0.28, 0.44};
+
+    foreach (offsets[i]) core_reset_at_handshake(offsets[i] * period_ns);
+  endtask
+
   task automatic case_reset_in_transfer();
     longint previous;
     longint accepted_at;
@@ -3913,6 +4005,7 @@ module iba_tb;
       "axi_reset_held_write": case_axi_reset_held_write();
       "axi_reset_in_core": case_axi_reset_in_core();
       "axi_core_reset_handshake": case_axi_core_reset_handshake();
+      "core_reset_handshake": case_core_reset_handshake();
       "reset_in_transfer": case_reset_in_transfer();
       "promote_excess": case_promote_excess();
       "paired_inprof_first": case_paired_inprof_first();
