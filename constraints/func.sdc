@@ -73,25 +73,21 @@ set_output_delay {*}[at_mean_arrival clk] -max 450 $scan_outputs
 set_output_delay {*}[at_mean_arrival clk] -min 0 $scan_outputs
 
 # asynchronous inputs
-# rst_n reaches the core synchronizer and the asynchronous clears of the host and grant handshake registers, and
-# axi_rst_n its own synchronizer and the asynchronous clears of the axi slave. Both are released at any time, so
-# they get no hold check. The bound of one period of their own clock keeps every clear of a domain within the
-# same cycle.
+# rst_n reaches the core synchronizer and, through one gate each, the data inputs of the port handshake registers.
+# axi_rst_n reaches its own synchronizer and the asynchronous clears of the axi slave. Both are released at any
+# time, so they get no hold check. The bound of one period of their own clock covers the synchronizers and keeps
+# every clear of the axi slave within the same cycle.
 set_max_delay 900.9 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 1801.8 -ignore_clock_latency -from [get_ports axi_rst_n]
 set_false_path -hold -from [get_ports axi_rst_n]
 
-# the axi readies take rst_n at the next axi_clk edge instead, so that the master and the slave see the same
-# handshake. An assertion in the first half of a clk cycle comes at least half a clk period before that edge.
+# the port handshake registers take rst_n at their next clock edge, so that each partner sees the same handshake
+# as the block. An assertion in the first half of a clk cycle comes at least half a clk period before the next edge
+# of either clock. The clk bound names the registers, since the core synchronizer needs no more than a period.
 set_max_delay 450.45 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks axi_clk]
-
-# rst_n's clears of the host and grant handshake registers are bounded at their clear pins, where the timing
-# analysis traces them, so that an assertion in the first half of a clk cycle clears these outputs within that
-# cycle; from the clear pin to the output pin the layout of run 028 takes 243 ps at most, traced with the clear
-# arcs enabled
-set_max_delay 207 -ignore_clock_latency -from [get_ports rst_n] \
-  -to [get_pins {u_intake.host_ready*/RESETN u_grant.grant_valid*/RESETN u_grant.grant_active*/RESETN}]
+set_max_delay 450.45 -ignore_clock_latency -from [get_ports rst_n] \
+  -to [get_pins {u_intake.host_ready*/D u_grant.grant_valid*/D u_grant.grant_active*/D}]
 
 # time_tick toggles at any time and enters a two-stage synchronizer, so it has no hold check. One core period
 # bounds its wire, well inside the four cycles between toggles.

@@ -87,13 +87,21 @@ module iba_grant
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // grant_active and grant_valid. rst_n reaches them only at a clk edge, so that the DMA engine and the block see
+  // the same handshake. its release comes while sweep_done is low, and the kit cell keeps it behind that one gate.
+  logic grant_enable;
+
+  AND2x2_ASAP7_75t_L u_grant_enable (
+    .A (rst_n),
+    .B (sweep_done),
+    .Y (grant_enable)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
       grant_active <= 1'b0;
-    end else if (rst) begin
-      grant_active <= 1'b0;
-    end else if (sweep_done) begin
-      grant_active <= 1'b1;
+    end else begin
+      grant_active <= grant_enable;
     end
   end
 
@@ -115,13 +123,11 @@ module iba_grant
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      grant_valid <= 1'b0;
-    end else if (rst) begin
+  always_ff @(posedge clk) begin
+    if (rst) begin
       grant_valid <= 1'b0;
     end else begin
-      grant_valid <= any_grant;
+      grant_valid <= grant_enable & any_grant;
     end
   end
 
@@ -154,5 +160,6 @@ module iba_grant
   assert property (@(posedge clk) disable iff (rst || !rst_n) spend |-> credit_count != 8'd0);
   assert property (@(posedge clk) disable iff (rst || !rst_n) credit_available == (credit_count != 8'd0));
   assert property (@(posedge clk) disable iff (rst || !rst_n) (gnt_valid & (gnt_valid - 1'b1)) == '0);
+  assert property (@(posedge clk) disable iff (rst) !rst_n |=> !grant_valid && !grant_active);
 
 endmodule

@@ -151,15 +151,22 @@ module iba_intake
     end
   end
 
-  // ready registered, cleared at the pin reset so no handshake completes into reset
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      host_ready <= '0;
-    end else if (rst) begin
+  // readies registered. rst_n reaches them only at a clk edge, so that the hosts and the block see the same
+  // handshake. its release comes while core_ready is low, and the kit cell keeps it behind that one gate.
+  logic ready_enable;
+
+  AND2x2_ASAP7_75t_L u_ready_enable (
+    .A (rst_n),
+    .B (core_ready),
+    .Y (ready_enable)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
       host_ready <= '0;
     end else begin
       for (int h = 0; h < 4; h++) begin
-        host_ready[h] <= core_ready & ~(head_valid_next[h] & spare_valid_next[h]);
+        host_ready[h] <= ready_enable & ~(head_valid_next[h] & spare_valid_next[h]);
       end
     end
   end
@@ -172,5 +179,6 @@ module iba_intake
   for (genvar s = 0; s < SHARDS; s++) begin : g_turn_check
     assert property (@(posedge clk) disable iff (rst || !rst_n) db_valid[s] |-> $onehot(turn[s]));
   end
+  assert property (@(posedge clk) disable iff (rst) !rst_n |=> host_ready == '0);
 
 endmodule

@@ -5,9 +5,9 @@ module nosaxa_iba
 ) (
   input  logic        clk,
   input  logic        axi_clk,
-  // each reset enters its synchronizer and clears the port handshake registers
-  /* verilator lint_off SYNCASYNCNET */
   input  logic        rst_n,
+  // the AXI reset enters its synchronizer and clears the slave's handshake registers
+  /* verilator lint_off SYNCASYNCNET */
   input  logic        axi_rst_n,
   /* verilator lint_on SYNCASYNCNET */
   input  logic        time_tick,

@@ -47,14 +47,14 @@ sources.VSS = [["M9", 46.160, 20.520], ["M9", 46.160, 26.520], ["M9", 46.160, 32
 [power.macro_mw]
 fakeregfile_64x64 = 2.0
 
-# the raw core reset clears the host and grant handshake registers at once, and the AXI readies take it at the
-# next axi_clk edge through one kit gate
+# the raw core reset reaches the host, grant and AXI handshake registers at their next clock edge, each group
+# through one kit gate
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
 to = ["u_intake.host_ready", "u_grant.grant_valid", "u_grant.grant_active", "u_axi.s_axi_awready", "u_axi.s_axi_wready", "u_axi.s_axi_arready"]
 modes = ["func"]
-reason = "the host and grant handshake registers are cleared asynchronously, within the cycle of an assertion in its first half as the SDC bounds it, and the synchronized reset holds them at the release. The AXI readies sample the assertion at the next axi_clk edge, at least half a clk period after it, as the SDC bounds it. The release reaches them only through a kit AND gate that core_ready holds low"
+reason = "the host readies, grant_valid and grant_active sample the assertion at the next clk edge and the AXI readies at the next axi_clk edge, at least half a clk period after an assertion in the first half of a clk cycle, as the SDC bounds it, so that each partner sees the same handshake as the block. The release reaches them only through a kit AND gate that core_ready (host and AXI readies) or sweep_done (grant_valid and grant_active) holds low, since the synchronized reset clears both at the fourth clk edge after the assertion, inside the reset's minimum length of eight clk cycles"
 
 # the raw AXI reset clears the slave's handshake outputs and hold flags together
 [[crossing]]
