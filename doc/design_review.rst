@@ -115,9 +115,11 @@ accepted (last table). A test is named by its testbench run
      - ``rst_n`` falls just after an edge with ``host0_ready`` high, and the
        host sees a handshake whose doorbell the reset clears.
      - serious
-     - The handshake outputs of every port are cleared asynchronously by
-       their domain's reset.
-     - ``reset_in_transfer``
+     - The host, grant and AXI handshake outputs take ``rst_n`` at their
+       next clock edge, so the host sees the handshake that the block takes,
+       and the reset clears that doorbell with the backlogs. ``axi_rst_n``
+       clears the AXI outputs asynchronously.
+     - ``reset_in_transfer``, ``core_reset_handshake``
 
 .. list-table:: Second review of the plan
    :header-rows: 1

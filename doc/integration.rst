@@ -27,17 +27,17 @@ Resets
 ``rst_n`` and ``axi_rst_n`` are asserted asynchronously and released
 through the block's own synchronizers. The chip's reset controller must
 assert each reset in the first half of a cycle of its domain clock.
-``rst_n`` then clears ``hostN_ready``, ``grant_valid`` and ``grant_active``
-within that cycle (the SDC bounds the clears), but a host or the DMA engine
-whose input budget ends after the fall can still see the handshake of the
-next edge. The reset then clears what that transfer carried, as it clears
-every earlier doorbell and credit. The AXI readies take ``rst_n`` at the
-next rising edge of ``axi_clk``, at least half a ``clk`` period after the
-assertion, so the master and the slave see the same handshake.
+``hostN_ready``, ``grant_valid`` and ``grant_active`` then take ``rst_n`` at
+the next rising edge of ``clk``, like the AXI readies at the next rising
+edge of ``axi_clk``, at least half a ``clk`` period after the assertion, so
+every partner sees the same handshake as the block.
 ``axi_rst_n`` must also reset the AXI master's interface, because the
 outputs that it clears can change inside the master's 990 ps budget. At
 power-up both resets are held until the clocks are stable and then for at
-least their minimum length. After that the two resets may be
+least their minimum length. ``hostN_ready``, ``grant_valid`` and
+``grant_active`` have no defined value before the first rising edge of
+``clk`` with ``rst_n`` low, so the hosts and the DMA engine must ignore
+them up to and including that edge. After that the two resets may be
 asserted and released in any order.
 
 .. list-table::

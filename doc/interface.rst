@@ -66,12 +66,12 @@ In the table ``N`` is 0 to 3.
      - out
      - 1
      - ``clk``
-     - Registered, cleared asynchronously by ``rst_n``
+     - Doorbell ready, registered
    * - ``grant_valid``
      - out
      - 1
      - ``clk``
-     - Registered, cleared asynchronously by ``rst_n``
+     - Grant valid, registered
    * - ``grant_vf``
      - out
      - 10
@@ -86,7 +86,7 @@ In the table ``N`` is 0 to 3.
      - out
      - 1
      - ``clk``
-     - Registered, cleared asynchronously by ``rst_n``
+     - Credit returns count while high, registered
    * - ``credit_return``
      - in
      - 1
@@ -173,9 +173,7 @@ In the table ``N`` is 0 to 3.
      -
      - Chain outputs
 
-The AXI ready and valid outputs are registered. ``awready``, ``wready``
-and ``arready`` are cleared asynchronously by ``rst_n`` or ``axi_rst_n``,
-and ``bvalid`` and ``rvalid`` by ``axi_rst_n`` only. The slave has no
+The AXI ready and valid outputs are registered. The slave has no
 protection ports.
 
 Host doorbell ports
@@ -419,18 +417,14 @@ Resets
 ------
 
 Both clocks must run while a reset is asserted, because the functional
-flip-flops reset synchronously. ``rst_n`` clears ``hostN_ready``,
-``grant_valid`` and ``grant_active`` asynchronously within the cycle in
-which it is asserted, and ``axi_rst_n`` clears every AXI ready and valid
-output within its cycle, so these transfers complete only at an edge
-before which their reset was high for the whole cycle. A host or the DMA
-engine whose input budget ends after the fall of ``hostN_ready`` or
-``grant_valid`` can still see the handshake of the next edge, and the reset
-then clears what it carried. ``awready``,
-``wready`` and ``arready`` take ``rst_n`` at the first rising edge of
-``axi_clk`` after it is asserted. An address or data transfer at that edge
-completes, and the slave takes none after it until the core is ready
-again. Resets may be asserted and released in any order.
+flip-flops reset synchronously. ``hostN_ready``, ``grant_valid`` and
+``grant_active`` take ``rst_n`` at the first rising edge of ``clk`` after
+it is asserted, like ``awready``, ``wready`` and ``arready`` at the first
+rising edge of ``axi_clk``. A transfer at that edge completes on both
+sides, and none completes after it until the core is ready again.
+``axi_rst_n`` clears every AXI ready and valid output within its cycle, so
+AXI transfers complete only at an edge before which it was high for the
+whole cycle. Resets may be asserted and released in any order.
 
 .. list-table::
    :header-rows: 1
@@ -443,11 +437,10 @@ again. Resets may be asserted and released in any order.
      - 8 ``clk`` cycles
      - Clears the intake, shards, selector, credit count, engine, global
        registers and time base. Then the sweep clears every configuration,
-       state and usage word. ``hostN_ready`` and ``grant_active`` fall in
-       the cycle of the reset, and ``awready``, ``wready`` and ``arready`` at
-       the next rising edge of ``axi_clk``. They stay low and no grant is
-       sent until the sweep ends, at most ``VFS_PER_SHARD + 8`` ``clk``
-       cycles after ``rst_n`` rises. The AXI slave keeps running.
+       state and usage word. ``hostN_ready``, ``grant_valid``,
+       ``grant_active`` and the AXI readies fall at their next clock edge
+       and stay low until the sweep ends, at most ``VFS_PER_SHARD + 8``
+       ``clk`` cycles after ``rst_n`` rises. The AXI slave keeps running.
    * - ``axi_rst_n``
      - 4 ``axi_clk`` cycles
      - Returns the AXI slave to idle and drops every response still owed,
@@ -518,19 +511,16 @@ Resets in the middle of a transfer
    * - Transfer and reset
      - Outcome
    * - Host doorbell, ``rst_n``
-     - ``hostN_ready`` falls in the cycle of the reset, so the block takes
-       no doorbell at the next edge. Doorbells transferred earlier are
-       cleared with the backlogs, and so is a doorbell that a host still
-       sees transferred at that edge. A host that sees no transfer keeps its
-       doorbell, which is transferred after the sweep.
+     - A doorbell offered to a high ``hostN_ready`` is transferred at the
+       next rising edge of ``clk`` and cleared with the backlogs, like every
+       doorbell transferred earlier. A doorbell not transferred by then
+       stays with its host and is transferred after the sweep.
    * - Grant, ``rst_n``
-     - ``grant_valid`` falls in the cycle of the reset, so the grant of that
-       cycle is not delivered, unless the DMA engine's input budget ends
-       after the fall and it still sees the grant. Grants delivered earlier
-       stand.
+     - A grant on the port is delivered at the next rising edge of ``clk``,
+       and it stands like every grant delivered earlier.
    * - Credit return, ``rst_n``
-     - ``grant_active`` falls in the cycle of the reset, and returns driven
-       from then on are ignored until it rises again.
+     - ``grant_active`` falls at the next rising edge of ``clk``, and
+       returns driven from then on are ignored until it rises again.
    * - AXI access not yet held, ``rst_n``
      - An address or data offered to a ready channel is taken at the first
        rising edge of ``axi_clk`` after the reset is asserted, and the

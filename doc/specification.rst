@@ -948,11 +948,16 @@ rises at edge ``VFS_PER_SHARD + 4`` (260 with four shards) and
 at the first ``axi_clk`` edge after ``grant_active``.
 
 Functional flip-flops reset synchronously, because no ASAP7 scan flip-flop
-has an asynchronous reset. Only the port handshake registers use the raw
-port reset as an asynchronous clear. Every clock gate's enable includes its
-domain's synchronous reset, so gated flip-flops see the reset. What a reset
-does at the ports, and each reset's minimum length, are given in the
-interface document.
+has an asynchronous reset. Only the AXI slave's ready, valid and hold
+registers use the raw ``axi_rst_n`` as an asynchronous clear.
+``hostN_ready``, ``grant_valid`` and ``grant_active`` take the raw ``rst_n``
+at a ``clk`` edge, like the AXI readies at an ``axi_clk`` edge, each group
+through a kit AND gate with ``core_ready`` or ``sweep_done``. The
+synchronized reset clears both at the fourth ``clk`` edge after an
+assertion, so the release of a reset of at least the minimum length stops at
+those gates. Every clock gate's enable includes its domain's synchronous
+reset, so gated flip-flops see the reset. What a reset does at the ports,
+and each reset's minimum length, are given in the interface document.
 
 The modes are ``func`` and ``shift``. In ``shift`` both clocks run at
 100 MHz from the tester, ``scan_mode`` and ``scan_en`` are high, and the 16
@@ -964,9 +969,9 @@ blocks the raw reset in ``func`` mode.
 Scan
 ~~~~
 
-Scan flip-flops replace every functional flip-flop except 26, which stay out
+Scan flip-flops replace every functional flip-flop except 23, which stay out
 of the chains. These are the reset and tick synchronizers, the reset branch
-registers and the asynchronously cleared handshake registers. The 16 chains
+registers and the AXI slave's asynchronously cleared registers. The 16 chains
 hold 1,298 or 1,299 flip-flops each and are stitched by location after
 global placement. The 119 ``axi_clk`` flip-flops close the last chain,
 where the last ``clk`` flip-flop drives the first ``axi_clk`` flip-flop
