@@ -178,8 +178,10 @@ module iba_tb;
   always @(posedge clk) cycle <= cycle + 1;
   always @(posedge axi_clk) axi_cycle <= axi_cycle + 1;
 
-  // reset observation: a transfer may complete only after a whole cycle of its reset high
+  // reset observation. Host and grant transfers may complete at the first clk edge that samples rst_n low but at no
+  // later one, and an AXI transfer only after a whole cycle of axi_rst_n high.
   bit core_reset_touched = 1;
+  bit core_reset_sampled = 0;
   bit axi_reset_touched_clk = 1;
   bit axi_reset_touched = 1;
   bit core_reset_sampled_axi = 1;
@@ -190,10 +192,22 @@ module iba_tb;
   int sweep_cycles_seen = -1;
   longint axi_release_cycle = -1;
 
+  longint core_reset_ticks = 0;
+  bit model_reset_due = 0;
+
   always @(negedge rst_n) begin
     core_reset_touched = 1;
-    model.reset(ticks);
-    grants_since_reset = 0;
+    core_reset_ticks = ticks;
+    model_reset_due = 1;
+  end
+
+  // the model forgets the core's state only after the first edge that samples rst_n low, whose handshakes complete
+  always @(negedge clk) begin
+    if (model_reset_due && core_reset_sampled) begin
+      model.reset(core_reset_ticks);
+      grants_since_reset = 0;
+      model_reset_due = 0;
+    end
   end
 
   int axi_reset_count = 0;
@@ -263,7 +277,7 @@ module iba_tb;
   always @(posedge clk) begin
     for (int h = 0; h < 4; h++) begin
       if (judging && host_valid[h] && host_ready[h]) begin
-        check(!core_reset_touched, $sformatf("host %0d transfer completed at an edge after reset", h));
+        check(!core_reset_sampled, $sformatf("host %0d transfer after an edge that sampled the core reset", h));
         model.doorbell(host_vf[h], host_bytes[h], cycle);
         host_accept_cycle[h] = cycle;
         doorbells_accepted++;
@@ -383,7 +397,7 @@ module iba_tb;
     int shard;
 
     if (judging && grant_valid) begin
-      check(!core_reset_touched, "grant delivered at an edge after reset");
+      check(!core_reset_sampled, "grant delivered after an edge that sampled the core reset");
       check(grant_active, "grant while grant_active is low");
       check(!$isunknown(grant_vf) && !$isunknown(grant_bytes), "grant fields unknown");
       shard = grant_vf % shards;
@@ -410,11 +424,12 @@ module iba_tb;
   // port checks in every cycle
   always @(posedge clk) begin
     if (judging) begin
-      check(!$isunknown({host_ready, grant_valid, grant_active}), "control output unknown");
-      if (!rst_n || core_reset_touched) begin
-        check(host_ready == 0, "host ready while core reset is or was asserted in this cycle");
-        check(!grant_valid, "grant_valid while core reset is or was asserted in this cycle");
-        check(!grant_active, "grant_active while core reset is or was asserted in this cycle");
+      // the first edge resets these outputs, so they are known from the second
+      check(cycle == 0 || !$isunknown({host_ready, grant_valid, grant_active}), "control output unknown");
+      if (core_reset_sampled) begin
+        check(host_ready == 0, "host ready after an edge that sampled the core reset");
+        check(!grant_valid, "grant_valid after an edge that sampled the core reset");
+        check(!grant_active, "grant_active after an edge that sampled the core reset");
       end
       if (rst_n && !core_ready_seen && core_release_cycle >= 0) begin
         check(!grant_valid, "grant before grant_active");
@@ -453,6 +468,7 @@ module iba_tb;
     end
 
     if (rst_n) core_reset_touched = 0;
+    core_reset_sampled <= !rst_n;
     if (axi_rst_n) axi_reset_touched_clk = 0;
   end
 
@@ -2161,6 +2177,98 @@ module iba_tb;
       core_reset_under_handshake(offsets[i] * period_ns, 1);
       core_reset_under_handshake(offsets[i] * period_ns, 0);
     end
+  endtask
+
+  // rst_n falls at a point of the first half of a clk cycle while every host offers a doorbell to a high ready and a
+  // grant is on the port. The outputs change only at clk edges, so the doorbells and the grant are taken at the next
+  // edge on both sides, the reset then clears them, and no handshake completes at a later edge while rst_n is low.
+  task automatic core_reset_at_handshake(input real offset);
+    logic [5:0] offered;
+    logic [5:0] seen;
+    longint edge_cycle;
+    longint accepted;
+    longint granted;
+    bit found;
+    string what;
+
+    what = $sformatf("core reset %0.2f clk cycles into the cycle", offset / period_ns);
+    wait_core_ready();
+    wait_cycles(4);
+
+    // eight VFs of each host's own shard backlogged for many grants
+    for (int i = 0; i < 8; i++) for (int h = 0; h < 4; h++) post(h, vf_of(h, 8 + i), 100000);
+
+    // with the grants flowing and the hosts idle, two more doorbells at every host, until a cycle opens with a grant
+    // and four high readies while every host still has a doorbell for the next edge
+    found = 0;
+    for (int attempt = 0; attempt < 40 && !found; attempt++) begin
+      for (int waited = 0; waited < 200 && !(hosts_idle() && host_ready == 4'b1111 && grant_valid); waited++)
+        @(posedge clk);
+      for (int h = 0; h < 4; h++) repeat (2) post(h, vf_of(h, 8 + attempt % 8), 64);
+      while (!found && !hosts_idle()) begin
+        @(posedge clk);
+        #(offset);
+        offered = {grant_active, grant_valid, host_ready};
+        found = offered == 6'b111111 && host_valid == 4'b1111;
+        for (int h = 0; h < 4; h++) found = found && host_queue[h].size() > 0;
+      end
+    end
+    check(found, {what, ": no cycle with a grant and four high readies"});
+    if (!found) begin
+      for (int h = 0; h < 4; h++) host_queue[h].delete();
+      drain(4000, what);
+      return;
+    end
+    edge_cycle = cycle;
+    granted = grants_seen;
+    rst_n = 1'b0;
+
+    // the outputs hold through the partners' sampling windows up to the edge
+    #0.001;
+    seen = {grant_active, grant_valid, host_ready};
+    check(seen == offered, $sformatf("%s: outputs went from %b to %b as rst_n fell", what, offered, seen));
+    @(negedge clk);
+    seen = {grant_active, grant_valid, host_ready};
+    check(seen == offered, $sformatf("%s: outputs went from %b to %b by the falling edge", what, offered, seen));
+    #(period_ns / 2.0 - 0.001);
+    seen = {grant_active, grant_valid, host_ready};
+    check(seen == offered, $sformatf("%s: outputs went from %b to %b by the next edge", what, offered, seen));
+    check(host_valid == 4'b1111, $sformatf("%s: host valids %b at the edge", what, host_valid));
+
+    // at the edge the hosts hand over their doorbells and the DMA engine takes the grant
+    @(negedge clk);
+    for (int h = 0; h < 4; h++)
+      check(host_accept_cycle[h] == edge_cycle, $sformatf("%s: host %0d doorbell not taken at the edge", what, h));
+    check(grants_seen - granted == 1 && last_grant_cycle == edge_cycle,
+          $sformatf("%s: %0d grants taken at the edge", what, grants_seen - granted));
+    seen = {grant_active, grant_valid, host_ready};
+    check(seen == 6'b000000, $sformatf("%s: outputs %b after the edge", what, seen));
+
+    // none at the later edges of the reset
+    accepted = doorbells_accepted;
+    granted = grants_seen;
+    repeat (CORE_RESET_MIN - 1) begin
+      @(posedge clk);
+      check(!grant_valid && !grant_active && (host_valid & host_ready) == 0,
+            $sformatf("%s: handshake at an edge while rst_n is low: grant_valid %b host_ready %b", what, grant_valid,
+                      host_ready));
+    end
+    #(offset);
+    rst_n = 1'b1;
+    check(doorbells_accepted == accepted && grants_seen == granted,
+          $sformatf("%s: %0d doorbells and %0d grants taken while rst_n was low", what, doorbells_accepted - accepted,
+                    grants_seen - granted));
+
+    // the doorbells that the hosts kept are granted after the sweep, and none that the reset cleared
+    wait_core_ready();
+    drain(4000, what);
+    check_counters({"after the ", what});
+  endtask
+
+  task automatic case_core_reset_handshake();
+    real offsets [3] = '{0.11, 0.28, 0.44};
+
+    foreach (offsets[i]) core_reset_at_handshake(offsets[i] * period_ns);
   endtask
 
   task automatic case_reset_in_transfer();
@@ -4021,6 +4129,7 @@ module iba_tb;
       "axi_reset_held_write": case_axi_reset_held_write();
       "axi_reset_in_core": case_axi_reset_in_core();
       "axi_core_reset_handshake": case_axi_core_reset_handshake();
+      "core_reset_handshake": case_core_reset_handshake();
       "reset_in_transfer": case_reset_in_transfer();
       "promote_excess": case_promote_excess();
       "paired_inprof_first": case_paired_inprof_first();
