@@ -36,7 +36,7 @@ proc marker_boxes {report} {
   set boxes {}
   set handle [open $report]
   foreach line [split [read $handle] "\n"] {
-    if {[regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $line match x0 y0 x1 y1]} {
+    if {[regexp {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\)} $line match x0 y0 x1 y1]} {
       lappend boxes [list $x0 $y0 $x1 $y1]
     }
   }
@@ -90,6 +90,21 @@ proc route_touched {touched report} {
     detailed_route {*}$route_args
   }
   if {[overflow_count $report] > 0} {
+    detailed_route {*}$route_args
+  }
+
+  # a pin that the router still cannot reach: the cells beside the markers move two sites, as in the route
+  # stage, and the nets whose pins moved are routed afresh
+  if {[overflow_count $report] > 0} {
+    set shapes [net_shapes]
+    global_route -start_incremental
+    puts "eco: [move_off_markers [marker_boxes $report]] cells moved off the markers left after routing"
+    detailed_placement
+    foreach name [touched_nets $shapes [net_shapes]] {
+      set wire [[[ord::get_db_block] findNet $name] getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental
     detailed_route {*}$route_args
   }
 }

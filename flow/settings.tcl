@@ -132,8 +132,8 @@ set scan_band_height 10.8
 set scan_port_buffer BUFx2_ASAP7_75t_L
 
 # clock tree
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_max_skew 30
 # the builder's bound holds its own reserve for legalizing and routing, and it spends what is left of it on
 # purpose: at 30 ps the tree itself came to 25 ps
