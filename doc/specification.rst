@@ -989,8 +989,8 @@ Scan
 Scan flip-flops replace every functional flip-flop except 23, which stay out
 of the chains. These are the reset and tick synchronizers, the reset branch
 registers and the AXI slave's asynchronously cleared registers. The 16 chains
-hold 1,298 or 1,299 flip-flops each and are stitched by location after
-global placement. The 119 ``axi_clk`` flip-flops close the last chain,
+hold 1,350 or 1,351 flip-flops each (run 032) and are stitched by location
+after global placement. The 116 ``axi_clk`` flip-flops close the last chain,
 where the last ``clk`` flip-flop drives the first ``axi_clk`` flip-flop
 directly. No lockup latch is needed there, because the ``axi_clk`` tree is
 far shorter than the ``clk`` tree, so the capturing flip-flop is always
@@ -1174,17 +1174,18 @@ Clock tree
 centre of the L, with its wires estimated on M5. The macros' clock pins are
 ordinary sinks of the register tree, which is built to a skew of 20 ps so
 that legalization and routing stay within the 30 ps target. ``axi_clk``
-has a small tree beside the AXI logic.
+has a small tree beside the AXI logic. Both trees are built from SLVT
+buffers.
 
 The insertion delay is set by distance. The farthest flip-flops, at the
 south-east end of shard 3, lie about 410 um from the ``clk`` pin along the
-tree, which takes nine buffer levels. A tree without the centre root
-buffer, larger clusters at the leaves and larger buffers were all later at
-the clock tree stage (run 014), and so were a tree from the root buffer's
-net alone, trunk wires at twice the width and a tighter bound (run 016).
-On the final layout (run 028) the tree meets the insertion bound with
-0.3 ps to spare; the same scripts missed it on earlier placements, so the
-margin depends on the placement.
+tree, which takes nine buffer levels, and the buffers take most of the
+delay. With LVT buffers the tree missed the insertion bound on most
+placements (315.2 ps in run 016, 320.8 ps in run 032), and a tree without
+the centre root buffer, larger clusters at the leaves, larger buffers, a
+tree from the root buffer's net alone, trunk wires at twice the width and a
+tighter bound were all later (runs 014 and 016). SLVT buffers bring it to
+239.5 ps (run 032).
 
 The trees are held to the targets below at the slow corner, on extracted
 wires and without derates. The insertion bound keeps the 5% early and late
@@ -1196,16 +1197,16 @@ derates on the clock paths, about a tenth of the insertion delay, near the
 
    * - target
      - bound
-     - final layout (run 028; make check_clock in run 030)
+     - final layout (run 032, make check_clock)
    * - skew among the flip-flops of one clock
      - 30 ps
-     - 13.9 ps (``clk``), 1.2 ps (``axi_clk``)
+     - 17.3 ps (``clk``), 3.7 ps (``axi_clk``)
    * - insertion delay to any flip-flop
      - 300 ps
-     - 299.7 ps (``clk``), 114.2 ps (``axi_clk``)
+     - 239.5 ps (``clk``), 98.8 ps (``axi_clk``)
    * - macro clock pins against the flip-flops
      - within 30 ps of their range
-     - 287.7 to 298.4 ps, against 285.8 to 299.7 ps
+     - 225.6 to 239.6 ps, against 222.2 to 239.5 ps
 
 Timing budgets
 --------------
@@ -1266,8 +1267,9 @@ area budget.
 Threshold voltage
 ~~~~~~~~~~~~~~~~~
 
-LVT is the base threshold. SLVT is used only where a path needs it and stays
-within the specification's limit of 25% of the cells.
+LVT is the base threshold. SLVT is used only where a path needs it and for
+the clock tree buffers, and stays within the specification's limit of 25% of
+the cells.
 
 Reserved room for the late ECO
 ------------------------------
