@@ -413,3 +413,30 @@ the stage did not produce the figure.
      - \-
      - 0
      - \-
+   * - 032 (release 1.1 mends, first layout, LVT clock tree)
+     - 6c49e50
+     - detailed route; the own clock check refused the insertion delay (305.3 to 320.8 ps)
+     - +14.9
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 28,219
+   * - 032 (SLVT clock tree, before the ECO stage's marker fix)
+     - f68c909's clock settings
+     - ECO stage; one open left at a repair buffer's pin
+     - \-
+     - \-
+     - \-
+     - 0
+     - 1
+     - 28,219
+   * - 032 (release 1.1 mends, final layout)
+     - f68c909, views ad49713
+     - GDS, hand-off views and own checks, all passed
+     - +23.2
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 28,219
