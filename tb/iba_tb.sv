@@ -182,6 +182,9 @@ module iba_tb;
   // later one, and an AXI transfer only after a whole cycle of axi_rst_n high.
   bit core_reset_touched = 1;
   bit core_reset_sampled = 0;
+  // at power-up the host and grant outputs are undefined until the first clk edge that samples rst_n low, and the
+  // partners ignore them up to and including that edge
+  bit outputs_defined = 0;
   bit axi_reset_touched_clk = 1;
   bit axi_reset_touched = 1;
   bit core_reset_sampled_axi = 1;
@@ -276,13 +279,13 @@ module iba_tb;
 
   always @(posedge clk) begin
     for (int h = 0; h < 4; h++) begin
-      if (judging && host_valid[h] && host_ready[h]) begin
+      if (judging && outputs_defined && host_valid[h] && host_ready[h]) begin
         check(!core_reset_sampled, $sformatf("host %0d transfer after an edge that sampled the core reset", h));
         model.doorbell(host_vf[h], host_bytes[h], cycle);
         host_accept_cycle[h] = cycle;
         doorbells_accepted++;
       end
-      if (host_valid[h] && host_ready[h] && host_queue[h].size() > 0) void'(host_queue[h].pop_front());
+      if (outputs_defined && host_valid[h] && host_ready[h] && host_queue[h].size() > 0) void'(host_queue[h].pop_front());
     end
   end
 
@@ -350,9 +353,9 @@ module iba_tb;
       if (credit_expected == 255) over_return_expected = 1;
       else credit_expected++;
     end
-    if (judging && grant_valid) credit_expected--;
+    if (judging && outputs_defined && grant_valid) credit_expected--;
 
-    if (grant_valid && judging) begin
+    if (grant_valid && judging && outputs_defined) begin
       dma_occupancy++;
       if (dma_occupancy > QUEUE_DEPTH) fail("grant beyond the credits of a 16-entry queue");
     end
@@ -396,7 +399,7 @@ module iba_tb;
     string message;
     int shard;
 
-    if (judging && grant_valid) begin
+    if (judging && outputs_defined && grant_valid) begin
       check(!core_reset_sampled, "grant delivered after an edge that sampled the core reset");
       check(grant_active, "grant while grant_active is low");
       check(!$isunknown(grant_vf) && !$isunknown(grant_bytes), "grant fields unknown");
@@ -424,8 +427,7 @@ module iba_tb;
   // port checks in every cycle
   always @(posedge clk) begin
     if (judging) begin
-      // the first edge resets these outputs, so they are known from the second
-      check(cycle == 0 || !$isunknown({host_ready, grant_valid, grant_active}), "control output unknown");
+      check(!outputs_defined || !$isunknown({host_ready, grant_valid, grant_active}), "control output unknown");
       if (core_reset_sampled) begin
         check(host_ready == 0, "host ready after an edge that sampled the core reset");
         check(!grant_valid, "grant_valid after an edge that sampled the core reset");
@@ -469,6 +471,7 @@ module iba_tb;
 
     if (rst_n) core_reset_touched = 0;
     core_reset_sampled <= !rst_n;
+    if (!rst_n) outputs_defined <= 1;
     if (axi_rst_n) axi_reset_touched_clk = 0;
   end
 
