@@ -325,7 +325,7 @@ accepted (last table). A test is named by its testbench run
        room. The frozen rule would have promoted there.
      - serious
      - Fixed: promotions enter the in-profile queue and are refused only
-       while it holds four keys, whatever the excess queue holds; first keys
+       while it holds three keys, whatever the excess queue holds; first keys
        that find the excess queue at its limit are owed instead of holding
        the doorbell path
      - bench run ``held_queue_rate`` (prints

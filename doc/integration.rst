@@ -173,9 +173,9 @@ timing views give. The specification gives no figure for the
 ``fakeregfile_64x64``, so it is taken at the 2.0 mW of the
 ``fakeregfile_128x64`` as an estimate, since it has the same width and is
 read and written as often. Cell and macro power come from the activity of
-the sustained-workload testbench run, which gives 322.4 mW on the final
-layout (run 028, measured in the sign-off run 030; estimate on typical-only
-memory views), and the drop is 2.83% on VDD and 2.34% on VSS.
+the sustained-workload testbench run, which gives 325.7 mW on the final
+layout (run 032, measured in the sign-off run 034; estimate on typical-only
+memory views), and the drop is 2.84% on VDD and 2.35% on VSS.
 
 The block assumes the package's bumps on its M9 mesh in a 50 um grid for
 each rail, the VSS bumps 25 um east of the VDD bumps, with the array centred

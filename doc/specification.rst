@@ -1156,8 +1156,8 @@ and the macro grid's M5 straps to their M4 stripes. With M6 and M7 at 12 um
 the drop reached 6.5% on VDD and 7.1% on VSS at memory pins (run 013).
 Halving the M6 pitch removed about half of it, and the M7 pitch and the
 denser M5 over the memories most of the rest. M5 in the core and the mesh
-were already dense enough. On the final layout (run 028, measured in the
-sign-off run 030) the drop is 2.83% on VDD and 2.34% on VSS at 322.4 mW
+were already dense enough. On the final layout (run 032, measured in the
+sign-off run 034) the drop is 2.84% on VDD and 2.35% on VSS at 325.7 mW
 (estimate on typical-only memory views).
 
 For the static drop analysis the package's bumps land on M9. Each rail's

@@ -440,3 +440,21 @@ the stage did not produce the figure.
      - 0
      - 0
      - 28,219
+   * - 033 (whole sign-off run of run 032's layout)
+     - a83ca7b
+     - 26 checks passed, gatesim failed on the testbench's power-up grant; stopped during mutants
+     - +26.2
+     - 0
+     - +6.5
+     - \-
+     - 0
+     - \-
+   * - 034 (whole sign-off run of run 032's layout)
+     - 66547e9
+     - SIGNOFF PASS, 29 checks passed (the command's slack and drc checks)
+     - +26.2
+     - 0
+     - +6.5
+     - \-
+     - 0
+     - \-

@@ -534,10 +534,12 @@ package iba_model_pkg;
       return -64'sd1000000;
     endfunction
 
-    // whether the newcomer of a doorbell at the given cycle can have found four keys in the shard's excess queue.
-    // That queue feeds the heap one key in two cycles, so without a pick of the shard nearby, a heap that can fill
-    // or a key owed before, it holds four keys only after a burst of eight newcomers, not counting the in-profile
-    // keys that the in-profile queue takes. Promotion keys in the in-profile queue are not counted.
+    // whether the newcomer of a doorbell at the given cycle can have found no room for its key: an excess key four
+    // keys in the shard's excess queue, an in-profile key two in the in-profile queue. Each queue feeds the heap one
+    // key in two cycles, so without a pick of the shard nearby, a heap that can fill or a key owed before, the excess
+    // queue holds four keys only after a burst of eight excess newcomers, and the in-profile queue two only after a
+    // burst of in-profile newcomers that outruns the heap steps. Promotion keys in the in-profile queue are not
+    // counted.
     function bit owe_possible(int shard, longint first, int v, bit inprof, int self);
       longint last;
       longint since;
