@@ -113,6 +113,18 @@ min = 95
 figure = "bench_committed_rate_inprof_burst_pct"
 min = 95
 
+# and, under that load, a shard with several committed-rate VFs whose promotions and keys meet those of the
+# other VFs at once; the least share of these VFs counts
+[[goal]]
+figure = "bench_committed_rate_inprof_many_pct"
+min = 95
+
+# and, under that load, one byte posted to another VF of the shard whenever a host port is free, so that a
+# doorbell waits for every RMW slot that a grant leaves
+[[goal]]
+figure = "bench_committed_rate_doorbell_flood_pct"
+min = 95
+
 # outline fixed at RTL freeze: the 1.5:1 bounding box of the L whose core holds the routed design at 62%
 [[goal]]
 figure = "die_area_um2"
