@@ -628,7 +628,7 @@ Throughput
    * - Backlog in two or more shards, each with three or more backlogged VFs
      - One per cycle, less a rare cycle in which every shard that may be picked has its head withdrawn at once
    * - Backlog in one shard only
-     - One every two cycles
+     - One every two cycles, less a rare cycle in which the head is withdrawn after the pick of a paired VF
    * - One backlogged VF
      - One every six cycles, the VF's own loop through the shard
 
