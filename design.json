@@ -70,6 +70,8 @@
       "+test=insert_burst,back_to_back,credit_starve,promote_full_heap,promote_queue_bound,owed_scan",
       "+test=vtime_classes,stale_tag,shard_drift,drift_wrap,floor_hold,bin_walk",
       "+test=long_wait,promote_excess,committed_rate,paired_inprof_first,paired_excess_first,paired_refill,rare_pick_rate,held_queue_rate,inprof_burst_rate",
+      "+test=inprof_many_rate",
+      "+test=doorbell_flood_rate",
       "+test=credit_reset,len_fixed,backlog_overflow,promote_refused,grant_beyond_backlog,usage_bits",
       "+test=inverse_range",
       "+test=axi_resets,axi_under_load,axi_one_response,axi_reset_held_write,axi_reset_in_core,axi_core_reset_handshake",

@@ -328,7 +328,10 @@ module iba_tb;
     return 1;
   endfunction
 
-  // DMA engine: a grant queue of sixteen entries that returns one credit per free entry
+  // DMA engine: a grant queue of sixteen entries that returns one credit per free entry. A load that lengthens the
+  // queue while grant_active is high gets the credits of the added entries, as if they had been free at the start
+  int dma_entries = QUEUE_DEPTH;
+  int dma_entries_returned = QUEUE_DEPTH;
   int dma_occupancy = 0;
   int dma_owed = 0;
   bit dma_started = 0;
@@ -357,7 +360,7 @@ module iba_tb;
 
     if (grant_valid && judging && outputs_defined) begin
       dma_occupancy++;
-      if (dma_occupancy > QUEUE_DEPTH) fail("grant beyond the credits of a 16-entry queue");
+      if (dma_occupancy > dma_entries) fail($sformatf("grant beyond the credits of a %0d-entry queue", dma_entries));
     end
     if (dma_drain && dma_occupancy > 0 && (cycle % dma_drain_every) == 0) begin
       dma_occupancy--;
@@ -368,7 +371,11 @@ module iba_tb;
       dma_owed = 0;
     end else if (!dma_started) begin
       dma_started = 1;
-      dma_owed = QUEUE_DEPTH - dma_occupancy;
+      dma_owed = dma_entries - dma_occupancy;
+      dma_entries_returned = dma_entries;
+    end else if (dma_entries > dma_entries_returned) begin
+      dma_owed += dma_entries - dma_entries_returned;
+      dma_entries_returned = dma_entries;
     end
     drive = dma_started && dma_owed > 0 && (!dma_hold || dma_budget > 0);
     if (drive) begin
@@ -726,6 +733,7 @@ module iba_tb;
   endtask
 
   function automatic void dma_reset_state();
+    dma_entries = QUEUE_DEPTH;
     dma_hold = 0;
     dma_drain = 1;
     dma_drain_every = 1;
@@ -3680,12 +3688,14 @@ module iba_tb;
     return vf_of(shard, vfs_per_shard / 2 + 1);
   endfunction
 
-  task automatic committed_setup(input int vf);
+  task automatic committed_setup(input int vfs [$]);
     check(COMMITTED_BURST >= COMMITTED_RATE * (WALK_CYCLES / 4) + 2 * GRANT_MAX,
           "bench: burst below the committed-rate condition at one tick in four cycles");
-    set_config(vf, 1, COMMITTED_RATE);
-    set_config(vf, 2, COMMITTED_BURST);
-    set_config(vf, 3, 65535);
+    foreach (vfs[i]) begin
+      set_config(vfs[i], 1, COMMITTED_RATE);
+      set_config(vfs[i], 2, COMMITTED_BURST);
+      set_config(vfs[i], 3, 65535);
+    end
     tick_exact = 1;
     tick_interval = 4;
     tick_enable = 1;
@@ -3713,7 +3723,7 @@ module iba_tb;
         set_config(vf_of(s, k), 3, 4096);
       end
     end
-    committed_setup(committed);
+    committed_setup('{committed});
 
     dma_hold = 1;
     post_backlog(0, committed, 4096 * 1900);
@@ -3780,7 +3790,7 @@ module iba_tb;
 
     shard = 2;
     committed = committed_vf(shard);
-    committed_setup(committed);
+    committed_setup('{committed});
 
     dma_hold = 1;
     post_backlog(0, committed, 4096 * 1900);
@@ -3877,32 +3887,50 @@ module iba_tb;
   endtask
 
   // four hosts keep backlogging idle VFs of a shard with one burst each, while software fills the bucket of one
-  // idle VF with a committed rate after another; a VF whose token write is under way gets no doorbell
+  // idle VF with a committed rate after another; a VF whose token write is under way gets no doorbell. With flood
+  // set, a port left with nothing to send posts one byte to the next VF of the shard that holds a grant length
   bit bursts_on = 0;
   bit token_write_vf [VFS];
+  longint flood_doorbells = 0;
 
   function automatic bit doorbell_waiting(int vf);
     for (int h = 0; h < 4; h++) foreach (host_queue[h][i]) if (host_queue[h][i].vf == vf) return 1;
     return 0;
   endfunction
 
-  task automatic burst_stream(input int shard, input int bytes, input int skip);
+  task automatic burst_stream(input int shard, input int bytes, input int skip [$], input bit flood = 0);
     bursts_on = 1;
     background_running += 2;
     fork
       begin
         int next_local;
+        int next_flood;
         next_local = 0;
+        next_flood = 0;
         while (bursts_on) begin
           @(posedge clk);
           for (int host = 0; host < 4; host++) begin
+            bit posted;
             if (!bursts_on || host_queue[host].size() >= 2) continue;
+            posted = 0;
             for (int tries = 0; tries < vfs_per_shard; tries++) begin
               int vf;
               vf = vf_of(shard, next_local);
               next_local = (next_local + 1) % vfs_per_shard;
-              if (vf != skip && model.vf[vf].backlog() == 0 && !doorbell_waiting(vf) && !token_write_vf[vf]) begin
+              if (!(vf inside {skip}) && model.vf[vf].backlog() == 0 && !doorbell_waiting(vf) && !token_write_vf[vf]) begin
                 post(host, vf, bytes);
+                posted = 1;
+                break;
+              end
+            end
+            if (!flood || posted || host_queue[host].size() > 0) continue;
+            for (int tries = 0; tries < vfs_per_shard; tries++) begin
+              int vf;
+              vf = vf_of(shard, next_flood);
+              next_flood = (next_flood + 1) % vfs_per_shard;
+              if (!(vf inside {skip}) && model.vf[vf].backlog() >= GRANT_MAX) begin
+                post(host, vf, 1);
+                flood_doorbells++;
                 break;
               end
             end
@@ -3918,7 +3946,7 @@ module iba_tb;
           @(posedge clk);
           vf = vf_of(shard, next_local);
           next_local = (next_local + 1) % vfs_per_shard;
-          if (vf != skip && model.vf[vf].burst > 0 && model.vf[vf].backlog() == 0 && !doorbell_waiting(vf)) begin
+          if (!(vf inside {skip}) && model.vf[vf].burst > 0 && model.vf[vf].backlog() == 0 && !doorbell_waiting(vf)) begin
             token_write_vf[vf] = 1;
             write_tokens(vf, 65535);
             token_write_vf[vf] = 0;
@@ -3958,14 +3986,14 @@ module iba_tb;
       write_tokens(vf_of(shard, k), 65535);
     end
     for (int s = 0; s < shards; s++) if (s != shard) for (int k = 0; k < 8; k++) set_config(vf_of(s, k), 3, 256);
-    committed_setup(committed);
+    committed_setup('{committed});
 
     dma_hold = 1;
     post_backlog(0, committed, 4096 * 1900);
     for (int s = 0; s < shards; s++) if (s != shard) for (int k = 0; k < 8; k++) post_backlog((s + k) % 4, vf_of(s, k), 4096 * 1900);
     wait_accepted(20000);
     dma_hold = 0;
-    burst_stream(shard, 8 * GRANT_MAX, committed);
+    burst_stream(shard, 8 * GRANT_MAX, '{committed});
 
     // two walks of warm-up, then ten measured
     wait_cycles(2 * WALK_CYCLES);
@@ -3993,6 +4021,165 @@ module iba_tb;
              grants_per_shard[shard] - start_picks - (model.vf[committed].grants - start_own), cycle - start_cycle);
     $display("FIGURE committed_rate_inprof_burst_pct %0d", figure);
     check(figure >= 95, $sformatf("VF %0d received %0d%% of its committed rate beside VFs in profile in bursts",
+                                  committed, figure));
+    bursts_on = 0;
+    while (background_running > 0) @(posedge clk);
+    tick_enable = 0;
+    tick_exact = 0;
+  endtask
+
+  // shares of several VFs' committed rate over the same scrub walks, in percent, and each VF's longest run of cycles
+  // without a grant
+  task automatic walk_shares(input int vfs [$], input int rate, input int walks, input string what, output int shares [$],
+                             output longint gaps [$]);
+    longint start_cycle;
+    longint start_ticks;
+    longint start_bytes [$];
+    longint window_ticks;
+    longint window_bytes;
+
+    start_cycle = cycle;
+    start_ticks = ticks_now();
+    foreach (vfs[i]) begin
+      start_bytes.push_back(model.vf[vfs[i]].granted);
+      gaps.push_back(0);
+    end
+    repeat (walks * WALK_CYCLES) begin
+      @(posedge clk);
+      foreach (vfs[i]) gaps[i] = larger(gaps[i], cycle - larger(start_cycle, last_grant_of_vf[vfs[i]]));
+    end
+    window_ticks = ticks_now() - start_ticks;
+    check(window_ticks > 0, $sformatf("%s: no meter tick in %0d scrub walks", what, walks));
+
+    foreach (vfs[i]) begin
+      window_bytes = model.vf[vfs[i]].granted - start_bytes[i];
+      shares.push_back(window_ticks > 0 ? int'(window_bytes * 100 / (longint'(rate) * window_ticks)) : 0);
+      $display("%s: VF %0d received %0d bytes in %0d ticks at %0d bytes per tick, %0d%%, %0d cycles without a grant at most",
+               what, vfs[i], window_bytes, window_ticks, rate, shares[i], gaps[i]);
+    end
+  endtask
+
+  // eight committed-rate VFs spread over one shard whose other VFs but eight have committed rates of their own,
+  // summing to about 6,800 bytes per tick against the shard's 8,192, and come in profile in bursts of eight grants,
+  // while each other shard holds eight excess VFs at the smallest inverse
+  task automatic case_inprof_many_rate();
+    int shard;
+    int committed [$];
+    int burst_rate;
+    int shares [$];
+    longint gaps [$];
+    int least;
+    int longest;
+    longint start_cycle;
+    longint start_picks;
+    longint start_own;
+    longint own;
+    int figure;
+
+    shard = 3;
+    burst_rate = shards == 4 ? 25 : 55;
+    for (int k = 0; k < 8; k++) committed.push_back(vf_of(shard, vfs_per_shard / 2 + 1 + k * vfs_per_shard / 16));
+
+    // local VFs 0 to 7 keep the cleared configuration
+    for (int k = 8; k < vfs_per_shard; k++) begin
+      if (vf_of(shard, k) inside {committed}) continue;
+      set_config(vf_of(shard, k), 0, 4096);
+      set_config(vf_of(shard, k), 1, burst_rate);
+      set_config(vf_of(shard, k), 2, 65535);
+      set_config(vf_of(shard, k), 3, 65535);
+      write_tokens(vf_of(shard, k), 65535);
+    end
+    for (int s = 0; s < shards; s++) if (s != shard) for (int k = 0; k < 8; k++) set_config(vf_of(s, k), 3, 256);
+    committed_setup(committed);
+    dma_entries = 255;
+
+    dma_hold = 1;
+    foreach (committed[i]) post_backlog(0, committed[i], 4096 * 1900);
+    for (int s = 0; s < shards; s++) if (s != shard) for (int k = 0; k < 8; k++) post_backlog((s + k) % 4, vf_of(s, k), 4096 * 1900);
+    wait_accepted(20000);
+    dma_hold = 0;
+    burst_stream(shard, 8 * GRANT_MAX, committed);
+
+    // two walks of warm-up, then ten measured
+    wait_cycles(2 * WALK_CYCLES);
+    start_cycle = cycle;
+    start_picks = grants_per_shard[shard];
+    start_own = 0;
+    foreach (committed[i]) start_own += model.vf[committed[i]].grants;
+    walk_shares(committed, COMMITTED_RATE, 10, "in-profile many", shares, gaps);
+    own = 0;
+    foreach (committed[i]) own += model.vf[committed[i]].grants;
+    least = 0;
+    longest = 0;
+    foreach (committed[i]) begin
+      if (shares[i] < shares[least]) least = i;
+      if (gaps[i] > gaps[longest]) longest = i;
+    end
+    figure = shares[least];
+    $display("in-profile many: least share VF %0d, longest gap %0d cycles of VF %0d, shard %0d granted its other VFs %0d times in %0d cycles",
+             committed[least], gaps[longest], committed[longest], shard,
+             grants_per_shard[shard] - start_picks - (own - start_own), cycle - start_cycle);
+    $display("FIGURE committed_rate_inprof_many_pct %0d", figure);
+    check(figure >= 95, $sformatf("VF %0d received %0d%% of its committed rate beside seven more and VFs in profile in bursts",
+                                  committed[least], figure));
+    bursts_on = 0;
+    while (background_running > 0) @(posedge clk);
+    tick_enable = 0;
+    tick_exact = 0;
+  endtask
+
+  // the load of inprof_burst_rate, and a port that has nothing to send posts one byte to a backlogged VF of the
+  // shard, so that a doorbell waits for nearly every RMW slot that a grant leaves free
+  task automatic case_doorbell_flood_rate();
+    int shard;
+    int committed;
+    int burst_rate;
+    int shares [$];
+    longint gaps [$];
+    longint start_cycle;
+    longint start_picks;
+    longint start_own;
+    longint start_flood;
+    int figure;
+
+    shard = 3;
+    committed = committed_vf(shard);
+    burst_rate = shards == 4 ? 28 : 58;
+
+    // local VFs 0 to 6 keep the cleared configuration
+    for (int k = 7; k < vfs_per_shard; k++) begin
+      if (vf_of(shard, k) == committed) continue;
+      set_config(vf_of(shard, k), 0, 4096);
+      set_config(vf_of(shard, k), 1, burst_rate);
+      set_config(vf_of(shard, k), 2, 65535);
+      set_config(vf_of(shard, k), 3, 65535);
+      write_tokens(vf_of(shard, k), 65535);
+    end
+    for (int s = 0; s < shards; s++) if (s != shard) for (int k = 0; k < 8; k++) set_config(vf_of(s, k), 3, 256);
+    committed_setup('{committed});
+    dma_entries = 255;
+
+    dma_hold = 1;
+    post_backlog(0, committed, 4096 * 1900);
+    for (int s = 0; s < shards; s++) if (s != shard) for (int k = 0; k < 8; k++) post_backlog((s + k) % 4, vf_of(s, k), 4096 * 1900);
+    wait_accepted(20000);
+    dma_hold = 0;
+
+    burst_stream(shard, 8 * GRANT_MAX, '{committed}, 1);
+
+    // two walks of warm-up, then ten measured
+    wait_cycles(2 * WALK_CYCLES);
+    start_cycle = cycle;
+    start_picks = grants_per_shard[shard];
+    start_own = model.vf[committed].grants;
+    start_flood = flood_doorbells;
+    walk_shares('{committed}, COMMITTED_RATE, 10, "doorbell flood", shares, gaps);
+    figure = shares[0];
+    $display("doorbell flood: %0d one-byte doorbells, shard %0d granted its other VFs %0d times in %0d cycles",
+             flood_doorbells - start_flood, shard,
+             grants_per_shard[shard] - start_picks - (model.vf[committed].grants - start_own), cycle - start_cycle);
+    $display("FIGURE committed_rate_doorbell_flood_pct %0d", figure);
+    check(figure >= 95, $sformatf("VF %0d received %0d%% of its committed rate beside a doorbell in every free slot",
                                   committed, figure));
     bursts_on = 0;
     while (background_running > 0) @(posedge clk);
@@ -4162,6 +4349,8 @@ module iba_tb;
       "rare_pick_rate": case_rare_pick_rate();
       "held_queue_rate": case_held_queue_rate();
       "inprof_burst_rate": case_inprof_burst_rate();
+      "inprof_many_rate": case_inprof_many_rate();
+      "doorbell_flood_rate": case_doorbell_flood_rate();
       "paired_queue_overflow": case_paired_queue_overflow();
       "inprof_newcomer": case_inprof_newcomer();
       "busy_shard_intake": case_busy_shard_intake();
