@@ -72,12 +72,10 @@
       "+test=long_wait,promote_excess,committed_rate,paired_inprof_first,paired_excess_first,paired_refill,rare_pick_rate,held_queue_rate,inprof_burst_rate",
       "+test=inprof_many_rate",
       "+test=doorbell_flood_rate",
-      "+test=credit_reset,len_fixed,backlog_overflow,promote_refused,grant_beyond_backlog,usage_bits",
-      "+test=inverse_range",
+      "+test=credit_reset,len_fixed,backlog_overflow,promote_refused,grant_beyond_backlog,usage_bits,inverse_range",
       "+test=axi_resets,axi_under_load,axi_one_response,axi_reset_held_write,axi_reset_in_core,axi_core_reset_handshake",
-      "+test=reset_in_transfer,core_reset_handshake",
+      "+test=reset_in_transfer,core_reset_handshake,engine_starve",
       "+test=reset_random +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=engine_starve",
       "+test=deep_order,software_near_head,shard_pressure,engine_rerun,engine_first_run,engine_last_word,heap_tag_order,tied_tags,sift_order"
     ]
   },
