@@ -55,6 +55,7 @@ package iba_pkg;
   localparam int USAGE_KEYED_BIT = 54;
   localparam int USAGE_PAIRED_BIT = 55;
   localparam int USAGE_OWED_BIT = 56;
+  localparam int USAGE_REFUSED_BIT = 57;
   localparam int USAGE_SOFTWARE_BITS = 40;
 
   // inverse limits

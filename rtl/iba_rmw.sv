@@ -21,6 +21,8 @@ module iba_rmw
   input  logic                  issue_software,
   input  logic                  issue_gather,
   input  logic                  issue_write,
+  // the scrub serves the scan of owed keys and refused promotions
+  input  logic                  issue_scan,
   // class of the picked key, with the grant
   input  logic                  issue_inprof,
   input  logic [LOCAL_BITS-1:0] grant_vf,
@@ -42,8 +44,8 @@ module iba_rmw
   input  logic [3:0]            sw_wmask,
   input  logic [15:0]           eng_inverse,
 
-  // room in the in-profile queue for a re-key, a first key and a promotion, in the excess queue, and in the
-  // excess queue for a first key
+  // room in the in-profile queue for a re-key, a doorbell's first key and a promotion, in the excess queue,
+  // and in the excess queue for a first key
   input  logic                  inprof_room,
   input  logic                  first_inprof_room,
   input  logic                  promote_room,
@@ -63,9 +65,12 @@ module iba_rmw
   output logic [ENTRY_BITS-1:0] key,
   output logic                  key_inprof_queue,
   output logic                  key_promotion,
-  // an owed key, which the shard's scan tries again, and a refused promotion, which the shard keeps
+  // an owed key, which the shard's scan tries again, and a refused promotion or scrub's in-profile key, which
+  // the shard may keep, with the tag increment that its key would have had
   output logic                  retry_mark,
+  output logic                  retry_inprof,
   output logic                  promote_retry,
+  output logic [14:0]           retry_increment,
   output logic [LOCAL_BITS-1:0] retry_vf,
 
   output logic                  gnt_valid,
@@ -211,14 +216,17 @@ module iba_rmw
   kind_t       read_kind;
   logic [19:0] read_bytes;
   logic        read_inprof;
+  logic        read_scan;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       read_valid <= 1'b0;
       read_kind <= '0;
+      read_scan <= 1'b0;
     end else begin
       read_valid <= issue_valid;
       read_kind <= issue_kind;
+      read_scan <= issue_scrub & issue_scan;
     end
   end
 
@@ -344,9 +352,12 @@ module iba_rmw
                      (read_kind.grant & ~paired_now & (grant_length != '0));
 
   // promotion candidates: a doorbell or scrub of a VF keyed as excess and not paired, or the grant of a
-  // paired VF whose in-profile key was picked; their operand is the stored grant length
+  // paired VF whose in-profile key was picked; their operand is the stored grant length. A scrub of the scan
+  // promotes only a VF whose promotion was refused before.
   assign read_promotes = keyed_now & ~class_now & ~newly_backlogged &
-                         (read_kind.grant ? paired_now & read_inprof : (read_kind.doorbell | read_kind.scrub) & ~paired_now);
+                         (read_kind.grant ? paired_now & read_inprof :
+                                            (read_kind.doorbell | (read_kind.scrub & (~read_scan | usage_now[USAGE_REFUSED_BIT]))) &
+                                            ~paired_now);
   assign stored_length = paired_now | (keyed_now & ~read_kind.grant);
   assign inverse_now = (config_now[15:8] == '0) ? MIN_INVERSE : config_now[15:0];
   assign excess_now = (config_now[63:56] == '0) ? MIN_INVERSE : config_now[63:48];
@@ -662,8 +673,9 @@ module iba_rmw
   logic [15:0] refilled;
   logic        covers;
   logic        inprof;
-  logic        first_key;
+  logic        inprof_key_room;
   logic        owe;
+  logic        promote_ready;
   logic        promote;
   logic        take_tokens;
   logic [15:0] new_tokens;
@@ -689,12 +701,14 @@ module iba_rmw
   assign refilled = refill_over_burst[27] ? refill_sum[15:0] : math_burst;
   assign covers = math_burst_covers & ~refill_over_length[27];
   // a key that finds no room is owed to a later scrub of its VF, and its tokens stay unspent. An in-profile
-  // key never enters the excess queue. First keys leave part of each queue to the re-keys of grants, and
-  // first keys and re-keys leave part of the in-profile queue to promotions.
+  // key never enters the excess queue. First keys leave part of each queue to the re-keys of grants, and a
+  // doorbell's in-profile first key leaves the third entry of the in-profile queue to promotions and to the
+  // in-profile keys of scrubs, which the VF owes already.
   assign inprof = math_keys & covers;
-  assign first_key = math_keys & ~math_kind.grant;
-  assign owe = inprof ? ~(first_key ? first_inprof_room : inprof_room) : math_keys & ~(first_key ? first_key_room : queue_room);
-  assign promote = math_promotes & covers & math_backlog_covers & promote_room;
+  assign inprof_key_room = math_kind.grant ? inprof_room : math_kind.doorbell ? first_inprof_room : promote_room;
+  assign owe = math_keys & ~(inprof ? inprof_key_room : (math_kind.grant ? queue_room : first_key_room));
+  assign promote_ready = math_promotes & covers & math_backlog_covers;
+  assign promote = promote_ready & promote_room;
   assign take_tokens = (inprof & ~owe) | promote;
 
   always_comb begin
@@ -737,14 +751,22 @@ module iba_rmw
     if (promote) begin
       final_usage[USAGE_PAIRED_BIT] = 1'b1;
     end
+    if (promote || (math_keys && !owe)) begin
+      final_usage[USAGE_REFUSED_BIT] = 1'b0;
+    end
+    if (promote_ready && !promote_room) begin
+      final_usage[USAGE_REFUSED_BIT] = 1'b1;
+    end
   end
 
   assign key_valid = math_valid & ((math_keys & ~owe) | promote);
   assign key = {take_tokens, finish_tag, math_vf};
   assign key_inprof_queue = math_valid & take_tokens;
   assign key_promotion = math_valid & promote;
-  assign retry_mark = math_valid & owe;
-  assign promote_retry = math_valid & math_promotes & covers & math_backlog_covers & ~promote_room;
+  assign retry_mark = math_valid & owe & ~(inprof & math_kind.scrub);
+  assign retry_inprof = inprof;
+  assign promote_retry = math_valid & ((promote_ready & ~promote_room) | (owe & inprof & math_kind.scrub));
+  assign retry_increment = increment(math_inprof_increment);
   assign retry_vf = math_vf;
 
   // write stage

@@ -305,33 +305,41 @@ module iba_shard
   logic [LOCAL_BITS-1:0] scrub_vf;
   logic [LOCAL_BITS-1:0] walk_vf;
   logic                  retry_mark;
+  logic                  retry_inprof;
   logic                  promote_retry;
+  logic [14:0]           retry_increment;
   logic [LOCAL_BITS-1:0] retry_vf;
 
-  // a refused promotion is kept in a register and tried again by a scrub as soon as the in-profile queue has
-  // room for it, ahead of the owed keys; a VF at or near the head is not skipped but withdraws the head, as a
-  // doorbell does. A refusal that finds the register taken goes to the scan below.
+  // a refused promotion, or a scrub's in-profile key refused, is kept in a register and tried again by a scrub
+  // as soon as the in-profile queue has room for it, ahead of doorbells; a VF at or near the head is not
+  // skipped but withdraws the head, as a doorbell does. The register keeps the VF whose key has the smaller
+  // tag increment, and the other goes to the scan below.
   logic                  promote_waiting;
   logic [LOCAL_BITS-1:0] promote_vf;
+  logic [14:0]           promote_increment;
   logic                  promote_request;
   logic                  promote_select;
   logic                  promote_taken;
   logic                  promote_kept;
+  logic                  promote_displaced;
   logic                  group_mark;
 
   assign promote_request = promote_waiting & promote_room;
   assign promote_select = promote_request & ~scrub_owed;
   assign promote_taken = take_scrub & promote_select;
-  assign promote_kept = promote_retry & (~promote_waiting | promote_taken);
+  assign promote_kept = promote_retry & (~promote_waiting | promote_taken | (retry_increment < promote_increment));
+  assign promote_displaced = promote_kept & promote_waiting & ~promote_taken;
   assign group_mark = retry_mark | (promote_retry & ~promote_kept);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       promote_waiting <= 1'b0;
       promote_vf <= '0;
+      promote_increment <= '0;
     end else if (promote_kept) begin
       promote_waiting <= 1'b1;
       promote_vf <= retry_vf;
+      promote_increment <= retry_increment;
     end else if (promote_taken) begin
       promote_waiting <= 1'b0;
     end
@@ -381,6 +389,28 @@ module iba_shard
   // stale mark costs at most one scrub of a VF that owes nothing.
   logic scan_marked;
 
+  // while the marks hold an in-profile key or promotion, the scan goes ahead of doorbells; it does so until
+  // no group is marked
+  logic scan_urgent;
+  logic inprof_group_mark;
+  logic any_owed;
+
+  assign inprof_group_mark = (retry_mark & retry_inprof) | (promote_retry & ~promote_kept) | promote_displaced;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      any_owed <= 1'b0;
+      scan_urgent <= 1'b0;
+    end else begin
+      any_owed <= |owed_groups;
+      if (inprof_group_mark) begin
+        scan_urgent <= 1'b1;
+      end else if (!any_owed) begin
+        scan_urgent <= 1'b0;
+      end
+    end
+  end
+
   assign retry_request = scan_marked & ((queue_count < QUEUE_COUNT_BITS'(FIRST_KEY_LIMIT)) | promote_room) & ~promote_select;
   assign retry_select = retry_request & ~scrub_owed;
   assign scrub_vf = promote_select ? promote_vf : retry_select ? {scan_group, scan_member} : walk_vf;
@@ -398,7 +428,8 @@ module iba_shard
       scan_member <= '0;
     end else begin
       for (int g = 0; g < GROUPS; g++) begin
-        if (group_mark && retry_vf[LOCAL_BITS-1 -: GROUP_BITS] == GROUP_BITS'(g)) begin
+        if ((group_mark && retry_vf[LOCAL_BITS-1 -: GROUP_BITS] == GROUP_BITS'(g)) ||
+            (promote_displaced && promote_vf[LOCAL_BITS-1 -: GROUP_BITS] == GROUP_BITS'(g))) begin
           owed_groups[g] <= 1'b1;
         end else if (pass_end && scan_group == GROUP_BITS'(g) && !rescan) begin
           owed_groups[g] <= 1'b0;
@@ -406,7 +437,8 @@ module iba_shard
       end
       if (pass_end || !owed_groups[scan_group]) begin
         rescan <= 1'b0;
-      end else if (group_mark && retry_vf[LOCAL_BITS-1 -: GROUP_BITS] == scan_group) begin
+      end else if ((group_mark && retry_vf[LOCAL_BITS-1 -: GROUP_BITS] == scan_group) ||
+                   (promote_displaced && promote_vf[LOCAL_BITS-1 -: GROUP_BITS] == scan_group)) begin
         rescan <= 1'b1;
       end
       next_group <= found_group;
@@ -441,6 +473,7 @@ module iba_shard
     .scrub_vf         (scrub_vf),
     .promote_request  (promote_select),
     .retry_request    (retry_request),
+    .retry_urgent     (scan_urgent),
     .retry_skip       (retry_skip),
     .engine_request   (engine_request),
     .engine_vf        (engine_vf),
@@ -525,6 +558,7 @@ module iba_shard
     .issue_software (take_software),
     .issue_gather   (take_engine & eng_gather_req),
     .issue_write    (take_engine & ~eng_gather_req),
+    .issue_scan     (retry_select),
     .issue_inprof   (pick & root[ENTRY_BITS-1]),
     .grant_vf       (picked_vf),
     .scrub_vf       (scrub_vf),
@@ -556,7 +590,9 @@ module iba_shard
     .key_inprof_queue (key_inprof_queue),
     .key_promotion  (key_promotion),
     .retry_mark     (retry_mark),
+    .retry_inprof   (retry_inprof),
     .promote_retry (promote_retry),
+    .retry_increment (retry_increment),
     .retry_vf       (retry_vf),
     .gnt_valid      (gnt_valid),
     .gnt_vf         (gnt_vf),
@@ -599,7 +635,7 @@ module iba_shard
   assert property (@(posedge clk) disable iff (rst || !port_rst_n) inprof_push |-> key[ENTRY_BITS-1]);
   assert property (@(posedge clk) disable iff (rst || !port_rst_n) queue_push |-> !key[ENTRY_BITS-1]);
   assert property (@(posedge clk) disable iff (rst || !port_rst_n) key_promotion |-> inprof_push);
-  assert property (@(posedge clk) disable iff (rst || !port_rst_n) promote_retry |-> !promote_room);
+  assert property (@(posedge clk) disable iff (rst || !port_rst_n) promote_retry |-> !first_inprof_room);
   assert property (@(posedge clk) disable iff (rst || !port_rst_n) swap |-> heap_full && inprof_nonempty);
 
 endmodule

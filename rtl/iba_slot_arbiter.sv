@@ -13,6 +13,8 @@ module iba_slot_arbiter #(
   // key, which is skipped at or near the head
   input  logic                  promote_request,
   input  logic                  retry_request,
+  // the retry of owed keys goes ahead of doorbells
+  input  logic                  retry_urgent,
   output logic                  retry_skip,
   input  logic                  engine_request,
   input  logic [LOCAL_BITS-1:0] engine_vf,
@@ -126,7 +128,8 @@ module iba_slot_arbiter #(
 
   assign retry_skip = enable & retry_request & near_head[0];
 
-  // priority: grant, owed scrub, owed engine, software, doorbell, promotion retry, owed key retry, engine, scrub
+  // priority: grant, owed scrub, owed engine, software, promotion retry, urgent owed key retry, doorbell, owed key
+  // retry, engine, scrub
   always_comb begin
     take_scrub = 1'b0;
     take_engine = 1'b0;
@@ -143,12 +146,14 @@ module iba_slot_arbiter #(
       end else if (software_free) begin
         take_software = 1'b1;
         hold_head = near_head[2];
-      end else if (doorbell_free) begin
-        take_doorbell = 1'b1;
-        hold_head = near_head[3];
       end else if (promote_request && scrub_free) begin
         take_scrub = 1'b1;
         hold_head = near_head[0];
+      end else if (retry_request && retry_urgent && scrub_free && !near_head[0]) begin
+        take_scrub = 1'b1;
+      end else if (doorbell_free) begin
+        take_doorbell = 1'b1;
+        hold_head = near_head[3];
       end else if (retry_request && scrub_free && !near_head[0]) begin
         take_scrub = 1'b1;
       end else if (engine_free && !near_head[1]) begin

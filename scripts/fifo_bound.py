@@ -20,7 +20,7 @@ Per cycle the environment chooses freely:
   owed retry (only while a first key or a promotion has room) or none, the last standing for the software
   and engine slots too;
 - the outcome of the RMW at the math stage: no key, a key in profile or excess (a first key after a
-  doorbell or scrub, a re-key after a grant), or a promotion;
+  doorbell, an owed key after a scrub, a re-key after a grant), or a promotion;
 - whether the in-profile front goes before the root, which a swap needs;
 - whether a slot request or a paired VF withdraws the head for a cycle.
 
@@ -39,15 +39,17 @@ PROMOTE_LIMIT = 3
 QUEUE_DEPTH = 8
 FIRST_KEY_LIMIT = 5
 
-# pipeline stage contents; doorbells, scrubs and owed retries make the same first keys and promotions
-EMPTY, GRANT, FIRST = range(3)
-STAGE_NAMES = ("-", "grant", "first")
+# pipeline stage contents; scrubs of the walk, the promotion register and the scan make the same keys and
+# promotions
+EMPTY, GRANT, DOORBELL, SCRUB = range(4)
+STAGE_NAMES = ("-", "grant", "doorbell", "scrub")
 
 # outcomes at the math stage, named by the stage's contents
 NOTHING, INPROF_KEY, EXCESS_KEY, PROMOTION = range(4)
 OUTCOME_NAMES = {
     GRANT: (None, "re-key in profile", "re-key in excess", "promotion"),
-    FIRST: (None, "first key in profile", "first key in excess", "promotion"),
+    DOORBELL: (None, "first key in profile", "first key in excess", "promotion"),
+    SCRUB: (None, "owed key in profile", "owed key in excess", "promotion"),
 }
 
 FIELDS = ("inprof", "excess", "heap", "insert_go", "swap_go", "head", "pick", "read", "operand", "math")
@@ -57,7 +59,8 @@ def successors(state, rules):
     inprof, excess, size, insert_go, swap_go, head_valid, pick, read, operand, math = state
     full = size == rules.heap_entries
 
-    # room, from registers only; in-profile first keys and promotions leave room for the re-keys of grants
+    # room, from registers only; a doorbell's in-profile first key, a scrub's in-profile key and promotions
+    # leave room for the re-keys of grants
     first_inprof_room = inprof < rules.first_inprof_limit
     rekey_inprof_room = inprof < INPROF_DEPTH
     promote_room = inprof < rules.promote_limit
@@ -102,24 +105,25 @@ def successors(state, rules):
     if pick:
         slots = [("grant", GRANT)]
     else:
-        slots = [("none", EMPTY), ("doorbell", FIRST), ("scrub", FIRST)]
+        slots = [("none", EMPTY), ("doorbell", DOORBELL), ("scrub", SCRUB)]
         if promote_room:
-            slots.append(("promotion retry", FIRST))
+            slots.append(("promotion retry", SCRUB))
         if retry_room:
-            slots.append(("retry", FIRST))
+            slots.append(("retry", SCRUB))
 
     outcomes = [NOTHING] if math == EMPTY else [NOTHING, INPROF_KEY, EXCESS_KEY, PROMOTION]
     for outcome in outcomes:
         inprof_push = queue_push = False
         if outcome in (INPROF_KEY, EXCESS_KEY):
-            if outcome == INPROF_KEY and (first_inprof_room if math == FIRST else rekey_inprof_room):
+            inprof_key_room = {GRANT: rekey_inprof_room, DOORBELL: first_inprof_room, SCRUB: promote_room}[math]
+            if outcome == INPROF_KEY and inprof_key_room:
                 inprof_push, place = True, "in-profile queue"
             elif outcome == INPROF_KEY and math == GRANT:
                 place = "owed"
                 faults.append("re-key in profile without room")
             elif outcome == INPROF_KEY:
                 place = "owed"
-            elif first_key_room if math == FIRST else queue_room:
+            elif queue_room if math == GRANT else first_key_room:
                 queue_push, place = True, "excess queue"
             else:
                 place = "owed"
@@ -163,10 +167,10 @@ def count_events(seen, events):
     for name in ("swap", "insertion", "pick with insertion", "swap dropped"):
         seen[name] += events[name]
     key, place = events["key"], events["place"]
-    seen["owed first key"] += place == "owed" and key.startswith("first")
+    seen["owed first key"] += place == "owed" and not key.startswith("re-key")
     seen["owed re-key"] += place == "owed" and key.startswith("re-key")
     seen["refused promotion"] += place == "refused"
-    seen["owed in-profile first key"] += place == "owed" and key == "first key in profile"
+    seen["owed in-profile first key"] += place == "owed" and key.endswith("key in profile") and not key.startswith("re-key")
     seen["in-profile key in the excess queue"] += place == "excess queue" and key.endswith("in profile")
 
 
