@@ -133,6 +133,7 @@ set groups [list \
   2 [expr {$xn + $selector_gap / 2 + $spacer}] south $east_columns \
   3 [expr {$xn + $selector_gap / 2 + $group_width + $spacer}] south $east_columns]
 set spine_boxes {}
+set spine_pockets {}
 foreach {shard left edge columns} $groups {
   set x $left
   set ends {}
@@ -152,6 +153,15 @@ foreach {shard left edge columns} $groups {
     set mouth [expr {$edge eq "south" ? [::tcl::mathfunc::max {*}$pair] : [::tcl::mathfunc::min {*}$pair]}]
     lappend spine_boxes [list $shard $edge [lindex $columns [expr {2 * $first}]] \
       [lindex $columns [expr {2 * $second}]] $spine_left [expr {$spine_left + $spine + $spacer}] $mouth]
+
+    # the pocket over the shorter column, between its end and the mouth
+    set short [expr {$edge eq "south" ? [::tcl::mathfunc::min {*}$pair] : [::tcl::mathfunc::max {*}$pair]}]
+    if {abs($short - $mouth) > 1e-6} {
+      set first_shorter [expr {[lindex $pair 0] == $short}]
+      set pocket_left [expr {$first_shorter ? $spine_left - $tall_width : $spine_left + $spine + $spacer}]
+      lappend spine_pockets [list $pocket_left [::tcl::mathfunc::min $short $mouth] \
+        [expr {$pocket_left + $tall_width}] [::tcl::mathfunc::max $short $mouth]]
+    }
   }
 }
 
@@ -197,6 +207,13 @@ foreach entry $spine_boxes {
   set depth [expr {$edge eq "south" ? $mouth_depth : -$mouth_depth}]
   blockage [expr {$spine_left + $pin_halo}] [::tcl::mathfunc::min $mouth [expr {$mouth + $depth}]] \
     [expr {$spine_right - $pin_halo}] [::tcl::mathfunc::max $mouth [expr {$mouth + $depth}]] -soft
+}
+
+# the wires that leave a spine's mouth turn over the pocket above its shorter column, so the pocket is kept
+# thin as well; the heap column's pocket of shard 2 held four one-track overflows after the route's repair in
+# the first layout of run 035
+foreach pocket $spine_pockets {
+  blockage {*}$pocket -soft
 }
 
 # the late change needs room beside the heap levels, so a strip of the heap spine along their pin edge is
