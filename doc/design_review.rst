@@ -386,7 +386,8 @@ FIFO and the doorbell admission count, which the insertion queues replace.
 Neither queue can overflow, since a key that finds no room is owed, and
 ``make check_fifo_bound`` now searches a cycle model of the queues. An
 in-profile key never enters the excess queue, a promotion is refused only
-while the in-profile queue holds three keys, of which in-profile first keys
-take at most two, and the shard tries a refused promotion again as soon
-as the queue has room (specification, sections Promotion, Insertion queues
-and Committed-rate guarantee).
+while the in-profile queue holds three keys, of which the in-profile first
+keys of doorbells take at most two, and a refused promotion or in-profile
+key is tried again ahead of doorbells as soon as the queue has room, from
+the promotion register or by the retry scan (specification, sections
+Promotion, Insertion queues and Committed-rate guarantee).

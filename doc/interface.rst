@@ -401,9 +401,9 @@ software writes these words only while the VF is neither keyed nor owed
 (usage bits 54 and 56 are 0) and no doorbell for it is outstanding. Otherwise the VF's later service
 is not specified until its backlog next reaches zero.
 
-Bits 56:40 of a usage word (the grant length, the key class and the keyed,
-paired and owed flags) are kept by the hardware: a write of field 2 or 3
-changes only bits 39:32 and leaves them as they are.
+Bits 57:40 of a usage word (the grant length, the key class and the keyed,
+paired, owed and refused flags) are kept by the hardware: a write of field 2
+or 3 changes only bits 39:32 and leaves them as they are.
 
 Scan ports
 ----------

@@ -93,9 +93,11 @@ first of these that has a request:
 #. an owed scrub slot,
 #. an owed engine slot,
 #. a software access,
+#. a retry from the promotion register (section Promotion),
+#. a retry of the scan while its marks hold an in-profile key or promotion
+   (section Insertion queues),
 #. a doorbell,
-#. a retry of a refused promotion (section Promotion),
-#. a retry of an owed key (section Insertion queues),
+#. a retry of the scan at other times,
 #. an engine access,
 #. a scrub.
 
@@ -194,7 +196,7 @@ token bucket from the 10-bit meter time ``T``::
 Software and engine RMWs leave the meter as it is. A software write
 replaces the fields that its field mask selects and nothing else, except
 that bits 63:40 of a usage word (the grant length, the key class, the keyed,
-paired and owed flags and the zero bits above them) are kept.
+paired, owed and refused flags and the zero bits above them) are kept.
 
 Keying
 ~~~~~~
@@ -268,14 +270,18 @@ The promotion key enters the in-profile queue, which every heap step takes
 first, so it waits neither behind excess keys nor for the heap's room. A
 promotion that finds three keys in the in-profile queue is refused and not
 made. The RMW does the rest of its work, and the VF is left keyed as excess
-and unpaired with its tokens unspent. The shard keeps the refused VF in its
-promotion register and tries the promotion again with a scrub RMW of the VF
-as soon as the queue holds fewer than three keys. This retry takes its slot
-after doorbells and ahead of owed keys, and a VF at or near the head then
-withdraws the head for one cycle, as a doorbell does. A refusal that finds
-the register holding another VF marks the VF for the retry scan (section
-Insertion queues). The VF's next doorbell or scrub RMW or the grant of its
-excess key can promote it too.
+and unpaired with its tokens unspent and usage bit 57 (refused) set. The
+shard keeps the refused VF in its promotion register and tries the
+promotion again with a scrub RMW of the VF as soon as the queue holds fewer
+than three keys. This retry takes its slot ahead of doorbells, and a VF at
+or near the head then withdraws the head for one cycle, as a doorbell does.
+The register keeps a scrub's refused in-profile key the same way (section
+Insertion queues). When it holds a VF already, it keeps the one whose key
+would have the smaller tag increment (``inc`` of section Keying), the
+earlier on a tie, and marks the other for the retry scan. The scan's scrub
+RMWs promote a VF only while its usage bit 57 is set, which the VF's next
+key or promotion clears. The VF's next doorbell or scrub RMW of the walk or
+the grant of its excess key can promote it too.
 
 The promotion key is ``{1, tag, vf}`` with ``tag = V_1 + inc``, where ``inc``
 is computed as in section Keying from ``len`` and the in-profile inverse
@@ -332,20 +338,29 @@ in-profile key never enters the excess queue, every heap step takes the
 in-profile queue's front first, a full heap swaps its root out for a
 waiting in-profile key that goes before it (section Heap), and an
 in-profile head goes before every excess head at the selector. A promotion
-goes into the in-profile queue while it holds fewer than three keys, and
-in-profile first keys stop at two, so neither the excess queue's keys,
-the shard's picks nor the newly backlogged VFs of the shard can refuse it.
+and a scrub's in-profile key go into the in-profile queue while it holds
+fewer than three keys, and the in-profile first keys of doorbells stop at
+two, so neither the excess queue's keys, the shard's picks nor the newly
+backlogged VFs of the shard can refuse them.
 
 A refusal needs three in-profile keys of the shard waiting for heap steps
-at once, one of them at least a re-key of a grant or a promotion of
-another VF, which the committed rates of the shard's VFs bound. The VF is
-scrubbed again as soon as the queue holds fewer than three keys. The grant length that ``B`` holds beyond
-``len + R * W`` covers a retry within ``len / R`` ticks (about 41 ticks at
-100 bytes per tick and 4 KB grants), and no committed rate is lost within
-it. A refusal that finds the promotion register taken waits for the retry
-scan, one pass over the marked groups in spare slots, or for the VF's next
-scrub; a retry ``d`` ticks after the refusal can find the bucket stopped at
-``B``, and up to ``R * d - len`` bytes are then lost. The run
+at once. The promotion register then keeps the VF, or another VF whose key
+would have a smaller tag increment, and tries it again ahead of doorbells
+each time the queue holds fewer than three keys (section Promotion). A VF
+that the register does not keep waits for the retry scan, which comes
+ahead of doorbells while it holds such a VF (section Insertion queues).
+Neither doorbells nor the excess keys of other VFs hold a refused VF back.
+It waits for the in-profile keys that take the queue's room first: re-keys
+and promotions of grants, the VF in the register, and the VFs that the
+scan reaches before it. The grant length that ``B`` holds beyond
+``len + R * W`` covers a retry within ``len / R`` ticks (about 41 ticks,
+164 cycles, at 100 bytes per tick and 4 KB grants), and no committed rate
+is lost within it. A retry ``d`` ticks after the refusal can find the
+bucket stopped at ``B``, and up to ``R * d - len`` bytes are then lost.
+The wait is not bounded by a derivation. In the testbench's committed-rate
+loads below, a committed-rate VF made its key or promotion within 110
+cycles of its first refusal, and every VF within 1,688 cycles (counted by
+a probe in a scratch copy of the source, not committed). The run
 ``promote_queue_bound`` makes a refusal on purpose: ten VFs of a full heap
 are promoted with no credit, nine pair and the tenth is refused with its
 tokens kept.
@@ -355,11 +370,18 @@ cycles, from its next promotion on. The testbench runs ``committed_rate``
 (one committed-rate VF against excess traffic), ``rare_pick_rate`` (a full
 heap in a shard that the weights pick seldom), ``held_queue_rate`` (a
 shard picked every other cycle whose excess queue newly backlogged VFs
-hold at its first-key limit) and ``inprof_burst_rate`` (a shard whose
+hold at its first-key limit), ``inprof_burst_rate`` (a shard whose
 other VFs, their buckets filled, come in profile in bursts of eight grants
-while the committed rates of the shard add up to 86% of its throughput)
-measure the share over ten refills or walks, and ``inprof_newcomer`` the
-wait of a VF newly backlogged in profile in a busy shard.
+while the committed rates of the shard add up to 86% of its throughput),
+``inprof_many_rate`` (eight committed-rate VFs in such a shard, the least
+share counted) and ``doorbell_flood_rate`` (the load of
+``inprof_burst_rate`` with a one-byte doorbell for a backlogged VF of the
+shard whenever a host port has nothing else to send) measure the share over
+ten refills or walks, and ``inprof_newcomer`` the wait of a VF newly
+backlogged in profile in a busy shard. A VF spends a walk's refill in one
+run, so a window of ten walks counts a run more or less when the runs do
+not fall at the same point of every walk, and the share then reads up to
+about 10% above or below the committed rate.
 
 Virtual time
 ~~~~~~~~~~~~
@@ -532,7 +554,10 @@ holds excess keys and the roots that swaps put back.
    * - Promotion key
      - In-profile queue while it holds fewer than three keys, else the
        promotion is refused (section Promotion)
-   * - First key in profile (a newly backlogged VF, or an owed key)
+   * - In-profile key of a scrub RMW (an owed key)
+     - In-profile queue while it holds fewer than three keys, else kept by
+       the promotion register or marked for the scan (section Promotion)
+   * - First key in profile of a doorbell RMW (a newly backlogged VF)
      - In-profile queue while it holds fewer than two keys
    * - Re-key of a grant, excess
      - Excess queue while it has room, counting a root that a swap puts back
@@ -542,8 +567,9 @@ holds excess keys and the roots that swaps put back.
        leaving in the same cycle
 
 A key that finds no room is owed (section Keying). The in-profile limits
-leave the third entry of that queue to promotions beside in-profile first
-keys, and the fourth to the re-keys of grants in flight. The
+leave the third entry of that queue to promotions and owed keys beside the
+first keys of doorbells, and the fourth to the re-keys of grants in flight.
+The
 first-key limit of the excess queue leaves three entries for the re-keys of
 grants in flight, which come at most every other cycle, and for a swapped
 root, and a swap is started only while the excess queue holds at most six
@@ -560,15 +586,18 @@ Doorbells do not wait for room in the queues. The shard raises
 ``db_ready``, a register, for the next cycle while its doorbell register
 will then hold at most one doorbell.
 
-Owed keys, and refused promotions that the promotion register cannot keep
-(section Promotion), are tried again by a scan. A bit for each group of
-four local VFs marks a group that may hold one. While the excess queue
-holds fewer than five keys or the in-profile queue fewer than three, spare
-RMW slots go to scrub RMWs of the marked groups' VFs, member by member and
+Owed keys, and refused promotions that the promotion register does not
+keep (section Promotion), are tried again by a scan. A bit for each group
+of four local VFs marks a group that may hold one. While the excess queue
+holds fewer than five keys or the in-profile queue fewer than three, RMW
+slots go to scrub RMWs of the marked groups' VFs, member by member and
 group by group in turn, skipping a VF at or near the head, which holds a
-key. A scrub RMW makes an owed key or a refused promotion under the rules
-above, and a refusal during a group's pass marks the group for another
-pass. The scrubber's walk makes owed keys too, within 2,048 cycles.
+key. A scrub RMW of the scan makes an owed key under the rules above, and
+a promotion only for a VF whose usage bit 57 is set. A refusal during a
+group's pass marks the group for another pass. From a mark for an
+in-profile key or a promotion until no group is marked, the scan's slots
+come ahead of doorbells, and otherwise after them. The scrubber's walk
+makes owed keys too, within 2,048 cycles.
 
 Scrubber
 ~~~~~~~~
@@ -613,8 +642,8 @@ and further first keys are owed. The retry scan makes them when a VF of the
 shard leaves the heap with an empty backlog, or when the shard is picked
 less often and insertions drain the queue. A newly backlogged VF whose
 tokens cover its grant length has an in-profile key, which enters the
-in-profile queue, or with two keys there is owed, and waits for no
-excess key.
+in-profile queue, or with two keys there is owed and made by the scan
+ahead of doorbells, and waits for no excess key.
 
 Throughput
 ----------
@@ -797,7 +826,11 @@ Every 64-bit word is written by 16-bit fields, field ``k`` being bits
    * - 56
      - Owed
      - 1 while the VF is backlogged and its key is owed (section Keying)
-   * - 63:57
+   * - 57
+     - Refused
+     - 1 from a refused promotion of the VF to its next key or promotion
+       (section Promotion)
+   * - 63:58
      - Zero
      -
 
