@@ -458,3 +458,30 @@ the stage did not produce the figure.
      - \-
      - 0
      - \-
+   * - 035 (release 1.2 mend, first trial with a retry line and a bit per VF)
+     - a trial source, not in this history
+     - detailed route at +18.5 ps and +11.6 ps hold; the own floorplan check refused 69.3% utilization
+     - +18.5
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 30,612
+   * - 035 (release 1.2 mend, first layout)
+     - f395ff2
+     - global route; four one-track overflows after repair stopped the route script
+     - +21.8
+     - 0
+     - +12.0
+     - 4
+     - \-
+     - \-
+   * - 035 (release 1.2 mend, final layout)
+     - 7ca4ce8, views cb7bfe7
+     - GDS, hand-off views and own checks, all passed
+     - +22.8
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 28,262
