@@ -173,9 +173,9 @@ timing views give. The specification gives no figure for the
 ``fakeregfile_64x64``, so it is taken at the 2.0 mW of the
 ``fakeregfile_128x64`` as an estimate, since it has the same width and is
 read and written as often. Cell and macro power come from the activity of
-the sustained-workload testbench run, which gives 325.7 mW on the final
-layout (run 032, measured in the sign-off run 034; estimate on typical-only
-memory views), and the drop is 2.84% on VDD and 2.35% on VSS.
+the sustained-workload testbench run, which gives 323.3 mW on the final
+layout (run 035, measured in the sign-off run 036; estimate on typical-only
+memory views), and the drop is 2.83% on VDD and 2.34% on VSS.
 
 The block assumes the package's bumps on its M9 mesh in a 50 um grid for
 each rail, the VSS bumps 25 um east of the VDD bumps, with the array centred
@@ -211,7 +211,9 @@ the other VFs send and however often its shard is picked (specification,
 section Committed-rate guarantee). In-profile keys wait in a queue of
 their own that every heap step takes first, and a full heap swaps its root
 out for them. A promotion is refused only while that queue holds three keys,
-and it is tried again as soon as the queue has room.
+and it is tried again ahead of doorbells as soon as the queue has room.
+Such a refusal sets bit 57 of the VF's usage word until the VF's next key
+or promotion (interface, section Memory window).
 A shard takes doorbells whenever its doorbell register has room, so a busy
 shard does not hold back the host ports. A first key that finds no room in
 the excess queue is owed and made later by a scrub of its VF, so in a shard

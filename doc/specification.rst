@@ -1022,7 +1022,7 @@ Scan
 Scan flip-flops replace every functional flip-flop except 23, which stay out
 of the chains. These are the reset and tick synchronizers, the reset branch
 registers and the AXI slave's asynchronously cleared registers. The 16 chains
-hold 1,350 or 1,351 flip-flops each (run 032) and are stitched by location
+hold 1,355 or 1,356 flip-flops each (run 035) and are stitched by location
 after global placement. The 116 ``axi_clk`` flip-flops close the last chain,
 where the last ``clk`` flip-flop drives the first ``axi_clk`` flip-flop
 directly. No lockup latch is needed there, because the ``axi_clk`` tree is
@@ -1189,8 +1189,8 @@ and the macro grid's M5 straps to their M4 stripes. With M6 and M7 at 12 um
 the drop reached 6.5% on VDD and 7.1% on VSS at memory pins (run 013).
 Halving the M6 pitch removed about half of it, and the M7 pitch and the
 denser M5 over the memories most of the rest. M5 in the core and the mesh
-were already dense enough. On the final layout (run 032, measured in the
-sign-off run 034) the drop is 2.84% on VDD and 2.35% on VSS at 325.7 mW
+were already dense enough. On the final layout (run 035, measured in the
+sign-off run 036) the drop is 2.83% on VDD and 2.34% on VSS at 323.3 mW
 (estimate on typical-only memory views).
 
 For the static drop analysis the package's bumps land on M9. Each rail's
@@ -1218,7 +1218,7 @@ placements (315.2 ps in run 016, 320.8 ps in run 032), and a tree without
 the centre root buffer, larger clusters at the leaves, larger buffers, a
 tree from the root buffer's net alone, trunk wires at twice the width and a
 tighter bound were all later (runs 014 and 016). SLVT buffers bring it to
-239.5 ps (run 032).
+292.0 ps (run 035).
 
 The trees are held to the targets below at the slow corner, on extracted
 wires and without derates. The insertion bound keeps the 5% early and late
@@ -1230,16 +1230,16 @@ derates on the clock paths, about a tenth of the insertion delay, near the
 
    * - target
      - bound
-     - final layout (run 032, make check_clock)
+     - final layout (run 035, make check_clock)
    * - skew among the flip-flops of one clock
      - 30 ps
-     - 17.3 ps (``clk``), 3.7 ps (``axi_clk``)
+     - 15.6 ps (``clk``), 2.1 ps (``axi_clk``)
    * - insertion delay to any flip-flop
      - 300 ps
-     - 239.5 ps (``clk``), 98.8 ps (``axi_clk``)
+     - 292.0 ps (``clk``), 95.8 ps (``axi_clk``)
    * - macro clock pins against the flip-flops
      - within 30 ps of their range
-     - 225.6 to 239.6 ps, against 222.2 to 239.5 ps
+     - 277.2 to 285.5 ps, against 276.4 to 292.0 ps
 
 Timing budgets
 --------------

@@ -485,3 +485,12 @@ the stage did not produce the figure.
      - 0
      - 0
      - 28,262
+   * - 036 (whole sign-off run of run 035's layout)
+     - 7441289
+     - SIGNOFF PASS, 29 checks passed (the command's slack and drc checks)
+     - +34.1
+     - 0
+     - +8.4
+     - \-
+     - 0
+     - \-
