@@ -66,7 +66,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=one_shard,idle_latency,busy_shard_intake,inprof_newcomer",
+      "+test=one_shard,idle_latency,busy_shard_intake,inprof_newcomer,busy_shard_doorbells,busy_shard_doorbells_idle_others",
       "+test=insert_burst,back_to_back,credit_starve,promote_full_heap,promote_queue_bound,owed_scan",
       "+test=vtime_classes,stale_tag,shard_drift,drift_wrap,floor_hold,bin_walk",
       "+test=long_wait,promote_excess,committed_rate,paired_inprof_first,paired_excess_first,paired_refill,rare_pick_rate,held_queue_rate,inprof_burst_rate",

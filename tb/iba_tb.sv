@@ -14,6 +14,9 @@ module iba_tb;
   // four ports share a busy shard's doorbell slots, at least one in five cycles beside grants, owed scrubs and
   // software accesses, so a doorbell behind the two in its port's skid buffer waits about 40 cycles at most
   localparam int PORT_WAIT_LIMIT = 64;
+  // a busy shard has an RMW slot to spare at least every other cycle, and a round of doorbells to its committed VFs
+  // puts eight on the four ports at once, so at one doorbell in two to four cycles they pass in about 32 cycles
+  localparam int BUSY_DOORBELL_WAIT_LIMIT = 2 * 32;
   // promotion keys that a full heap takes with no credit: swaps while the excess queue holds at most six keys take
   // it from its one waiting key to seven, and the three that promotions may fill in the in-profile queue follow
   localparam int PROMOTION_BOUND = 6 + 3;
@@ -277,6 +280,18 @@ module iba_tb;
   longint doorbells_accepted = 0;
   bit host_random_stall = 0;
 
+  // doorbells whose transfer cycle a load reads back, found by their place in the order of their port's transfers
+  typedef struct {
+    int host;
+    longint place;
+    int vf;
+    longint posted;
+    longint taken;
+  } watched_doorbell_t;
+
+  longint port_transfers [4] = '{default: 0};
+  watched_doorbell_t watched [$];
+
   always @(posedge clk) begin
     for (int h = 0; h < 4; h++) begin
       if (judging && outputs_defined && host_valid[h] && host_ready[h]) begin
@@ -285,7 +300,11 @@ module iba_tb;
         host_accept_cycle[h] = cycle;
         doorbells_accepted++;
       end
-      if (outputs_defined && host_valid[h] && host_ready[h] && host_queue[h].size() > 0) void'(host_queue[h].pop_front());
+      if (outputs_defined && host_valid[h] && host_ready[h] && host_queue[h].size() > 0) begin
+        foreach (watched[i]) if (watched[i].host == h && watched[i].place == port_transfers[h]) watched[i].taken = cycle;
+        port_transfers[h]++;
+        void'(host_queue[h].pop_front());
+      end
     end
   end
 
@@ -321,6 +340,17 @@ module iba_tb;
     request.vf = vf;
     request.bytes = bytes;
     host_queue[host].push_back(request);
+  endfunction
+
+  function automatic void post_watched(int host, int vf, int bytes);
+    watched_doorbell_t entry;
+    entry.host = host;
+    entry.place = port_transfers[host] + host_queue[host].size();
+    entry.vf = vf;
+    entry.posted = cycle;
+    entry.taken = -1;
+    watched.push_back(entry);
+    post(host, vf, bytes);
   endfunction
 
   function automatic bit hosts_idle();
@@ -4238,6 +4268,168 @@ module iba_tb;
     check(figure >= 1000, $sformatf("%0d grants per 1000 cycles with backlog in every shard beside a busy one", figure));
   endtask
 
+  // a shard picked every other cycle gets newcomers whose first keys are owed, then three rounds of doorbells to its
+  // committed VFs, whose in-profile keys are owed too, and last a doorbell at the head of each port with doorbells
+  // of idle VFs of the other shards behind. With others set, four excess VFs of each other shard fill the cycles
+  // between its picks
+  task automatic busy_shard_load(input int shard, input bit others, output longint last_post);
+    int committed [$];
+    int port;
+
+    reset_with_credits_held();
+    dma_entries = 255;
+    watched.delete();
+
+    // local VFs 0 to 15 keep the cleared configuration, inverse 256 and no committed rate
+    for (int k = 1; k <= 8; k++) committed.push_back(vf_of(shard, vfs_per_shard - k));
+    if (others) for (int s = 0; s < shards; s++) if (s != shard) for (int k = 0; k < 4; k++) set_config(vf_of(s, k), 3, 65535);
+    foreach (committed[i]) begin
+      set_config(committed[i], 1, COMMITTED_RATE);
+      set_config(committed[i], 2, COMMITTED_BURST);
+      set_config(committed[i], 3, 65535);
+      write_tokens(committed[i], 65535);
+    end
+
+    for (int k = 0; k < 16; k++) post_backlog(k % 4, vf_of(shard, k), 4096 * 600);
+    if (others) for (int s = 0; s < shards; s++) if (s != shard) for (int k = 0; k < 4; k++) post_backlog((s + k) % 4, vf_of(s, k), 4096 * 600);
+    wait_accepted(8000);
+    dma_hold = 0;
+    wait_cycles(2000);
+
+    // newcomers
+    for (int k = 16; k < 40; k++) post(k % 4, vf_of(shard, k), DOORBELL_MAX);
+    wait_cycles(400);
+
+    // committed rounds
+    for (int round = 0; round < 3; round++) begin
+      foreach (committed[i]) post_watched(i % 4, committed[i], 4 * GRANT_MAX);
+      wait_cycles(200);
+    end
+
+    // the shard at the head of every port, idle VFs of the others behind
+    for (int h = 0; h < 4; h++) post_watched(h, vf_of(shard, h), GRANT_MAX);
+    port = 0;
+    for (int s = 0; s < shards; s++) begin
+      if (s == shard) continue;
+      for (int k = 8; k < 12; k++) begin
+        post_watched(port % 4, vf_of(s, k), 64 * GRANT_MAX);
+        port++;
+      end
+    end
+    last_post = cycle;
+  endtask
+
+  // the busy-shard load with backlog in every shard. Each doorbell of the committed rounds and of the last step must
+  // leave its port within BUSY_DOORBELL_WAIT_LIMIT
+  task automatic case_busy_shard_doorbells();
+    int shard;
+    longint start;
+    longint waits [$];
+    longint worst_own;
+    longint worst_other;
+    int worst;
+    int late;
+    int taken;
+
+    shard = 2;
+    busy_shard_load(shard, 1, start);
+    taken = 0;
+    while (taken < watched.size() && cycle - start < 10000) begin
+      @(posedge clk);
+      taken = 0;
+      foreach (watched[i]) if (watched[i].taken >= 0) taken++;
+    end
+
+    foreach (watched[i]) waits.push_back((watched[i].taken >= 0 ? watched[i].taken : cycle) - watched[i].posted);
+    worst = 0;
+    late = 0;
+    worst_own = 0;
+    worst_other = 0;
+    foreach (waits[i]) begin
+      if (waits[i] > BUSY_DOORBELL_WAIT_LIMIT) late++;
+      if (waits[i] > waits[worst]) worst = i;
+      if (watched[i].vf % shards == shard) begin
+        if (waits[i] > worst_own) worst_own = waits[i];
+      end else if (waits[i] > worst_other) begin
+        worst_other = waits[i];
+      end
+    end
+    $display("busy shard doorbells: %0d of %0d transferred, longest wait %0d cycles to the busy shard and %0d to the others",
+             taken, watched.size(), worst_own, worst_other);
+    $display("FIGURE busy_shard_doorbell_wait_cycles %0d", waits[worst]);
+    check(late == 0, $sformatf("%0d of %0d doorbells waited more than %0d cycles at their ports, the longest %0d cycles to VF %0d at port %0d",
+                               late, watched.size(), BUSY_DOORBELL_WAIT_LIMIT, waits[worst], watched[worst].vf,
+                               watched[worst].host));
+  endtask
+
+  // the busy-shard load with no backlog in the other shards but what their last doorbells start. From the first
+  // grant of those VFs on, the block must grant one per cycle while one of the other shards holds three or more of
+  // them backlogged (specification, section Throughput). With none of them granted, the whole window counts
+  task automatic case_busy_shard_doorbells_idle_others();
+    int shard;
+    int vfs [$];
+    longint start;
+    longint start_grants;
+    longint previous_grants;
+    longint span_cycles;
+    longint span_grants;
+    longint granted;
+    longint posted;
+    bit started;
+    bit counting;
+    int taken;
+    int figure;
+
+    shard = 2;
+    busy_shard_load(shard, 0, start);
+    for (int s = 0; s < shards; s++) if (s != shard) for (int k = 8; k < 12; k++) vfs.push_back(vf_of(s, k));
+    posted = longint'(vfs.size()) * 64 * GRANT_MAX;
+
+    // counts read between the edges, once the grant monitor has seen the edge's grant; a cycle counts if the
+    // backlog before its edge qualifies
+    @(negedge clk);
+    start_grants = grants_seen;
+    previous_grants = grants_seen;
+    span_cycles = 0;
+    span_grants = 0;
+    started = 0;
+    counting = 0;
+    granted = 0;
+    repeat (4000) begin
+      int backlogged [MAX_SHARDS];
+      @(negedge clk);
+      if (counting) begin
+        span_cycles++;
+        span_grants += grants_seen - previous_grants;
+      end
+      previous_grants = grants_seen;
+      granted = 0;
+      foreach (backlogged[s]) backlogged[s] = 0;
+      foreach (vfs[i]) begin
+        granted += model.vf[vfs[i]].granted;
+        if (model.vf[vfs[i]].grants > 0) started = 1;
+        if (model.vf[vfs[i]].backlog() > 0) backlogged[vfs[i] % shards]++;
+      end
+      counting = 0;
+      foreach (backlogged[s]) if (started && backlogged[s] >= 3) counting = 1;
+    end
+    if (span_cycles == 0) begin
+      span_cycles = 4000;
+      span_grants = grants_seen - start_grants;
+    end
+    figure = int'(span_grants * 1000 / span_cycles);
+
+    taken = 0;
+    foreach (watched[i]) if (watched[i].taken >= 0) taken++;
+    $display("busy shard, idle others: %0d of %0d bytes of the other shards granted, %0d of %0d doorbells transferred, %0d grants in %0d cycles of their backlog",
+             granted, posted, taken, watched.size(), span_grants, span_cycles);
+    $display("FIGURE busy_shard_window_grants %0d", grants_seen - start_grants);
+    $display("FIGURE busy_shard_new_backlog_grants_per_kcycle %0d", figure);
+    check(granted == posted, $sformatf("%0d of %0d bytes posted to idle VFs of the other shards granted in 4000 cycles",
+                                       granted, posted));
+    check(figure >= 1000, $sformatf("%0d grants per 1000 cycles with new backlog in the other shards", figure));
+  endtask
+
   // review item E5: nine VFs of shard 2 with committed rates are promoted while credits are held, so that each is
   // paired, then shards 2 and 3 with 100 excess keys each are picked in turn while the buckets refill. A FIFO that
   // overflows loses or repeats a key, which the model refuses as a grant beyond a backlog or the drain finds as
@@ -4354,6 +4546,8 @@ module iba_tb;
       "paired_queue_overflow": case_paired_queue_overflow();
       "inprof_newcomer": case_inprof_newcomer();
       "busy_shard_intake": case_busy_shard_intake();
+      "busy_shard_doorbells": case_busy_shard_doorbells();
+      "busy_shard_doorbells_idle_others": case_busy_shard_doorbells_idle_others();
       default: fail($sformatf("unknown case %s", name));
     endcase
   endtask
