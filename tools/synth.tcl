@@ -53,7 +53,7 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 
 read_sdc -read_dir /opt/signoff $sdc
 
-synthesize -effort medium -stages $stages
+synthesize -effort high -stages $stages
 
 report_results > $reports/results.txt
 report_cell_usage > $reports/cells.txt
