@@ -186,9 +186,11 @@ block samples ``hostN_vf`` and ``hostN_bytes`` only at a transfer, so a host
 may change or withdraw a doorbell that has not been transferred. A port can
 transfer one doorbell in every cycle while the VFs' shards take them. A
 shard takes a doorbell whenever its two-entry doorbell register has room,
-whatever its heap and queues hold, so a doorbell waits in its port for at
-most a few cycles behind other doorbells of its shard, and a busy shard does
-not hold back the doorbells of other shards.
+whatever its heap and queues hold. The register's older doorbell waits at
+most 31 cycles for the shard's retry scan and a few more for grants and the
+other work of the shard (specification, section RMW slots), so a doorbell
+waits in its port only behind other doorbells of its shard, and a busy shard
+does not hold back the doorbells of other shards.
 
 A host must keep at most 8,388,607 bytes outstanding (posted and not yet
 granted) for each VF. A doorbell that would take a backlog beyond that

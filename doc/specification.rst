@@ -94,8 +94,8 @@ first of these that has a request:
 #. an owed engine slot,
 #. a software access,
 #. a retry from the promotion register (section Promotion),
-#. a retry of the scan while its marks hold an in-profile key or promotion
-   (section Insertion queues),
+#. a retry of the scan while it is urgent (section Insertion queues), unless
+   the doorbell at the head of the doorbell register has waited 31 cycles,
 #. a doorbell,
 #. a retry of the scan at other times,
 #. an engine access,
@@ -109,7 +109,11 @@ everything but a grant and an owed scrub slot. A shard is picked at most every o
 reaches an RMW slot within six cycles of its request.
 
 Doorbells wait for their slot in a two-entry doorbell register inside the
-shard. A grant never waits, so a request for a VF that the next cycle can
+shard. The doorbell at its head waits for the urgent scan for at most 31
+cycles, and then only for the slots of a grant, an owed scrub or engine slot,
+a software access and the promotion register's retry, which can take at most
+one slot in four cycles, because a refused retry returns to the register
+from its RMW's result. A grant never waits, so a request for a VF that the next cycle can
 grant (the VF is the valid head) waits instead and withdraws the head for
 one cycle. A request that takes a slot for a VF at or near the head (the
 root, the two nodes below it or the key that the next heap step carries)
@@ -347,9 +351,11 @@ A refusal needs three in-profile keys of the shard waiting for heap steps
 at once. The promotion register then keeps the VF, or another VF whose key
 would have a smaller tag increment, and tries it again ahead of doorbells
 each time the queue holds fewer than three keys (section Promotion). A VF
-that the register does not keep waits for the retry scan, which comes
-ahead of doorbells while it holds such a VF (section Insertion queues).
-Neither doorbells nor the excess keys of other VFs hold a refused VF back.
+that the register does not keep waits for the retry scan, which its
+refusal makes urgent until the scan has passed the VF's group (section
+Insertion queues). The excess keys of other VFs do not hold a refused VF
+back, and a doorbell goes ahead of the urgent scan only once it has waited
+31 cycles.
 It waits for the in-profile keys that take the queue's room first: re-keys
 and promotions of grants, the VF in the register, and the VFs that the
 scan reaches before it. The grant length that ``B`` holds beyond
@@ -359,7 +365,7 @@ is lost within it. A retry ``d`` ticks after the refusal can find the
 bucket stopped at ``B``, and up to ``R * d - len`` bytes are then lost.
 The wait is not bounded by a derivation. In the testbench's committed-rate
 loads below, a committed-rate VF made its key or promotion within 110
-cycles of its first refusal, and every VF within 1,688 cycles (counted by
+cycles of its first refusal, and every VF within 1,610 cycles (counted by
 a probe in a scratch copy of the source, not committed). The run
 ``promote_queue_bound`` makes a refusal on purpose: ten VFs of a full heap
 are promoted with no credit, nine pair and the tenth is refused with its
@@ -594,10 +600,16 @@ slots go to scrub RMWs of the marked groups' VFs, member by member and
 group by group in turn, skipping a VF at or near the head, which holds a
 key. A scrub RMW of the scan makes an owed key under the rules above, and
 a promotion only for a VF whose usage bit 57 is set. A refusal during a
-group's pass marks the group for another pass. From a mark for an
-in-profile key or a promotion until no group is marked, the scan's slots
-come ahead of doorbells, and otherwise after them. The scrubber's walk
-makes owed keys too, within 2,048 cycles.
+group's pass marks the group for another pass.
+
+A mark for an in-profile key or a promotion makes the scan urgent, and its
+slots then come ahead of doorbells (section RMW slots). The scan stays
+urgent until it has ended two passes that wrap round the marked groups
+after the last such mark, or until no group is marked. The first wrap can
+come before the pass of the group that holds the in-profile mark, and the
+second comes after it. Marks for excess keys alone neither make the scan
+urgent nor keep it so, and at other times its slots come after doorbells.
+The scrubber's walk makes owed keys too, within 2,048 cycles.
 
 Scrubber
 ~~~~~~~~
@@ -633,8 +645,11 @@ Key admission
 ~~~~~~~~~~~~~
 
 A doorbell is taken by its shard whenever the shard's doorbell register has
-room, so a busy shard holds back neither its own doorbells nor, through a
-host port's skid buffer, the doorbells of other shards behind them. A
+room, and the register's older doorbell waits at most 31 cycles for the
+urgent scan and a few more for the other slots ahead of it (section RMW
+slots), whatever the heap and queues hold. A busy shard therefore holds
+back neither its own doorbells nor, through a host port's skid buffer, the
+doorbells of other shards behind them. A
 newly backlogged VF's key enters the excess queue below the first-key
 limit. In a shard that is picked every other cycle, every heap step carries
 a removal and the granted VF's re-key, so the excess queue does not drain,
@@ -642,8 +657,8 @@ and further first keys are owed. The retry scan makes them when a VF of the
 shard leaves the heap with an empty backlog, or when the shard is picked
 less often and insertions drain the queue. A newly backlogged VF whose
 tokens cover its grant length has an in-profile key, which enters the
-in-profile queue, or with two keys there is owed and made by the scan
-ahead of doorbells, and waits for no excess key.
+in-profile queue, or with two keys there is owed and made by the urgent
+scan, and waits for no excess key.
 
 Throughput
 ----------

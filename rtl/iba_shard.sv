@@ -389,24 +389,33 @@ module iba_shard
   // stale mark costs at most one scrub of a VF that owes nothing.
   logic scan_marked;
 
-  // while the marks hold an in-profile key or promotion, the scan goes ahead of doorbells; it does so until
-  // no group is marked
+  // after a mark for an in-profile key or promotion, the scan goes ahead of doorbells until it has ended two
+  // passes that wrap round the marked groups, or no group is marked. The first wrap can come before the
+  // marked group's pass, the second comes after it, and marks for excess keys alone do not restart the count.
   logic scan_urgent;
   logic inprof_group_mark;
   logic any_owed;
+  logic scan_wrap;
+  logic urgent_wrapped;
 
   assign inprof_group_mark = (retry_mark & retry_inprof) | (promote_retry & ~promote_kept) | promote_displaced;
+  assign scan_wrap = pass_end & (next_group <= scan_group);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       any_owed <= 1'b0;
       scan_urgent <= 1'b0;
+      urgent_wrapped <= 1'b0;
     end else begin
       any_owed <= |owed_groups;
       if (inprof_group_mark) begin
         scan_urgent <= 1'b1;
-      end else if (!any_owed) begin
+        urgent_wrapped <= 1'b0;
+      end else if (!any_owed || (scan_wrap && urgent_wrapped)) begin
         scan_urgent <= 1'b0;
+        urgent_wrapped <= 1'b0;
+      end else if (scan_wrap && scan_urgent) begin
+        urgent_wrapped <= 1'b1;
       end
     end
   end
