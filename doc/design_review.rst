@@ -389,6 +389,6 @@ in-profile key never enters the excess queue, a promotion is refused only
 while the in-profile queue holds three keys, of which the in-profile first
 keys of doorbells take at most two, and a refused promotion or in-profile
 key is tried again as soon as the queue has room, from the promotion
-register ahead of doorbells or by the retry scan ahead of doorbells that
-have waited less than 31 cycles (specification, sections Promotion,
-Insertion queues and Committed-rate guarantee).
+register or by the retry scan, ahead of doorbells that have waited less
+than 31 cycles (specification, sections Promotion, Insertion queues and
+Committed-rate guarantee).

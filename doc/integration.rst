@@ -211,12 +211,13 @@ the other VFs send and however often its shard is picked (specification,
 section Committed-rate guarantee). In-profile keys wait in a queue of
 their own that every heap step takes first, and a full heap swaps its root
 out for them. A promotion is refused only while that queue holds three keys,
-and it is tried again ahead of doorbells as soon as the queue has room.
+and it is tried again as soon as the queue has room, ahead of doorbells that
+have waited less than 31 cycles.
 Such a refusal sets bit 57 of the VF's usage word until the VF's next key
 or promotion (interface, section Memory window).
-A shard takes doorbells whenever its doorbell register has room, and the
-retry scan holds the register's older doorbell back for at most 31 cycles,
-so a busy shard does not hold back the host ports. A first key that finds no room in
+A shard takes doorbells whenever its doorbell register has room, and its
+retries hold the register's older doorbell back for at most 31 cycles, so a
+busy shard does not hold back the host ports. A first key that finds no room in
 the excess queue is owed and made later by a scrub of its VF, so in a shard
 that is picked every other cycle a newly backlogged VF waits inside the
 block rather than at its port (specification, sections Insertion queues and

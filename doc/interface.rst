@@ -187,7 +187,7 @@ may change or withdraw a doorbell that has not been transferred. A port can
 transfer one doorbell in every cycle while the VFs' shards take them. A
 shard takes a doorbell whenever its two-entry doorbell register has room,
 whatever its heap and queues hold. The register's older doorbell waits at
-most 31 cycles for the shard's retry scan and a few more for grants and the
+most 31 cycles for the shard's retries and a few more for grants and the
 other work of the shard (specification, section RMW slots), so a doorbell
 waits in its port only behind other doorbells of its shard, and a busy shard
 does not hold back the doorbells of other shards.

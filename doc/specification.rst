@@ -93,9 +93,10 @@ first of these that has a request:
 #. an owed scrub slot,
 #. an owed engine slot,
 #. a software access,
+#. a doorbell that has waited 31 cycles at the head of the doorbell
+   register,
 #. a retry from the promotion register (section Promotion),
-#. a retry of the scan while it is urgent (section Insertion queues), unless
-   the doorbell at the head of the doorbell register has waited 31 cycles,
+#. a retry of the scan while it is urgent (section Insertion queues),
 #. a doorbell,
 #. a retry of the scan at other times,
 #. an engine access,
@@ -109,11 +110,9 @@ everything but a grant and an owed scrub slot. A shard is picked at most every o
 reaches an RMW slot within six cycles of its request.
 
 Doorbells wait for their slot in a two-entry doorbell register inside the
-shard. The doorbell at its head waits for the urgent scan for at most 31
-cycles, and then only for the slots of a grant, an owed scrub or engine slot,
-a software access and the promotion register's retry, which can take at most
-one slot in four cycles, because a refused retry returns to the register
-from its RMW's result. A grant never waits, so a request for a VF that the next cycle can
+shard. The doorbell at its head waits for retries for at most 31 cycles,
+and then only for the slots of grants, owed scrub and engine slots and
+software accesses. A grant never waits, so a request for a VF that the next cycle can
 grant (the VF is the valid head) waits instead and withdraws the head for
 one cycle. A request that takes a slot for a VF at or near the head (the
 root, the two nodes below it or the key that the next heap step carries)
@@ -277,8 +276,9 @@ made. The RMW does the rest of its work, and the VF is left keyed as excess
 and unpaired with its tokens unspent and usage bit 57 (refused) set. The
 shard keeps the refused VF in its promotion register and tries the
 promotion again with a scrub RMW of the VF as soon as the queue holds fewer
-than three keys. This retry takes its slot ahead of doorbells, and a VF at
-or near the head then withdraws the head for one cycle, as a doorbell does.
+than three keys. This retry takes its slot ahead of doorbells that have
+waited less than 31 cycles (section RMW slots), and a VF at or near the head
+then withdraws the head for one cycle, as a doorbell does.
 The register keeps a scrub's refused in-profile key the same way (section
 Insertion queues). When it holds a VF already, it keeps the one whose key
 would have the smaller tag increment (``inc`` of section Keying), the
@@ -349,13 +349,13 @@ backlogged VFs of the shard can refuse them.
 
 A refusal needs three in-profile keys of the shard waiting for heap steps
 at once. The promotion register then keeps the VF, or another VF whose key
-would have a smaller tag increment, and tries it again ahead of doorbells
-each time the queue holds fewer than three keys (section Promotion). A VF
+would have a smaller tag increment, and tries it again each time the queue
+holds fewer than three keys (section Promotion). A VF
 that the register does not keep waits for the retry scan, which its
 refusal makes urgent until the scan has passed the VF's group (section
 Insertion queues). The excess keys of other VFs do not hold a refused VF
-back, and a doorbell goes ahead of the urgent scan only once it has waited
-31 cycles.
+back, and a doorbell goes ahead of its retry only once it has waited 31
+cycles.
 It waits for the in-profile keys that take the queue's room first: re-keys
 and promotions of grants, the VF in the register, and the VFs that the
 scan reaches before it. The grant length that ``B`` holds beyond
@@ -364,8 +364,8 @@ scan reaches before it. The grant length that ``B`` holds beyond
 is lost within it. A retry ``d`` ticks after the refusal can find the
 bucket stopped at ``B``, and up to ``R * d - len`` bytes are then lost.
 The wait is not bounded by a derivation. In the testbench's committed-rate
-loads below, a committed-rate VF made its key or promotion within 110
-cycles of its first refusal, and every VF within 1,610 cycles (counted by
+loads below, a committed-rate VF made its key or promotion within 78
+cycles of its first refusal, and every VF within 856 cycles (counted by
 a probe in a scratch copy of the source, not committed). The run
 ``promote_queue_bound`` makes a refusal on purpose: ten VFs of a full heap
 are promoted with no credit, nine pair and the tenth is refused with its
@@ -603,7 +603,8 @@ a promotion only for a VF whose usage bit 57 is set. A refusal during a
 group's pass marks the group for another pass.
 
 A mark for an in-profile key or a promotion makes the scan urgent, and its
-slots then come ahead of doorbells (section RMW slots). The scan stays
+slots then come ahead of doorbells that have waited less than 31 cycles
+(section RMW slots). The scan stays
 urgent until it has ended two passes that wrap round the marked groups
 after the last such mark, or until no group is marked. The first wrap can
 come before the pass of the group that holds the in-profile mark, and the
@@ -645,9 +646,9 @@ Key admission
 ~~~~~~~~~~~~~
 
 A doorbell is taken by its shard whenever the shard's doorbell register has
-room, and the register's older doorbell waits at most 31 cycles for the
-urgent scan and a few more for the other slots ahead of it (section RMW
-slots), whatever the heap and queues hold. A busy shard therefore holds
+room, and the register's older doorbell waits at most 31 cycles for retries
+and a few more for the other slots ahead of it (section RMW slots),
+whatever the heap and queues hold. A busy shard therefore holds
 back neither its own doorbells nor, through a host port's skid buffer, the
 doorbells of other shards behind them. A
 newly backlogged VF's key enters the excess queue below the first-key

@@ -128,14 +128,12 @@ module iba_slot_arbiter #(
 
   assign retry_skip = enable & retry_request & near_head[0];
 
-  // a doorbell that has waited 31 cycles goes ahead of the urgent scan, so that no load of the heap and queues
+  // a doorbell that has waited 31 cycles goes ahead of every retry, so that no load of the heap and queues
   // holds the doorbell register full for longer
   logic [4:0] doorbell_wait;
   logic       doorbell_late;
-  logic       scan_first;
 
   assign doorbell_late = &doorbell_wait;
-  assign scan_first = retry_urgent & ~doorbell_late;
 
   always_ff @(posedge clk) begin
     if (rst || take_doorbell || !doorbell_request) begin
@@ -145,8 +143,8 @@ module iba_slot_arbiter #(
     end
   end
 
-  // priority: grant, owed scrub, owed engine, software, promotion retry, urgent owed key retry unless the
-  // doorbell is late, doorbell, owed key retry, engine, scrub
+  // priority: grant, owed scrub, owed engine, software, late doorbell, promotion retry, urgent owed key retry,
+  // doorbell, owed key retry, engine, scrub
   always_comb begin
     take_scrub = 1'b0;
     take_engine = 1'b0;
@@ -163,10 +161,13 @@ module iba_slot_arbiter #(
       end else if (software_free) begin
         take_software = 1'b1;
         hold_head = near_head[2];
+      end else if (doorbell_free && doorbell_late) begin
+        take_doorbell = 1'b1;
+        hold_head = near_head[3];
       end else if (promote_request && scrub_free) begin
         take_scrub = 1'b1;
         hold_head = near_head[0];
-      end else if (retry_request && scan_first && scrub_free && !near_head[0]) begin
+      end else if (retry_request && retry_urgent && scrub_free && !near_head[0]) begin
         take_scrub = 1'b1;
       end else if (doorbell_free) begin
         take_doorbell = 1'b1;
