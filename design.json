@@ -76,7 +76,7 @@
       "+test=axi_resets,axi_under_load,axi_one_response,axi_reset_held_write,axi_reset_in_core,axi_core_reset_handshake",
       "+test=reset_in_transfer,core_reset_handshake,engine_starve",
       "+test=reset_random +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=deep_order,software_near_head,shard_pressure,engine_rerun,engine_first_run,engine_last_word,heap_tag_order,tied_tags,sift_order"
+      "+test=deep_order,software_near_head,shard_pressure,engine_rerun,engine_first_run,engine_last_word,engine_stop,heap_tag_order,tied_tags,sift_order"
     ]
   },
   "spec": "doc/specification.rst",

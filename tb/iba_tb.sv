@@ -3620,6 +3620,44 @@ module iba_tb;
     engine_after_reset(keyed, "engine last word");
   endtask
 
+  // a run that software stops during its gather by clearing CONTROL bit 0 ends once its requests in flight are
+  // acknowledged, well within 200 cycles, and its write-back is dropped, so no run completes and no inverse is written
+  task automatic case_engine_stop();
+    int keyed [$];
+    int data;
+    int status;
+    int windows;
+    longint enabled_at;
+
+    for (int k = 0; k < 12; k++) keyed.push_back(vf_of(k % 4, 20 + k));
+    reset_with_credits_held();
+    foreach (keyed[i]) post(i % 4, keyed[i], 4 * 4096);
+    wait_accepted();
+    write_register(ADDR_CAPACITY, keyed.size() * 4096);
+    write_register(ADDR_WINDOW, 16384);
+    enabled_at = cycle;
+    write_register(ADDR_CONTROL, 1);
+    status = 0;
+    while (((status >> 2) & 1) == 0 && cycle - enabled_at < 2000) read_register(ADDR_STATUS, status);
+    check(((status >> 2) & 1) == 1, "engine stop: the engine never turned busy after CONTROL bit 0 was set");
+
+    wait_cycles(100);
+    write_register(ADDR_CONTROL, 0);
+    wait_cycles(200);
+    read_register(ADDR_STATUS, status);
+    read_register(ADDR_WINDOWS, windows);
+    check(((status >> 2) & 1) == 0, "engine stop: the engine is still busy 200 cycles after CONTROL bit 0 was cleared");
+    check(windows == 0, $sformatf("engine stop: %0d runs ended, the stopped run included", windows));
+    foreach (keyed[i]) begin
+      read_register(memory_address(MEM_CONFIG, keyed[i], 1), data);
+      check(((data >> 16) & 'hFFFF) == 0, $sformatf("engine stop: the stopped run wrote inverse %0d for VF %0d",
+                                                    (data >> 16) & 'hFFFF, keyed[i]));
+    end
+    dma_hold = 0;
+    drain(2000, "engine stop");
+    check_counters("after engine stop");
+  endtask
+
   // a software access to the left child of shard 0's root withdraws that head for one cycle, so one of the single
   // credits swept across the access goes to the head of shard 1
   task automatic case_software_near_head();
@@ -4537,6 +4575,7 @@ module iba_tb;
       "engine_rerun": case_engine_rerun();
       "engine_first_run": case_engine_first_run();
       "engine_last_word": case_engine_last_word();
+      "engine_stop": case_engine_stop();
       "software_near_head": case_software_near_head();
       "rare_pick_rate": case_rare_pick_rate();
       "held_queue_rate": case_held_queue_rate();
