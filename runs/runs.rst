@@ -494,3 +494,22 @@ the stage did not produce the figure.
      - \-
      - 0
      - \-
+   * - 037 (release 1.3 mend, first layout, the age ahead of the urgent scan alone)
+     - cd687a7, views built but not kept
+     - GDS, hand-off views and own checks, all passed; its sign-off run was stopped early when the age was
+       moved ahead of every retry
+     - +28.8
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 27,988
+   * - 037 (release 1.3 mend, final layout)
+     - 4013e56, views 87e6b6f
+     - GDS, hand-off views and own checks, all passed
+     - +5.4
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 27,988
