@@ -513,3 +513,12 @@ the stage did not produce the figure.
      - 0
      - 0
      - 27,988
+   * - 038 (whole sign-off run of run 037's layout)
+     - 87e6b6f
+     - SIGNOFF PASS, 29 checks passed (the command's slack and drc checks)
+     - +20.3
+     - 0
+     - +7.1
+     - \-
+     - 0
+     - \-

@@ -1,11 +1,14 @@
 name,figure,value
 nosaxa_iba,bench_axi_latency_under_load_cycles,9
+nosaxa_iba,bench_busy_shard_doorbell_wait_cycles,12
 nosaxa_iba,bench_busy_shard_grants_per_kcycle,1000
 nosaxa_iba,bench_busy_shard_intake_cycles,261
-nosaxa_iba,bench_committed_rate_doorbell_flood_pct,100
+nosaxa_iba,bench_busy_shard_new_backlog_grants_per_kcycle,1000
+nosaxa_iba,bench_busy_shard_window_grants,2768
+nosaxa_iba,bench_committed_rate_doorbell_flood_pct,101
 nosaxa_iba,bench_committed_rate_held_queue_pct,104
-nosaxa_iba,bench_committed_rate_inprof_burst_pct,110
-nosaxa_iba,bench_committed_rate_inprof_many_pct,98
+nosaxa_iba,bench_committed_rate_inprof_burst_pct,103
+nosaxa_iba,bench_committed_rate_inprof_many_pct,99
 nosaxa_iba,bench_committed_rate_pct,101
 nosaxa_iba,bench_committed_rate_rare_pick_pct,104
 nosaxa_iba,bench_doorbell_port_wait_under_load_cycles,22
@@ -19,19 +22,19 @@ nosaxa_iba,bench_newly_keyed_doorbells_per_kcycle_held,864
 nosaxa_iba,bench_newly_keyed_doorbells_per_kcycle_rekeying,391
 nosaxa_iba,bench_one_shard_grants_per_kcycle,500
 nosaxa_iba,bench_owed_scan_cycles,328
-nosaxa_iba,cell_area_um2,17887.5
+nosaxa_iba,cell_area_um2,17618.6
 nosaxa_iba,core_area_um2,59663.7
 nosaxa_iba,die_area_um2,61837.9
 nosaxa_iba,excepted_endpoints,53
 nosaxa_iba,exceptions,12
-nosaxa_iba,hold_slack_ns,0.008361
+nosaxa_iba,hold_slack_ns,0.007081
 nosaxa_iba,max_delays_ns,3.15315
 nosaxa_iba,period_ns,0.9009
-nosaxa_iba,power_mw,323.312
-nosaxa_iba,setup_slack_ns,0.034064
-nosaxa_iba,synth_cells,100609
-nosaxa_iba,timed_endpoints,95906
-nosaxa_iba,wire_length_um,897577
+nosaxa_iba,power_mw,326.491
+nosaxa_iba,setup_slack_ns,0.020254
+nosaxa_iba,synth_cells,98965
+nosaxa_iba,timed_endpoints,95986
+nosaxa_iba,wire_length_um,882795
 nosaxa_iba_eco,bench_axi_latency_under_load_cycles,7
 nosaxa_iba_eco,bench_committed_rate_pct,101
 nosaxa_iba_eco,bench_drift_span_max,8191
