@@ -40,12 +40,15 @@ figures, committed_rate_inprof_burst_pct went from 110 to 103, committed_rate_in
 and committed_rate_doorbell_flood_pct from 100 to 101 (a ten-walk share can read up to about 10% either side
 of the rate; specification, section Committed-rate guarantee).
 
-Control mutant 99 holds the engine sequence's stop branch (``stopping && !run_end`` in ``iba_maxmin``) at 0,
-so that clearing CONTROL bit 0 does not stop a run. It was drawn for the first time in this run, since the
-new source changed the draw, and no bench case cleared the bit during a run. The bench case
-``engine_stop`` was added after this run (commit 641db1a): it fails on the mutation applied by hand, with
-the engine still busy 200 cycles after the bit was cleared, and passes on the source. The mutants check
-was not run again on the whole sign-off's build; the CI rehearsal of commit 641db1a runs it.
+Control mutant 99 (``stopping && !run_end`` stuck at 0 in ``iba_maxmin``) was drawn for the first time in
+this run, since the new source changed the draw. It changes only the next value of ``satisfied_sum`` while a
+stopped run ends. After a stop the engine returns to idle, and every later read of ``satisfied_sum``, at a
+pass's evaluation, follows the clear that starts the pass's scan, so the mutant is equivalent by reasoning
+(``signoff/pending``). No bench case had cleared CONTROL bit 0 during a run, so the case ``engine_stop`` was
+added after this run (commit 641db1a). It fails with the whole stop branch held off by hand, the engine
+still busy 200 cycles after the bit was cleared, and passes on the source. The CI rehearsal of commit
+641db1a ended with exit 0 after 4,069 s, and its mutants check (2 of 2) still lists all-module 8 and
+control 99 and 103 as survivors. The mutants check was not run again on the whole sign-off's build.
 
 The CI rehearsal of commit 87e6b6f in a clean clone with an empty HOME ended with exit 0 after 3,581 s: the
 lock, design and bench run (16 of 16), coverage (3 of 3), mutants (2 of 2), the own checks with their
