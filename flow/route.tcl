@@ -60,11 +60,9 @@ if {$overflow > $overflow_allowance || $setup < $route_setup_floor || $hold < $r
     $overflow $setup $hold $overflow_allowance $route_setup_floor $route_hold_floor]
 }
 
-# vias onto pins stay inside them from M1 to M4. On M4 that keeps them clear of the memories' supply stripes.
-# On M1 the router otherwise set a V1 just off a cell's pin and joined the two with an M1 stub across the pin,
-# which widens the pin's M1 over its V0 (rule V0.M1.AUX.3 of the sign-off deck, two markers in run 012) and
-# left the M1 corner-spacing markers at the inner pins of AOI221x1. A second call goes on from the first
-# one's wires where a few markers are left.
+# vias onto pins stay inside them from M1 to M4. On M4 that keeps them clear of the memories' supply stripes;
+# on M1, where no signal wire runs, it keeps each V1 on the cell's own pin metal. A second call goes on from
+# the first one's wires where a few markers are left.
 detailed_route -output_drc $build/flow/route_drc.rpt -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M4 -verbose 1
 if {[overflow_count $build/flow/route_drc.rpt] > 0} {
   detailed_route -output_drc $build/flow/route_drc.rpt -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M4 -verbose 1

@@ -52,7 +52,10 @@ set utilization_target 62.0
 set utilization_tolerance 2.0
 
 # signal layers
-set signal_layers M1-M7
+# Signals run on M2 to M7 and reach the cells' M1 pins by a V1 inside the pin, so that every M1 shape over a
+# cell is the cell's own and each V0 keeps an M1 of its own width across the M1's length (rule V0.M1.AUX.3
+# of the kit's design rule manual, section 3.11, V0 design rules)
+set signal_layers M2-M7
 set clock_layers M4-M7
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
@@ -144,11 +147,11 @@ set hold_margin 8
 set hold_branch_buffer BUFx2_ASAP7_75t_L
 
 # routing
-# M1 keeps half its tracks for pin access. The memories close M1 to M4, so M6 is the only horizontal layer
+# The memories close M1 to M4, so M6 is the only horizontal layer
 # across their columns; its straps already count as blockages, and at the stock 0.25 it overflowed there.
 # With the M6 straps at 6 um, even 0.05 left one-track overflows on M6 over shard 2's upper usage and
 # configuration memories (run 014). M6 has no pins to reach over the memories, so it keeps no reserve.
-set route_adjustments {M1 0.5 M2 0.25 M3 0.25 M4 0.25 M5 0.2 M6 0.0 M7 0.15}
+set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.2 M6 0.0 M7 0.15}
 set route_setup_floor -10.0
 set route_hold_floor -5.0
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
