@@ -15,7 +15,7 @@ SHIFT_SDC := constraints/shift.sdc
 SETTINGS := flow/settings.tcl
 STAGE_ENV := BUILD_DIR=$(BUILD) NETLIST=$(SYNTH)/nosaxa_iba.v SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC)
 
-.PHONY: all synth floorplan place picture check_floorplan test_check_floorplan check_fifo_bound test_check_fifo_bound ci stitch cts route check_route gds eco \
+.PHONY: all synth floorplan place picture check_floorplan test_check_floorplan test_short_edge_gaps check_fifo_bound test_check_fifo_bound ci stitch cts route check_route gds eco \
   check_scan test_check_scan check_reset_x test_check_reset_x check_vt test_check_vt check_clock test_check_clock signoff clean FORCE
 .DELETE_ON_ERROR:
 
@@ -114,6 +114,23 @@ test_check_fifo_bound:
 	  if [ $$status -eq 1 ] && grep -q 'FAIL, re-key in profile without room' $(BUILD)/check_fifo_bound_inprof_bad.txt; \
 	  then echo "bad case refused as expected"; else echo "the check passed in-profile limits without room for re-keys"; exit 1; fi
 
+# the project's deck of gaps at short metal edges (signoff/decks/short_edge_gaps.drc), which the sign-off runs
+# on the whole die: on a layout with each of its rules broken once by 1 nm on M1, M2 and M3 it has to give
+# those 12 markers and no other, and none on the same shapes at exactly each rule's gap
+SHORT_EDGE_DECK := signoff/decks/short_edge_gaps.drc
+SHORT_EDGE := $(BUILD)/short_edge_gaps
+
+test_short_edge_gaps:
+	@mkdir -p $(SHORT_EDGE)
+	$(PYTHON_EXE) tests/cases/short_edge_gaps.py bad $(SHORT_EDGE)/bad.gds
+	$(PYTHON_EXE) tests/cases/short_edge_gaps.py good $(SHORT_EDGE)/good.gds
+	for case in bad good; do klayout -b -r $(SHORT_EDGE_DECK) -rd input=$(SHORT_EDGE)/$$case.gds -rd top_cell=gaps \
+	  -rd report=$(SHORT_EDGE)/$$case.lyrdb -rd threads=1 > $(SHORT_EDGE)/$$case.log 2>&1 \
+	  || { tail -20 $(SHORT_EDGE)/$$case.log; exit 1; }; done
+	$(PYTHON_EXE) scripts/drc_markers.py $(SHORT_EDGE)/bad.lyrdb --expect M1.S.2 M1.S.3 M1.S.4 M1.S.5 M2.S.2 M2.S.3 \
+	  M2.S.4 M2.S.5 M3.S.2 M3.S.3 M3.S.4 M3.S.5
+	$(PYTHON_EXE) scripts/drc_markers.py $(SHORT_EDGE)/good.lyrdb --expect
+
 # continuous integration
 # each sign-off run gets its own folder, and a verdict other than the accepted ones stops the target
 SIGNOFF_JOBS ?= $(NUM_THREADS)
@@ -153,6 +170,7 @@ ci_coverage:
 ci_reset_x:
 	$(MAKE) check_reset_x test_check_reset_x
 	$(MAKE) check_fifo_bound test_check_fifo_bound
+	$(MAKE) test_short_edge_gaps
 
 ci_layout:
 	$(MAKE) place

@@ -76,6 +76,11 @@ from = ["time_tick"]
 reason = "the meter tick toggles asynchronously at the pin"
 
 # registers are 32-bit words, so the two low address bits select no byte
+# the kit's deck measures the gaps at short metal edges only in part; this deck of the project's measures
+# them on M1 to M3 over the whole die, by the rules of the kit's design rule manual (section 3.12)
+[decks]
+own = ["signoff/decks/short_edge_gaps.drc"]
+
 [[allow]]
 what = "unread_input"
 names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
