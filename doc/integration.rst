@@ -190,7 +190,7 @@ keep their own drop within the rest of the chip's budget.
 Keep-outs
 ---------
 
-The block uses every layer over the whole L, signals on M1 to M7 and its
+The block uses every layer over the whole L, signals on M2 to M7 and its
 supply mesh on M8 and M9, and the abstract blocks every layer over the L,
 so no chip wire may cross the block. The notch is free for the doorbell
 block and carries no obstruction. The chip's wires meet the signal pins on
