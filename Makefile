@@ -15,7 +15,7 @@ SHIFT_SDC := constraints/shift.sdc
 SETTINGS := flow/settings.tcl
 STAGE_ENV := BUILD_DIR=$(BUILD) NETLIST=$(SYNTH)/nosaxa_iba.v SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC)
 
-.PHONY: all synth floorplan place picture check_floorplan test_check_floorplan test_short_edge_gaps check_fifo_bound test_check_fifo_bound ci stitch cts route check_route gds eco \
+.PHONY: all synth floorplan place picture check_floorplan test_check_floorplan test_short_edge_gaps check_fifo_bound test_check_fifo_bound ci stitch cts route check_route check_m1_wires test_check_m1_wires gds eco \
   check_scan test_check_scan check_reset_x test_check_reset_x check_vt test_check_vt check_clock test_check_clock signoff clean FORCE
 .DELETE_ON_ERROR:
 
@@ -177,7 +177,7 @@ ci_layout:
 	$(call signoff_step,--early $(FLOW)/place.def,signoff_early,PARTIAL)
 	$(MAKE) check_floorplan test_check_floorplan
 	$(MAKE) stitch cts route
-	$(MAKE) check_route
+	$(MAKE) check_route check_m1_wires test_check_m1_wires
 	$(MAKE) equiv test_equiv
 	$(MAKE) check_scan test_check_scan check_vt test_check_vt test_check_clock
 
@@ -237,6 +237,18 @@ route: $(FLOW)/final.odb $(FLOW)/routed.png
 # an unrouted net, a router violation or negative slack at any corner stops the flow
 check_route: $(FLOW)/route_summary.txt
 	python3 scripts/check_route.py $< signoff/pending
+
+# no signal wire or patch on M1 over the whole die, only V1 vias onto the cells' pins
+check_m1_wires: $(FLOW)/final.def
+	python3 scripts/check_m1_wires.py $<
+
+# a stub of M1 between two vias onto one pin, and a patch beside it, which have to fail
+test_check_m1_wires:
+	@mkdir -p $(BUILD)
+	python3 scripts/check_m1_wires.py tests/cases/m1_wire_bad.def > $(BUILD)/check_m1_wires_bad.txt 2>&1; \
+	  status=$$?; cat $(BUILD)/check_m1_wires_bad.txt; \
+	  if [ $$status -eq 1 ] && grep -q '1 wire segments, 1 patches' $(BUILD)/check_m1_wires_bad.txt; \
+	  then echo "bad case refused as expected"; else echo "the check passed signal metal on M1"; exit 1; fi
 
 # the kit's cells and the routed DEF in one GDS; the memories have no layout and stay empty cells
 $(FLOW)/final.gds: $(FLOW)/final.def scripts/write_gds.py
@@ -367,7 +379,7 @@ SIGNOFF_RECORD ?=
 
 signoff: gds handoff
 	@mkdir -p $(BUILD)
-	-$(MAKE) -k check_route check_floorplan equiv check_scan check_reset_x check_vt check_clock check_fifo_bound; \
+	-$(MAKE) -k check_route check_m1_wires check_floorplan equiv check_scan check_reset_x check_vt check_clock check_fifo_bound; \
 	  echo $$? > $(BUILD)/own_checks.status
 	@echo "signoff run signoff/nosaxa_iba.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff_full"
 	@signoff run signoff/nosaxa_iba.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff_full > $(BUILD)/signoff_full.log 2>&1; \
