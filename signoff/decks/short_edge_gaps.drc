@@ -12,8 +12,9 @@
 #
 # Run by the sign-off command as one of its own decks, with $input, $top_cell, $report and $threads.
 
-source($input, $top_cell)
-report("Gaps at short edges of M1 to M3", $report)
+# KLayout reads a relative report path from the input's folder: both count from the working folder here
+source(File.expand_path($input), $top_cell)
+report("Gaps at short edges of M1 to M3", File.expand_path($report))
 deep
 threads(($threads || "1").to_i)
 
