@@ -66,10 +66,9 @@ floorplan: $(FLOW)/pdn.odb
 $(FLOW)/place.sha: $(FLOW)/pdn.odb FORCE
 	$(call stamp,$< $(FUNC_SDC) $(SETTINGS) flow/place.tcl,threads=$(NUM_THREADS))
 
-$(FLOW)/place.odb: $(FLOW)/place.sha
+# the stage writes its DEF beside the database, so make reads both as new once it has run
+$(FLOW)/place.odb $(FLOW)/place.def &: $(FLOW)/place.sha
 	$(STAGE_ENV) $(LAYOUT) flow/place.tcl > $(FLOW)/place.log 2>&1 || { tail -20 $(FLOW)/place.log; exit 1; }
-
-$(FLOW)/place.def: $(FLOW)/place.odb
 
 place: $(FLOW)/place.odb
 
@@ -222,10 +221,10 @@ $(FLOW)/route.odb: $(FLOW)/route.sha
 $(FLOW)/eco.sha: $(FLOW)/route.odb FORCE
 	$(call stamp,$< $(FUNC_SDC) $(SHIFT_SDC) $(SETTINGS) flow/route_setup.tcl flow/eco.tcl,threads=$(NUM_THREADS))
 
-$(FLOW)/final.odb: $(FLOW)/eco.sha
+# the DEF and the route summary come with the final database, so that the GDS is streamed again after each
+# new database
+$(FLOW)/final.odb $(FLOW)/final.def $(FLOW)/route_summary.txt &: $(FLOW)/eco.sha
 	$(STAGE_ENV) $(LAYOUT) flow/eco.tcl > $(FLOW)/eco.log 2>&1 || { tail -20 $(FLOW)/eco.log; exit 1; }
-
-$(FLOW)/final.def $(FLOW)/route_summary.txt: $(FLOW)/final.odb
 
 $(FLOW)/routed.png: $(FLOW)/final.def flow/routed_picture.tcl
 	BUILD_DIR=$(BUILD) DEF=$< IMAGE=$@ $(PICTURE) flow/routed_picture.tcl > $(FLOW)/routed_picture.log 2>&1 \
