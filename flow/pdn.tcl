@@ -36,45 +36,6 @@ add_pdn_connect -grid memories -layers {M5 M6}
 
 pdngen
 
-# Each stack from the M2 rails to the M5 straps lands on M3 in a pad 90 nm wide across the M3 direction and
-# 34 nm tall, whose short ends count as tips in the kit's design rule manual (section 3.12, rule M1.S.2, which
-# holds for M3): a signal on the next M3 track, 23 nm away, breaks the 25 nm tip-to-side gap. A supply patch
-# makes each pad 38 nm tall, so that all of its edges are longer than 36 nm and the side-to-side gap of 18 nm
-# holds beside it.
-set pad_height [expr {round(0.038 * [[ord::get_db_block] getDbUnitsPerMicron])}]
-set m3 [[ord::get_db_tech] findLayer M3]
-set padded 0
-foreach net_name {VDD VSS} {
-  foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
-    # the stack's two vias share its M3 pad: one patch a place, across the wider of their M3 shapes
-    set pads [dict create]
-    foreach sbox [$swire getWires] {
-      if {![$sbox isVia] || [set via [$sbox getBlockVia]] eq "NULL"} continue
-      lassign [$sbox getViaXY] x y
-      foreach box [$via getBoxes] {
-        if {[$box getTechLayer] ne $m3 || [$box getDY] >= $pad_height || [$box getDX] <= [$box getDY]} continue
-        set place [list $x [expr {$y + ([$box yMin] + [$box yMax]) / 2}]]
-        set left [expr {$x + [$box xMin]}]
-        set right [expr {$x + [$box xMax]}]
-        if {[dict exists $pads $place]} {
-          lassign [dict get $pads $place] was_left was_right
-          set left [expr {min($left, $was_left)}]
-          set right [expr {max($right, $was_right)}]
-        }
-        dict set pads $place [list $left $right]
-      }
-    }
-    dict for {place span} $pads {
-      lassign $place x middle
-      lassign $span left right
-      odb::dbSBox_create $swire $m3 $left [expr {$middle - $pad_height / 2}] $right [expr {$middle + $pad_height / 2}] "DRCFILL"
-      incr padded
-    }
-  }
-}
-if {$padded == 0} { error "pdn: no supply via with a flat M3 pad found" }
-puts "pdn: $padded M3 pads of supply vias made $pad_height nm tall"
-
 # the technology gives M8 and M9 no resistance, which stops the drop analysis
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
