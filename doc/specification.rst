@@ -1162,10 +1162,10 @@ Signals use M2 to M7, and M8 and M9 carry only power. On M1 the block has
 only the cells' own metal and the rails: signals reach the cells' M1 pins
 by V1 vias inside the pins. The grid has M1 and M2 rails along the rows, M5,
 M6 and M7 straps, and an M8 and M9 mesh. Each via stack from the M2 rails to
-the M5 straps lands on an M3 pad 90 nm wide and 38 nm tall, so that every
-edge of the pad is longer than 36 nm and the signal beside it needs only
-the side-to-side gap of the kit's design rule manual (section 3.12). A
-macro grid joins each macro's M4 supply stripes to the M5 straps above it.
+the M5 straps lands on an M3 pad 90 nm wide and 34 nm tall, whose 34 nm ends
+count as tips in the kit's design rule manual (section 3.12): no signal runs
+on M3 within 25 nm of a pad's end. A macro grid joins each macro's M4 supply
+stripes to the M5 straps above it.
 
 .. list-table::
    :header-rows: 1

@@ -158,6 +158,7 @@ global_connect
 check_placement
 
 open_memory_pin_edges
+open_supply_pad_sides
 write_db $build/flow/final.odb
 write_def $build/flow/final.def
 

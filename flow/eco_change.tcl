@@ -381,6 +381,7 @@ global_connect
 check_placement
 
 open_memory_pin_edges
+open_supply_pad_sides
 write_db $eco/eco_final.odb
 write_def $eco/eco_final.def
 write_verilog $eco/eco_final.v

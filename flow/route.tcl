@@ -55,6 +55,7 @@ puts [format "global route: overflow %d (%d before repair), setup %.1f ps, hold 
   [overflow_count $build/flow/route_congestion.rpt] $setup $hold]
 if {$overflow > $overflow_allowance || $setup < $route_setup_floor || $hold < $route_hold_floor} {
   open_memory_pin_edges
+  open_supply_pad_sides
   write_db $build/flow/route_global.odb
   error [format "global route: overflow %d, setup %.1f ps, hold %.1f ps; detailed routing needs %d at most, %.1f and %.1f" \
     $overflow $setup $hold $overflow_allowance $route_setup_floor $route_hold_floor]
@@ -70,6 +71,7 @@ if {[overflow_count $build/flow/route_drc.rpt] > 0} {
 
 # the routed database, before fill; the ECO stage goes on from it and writes the final database
 open_memory_pin_edges
+open_supply_pad_sides
 write_db $build/flow/route.odb
 write_def $build/flow/route.def
 

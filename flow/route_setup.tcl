@@ -55,6 +55,52 @@ proc open_memory_pin_edges {} {
 }
 close_memory_pin_edges
 
+# supply pad sides
+# Each via stack from the M2 rails to the M5 straps lands on an M3 pad 90 nm wide across the M3 direction and
+# 34 nm tall. Its ends, 34 nm long, count as tips in the kit's design rule manual (section 3.12, rule M1.S.2,
+# which holds for M3), so a signal beside an end needs 25 nm, and the next M3 track passes it at 23 nm on one
+# side. M3 is closed for 25 nm beside each end over the pad's height while signals are routed; the
+# obstructions go again with the memory pin edges' before a database is written.
+set supply_pad_gap 0.025
+set pad_side_obstructions {}
+proc close_supply_pad_sides {} {
+  set block [ord::get_db_block]
+  set gap [expr {round($::supply_pad_gap * [$block getDbUnitsPerMicron])}]
+  set m3 [[[ord::get_db] getTech] findLayer M3]
+  set pads [dict create]
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia] || [set via [$sbox getBlockVia]] eq "NULL"} continue
+        lassign [$sbox getViaXY] x y
+        foreach box [$via getBoxes] {
+          # a flat M3 shape of a via, shorter than a long edge across the M3 direction
+          if {[$box getTechLayer] ne $m3 || [$box getDX] <= [$box getDY] || [$box getDY] > 36} continue
+          set bounds [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+          if {[dict exists $pads [list $x $y]]} {
+            lassign [dict get $pads [list $x $y]] x0 y0 x1 y1
+            lassign $bounds a0 b0 a1 b1
+            set bounds [list [expr {min($x0, $a0)}] [expr {min($y0, $b0)}] [expr {max($x1, $a1)}] [expr {max($y1, $b1)}]]
+          }
+          dict set pads [list $x $y] $bounds
+        }
+      }
+    }
+  }
+  dict for {place bounds} $pads {
+    lassign $bounds x0 y0 x1 y1
+    lappend ::pad_side_obstructions [odb::dbObstruction_create $block $m3 [expr {$x0 - $gap}] $y0 $x0 $y1]
+    lappend ::pad_side_obstructions [odb::dbObstruction_create $block $m3 $x1 $y0 [expr {$x1 + $gap}] $y1]
+  }
+  if {[dict size $pads] == 0} { error "route setup: no supply via with a flat M3 pad found" }
+  puts "route setup: M3 closed beside [dict size $pads] supply via pads"
+}
+proc open_supply_pad_sides {} {
+  foreach obstruction $::pad_side_obstructions { odb::dbObstruction_destroy $obstruction }
+  set ::pad_side_obstructions {}
+}
+close_supply_pad_sides
+
 # slack by scene, totals and the worst paths of a step
 proc report_stage {stage} {
   set file $::build/flow/${stage}_summary.txt
