@@ -15,7 +15,7 @@ SHIFT_SDC := constraints/shift.sdc
 SETTINGS := flow/settings.tcl
 STAGE_ENV := BUILD_DIR=$(BUILD) NETLIST=$(SYNTH)/nosaxa_iba.v SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC)
 
-.PHONY: all synth floorplan place picture check_floorplan test_check_floorplan test_short_edge_gaps check_fifo_bound test_check_fifo_bound ci stitch cts route check_route check_m1_wires test_check_m1_wires gds eco \
+.PHONY: all synth floorplan place picture check_floorplan test_check_floorplan test_short_edge_gaps check_fifo_bound test_check_fifo_bound ci stitch cts route check_route check_m1_wires test_check_m1_wires check_v0_m1 test_check_v0_m1 gds eco \
   check_scan test_check_scan check_reset_x test_check_reset_x check_vt test_check_vt check_clock test_check_clock signoff clean FORCE
 .DELETE_ON_ERROR:
 
@@ -169,7 +169,7 @@ ci_coverage:
 ci_reset_x:
 	$(MAKE) check_reset_x test_check_reset_x
 	$(MAKE) check_fifo_bound test_check_fifo_bound
-	$(MAKE) test_short_edge_gaps
+	$(MAKE) test_short_edge_gaps test_check_v0_m1
 
 ci_layout:
 	$(MAKE) place
@@ -240,6 +240,23 @@ check_route: $(FLOW)/route_summary.txt
 # no signal wire or patch on M1 over the whole die, only V1 vias onto the cells' pins
 check_m1_wires: $(FLOW)/final.def
 	python3 scripts/check_m1_wires.py $<
+
+# rule V0.M1.AUX.3 of the kit's deck alone over the whole die, from a run-time copy of the deck, since the
+# sign-off command runs the deck on a draw of windows (signoff/pending, drc_whole_die)
+DRC_DIE := $(BUILD)/drc_die
+DRC_DIE_THREADS ?= 4
+
+check_v0_m1: $(FLOW)/final.gds
+	python3 scripts/drc_rule_die.py $< $(DRC_DIE)/v0_m1.lyrdb V0.M1.AUX.3 --threads $(DRC_DIE_THREADS)
+
+# a V0 inside an M1 wider than itself, beside one on an M1 of its own width, which has to give one marker
+test_check_v0_m1:
+	@mkdir -p $(DRC_DIE)/bad
+	$(PYTHON_EXE) tests/cases/v0_m1_bad.py $(DRC_DIE)/bad/v0_m1_bad.gds
+	python3 scripts/drc_rule_die.py $(DRC_DIE)/bad/v0_m1_bad.gds $(DRC_DIE)/bad/v0_m1.lyrdb V0.M1.AUX.3 --threads 1 \
+	  > $(DRC_DIE)/bad/result.txt 2>&1; status=$$?; cat $(DRC_DIE)/bad/result.txt; \
+	  if [ $$status -eq 1 ] && grep -q '^V0.M1.AUX.3: 1 markers' $(DRC_DIE)/bad/result.txt; then echo "bad case refused as expected"; \
+	  else echo "the check passed a V0 inside a wider M1"; exit 1; fi
 
 # a stub of M1 between two vias onto one pin, and a patch beside it, which have to fail
 test_check_m1_wires:
@@ -378,7 +395,7 @@ SIGNOFF_RECORD ?=
 
 signoff: gds handoff
 	@mkdir -p $(BUILD)
-	-$(MAKE) -k check_route check_m1_wires check_floorplan equiv check_scan check_reset_x check_vt check_clock check_fifo_bound; \
+	-$(MAKE) -k check_route check_m1_wires check_v0_m1 check_floorplan equiv check_scan check_reset_x check_vt check_clock check_fifo_bound; \
 	  echo $$? > $(BUILD)/own_checks.status
 	@echo "signoff run signoff/nosaxa_iba.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff_full"
 	@signoff run signoff/nosaxa_iba.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff_full > $(BUILD)/signoff_full.log 2>&1; \
