@@ -1,6 +1,10 @@
 include = "signoff/nosaxa_iba.limits.toml"
 design = "design.json"
 
+# the bench's model comes to a C++ file of 17.6 MB, whose build took over the command's 60 minutes on the
+# machine of run 040 while the three sign-off runs of make ci built it side by side; every time-out is doubled
+patience = 2
+
 # axi_clk is clk divided by two in the chip's clock controller, with aligned rising edges, and the SDC
 # times the two together; every signal between them is a held level of a four-phase handshake
 related_clocks = [["axi_clk", "clk"]]
