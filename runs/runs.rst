@@ -352,7 +352,8 @@ the stage did not produce the figure.
      - \-
    * - 027 (make signoff, clean checkout)
      - b318fc1
-     - both databases rebuilt to GDS and hand-off; frozen SIGNOFF PASS, ECO SIGNOFF OPEN on the cells-added goal
+     - both databases rebuilt to GDS and hand-off; frozen SIGNOFF PASS, ECO SIGNOFF OPEN on the cells-added
+       goal
      - +41.4, +14.6
      - 0
      - +11.3, +2.4
@@ -519,6 +520,55 @@ the stage did not produce the figure.
      - +20.3
      - 0
      - +7.1
+     - \-
+     - 0
+     - \-
+   * - 039 (release 1.3 rebuilt from a clean checkout)
+     - eed5b0c
+     - GDS; the sign-off's drc check with --seed 5 failed on rule V0.M1.AUX.3 (one marker), the project's deck
+       of short-edge gaps found 3,756 gaps
+     - +5.4
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 27,988
+   * - 039 (signals on M2 to M7)
+     - bad3308
+     - GDS; the deck of short-edge gaps found 3,106 gaps of 23 nm on M3 beside the supply stacks' pads
+     - +19.6
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 27,983
+   * - 039 (and the supply stacks' M3 pads 38 nm tall)
+     - 5b9b701, views cf475e2
+     - GDS, hand-off views and own checks, all passed; its sign-off run was stopped when the deck of short-
+       edge gaps found 133 gaps of 24 nm
+     - +16.8
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 27,983
+   * - 039 (final layout: signals on M2 to M7, M3 closed beside the pads while routing)
+     - 607af02, views 1bcb1a7
+     - GDS, hand-off views and own checks, all passed; no short-edge gap and no V0.M1.AUX.3 marker over the
+       whole die
+     - +16.9
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 27,983
+   * - 040 (whole sign-off run of run 039's final layout, stopped; drc with --seed 5 and slack on their own)
+     - 061eda4
+     - own checks all passed; lock, rebuilt, size, structure, design, placement, crossings, lvs, drc (--seed 5),
+       slack and electrical passed; bench and coverage timed out building the model beside a CI rehearsal
+     - +29.7
+     - 0
+     - +9.6
      - \-
      - 0
      - \-
