@@ -15,7 +15,7 @@ SHIFT_SDC := constraints/shift.sdc
 SETTINGS := flow/settings.tcl
 STAGE_ENV := BUILD_DIR=$(BUILD) NETLIST=$(SYNTH)/nosaxa_iba.v SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC)
 
-.PHONY: all synth floorplan place picture check_floorplan test_check_floorplan test_short_edge_gaps check_fifo_bound test_check_fifo_bound ci stitch cts route check_route check_m1_wires test_check_m1_wires check_v0_m1 test_check_v0_m1 gds eco \
+.PHONY: all synth floorplan place picture check_floorplan test_check_floorplan test_short_edge_gaps check_fifo_bound test_check_fifo_bound ci stitch cts route check_route check_m1_wires test_check_m1_wires check_v0_m1 test_check_v0_m1 check_via_width test_check_via_width gds eco \
   check_scan test_check_scan check_reset_x test_check_reset_x check_vt test_check_vt check_clock test_check_clock signoff clean FORCE
 .DELETE_ON_ERROR:
 
@@ -176,7 +176,7 @@ ci_layout:
 	$(call signoff_step,--early $(FLOW)/place.def,signoff_early,PARTIAL)
 	$(MAKE) check_floorplan test_check_floorplan
 	$(MAKE) stitch cts route
-	$(MAKE) check_route check_m1_wires test_check_m1_wires
+	$(MAKE) check_route check_m1_wires test_check_m1_wires check_via_width test_check_via_width
 	$(MAKE) equiv test_equiv
 	$(MAKE) check_scan test_check_scan check_vt test_check_vt test_check_clock
 
@@ -257,6 +257,32 @@ test_check_v0_m1:
 	  > $(DRC_DIE)/bad/result.txt 2>&1; status=$$?; cat $(DRC_DIE)/bad/result.txt; \
 	  if [ $$status -eq 1 ] && grep -q '^V0.M1.AUX.3: 1 markers' $(DRC_DIE)/bad/result.txt; then echo "bad case refused as expected"; \
 	  else echo "the check passed a V0 inside a wider M1"; exit 1; fi
+
+# the via-width rules of the kit's deck (a via as wide as the metal above it, across that metal) on every via of
+# the router over the whole die: the DEF's nets alone, without the supply grid, in tiles. V5.M6.AUX.2 is run
+# as the design rule manual gives it (scripts/drc_rule_die.py, MANUAL). The grid's own vias are not judged
+# here (signoff/pending, drc_supply_via_width)
+VIA_WIDTH_RULES := V1.M2.AUX.2 V2.M3.AUX.2 V3.M4.AUX.2 V4.M5.AUX.2 V5.M6.AUX.2 V6.M7.AUX.2
+VIA_WIDTH := $(DRC_DIE)/via_width
+
+check_via_width: $(FLOW)/final.def
+	@mkdir -p $(VIA_WIDTH)
+	$(PYTHON_EXE) scripts/routing_layout.py $< $(VIA_WIDTH)/signal.gds signal > $(VIA_WIDTH)/layout.log 2>&1 \
+	  || { tail -20 $(VIA_WIDTH)/layout.log; exit 1; }
+	python3 scripts/drc_rule_die.py $(VIA_WIDTH)/signal.gds $(VIA_WIDTH)/signal.lyrdb $(VIA_WIDTH_RULES) \
+	  --as-manual V5.M6.AUX.2 --threads $(DRC_DIE_THREADS)
+
+# for each via layer a via on a wire of its own width and one under a wider patch: one marker for each rule
+test_check_via_width:
+	@mkdir -p $(VIA_WIDTH)/bad
+	$(PYTHON_EXE) scripts/routing_layout.py tests/cases/via_width_bad.def $(VIA_WIDTH)/bad/bad.gds signal \
+	  > $(VIA_WIDTH)/bad/layout.log 2>&1 || { tail -20 $(VIA_WIDTH)/bad/layout.log; exit 1; }
+	python3 scripts/drc_rule_die.py $(VIA_WIDTH)/bad/bad.gds $(VIA_WIDTH)/bad/bad.lyrdb $(VIA_WIDTH_RULES) \
+	  --as-manual V5.M6.AUX.2 --threads 1 > $(VIA_WIDTH)/bad/result.txt 2>&1; status=$$?; \
+	  cat $(VIA_WIDTH)/bad/result.txt; missed=""; \
+	  for rule in $(VIA_WIDTH_RULES); do grep -q "^$$rule: 1 markers" $(VIA_WIDTH)/bad/result.txt || missed="$$missed $$rule"; done; \
+	  if [ $$status -eq 1 ] && [ -z "$$missed" ]; then echo "bad case refused as expected"; \
+	  else echo "the check did not give one marker for each of:$${missed:- (exit status $$status)}"; exit 1; fi
 
 # a stub of M1 between two vias onto one pin, and a patch beside it, which have to fail
 test_check_m1_wires:
@@ -395,7 +421,7 @@ SIGNOFF_RECORD ?=
 
 signoff: gds handoff
 	@mkdir -p $(BUILD)
-	-$(MAKE) -k check_route check_m1_wires check_v0_m1 check_floorplan equiv check_scan check_reset_x check_vt check_clock check_fifo_bound; \
+	-$(MAKE) -k check_route check_m1_wires check_v0_m1 check_via_width check_floorplan equiv check_scan check_reset_x check_vt check_clock check_fifo_bound; \
 	  echo $$? > $(BUILD)/own_checks.status
 	@echo "signoff run signoff/nosaxa_iba.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff_full"
 	@signoff run signoff/nosaxa_iba.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff_full > $(BUILD)/signoff_full.log 2>&1; \
