@@ -572,3 +572,13 @@ the stage did not produce the figure.
      - \-
      - 0
      - \-
+   * - 041 (via-width rules over the whole die; whole sign-off run of run 039's final layout)
+     - 7ee53b5
+     - own checks all passed, no via of the router breaking a via-width rule; SIGNOFF PASS, 29 checks
+       passed (the command's slack and drc checks)
+     - +29.7
+     - 0
+     - +9.6
+     - \-
+     - 0
+     - \-

@@ -22,19 +22,19 @@ nosaxa_iba,bench_newly_keyed_doorbells_per_kcycle_held,864
 nosaxa_iba,bench_newly_keyed_doorbells_per_kcycle_rekeying,391
 nosaxa_iba,bench_one_shard_grants_per_kcycle,500
 nosaxa_iba,bench_owed_scan_cycles,328
-nosaxa_iba,cell_area_um2,17618.6
+nosaxa_iba,cell_area_um2,17566.8
 nosaxa_iba,core_area_um2,59663.7
 nosaxa_iba,die_area_um2,61837.9
 nosaxa_iba,excepted_endpoints,53
 nosaxa_iba,exceptions,12
-nosaxa_iba,hold_slack_ns,0.007081
+nosaxa_iba,hold_slack_ns,0.009648
 nosaxa_iba,max_delays_ns,3.15315
 nosaxa_iba,period_ns,0.9009
-nosaxa_iba,power_mw,326.491
-nosaxa_iba,setup_slack_ns,0.020254
+nosaxa_iba,power_mw,325.075
+nosaxa_iba,setup_slack_ns,0.029654
 nosaxa_iba,synth_cells,98965
 nosaxa_iba,timed_endpoints,95986
-nosaxa_iba,wire_length_um,882795
+nosaxa_iba,wire_length_um,877251
 nosaxa_iba_eco,bench_axi_latency_under_load_cycles,7
 nosaxa_iba_eco,bench_committed_rate_pct,101
 nosaxa_iba_eco,bench_drift_span_max,8191
